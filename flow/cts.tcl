@@ -26,7 +26,20 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 source $flow_dir/placement_rules.tcl
+source $flow_dir/clock_budget.tcl
+file delete $stage_dir/clock.rpt
 pad_large_cells
+
+proc middle_of {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach {x y} $points {
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [expr {[llength $points] / 2}]
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
 
 # clock gate copies
 # one clock gate feeds the lanes, the register file, fetch and write-back, so its own tree would span the
@@ -59,6 +72,33 @@ foreach gate [$block getInsts] {
   }
   set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
     [concat {*}[lmap {name loads} $by_tile {list $name [llength $loads]}]]] 0]
+
+  # registers of thin tiles and of no region join the nearest tile that gets a gate, so that no
+  # gate's own tree spans the die
+  set kept_middles [dict create]
+  dict for {tile loads} $by_tile {
+    if {$tile ne "" && ([llength $loads] >= 16 || $tile eq $largest)} {
+      dict set kept_middles $tile [middle_of [concat {*}[lmap iterm $loads {lrange [$iterm getAvgXY] 1 2}]]]
+    }
+  }
+  dict for {tile loads} $by_tile {
+    if {[dict exists $kept_middles $tile]} {
+      continue
+    }
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set nearest ""
+      dict for {kept middle} $kept_middles {
+        set distance [expr {abs([lindex $middle 0] - $x) + abs([lindex $middle 1] - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $kept
+          set nearest_distance $distance
+        }
+      }
+      dict lappend by_tile $nearest $iterm
+    }
+    dict unset by_tile $tile
+  }
   dict for {tile loads} $by_tile {
     if {$tile eq $largest || $tile eq "" || [llength $loads] < 16} {
       continue
@@ -104,70 +144,234 @@ foreach gate [$block getInsts] {
   }
 }
 
-# channel taps
-# no wire can cross an SRAM from north to south, so a tree drawn on straight wires goes round the
-# macros and comes late in the channels. Each SRAM's wrapper registers therefore hang on a tap of
-# their own in the channel, beside the SRAM clock pin in the middle of the macro's edge. The SRAM
-# clock pin itself stays out of the tree, which would otherwise pad every branch to match a macro
-# leaf that it places far away, and joins its tap's subtree afterwards.
+# clock trunk
+# The tree builder, given the whole clock, strung up to 17 buffers on one branch to balance branches
+# that detour round the SRAMs. The trunk is therefore drawn here: a spine of buf_16 down the centre
+# from the clock pin with a node every 300 um, and from each node a rib to every tap at that height, with a buffer every
+# 400 um. Each group of sinks (one SRAM channel, or one 400 um tile of a band or of the centre) hangs
+# on a tap of its own at its middle, and the tree builder makes only the trees below the taps.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set tap_inset [expr {round(20.0 * $dbu)}]
 set root_net [[$block findBTerm clk] getNet]
-set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
-set macro_taps [dict create]
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set pad_master [[ord::get_db] findMaster sg13g2_buf_8]
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_x [$clock_pin_box xCenter]
+set edge_inset [expr {round(20.0 * $dbu)}]
+set trunk_step [expr {round(400.0 * $dbu)}]
+set spine_step [expr {round(300.0 * $dbu)}]
+set tile_size [expr {round(400.0 * $dbu)}]
+set smallest_group 16
+
+proc add_buffer {master name input_net x y} {
+  set inst [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block ${name}_clock]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# sink groups
+# SRAM clock pins stay out of the groups. The tree builder would pad every branch to match a macro
+# leaf, so each pin joins its channel's subtree once the trees are built.
+set macro_pins {}
+set gate_pins {}
+set groups [dict create]
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal]} {
     continue
   }
-  set clock_pins {}
-  foreach iterm [$macro getITerms] {
-    if {[$iterm getNet] eq $root_net} {
-      lappend clock_pins $iterm
-    }
-  }
-  if {[llength $clock_pins] == 0} {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins $iterm
     continue
   }
-  set unit [string range [$macro getName] 0 [expr {[string last . [$macro getName]] - 1}]]
-  set bounds [$macro getBBox]
-  set pin_box [[lindex $clock_pins 0] getBBox]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  if {abs($pin_y - [$bounds yMin]) < abs($pin_y - [$bounds yMax])} {
-    set tap_y [expr {[$bounds yMin] - $tap_inset}]
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    lappend gate_pins $iterm
+    continue
+  }
+  set group [$inst getGroup]
+  set region [expr {$group eq "NULL" ? "none" : [$group getName]}]
+  lassign [$iterm getAvgXY] found x y
+  if {[string match *_channel_* $region]} {
+    set key $region
   } else {
-    set tap_y [expr {[$bounds yMax] + $tap_inset}]
+    set key [format "%s_%d_%d" $region [expr {$x / $tile_size}] [expr {$y / $tile_size}]]
   }
-  set tap_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set tap [odb::dbInst_create $block $tap_master clock_tap_$unit]
-  set tap_net [odb::dbNet_create $block clock_tap_$unit]
-  $tap_net setSigType CLOCK
-  [$tap findITerm A] connect $root_net
-  [$tap findITerm X] connect $tap_net
-  $tap setLocation $tap_x $tap_y
-  $tap setPlacementStatus PLACED
-  foreach iterm [$root_net getITerms] {
-    set owner [$iterm getInst]
-    if {$owner eq $macro} {
-      $iterm disconnect
-      dict set macro_taps [$macro getName] [list [[$iterm getMTerm] getName] $tap_net]
-    } elseif {[string first $unit. [$owner getName]] == 0} {
-      $iterm disconnect
-      $iterm connect $tap_net
+  dict lappend groups $key [list $iterm $x $y]
+}
+
+# small groups join the nearest group of their region, else the nearest of any
+proc group_middle {members} {
+  return [middle_of [concat {*}[lmap member $members {lrange $member 1 2}]]]
+}
+set merged 1
+while {$merged} {
+  set merged 0
+  dict for {key members} $groups {
+    if {[llength $members] >= $smallest_group || [dict size $groups] == 1} {
+      continue
+    }
+    lassign [group_middle $members] x y
+    set region [lindex [split $key _] 0]
+    set best ""
+    dict for {other other_members} $groups {
+      if {$other eq $key} {
+        continue
+      }
+      lassign [group_middle $other_members] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {[lindex [split $other _] 0] ne $region} {
+        set distance [expr {$distance + 1e9}]
+      }
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    dict set groups $best [concat [dict get $groups $best] $members]
+    dict unset groups $key
+    set merged 1
+    break
+  }
+}
+
+# spine
+# root at the pin, then a node every 300 um down to the lowest tap, so that the nodes have room
+# under the fanout limit for every tap
+set tap_places [dict create]
+dict for {key members} $groups {
+  dict set tap_places $key [group_middle $members]
+}
+foreach iterm $gate_pins {
+  lassign [$iterm getAvgXY] found x y
+  dict set tap_places [[$iterm getInst] getName] [list $x $y]
+}
+set lowest [tcl::mathfunc::min {*}[lmap place [dict values $tap_places] {lindex $place 1}]]
+set spine_nodes {}
+set spine_input $root_net
+set node_y [expr {[$die yMax] - $edge_inset}]
+set index 0
+while {1} {
+  set node [add_buffer $trunk_master clock_spine_$index $spine_input $trunk_x $node_y]
+  lassign [[$node findITerm A] getAvgXY] found pin_x pin_y
+  $node setLocation [expr {2 * $trunk_x - $pin_x}] $node_y
+  lappend spine_nodes $node
+  set spine_input [[$node findITerm X] getNet]
+  if {$node_y - $spine_step / 2 < $lowest} {
+    break
+  }
+  set node_y [expr {max($node_y - $spine_step, [$die yMin] + $edge_inset)}]
+  incr index
+}
+
+# ribs and taps
+# a rib leaves its node along the spine to the tap's height, then runs across to the tap.
+# a clock gate copy is a tap of its own, so that gated registers wait for one tree, not two.
+set taps [dict create]
+set tap_index 0
+dict for {key place} $tap_places {
+  lassign $place tap_x tap_y
+  set node ""
+  foreach candidate $spine_nodes {
+    set distance [expr {abs([lindex [$candidate getLocation] 1] - $tap_y)}]
+    set loads [expr {[llength [[[$candidate findITerm X] getNet] getITerms]] - 1}]
+    if {$loads < 8 && ($node eq "" || $distance < $node_distance)} {
+      set node $candidate
+      set node_distance $distance
     }
   }
-  set_dont_touch [get_cells clock_tap_$unit]
+  if {$node eq ""} {
+    error "no spine node has room under the fanout limit for the tap of $key"
+  }
+  set net [[$node findITerm X] getNet]
+  set node_y [lindex [$node getLocation] 1]
+  set length [expr {abs($tap_y - $node_y) + abs($tap_x - $trunk_x)}]
+  set rib_count [expr {int(($length - 1) / $trunk_step)}]
+  for {set step 1} {$step <= $rib_count} {incr step} {
+    set along [expr {$step * $length / ($rib_count + 1)}]
+    set rise [expr {min($along, abs($tap_y - $node_y))}]
+    set x [expr {$trunk_x + ($tap_x > $trunk_x ? 1 : -1) * ($along - $rise)}]
+    set y [expr {$node_y + ($tap_y > $node_y ? 1 : -1) * $rise}]
+    set rib [add_buffer $trunk_master clock_rib_${tap_index}_$step $net $x $y]
+    set net [[$rib findITerm X] getNet]
+  }
+  if {[dict exists $groups $key]} {
+    set tap [add_buffer $trunk_master clock_tap_$tap_index $net $tap_x $tap_y]
+    foreach member [dict get $groups $key] {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect [[$tap findITerm X] getNet]
+    }
+    dict set taps $key [list $tap A X]
+  } else {
+    set gate [$block findInst $key]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+    dict set taps $key [list $gate CLK GCLK]
+  }
+  incr tap_index
+}
+
+# each SRAM clock pin belongs to the tap of the channel it faces
+set macro_taps [dict create]
+foreach iterm $macro_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  dict for {key entry} $taps {
+    lassign $entry tap input output
+    lassign [$tap getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {[string match *_channel_* $key] && ($best eq "" || $distance < $best_distance)} {
+      set best [[$tap findITerm $output] getNet]
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  dict set macro_taps [[$iterm getInst] getName] [list [[$iterm getMTerm] getName] $best]
+}
+
+# fanout of the trunk
+set trunk_cells [lmap inst [$block getInsts] {
+  expr {[string match clock_spine_* [$inst getName]] || [string match clock_rib_* [$inst getName]] ? $inst : [continue]}
+}]
+set tap_cells [lmap entry [dict values $taps] {lindex $entry 0}]
+foreach inst $trunk_cells {
+  set loads [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+  if {$loads > 8} {
+    error "trunk cell [$inst getName] drives $loads pins, over the fanout limit of 8"
+  }
+}
+foreach inst [concat $trunk_cells $tap_cells] {
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
 }
 join_regions
 detailed_placement
+set_dont_touch [get_cells [lmap inst [concat $trunk_cells $tap_cells] {$inst getName}]]
 
-# clock tree
+# wider spine
+# the spine runs in the centre, where Metal4 is half empty, so it takes double width and spacing.
+# the ribs keep the default rule, because they cross the SRAMs' Metal5.
+create_ndr -name clock_spine -spacing [list $clock_bottom_layer 0.42 $clock_top_layer 0.42] \
+  -width [list $clock_bottom_layer 0.4 $clock_top_layer 0.4]
+foreach node $spine_nodes {
+  assign_ndr -ndr clock_spine -net [[[$node findITerm X] getNet] getName]
+}
+assign_ndr -ndr clock_spine -net [$root_net getName]
+
+# trees below the taps
 # Liberty allows a fanout of 8, which binds the tree as well, so leaf clusters stay at 8.
-# the trunk gets no wide rule, because every Metal5 track it takes is one less for the SRAM buses.
 # estimates take the trunk's own layer, since the platform's clock wire is four times as resistive.
+set leaf_nets [lmap entry [dict values $taps] {[[[lindex $entry 0] findITerm [lindex $entry 2]] getNet] getName}]
+lappend leaf_nets [[[$block findBTerm hclk] getNet] getName]
 set_wire_rc -clock -layer $clock_bottom_layer
 set cts_args [list -sink_clustering_size 8 -distance_between_buffers 300 -apply_ndr none \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16]
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -clk_nets $leaf_nets]
 if {[info exists cts_tool_args]} {
   lappend cts_args {*}$cts_tool_args
 }
@@ -175,20 +379,14 @@ estimate_parasitics -placement
 clock_tree_synthesis {*}$cts_args
 set_propagated_clock [all_clocks]
 
-# root buffers at the clock pins
+# root buffer of hclk at its pin
 # the port's own driver is a small buffer, so the first tree cell stands right inside the pin.
-# a moved cell leaves the region that the tree builder gave it and joins the one it now stands in.
-foreach port {clk hclk} {
-  set bterm [$block findBTerm $port]
-  set loads [[$bterm getNet] getITerms]
-  if {[llength $loads] != 1} {
-    continue
-  }
+set bterm [$block findBTerm hclk]
+set loads [[$bterm getNet] getITerms]
+if {[llength $loads] == 1} {
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$die yMin] + $tap_inset), [$die yMax] - $tap_inset)}]
   set root [[lindex $loads 0] getInst]
-  $root setLocation $x $y
+  $root setLocation [$pin_box xCenter] [expr {min(max([$pin_box yCenter], [$die yMin] + $edge_inset), [$die yMax] - $edge_inset)}]
   if {[$root getGroup] ne "NULL"} {
     [$root getGroup] removeInst $root
   }
@@ -202,13 +400,9 @@ unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# tap balance
-# the tree builder takes each tap for a register, so the registers behind a tap come late by the
-# tap's own subtree. Each tap is therefore moved up the tree, to the net of the trunk whose arrival
-# best makes up for its subtree, among those with a free place under the fanout limit of 8.
-proc pin_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
+# tap delays
+# every tap is given a chain of buf_8 in front of it, so that its registers' mean arrival comes up to
+# that of the latest tap. Two rounds, since each chain changes its own load.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -216,84 +410,42 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
-set taps [lsort [lmap inst [$block getInsts] {
-  expr {[string match clock_tap_* [$inst getName]] ? $inst : [continue]}
-}]]
-set balance [open $stage_dir/tap_balance.rpt w]
-for {set round 1} {$round <= 2} {incr round} {
-  set trunk {}
-  set free_sinks {}
-  set pending [list $root_net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver ne "" && [llength [$net getITerms]] < 9} {
-      lappend trunk [list $net $driver]
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      set master [$load getMaster]
-      if {[string match clock_tap_* [$load getName]]} {
-        continue
-      }
-      if {[string match sg13g2_buf_* [$master getName]]} {
-        lappend pending [[$load findITerm X] getNet]
-      } elseif {![$master isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        lappend free_sinks "[$load getName]/[[$iterm getMTerm] getName]"
-      }
+proc tap_sinks {tap output} {
+  set sinks {}
+  foreach pin [get_fanout -from [get_pins [$tap getName]/$output] -endpoints_only] {
+    if {[get_property $pin is_clock]} {
+      lappend sinks $pin
     }
   }
-  set free_mean [mean_arrival [get_pins $free_sinks]]
-  foreach tap $taps {
-    set below {}
-    foreach pin [get_fanout -from [get_pins [$tap getName]/X] -endpoints_only] {
-      if {[get_property $pin is_clock]} {
-        lappend below $pin
-      }
+  return $sinks
+}
+set pad_delay 0.1
+set balance [open $stage_dir/tap_balance.rpt w]
+for {set round 1} {$round <= 2} {incr round} {
+  set arrivals [dict create]
+  dict for {key entry} $taps {
+    lassign $entry tap input output
+    dict set arrivals $key [mean_arrival [tap_sinks $tap $output]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  dict for {key entry} $taps {
+    lassign $entry tap input_name output
+    set short [expr {$latest - [dict get $arrivals $key]}]
+    set count [expr {int(round($short / $pad_delay))}]
+    puts $balance [format "round %d %s %s mean_ns %.3f short_ns %.3f added %d" $round [$tap getName] $key \
+      [dict get $arrivals $key] $short $count]
+    lassign [$tap getLocation] x y
+    set input [$tap findITerm $input_name]
+    for {set step 0} {$step < $count} {incr step} {
+      set name [format "clock_delay_%d_%d_%d" [lsearch [dict keys $taps] $key] $round $step]
+      set pad [add_buffer $pad_master $name [$input getNet] [expr {$x - $step * round(4.0 * $dbu)}] $y]
+      set dont_touch [$tap isDoNotTouch]
+      $tap setDoNotTouch 0
+      $input disconnect
+      $input connect [[$pad findITerm X] getNet]
+      $tap setDoNotTouch $dont_touch
+      $pad setDoNotTouch 1
     }
-    set tap_input [$tap findITerm A]
-    set subtree [expr {[mean_arrival $below] - [pin_arrival [$tap getName]/A]}]
-    set wanted [expr {$free_mean - $subtree}]
-    lassign [$tap getLocation] tap_x tap_y
-    set best ""
-    foreach entry $trunk {
-      lassign $entry net driver
-      set owner [$driver getInst]
-      if {$net eq [$tap_input getNet] || [string match clock_tap_* [$owner getName]]} {
-        continue
-      }
-      lassign [$owner getLocation] x y
-      set reach [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}]
-      set arrival [pin_arrival [$owner getName]/[[$driver getMTerm] getName]]
-      # about 0.2 ps a micron of new wire, with a small price on reach itself
-      set cost [expr {abs($arrival + 0.0002 * $reach - $wanted) + 0.0001 * $reach}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-        set best_arrival $arrival
-      }
-    }
-    set input_arrival [pin_arrival [$tap getName]/A]
-    if {abs($input_arrival - $wanted) > 0.1} {
-      unset_dont_touch [get_cells [$tap getName]]
-      $tap_input disconnect
-      $tap_input connect $best
-      set_dont_touch [get_cells [$tap getName]]
-      set action [format "moved_to %s arrival_ns %.3f" [$best getName] $best_arrival]
-    } else {
-      set action kept
-    }
-    puts $balance [format "round %d %s subtree_ns %.3f input_ns %.3f wanted_ns %.3f %s" \
-      $round [$tap getName] $subtree $input_arrival $wanted $action]
   }
   estimate_parasitics -placement
 }
@@ -302,11 +454,12 @@ puts [read [open $stage_dir/tap_balance.rpt]]
 
 # SRAM clock pins
 # each SRAM clock pin joins the net of its tap's subtree, with room under the fanout limit, whose
-# arrival best matches the mean arrival of the registers that capture the SRAM's read data, less a
-# set lead. Clocking the SRAM early takes time from the write and address paths, which have over 5 ns to spare, and
-# gives it to the 5.2 ns read path and to hold at the SRAM inputs, which the rows near the pins
-# have no room to pad.
-set sram_clock_lead 0.3
+# arrival best matches the mean arrival of the registers that capture the SRAM's read data, less the
+# designed lead of flow/clock_budget.tcl. The lead is sized from hold at the SRAM inputs, and takes
+# time from the write and address paths, which have over 5 ns to spare.
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
 dict for {macro_name entry} $macro_taps {
   lassign $entry pin_name tap_net
   set macro_pin [[$block findInst $macro_name] findITerm $pin_name]
@@ -319,48 +472,58 @@ dict for {macro_name entry} $macro_taps {
   set wanted [expr {[mean_arrival $captures] - $sram_clock_lead}]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   set best ""
+  # candidates: the nets of the tap's subtree, and those of the delay chain in front of the tap
+  set candidates {}
   set pending [list $tap_net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    lappend candidates $net
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
         lappend pending [[[$iterm getInst] findITerm X] getNet]
       }
     }
-    if {[llength [$net getITerms]] > 8} {
+  }
+  set net $tap_net
+  while {1} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || ![string match clock_tap_* [[$driver getInst] getName]] \
+      && ![string match clock_delay_* [[$driver getInst] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend candidates $net
+  }
+  foreach net $candidates {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || [llength [$net getITerms]] > 8} {
       continue
     }
     lassign [$driver getAvgXY] found x y
     set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    # about 0.2 ps a micron of new wire, with a small price on reach itself
     set cost [expr {abs($arrival + 0.0002 * $reach - $wanted) + 0.0001 * $reach}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
+      set best_arrival [expr {$arrival + 0.0002 * $reach}]
     }
+  }
+
+  # where no net of the subtree comes late enough, a chain of buf_8 beside the pin makes up the rest
+  set count [expr {int(round(($wanted - $best_arrival) / $pad_delay))}]
+  set bounds [[$block findInst $macro_name] getBBox]
+  set into [expr {abs($pin_y - [$bounds yMin]) < abs($pin_y - [$bounds yMax]) ? -1 : 1}]
+  for {set step 0} {$step < $count} {incr step} {
+    set name [format "clock_sram_delay_%s_%d" [string map {. _} $macro_name] $step]
+    set pad [add_buffer $pad_master $name $best [expr {$pin_x + $step * round(4.0 * $dbu)}] \
+      [expr {$pin_y + $into * round(8.0 * $dbu)}]]
+    $pad setDoNotTouch 1
+    set best [[$pad findITerm X] getNet]
   }
   $macro_pin connect $best
-}
-estimate_parasitics -placement
-
-# buffers that drove only a moved tap
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
-      continue
-    }
-    set owner [[lindex [$net getITerms] 0] getInst]
-    if {[[lindex [$net getITerms] 0] isOutputSignal] && [string match sg13g2_buf_* [[$owner getMaster] getName]]} {
-      odb::dbInst_destroy $owner
-      odb::dbNet_destroy $net
-      set removed 1
-    }
-  }
 }
 estimate_parasitics -placement
 join_regions
@@ -370,6 +533,7 @@ detailed_placement
 # a hold margin of 0.1 ns covers the SRAM data and address inputs, whose hold grows once wires are extracted.
 estimate_parasitics -placement
 repair_design
+puts "reset tree buffers sized up: [size_reset_trees]"
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 join_regions
@@ -421,6 +585,7 @@ puts $summary "fanout_violations [sta::max_fanout_violation_count]"
 close $summary
 puts [read [open $stage_dir/timing.rpt]]
 report_clock_skew > $stage_dir/skew.rpt
+report_clock_budget cts $stage_dir/clock.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
 

@@ -26,6 +26,8 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 source $flow_dir/placement_rules.tcl
+source $flow_dir/clock_budget.tcl
+file delete $stage_dir/clock.rpt
 pad_large_cells
 
 # parasitics
@@ -85,6 +87,7 @@ foreach inst [$block getInsts] {
 # last repairs
 global_route -start_incremental
 repair_design
+puts "reset tree buffers sized up: [size_reset_trees]"
 repair_timing -setup -setup_margin 0.05
 # the parasitics are extracted as sign-off reads them, so hold keeps a smaller margin than before routing.
 repair_timing -hold -hold_margin 0.05
@@ -152,5 +155,6 @@ set summary [open $stage_dir/eco.rpt w]
 puts $summary [join $report_lines \n]
 close $summary
 puts [join $report_lines \n]
+report_clock_budget eco $stage_dir/clock.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt

@@ -23,6 +23,8 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+source $flow_dir/clock_budget.tcl
+file delete $stage_dir/clock.rpt
 
 # fill
 # plain fill cells only, because the decap cells break the Metal1 spacing rule M1.b.
@@ -71,6 +73,7 @@ puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
 puts $summary "fanout_violations [sta::max_fanout_violation_count]"
 close $summary
 puts [read [open $stage_dir/final.rpt]]
+report_clock_budget final $stage_dir/clock.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt

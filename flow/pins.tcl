@@ -23,7 +23,11 @@ set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$north_high
 set_io_pin_constraint -pin_names $east_pins -region right:$east_low-$north_high
 
 # clk enters at the head of the trunk, which runs down the centre column
-set trunk_x [expr {round($die_width / 2 / $track_pitch_x) * $track_pitch_x}]
+# between two top straps, whose rail stacks take Metal4 under them on every row
+set strap_gap [expr {$top_strap_pitch / 2}]
+set gap_index [expr {round(($die_width / 2 - $top_strap_offset - $strap_gap / 2) / $strap_gap)}]
+set trunk_x [expr {$top_strap_offset + $strap_gap / 2 + $gap_index * $strap_gap}]
+set trunk_x [expr {round($trunk_x / $track_pitch_x) * $track_pitch_x}]
 set clock_pin_size {0.2 0.72}
 place_pin -pin_name clk -layer $pin_layer_vertical -pin_size $clock_pin_size \
   -location [list $trunk_x [expr {$die_height - [lindex $clock_pin_size 1] / 2}]]
