@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# outline from the utilization rule
+# frozen outline
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -52,10 +52,11 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set usable_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_area [expr {$usable_area / (1.0 - $keepout_width_share * $keepout_height_share)}]
-set die_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set die_height [expr {ceil($die_width / $aspect_ratio / $row_height) * $row_height}]
+foreach {name value step} [list width $die_width $site_width height $die_height $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "die $name $value um is not a whole number of $step um steps"
+  }
+}
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site $site_name
 
@@ -235,6 +236,21 @@ foreach region [dict keys $region_boxes] {
       $group addInst $inst
     }
   }
+}
+
+# channel mouths
+# each SRAM pair's buses enter the centre through the mouth of its channel, where global routing
+# ran out of tracks, so cells in front of every mouth are held to a fifth of the rows.
+set mouth_depth 60.0
+set mouth_margin 20.0
+dict for {region box} $channel_boxes {
+  lassign $box x1 y1 x2 y2
+  if {$x1 == 0} {
+    set mouth [list $x2 [expr {$y1 - $mouth_margin}] [expr {$x2 + $mouth_depth}] [expr {$y2 + $mouth_margin}]]
+  } else {
+    set mouth [list [expr {$x1 - $mouth_depth}] [expr {$y1 - $mouth_margin}] $x1 [expr {$y2 + $mouth_margin}]]
+  }
+  create_blockage -region $mouth -max_density 20
 }
 
 source $flow_dir/grid.tcl

@@ -16,6 +16,8 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
+# Every pin edge lies on a line of the global routing grid. An edge inside a gcell leaves that gcell
+# a few tracks of capacity, which the wires from the pins overflowed.
 # The pins are on the macro's south edge in R0. Even places in a stack face north (MX),
 # odd places face south (R0), so each pair shares one channel and the pairs meet back to back.
 # The east stack is the mirror image of the west one, so its pin order runs the same way from the centre.
@@ -26,9 +28,10 @@ proc place_stack {units x y_start mirrored} {
   foreach unit $units {
     set inst [find_macro $unit]
     if {$index % 2 == 0} {
+      set y [expr {[snap_up [expr {$y + $::macro_height}] $::gcell_size] - $::macro_height}]
       set orient [expr {$mirrored ? "R180" : "MX"}]
     } else {
-      set y [snap_up [expr {$top + $::channel_height}] $::row_height]
+      set y [snap_up [expr {$top + $::channel_height}] $::gcell_size]
       set orient [expr {$mirrored ? "MY" : "R0"}]
       lappend channels [list [lindex $units [expr {$index - 1}]] $unit $top $y]
     }
@@ -39,7 +42,7 @@ proc place_stack {units x y_start mirrored} {
     incr index
   }
   if {$index % 2 == 1} {
-    lappend channels [list [lindex $units end] "" $top [expr {$top + $::channel_height / 2}]]
+    lappend channels [list [lindex $units end] "" $top [expr {$top + $::strip_height}]]
   }
   return $channels
 }

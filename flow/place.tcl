@@ -42,8 +42,135 @@ global_placement -timing_driven -routability_driven -routability_target_rc_metri
 
 source $flow_dir/scan_stitch.tcl
 
+# SRAM read capture
+# read data leaves an SRAM 5.5 ns after its clock at the slow corner, so the register that captures
+# each bit, and the select in front of it, are moved right to the bit's pin in the channel.
+set row_step [expr {round(3.78 * $dbu)}]
+set captured 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set bounds [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set into [expr {abs($pin_y - [$bounds yMin]) < abs($pin_y - [$bounds yMax]) ? -1 : 1}]
+    set net [$iterm getNet]
+    set depth 1
+    while {$depth <= 3} {
+      set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set cell [lindex $loads 0]
+      $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] [expr {$pin_y + ($into > 0 ? $depth - 1 : -$depth) * $row_step}]
+      if {[[$cell getMaster] isSequential]} {
+        incr captured
+        break
+      }
+      set outputs [lmap pin [$cell getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+      set net [[lindex $outputs 0] getNet]
+      incr depth
+    }
+  }
+}
+puts "read capture registers moved to their pins: $captured"
+
+# ties and ports
+# Synthesis buffers a tie cell that feeds more pins than the fanout limit, and such a buffer drove eight
+# BIST inputs along a whole SRAM edge at over twice the slew limit, which repair leaves alone on a
+# constant net. The buffers go, and every tied pin gets a tie cell of its own, which repair then shares
+# among neighbours. Every port that switches meets a buffer of its own, so that no port shares a
+# driver or a load with the logic inside.
+set unbuffered 1
+while {$unbuffered} {
+  set unbuffered 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      continue
+    }
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr unbuffered
+  }
+}
+repair_tie_fanout
+buffer_ports
+
+# reset synchronizer in shift mode
+# In shift mode test_mode takes rst_n past the synchronizer to every flop, and the synchronizer's own
+# flops take the pin straight, so their removal check sees the raw pin against a clock that is late
+# by the whole tree. Functional repair never sees that check, because the functional constraints
+# leave removal of rst_n to the synchronizer, so a delay cell stands in front of those reset pins.
+set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
+set pending [list [[$block findBTerm rst_n] getNet]]
+set delayed 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set reset_pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pending [[[$iterm getInst] findITerm X] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend reset_pins $iterm
+    }
+  }
+  if {[llength $reset_pins] == 0} {
+    continue
+  }
+  set delay [odb::dbInst_create $block $delay_master rst_n_shift_delay_$delayed]
+  set delayed_net [odb::dbNet_create $block rst_n_shift_delay_${delayed}_out]
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delayed_net
+  set points {}
+  foreach iterm $reset_pins {
+    $iterm disconnect
+    $iterm connect $delayed_net
+    lappend points {*}[lrange [$iterm getAvgXY] 1 2]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach {x y} $points {
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $delay setLocation [expr {$sum_x / ([llength $points] / 2)}] [expr {$sum_y / ([llength $points] / 2)}]
+  $delay setPlacementStatus PLACED
+  $delay setDoNotTouch 1
+  incr delayed
+}
+puts "reset pins of the synchronizer behind a delay cell: $delayed nets"
+
 estimate_parasitics -placement
 repair_design
+puts "reset tree buffers sized up: [size_reset_trees]"
 repair_timing -setup
 
 puts "cells joined to regions: [join_regions]"
@@ -85,7 +212,10 @@ set die [$block getDieArea]
 set tech [$db getTech]
 set keepout_box {}
 foreach blockage [$block getBlockages] {
-  set keepout_box [$blockage getBBox]
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+    set keepout_box $box
+  }
 }
 set west_orients {MX R0}
 set east_orients {R180 MY}

@@ -19,6 +19,17 @@ proc pad_large_cells {} {
     }
   }
   set_placement_padding -masters $padded -left $::padding_sites -right $::padding_sites
+
+  # fetch selects
+  # the fetch unit's word selects packed so tightly that global routing came one track short over
+  # them in every placement, so each other cell of the unit has a free site on its right as well.
+  set fetch_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_fetch.* [$inst getName]] && [[$inst getMaster] getName] ni $padded} {
+      lappend fetch_cells $inst
+    }
+  }
+  set_placement_padding -instances [get_cells [lmap inst $fetch_cells {$inst getName}]] -right $::padding_sites
   return $padded
 }
 
@@ -90,6 +101,18 @@ proc pull_strays {reach} {
 # own region, however far. Repair, the tree and the stitch add cells without a group, and repair moves
 # and rebuilds logic across region edges, so before each legalization every cell that stands outside
 # its region joins the region it stands in, or the nearest one when it stands on a macro or in a gap.
+proc home_region {name} {
+  set name [string map {\\ ""} $name]
+  foreach {region prefixes} $::region_members {
+    foreach prefix $prefixes {
+      if {[string first $prefix. $name] == 0} {
+        return $region
+      }
+    }
+  }
+  return ""
+}
+
 proc join_regions {} {
   puts "stray cells pulled to their pins: [pull_strays 200]"
   set boxes {}
@@ -109,8 +132,15 @@ proc join_regions {} {
     set group [$inst getGroup]
     set nearest ""
     set nearest_distance 0
+    # a cell of a unit with a home region goes back there, however it got out. Repair once moved
+    # input-stage cells into the SRAM strip, from where their wires to the sequencer overflowed
+    # the strip's mouth.
+    set home [home_region [$inst getName]]
     foreach box $boxes {
       lassign $box region x1 y1 x2 y2
+      if {$home ne "" && [$region getName] ne $home} {
+        continue
+      }
       set distance [expr {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2)}]
       if {$group ne "NULL" && $distance == 0 && $region eq [$group getRegion]} {
         set nearest ""
@@ -131,4 +161,49 @@ proc join_regions {} {
     incr joined
   }
   return $joined
+}
+
+# reset trees
+# Slew repair buffers the reset nets with the smallest buffers that meet the slew limit, and timing
+# repair leaves recovery paths alone, so a reset crossed the die through five buf_1 in 3.5 ns.
+# Every buffer of a net that reaches reset or set pins, and every buffer that feeds one, takes
+# a drive of at least 4.
+proc size_reset_trees {} {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster sg13g2_buf_4]
+  set weak {sg13g2_buf_1 sg13g2_buf_2}
+  set reset_nets [dict create]
+  foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        dict set reset_nets $net 1
+        break
+      }
+    }
+  }
+  set sized 0
+  set pending [dict keys $reset_nets]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+        continue
+      }
+      if {[[$driver getMaster] getName] in $weak} {
+        $driver swapMaster $strong
+        incr sized
+      }
+      set input_net [[$driver findITerm A] getNet]
+      if {$input_net ne "NULL" && ![dict exists $reset_nets $input_net]} {
+        dict set reset_nets $input_net 1
+        lappend pending $input_net
+      }
+    }
+  }
+  return $sized
 }

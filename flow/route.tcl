@@ -28,18 +28,39 @@ set_wire_rc -clock -layer $clock_bottom_layer
 set_dont_use $dont_use_cells
 
 source $flow_dir/placement_rules.tcl
+source $flow_dir/clock_budget.tcl
+file delete $stage_dir/clock.rpt
 pad_large_cells
 
 # routing layers
 # the clock range applies to the trunk, the clock nets that reach no register or macro pin.
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$clock_top_layer
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && [lsearch [lmap bterm [$net getBTerms] {$bterm getName}] *clk] < 0} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_*gcp_1 [$master getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    lappend trunk_nets [$net getName]
+  }
+}
+# the clock range above holds the tree builder's nets alone, so the trunk nets are held by name
+# where the router offers it
+if {[info commands hold_net_layers] ne ""} {
+  hold_net_layers $trunk_nets $clock_bottom_layer $clock_top_layer
+}
+puts "trunk nets: [llength $trunk_nets]"
 
-# Metal2 loses most capacity to pin access under the cells and Metal3 some, so global routing
-# keeps them emptier. Metal3 carries most of the SRAM and fetch buses, so it keeps more of its
-# tracks than Metal2. The reserved Metal5 tracks are blockages already and need no adjustment.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-$signal_top_layer 0.15
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # global route
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose
@@ -48,6 +69,7 @@ estimate_parasitics -global_routing
 # timing repair at global route
 global_route -start_incremental
 repair_design
+puts "reset tree buffers sized up: [size_reset_trees]"
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 join_regions
@@ -77,16 +99,9 @@ foreach corner {slow fast} {
 puts $summary "slew_violations [sta::max_slew_violation_count]"
 puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
 puts $summary "antenna_violations [ant::antenna_violation_count]"
-set arrivals {}
-foreach pin [get_pins [all_registers -rise_clock clk -edge_triggered -clock_pins]] {
-  if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-}
-puts $summary [format "clk_register_latest_ns %.3f" [tcl::mathfunc::max {*}$arrivals]]
-puts $summary [format "clk_register_spread_ns %.3f" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 close $summary
 puts [read [open $stage_dir/global.rpt]]
+set clock_misses [report_clock_budget global_route $stage_dir/clock.rpt]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/global_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/global_hold.rpt
 write_db $stage_dir/${design_name}_global.odb
@@ -97,6 +112,9 @@ set setup_floor -0.15
 set misses {}
 if {$overflow > 0} {
   lappend misses "global route leaves $overflow gcells over capacity, see $stage_dir/congestion.rpt"
+}
+foreach miss $clock_misses {
+  lappend misses "clock tree: $miss"
 }
 if {[worst_slack -max] < $setup_floor} {
   lappend misses "setup slack [format %.3f [worst_slack -max]] ns at global route is below $setup_floor ns"
@@ -143,6 +161,7 @@ puts $summary "slew_violations [sta::max_slew_violation_count]"
 puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
 close $summary
 puts [read [open $stage_dir/route.rpt]]
+report_clock_budget detailed_route $stage_dir/clock.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
 

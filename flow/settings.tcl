@@ -20,14 +20,22 @@ set design_name mvdr
 set build_dir $::env(BUILD_DIR)
 
 # floorplan
-set target_utilization 0.52
-set aspect_ratio 1.5
+# The outline was sized once from the 52% rule on the first full netlist and is frozen since, so a later
+# netlist moves the utilization and not the outline.
+set die_width 2379.84
+set die_height 1587.60
 set keepout_width_share 0.20
 set keepout_height_share 0.25
 
 # macros
 set channel_height 160.0
-set macro_halo 2.0
+# the global router's gcell, 15 tracks of Metal2
+set gcell_size 7.2
+# the lone SRAM of the west stack faces a strip of its own, which at 80 um ran one track short at its mouth
+set strip_height 120.0
+# the SRAMs' n-wells reach close to their edges, and a cell row 2 um away broke the kit's rule of
+# 1.8 um of p-well between n-wells of different nets, so rows keep 4 um clear
+set macro_halo 4.0
 set west_stack {u_sram_s0 u_sram_s1 u_sram_p0 u_sram_p1 u_sram_p2}
 set east_stack {u_sram_ry0 u_sram_ry1 u_sram_rn0 u_sram_rn1}
 
@@ -76,6 +84,12 @@ set sram_strap_pitch 26.88
 
 # placement
 set place_density 0.55
+
+# global routing capacity
+# each layer keeps the share of its tracks that detailed routing was seen to fill, clean, in its
+# fullest gcell, the lower of two routed trials. The reserved Metal5 tracks are blockages already,
+# so the Metal5 share counts the free tracks alone.
+set route_layer_adjustments {Metal2 0.21 Metal3 0.17 Metal4 0.01 Metal5 0.02}
 set ocv_derate 0.05
 
 # scan

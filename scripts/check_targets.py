@@ -14,8 +14,8 @@ CELL_LEFS = [PLATFORM / "lef" / "sg13g2_stdcell.lef", PLATFORM / "lef" / "RM_IHP
 
 # targets of the specification, which the flow's settings must match
 TARGETS = {
-    "target_utilization": 0.52,
-    "aspect_ratio": 1.5,
+    "die_width": 2379.84,
+    "die_height": 1587.60,
     "keepout_width_share": 0.20,
     "keepout_height_share": 0.25,
     "max_region_density": 0.50,
@@ -30,6 +30,8 @@ TARGETS = {
     "scan_core_chains": 7,
 }
 SIGNAL_BOTTOM_LAYERS = ("Metal1", "Metal2")
+ASPECT_RATIO = 1.5
+STARTING_UTILIZATION = 0.52
 
 # DEF orientation names of the stacks' places, bottom first
 WEST_ORIENTS = ("FS", "N")
@@ -444,9 +446,12 @@ def check(args):
     die_height = (die[3] - die[1]) / units
 
     # outline
-    aspect = float(settings["aspect_ratio"])
+    aspect = ASPECT_RATIO
     checker.report(f"die {die_width:.2f} x {die_height:.2f} um, aspect {die_width / die_height:.3f}")
     checker.require(abs(die_width / die_height - aspect) < 0.01, f"die aspect {die_width / die_height:.3f}, not {aspect}")
+    frozen = (float(settings["die_width"]), float(settings["die_height"]))
+    checker.require(abs(die_width - frozen[0]) < 1e-3 and abs(die_height - frozen[1]) < 1e-3,
+                    f"die {die_width:.2f} x {die_height:.2f} um, not the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
 
     # keep-out
     keepouts = [box for layer, box in design.blockages if layer == "PLACEMENT"]
@@ -485,10 +490,10 @@ def check(args):
         free = die_width * die_height - (area(keepout) / units ** 2 if keepout else 0)
         utilization = (cell_area + macro_area) / free
         whole = (cell_area + macro_area) / (die_width * die_height)
-        target = float(settings["target_utilization"])
+        target = STARTING_UTILIZATION
         checker.report(f"utilization {100 * utilization:.2f}% of the core less the keep-out "
                        f"({100 * whole:.2f}% of the whole core)")
-        # rounding the die to whole rows and sites moves the figure by a few tenths of a point
+        # the outline was sized from this netlist to whole rows and sites, which moves the figure by a few tenths
         checker.require(abs(utilization - target) < 0.005, f"utilization {100 * utilization:.2f}%, not {100 * target:.0f}%")
 
     # macros
@@ -606,7 +611,7 @@ def check_chains(checker, design, macros, settings):
                 readers[net].append((component, pin))
 
     def buffered_readers(net):
-        """Readers of a net and of the buffers and inverter pairs that repair put behind it."""
+        """Readers of a net and of the buffers, delay cells and inverter pairs that repair put behind it."""
         found = []
         frontier = [(net, 0)]
         seen_nets = {net}
@@ -614,7 +619,7 @@ def check_chains(checker, design, macros, settings):
             current, inversions = frontier.pop()
             for component, pin in readers.get(current, []):
                 master = design.components[component][0]
-                if master.startswith(("sg13g2_buf", "sg13g2_inv")) and pin == "A":
+                if master.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")) and pin == "A":
                     out = pin_nets[component].get("X") or pin_nets[component].get("Y")
                     if out and out not in seen_nets:
                         seen_nets.add(out)

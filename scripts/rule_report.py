@@ -10,6 +10,7 @@ from check_targets import CELL_LEFS, layer_widths, read_def, read_lef, read_sett
 
 CLOCK_PORTS = ("clk", "hclk")
 TRUNK_LAYERS = ("Metal4", "Metal5")
+PIN_ACCESS_UM = 2.0
 EMPTY_CELLS = ("sg13g2_fill", "sg13g2_decap")
 
 
@@ -51,14 +52,16 @@ def clock_nets(design, macros):
 
 
 def trunk_segments_off_layers(design, trunk):
+    """Trunk wires below Metal4, less the jogs of a pin's via stack, which the router draws up to
+    four tracks long on Metal2 and Metal3 where it cannot stack the vias straight."""
     count = 0
     for net, segments in design.routed:
         if net not in trunk:
             continue
         for segment in segments:
             corners = segment["points"]
-            long_enough = len(corners) >= 2 and any(a != b for a, b in zip(corners, corners[1:]))
-            if long_enough and segment["layer"] not in TRUNK_LAYERS:
+            length = sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(corners, corners[1:]))
+            if length > PIN_ACCESS_UM * design.units and segment["layer"] not in TRUNK_LAYERS:
                 count += 1
     return count
 
