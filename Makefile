@@ -46,14 +46,20 @@ check-model:
 check-reset:
 	BUILD=$(BUILD) scripts/reset_xcheck.sh
 
+# through every chain of the final netlist once it exists, else of the placed one
+SCAN_NETLIST = $(if $(wildcard $(FINAL_DEF)),$(BUILD)/final/$(TOP).v,$(PLACED_NETLIST))
 check-scan: $(PLACED_NETLIST)
-	BUILD=$(BUILD) SCAN_NETLIST=$(PLACED_NETLIST) scripts/scan_shift.sh
+	BUILD=$(BUILD) SCAN_NETLIST=$(SCAN_NETLIST) SCAN_REPORT=$(BUILD)/place/scan_chains.rpt scripts/scan_shift.sh
 
 ci:
 	bash .ci/run
 
+# supply feed points for the IR-drop check, from the grid's settings
+signoff/$(TOP).power.toml: flow/settings.tcl scripts/feed_points.py
+	$(PYTHON) scripts/feed_points.py --settings flow/settings.tcl --out $@
+
 # full sign-off from the routed layout
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(FINAL_DEF) $(FINAL_GDS) signoff/$(TOP).power.toml
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 	$(MAKE) check
 

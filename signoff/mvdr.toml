@@ -1,4 +1,4 @@
-include = "signoff/mvdr.limits.toml"
+include = ["signoff/mvdr.limits.toml", "signoff/mvdr.power.toml"]
 design = "design.json"
 
 [[mode]]
@@ -66,3 +66,25 @@ names = ["haddr[0]", "haddr[1]", "haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]
          "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]",
          "htrans[0]", "hburst", "hprot", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "the register map decodes haddr[7:2] only, IDLE and BUSY both mean no transfer, and no register field uses hwdata[31:28], the burst or the protection signals"
+
+# the SRAM access checker is bound into the SRAM wrapper, which the bench itself may not reach, so it runs in a
+# second build of the bench with the same runs. Only the coverage and mutants checks run an extra bench, and the
+# flattened netlist of the mutants check has no wrapper for it to bind to.
+[[extra_bench]]
+top = "mvdr_tb"
+files = ["tb/mvdr_tb_memory.sv", "tb/mvdr_tb_ahb.sv", "tb/mvdr_tb_bins.sv", "tb/mvdr_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload",
+  "+test=stalls +seed=1",
+  "+test=absent",
+  "+test=resets_alone +seed=2",
+  "+test=resets_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=ahb +seed=4",
+  "+test=stream +seed=5",
+  "+test=linkdown",
+  "+test=pause +test_mode",
+  "+test=coherent",
+  "+test=rounding",
+  "+test=ears",
+]
