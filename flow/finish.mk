@@ -8,32 +8,37 @@ ECO_DB := $(BUILD)/eco/$(TOP).odb
 FINAL_DB := $(BUILD)/final/$(TOP).odb
 VIEW_DIR := $(BUILD)/views
 VIEW_LIBS := $(foreach corner,slow typ fast,$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_SPEFS := $(foreach corner,slow typ fast,$(VIEW_DIR)/$(TOP)_$(corner).spef)
+VIEW_SDCS := $(foreach mode,func scan,$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+VIEW_ABSTRACT := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_pg.v
+HANDOFF_VIEWS := $(VIEW_LIBS) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv
+VIEW_CHECK_DIR := $(VIEW_DIR)/check
 CLOCK_REPORT := $(BUILD)/final/clock.rpt
 
-CHECKS += check-clock
+CHECKS += check-clock check-views
 
-.PHONY: cts route eco final views check-clock
+.PHONY: cts route eco final views handoff check-clock check-views
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 final: $(FINAL_DEF) $(FINAL_GDS)
-views: $(VIEW_LIBS) $(VIEW_DIR)/$(TOP).pins $(FINAL_GDS)
+views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_ABSTRACT) $(FINAL_GDS)
 
 # stages, each from the database that the one before saved
-$(CTS_DB): $(PLACED_DEF) flow/cts.tcl flow/settings.tcl flow/placement_rules.tcl constraints/func.sdc
+$(CTS_DB): $(PLACED_DEF) flow/cts.tcl flow/settings.tcl flow/placement_rules.tcl flow/clock_budget.tcl constraints/func.sdc
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/cts.log flow/cts.tcl
 
-$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/placement_rules.tcl
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/placement_rules.tcl flow/clock_budget.tcl
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/route.log flow/route.tcl
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/placement_rules.tcl
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/placement_rules.tcl flow/clock_budget.tcl
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/eco.log flow/eco.tcl
 
-$(FINAL_DEF): $(ECO_DB) flow/finish.tcl
+$(FINAL_DEF): $(ECO_DB) flow/finish.tcl flow/clock_budget.tcl
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/final.log flow/finish.tcl
 
@@ -44,15 +49,42 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 		--gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds --gds $(KIT_PLATFORM)/gds/$(SRAM_MASTER).gds
 
 # hand-off views
-$(VIEW_DIR)/$(TOP)_%.lib: $(FINAL_DEF) flow/views.tcl
+$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(FINAL_DEF) flow/views.tcl flow/settings.tcl constraints/func.sdc
 	mkdir -p $(@D)
-	VIEW_CORNER=$* $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/views_$*.log flow/views.tcl
+	VIEW_TASK=timing VIEW_CORNER=$* $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/views_$*.log flow/views.tcl
 
-$(VIEW_DIR)/$(TOP).pins: $(FINAL_DEF) flow/views.tcl
+$(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL_DEF) flow/views.tcl
 	mkdir -p $(@D)
-	VIEW_CORNER=abstract $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/views_abstract.log flow/views.tcl
+	VIEW_TASK=constraints VIEW_MODE=$* $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/views_$*.log flow/views.tcl
+
+$(VIEW_ABSTRACT) &: $(FINAL_DEF) flow/views.tcl flow/settings.tcl
+	mkdir -p $(VIEW_DIR)
+	VIEW_TASK=abstract $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(VIEW_DIR)/views_abstract.log flow/views.tcl
+
+# the committed copies carry the header line of the built views and must equal them
+handoff: $(HANDOFF_VIEWS)
+	mkdir -p handoff
+	cp $(HANDOFF_VIEWS) handoff/
+
+# sign-off holds the committed views to the built ones
+signoff: views
+
+# abstract against the rules, and the slow model against flat timing of the routed block
+check-views: $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_slow.spef
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEW_DIR)/$(TOP).lef --netlist $(VIEW_DIR)/$(TOP).v \
+		--tech-lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --cell-lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef --settings flow/settings.tcl
+	mkdir -p $(VIEW_CHECK_DIR)
+	$(PYTHON) scripts/model_check.py wrapper --netlist $(VIEW_DIR)/$(TOP).v --out $(VIEW_CHECK_DIR)/wrapper.v
+	PORT_TIMING_SIDE=flat PORT_TIMING_OUT=$(VIEW_CHECK_DIR)/flat.txt PORT_TIMING_SPEF=$(VIEW_DIR)/$(TOP)_slow.spef \
+		$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(VIEW_CHECK_DIR)/flat.log scripts/port_timing.tcl
+	PORT_TIMING_SIDE=model PORT_TIMING_OUT=$(VIEW_CHECK_DIR)/model.txt PORT_TIMING_LIB=$(VIEW_DIR)/$(TOP)_slow.lib \
+		PORT_TIMING_LEF=$(VIEW_DIR)/$(TOP).lef \
+		PORT_TIMING_WRAPPER=$(VIEW_CHECK_DIR)/wrapper.v $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(VIEW_CHECK_DIR)/model.log \
+		scripts/port_timing.tcl
+	$(PYTHON) scripts/model_check.py compare --flat $(VIEW_CHECK_DIR)/flat.txt --model $(VIEW_CHECK_DIR)/model.txt \
+		--netlist $(VIEW_DIR)/$(TOP).v
 
 # core clock skew and insertion delay on the final layout
-check-clock: $(FINAL_DEF)
+check-clock: $(FINAL_DEF) scripts/clock_report.tcl flow/clock_budget.tcl
 	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(BUILD)/final/$(TOP)_slow.spef CLOCK_REPORT=$(CLOCK_REPORT) \
 		$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(BUILD)/final/clock.log scripts/clock_report.tcl

@@ -1,0 +1,242 @@
+===========
+Integration
+===========
+
+The block ``mvdr`` is handed to the chip top as one hard macro with a LEF abstract, Liberty timing models, SPEF,
+the SDC of each mode, the final netlist, the merged GDS and the rule report. It is placed as a block of
+2,379.84 x 1,587.60 um whose southeast corner belongs to the chip's fuse bank. It has one supply pair and two
+clocks, ``clk`` for the core and ``hclk`` for the AHB-Lite slave.
+
+Outline
+-------
+
+The abstract has its origin at the lower left corner. Its OVERLAP outline is the die less the fuse-bank keep-out,
+which spans x 1,903.68 to 2,379.84 um and y 0 to 396.90 um in block coordinates. No layer of the abstract is
+obstructed in the keep-out and no pin lies on its edges, so the chip may place cells and route on every layer
+there.
+
+The block must be placed R0 with its origin on a multiple of 0.48 um in x and of 1.68 um in y. The site grid
+then continues into the block, and the block's reserved Metal5 tracks fall on the chip's Metal5 tracks.
+
+The supply straps and the edge rails reach up to 0.63 um beyond the north and south edges (TopMetal1 via pads and
+strap ends, Metal1 rails by 0.22 um). The obstructions of the abstract include this overhang, and the chip keeps
+its spacing rules to it as to any other obstruction.
+
+Routing over the block
+----------------------
+
+The chip may route over the block on Metal5 only, and only on the reserved tracks at
+
+    y = 0.84 + 1.68 m um, for m = 0, 1, 2, ...
+
+in block coordinates, which are every fourth track of a 0.42 um grid from the block's origin. The chip's Metal5
+tracks over the block must follow that grid. Every other track, and Metal1 to Metal4 and TopMetal1, is obstructed
+over the block outside the keep-out. TopMetal2 carries nothing of the block and is the chip's.
+
+The Metal5 obstructions are strips between the reserved tracks, each 0.315 um from the track's centre line. They
+are declared with a design-rule width of 0.21 um, so a chip wire of minimum width on a reserved track needs only
+the minimum spacing of 0.21 um to them. Without that width the strips, which are wider than 0.39 um, would ask
+0.24 um and close every reserved track. Every block shape that is wider than 0.39 um keeps 0.24 um from the
+reserved tracks, as the rule report checks.
+
+Pins
+----
+
+Signal pins are rectangles of 0.20 x 0.72 um on the die's edge. No pin stands on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - west
+     - Metal3
+     - ``in_valid``, ``in_ready``, ``in_data[142:0]``
+   * - east
+     - Metal3
+     - ``out_valid``, ``out_ready``, ``out_data[70:0]``
+   * - north
+     - Metal4
+     - ``clk`` at x = 1,189.92 um, the head of the clock trunk, then ``hclk``, ``hresetn`` and the AHB-Lite
+       ports, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``
+
+The position of every pin is in the pin-order file ``handoff/mvdr_pins.csv``, one line a pin with its edge, its
+index along the edge, direction, layer and centre. The pins are listed clockwise from the northwest corner: the
+north edge from west to east, the east edge from north to south and the west edge from south to north. Every port
+of the final netlist is a pin of the abstract, and the ports and their function are given in the Interface
+specification.
+
+Supply
+------
+
+The supply pins ``VDD`` and ``VSS`` are the vertical TopMetal1 straps of the block's grid, 2.2 um wide. A VSS strap
+is centred at x = 12.54 + 50.16 n um and a VDD strap 25.08 um east of it, which gives 48 VSS and 47 VDD straps.
+The straps east of x = 1,903.68 um start at the north edge of the keep-out. The chip feeds the straps from its own
+TopMetal2 through TopVia2 where its straps cross them. The cells' rails and the SRAM straps join the TopMetal1 straps
+inside the block, as the Power grid section of the specification describes.
+
+.. list-table:: Feed points and IR-drop share (to be filled from the Power grid section of the specification)
+   :header-rows: 1
+
+   * - Item
+     - VDD
+     - VSS
+   * - TopMetal2 straps of the chip over the block (y, width, pitch)
+     - to be filled
+     - to be filled
+   * - Feed points used by the IR-drop analysis (x, y)
+     - to be filled
+     - to be filled
+   * - Block's share of the static IR-drop budget
+     - to be filled
+     - to be filled
+   * - Chip's share of the static IR-drop budget
+     - to be filled
+     - to be filled
+
+The two shares add up to the limit of the specification, because the drop inside the block and the drop in the
+chip's grid add.
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge and ``hclk`` above the AHB registers. Both trees are built inside
+the block and are propagated in every view. The chip's clock tree balances the block's ``clk`` port against the
+block's insertion delay.
+
+.. list-table:: Clock insertion delay (to be filled from the final clock report)
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay to the registers, slow corner
+     - Limit
+   * - ``clk``
+     - to be filled
+     - 2.7 ns
+   * - ``hclk``
+     - to be filled
+     -
+
+The figures are not given yet. They will be taken from the clock report of the final database once the block
+is signed off. Until then the chip can read the insertion of each corner from the minimum and maximum clock-tree
+arcs of the timing models. Note that the earliest sinks of ``clk`` are SRAM clock pins, which lead their capture
+registers by a designed offset of about 0.3 ns, so the spread between those two arcs is wider than the skew over
+the registers.
+
+Resets
+------
+
+Both clocks must run during either reset. The reset lengths, the behaviour of each reset alone and the state of
+every port during and after a reset are given in the Clocks, resets and modes section of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - 1
+     - Start ``clk`` and ``hclk``, with ``test_mode`` and ``scan_en`` low.
+   * - 2
+     - Assert ``rst_n`` for at least 10 ``clk`` cycles and ``hresetn`` for at least 2 ``hclk`` cycles. Both
+       assert asynchronously and in any order.
+   * - 3
+     - Release ``hresetn`` in step with ``hclk``. The AHB slave accepts a transfer in the first cycle after it.
+   * - 4
+     - Release ``rst_n`` at any time. It reaches the core through a two-stage synchronizer on ``clk``, the
+       SRAMs are initialized, and ``in_ready`` rises at the 260th rising ``clk`` edge after the release.
+   * - 5
+     - Write the configuration. STATUS.READY shows that the core is initialized and holds the configuration,
+       and every later write reaches the core within 42 core cycles.
+
+Scan and test mode
+------------------
+
+In mode func, ``test_mode`` and ``scan_en`` are held low and must not change. Mode scan is the shift mode, with
+both high and both clocks at 40 ns. Scan chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 are
+clocked by ``clk`` and chain 7 by ``hclk``, so no chain crosses between the clocks and the chip may shift the two
+domains at different times. ``scan_en`` is also the test enable of the core's clock gate. ``test_mode`` passes
+``rst_n`` straight to the core's registers past the synchronizer, so that a tester controls the reset directly.
+Both reset pins are held high while shifting. The chain lengths are given in the scan chain report of the placement
+step. Capture is not constrained.
+
+Timing views
+------------
+
+Each timing model is written from the routed design with the extracted parasitics of its corner, in a session of
+its own, with the propagated clock trees and in mode func. Its constraints are the functional ones without a
+driving cell on ``clk`` and ``hclk`` and without the OCV derates, so the chip applies its own drivers and derates
+to the model's arcs. The arcs are tables of input slew and output load. ``scan_en`` and ``test_mode`` have no arcs,
+and shift timing through the scan ports is not in the models. The chip times shift with the block's netlist, its
+SPEF and its scan SDC.
+
+The model writer characterizes an input with large slews on the other inputs. An input whose path meets other
+inputs' paths in a gate, such as ``hready``, ``hsel``, ``htrans`` and ``hwdata`` in the address and write decode,
+therefore reads up to about 0.17 ns more setup than flat timing gives. No input reads less, and the outputs agree
+with flat timing within a few picoseconds. The check and its tolerance are given in the Hand-off views section
+of the Verification document.
+
+The SDC files are written from the final database after the clock tree, with each port budget bound to the
+register nearest the mean clock arrival (``-reference_pin`` on a pin inside the block). The chip reads them with
+the block's instance as the current instance.
+
+The slow and fast SPEF files carry the capacitance scale of their corner in their ``*C_UNIT`` line (1.12 PF and
+0.88 PF), so a reader must honour a unit other than 1 PF. The typical file is nominal.
+
+Views
+-----
+
+Every view is built by ``make views`` from the final database, except the GDS, which ``make final`` merges, and
+the rule report. ``make handoff`` copies the views that are committed into ``handoff/``. Each of them begins with
+a line that names ``make views``, and sign-off holds each one equal to the one just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Built file
+     - Make target
+     - Committed in
+   * - merged GDS
+     - ``build/final/mvdr.gds``
+     - ``final``
+     -
+   * - LEF abstract
+     - ``build/views/mvdr.lef``
+     - ``views``
+     - ``handoff/mvdr.lef``
+   * - Liberty at slow, typical and fast
+     - ``build/views/mvdr_slow.lib``, ``mvdr_typ.lib``, ``mvdr_fast.lib``
+     - ``views``
+     - ``handoff/``
+   * - pin order
+     - ``build/views/mvdr_pins.csv``
+     - ``views``
+     - ``handoff/mvdr_pins.csv``
+   * - SPEF at slow, typical and fast
+     - ``build/views/mvdr_slow.spef``, ``mvdr_typ.spef``, ``mvdr_fast.spef``
+     - ``views``
+     -
+   * - SDC of modes func and scan
+     - ``build/views/mvdr_func.sdc``, ``mvdr_scan.sdc``
+     - ``views``
+     -
+   * - netlist without and with supply pins
+     - ``build/views/mvdr.v``, ``mvdr_pg.v``
+     - ``views``
+     -
+   * - rule report
+     - ``build/rule_report.txt``
+     - ``check-rules``
+     -
+
+``make check-views`` checks the abstract and the slow model against the rules and against flat timing.
+
+What is signed off
+------------------
+
+The Status section of the README is the authority on what is signed off, and a view is only as good as the
+database it was built from. Sign-off judges the GDS, the netlist and the timing of the flat layout with its own
+extraction. It does not judge the timing models against the layout, nor flat timing across the chip and the
+block. The model check stands in for the first, and the second is the chip's. The feed points, the IR-drop shares
+and the clock insertion delay above are still open.
