@@ -3,6 +3,7 @@ PLACE_DIR := $(BUILD)/place
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP).odb
 PLACE_DB := $(PLACE_DIR)/$(TOP).odb
 LAYOUT_PICTURE ?= $(PLACE_DIR)/$(TOP).png
+comma := ,
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/placement_rules.tcl flow/scan_stitch.tcl
@@ -15,12 +16,18 @@ floorplan: $(FLOORPLAN_DB)
 
 place: $(PLACE_DB)
 
-$(FLOORPLAN_DB) $(FLOORPLAN_DIR)/$(TOP).def &: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS)
+$(call stamp,floorplan): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) FORCE
+	$(write-stamp)
+
+$(FLOORPLAN_DB) $(FLOORPLAN_DIR)/$(TOP).def &: $(call stamp,floorplan)
 	rm -rf $(FLOORPLAN_DIR)
 	mkdir -p $(FLOORPLAN_DIR)
 	BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) $(ROUTER) $(ROUTER_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
 
-$(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(FLOORPLAN_DB) $(PLACE_SCRIPTS) constraints/func.sdc
+$(call stamp,place): $(FLOORPLAN_DB) $(PLACE_SCRIPTS) constraints/func.sdc FORCE
+	$(write-stamp)
+
+$(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(call stamp,place)
 	rm -rf $(PLACE_DIR)
 	mkdir -p $(PLACE_DIR)
 	BUILD_DIR=$(BUILD) SDC_FILE=constraints/func.sdc $(ROUTER) $(ROUTER_LOG) $(PLACE_DIR)/place.log flow/place.tcl
@@ -34,5 +41,6 @@ RULE_DEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
 check-rules: $(PLACED_DEF)
 	$(PYTHON) scripts/rule_report.py --def $(RULE_DEF) --settings flow/settings.tcl --out $(BUILD)/rule_report.txt
 
+# the routed design with its Metal4 and Metal5 wires once it exists, else the placed one
 picture: $(PLACED_DEF)
-	$(PYTHON) scripts/layout_picture.py $(PLACED_DEF) $(LAYOUT_PICTURE)
+	$(PYTHON) scripts/layout_picture.py $(RULE_DEF) $(LAYOUT_PICTURE) $(if $(wildcard $(FINAL_DEF)),--metal Metal4$(comma)Metal5)

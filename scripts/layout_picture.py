@@ -22,6 +22,7 @@ STYLE = [
     ("cells", 0x5070C0, 0),
     ("macros", 0x909090, 0),
     ("keepout", 0xE04040, 5),
+    ("Metal4", 0x40A040, 0),
     ("Metal5", 0x00A0A0, 0),
     ("TopMetal1", 0xE08020, 0),
     ("die", 0x000000, 1),
@@ -61,7 +62,8 @@ def main():
 
     sizes = macro_sizes()
     for instance in top.each_inst():
-        if instance.cell.name not in sizes:
+        # filler shows nothing of the design, and would hide the cells' density
+        if instance.cell.name not in sizes or instance.cell.name.startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
         width, height = sizes[instance.cell.name]
         outline = kdb.DBox(0, 0, width, height).transformed(instance.dcplx_trans)
