@@ -88,3 +88,16 @@ plusargs = [
   "+test=rounding",
   "+test=ears",
 ]
+
+# the committed hand-off views must equal the ones that make views builds from the final layout
+[[rebuilt]]
+committed = "handoff/mvdr_*.lib"
+built = "build/views/mvdr_*.lib"
+
+[[rebuilt]]
+committed = "handoff/mvdr.lef"
+built = "build/views/mvdr.lef"
+
+[[rebuilt]]
+committed = "handoff/mvdr_pins.csv"
+built = "build/views/mvdr_pins.csv"
