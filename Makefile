@@ -16,7 +16,18 @@ FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
 CHECKS := check-model check-reset check-scan check-targets
 
-.PHONY: all synth equivalence early check check-model check-reset check-scan ci signoff clean
+# content stamps
+# Each stage depends on a stamp of its inputs, rewritten only when their content changes, so that a
+# checkout or a revert that only moves file dates redoes no stage.
+STAMP_DIR := $(BUILD)/stamps
+stamp = $(STAMP_DIR)/$(1).sha256
+define write-stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth equivalence early check check-model check-reset check-scan ci signoff clean FORCE
 all: place
 
 include tools/tools.mk
@@ -26,7 +37,10 @@ include tools/tools.mk
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): design.json constraints/func.sdc tools/synth.tcl tools/tools.mk $(RTL)
+$(call stamp,synth): design.json constraints/func.sdc tools/synth.tcl tools/tools.mk $(RTL) FORCE
+	$(write-stamp)
+
+$(SYNTH_NETLIST): $(call stamp,synth)
 	$(call synthesize,$(SYNTH_DIR),constraints/func.sdc)
 
 # equivalence of the placed netlist with the rtl
@@ -55,7 +69,10 @@ ci:
 	bash .ci/run
 
 # supply feed points for the IR-drop check, from the grid's settings
-signoff/$(TOP).power.toml: flow/settings.tcl scripts/feed_points.py
+$(call stamp,power): flow/settings.tcl scripts/feed_points.py FORCE
+	$(write-stamp)
+
+signoff/$(TOP).power.toml: $(call stamp,power)
 	$(PYTHON) scripts/feed_points.py --settings flow/settings.tcl --out $@
 
 # full sign-off from the routed layout
@@ -64,4 +81,6 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) signoff/$(TOP).power.toml
 	$(MAKE) check
 
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD)/place $(BUILD)/final $(BUILD)/equivalence $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(BUILD)/place $(BUILD)/final $(BUILD)/equivalence $(BUILD)/signoff $(STAMP_DIR)
+
+FORCE:

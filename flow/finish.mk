@@ -26,38 +26,62 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_ABSTRACT) $(FINAL_GDS)
 
 # stages, each from the database that the one before saved
-$(CTS_DB): $(PLACED_DEF) flow/cts.tcl flow/settings.tcl flow/placement_rules.tcl flow/clock_budget.tcl constraints/func.sdc
+$(call stamp,cts): $(PLACED_DEF) flow/cts.tcl flow/settings.tcl flow/placement_rules.tcl flow/clock_budget.tcl constraints/func.sdc FORCE
+	$(write-stamp)
+
+$(CTS_DB): $(call stamp,cts)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/cts.log flow/cts.tcl
 
-$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/placement_rules.tcl flow/clock_budget.tcl
+$(call stamp,route): $(CTS_DB) flow/route.tcl flow/placement_rules.tcl flow/clock_budget.tcl FORCE
+	$(write-stamp)
+
+$(ROUTE_DB): $(call stamp,route)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/route.log flow/route.tcl
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/placement_rules.tcl flow/clock_budget.tcl
+$(call stamp,eco): $(ROUTE_DB) flow/eco.tcl flow/placement_rules.tcl flow/clock_budget.tcl FORCE
+	$(write-stamp)
+
+$(ECO_DB): $(call stamp,eco)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/eco.log flow/eco.tcl
 
-$(FINAL_DEF): $(ECO_DB) flow/finish.tcl flow/clock_budget.tcl
+$(call stamp,final): $(ECO_DB) flow/finish.tcl flow/clock_budget.tcl FORCE
+	$(write-stamp)
+
+$(FINAL_DEF): $(call stamp,final)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/final.log flow/finish.tcl
 
-$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+$(call stamp,gds): $(FINAL_DEF) scripts/merge_gds.py FORCE
+	$(write-stamp)
+
+$(FINAL_GDS): $(call stamp,gds)
 	$(PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --out $@ --map $(KIT_PLATFORM)/sg13g2.map \
 		--lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
 		--lef $(KIT_PLATFORM)/lef/$(SRAM_MASTER).lef \
 		--gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds --gds $(KIT_PLATFORM)/gds/$(SRAM_MASTER).gds
 
 # hand-off views
-$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(FINAL_DEF) flow/views.tcl flow/settings.tcl constraints/func.sdc
+$(call stamp,views_timing): $(FINAL_DEF) flow/views.tcl flow/settings.tcl constraints/func.sdc FORCE
+	$(write-stamp)
+
+$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(call stamp,views_timing)
 	mkdir -p $(@D)
 	VIEW_TASK=timing VIEW_CORNER=$* $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/views_$*.log flow/views.tcl
 
-$(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL_DEF) flow/views.tcl
+$(call stamp,views_constraints): constraints/func.sdc constraints/scan.sdc $(FINAL_DEF) flow/views.tcl FORCE
+	$(write-stamp)
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(call stamp,views_constraints)
 	mkdir -p $(@D)
 	VIEW_TASK=constraints VIEW_MODE=$* $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/views_$*.log flow/views.tcl
 
-$(VIEW_ABSTRACT) &: $(FINAL_DEF) flow/views.tcl flow/settings.tcl
+$(call stamp,views_abstract): $(FINAL_DEF) flow/views.tcl flow/settings.tcl FORCE
+	$(write-stamp)
+
+$(VIEW_ABSTRACT) &: $(call stamp,views_abstract)
 	mkdir -p $(VIEW_DIR)
 	VIEW_TASK=abstract $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(VIEW_DIR)/views_abstract.log flow/views.tcl
 
