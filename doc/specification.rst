@@ -61,6 +61,33 @@ Units
 Clock gates, synchronizers and SRAMs are used only through the wrappers mvdr_clock_gate, mvdr_sync,
 mvdr_reset_sync and mvdr_sram. Ports and registers are specified in the interface document.
 
+Size
+====
+
+The plan estimated about 31,000 cells at two lanes. The first synthesis at ``LANES`` = 2 gave 69,775 cells, and
+that is the planned size from then on. The kit has no full-adder cell, so each lane's multipliers, product
+alignment and 56-bit accumulator are built from simple gates, and the write-back and fetch units came out larger
+than estimated for the same reason. Nothing was cut or padded to move the count.
+
+================================ ===============
+unit                             cells
+================================ ===============
+MAC lanes                        about 12,500 each
+write-back                       14,600
+operand fetch                    9,200
+register file                    5,000
+reciprocal unit                  4,900
+microprogram machine and ROM     2,700
+sequencer                        1,700
+bin input stage                  1,300
+output stage                     600
+SRAM wrappers, AHB and crossing  about 5,000
+total                            69,775
+================================ ===============
+
+One lane missed the latency margin (35,073 cycles against 28,800) and three lanes moved further from the
+estimate, so ``LANES`` is 2. The layout adds ties, port buffers, the clock tree and repair cells to these.
+
 .. include:: spec/algorithm.rst
 
 .. include:: spec/arithmetic.rst

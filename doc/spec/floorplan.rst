@@ -4,35 +4,35 @@ Floorplan
 The block is a 3:2 rectangle, wider than tall, with the fuse-bank keep-out in its southeast corner. The nine SRAMs
 stand in two stacks against the west and east edges, and the logic fills a band above each stack and the centre between
 the stacks. Bins enter on the west edge and leave on the east edge. The lanes stand in the bands, and the units that
-exchange most wires with each other and with the SRAM channels share the centre. The floorplan step (``flow/floorplan.tcl``)
-derives every size below from the synthesized netlist, so the figures in this chapter are those of the plan's
-estimate (0.60 mm2 of cells, 31,000 cells). The step writes the figures of the real netlist to
-``build/floorplan/floorplan.rpt``.
+exchange most wires with each other and with the SRAM channels share the centre. The outline was sized once
+from the first full netlist (69,775 cells) and is frozen. The floorplan step (``flow/floorplan.tcl``) takes it as
+fixed figures and writes the utilization of the netlist at hand to ``build/floorplan/floorplan.rpt``, so a later
+change of the RTL moves the utilization, not the outline.
 
 Outline
 -------
 
 Utilization is the area of the synthesized cells, with every flop counted as its scan twin, plus the area of the
-nine SRAMs, over the core area less the keep-out. It must be 52% when the floorplan is made. Die and core are the
+nine SRAMs, over the core area less the keep-out. It was 52% when the outline was sized. Die and core are the
 same rectangle, and the keep-out takes a fifth of the width by a quarter of the height, so the keep-out is 5% of the
-core. The core area A follows from
+core. The core area A followed from
 
     A_cells + A_SRAM = 0.52 x 0.95 x A
 
-with W = 1.5 H and A = W H. The width is rounded up to whole sites (0.48 um) and the height up to whole rows
-(3.78 um).
+with W = 1.5 H and A = W H, the width rounded up to whole sites (0.48 um) and the height up to whole rows
+(3.78 um). The figures below are those of the 69,775-cell netlist, which the outline is frozen to.
 
 ================================ ==================
-quantity                         estimate
+quantity                         frozen outline
 ================================ ==================
-cell area with scan flops        0.600 mm2
+cell area with scan flops        1.026 mm2
 SRAM area (9 x 784.48 x 118.78)  0.839 mm2
-core area A                      2.912 mm2
-die width W                      2,090.40 um
-die height H                     1,394.82 um (369 rows)
-keep-out (x from 1,671.84)       418.56 x 351.54 um
-utilization, this definition     51.96%
-utilization over the whole core  49.34%
+die width W                      2,379.84 um
+die height H                     1,587.60 um (420 rows)
+die area                         3,778,234 um2
+keep-out (x from 1,903.68)       476.16 x 396.90 um
+utilization, this definition     51.95%
+utilization over the whole core  49.36%
 ================================ ==================
 
 Sign-off reports placement utilization (``utilisation_pct``) over the whole core, keep-out included, and counts the
@@ -42,7 +42,7 @@ placement it is higher again by the buffers and resized cells of repair. The flo
 Keep-out
 --------
 
-The keep-out is the box from (W - 418.56, 0) to (W, 351.54) um in the estimate, a fifth of the width and a quarter
+The keep-out is the box from (1,903.68, 0) to (2,379.84, 396.90) um, a fifth of the width and a quarter
 of the height rounded up to whole sites and rows. It carries a hard placement blockage and a routing blockage on
 every metal and cut layer from Metal1 to TopMetal2. The rows are cut at its edge, so no rail runs into it, and the
 TopMetal1 straps above it stop at its north edge. No pin is placed on its edges.
@@ -53,13 +53,14 @@ SRAM placement
 Every SRAM is 784.48 um wide and 118.78 um tall, blocks Metal1 to Metal4 and has all its signal pins on its south
 edge when placed R0. Metal5 runs east to west, so a signal can cross an SRAM only in that direction. The SRAMs
 therefore stand in two stacks against the side edges, and no SRAM separates two units that exchange data north to
-south. In each stack the SRAMs are placed in face-to-face pairs whose pins face one horizontal channel, 160 um tall,
-that holds the wrappers' capture and write registers and opens toward the centre. The pairs meet back to
-back. Each position is rounded up to a whole row.
+south. In each stack the SRAMs are placed in face-to-face pairs whose pins face one horizontal channel, at least 160 um
+tall, that holds the wrappers' capture and write registers and opens toward the centre. The pairs meet back to
+back. Each SRAM is placed so that its pin edge lies on a line of the global routing grid (a multiple of 7.2 um),
+because a pin edge inside a gcell left that gcell a few tracks, which the wires from the pins overflowed.
 
 The west stack starts at the south edge with the state bank, below the P bank, so that the P bank, which the
 inverse, the eigenvector and the weights all read, is nearest the lanes. Its fifth SRAM faces north into a strip,
-80 um tall, that holds its registers below the west band. Every read, write and address bit of both SRAMs of a pair
+120 um tall, that holds its registers below the west band (80 um ran one track short at its mouth). Every read, write and address bit of both SRAMs of a pair
 leaves its channel through the mouth, about 270 nets, and Metal3 and Metal5 give about 1.7 usable horizontal tracks
 a micron there. A channel of 80 um overflowed at every mouth, and 140 um still at the mouth of the P bank.
 The east stack stands on the keep-out and is the
@@ -68,19 +69,20 @@ mirror image of the west stack, so that the bit order of every channel runs the 
 ============ ===== ============ ============= ==============================
 instance     stack y (um)       orientation   pins face
 ============ ===== ============ ============= ==============================
-u_sram_s0    west  0.00         MX            north, channel 0
-u_sram_s1    west  279.72       R0            south, channel 0
-u_sram_p0    west  400.68       MX            north, channel 1
-u_sram_p1    west  680.40       R0            south, channel 1
-u_sram_p2    west  801.36       MX            north, strip below the band
-u_sram_ry0   east  keep-out top R180           north, channel 0
-u_sram_ry1   east  + 279.72     MY            south, channel 0
-u_sram_rn0   east  + 400.68     R180          north, channel 1
-u_sram_rn1   east  + 680.40     MY            south, channel 1
+u_sram_s0    west  3.62         MX            north, channel 0
+u_sram_s1    west  288.00       R0            south, channel 0
+u_sram_p0    west  414.02       MX            north, channel 1
+u_sram_p1    west  698.40       R0            south, channel 1
+u_sram_p2    west  824.42       MX            north, strip below the band
+u_sram_ry0   east  399.62       R180          north, channel 0
+u_sram_ry1   east  684.00       MY            south, channel 0
+u_sram_rn0   east  810.02       R180          north, channel 1
+u_sram_rn1   east  1,094.40     MY            south, channel 1
 ============ ===== ============ ============= ==============================
 
-The west stack lies at x = 0 and the east stack at x = W - 784.48. The macros are placed FIRM, and the rows are cut
-2 um around them.
+The west stack lies at x = 0 and the east stack at x = 1,595.36 um. The macros are placed FIRM, and the rows are cut
+4 um around them, because the SRAMs' n-wells reach close to their edges and a row 2 um away broke the kit's rule
+of 1.8 um of p-well between n-wells of different nets.
 
 Regions
 -------
@@ -106,21 +108,28 @@ The figures below are those of the synthesized netlist of 69,775 cells, from ``b
 region         content                                               area      starting
                                                                      (mm2)     density
 ============== ===================================================== ========= ===========
-west band      bin input stage at the in_* pins, lane 0              0.460     39.1%
-east band      lane 1, output stage at the out_* pins                0.384     43.2%
-centre         fetch, write-back, register file, sequencer,          1.331     43.2%
+west band      bin input stage at the in_* pins, lane 0              0.409     44.0%
+east band      lane 1, output stage at the out_* pins                0.382     43.5%
+centre         fetch, write-back, register file, sequencer,          1.322     43.5%
                microcode, reciprocal unit, AHB registers and
-               configuration crossing, lane 2 if LANES is 3
-channels       each SRAM wrapper's capture and write registers,      0.126     18.7%
-               in the channel or strip in front of its pins          each
+               configuration crossing
+channels       each SRAM wrapper's capture and write registers,      0.130     18.1%
+               in the channel in front of its pins                   each
+P2 strip       the same for u_sram_p2                                0.094     12.4%
 ============== ===================================================== ========= ===========
 
 Every cell that stands outside its region before a legalization joins the region it stands in, or the nearest
-one when it stands on a macro. Repair moves and rebuilds logic across region edges, and the legalizer would
+one when it stands on a macro. A cell of a unit with a region of its own goes back to that region instead, because
+repair once moved cells of the input stage into the P2 strip, from where their wires overflowed the strip's mouth. Repair moves and rebuilds logic across region edges, and the legalizer would
 otherwise pull such a cell back into its own region however far. A new cell further than 200 um from every pin it
 joins first moves to the middle of those pins, except on clock nets.
 
-Placement swells cells where the global routes would fill more than 90% of their tracks.
+Placement swells cells where the global routes would fill more than 90% of their tracks. In front of every
+channel mouth, over 60 um and 20 um beyond the channel at each side, cells are held to a fifth of the rows,
+because every bus of the SRAM pair leaves through the mouth. Each cell of the fetch unit keeps one free site on
+its right, because its word selects overflowed the centre by a track in every placement without it. Each read
+capture register of an SRAM, with the select in front of it, is moved right to its ``A_DOUT`` pin after global
+placement, so that the read path has no long wire.
 
 Pins
 ----
@@ -132,7 +141,8 @@ in_valid, in_ready, in_data    west    Metal3       from 30 um above the west st
                                                     below the north edge
 out_valid, out_ready, out_data east    Metal3       from 30 um above the east stack's top to 30 um
                                                     below the north edge
-clk                            north   Metal4       x = W / 2, the head of the clock trunk
+clk                            north   Metal4       x = 1,178.88 um, midway between the two
+                                                    TopMetal1 straps nearest W / 2
 all other ports                north   Metal4       above the centre and 200 um to each side
 ============================== ======= ============ ================================================
 
@@ -186,7 +196,52 @@ chain        flops                             clock
 Clock trunk
 -----------
 
-The core clock enters at the middle of the north edge and its trunk runs south down the centre on Metal4,
-then turns west and east into the SRAM channels on Metal5, where the capture registers and the SRAM clock pins
-are. The lanes and the register file are reached from the top of the trunk in the bands. hclk enters on the
-north edge above the AHB registers, whose domain lies in the centre band.
+The core clock enters at the middle of the north edge, between two TopMetal1 straps, and its trunk is drawn by
+the clock tree stage (``flow/cts.tcl``) rather than by the tree builder:
+
+* A spine of sg13g2_buf_16 runs south down the centre from the pin, with a node every 300 um down to the lowest
+  tap. Its nets take double width and spacing on Metal4.
+* The sinks are grouped. Each SRAM channel is one group, and the free registers of each band and of the centre
+  are grouped by 400 um tiles. The gated registers of each region are split among copies of the clock gate in the
+  same tiles, and registers of tiles with fewer than 16 join the nearest tile that has a copy. Each group has a
+  buf_16 tap at its middle, and each gate copy is a tap of its own.
+* A rib runs from the nearest spine node with room under the fanout limit of 8 to each tap, first along the
+  spine to the tap's height and then across, with a buf_16 every 400 um.
+* The tree builder builds only the trees below the taps and the gate copies, and the hclk tree.
+* Each tap gets a chain of sg13g2_buf_8 (about 0.1 ns each) in front of it, so that its registers' mean arrival
+  comes up to that of the latest tap.
+* Every trunk net, that is every clock net between the pin and the leaf buffers, is held to Metal4 and Metal5.
+
+hclk enters on the north edge above the AHB registers, whose domain lies in the centre.
+
+Insertion delay and skew
+------------------------
+
+Insertion delay is the latest clock arrival at any sink of ``clk``, SRAM clock pins included, at the slow corner.
+Skew is the spread of the arrivals at the registers alone, as sign-off measures it. The limits are 2.7 ns and
+0.6 ns. The trunk is budgeted as follows:
+
+====================================== ========== ===================================================
+part                                   budget     measured in the run of the sign-off
+====================================== ========== ===================================================
+trunk, pin to the end of the last rib  1.6 ns     1.46 ns
+clock gate copy                        0.25 ns    0.2 to 0.25 ns
+leaf tree below a tap or gate copy     0.6 ns     0.4 to 0.6 ns
+insertion delay                        2.45 ns    2.3 to 2.45 ns, 0.25 ns under the limit
+====================================== ========== ===================================================
+
+Every layout stage from the clock tree on writes the clock's insertion, skew, trunk arrival and SRAM offsets to
+``clock.rpt`` in its folder, and the route stage stops before detailed routing when one of them breaks its limit.
+
+SRAM clock lead
+---------------
+
+Each SRAM clock pin leads the mean arrival of the registers that capture its read data by a designed offset of
+0.6 ns, held within 0.1 ns. The offset is sized from hold at the SRAM inputs. The data, mask and address inputs
+need up to 0.99 ns of hold at the slow corner and 0.34 ns at the fast corner, and the clock uncertainty adds
+0.05 ns. The shortest path from a write register to its pin (clock to Q and a short wire) is about 0.45 ns at the
+slow corner. A balanced tree therefore missed hold by about 0.6 ns at the slow corner (0.70 ns in run 03), and
+the lead makes it up without delay cells, which the full rows beside the pins have no room for. The lead takes
+the same 0.6 ns from the setup of the inputs, which have over 5 ns to spare, and gives it to the read path,
+which meets timing with about 1.0 ns to spare without it. The stage reports and the clock report hold every SRAM
+clock pin to its offset.

@@ -68,5 +68,12 @@ IR drop
 -------
 
 The specification allows a static drop of 3% of the supply on each rail. Sign-off computes it with the workload's
-power, fed at the TopMetal1 pins. Every rail meets a stack of its net at least every 50.16 um, so no point of a rail
-is more than 25.08 um of Metal1 away from a stack.
+power. Every rail meets a stack of its net at least every 50.16 um, so no point of a rail is more than 25.08 um of
+Metal1 away from a stack.
+
+The chip feeds the block from horizontal TopMetal2 straps at y = 150 + 300 k um (k = 0 to 4) over the block, one
+TopVia2 array where each crosses a TopMetal1 strap. These crossings are the feed points of the IR-drop check:
+226 on VDD and 230 on VSS, none over the keep-out, where the TopMetal1 straps end. ``scripts/feed_points.py``
+writes them from the grid's settings into ``signoff/mvdr.power.toml``, which the sign-off configuration
+includes. The chip's own drop up to these points comes on top of the block's and is the chip's share of the
+budget.
