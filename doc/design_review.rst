@@ -23,7 +23,7 @@ First review
      - Updated Ry, Rn and P had no store between their update and their final store step, and write-back could not pack a word before the block exponent of all 16 values was known.
      - serious
      - The SRAMs are the only matrix store. Each updated matrix is written back once its exponent is known and read again for each later use. Write-back holds a 16-value block buffer.
-     - Bench run absent (every bin speech-absent, bench_frame_latency_cycles 25,150). The microcode generator refuses a schedule that reads a register before it is written. A word-level assertion on SRAM reads is not in place, because the bench sees only the ports: partly open.
+     - Bench run absent (every bin speech-absent, bench_frame_latency_cycles 25,150). The SRAM access checker (tb/mvdr_tb_memory.sv, bound into every mvdr_sram in the second build of the testbench) holds every read to the word last written and each bin's reads and writes of Ry, Rn and P to the step table, in all twelve runs. The sign-off command runs that build in its coverage check, which CI runs after the bench. The microcode generator refuses a schedule that reads a register before it is written.
    * - O2, L1
      - With the far link down (microphones 2 and 3 at zero) and b = 8, P grew without bound in the unexcited directions and the local block of P rounded to zero after about 4,250 frames.
      - serious
@@ -63,12 +63,12 @@ First review
      - A row is nine Metal5 tracks tall, so a followpin via stack to TopMetal1 put its Metal5 pad on or near a reserved track in three rows of four.
      - serious
      - Via1 to Via3 stand on the rail, and a Metal4 landing extends to the nearest gap between reserved tracks, where Via4 and TopVia1 are placed.
-     - Floorplan step of every placement (CI): 0 grid shapes on reserved tracks and check_power_grid clean on VDD and VSS before placement. Not yet checked on a routed grid.
+     - Floorplan step of every placement (CI): 0 grid shapes on reserved tracks and check_power_grid clean on VDD and VSS before placement. Routed grid: the rule report on the final DEF counts 0 block shapes on reserved tracks, and sign-off's grid and drc checks of the first whole run (runs/10_first_signoff.rst).
    * - B2
      - The centre column held 27,700 of 31,000 cells, 63% at the start and about 77% after tree, repair and padding.
      - serious
      - Lanes and the register file move to the northern band, and every region starts below 50%.
-     - Floorplan report (CI): every region starts between 18.6% and 43.2%. Global routing overflowed in the centre column (runs/04_full_global_route.rst); one centre region and 160 um channels brought it to about 100 gcells (runs/06_centre_region.rst), not yet zero: open.
+     - Floorplan report (CI): every region starts between 12.4% and 44.0%. Global routing overflowed in the centre column (runs/04_full_global_route.rst); one centre region and 160 um channels brought it to about 100 gcells (runs/06_centre_region.rst). At the calibrated capacity, mouth thinning, SRAM pin edges on the routing grid and fetch padding brought it to 0 or 1 gcell by one track, depending on the placement (runs/08_route_calibration.rst). The one gcell at the P2 strip's mouth is open; two fixes in placement did not clear it (runs/11_route_gate.rst).
    * - B3
      - Sign-off's utilisation_pct counts the whole core, so 52% by the plan's definition reads lower there.
      - minor
@@ -83,7 +83,48 @@ First review
      - The padding list left out dfrbp_1, dfrbp_2, dlhr_1 and dllr_1, which have five signal pins.
      - minor
      - Padding is applied to every master with five or more signal pins, found by query.
-     - Rule report on the placed DEF (CI): 0 qualifying cells without padding among 19 padded masters found by query; seen to fail with one padding removed.
+     - Rule report on the placed DEF (CI) and on the routed DEF (make signoff): 0 qualifying cells without padding among 19 padded masters found by query; seen to fail with one padding removed.
+
+Review of the as-built changes
+==============================
+
+A second review, of the changes made since the first (one centre region, the SRAM clock lead, the clock trunk,
+the frozen outline and the hand-off abstract), found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Skew was said to count the SRAM clock lead, but the clock report measured skew over the registers only. Over every sink, run 03 gave 0.42 ns before routing and about 0.68 ns after repair. A balanced tree had missed hold at the SRAM inputs by 0.70 ns.
+     - serious
+     - Skew is defined over the registers, as sign-off's figure is. Each SRAM clock pin leads the mean arrival of its capture registers by a designed offset of 0.6 ns within 0.1 ns, sized from SRAM input hold at the slow corner (specification, SRAM clock lead). Insertion delay counts the SRAM pins.
+     - Every stage's clock report and make check-clock on the routed design fail on an SRAM offset outside its tolerance; seen to fail on the routed database of run r08 (leads of 0.26 to 0.39 ns, insertion 3.116 ns). The whole sign-off run's clocks check (runs/10_first_signoff.rst).
+   * - C2
+     - The designed trunk was not built. The tree builder ran over the whole clk net, padded its branches to 2.4 to 3.1 ns, and 17 levels served 6,733 registers.
+     - serious
+     - A spine of buffers placed by script down the centre on Metal4, ribs to every tap and clock gate copy, delay chains to the latest tap, and the tree builder only below the taps. The budget of trunk, gate and leaves is in the specification.
+     - runs/07_clock_trunk.rst: insertion 2.3 to 2.45 ns and skew 0.15 to 0.48 ns after extraction, reported at every stage from the tree on.
+   * - C3
+     - The floorplan step derived the die from every netlist, and the die of full-1 was already outside a goal narrower than one row.
+     - serious
+     - The outline is fixed at 2,379.84 x 1,587.60 um and read as fixed figures. LANES = 2 is the implemented value.
+     - Floorplan report and the targets check (die equal to the frozen figures); sign-off's die_area_um2 goal.
+   * - C4
+     - The abstract bloated every occupied layer over the whole die and wrote full-width Metal5 strips, so the keep-out was closed on every layer.
+     - serious
+     - Obstructions over the die less the keep-out on every layer, Metal5 strips clipped the same way and leaving the reserved tracks open, an L-shaped overlap outline.
+     - scripts/check_abstract.py (make check-views), seen to fail on the old abstract with 11 failures (hand-off views section of the verification document).
+   * - C5
+     - With balanced SRAM clocks the read path of u_sram_p1 missed setup by 1.45 ns, where a capture register at the pin leaves about +1.2 ns.
+     - serious
+     - Capture registers and their selects are moved to the A_DOUT pins after global placement, and every channel has its own clock tap. The lead is sized from input hold alone.
+     - runs/09_sram_read_path.rst: all nine read paths between +1.32 and +1.43 ns with a lead of 0.3 ns, so about +1.0 ns without it.
 
 Second set of cases
 ===================

@@ -5,7 +5,9 @@ The block is verified by one self-checking testbench, ``mvdr_tb``, which drives 
 written from the specification and the interface specification, and its expected data come from the bit-exact
 reference model. Every output bin is compared with the model's expected word, in order, and every register read
 with the value that the interface specification gives. A run prints ``BENCH PASS`` as its last line, or stops at
-the first fault with a line that starts with ``BENCH FAIL`` and names the case, the bin and both words.
+the first fault with a line that starts with ``BENCH FAIL`` and names the case, the bin and both words. A second
+build of the same testbench adds a checker of the SRAM accesses, bound into the SRAM wrapper (SRAM access checker
+below).
 
 Testbench
 ---------
@@ -25,6 +27,9 @@ Testbench
    * - ``tb/mvdr_tb_ahb.sv``
      - ``mvdr_tb_ahb``
      - AHB-Lite master and the checks of ``hreadyout``, ``hresp`` and ``hrdata``
+   * - ``tb/mvdr_tb_memory.sv``
+     - ``mvdr_tb_memory``, ``mvdr_tb_memory_pkg``
+     - SRAM access checker, bound into every ``mvdr_sram`` in the second build only
 
 ``clk`` runs at the period given by ``+period_ns`` (7.398 ns by default). ``hclk`` runs at 20 ns and starts
 3.1 + 1.3 (seed mod 7) ns after time zero, so the two clocks drift through every phase relation and each seed
@@ -144,6 +149,73 @@ is offered. BINS at time t must therefore not count a bin taken later than t + T
 must count every bin taken before t - 2 T\ :sub:`c` - 18 T\ :sub:`h`. A holding register that follows the
 counters between transfers breaks the first bound.
 
+SRAM access checker
+-------------------
+
+The SRAMs are the only store of Ry, Rn and P between the steps of a bin, so finding O1 is checked where they are
+accessed. ``tb/mvdr_tb_memory.sv`` binds ``mvdr_tb_memory`` into every instance of ``mvdr_sram``, where it watches
+``enable``, ``write``, ``address``, ``write_data`` and ``read_data``. Each copy keeps a shadow of its SRAM, and
+the package ``mvdr_tb_memory_pkg`` joins the nine copies into one view of the four banks in every ``clk`` cycle.
+A fault prints a line that starts with ``BENCH FAIL sram`` and ends the run.
+
+The sign-off command does not accept a bind in the testbench itself. With the checker in the first build, its design
+check fails with ``1 places where the bench reaches inside the design`` and names the bind. The checker therefore
+runs in a second build of the same testbench, which ``signoff/mvdr.toml`` lists as an extra bench with the same
+twelve runs. The bench check runs only the first build, while the coverage and mutants checks run both, so CI runs
+the checker in its coverage step. The mutants check simulates a flattened netlist that has no ``mvdr_sram``
+instance, so there the second build only repeats the first.
+
+These checks apply in every run of the second build:
+
+- Every read returns the word last written to its address. The word is compared in the capture register at the
+  third ``clk`` edge after the read is presented at the wrapper.
+- The capture register holds at every other edge, and no address is read before it has been written.
+- After each core reset the initialization sweep writes every address once, with the initial words of the
+  memories chapter, before the first bin starts. A re-initialization writes the same words to both addresses of
+  its bin.
+- A bin starts with the read of its state word 0 and reads word 1 in the next cycle. Until the next bin starts it
+  accesses only its own two addresses, and it stores word 0 and then word 1, once each.
+- A matrix update writes word 0 and then word 1, once a bin, each after it has been read, with no read of the
+  bank in between. Ry is updated in every bin, and Rn and P together or not at all. A re-initialization follows
+  all three updates.
+- The reads of each matrix before and after its update keep to the step table of the algorithm chapter, as
+  below. A bin makes 7 matrix reads when speech is absent and 5 when it is present, the counts that the
+  microarchitecture chapter gives for every lane count.
+
+A bin counts as speech-absent when it updates Rn. Two steps may share one read, so most counts are ranges, and each
+holds for word 0 and word 1 alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Matrix
+     - Reads before the update
+     - Reads after the update
+   * - Ry
+     - 1 (step 1)
+     - 1 (step 18)
+   * - Rn, speech-absent bin
+     - 1 (step 15)
+     - 0
+   * - Rn, speech-present bin
+     - 1 (step 21), no update
+     -
+   * - P, speech-absent bin
+     - 1 to 3 (steps 3, 4 and 16)
+     - 1 to 2 (steps 19 and 28)
+   * - P, speech-present bin
+     - 1 to 2 (steps 19 and 28), no update
+     -
+
+A read beyond the upper bound fails at once, and the rest is judged when the next bin starts and at the end of the
+run. A core reset abandons the running bin. The wrapper has no reset, so the checks begin four ``clk`` edges after
+``rst_n`` is first seen low, when no word of the random start is left in its pipeline. A run fails when a wrapper
+has no checker, when it ends while a bin is running, or when no bin ran to its end.
+
+Because steps may share a read, a read of step 19 or 28 that has moved ahead of the P update is not told apart from
+separate reads for steps 3 and 4 as long as the counts stay in range. Such a fault is left to the output
+comparison.
+
 Figures
 -------
 
@@ -155,12 +227,12 @@ cycle in which its last output bin is taken. The workload run's figures are the 
 Limits
 ------
 
-The testbench sees only the ports. Finding O1 (every matrix word read in a bin was written earlier in that bin)
-and the unchanged h of finding O3 are checked through the outputs only, so a fault that leaves every output word
-unchanged is not seen. The model scenarios of O2, O3, O4 and L3 run for tens of thousands of bins in the model
-itself, and the testbench runs the shorter cases above bit-exact. The resets are swept over cycles, not over the
-phase inside a cycle, and a mixture of old and new configuration bits (case 5 of the second set) cannot arise in
-a zero-delay simulation, so that case rests on the structure of the crossing.
+The testbench sees only the ports. The unchanged h of finding O3 is checked through the outputs only, so a fault
+that leaves every output word unchanged is not seen there. Finding O1 is checked at the SRAM wrapper as well, but
+only in the second build, which the bench check does not run. The model scenarios of O2, O3, O4 and L3 run for tens
+of thousands of bins in the model itself, and the testbench runs the shorter cases above bit-exact. The resets are
+swept over cycles, not over the phase inside a cycle, and a mixture of old and new configuration bits (case 5 of the
+second set) cannot arise in a zero-delay simulation, so that case rests on the structure of the crossing.
 
 Results
 -------
@@ -242,6 +314,30 @@ All twelve runs take about 8 s together, and the sign-off bench check with its b
 results of the runs that did not change with the cases cuemix and indefinite and the BINS check are those of the
 earlier bench and were not repeated.
 
+The second build passed all twelve runs in the two-state simulator and again in the four-state simulator, where
+the random start of resets_min is an unknown one. Its checker followed 5,551 bins and compared 211,616 words
+read from the nine SRAMs (17,540 in workload and 10,240 in absent). The twelve runs take about 15 s together in
+the two-state simulator, and the build about a minute.
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+In the whole sign-off run of the routed layout (runs/signoff_excerpts.rst) the gate-level check ran all twelve
+runs of the first build on the synthesized netlist and on the final netlist, each from three random starts and
+from all ones, with cells from Liberty and no delays. All 24 items passed. The SRAM access checker does not run
+there, because the netlists have no ``mvdr_sram`` instance to bind it to.
+
+Coverage
+~~~~~~~~
+
+``signoff run signoff/mvdr.toml -j 4 --only coverage`` builds both benches with line and branch coverage and runs
+all their runs. CI runs it after the function step, where it took 51 s. The runs reach 98.6% of the lines (1,007
+of 1,021) and 97.4% of the branches (445 of 457), against a bar of 90%, and the first build alone gives the same
+figures. Of the points not reached, line 435 of ``mvdr_microcode.sv`` (a checked reciprocal that meets a value
+that is not positive) and line 182 of ``mvdr_writeback.sv`` (a block above its exponent range) show that no case
+re-initializes a bin through d, the loading denominator or the exponent of P. Every re-initialization of cases
+reinit and indefinite comes from a diagonal of P that is not positive.
+
 Mutants
 ~~~~~~~
 
@@ -264,8 +360,10 @@ same draw was judged before and after the new cases and checks.
      - 15 of 20
      - 18 of 20
 
-Every survivor of the first run is listed below with the test that now catches it, or with the reason why no
-test at the ports can. Mutants 9, 17, 90 and 99 still survive and stay within the bars.
+Every survivor of the first run is listed below with the test that now catches it, or with the reason why no test
+can. Mutants 10, 17, 90 and 99 still survive and stay within the bars (28 of 30 and 18 of 20 with the second build,
+in 255 s and 307 s on two runs). The wrapper mutant was number 9 in the earlier draw. The second build catches no
+further mutant, because the mutants check simulates a flattened netlist in which its checker is not bound.
 
 .. list-table::
    :header-rows: 1
@@ -293,23 +391,33 @@ test at the ports can. Mutants 9, 17, 90 and 99 still survive and stay within th
        than the handshake allows.
    * - 17
      - ``mvdr_writeback.sv`` line 399, load condition of ``word_overflow`` inverted
-     - not reachable. ``round_overflow`` is loaded with the last group of a block and holds until the block
-       is rounded, so the register is loaded one cycle early with the same value.
+     - not reachable by any test. ``round_overflow`` is loaded with the last group of a block and holds until
+       the block is rounded, so in the cycles of ``word_valid`` the register holds the same value as without
+       the mutant. It differs only while ``word_valid`` is low, and its one reader (``mvdr_microcode.sv`` line
+       437) takes it only together with ``word_valid``.
    * - 90
      - ``mvdr_writeback.sv`` line 376, ``step == last_step`` stuck at 1
-     - not reachable. A block that is not rounded stochastically has ``last_step`` 0 and is rounded in one
-       cycle, and a stochastic block masks ``block_valid``.
+     - not reachable by any test. ``last_step`` is 3 only for blocks of mode RYRN or P, and
+       ``round_stochastic`` is loaded from the same mode in the same cycle and masks exactly those blocks in
+       ``block_valid``, the only user of ``finishing``. Every other block has ``last_step`` 0, so
+       ``block_valid`` is the same in every cycle.
    * - 99
      - ``mvdr_microcode.sv`` line 424, ``recip_check`` stuck at 1
-     - not reachable. A failed check only matters in a speech-absent bin, at CHECK or before the state word
-       is written. The only unchecked reciprocal there is 1/lambda, which is positive, and the reciprocal
-       of the weights ends after the state word is stored. Case indefinite feeds that reciprocal a negative
-       value and the mutant still passes.
-   * - 9
-     - ``mvdr_sram.sv`` line 54, ``read_issued`` stuck at 1 in ``u_sram_p2``, so the capture register also
-       loads on writes
-     - not reachable. The microcode never reads a capture register after a write to the same macro within an
-       op, so the extra loads are overwritten before use.
+     - not reached. The flag only matters in a speech-absent bin, and the one unchecked reciprocal there that
+       can meet a value that is not positive is that of the weights (h^H P h). It ends in cycle 154 of the bin
+       at two lanes, before STORE in cycle 184, so the mutant keeps k from advancing. The cases reach such a
+       bin only with the loading far below the input level, where the loading index hardly changes Rn and P.
+       In case indefinite (bin 15) the next speech-absent bin is re-initialized, which sets k to 0. The model,
+       run on 1,200 seeded variants of that case (60 bins each, b of 1 or 2, LOAD_SHIFT of 0 or 1, 30% or 50%
+       of the bins speech-present), gave 189 such bins and not one output that the mutant changes.
+   * - 10
+     - ``mvdr_sram.sv`` line 54, ``read_issued`` stuck at 1 in ``u_sram_p2``, so the capture register loads
+       in every cycle
+     - not reachable by any test. The PDK's SRAM model changes ``A_DOUT`` only on a read, because the
+       wrapper holds ``A_REN`` low on writes, so a capture register that loads in every cycle holds the same
+       word as one that loads after reads only, from the first read after power-up on. The capture rule of
+       the SRAM access checker would fail on a load that changes the register without a read, but the
+       mutant makes none.
 
 Scan shift
 ~~~~~~~~~~
@@ -343,8 +451,9 @@ other clock must hold their outputs. The testbench is ``tb/scan_shift_tb.sv``.
 
 The run takes about 2 s. ``scripts/scan_shift.sh --cut 3:500`` ties the scan input of the 500th flop of
 chain 3 low in a copy of the netlist, and the run then fails on chain 3 alone (147 of 256 bits wrong with both
-clocks). ``--cut 7:1`` fails chain 7 in the same way. The placed netlist was built with ``make place`` from
-the committed sources. The routed netlist has not been simulated.
+clocks). ``--cut 7:1`` fails chain 7 in the same way. Once a final layout exists, ``make check-scan`` runs on
+its netlist (``build/final/mvdr.v``) instead, with the chain lengths of the placement, and the final netlist of the
+recorded layout passed all eight chains.
 
 Project checks seen to fail
 ---------------------------
@@ -388,6 +497,20 @@ the repository or of a placed DEF, never in the committed files.
    * - clock report
      - a tree with 0.709 ns of skew, and a placed database with no tree
      - exit 1
+   * - clock report and the stage clock figures
+     - the routed database of run r08, whose SRAM clocks lead by 0.26 to 0.39 ns against the designed 0.6 ns
+     - exit 1, one miss for each SRAM, and insertion 3.116 ns over 2.7 ns
+   * - rule report, trunk off Metal4 and Metal5
+     - a routed design whose trunk nets were not held to Metal4 and Metal5, and a clock pin under a TopMetal1
+       strap
+     - 1,287 trunk wires off the layers, then 2 wires of the clock pin's net (15.4 um on Metal2, 9.7 um on
+       Metal3), exit 1
+   * - route gate
+     - global routing at the calibrated capacity with one gcell over by a track
+     - the route stage stops before detailed routing, naming the congestion report
+   * - feed points
+     - a settings file without the top strap pitch
+     - exit 1, naming the missing value
    * - GDS merge
      - the SRAM layout left out, and a DEF without its via definitions
      - exit 1
@@ -400,5 +523,115 @@ the repository or of a placed DEF, never in the committed files.
    * - model tests
      - a wrong LFSR mask, one digit changed in a committed case file
      - pytest fails
+   * - SRAM access checker
+     - an extra read of Rn in cycle 85 of the speech-absent program at two lanes, between the update's own
+       read in cycle 75 and its write
+     - the bench check passes with every output bin matching, and the coverage check fails on the second
+       build with ``BENCH FAIL sram: bin 0 reads word 0 of Rn 2 times before its update, at most 1``
+   * - SRAM access checker
+     - the read of Ry for step 18 moved from cycle 125 to cycle 30 of that program, before the Ry update is
+       written
+     - all twelve runs fail, for example ``bin 0 reads word 0 of Ry 2 times before its update, at most 1``
+       in workload (the output comparison of the first build fails later, at output bin 128)
+   * - SRAM access checker
+     - the write mask of the wrapper with bit 0 held low
+     - all twelve runs fail, for example ``u_sram_p1 returns 6b06c800795e936c for address 0, last written
+       6b06c800795e936d`` in workload
 
 The unconnected-supply count of the placement step was not seen to fail on a planted fault.
+
+Hand-off views
+--------------
+
+``make check-views`` runs two checks on the views that ``make views`` builds, and ``make check`` includes it.
+
+The abstract check (``scripts/check_abstract.py``) reads the LEF abstract back and fails on any line that it
+cannot parse. It takes the keep-out from the flow's settings and the core site (a fifth of the width by a quarter
+of the height in the southeast corner, rounded up to whole sites and rows), not from the database, and requires:
+
+- an OVERLAP outline equal to the die less the keep-out,
+- no obstruction and no pin shape in the keep-out on any layer, and no shape on TopMetal2,
+- every reserved Metal5 track free, which means that a wire of the reserved width (0.21 um) on the track keeps
+  from every Metal5 obstruction the spacing that the technology LEF gives for the wider of the two and their run
+  length, with a declared design-rule width taken as the obstruction's width,
+- the rest of the block obstructed on Metal1 to Metal5 and TopMetal1,
+- every port of the final netlist as a pin with a shape and the netlist's direction, and no other signal pin,
+- one power and one ground pin, with shapes on TopMetal1 only.
+
+The model check (``scripts/port_timing.tcl`` and ``scripts/model_check.py``) times the routed block flat with its
+slow SPEF, and the slow model instanced once in a wrapper, both in the router's timer and with the same
+constraints: both clocks at 10 ns, asynchronous and propagated, every input and output at zero delay from both
+clocks, 50 fF on every output, no derate and no uncertainty, ``scan_en`` and ``test_mode`` at 0 and no hold check
+from ``rst_n``, as in the functional constraints. It compares the setup and hold requirement of every input and
+the latest and earliest clock-to-output of every output. A model figure that is more than 10 ps optimistic fails,
+and so does an output figure that is more than 10 ps pessimistic. An input check may be up to 0.222 ns
+pessimistic, 3% of the core period, because the model writer characterizes an input with large slews on the other
+inputs. A figure on one side only, a missing port or an unparsed line fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Check
+     - Database
+     - Result
+   * - abstract
+     - each of two final databases
+     - pass: 945 reserved tracks free, 353 signal pins for 353 netlist ports, VDD on 47 and VSS on 48 straps
+   * - model
+     - a final database in which every output port has a driver of its own
+     - pass, 611 figures: setup up to 169.8 ps pessimistic (``hwdata[14]``), hold up to 25.5 ps
+       (``out_ready``), latest clock-to-output within +3.1 ps and earliest within -3.6 ps
+   * - model
+     - the next final database, in which the inverter that drives ``hrdata[30]`` also drives the read-data
+       gates of ``hrdata[24]``, ``[26]`` and ``[27]``
+     - fail, 6 figures: the latest clock-to-output of ``hrdata[24]`` 1,156 ps pessimistic and its earliest
+       52 ps optimistic, ``[26]`` and ``[27]`` alike. The model writer characterizes these outputs with a large
+       load on ``hrdata[30]``, and flat timing gives 3.70 ns for ``hrdata[24]`` with 0.3 pF there.
+
+Flat timing with every other input at a transition of 2.5 ns, the largest of the model's tables, gives the
+model's setup of ``hready`` and ``hwdata[14]`` within 0.3 ps. No cause was found for the smaller pessimism of
+``out_ready`` (81 ps setup, 25 ps hold) and ``in_valid`` (49 ps setup).
+
+Each check was also run on bad inputs made outside the repository. The first is the abstract that the earlier
+views stage of the repository wrote, and the others are edited copies of the built views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Check
+     - Bad input
+     - Result
+   * - abstract
+     - the abstract of the former views stage, which obstructs every layer over the whole die and writes the
+       full-width Metal5 strips into the VDD pin
+     - 11 failures: the OVERLAP outline, 188,987.904 um2 of the keep-out obstructed on each of Metal1 to
+       TopMetal1, 945 of 945 reserved tracks blocked, VDD with a shape in the keep-out, VDD and VSS with
+       shapes on Metal1 and Metal5
+   * - abstract
+     - one reserved track covered, the pin ``scan_out[3]`` removed and a TopMetal2 obstruction added
+     - 3 failures, one for each
+   * - abstract
+     - the design-rule width taken off the Metal5 strips
+     - 945 of 945 reserved tracks blocked (0.210 um from the wire, 0.240 um needed)
+   * - abstract
+     - one line replaced by an unknown word
+     - fails, naming the line
+   * - model
+     - the setup tables of ``haddr[2]`` lowered by 50 ps
+     - ``haddr[2]`` setup 47.7 ps optimistic, fails
+   * - model
+     - the fast model timed against the slow flat block
+     - 599 failures
+   * - model
+     - a slow model written with the functional constraints as they stand, OCV derates included
+     - 5 failures, setup of ``in_valid`` 330 ps and of ``out_ready`` 412 ps pessimistic. Its outputs equal
+       those of the model without derates.
+   * - model
+     - the model and SPEF of an earlier routed database, timed against the final database read with that SPEF
+     - ``scan_in[2]`` and ``scan_in[3]`` setup 194 and 203 ps optimistic, fails
+
+The typical and fast models are not compared with flat timing, the SDC files and the netlist with supply pins
+are not read back, and the pin-order file is written from the same database as the abstract without a check of
+its own.
