@@ -76,24 +76,28 @@ The straps east of x = 1,903.68 um start at the north edge of the keep-out. The 
 TopMetal2 through TopVia2 where its straps cross them. The cells' rails and the SRAM straps join the TopMetal1 straps
 inside the block, as the Power grid section of the specification describes.
 
-.. list-table:: Feed points and IR-drop share (to be filled from the Power grid section of the specification)
+.. list-table:: Feed points and IR-drop share
    :header-rows: 1
 
    * - Item
      - VDD
      - VSS
-   * - TopMetal2 straps of the chip over the block (y, width, pitch)
-     - to be filled
-     - to be filled
-   * - Feed points used by the IR-drop analysis (x, y)
-     - to be filled
-     - to be filled
-   * - Block's share of the static IR-drop budget
-     - to be filled
-     - to be filled
-   * - Chip's share of the static IR-drop budget
-     - to be filled
-     - to be filled
+   * - TopMetal2 straps of the chip over the block
+     - one strap of a horizontal VDD and VSS pair at y = 150 + 300 k um (k = 0 to 4)
+     - the other strap of each pair
+   * - Feed points of the IR-drop analysis
+     - 226, where each strap crosses a VDD TopMetal1 strap (x = 37.62 + 50.16 n um), none over the keep-out
+     - 230, at the VSS TopMetal1 straps (x = 12.54 + 50.16 n um), none over the keep-out
+   * - Block's share of the static IR-drop budget, and its measured drop
+     - 1% (12 mV), measured 0.243% (2.92 mV)
+     - 1% (12 mV), measured 0.205% (2.46 mV)
+   * - Chip's share, from its supply pads to the feed points
+     - 2% (24 mV)
+     - 2% (24 mV)
+
+The feed points are listed in ``signoff/mvdr.power.toml``, which ``scripts/feed_points.py`` writes from the
+grid's settings, and the analysis puts both nets' points on the centre line of each pair. The measured drop is that of the whole sign-off run (runs/signoff_excerpts.rst), with ideal
+supplies at the feed points and the activity of the workload run at the typical corner.
 
 The two shares add up to the limit of the specification, because the drop inside the block and the drop in the
 chip's grid add.
@@ -105,24 +109,31 @@ Clocks
 the block and are propagated in every view. The chip's clock tree balances the block's ``clk`` port against the
 block's insertion delay.
 
-.. list-table:: Clock insertion delay (to be filled from the final clock report)
+.. list-table:: Clock insertion delay
    :header-rows: 1
 
    * - Clock
-     - Insertion delay to the registers, slow corner
+     - Earliest sink, slow corner
+     - Latest register, slow corner
+     - Skew over the registers
      - Limit
    * - ``clk``
-     - to be filled
-     - 2.7 ns
+     - 1.530 ns (clock pins of ``u_sram_rn0`` and ``u_sram_rn1``)
+     - 2.362 ns
+     - 0.413 ns
+     - 2.7 ns insertion, 0.6 ns skew
    * - ``hclk``
-     - to be filled
+     - 0.326 ns
+     - 0.464 ns
+     - 0.138 ns
      -
 
-The figures are not given yet. They will be taken from the clock report of the final database once the block
-is signed off. Until then the chip can read the insertion of each corner from the minimum and maximum clock-tree
-arcs of the timing models. Note that the earliest sinks of ``clk`` are SRAM clock pins, which lead their capture
-registers by a designed offset of about 0.3 ns, so the spread between those two arcs is wider than the skew over
-the registers.
+The ``clk`` figures come from the clock report of the final database (``make check-clock``,
+``build/final/clock.rpt``) with an ideal edge at the port, and the ``hclk`` figures from the clock-tree arcs of the
+slow timing model at its smallest input transition. The earliest sinks of ``clk`` are the SRAM clock pins, which
+lead their capture registers by a designed 0.625 to 0.661 ns, so the spread between the minimum and maximum
+clock-tree arcs of the models is wider than the skew over the registers. The chip's tree should balance the
+``clk`` port against the models' arcs of each corner.
 
 Resets
 ------
@@ -238,5 +249,10 @@ What is signed off
 The Status section of the README is the authority on what is signed off, and a view is only as good as the
 database it was built from. Sign-off judges the GDS, the netlist and the timing of the flat layout with its own
 extraction. It does not judge the timing models against the layout, nor flat timing across the chip and the
-block. The model check stands in for the first, and the second is the chip's. The feed points, the IR-drop shares
-and the clock insertion delay above are still open.
+block. The model check stands in for the first, and the second is the chip's.
+
+The whole sign-off run of the layout built from commit 3988043 (runs/signoff_excerpts.rst) passed every check
+in modes func and scan at the slow, typical and fast corners, and the project's own checks passed on it, with the
+model check's 611 figures within tolerance. That layout was routed past the route stage's gate, which global
+routing stops by one track on one gcell (runs/11_route_gate.rst), so a clean checkout needs ``ROUTE_TRIAL=1`` to
+build it. The rule report's three counts on its final DEF are zero.
