@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is a run that decided something. Timing is at the slow corner with 5% OCV unless stated, by the router's
-own estimate before sign-off. A dash means that the run did not reach the figure.
+own estimate before sign-off, except in the sign-off rows. Hold is slow / fast. Overflow is counted against the
+capacity of the run's own layer adjustments, which the calibration changed (08_route_calibration.rst). A dash
+means that the run did not reach the figure.
 
 ========================  ===================  ========  ========  ===============  ==============  =====  ===========  ==========================
 run                       stage reached        WNS (ns)  TNS (ns)  hold (ns)        overflow        DRC    area (um2)   record
@@ -22,6 +24,19 @@ CI at d0d9a18, ccde827    global placement     -0.068    -0.068    --           
 r08 (centre region)       detailed route,      +0.423    --        +0.072 / +0.009  240 tracks      73     1,764,684    06_centre_region.rst
                           trial only
 r09 (grid, pin fixes)     global route         +0.352    --        +0.095           102 gcells      --     1,764,684    06_centre_region.rst
+r09 rebuilt at 1122052    detailed route,      +0.329    0.000     +0.101 / -0.002  102 gcells      0      1,764,684    07_clock_trunk.rst
+                          trial only
+trunk, old adjustments    final                +0.491    0.000     +0.220 / +0.056  94 gcells       0      1,764,684    07_clock_trunk.rst
+trial2 (sign-off)         whole sign-off run   +0.517    0.000     -0.066 (scan     94 gcells       262    1,764,684    10_first_signoff.rst
+                                                                   removal)
+calibration runs (11)     global route         +0.105    --        --               0 to 64 gcells  --     1,764,684    08_route_calibration.rst
+                                               to +0.707
+trial3 (sign-off)         sign-off, stopped    --        --        -0.049 (scan     1 gcell         --     1,764,684    10_first_signoff.rst
+                          in the decks                             removal)
+recorded run, 3988043     whole sign-off run   +0.517    0.000     +0.153 /         1 gcell         0      1,764,684    10_first_signoff.rst
+                                                                   +0.0596
+route gate attempts (4)   global route         +0.432    --        +0.166 to        1 to 3 gcells   --     1,764,684    11_route_gate.rst
+                                               to +0.728           +0.212
 ========================  ===================  ========  ========  ===============  ==============  =====  ===========  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The run at f92c490 lost 3.9 ns in legalization because

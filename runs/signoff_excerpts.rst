@@ -1,46 +1,111 @@
 Sign-off report excerpts
 ========================
 
-No whole sign-off run exists yet, because there is no routed layout. These are the lines of the partial runs that
-CI and the integration made, copied from the command's output.
+Lines copied from the output and the report (report.json) of the sign-off command, version 1.6d.
 
-CI run of commit d0d9a18 (clean clone, CI=true, empty HOME)
------------------------------------------------------------
+Whole run of commit 3988043
+---------------------------
 
-``signoff run signoff/mvdr.toml -j 4 --only lock,design,bench``::
+``signoff run signoff/mvdr.toml -j 4 --record --out build/signoff/full`` on the layout that ``make final`` and
+``make views`` built from commit 3988043 with ``ROUTE_TRIAL=1`` (runs/11_route_gate.rst), with the hand-off views,
+the rebuilt entries and the pending rows of the commit that adds this file. 45 min 53 s on four threads. The two
+failures are the pending rows of the first whole run, under which nothing failed any more; both rows were then
+removed::
 
+    signoff 1.6d: mvdr (block, ihp-sg13g2); logs in build/signoff/full
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 1 s
-    PASS  bench        16 of 16 items passed, 19 s
-    figures: bench_frame_cycles=23534 bench_frame_latency_cycles=24490
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  structure    7 of 7 items passed, 45 s
+            note: constant outputs that are listed: 5
+            note: unread inputs that are listed: 38
+    PASS  antenna      1 of 1 items passed, 138 s
+    PASS  placement    3 of 3 items passed, 164 s
+    PASS  grid         7 of 7 items passed, 175 s
+    PASS  equiv        6 of 6 items passed, 178 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  parasitics   3 of 3 items passed, 246 s
+    PASS  electrical   19 of 19 items passed, 247 s
+    PASS  slack        42 of 42 items passed, 248 s
+    PASS  corners      12 of 12 items passed, 249 s
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  crossings    6 of 6 items passed, 256 s
+            note: mode scan only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: listed with a reason, and not verified: other/rst_n
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  macros       7 of 7 items passed, 340 s
+    PASS  constrained  19 of 19 items passed, 479 s
+    PASS  clocks       16 of 16 items passed, 479 s
+    PASS  exceptions   3 of 3 items passed, 479 s
+    PASS  sdc          23 of 23 items passed, 480 s
+    PASS  bench        16 of 16 items passed, 567 s
+    PASS  power        4 of 4 items passed, 617 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  rtl          6 of 6 items passed, 874 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  lvs          10 of 10 items passed, 951 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+    PASS  ir           2 of 2 items passed, 1452 s
+            note: static, with ideal supplies: VDD at the 226 points of power.sources; VSS at the 230 points of power.sources
+    PASS  coverage     3 of 3 items passed, 1520 s
+            note: 11 points in constant functions, or in code that constants switch off, are not counted
+            note: lines: 98.6% by the design's own bench alone, which is what binds at a release
+            note: branches: 97.4% by the design's own bench alone, which is what binds at a release
+    PASS  routing      6 of 6 items passed, 1941 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    FAIL  drc          3 of 4 items passed, 2257 s
+            fail pending/*: nothing fails under the pending row mvdr:drc: remove the row
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  gatesim      24 of 24 items passed, 2567 s
+    PASS  mutants      2 of 2 items passed, 2745 s
+            note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 10 (all): rtl/mvdr_sram.sv:54: 'request_enable & ~request_write' stuck at 1, in the logic of u_sram_p2.read_issued
+            note: survivor 17 (all): rtl/mvdr_writeback.sv:399: 'rounding && step[0] && round_stochastic' inverted as the condition of 'if (rounding && step[0] && round_stochastic) begin', in the logic of u_writeback.word_overflow
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 90 (control): rtl/mvdr_writeback.sv:376: 'step == last_step' stuck at 1, in the logic of u_writeback.finishing
+            note: survivor 99 (control): rtl/mvdr_microcode.sv:424: u_microcode.recip_check stuck at 1
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row mvdr:record: remove the row
+            note: 15 figures were written to runs/signoff.csv, not compared
+    figures: bench_frame_cycles=23534 bench_frame_latency_cycles=24490 synth_cells=69766 die_area_um2=3.7782e+06 core_area_um2=3.7782e+06 cell_area_um2=1.1336e+06 wire_length_um=5.6778e+06 power_mw=63.223 period_ns=7.398 setup_slack_ns=0.51701 hold_slack_ns=0.059563 timed_endpoints=29619 exceptions=14 excepted_endpoints=322 max_delays_ns=7.398
+    SIGNOFF FAIL mvdr (not signed off): 29 passed; failed: drc, record; not applicable: frozen, levels, faults
 
-``signoff run signoff/mvdr.toml -j 4 --only mutants``::
 
-    PASS  mutants      2 of 2 items passed, 224 s
-        note: survivor 9 (all): rtl/mvdr_sram.sv:54: 'request_enable & ~request_write' stuck at 1, in the logic of u_sram_p2.read_issued
-        note: survivor 17 (all): rtl/mvdr_writeback.sv:399: 'rounding && step[0] && round_stochastic' inverted ..., in the logic of u_writeback.word_overflow
-        note: survivor 90 (control): rtl/mvdr_writeback.sv:376: 'step == last_step' stuck at 1, in the logic of u_writeback.finishing
-        note: survivor 99 (control): rtl/mvdr_microcode.sv:424: u_microcode.recip_check stuck at 1
+Items of that run, from its report::
 
-``signoff run signoff/mvdr.toml -j 4 --early build/place/mvdr.def``::
-
-    PASS  lock         2 of 2 items passed, 0 s
-    N/A   placement    an early run judges only taps, and this kit needs none
-    PASS  constrained  19 of 19 items passed, 45 s
-    PASS  sdc          23 of 23 items passed, 46 s
-    PASS  exceptions   3 of 3 items passed, 46 s
-    figures: timed_endpoints=29589 exceptions=14 excepted_endpoints=322 max_delays_ns=7.398
-
-Coverage and size, run by hand at commit f92c490
-------------------------------------------------
-
-``signoff run signoff/mvdr.toml -j 4 --only coverage,size`` on that commit's synthesized netlist. Coverage is not
-yet part of CI; it joins at RTL freeze::
-
-    PASS  size         2 of 2 items passed, 8 s
-    PASS  coverage     3 of 3 items passed, 18 s
-    figures: synth_cells=69766
-
-The size check counts 69,766 cells where the synthesis log counts 69,775; the two count buffers and ties differently.
-Gate-level simulation, equivalence and crossings of a final netlist, and every layout, timing and deck check, have
-not run.
+    slack setup/func/slow_1p08V_125C: 0.51701 ns (at least 0), u_microcode.slot[0]$_DFFE_PN0P_/Q to u_lane[0].u_unit.a_im[12]$_DFF_P_/D
+    slack hold/func/fast_1p32V_m40C: 0.059563 ns (at least 0), u_sram_p2.request_data[27]$_DFFE_PP_/Q to u_sram_p2.u_macro/A_DIN[27]
+    slack output_hold/func/fast_1p32V_m40C: 0.21167 ns (at least 0), u_output.out_data[44]$_DFFE_PP_/Q to out_data[44]
+    slack setup/scan/slow_1p08V_125C: 5.3983 ns (at least 0), u_config_sync.config_hold[15]$_DFFE_PP_/Q to u_config_sync.config_core[15]$_DFFE_PN...
+    slack hold/scan/fast_1p32V_m40C: 0.059593 ns (at least 0), u_sram_p2.request_data[27]$_DFFE_PP_/Q to u_sram_p2.u_macro/A_DIN[27]
+    electrical slew/func/slow_1p08V_125C: 0 pins over; worst u_sram_p2.u_macro/A_DIN[19] 0.5701 ns (at most 0.5952)
+    electrical capacitance/func/slow_1p08V_125C: 0 pins over; worst u_sram_p1.u_macro/A_DOUT[57] 10.4 fF (at most 64)
+    electrical fanout/func/slow_1p08V_125C: 0 pins over; worst _4722_/Y 8 (at most 8)
+    electrical port_buffers: 0 ports meet logic with no buffer or pad between
+    clocks port_skew/func/slow_1p08V_125C/hclk: 0.094593 ns (at most 0.6), u_ahb.load_shift[3]$_DFFE_PN1P_/CLK at 0.3926, mean 0.4871; 0 of 96 port registe...
+    clocks port_skew/func/slow_1p08V_125C/clk: 0.24153 ns (at most 0.5), u_microcode.power[27]$_DFF_P_/CLK at 1.877, mean 2.118; 0 of 448 port registers over
+    clocks slew/func/typ_1p20V_25C: 41.896 ps (at most 150), u_registers.v_values[93]$_SDFFE_PP0P_/CLK; 0 of 6861 pins over
+    ir drop/VDD: 0.24333 % (at most 3), 2.92 mV at clock_delay_3_1_0 (556.757, 1137.33)
+    ir drop/VSS: 0.20458 % (at most 3), 2.46 mV at clock_delay_3_1_3 (550.517, 1134.3)
+    drc deck: ran 862 KLayout rules; markers in build/signoff/full/drc
+    lvs opens: 0 opens
+    lvs shorts: 0 shorts
+    lvs top/mvdr: compared 239400 instances, 81333 nets and 355 ports
+    antenna nets: 0 nets break an antenna rule
+    routing opens: 0 of 81331 signal nets open
+    routing rules: 0 violations
+    routing shorts: 0 shorts
+    power total: 63.22 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    coverage lines: 98.629 % (at least 90), 1007 of 1021 covered; not rtl/mvdr_microcode.sv:191, rtl/mvdr_microcode.sv:192, rtl...
+    coverage branches: 97.374 % (at least 90), 445 of 457 covered; not rtl/mvdr_microcode.sv:180 (else), rtl/mvdr_microcode.sv:191...

@@ -9,68 +9,95 @@ generalized eigenvector, forms both MVDR weights with the partial-noise cue mix,
 one flat level, `mvdr`, on IHP SG13G2 at 135.168 MHz, with nine 256x64 SRAMs, two complex MAC lanes, a reciprocal
 unit and an AHB-Lite register interface on a 50 MHz fabric clock.
 
-![Placed layout](doc/images/mvdr_placed.png)
+![Routed layout](doc/images/mvdr_routed.png)
 
-The picture is the placed design (cells blue, SRAMs grey, the fuse-bank keep-out hatched), drawn by
-`make picture` from the placement of the CI run named below. No routed layout exists yet.
+The picture is the routed design: Metal4 (green) and Metal5 (teal) wires over the cells, the nine SRAMs in grey
+in two stacks, and the keep-out hatched in the southeast corner. `make picture` drew it from the final DEF of the
+layout that the recorded sign-off run judged.
 
 ## Status
 
-The design is **not signed off**. The RTL, the bit-exact model, the testbench, the constraints and the flow
-through global placement are complete and held by CI. The clock tree has been built on the full placement. Global
-routing first overflowed on about a quarter of the die (runs/04_full_global_route.rst); one centre region for the
-units that share the SRAM buses and 160 um channels brought it down to about 100 gcells with setup met at global
-route (runs/06_centre_region.rst), but not to zero, so there is no routed database, GDS, hand-off view or whole
-sign-off run yet. A trial detailed route of run r08, made despite its overflow, left 73 markers from grid and pin
-faults that the next commit fixed. RTL freeze has not been declared.
+The layout is routed, merged to GDS and through one whole run of the sign-off command in modes func and scan
+(runs/signoff_excerpts.rst, runs/10_first_signoff.rst). That run, on the layout built from commit 3988043 with the
+hand-off views of the next commit, passed 29 checks and every item of them. Its only failures were the two pending
+rows of the first whole run, for DRC and the record, under which nothing failed any more; both rows were then
+removed and runs/signoff.csv holds the run's figures. The project's own checks pass on the same layout (rule
+report, clock report, scan shift through all eight chains of the final netlist, four-state reset, model tests,
+targets, hand-off views).
+
+**RTL freeze** is declared with the frozen outline of 2,379.84 x 1,587.60 um. The RTL has not changed since commit
+ccde827; a later change needs a reason from a report, a review or a failing test, and keeps the outline.
+
+The block is not yet signed off by a `make signoff` from a clean checkout, because the route stage's gate stops on
+one gcell (see the open items). A whole run on a clean checkout, routed with `ROUTE_TRIAL=1`, is the next record.
 
 ## Targets
 
-Figures come from the runs named in the last column. "CI run" is a clean clone of commit ccde827 (8 passed, 0 failed, 5 min 40 s; its synthesis, placement and equivalence figures equal those of d0d9a18) run with
-`CI=true` and an empty HOME; "bench" is `signoff run signoff/mvdr.toml --only lock,design,bench` at commit
-1325bda. Placed timing is the router's own estimate at the slow corner with 5% OCV and ideal clocks, not sign-off.
+"Sign-off" is the whole run above (sign-off command 1.6d, report excerpts in runs/signoff_excerpts.rst). "Router"
+is the router's own figure on the same layout (build/final/final.rpt, build/final/clock.rpt). "Bench" figures come
+from the same run's bench check.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 7.398 ns (135.168 MHz) at 1.08 V, 125 C | placed WNS -0.068 ns, TNS -0.068 ns (estimate before the tree; within 5% of the period) | CI run, build/place/place.rpt |
-| AHB clock | 20 ns, asynchronous | constrained, not yet timed after routing | |
+| core clock | 7.398 ns (135.168 MHz) at 1.08 V, 125 C | setup slack +0.517 ns (func, slow) | sign-off |
+| AHB clock | 20 ns, asynchronous | setup met in every mode and corner | sign-off |
+| hold, both modes, slow, typical, fast | no negative slack | +0.0596 ns (fast, SRAM input of u_sram_p2) | sign-off |
+| bin and AHB port budgets | input 2.6 ns, output 3.3 ns; 9 and 10 ns | met (output hold +0.212 ns, fast) | sign-off |
+| slew, capacitance, fanout | Liberty and constraint limits | 0 pins over in 18 items, 0 ports without a buffer | sign-off |
+| core clock skew, insertion | at most 0.6 ns and 2.7 ns, slow | 0.413 ns and 2.362 ns, SRAM clock pins at -0.625 to -0.661 ns of their registers | router, check-clock |
+| port register skew | clk 0.5 ns, hclk 0.6 ns | 0.242 ns and 0.095 ns | sign-off |
 | frame latency | last output within 32,000 cycles of the first input | 24,490 cycles (workload), 25,150 (every bin speech-absent) | bench |
 | throughput | one frame within 45,056 cycles | 23,534 cycles | bench |
 | lane count | nearest 31,000 cells with latency 10% inside 32,000 | LANES = 2 | runs/05_lane_count.rst |
-| size | about 31,000 cells (locked plan 62,000) | 69,775 cells after synthesis | CI run, build/synth/synth.log |
-| SRAM area | 838,000 to 839,000 um2 | 838,625 um2 | CI run, build/floorplan/floorplan.rpt |
-| outline | 3:2 at 52% starting utilization | 2,379.84 x 1,587.60 um, 51.95% (49.36% over the whole core) | CI run, build/floorplan/floorplan.rpt |
-| regions | every region below 50% at the start | 18.6% to 43.2% | CI run, build/floorplan/floorplan.rpt |
-| keep-out | southeast fifth by quarter, no cells, no metal | held | CI run, scripts/check_targets.py |
-| reserved Metal5 tracks | every fourth track free | 0 grid shapes on reserved tracks | CI run, floorplan step |
-| padding | one site each side of cells with 5 or more signal pins | 0 unpadded | CI run, scripts/rule_report.py on the placed DEF |
-| clock skew, insertion | at most 0.6 ns, at most 2.7 ns | 0.187 ns, 2.504 ns by estimate after the tree | runs/03_full_clock_tree.rst |
-| setup and hold, both modes, slow and fast | no negative slack | not run (no routed database) | |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| equivalence | placed netlist equal to the RTL | equivalent (20 s) | CI run, make equivalence |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | CI run |
+| size | about 31,000 cells (estimate; locked plan 62,000) | 69,775 cells after synthesis (sign-off counts 69,766) | sign-off, build/synth/synth.log |
+| SRAM area | 838,000 to 839,000 um2 | 838,625 um2 | sign-off goals |
+| outline | 3,774,500 to 3,782,000 um2 | 2,379.84 x 1,587.60 um, 3,778,234 um2, 51.95% starting utilization (49.36% over the whole core) | sign-off goals, build/floorplan/floorplan.rpt |
+| regions | every region below 50% at the start | 12.4% to 44.0% | build/floorplan/floorplan.rpt |
+| keep-out | southeast fifth by quarter, no cells, no metal | held | scripts/check_targets.py, check-views |
+| reserved Metal5 tracks | every fourth track free | 0 block wires on reserved tracks | rule report on the final DEF |
+| clock trunk | Metal4 and Metal5 only | 0 trunk segments off Metal4 and Metal5 | rule report on the final DEF |
+| padding | one site each side of cells with 5 or more signal pins | 0 unpadded | rule report on the final DEF |
+| static IR drop | 3% per rail, fed at the TopMetal1 crossings | VDD 0.243%, VSS 0.205% | sign-off |
+| DRC, LVS, antennas | clean | 0 markers of 862 rules; LVS clean (239,400 instances); 0 antenna nets | sign-off |
+| routing | no open, short or marker | 0 of 81,331 nets open, 0 shorts, 0 violations | sign-off |
+| power | reported | 63.2 mW, workload, typical corner | sign-off |
+| equivalence | final netlist equal to the RTL | equivalent (scan_en = 0) | sign-off |
+| coverage | 90% of lines and branches | 98.6% and 97.4% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off |
+
+The size follows the first synthesis at LANES = 2, 69,775 cells against the plan's estimate of 31,000, because
+the kit has no adder cell and the lanes, write-back and fetch are built of simple gates. By unit: about 12,500 in
+each MAC lane, 14,600 in write-back, 9,200 in operand fetch, 5,000 in the register file, 4,900 in the reciprocal
+unit, 2,700 in the microprogram machine, 1,700 in the sequencer, 1,300 in the input stage, 600 in the output
+stage and about 5,000 in the SRAM wrappers, the AHB side and the crossing (Size section of the specification).
+Nothing was cut or padded.
 
 ## Open items
 
-- No routed database: setup and hold after routing, DRC, LVS, antennas, power, IR drop and the hand-off views are
-  not measured, and the whole sign-off run has not been made. signoff/pending lists the misses known so far.
-- The SRAM clocks are set to lead their capture registers by 0.3 ns in the clock tree stage (flow/cts.tcl,
-  sram_clock_lead), because a balanced tree missed hold into the SRAM inputs; this departs from the plan's
-  balanced SRAM clocks and has not been judged by sign-off.
-- Global routing leaves about 80 to 150 tracks of overflow, and the clock insertion delay moved between 2.5 and
-  3.1 ns from one placement to the next (limit 2.7 ns), with the cause not yet found.
-- The design is 69,775 cells against the plan's 31,000, mostly in the lanes (about 12,500 each), write-back
-  (14,600) and fetch (7,800). No function was cut or padded.
-- Four mutants survive that no port-level test can reach (doc/verification.rst gives the reason for each).
+- **Route gate.** Global routing at the calibrated capacity leaves one gcell, (784.8, 936.0) to (792.0, 943.2)
+  um at the corner of the P2 strip's mouth, one vertical track over, so the route stage stops unless
+  `ROUTE_TRIAL=1` is set. Every layout in the runs above was routed so; detailed routing then ended with no
+  marker. Every gcell column that holds a TopMetal1 strap has 20 vertical tracks instead of 25, and the columns
+  beside the west stack, through which every wire from the west band and the P2 strip runs south, always hold
+  one. Three different fixes failed (runs/11_route_gate.rst, runs/08_route_calibration.rst), so the item stays
+  listed in signoff/pending with its figure and cause.
+- The SRAM clocks lead their capture registers by a designed 0.6 ns (doc/spec/floorplan.rst, clock trunk), and
+  the skew over the registers varied between 0.37 and 0.51 ns from one placement to the next at global route.
+- Four mutants survive (28 of 30 and 18 of 20, within the bars); doc/verification.rst gives the reason why no
+  test can reach each. The SRAM access checker runs only in the second build of the testbench, which the
+  coverage and mutants checks run and the bench and gate-level checks do not, because the sign-off command
+  refuses a bind in the bench itself.
+- The DRC deck does not check density, and the SRAMs are black boxes to DRC and LVS (the kit's macros).
+- The hand-off views were built and checked (`make views`, `make check-views`); release 1.0 has not been made.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: the bench, mutants, synthesis through global placement with its checks, equivalence, sign-off's early checks, the floorplan and scan targets and the model tests |
+| `bash .ci/run` | the test command: the bench, coverage and mutants, synthesis and placement with their checks, equivalence, sign-off's early checks, the routed layout with the rule, clock, scan and reset checks, the hand-off views and their checks, sign-off's timing checks on the routed layout, and the model tests |
 | `make place` | synthesis, floorplan, grid, scan and global placement into build/ |
-| `make cts route final views` | the later layout stages and the hand-off views |
+| `make cts route final views` | the later layout stages and the hand-off views (`ROUTE_TRIAL=1` while the route gate is open) |
+| `make handoff` | copies the Liberty models, the abstract and the pin order into handoff/ |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks |
 | `make check` | the project's own checks (model, four-state reset, scan shift, targets, rules, clock) |
 | `python3 model/gen_cases.py` | writes the bench's cases into tests/cases from the bit-exact model |
