@@ -588,6 +588,10 @@ inputs. A figure on one side only, a missing port or an unparsed line fails.
      - fail, 6 figures: the latest clock-to-output of ``hrdata[24]`` 1,156 ps pessimistic and its earliest
        52 ps optimistic, ``[26]`` and ``[27]`` alike. The model writer characterizes these outputs with a large
        load on ``hrdata[30]``, and flat timing gives 3.70 ns for ``hrdata[24]`` with 0.3 pF there.
+   * - abstract and model
+     - the final database of the recorded sign-off run, with a buffer on every port
+     - pass, 611 figures: setup within +2.0 ps (``hwdata[9]``), hold within -0.1 ps, latest clock-to-output
+       within +2.3 ps and earliest within -0.7 ps
 
 Flat timing with every other input at a transition of 2.5 ns, the largest of the model's tables, gives the
 model's setup of ``hready`` and ``hwdata[14]`` within 0.3 ps. No cause was found for the smaller pessimism of
