@@ -35,6 +35,8 @@ trial3 (sign-off)         sign-off, stopped    --        --        -0.049 (scan 
                           in the decks                             removal)
 recorded run, 3988043     whole sign-off run   +0.517    0.000     +0.153 /         1 gcell         0      1,764,684    10_first_signoff.rst
                                                                    +0.0596
+release run, 34dbb3a      make signoff,        +0.517    0.000     +0.153 /         1 gcell         0      1,764,684    12_release.rst
+                          SIGNOFF PASS                             +0.0596
 route gate attempts (4)   global route         +0.432    --        +0.166 to        1 to 3 gcells   --     1,764,684    11_route_gate.rst
                                                to +0.728           +0.212
 ========================  ===================  ========  ========  ===============  ==============  =====  ===========  ==========================

@@ -13,29 +13,32 @@ unit and an AHB-Lite register interface on a 50 MHz fabric clock.
 
 The picture is the routed design: Metal4 (green) and Metal5 (teal) wires over the cells, the nine SRAMs in grey
 in two stacks, and the keep-out hatched in the southeast corner. `make picture` drew it from the final DEF of the
-layout that the recorded sign-off run judged.
+layout that the sign-off runs below judged (the same DEF, by its hash, in every build of commits 3988043 to
+34dbb3a).
 
 ## Status
 
-The layout is routed, merged to GDS and through one whole run of the sign-off command in modes func and scan
-(runs/signoff_excerpts.rst, runs/10_first_signoff.rst). That run, on the layout built from commit 3988043 with the
-hand-off views of the next commit, passed 29 checks and every item of them. Its only failures were the two pending
-rows of the first whole run, for DRC and the record, under which nothing failed any more; both rows were then
-removed and runs/signoff.csv holds the run's figures. The project's own checks pass on the same layout (rule
-report, clock report, scan shift through all eight chains of the final netlist, four-state reset, model tests,
-targets, hand-off views).
+**Signed off** with one listed exception. `make signoff` on a clean checkout of commit 34dbb3a, with
+`ROUTE_TRIAL=1`, gave `SIGNOFF PASS mvdr: 30 passed` in modes func and scan, and every check of the project's own
+passed after it: rule report, clock report, scan shift through all eight chains of the final netlist, four-state
+reset, model tests, targets, abstract and model checks (runs/12_release.rst, runs/signoff_excerpts.rst). Its
+figures equal those of runs/signoff.csv. The exception is the route stage's gate, which global routing stops by
+one track on one gcell, so that a clean checkout needs `ROUTE_TRIAL=1` to reach detailed routing (open items).
+CI on a clean clone of the same commit passed all 17 steps in 14 min 31 s, the layout to GDS and sign-off's timing
+checks on it included.
+
+This is release 1.0, tagged v1.0. Later commits that change only documents and run records leave the release's
+build and sign-off unchanged.
 
 **RTL freeze** is declared with the frozen outline of 2,379.84 x 1,587.60 um. The RTL has not changed since commit
 ccde827; a later change needs a reason from a report, a review or a failing test, and keeps the outline.
 
-The block is not yet signed off by a `make signoff` from a clean checkout, because the route stage's gate stops on
-one gcell (see the open items). A whole run on a clean checkout, routed with `ROUTE_TRIAL=1`, is the next record.
-
 ## Targets
 
-"Sign-off" is the whole run above (sign-off command 1.6d, report excerpts in runs/signoff_excerpts.rst). "Router"
-is the router's own figure on the same layout (build/final/final.rpt, build/final/clock.rpt). "Bench" figures come
-from the same run's bench check.
+"Sign-off" is the `make signoff` run of commit 34dbb3a above (sign-off command 1.6d; its figures equal those of
+the recorded run in runs/signoff_excerpts.rst). "Router" is the router's own figure on the same layout
+(build/final/final.rpt, build/final/clock.rpt, from `make check-clock`). "Bench" figures come from the same run's
+bench check.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -88,7 +91,9 @@ Nothing was cut or padded.
   coverage and mutants checks run and the bench and gate-level checks do not, because the sign-off command
   refuses a bind in the bench itself.
 - The DRC deck does not check density, and the SRAMs are black boxes to DRC and LVS (the kit's macros).
-- The hand-off views were built and checked (`make views`, `make check-views`); release 1.0 has not been made.
+- In runs on a clean clone the lock check reads N/A, because the clone has no copy of the locked limits beside
+  it; it passed in the recorded run of the working copy. The sign-off command's release mode
+  (`signoff run --release`) has not been run.
 
 ## Using the repository
 
