@@ -54,3 +54,28 @@ The README's targets and status were compared with this run's report and agree. 
 because a clone outside the project's folder has no copy of the locked limits beside it. CI of the same commit on
 another clean clone passed all 17 steps in 14 min 31 s, with the same slack figures from sign-off's timing
 checks.
+
+Runs of the tagged commit
+-------------------------
+
+The tag v1.0 was then cloned afresh and built the same way. Its ``ROUTE_TRIAL=1 make signoff`` gave the same
+verdict and figures, and the project's checks passed again (``make signoff`` exit 0)::
+
+    SIGNOFF PASS mvdr: 30 passed; not applicable: lock, frozen, levels, faults
+    figures: bench_frame_cycles=23534 bench_frame_latency_cycles=24490 synth_cells=69766 die_area_um2=3.7782e+06
+             core_area_um2=3.7782e+06 cell_area_um2=1.1336e+06 wire_length_um=5.6778e+06 power_mw=63.223
+             period_ns=7.398 setup_slack_ns=0.51701 hold_slack_ns=0.059563 timed_endpoints=29619 exceptions=14
+             excepted_endpoints=322 max_delays_ns=7.398
+
+In the same clone, ``signoff run signoff/mvdr.toml -j 4 --release --out build/signoff/release`` applied the
+release bars, under which the second build of the testbench does not count for coverage and mutants. It passed
+too, in 24 min::
+
+    PASS  drc          3 of 3 items passed, 600 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  coverage     3 of 3 items passed, 224 s
+    PASS  mutants      2 of 2 items passed, 1449 s
+    SIGNOFF PASS mvdr: 30 passed; not applicable: lock, frozen, levels, faults
+
+The release mode leaves the kit's extra DRC rules out at this size, which the plain runs above include. Both runs
+of the tagged commit took 68 min 57 s together.

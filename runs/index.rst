@@ -37,6 +37,8 @@ recorded run, 3988043     whole sign-off run   +0.517    0.000     +0.153 /     
                                                                    +0.0596
 release run, 34dbb3a      make signoff,        +0.517    0.000     +0.153 /         1 gcell         0      1,764,684    12_release.rst
                           SIGNOFF PASS                             +0.0596
+v1.0, clean clone         make signoff and     +0.517    0.000     +0.153 /         1 gcell         0      1,764,684    12_release.rst
+                          --release, PASS                          +0.0596
 route gate attempts (4)   global route         +0.432    --        +0.166 to        1 to 3 gcells   --     1,764,684    11_route_gate.rst
                                                to +0.728           +0.212
 ========================  ===================  ========  ========  ===============  ==============  =====  ===========  ==========================

@@ -27,8 +27,10 @@ one track on one gcell, so that a clean checkout needs `ROUTE_TRIAL=1` to reach 
 CI on a clean clone of the same commit passed all 17 steps in 14 min 31 s, the layout to GDS and sign-off's timing
 checks on it included.
 
-This is release 1.0, tagged v1.0. Later commits that change only documents and run records leave the release's
-build and sign-off unchanged.
+This is release 1.0, tagged v1.0. A fresh clone of the tag gave the same verdict and figures in
+`ROUTE_TRIAL=1 make signoff`, and SIGNOFF PASS again in the sign-off command's release mode
+(`signoff run --release`, runs/12_release.rst). Later commits that change only documents and run records leave
+the release's build and sign-off unchanged.
 
 **RTL freeze** is declared with the frozen outline of 2,379.84 x 1,587.60 um. The RTL has not changed since commit
 ccde827; a later change needs a reason from a report, a review or a failing test, and keeps the outline.
@@ -92,8 +94,7 @@ Nothing was cut or padded.
   refuses a bind in the bench itself.
 - The DRC deck does not check density, and the SRAMs are black boxes to DRC and LVS (the kit's macros).
 - In runs on a clean clone the lock check reads N/A, because the clone has no copy of the locked limits beside
-  it; it passed in the recorded run of the working copy. The sign-off command's release mode
-  (`signoff run --release`) has not been run.
+  it; it passed in the recorded run of the working copy.
 
 ## Using the repository
 
@@ -103,14 +104,15 @@ Nothing was cut or padded.
 | `make place` | synthesis, floorplan, grid, scan and global placement into build/ |
 | `make cts route final views` | the later layout stages and the hand-off views (`ROUTE_TRIAL=1` while the route gate is open) |
 | `make handoff` | copies the Liberty models, the abstract and the pin order into handoff/ |
-| `make signoff` | the whole sign-off run on the final layout, then the project's own checks |
-| `make check` | the project's own checks (model, four-state reset, scan shift, targets, rules, clock) |
+| `make signoff` | the layout, the hand-off views, the whole sign-off run and then the project's own checks (`ROUTE_TRIAL=1 make signoff` while the route gate is open) |
+| `make check` | the project's own checks (model, four-state reset, scan shift, targets, rules, clock, hand-off views) |
 | `python3 model/gen_cases.py` | writes the bench's cases into tests/cases from the bit-exact model |
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts'
 platform files in `$FLOW_HOME`, KLayout's Python module, Python 3 with numpy and pytest, and the synthesis, layout,
 simulation and equivalence tools listed in tools/README.rst. build/ is a scratch folder; every result rebuilds from
-the committed files.
+the committed files. A stage is redone when the content of its inputs changes, not their dates
+(build/stamps).
 
 ## Documents
 
