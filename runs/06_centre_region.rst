@@ -55,9 +55,8 @@ r09, 160 um, grid and pin fixes        102 gcells         +0.352      +0.095    
 =====================================  =================  ==========  ===========  ===========  ============
 
 Hold is the fast corner's, setup the slow corner's, and the latest clock is the latest register at global route.
-The global router reports every remaining edge as over its derated capacity with free tracks left::
-
-    [INFO GRT-9010] 237 gcell edges exceed the adjusted capacity by 240 tracks; all have free tracks.
+The global router reported 237 gcell edges over the adjusted capacity by 240 tracks in all, each of them with
+free tracks left (the router's line is in tools/README.rst).
 
 Run r08 was taken through detailed routing as a trial (``ROUTE_TRIAL=1``) to see whether those 240 tracks route.
 Detailed routing took 10 s and ended with 73 markers. All of them lay in the power grid and at the north pins:
