@@ -88,7 +88,7 @@ First review
 Review of the as-built changes
 ==============================
 
-A second review, of the changes made since the first (one centre region, the SRAM clock lead, the clock trunk,
+A second review, of the changes made since the first (one centre region, the SRAM clock offset, the clock trunk,
 the frozen outline and the hand-off abstract), found the cases below.
 
 .. list-table::
@@ -101,10 +101,10 @@ the frozen outline and the hand-off abstract), found the cases below.
      - Fix
      - Covered by
    * - C1
-     - Skew was said to count the SRAM clock lead, but the clock report measured skew over the registers only. Over every sink, run 03 gave 0.42 ns before routing and about 0.68 ns after repair. A balanced tree had missed hold at the SRAM inputs by 0.70 ns.
+     - Skew was said to count the SRAM clock offset, but the clock report measured skew over the registers only. Over every sink, run 03 gave 0.42 ns before routing and about 0.68 ns after repair. A balanced tree had missed hold at the SRAM inputs by 0.70 ns.
      - serious
-     - Skew is defined over the registers, as sign-off's figure is. Each SRAM clock pin leads the mean arrival of its capture registers by a designed offset of 0.6 ns within 0.1 ns, sized from SRAM input hold at the slow corner (specification, SRAM clock lead). Insertion delay counts the SRAM pins.
-     - Every stage's clock report and make check-clock on the routed design fail on an SRAM offset outside its tolerance; seen to fail on the routed database of run r08 (leads of 0.26 to 0.39 ns, insertion 3.116 ns). The whole sign-off run's clocks check (runs/10_first_signoff.rst).
+     - Skew is defined over the registers, as sign-off's figure is. Each SRAM clock pin runs ahead of the mean arrival of its capture registers by a designed offset of 0.6 ns within 0.1 ns, sized from SRAM input hold at the slow corner (specification, SRAM clock offset). Insertion delay counts the SRAM pins.
+     - Every stage's clock report and make check-clock on the routed design fail on an SRAM offset outside its tolerance; seen to fail on the routed database of run r08 (offsets of 0.26 to 0.39 ns, insertion 3.116 ns). The whole sign-off run's clocks check (runs/10_first_signoff.rst).
    * - C2
      - The designed trunk was not built. The tree builder ran over the whole clk net, padded its branches to 2.4 to 3.1 ns, and 17 levels served 6,733 registers.
      - serious
@@ -123,8 +123,8 @@ the frozen outline and the hand-off abstract), found the cases below.
    * - C5
      - With balanced SRAM clocks the read path of u_sram_p1 missed setup by 1.45 ns, where a capture register at the pin leaves about +1.2 ns.
      - serious
-     - Capture registers and their selects are moved to the A_DOUT pins after global placement, and every channel has its own clock tap. The lead is sized from input hold alone.
-     - runs/09_sram_read_path.rst: all nine read paths between +1.32 and +1.43 ns with a lead of 0.3 ns, so about +1.0 ns without it.
+     - Capture registers and their selects are moved to the A_DOUT pins after global placement, and every channel has its own clock tap. The offset is sized from input hold alone.
+     - runs/09_sram_read_path.rst: all nine read paths between +1.32 and +1.43 ns with an offset of 0.3 ns, so about +1.0 ns without it.
 
 Second set of cases
 ===================

@@ -131,7 +131,7 @@ block's insertion delay.
 The ``clk`` figures come from the clock report of the final database (``make check-clock``,
 ``build/final/clock.rpt``) with an ideal edge at the port, and the ``hclk`` figures from the clock-tree arcs of the
 slow timing model at its smallest input transition. The earliest sinks of ``clk`` are the SRAM clock pins, which
-lead their capture registers by a designed 0.625 to 0.661 ns, so the spread between the minimum and maximum
+run ahead of their capture registers by a designed 0.625 to 0.661 ns, so the spread between the minimum and maximum
 clock-tree arcs of the models is wider than the skew over the registers. The chip's tree should balance the
 ``clk`` port against the models' arcs of each corner.
 

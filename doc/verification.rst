@@ -498,7 +498,7 @@ the repository or of a placed DEF, never in the committed files.
      - a tree with 0.709 ns of skew, and a placed database with no tree
      - exit 1
    * - clock report and the stage clock figures
-     - the routed database of run r08, whose SRAM clocks lead by 0.26 to 0.39 ns against the designed 0.6 ns
+     - the routed database of run r08, whose SRAM clocks run 0.26 to 0.39 ns ahead against the designed 0.6 ns
      - exit 1, one miss for each SRAM, and insertion 3.116 ns over 2.7 ns
    * - rule report, trunk off Metal4 and Metal5
      - a routed design whose trunk nets were not held to Metal4 and Metal5, and a clock pin under a TopMetal1

@@ -1,12 +1,12 @@
 # core clock figures at the slow corner
 # Skew counts the registers alone, as sign-off does. Insertion counts every sink, SRAM clock pins
 # included. Each SRAM clock pin is held against the mean arrival of the registers that capture its
-# read data, which it must lead by the designed offset.
-# The lead covers the SRAM data and address hold at the slow corner (0.99 ns, with 0.05 ns of
+# read data, which it must run ahead of by the designed offset.
+# The offset covers the SRAM data and address hold at the slow corner (0.99 ns, with 0.05 ns of
 # uncertainty) less the shortest register-to-pin delay there (about 0.45 ns), so that hold at the
 # SRAM inputs needs no delay cells in the full rows beside the pins.
-set sram_clock_lead 0.6
-set sram_lead_tolerance 0.1
+set sram_clock_offset 0.6
+set sram_offset_tolerance 0.1
 set clock_budget [dict create trunk 1.6 insertion 2.7 skew 0.6]
 
 proc clock_figures {clock_name} {
@@ -106,9 +106,9 @@ proc report_clock_budget {stage file_name} {
     set offset [expr {$latency - $mean}]
     lappend lines [format "%s sram %s latency_ns %.3f capture_registers %d capture_mean_ns %.3f offset_ns %+.3f" \
       $stage $pin $latency $count $mean $offset]
-    if {abs($offset + $::sram_clock_lead) > $::sram_lead_tolerance} {
-      lappend misses [format "%s leads its capture registers by %.3f ns, not %.2f +- %.2f ns" $pin [expr {-$offset}] \
-        $::sram_clock_lead $::sram_lead_tolerance]
+    if {abs($offset + $::sram_clock_offset) > $::sram_offset_tolerance} {
+      lappend misses [format "%s runs ahead of its capture registers by %.3f ns, not %.2f +- %.2f ns" $pin [expr {-$offset}] \
+        $::sram_clock_offset $::sram_offset_tolerance]
     }
   }
   if {[trunk_arrival] > [dict get $::clock_budget trunk]} {

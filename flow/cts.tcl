@@ -455,7 +455,7 @@ puts [read [open $stage_dir/tap_balance.rpt]]
 # SRAM clock pins
 # each SRAM clock pin joins the net of its tap's subtree, with room under the fanout limit, whose
 # arrival best matches the mean arrival of the registers that capture the SRAM's read data, less the
-# designed lead of flow/clock_budget.tcl. The lead is sized from hold at the SRAM inputs, and takes
+# designed offset of flow/clock_budget.tcl. The offset is sized from hold at the SRAM inputs, and takes
 # time from the write and address paths, which have over 5 ns to spare.
 proc pin_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
@@ -469,7 +469,7 @@ dict for {macro_name entry} $macro_taps {
       lappend captures $clock_pin
     }
   }
-  set wanted [expr {[mean_arrival $captures] - $sram_clock_lead}]
+  set wanted [expr {[mean_arrival $captures] - $sram_clock_offset}]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   set best ""
   # candidates: the nets of the tap's subtree, and those of the delay chain in front of the tap

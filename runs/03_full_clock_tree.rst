@@ -50,19 +50,19 @@ SRAM clock pins joined after the tree
 
 The tree builder also placed the leaf buffer of each SRAM clock pin far from the macro and padded other
 branches against it, so the SRAM clock pins now stay out of the tree. Afterwards each joins the net of its
-tap's subtree whose arrival best matches its capture registers, less a set lead. With no lead the SRAM clocks
+tap's subtree whose arrival best matches its capture registers, less a set offset. With no offset the SRAM clocks
 were balanced within 20 ps, but the read path of ``u_sram_p1`` missed setup by 1.45 ns and hold at the SRAM
-write data missed by 0.70 ns, which hold repair could not pad because the rows near the pins are full. A lead
+write data missed by 0.70 ns, which hold repair could not pad because the rows near the pins are full. An offset
 of 0.3 ns moves that time from the write and address paths, which have over 5 ns of setup slack:
 
 ===========  ==============  =========  =================  ===========  ==========================
-lead (ns)    insertion (ns)  skew (ns)  SRAM offset (ns)   setup (ns)   hold, slow and fast (ns)
+offset (ns)  insertion (ns)  skew (ns)  SRAM offset (ns)   setup (ns)   hold, slow and fast (ns)
 ===========  ==============  =========  =================  ===========  ==========================
 0            2.507           0.189      +0.003 to +0.020   -1.452       -0.699, -0.289
 0.3          2.504           0.187      -0.313 to -0.307   -0.671       +0.015, +0.008
 ===========  ==============  =========  =================  ===========  ==========================
 
-With a lead of 0.3 ns the worst setup path is ``u_lane[0].u_unit.out_re[2]`` to ``u_writeback.round_exponent[9]``,
+With an offset of 0.3 ns the worst setup path is ``u_lane[0].u_unit.out_re[2]`` to ``u_writeback.round_exponent[9]``,
 from the west band to the centre column. The first run with taps beside the clock pins had -0.067 ns there,
 so about 0.6 ns of this stage's setup result moves from run to run with the repair.
 
@@ -73,4 +73,4 @@ Global routing of full-1 overflows on about a quarter of the die and stops the r
 route record of full-1). With the tree of the first run beside the clock pins, after the repair at global route,
 the latest register sees the clock at 2.742 ns, 42 ps over the insertion limit, with a spread of 0.212 ns. The insertion delay after extraction is not known yet.
 The tree builder still pads most branches to about 2.4 ns, and the branch that sets that figure has not been
-found. The SRAM lead of 0.3 ns departs from the balanced SRAM clocks of the plan.
+found. The SRAM clock offset of 0.3 ns departs from the balanced SRAM clocks of the plan.

@@ -2,7 +2,7 @@ SRAM read path
 ==============
 
 With balanced SRAM clocks the read path of ``u_sram_p1`` missed setup by 1.45 ns in run 03, where a capture
-register at the pin should leave about +1.2 ns. Run r09, rebuilt from commit 1122052 with the 0.3 ns lead,
+register at the pin should leave about +1.2 ns. Run r09, rebuilt from commit 1122052 with the 0.3 ns SRAM clock offset,
 gave the same path at +0.997 ns, stage by stage (slow corner, extracted)::
 
     u_sram_p1.u_macro/A_CLK                       2.461
@@ -34,7 +34,7 @@ clock trunk of runs/07_clock_trunk.rst gives every channel a tap of its own.
 Result
 ------
 
-The run of the sign-off, slow corner, extracted, with the 0.3 ns lead:
+The run of the sign-off, slow corner, extracted, with the 0.3 ns SRAM clock offset:
 
 =============  ================
 SRAM           read slack (ns)
@@ -51,5 +51,5 @@ u_sram_s1      +1.404
 =============  ================
 
 The path of ``u_sram_p1`` is now ``A_DOUT[61]`` (9 fF, 5.470 ns), a22oi (0.103 ns), inverter (0.139 ns) and
-setup (0.340 ns). Without the lead every read path would keep about 1.0 ns, so the read path no longer needs
-it, and the lead is sized from SRAM input hold alone (specification, clock budget).
+setup (0.340 ns). Without the offset every read path would keep about 1.0 ns, so the read path no longer needs
+it, and the offset is sized from SRAM input hold alone (specification, clock budget).

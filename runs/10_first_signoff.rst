@@ -8,7 +8,7 @@ Each run took about 50 minutes on four threads.
 Run trial2: the trunk, before the fixes
 ---------------------------------------
 
-The layout had the designed clock trunk, the old layer adjustments and the 0.3 ns SRAM lead (setup +0.492 ns,
+The layout had the designed clock trunk, the old layer adjustments and the 0.3 ns SRAM clock offset (setup +0.492 ns,
 fast hold +0.056 ns by the router's estimate). Every check passed but these, apart from rows of signoff/pending
 under which nothing failed any more::
 
@@ -42,7 +42,7 @@ Recorded run
 ------------
 
 The layout of commit 3988043: calibrated global routing (one gcell one track over, routed with
-``ROUTE_TRIAL=1``), the clock trunk with the 0.6 ns SRAM lead, and the fixes above. The router's own figures
+``ROUTE_TRIAL=1``), the clock trunk with the 0.6 ns SRAM clock offset, and the fixes above. The router's own figures
 before sign-off were setup +0.491 ns (slow), hold +0.148 ns (slow) and +0.046 ns (fast), and no marker of
 detailed routing. The first attempt at this run was cut off with the machine, after 25 checks had passed and
 before the decks, gate-level simulation and mutants had ended. The layout was rebuilt from the same commit

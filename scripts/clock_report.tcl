@@ -34,8 +34,8 @@ set out [open $report w]
 puts $out "clock clk"
 puts $out "corner slow"
 puts $out "wires $wires"
-puts $out [format "limits skew_ns %.3f insertion_ns %.3f sram_lead_ns %.3f sram_lead_tolerance_ns %.3f" \
-  [dict get $clock_budget skew] [dict get $clock_budget insertion] $sram_clock_lead $sram_lead_tolerance]
+puts $out [format "limits skew_ns %.3f insertion_ns %.3f sram_offset_ns %.3f sram_offset_tolerance_ns %.3f" \
+  [dict get $clock_budget skew] [dict get $clock_budget insertion] $sram_clock_offset $sram_offset_tolerance]
 puts $out [format "earliest_register_ns %.3f %s" $first_late [lindex [dict get $figures register_earliest] 0]]
 puts $out [format "latest_register_ns %.3f %s" {*}[lreverse [dict get $figures register_latest]]]
 puts $out [format "early_skew_ns %.3f" [dict get $figures early_skew]]

@@ -233,15 +233,15 @@ insertion delay                        2.45 ns    2.3 to 2.45 ns, 0.25 ns under 
 Every layout stage from the clock tree on writes the clock's insertion, skew, trunk arrival and SRAM offsets to
 ``clock.rpt`` in its folder, and the route stage stops before detailed routing when one of them breaks its limit.
 
-SRAM clock lead
----------------
+SRAM clock offset
+-----------------
 
-Each SRAM clock pin leads the mean arrival of the registers that capture its read data by a designed offset of
+Each SRAM clock pin runs ahead of the mean arrival of the registers that capture its read data by a designed offset of
 0.6 ns, held within 0.1 ns. The offset is sized from hold at the SRAM inputs. The data, mask and address inputs
 need up to 0.99 ns of hold at the slow corner and 0.34 ns at the fast corner, and the clock uncertainty adds
 0.05 ns. The shortest path from a write register to its pin (clock to Q and a short wire) is about 0.45 ns at the
 slow corner. A balanced tree therefore missed hold by about 0.6 ns at the slow corner (0.70 ns in run 03), and
-the lead makes it up without delay cells, which the full rows beside the pins have no room for. The lead takes
+the offset makes it up without delay cells, which the full rows beside the pins have no room for. The offset takes
 the same 0.6 ns from the setup of the inputs, which have over 5 ns to spare, and gives it to the read path,
 which meets timing with about 1.0 ns to spare without it. The stage reports and the clock report hold every SRAM
 clock pin to its offset.

@@ -86,7 +86,7 @@ Nothing was cut or padded.
   beside the west stack, through which every wire from the west band and the P2 strip runs south, always hold
   one. Three different fixes failed (runs/11_route_gate.rst, runs/08_route_calibration.rst), so the item stays
   listed in signoff/pending with its figure and cause.
-- The SRAM clocks lead their capture registers by a designed 0.6 ns (doc/spec/floorplan.rst, clock trunk), and
+- The SRAM clocks run a designed 0.6 ns ahead of their capture registers (doc/spec/floorplan.rst, clock trunk), and
   the skew over the registers varied between 0.37 and 0.51 ns from one placement to the next at global route.
 - Four mutants survive (28 of 30 and 18 of 20, within the bars); doc/verification.rst gives the reason why no
   test can reach each. The SRAM access checker runs only in the second build of the testbench, which the
