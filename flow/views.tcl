@@ -287,8 +287,6 @@ if {$task eq "abstract"} {
 
   set spef $stage_dir/${design_name}_$corner.spef
   file copy -force $final_dir/[dict get $corner_spefs $corner] $spef
-  # the copy keeps the source's date, which would leave the view older than its stamp
-  file mtime $spef [clock seconds]
   file mtime $spef [clock seconds]
   read_spef $spef
   set ::clock_tree_built 1
