@@ -39,6 +39,8 @@ release run, 34dbb3a      make signoff,        +0.517    0.000     +0.153 /     
                           SIGNOFF PASS                             +0.0596
 v1.0, clean clone         make signoff and     +0.517    0.000     +0.153 /         1 gcell         0      1,764,684    12_release.rst
                           --release, PASS                          +0.0596
+CI at 34dbb3a, 3a347ad,   final (trial route)  +0.517    --        +0.0596 (fast)   1 gcell         --     1,764,684    12_release.rst
+2b58e7f                   and timing checks
 route gate attempts (4)   global route         +0.432    --        +0.166 to        1 to 3 gcells   --     1,764,684    11_route_gate.rst
                                                to +0.728           +0.212
 ========================  ===================  ========  ========  ===============  ==============  =====  ===========  ==========================
