@@ -1,4 +1,5 @@
 THREADS := 4
+TOOL_PROGRAMS := laypnr gatesyn poppy eqcheck
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBERTY := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
