@@ -27,10 +27,24 @@ define write-stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth equivalence early check check-model check-reset check-scan ci signoff clean FORCE
+.PHONY: all synth equivalence early check check-model check-reset check-scan ci signoff clean prerequisites FORCE
 all: place
 
 include tools/tools.mk
+
+# prerequisites
+# a long run stops at once, with the names, when a program or Python module that its targets need is missing
+PYTHON_MODULES := pytest numpy klayout.db klayout.lay
+PROGRAMS := $(firstword $(SIGNOFF)) $(TOOL_PROGRAMS) sha256sum
+prerequisites:
+	@missing=""; \
+	for module in $(PYTHON_MODULES); do \
+		$(PYTHON) -c "import $$module" 2> /dev/null || missing="$$missing $$module (Python module for $(PYTHON))"; \
+	done; \
+	for program in $(PROGRAMS); do \
+		command -v $$program > /dev/null || missing="$$missing $$program (program)"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "missing:$$missing" >&2; exit 1; fi
 -include flow/layout.mk
 -include flow/finish.mk
 
@@ -52,7 +66,8 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # project checks
-check: $(CHECKS)
+check: prerequisites
+	$(MAKE) $(CHECKS)
 
 check-model:
 	$(PYTHON) -m pytest -q tests
@@ -76,7 +91,7 @@ signoff/$(TOP).power.toml: $(call stamp,power)
 	$(PYTHON) scripts/feed_points.py --settings flow/settings.tcl --out $@
 
 # full sign-off from the routed layout
-signoff: $(FINAL_DEF) $(FINAL_GDS) signoff/$(TOP).power.toml
+signoff: prerequisites $(FINAL_DEF) $(FINAL_GDS) signoff/$(TOP).power.toml
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 	$(MAKE) check
 
