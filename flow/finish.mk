@@ -17,7 +17,7 @@ CLOCK_REPORT := $(BUILD)/final/clock.rpt
 
 CHECKS += check-clock check-views
 
-.PHONY: cts route eco final views handoff check-clock check-views
+.PHONY: cts route eco final views handoff check-clock check-views route-capacity
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
@@ -112,3 +112,12 @@ check-views: $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_slow
 check-clock: $(FINAL_DEF) scripts/clock_report.tcl flow/clock_budget.tcl
 	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(BUILD)/final/$(TOP)_slow.spef CLOCK_REPORT=$(CLOCK_REPORT) \
 		$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(BUILD)/final/clock.log scripts/clock_report.tcl
+
+# capacity that global routing counts in a box, from the globally routed database
+CAPACITY_BOX ?= 784.8 936.0 792.0 943.2
+CAPACITY_REPORT ?= $(BUILD)/route/capacity.rpt
+route-capacity: $(ROUTE_DB)
+	CAPACITY_DB=$(BUILD)/route/$(TOP)_global.odb CAPACITY_BOX="$(CAPACITY_BOX)" CAPACITY_REPORT=$(CAPACITY_REPORT) \
+		$(if $(CAPACITY_ADJUSTMENTS),CAPACITY_ADJUSTMENTS="$(CAPACITY_ADJUSTMENTS)") \
+		$(if $(CAPACITY_STRIP),CAPACITY_STRIP="$(CAPACITY_STRIP)") \
+		$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(BUILD)/route/capacity.log scripts/route_capacity.tcl

@@ -46,12 +46,19 @@ for {set k $reserved_phase} {$k * $track_pitch_y < $die_height} {incr k $reserve
 # Their Metal5 pads would sit on reserved tracks in three rows of four, so they are replaced here:
 # Via1 to Via3 stay on the rail, and Metal4 runs to the nearest gap between reserved tracks,
 # where Via4 and TopVia1 land.
+# Each pad on a vertical layer is at most 0.21 um wide and each pad on Metal3 at most 0.21 um tall, so
+# that a wire on the next track keeps the 0.21 um spacing and the stack takes one track of each layer.
+# The square 0.38 um pads of the plain vias took three tracks each of Metal2 and Metal4, and the global
+# router counted 20 vertical tracks in each gcell column of a strap instead of 25 (runs/13_rail_stacks.rst).
 set tech [$db getTech]
-set via_stack [lmap name {Via1_s Via2_s Via3_s} {$tech findVia $name}]
-set via4 [$tech findVia Via4_s]
+set via_stack [lmap name $rail_stack_vias {$tech findVia $name}]
+set via4 [$tech findVia $rail_stack_via4]
 set top_via [$tech findVia TopVia1EWNS]
 set metal4 [$tech findLayer Metal4]
+# room that a stack needs on its rail, and the half width of the Metal4 landing
 set landing_half [to_dbu 0.19]
+set landing_half_width [to_dbu [expr {$rail_stack_landing_width / 2}]]
+set landing_half_length [to_dbu 0.1]
 set stack_count 0
 set removed_count 0
 foreach net_name {VDD VSS} {
@@ -120,8 +127,9 @@ foreach net_name {VDD VSS} {
       foreach via $via_stack {
         odb::dbSBox_create $stack_wire $via $x $rail_y STRIPE
       }
-      odb::dbSBox_create $stack_wire $metal4 [expr {$x - $landing_half}] [expr {min($rail_y, $gap_y) - $landing_half}] \
-        [expr {$x + $landing_half}] [expr {max($rail_y, $gap_y) + $landing_half}] STRIPE
+      odb::dbSBox_create $stack_wire $metal4 [expr {$x - $landing_half_width}] \
+        [expr {min($rail_y, $gap_y) - $landing_half_length}] [expr {$x + $landing_half_width}] \
+        [expr {max($rail_y, $gap_y) + $landing_half_length}] STRIPE
       odb::dbSBox_create $stack_wire $via4 $x $gap_y STRIPE
       odb::dbSBox_create $stack_wire $top_via $x $gap_y STRIPE
       incr stack_count

@@ -63,6 +63,8 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 # global route
+# the router writes its report only when gcells are over capacity, so an old one must not stay behind
+file delete $stage_dir/congestion.rpt
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 

@@ -81,6 +81,12 @@ set top_strap_pitch 50.16
 set top_strap_offset 12.54
 set sram_strap_width 0.8
 set sram_strap_pitch 26.88
+# rail stacks: Via1 to Via3 on the rail, a Metal4 landing, Via4 and TopVia1 under the strap. The first
+# letter of a via's name gives its lower pad (X 0.29 by 0.21 um, Y 0.21 by 0.29 um), the second its upper
+# pad (X 0.72 by 0.2 um, Y 0.2 by 0.72 um): narrow across the tracks of every layer that the pad is on.
+set rail_stack_vias {Via1_XY_s Via2_YX_s Via3_XY_s}
+set rail_stack_via4 Via4_YX_s
+set rail_stack_landing_width 0.2
 
 # placement
 set place_density 0.55

@@ -31,11 +31,19 @@ A row is nine Metal5 tracks tall, and the reserved tracks repeat every four, so 
 reserved pattern. A via stack that rose straight from a rail to TopMetal1 would put its Metal5 pad on a reserved
 track, or too near one, in three rows of four. Each rail therefore joins a top strap of its net as follows:
 
-* Via1, Via2 and Via3 stand on the rail, at the strap's centre line rounded to the 0.48 um grid.
-* A Metal4 landing, 0.38 um wide, runs north or south from the rail to the middle of the nearest gap between
+* Via1, Via2 and Via3 stand on the rail, at the strap's centre line rounded to the 0.48 um grid, which puts
+  them on a Metal2 and a Metal4 track.
+* A Metal4 landing, 0.2 um wide, runs north or south from the rail to the middle of the nearest gap between
   reserved tracks, at y = 1.68 m um.
-* Via4 and TopVia1 stand on the gap's centre line, under the strap. Their Metal5 pad is 0.62 um square and keeps
-  0.425 um from the wire of either reserved track.
+* Via4 and TopVia1 stand on the gap's centre line, under the strap. The TopVia1 pad on Metal5 is 0.62 um square and
+  keeps 0.425 um from the wire of either reserved track.
+
+Each via is the kit's variant whose pads are narrow across the tracks of their layer: Via1_XY_s and Via3_XY_s
+(upper pads 0.2 um wide on Metal2 and Metal4), Via2_YX_s and Via4_YX_s (lower pads 0.21 um wide, upper pads
+0.2 um tall on Metal3 and Metal5). Every pad then keeps at least 0.275 um from a wire on the next track, so a
+stack takes one track of each layer. The square 0.38 um pads of the plain vias came 0.19 um from the wires of
+both neighbouring tracks, under the 0.21 um spacing rule, and took three tracks each of Metal2 and Metal4 in
+every gcell of a strap column.
 
 A rail at y = 3.78 n um needs a landing whose length depends on n mod 4:
 
