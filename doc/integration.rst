@@ -171,6 +171,57 @@ domains at different times. ``scan_en`` is also the test enable of the core's cl
 Both reset pins are held high while shifting. The chain lengths are given in the scan chain report of the placement
 step. Capture is not constrained.
 
+Memory test
+-----------
+
+The block gives the chip no way to test the nine SRAMs in production. Each macro's BIST port is tied off in its
+wrapper (the BIST enable low, the BIST inputs at constants). Scan reaches the registers around the SRAMs but not
+their arrays, and the scan mode does not constrain capture, so no scan pattern writes or reads a word. A chip that
+needs the arrays tested must add a memory BIST controller and bring the BIST ports of each ``u_sram_*`` macro to
+it, which is an RTL change of the wrappers and of the block's ports, and a new base of the layout. Until then the
+arrays are tested only by the functional patterns that reach them through the ports.
+
+Spare cells
+-----------
+
+The block carries 132 groups of spare cells in its base layers, so that a logic fix found after the masks are made
+needs new metal masks only. Every group holds the same 14 cells, named ``spare_<group>_<cell>``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Names
+     - Inputs
+   * - two inverters (``sg13g2_inv_2``)
+     - ``inv0``, ``inv1``
+     - tied low
+   * - NAND2, NOR2, AOI21, OAI21, XOR2, MUX2 (drive 1)
+     - ``nand2``, ``nor2``, ``a21oi``, ``o21ai``, ``xor2``, ``mux2``
+     - tied low
+   * - buffer (``sg13g2_buf_4``)
+     - ``buf``
+     - tied low
+   * - two flip-flops with asynchronous reset (``sg13g2_dfrbp_1``)
+     - ``dff0``, ``dff1``
+     - D, CLK and RESET_B tied low
+   * - three tie-low cells (``sg13g2_tielo``)
+     - ``tie0`` to ``tie2``
+     - hold the inputs above, at most eight each; their nets are ``spare_<group>_tie0`` to ``tie2``
+
+Every output of a spare cell is open. The flip-flops are held in reset, so their outputs are defined from power
+up. Their clock pins are tied rather than joined to the tree: a joined flop would load a leaf net and burn clock
+power for nothing, and would take part in the tree's balance. An ECO that uses a spare flop joins its CLK pin to
+the nearest leaf net of its clock and times the change. The spare cells are in no scan chain, and no spare cell is
+counted in the clock report.
+
+The groups stand on a triangular lattice over the standard-cell area, 170.0 um apart in x in rows 144.3 um apart,
+every other row shifted by half a pitch, each group moved to the nearest place within 57.6 um that keeps it off
+the SRAMs and their halos, 10 um clear of each SRAM's pin edge, out of the keep-out and the channel mouths, and out
+of the gcell columns beside the west stack south of the P2 strip. ``handoff/mvdr_spares.csv`` lists every spare
+cell with its master, the lower left corner of its placement in block coordinates and its group; ``make views``
+writes it from the final database.
+
 Timing views
 ------------
 
@@ -224,6 +275,10 @@ a line that names ``make views``, and sign-off holds each one equal to the one j
      - ``build/views/mvdr_pins.csv``
      - ``views``
      - ``handoff/mvdr_pins.csv``
+   * - spare cells
+     - ``build/views/mvdr_spares.csv``
+     - ``views``
+     - ``handoff/mvdr_spares.csv``
    * - SPEF at slow, typical and fast
      - ``build/views/mvdr_slow.spef``, ``mvdr_typ.spef``, ``mvdr_fast.spef``
      - ``views``

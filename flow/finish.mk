@@ -10,8 +10,9 @@ VIEW_DIR := $(BUILD)/views
 VIEW_LIBS := $(foreach corner,slow typ fast,$(VIEW_DIR)/$(TOP)_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,slow typ fast,$(VIEW_DIR)/$(TOP)_$(corner).spef)
 VIEW_SDCS := $(foreach mode,func scan,$(VIEW_DIR)/$(TOP)_$(mode).sdc)
-VIEW_ABSTRACT := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_pg.v
-HANDOFF_VIEWS := $(VIEW_LIBS) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv
+VIEW_ABSTRACT := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv $(VIEW_DIR)/$(TOP)_spares.csv $(VIEW_DIR)/$(TOP).v \
+	$(VIEW_DIR)/$(TOP)_pg.v
+HANDOFF_VIEWS := $(VIEW_LIBS) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv $(VIEW_DIR)/$(TOP)_spares.csv
 VIEW_CHECK_DIR := $(VIEW_DIR)/check
 CLOCK_REPORT := $(BUILD)/final/clock.rpt
 

@@ -71,6 +71,42 @@ foreach corner {slow fast} {
 puts $summary "slew_violations [sta::max_slew_violation_count]"
 puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
 puts $summary "fanout_violations [sta::max_fanout_violation_count]"
+
+# cells and utilization, fill aside, with and without the spare cells
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set free_area [expr {double([$die dx]) * [$die dy]}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+    set free_area [expr {$free_area - double([$box dx]) * [$box dy]}]
+  }
+}
+set area [dict create cells 0.0 spares 0.0 macros 0.0]
+set counts [dict create cells 0 spares 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $fill_cells} {
+    continue
+  }
+  set size [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    dict set area macros [expr {[dict get $area macros] + $size}]
+    continue
+  }
+  set kind [expr {[string match spare_* [$inst getName]] ? "spares" : "cells"}]
+  dict set area $kind [expr {[dict get $area $kind] + $size}]
+  dict incr counts $kind
+}
+set scale [expr {1.0 / ($dbu * $dbu)}]
+puts $summary "cells [expr {[dict get $counts cells] + [dict get $counts spares]}]"
+puts $summary "spare_cells [dict get $counts spares]"
+puts $summary [format "cell_area_um2 %.1f" [expr {([dict get $area cells] + [dict get $area spares]) * $scale}]]
+puts $summary [format "spare_cell_area_um2 %.1f" [expr {[dict get $area spares] * $scale}]]
+puts $summary [format "utilization_pct %.2f" \
+  [expr {100 * ([dict get $area cells] + [dict get $area spares] + [dict get $area macros]) / $free_area}]]
+puts $summary [format "utilization_without_spares_pct %.2f" \
+  [expr {100 * ([dict get $area cells] + [dict get $area macros]) / $free_area}]]
 close $summary
 puts [read [open $stage_dir/final.rpt]]
 report_clock_budget final $stage_dir/clock.rpt

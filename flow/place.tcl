@@ -173,6 +173,8 @@ repair_design
 puts "reset tree buffers sized up: [size_reset_trees]"
 repair_timing -setup
 
+source $flow_dir/spares.tcl
+
 puts "cells joined to regions: [join_regions]"
 
 detailed_placement
@@ -183,6 +185,9 @@ estimate_parasitics -placement
 set failures {}
 set report [open $stage_dir/place.rpt w]
 puts $report "padded_masters [llength $padded_masters] [lsort $padded_masters]"
+foreach {name value} $spare_summary {
+  puts $report "$name $value"
+}
 
 set worst [sta::worst_slack -max]
 set total [sta::total_negative_slack -max]

@@ -91,6 +91,35 @@ set rail_stack_landing_width 0.2
 # placement
 set place_density 0.55
 
+# spare cells
+# Groups stand on a triangular lattice, rows 151.2 um apart and every other row shifted by half the
+# 172.8 um pitch, so that no point of the lattice's area is more than about 100 um from a group.
+set spare_pitch 172.8
+set spare_row_pitch 151.2
+# each SRAM's pin edge keeps a band clear, where the capture and write registers and the buses crowd,
+# and so do the gcell columns beside the west stack south of the P2 strip, which global routing filled
+set spare_pin_band 10.0
+set spare_clear_box {784.48 824.42 828.0 1065.96}
+set spare_search_step 7.2
+set spare_search_reach 57.6
+set spare_group_width 40.0
+# a tie cell holds at most eight inputs, the kit's fanout limit
+set spare_tie_fanout 8
+set spare_cells {
+  inv0   sg13g2_inv_2
+  inv1   sg13g2_inv_2
+  nand2  sg13g2_nand2_1
+  nor2   sg13g2_nor2_1
+  a21oi  sg13g2_a21oi_1
+  o21ai  sg13g2_o21ai_1
+  xor2   sg13g2_xor2_1
+  mux2   sg13g2_mux2_1
+  buf    sg13g2_buf_4
+  dff0   sg13g2_dfrbp_1
+  dff1   sg13g2_dfrbp_1
+}
+set spare_tie_master sg13g2_tielo
+
 # global routing capacity
 # each layer keeps the share of its tracks that detailed routing was seen to fill, clean, in its
 # fullest gcell, the lower of two routed trials. The reserved Metal5 tracks are blockages already,

@@ -268,6 +268,25 @@ if {$task eq "abstract"} {
     }
   }
   close $order
+
+  # spare cells, for the ECO scripts that use them
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([^_]+)_} [$inst getName] -> group]} {
+      lassign [$inst getLocation] x y
+      lappend spares [list [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y] $group]
+    }
+  }
+  if {[llength $spares] == 0} {
+    error "no spare cells in the final database"
+  }
+  set spare_list [open $stage_dir/${design_name}_spares.csv w]
+  puts $spare_list "# $made_by"
+  puts $spare_list "instance,cell,x_um,y_um,group"
+  foreach spare [lsort -index 0 $spares] {
+    puts $spare_list [join $spare ,]
+  }
+  close $spare_list
 } elseif {$task eq "timing"} {
   # model constraints
   # The model is written without a driving cell on the clock ports and without the OCV derates.

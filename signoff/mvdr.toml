@@ -101,3 +101,7 @@ built = "build/views/mvdr.lef"
 [[rebuilt]]
 committed = "handoff/mvdr_pins.csv"
 built = "build/views/mvdr_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/mvdr_spares.csv"
+built = "build/views/mvdr_spares.csv"

@@ -193,6 +193,32 @@ chain        flops                             clock
 7            every hclk flop                   hclk
 ============ ================================= ==========================
 
+Spare cells
+-----------
+
+Spare cells are placed after the scan stitch and the placement repairs, so they are in no chain and the spare
+flops stay plain flops. They stand in groups of 14 cells on a triangular lattice: rows 144.3 um apart, cells of a
+row 170.0 um apart, every other row shifted by half of that. These are the nearest pitches to 151.2 um and
+172.8 um that divide the die's height and width into whole rows and columns, and on such a lattice no point is
+more than about 100 um from a lattice point. Each group moves to the nearest place within 57.6 um, in steps of one
+gcell, where its two rows of 40 um keep off the SRAMs and their halos, 10 um clear of each SRAM's pin edge, out of
+the keep-out and the channel mouths, and out of the gcell columns beside the west stack from the P2 SRAM to the
+west band, which global routing fills. A lattice point with no such place within reach is dropped.
+
+=================================== ==========================================
+figure                              value
+=================================== ==========================================
+groups, lattice points dropped      132, 27 (over the SRAMs)
+spare cells                         1,848, of which 396 tie cells
+spare cell area                     29,219 um2, 2.5% of the cell area
+registers within 100 um of a group  6,814 of 6,861, the farthest at 119.1 um
+=================================== ==========================================
+
+The registers further than 100 um stand at the pin edges of u_sram_s0 and u_sram_s1 and in the corners of the
+centre region, where the nearest lattice point fell on an SRAM or its pin edge. The list of groups and cells, the
+tie-offs and the use of a spare flop are given in the Integration notes. Every spare cell and its tie nets are
+dont_touch, so repair, resizing and buffer removal leave them alone in every later stage.
+
 Clock trunk
 -----------
 
