@@ -207,7 +207,7 @@ needs new metal masks only. Every group holds the same 14 cells, named ``spare_<
      - D, CLK and RESET_B tied low
    * - three tie-low cells (``sg13g2_tielo``)
      - ``tie0`` to ``tie2``
-     - hold the inputs above, at most eight each; their nets are ``spare_<group>_tie0`` to ``tie2``
+     - hold the inputs above, at most eight each, on the nets ``spare_<group>_low0`` to ``low2``
 
 Every output of a spare cell is open. The flip-flops are held in reset, so their outputs are defined from power
 up. Their clock pins are tied rather than joined to the tree: a joined flop would load a leaf net and burn clock

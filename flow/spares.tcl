@@ -120,7 +120,7 @@ foreach group_site $group_sites {
   set tie_count [expr {([llength $inputs] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
   for {set index 0} {$index < $tie_count} {incr index} {
     set tie [odb::dbInst_create $block $tie_master spare_${group}_tie$index]
-    set net [odb::dbNet_create $block spare_${group}_tie$index]
+    set net [odb::dbNet_create $block spare_${group}_low$index]
     [lindex [$tie getITerms] [lsearch -exact [lmap iterm [$tie getITerms] {$iterm isOutputSignal}] 1]] connect $net
     foreach iterm [lrange $inputs [expr {$index * $spare_tie_fanout}] [expr {($index + 1) * $spare_tie_fanout - 1}]] {
       $iterm connect $net
