@@ -35,22 +35,7 @@ pad_large_cells
 # routing layers
 # the clock range applies to the trunk, the clock nets that reach no register or macro pin.
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$clock_top_layer
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && [lsearch [lmap bterm [$net getBTerms] {$bterm getName}] *clk] < 0} {
-    continue
-  }
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_*gcp_1 [$master getName]]} {
-      incr sinks
-    }
-  }
-  if {$sinks == 0} {
-    lappend trunk_nets [$net getName]
-  }
-}
+set trunk_nets [trunk_net_names]
 # the clock range above holds the tree builder's nets alone, so the trunk nets are held by name
 # where the router offers it
 if {[info commands hold_net_layers] ne ""} {
@@ -76,6 +61,14 @@ repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 join_regions
 detailed_placement
+# the router keeps the markers of the first route and writes them into the report of a later route that
+# stores none, so that the gate would count a gcell that repair had cleared. They go before the route
+# after repair, and so does the report.
+set old_markers [$block findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $old_markers
+}
+file delete $stage_dir/congestion.rpt
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
 # antennas
