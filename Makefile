@@ -47,6 +47,7 @@ prerequisites:
 	if [ -n "$$missing" ]; then echo "missing:$$missing" >&2; exit 1; fi
 -include flow/layout.mk
 -include flow/finish.mk
+-include flow/pictures.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)
