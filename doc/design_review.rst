@@ -126,6 +126,53 @@ the frozen outline and the hand-off abstract), found the cases below.
      - Capture registers and their selects are moved to the A_DOUT pins after global placement, and every channel has its own clock tap. The offset is sized from input hold alone.
      - runs/09_sram_read_path.rst: all nine read paths between +1.32 and +1.43 ns with an offset of 0.3 ns, so about +1.0 ns without it.
 
+Hand-off reading of release 1.0
+===============================
+
+Release 1.0 was read as a chip's integration and physical design teams read a block before the chip's tape-out.
+The cases below came of that reading. Release 1.1 is the new base that answers them, with the same RTL, outline
+and pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The block had no spare cells, so any logic fix after the masks would need a new base.
+     - serious
+     - 132 groups of 14 spare cells on a triangular lattice, inputs tied low, outputs open, clock pins tied, out of the scan chains and dont_touch (specification, Spare cells; Integration notes, Spare cells).
+     - runs/14_spare_cells.rst: 1,848 spare cells kept from placement to the final database, 6,814 of 6,861 registers within 100 um of a group; handoff/mvdr_spares.csv held equal by sign-off's rebuilt check; the whole sign-off run of release 1.1 (runs/signoff_excerpts.rst).
+   * - H2
+     - The route gate stopped on one gcell one track over, and every gcell column of a TopMetal1 strap had 20 vertical tracks instead of 25, with no shape named as the cause, so make signoff needed ROUTE_TRIAL=1.
+     - serious
+     - The rail stacks' square via pads took three tracks each of Metal2 and Metal4; the kit's narrow via variants take one (specification, Power grid). The gate also counted the first global route's marker, which the router wrote into the report of the route after repair; the markers are now cleared between the two.
+     - runs/13_rail_stacks.rst: capacity read by layer with make route-capacity (12 of 15 tracks on each layer before, 14 of 15 after), no gcell over capacity, make signoff on a clean clone without ROUTE_TRIAL (runs/15_release_1_1.rst).
+   * - H3
+     - The routed picture was covered by Metal5, so a reader could not see where the units, regions or spare cells were.
+     - minor
+     - Pictures drawn by script from the final layout: placement by unit, clock tree, congestion by gcell.
+     - README and doc/images, made by make pictures.
+   * - H4
+     - A clone need not carry tags, so a release could not be traced to its commit from the repository.
+     - minor
+     - A release table in the README names each release's commit, change and sign-off run.
+     - README, Releases.
+   * - H5
+     - The SRAMs' BIST ports were tied off and scan does not reach their arrays, and nothing said so.
+     - serious
+     - Stated in the Integration notes (Memory test) with what the chip would have to add, and listed as open.
+     - Open: the block has no memory test access.
+   * - H6
+     - make signoff ran for 90 minutes before make check stopped on a missing Python module.
+     - minor
+     - make signoff and make check check every program and Python module that they need first, and stop with the names of the missing ones.
+     - make prerequisites, seen to fail with a Python that lacks pytest (Verification, Project checks).
+
 Second set of cases
 ===================
 

@@ -89,8 +89,8 @@ inside the block, as the Power grid section of the specification describes.
      - 226, where each strap crosses a VDD TopMetal1 strap (x = 37.62 + 50.16 n um), none over the keep-out
      - 230, at the VSS TopMetal1 straps (x = 12.54 + 50.16 n um), none over the keep-out
    * - Block's share of the static IR-drop budget, and its measured drop
-     - 1% (12 mV), measured 0.243% (2.92 mV)
-     - 1% (12 mV), measured 0.205% (2.46 mV)
+     - 1% (12 mV), measured 0.233% (2.80 mV)
+     - 1% (12 mV), measured 0.230% (2.76 mV)
    * - Chip's share, from its supply pads to the feed points
      - 2% (24 mV)
      - 2% (24 mV)
@@ -118,20 +118,20 @@ block's insertion delay.
      - Skew over the registers
      - Limit
    * - ``clk``
-     - 1.530 ns (clock pins of ``u_sram_rn0`` and ``u_sram_rn1``)
-     - 2.362 ns
-     - 0.413 ns
+     - 1.606 ns (clock pins of ``u_sram_s0`` and ``u_sram_s1``)
+     - 2.312 ns
+     - 0.198 ns
      - 2.7 ns insertion, 0.6 ns skew
    * - ``hclk``
-     - 0.326 ns
-     - 0.464 ns
-     - 0.138 ns
+     - 0.450 ns
+     - 0.452 ns
+     - 0.002 ns
      -
 
 The ``clk`` figures come from the clock report of the final database (``make check-clock``,
 ``build/final/clock.rpt``) with an ideal edge at the port, and the ``hclk`` figures from the clock-tree arcs of the
 slow timing model at its smallest input transition. The earliest sinks of ``clk`` are the SRAM clock pins, which
-run ahead of their capture registers by a designed 0.625 to 0.661 ns, so the spread between the minimum and maximum
+run ahead of their capture registers by a designed 0.611 to 0.645 ns, so the spread between the minimum and maximum
 clock-tree arcs of the models is wider than the skew over the registers. The chip's tree should balance the
 ``clk`` port against the models' arcs of each corner.
 
@@ -306,8 +306,7 @@ database it was built from. Sign-off judges the GDS, the netlist and the timing 
 extraction. It does not judge the timing models against the layout, nor flat timing across the chip and the
 block. The model check stands in for the first, and the second is the chip's.
 
-The whole sign-off run of the layout built from commit 3988043 (runs/signoff_excerpts.rst) passed every check
-in modes func and scan at the slow, typical and fast corners, and the project's own checks passed on it, with the
-model check's 611 figures within tolerance. That layout was routed past the route stage's gate, which global
-routing stops by one track on one gcell (runs/11_route_gate.rst), so a clean checkout needs ``ROUTE_TRIAL=1`` to
-build it. The rule report's three counts on its final DEF are zero.
+The whole sign-off run of release 1.1 (runs/signoff_excerpts.rst) passed every check in modes func and scan at
+the slow, typical and fast corners, and the project's own checks passed on it, with the model check's 611 figures
+within tolerance. The rule report's three counts on its final DEF are zero. The layout routes with the route
+stage's gate on, from a clean checkout.

@@ -508,6 +508,14 @@ the repository or of a placed DEF, never in the committed files.
    * - route gate
      - global routing at the calibrated capacity with one gcell over by a track
      - the route stage stops before detailed routing, naming the congestion report
+   * - route gate, old report
+     - a congestion report of an earlier run left in the route folder of a build that routes with no gcell over
+     - before the fix, the stage counted the old report (1 gcell over at capacity 20); the stage now deletes it
+       first and counts 0
+   * - prerequisites of ``make signoff`` and ``make check``
+     - ``PYTHON=/usr/bin/python3``, which lacks pytest, and a ``PATH`` of ``/usr/bin:/bin`` alone
+     - exit 1 at once with ``missing: pytest (Python module for /usr/bin/python3)``, and in the second case the
+       module, the sign-off command and the four layout, synthesis, simulation and equivalence programs by name
    * - feed points
      - a settings file without the top strap pitch
      - exit 1, naming the missing value

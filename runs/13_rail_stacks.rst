@@ -1,10 +1,13 @@
 Rail stacks and the route gate
 ==============================
 
-Release 1.0 left one gcell, (784.8, 936.0) to (792.0, 943.2) um, one vertical track over the calibrated
-capacity (11_route_gate.rst), and every gcell column that holds a TopMetal1 strap had 20 vertical tracks instead
-of 25. The cause is the rail stacks under the straps: their square via pads take three tracks each of Metal2 and
-Metal4. Stacks with narrow pads take one, and the route gate now passes without ``ROUTE_TRIAL``.
+Release 1.0 stopped at the route gate on one gcell, (784.8, 936.0) to (792.0, 943.2) um, one vertical track over
+the calibrated capacity (11_route_gate.rst), and every gcell column that holds a TopMetal1 strap had 20 vertical
+tracks instead of 25. Two causes were found. The rail stacks under the straps take the tracks: their square via
+pads took three tracks each of Metal2 and Metal4, and stacks with narrow pads take one. And the gate counted a
+gcell that was no longer over: the first global route left it one track over, the route after repair left none,
+and the router had written the first route's marker into the later route's report. With both fixed the route gate
+passes without ``ROUTE_TRIAL``.
 
 What the global router counts
 -----------------------------
@@ -58,7 +61,7 @@ figure                                 release 1.0       narrow stacks, no spare
 =====================================  ================  =========================  ============================
 strap column capacity, calibrated      20                24                         24
 Metal2 alone, no adjustment            12                14                         14
-global route, gcells over capacity     1                 0                          0
+gcells over, first / repaired route    1 / 0             0 / 0                      0 / 0
 setup at global route (slow)           +0.649 ns         +0.491 ns                  +0.680 ns
 hold at global route (slow)            +0.152 ns         +0.170 ns                  +0.193 ns
 setup after routing (router, slow)     +0.491 ns         +0.483 ns                  +0.730 ns
@@ -69,10 +72,18 @@ detailed route markers                 0                 0                      
 The middle column is a build of this flow with the spare-cell step left out (14_spare_cells.rst). The route gate
 itself is unchanged: zero gcells over the calibrated capacity, setup no worse than -0.15 ns at global route.
 
-A stale report
---------------
+Stale reports
+-------------
 
-The first build with the narrow stacks, in a folder copied from an earlier build, still reported one gcell over,
-with capacity 20, from a congestion report of the earlier run: the router writes the report only when gcells are
-over capacity, and the route stage counted whatever file it found. The route stage now deletes the report before
-global routing. Builds from a clean folder, CI among them, were not affected.
+The route stage routes twice: a full global route, then repair and an incremental route, whose report the gate
+counts. The router writes a report only when it stores congestion markers, and when a route stores none it writes
+the markers of the earlier route into the new report, with a warning. On the release 1.0 layout the first route
+ended with one gcell over and the route after repair with none, and the gate counted the first route's marker.
+The route stage now clears the markers and deletes the report before the route after repair. Rerun so on the
+clock tree database of release 1.0, the route stage counts no gcell over and goes on to detailed routing, which
+ends with no marker (setup +0.491 ns, as in the release's final report).
+
+A report left by an earlier run in the same build folder was counted the same way: the first build with the
+narrow stacks, in a folder copied from an earlier build, reported one gcell over at capacity 20, the old run's.
+The route stage deletes the report before the first route as well. Builds from a clean folder, CI among them,
+were not affected by this second case.

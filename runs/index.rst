@@ -6,44 +6,53 @@ own estimate before sign-off, except in the sign-off rows. Hold is slow / fast. 
 capacity of the run's own layer adjustments, which the calibration changed (08_route_calibration.rst). A dash
 means that the run did not reach the figure.
 
-========================  ===================  ========  ========  ===============  ==============  =====  ===========  ==========================
-run                       stage reached        WNS (ns)  TNS (ns)  hold (ns)        overflow        DRC    area (um2)   record
-========================  ===================  ========  ========  ===============  ==============  =====  ===========  ==========================
-lane trial                synthesis (lane)     --        --        --               --              --     141,145      lane_trial.rst
-lanes 1, 2, 3             synthesis            +0.11,    --        --               --              --     --           05_lane_count.rst
+========================  ===================  =========  ========  ===============  ==============  =====  ===========  ==========================
+run                       stage reached        WNS (ns)   TNS (ns)  hold (ns)        overflow        DRC    area (um2)   record
+========================  ===================  =========  ========  ===============  ==============  =====  ===========  ==========================
+lane trial                synthesis (lane)     --         --        --               --              --     141,145      lane_trial.rst
+lanes 1, 2, 3             synthesis            +0.11,     --        --               --              --     --           05_lane_count.rst
                                                +0.16,
                                                +0.002
-trial-a, trial-b,         clock tree to final  -1.947    -21.6     +0.166 / +0.098  3,845 gcells    6,393  stand-in     01_trial_clock_tree.rst,
-trial-c (stand-in)        (trial-b)                                                                                     02_trial_routing.rst
-full-1                    clock tree           -0.671    -17.3     +0.015 / +0.008  --              --     1,764,684    03_full_clock_tree.rst
-full-1                    global route         -1.274    -35.0     +0.087 / -0.020  23 to 25% of    --     1,764,684    04_full_global_route.rst
-                                                                                    the die
-CI at f92c490             global placement     -3.075    -101.6    --               --              --     1,764,684    this table
-CI at f957201             global placement     +0.152    0.000     --               --              --     1,764,684    this table
-CI at d0d9a18, ccde827    global placement     -0.068    -0.068    --               --              --     1,764,684    this table
-r08 (centre region)       detailed route,      +0.423    --        +0.072 / +0.009  240 tracks      73     1,764,684    06_centre_region.rst
+trial-a, trial-b,         clock tree to final  -1.947     -21.6     +0.166 / +0.098  3,845 gcells    6,393  stand-in     01_trial_clock_tree.rst,
+trial-c (stand-in)        (trial-b)                                                                                      02_trial_routing.rst
+full-1                    clock tree           -0.671     -17.3     +0.015 / +0.008  --              --     1,764,684    03_full_clock_tree.rst
+full-1                    global route         -1.274     -35.0     +0.087 / -0.020  23 to 25% of    --     1,764,684    04_full_global_route.rst
+                                                                                     the die
+CI at f92c490             global placement     -3.075     -101.6    --               --              --     1,764,684    this table
+CI at f957201             global placement     +0.152     0.000     --               --              --     1,764,684    this table
+CI at d0d9a18, ccde827    global placement     -0.068     -0.068    --               --              --     1,764,684    this table
+r08 (centre region)       detailed route,      +0.423     --        +0.072 / +0.009  240 tracks      73     1,764,684    06_centre_region.rst
                           trial only
-r09 (grid, pin fixes)     global route         +0.352    --        +0.095           102 gcells      --     1,764,684    06_centre_region.rst
-r09 rebuilt at 1122052    detailed route,      +0.329    0.000     +0.101 / -0.002  102 gcells      0      1,764,684    07_clock_trunk.rst
+r09 (grid, pin fixes)     global route         +0.352     --        +0.095           102 gcells      --     1,764,684    06_centre_region.rst
+r09 rebuilt at 1122052    detailed route,      +0.329     0.000     +0.101 / -0.002  102 gcells      0      1,764,684    07_clock_trunk.rst
                           trial only
-trunk, old adjustments    final                +0.491    0.000     +0.220 / +0.056  94 gcells       0      1,764,684    07_clock_trunk.rst
-trial2 (sign-off)         whole sign-off run   +0.517    0.000     -0.066 (scan     94 gcells       262    1,764,684    10_first_signoff.rst
-                                                                   removal)
-calibration runs (11)     global route         +0.105    --        --               0 to 64 gcells  --     1,764,684    08_route_calibration.rst
+trunk, old adjustments    final                +0.491     0.000     +0.220 / +0.056  94 gcells       0      1,764,684    07_clock_trunk.rst
+trial2 (sign-off)         whole sign-off run   +0.517     0.000     -0.066 (scan     94 gcells       262    1,764,684    10_first_signoff.rst
+                                                                    removal)
+calibration runs (11)     global route         +0.105     --        --               0 to 64 gcells  --     1,764,684    08_route_calibration.rst
                                                to +0.707
-trial3 (sign-off)         sign-off, stopped    --        --        -0.049 (scan     1 gcell         --     1,764,684    10_first_signoff.rst
-                          in the decks                             removal)
-recorded run, 3988043     whole sign-off run   +0.517    0.000     +0.153 /         1 gcell         0      1,764,684    10_first_signoff.rst
-                                                                   +0.0596
-release run, 34dbb3a      make signoff,        +0.517    0.000     +0.153 /         1 gcell         0      1,764,684    12_release.rst
-                          SIGNOFF PASS                             +0.0596
-v1.0, clean clone         make signoff and     +0.517    0.000     +0.153 /         1 gcell         0      1,764,684    12_release.rst
-                          --release, PASS                          +0.0596
-CI at 34dbb3a, 3a347ad,   final (trial route)  +0.517    --        +0.0596 (fast)   1 gcell         --     1,764,684    12_release.rst
+trial3 (sign-off)         sign-off, stopped    --         --        -0.049 (scan     1 gcell         --     1,764,684    10_first_signoff.rst
+                          in the decks                              removal)
+recorded run, 3988043     whole sign-off run   +0.517     0.000     +0.153 /         1 gcell         0      1,764,684    10_first_signoff.rst
+                                                                    +0.0596
+release run, 34dbb3a      make signoff,        +0.517     0.000     +0.153 /         1 gcell         0      1,764,684    12_release.rst
+                          SIGNOFF PASS                              +0.0596
+v1.0, clean clone         make signoff and     +0.517     0.000     +0.153 /         1 gcell         0      1,764,684    12_release.rst
+                          --release, PASS                           +0.0596
+CI at 34dbb3a, 3a347ad,   final (trial route)  +0.517     --        +0.0596 (fast)   1 gcell         --     1,764,684    12_release.rst
 2b58e7f                   and timing checks
-route gate attempts (4)   global route         +0.432    --        +0.166 to        1 to 3 gcells   --     1,764,684    11_route_gate.rst
-                                               to +0.728           +0.212
-========================  ===================  ========  ========  ===============  ==============  =====  ===========  ==========================
+route gate attempts (4)   global route         +0.432     --        +0.166 to        1 to 3 gcells   --     1,764,684    11_route_gate.rst
+                                               to +0.728            +0.212
+release 1.0 clock tree    route stage, gate    +0.491     0.000     +0.148 (slow)    1 / 0 gcells    0      1,764,684    13_rail_stacks.rst
+rerouted                  on                                                         (first /
+                                                                                     repaired)
+narrow stacks, no spares  final                +0.483     0.000     +0.127 / +0.049  0 gcells        0      1,764,684    13_rail_stacks.rst
+spare lattice trials (4)  placement            --         --        --               --              --     1,764,684    14_spare_cells.rst
+recorded run, release     whole sign-off run   +0.725     0.000     +0.170 /         0 gcells        0      1,764,684    signoff_excerpts.rst
+1.1 (5f51a04)                                                       +0.0595
+CI at cc0f210             final (gate on) and  +0.725     --        +0.0595 (fast)   0 gcells        --     1,764,684    this table
+                          timing checks
+========================  ===================  =========  ========  ===============  ==============  =====  ===========  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The run at f92c490 lost 3.9 ns in legalization because
 buffers added by repair were joined to a far region and moved up to 896 um. The next commit shares the placement

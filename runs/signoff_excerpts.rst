@@ -3,6 +3,97 @@ Sign-off report excerpts
 
 Lines copied from the output and the report (report.json) of the sign-off command, version 1.6d.
 
+Whole run of release 1.1
+------------------------
+
+``signoff run signoff/mvdr.toml -j 4 --record`` on the layout that ``make final`` and ``make views`` built from
+commit 5f51a04 with the route gate on, with the hand-off views, the rebuilt entries and the empty pending list of
+that commit. 44 min 8 s on four threads. Later commits rebuild the same final DEF (sha256 0adbc438...). The run
+renewed runs/signoff.csv, which the record check then had nothing to compare with::
+
+    signoff 1.6d: mvdr (block, ihp-sg13g2); logs in build/signoff/mvdr
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 13 s
+    PASS  structure    7 of 7 items passed, 34 s
+            note: constant outputs that are listed: 5
+            note: unread inputs that are listed: 38
+    PASS  crossings    6 of 6 items passed, 122 s
+            note: mode scan only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: listed with a reason, and not verified: other/rst_n
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  placement    3 of 3 items passed, 166 s
+    PASS  antenna      1 of 1 items passed, 230 s
+    PASS  grid         7 of 7 items passed, 279 s
+    PASS  equiv        6 of 6 items passed, 333 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  parasitics   3 of 3 items passed, 362 s
+    PASS  electrical   19 of 19 items passed, 362 s
+    PASS  corners      12 of 12 items passed, 363 s
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  slack        42 of 42 items passed, 363 s
+    PASS  macros       7 of 7 items passed, 441 s
+    PASS  bench        16 of 16 items passed, 802 s
+    PASS  lvs          10 of 10 items passed, 878 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+    PASS  rtl          6 of 6 items passed, 913 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  constrained  19 of 19 items passed, 915 s
+    PASS  clocks       16 of 16 items passed, 916 s
+    PASS  exceptions   3 of 3 items passed, 916 s
+    PASS  sdc          23 of 23 items passed, 916 s
+    PASS  routing      6 of 6 items passed, 959 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  power        4 of 4 items passed, 1024 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  coverage     3 of 3 items passed, 1356 s
+            note: 11 points in constant functions, or in code that constants switch off, are not counted
+            note: lines: 98.6% by the design's own bench alone, which is what binds at a release
+            note: branches: 97.4% by the design's own bench alone, which is what binds at a release
+    PASS  ir           2 of 2 items passed, 1635 s
+            note: static, with ideal supplies: VDD at the 226 points of power.sources; VSS at the 230 points of power.sources
+    PASS  drc          3 of 3 items passed, 2471 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  gatesim      24 of 24 items passed, 2473 s
+    PASS  mutants      2 of 2 items passed, 2640 s
+            note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 10 (all): rtl/mvdr_sram.sv:54: 'request_enable & ~request_write' stuck at 1, in the logic of u_sram_p2.read_issued
+            note: survivor 17 (all): rtl/mvdr_writeback.sv:399: 'rounding && step[0] && round_stochastic' inverted as the condition of 'if (rounding && step[0] && round_stochastic) begin', in the logic of u_writeback.word_overflow
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 90 (control): rtl/mvdr_writeback.sv:376: 'step == last_step' stuck at 1, in the logic of u_writeback.finishing
+            note: survivor 99 (control): rtl/mvdr_microcode.sv:424: u_microcode.recip_check stuck at 1
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_frame_cycles=23534 bench_frame_latency_cycles=24490 synth_cells=69766 die_area_um2=3.7782e+06
+             core_area_um2=3.7782e+06 cell_area_um2=1.1652e+06 wire_length_um=5.6536e+06 power_mw=62.988
+             period_ns=7.398 setup_slack_ns=0.72459 hold_slack_ns=0.059519 timed_endpoints=29619 exceptions=14
+             excepted_endpoints=322 max_delays_ns=7.398
+    SIGNOFF PASS mvdr: 30 passed; not applicable: frozen, levels, faults, record
+
+Items of its report.json::
+
+    slack/setup/func/slow_1p08V_125C   0.72459 ns (at least 0), u_microcode.slot[0]$_DFFE_PN0P_/Q to u_lane[1].u_unit.a_im[15]$_DFF_P_/D
+    slack/hold/func/fast_1p32V_m40C    0.059519 ns (at least 0), u_sram_p2.request_data[41]$_DFFE_PP_/Q to u_sram_p2.u_macro/A_DIN[41]
+    ir/drop/VDD                        0.23325 % (at most 3), 2.8 mV at clkbuf_leaf_2_clock_tap_4_clock (381.84, 1130.73)
+    ir/drop/VSS                        0.22975 % (at most 3), 2.76 mV at clkbuf_leaf_14_clock_tap_3_clock (557.717, 1126.74)
+    lvs/top/mvdr                       compared 238756 instances, 83237 nets and 355 ports
+    drc/deck                           ran 862 KLayout rules; markers in build/signoff/mvdr/drc
+    routing/opens                      0 of 81519 signal nets open
+    placement                          placed_cells 82157, cell_area_um2 1165204, utilisation_pct 53.04
+    clocks/port_skew/func/slow/clk     0.081404 ns (at most 0.5); 0 of 448 port registers over
+    power/total                        62.99 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    rebuilt/handoff/mvdr_spares.csv    equals build/views/mvdr_spares.csv
+
 Whole run of commit 3988043
 ---------------------------
 
