@@ -213,7 +213,8 @@ Every output of a spare cell is open. The flip-flops are held in reset, so their
 up. Their clock pins are tied rather than joined to the tree: a joined flop would load a leaf net and burn clock
 power for nothing, and would take part in the tree's balance. An ECO that uses a spare flop joins its CLK pin to
 the nearest leaf net of its clock and times the change. The spare cells are in no scan chain, and no spare cell is
-counted in the clock report.
+counted in the clock report. Groups r10c05 (926, 1,513 um) and r09c05 (841, 1,369 um) stand nearest the AHB slave
+and the configuration crossing, and serve fixes on ``hclk``.
 
 The groups stand on a triangular lattice over the standard-cell area, 170.0 um apart in x in rows 144.3 um apart,
 every other row shifted by half a pitch, each group moved to the nearest place within 57.6 um that keeps it off

@@ -28,7 +28,12 @@ modes func and scan (runs/signoff_excerpts.rst, runs/signoff.csv), and every che
 (`make check`). Global routing leaves no gcell over the calibrated capacity, so `make signoff` runs with the route
 gate on and needs no `ROUTE_TRIAL` (runs/13_rail_stacks.rst). CI on a clean clone of commit cc0f210 passed all 17
 steps in 13 min 26 s, the layout to GDS with the route gate on and sign-off's timing checks on it included.
-`make signoff` on a clean clone of the release commit is recorded in runs/15_release_1_1.rst.
+
+This is release 1.1, commit bf81f77, tagged v1.1. `make signoff` on a clean clone of that commit, without
+`ROUTE_TRIAL`, gave the same verdict and figures and passed every project check after it (exit 0 in 44 min 45 s,
+runs/15_release_1_1.rst), `signoff run --release` in the same clone passed too, and CI on another clean clone of
+it passed all 17 steps in 12 min 47 s. Later commits
+change only documents and run records, so the release's build and sign-off are unchanged.
 
 **RTL freeze** is declared with the frozen outline of 2,379.84 x 1,587.60 um. The RTL has not changed since commit
 ccde827; a later change needs a reason from a report, a review or a failing test, and keeps the outline.
@@ -40,7 +45,7 @@ Each release is tagged, but the table is what names its commit, because a clone 
 | release | commit | what changed | judged by |
 |---|---|---|---|
 | 1.0 (v1.0) | 800a104 | first signed-off layout, hand-off views, route gate open (`ROUTE_TRIAL=1`) | `make signoff` and `signoff run --release` on clean clones, runs/12_release.rst |
-| 1.1 (v1.1) | the commit that adds this table | spare cells in the base layers, rail stacks with narrow vias and the route gate closed, prerequisite check, pictures by unit, clock and congestion, memory test access stated | whole recorded sign-off run (runs/signoff_excerpts.rst) and `make signoff` on a clean clone, runs/15_release_1_1.rst |
+| 1.1 (v1.1) | bf81f77 | spare cells in the base layers, rail stacks with narrow vias and the route gate closed, prerequisite check, pictures by unit, clock and congestion, memory test access stated | whole recorded sign-off run (runs/signoff_excerpts.rst) and `make signoff` on a clean clone, runs/15_release_1_1.rst |
 
 Release 1.0 stays buildable at its commit. Release 1.1 has the same RTL, outline, pins and pin order, and a new
 placement.
