@@ -48,11 +48,14 @@ rerouted                  on                                                    
                                                                                      repaired)
 narrow stacks, no spares  final                +0.483     0.000     +0.127 / +0.049  0 gcells        0      1,764,684    13_rail_stacks.rst
 spare lattice trials (4)  placement            --         --        --               --              --     1,764,684    14_spare_cells.rst
+record run 1, 9a583d8     whole sign-off run,  --         --        --               0 gcells        --     1,764,684    14_spare_cells.rst
+                          stopped (netlist
+                          reader)
 recorded run, release     whole sign-off run   +0.725     0.000     +0.170 /         0 gcells        0      1,764,684    signoff_excerpts.rst
 1.1 (5f51a04)                                                       +0.0595
 release run, bf81f77      make signoff,        +0.725     0.000     +0.170 /         0 gcells        0      1,764,684    15_release_1_1.rst
                           SIGNOFF PASS                              +0.0595
-CI at cc0f210, bf81f77    final (gate on) and  +0.725     --        +0.0595 (fast)   0 gcells        --     1,764,684    this table
+CI at cc0f210 and later   final (gate on) and  +0.725     --        +0.0595 (fast)   0 gcells        --     1,764,684    this table
                           timing checks
 ========================  ===================  =========  ========  ===============  ==============  =====  ===========  ==========================
 
