@@ -41,3 +41,16 @@ golden_x=free; \
 cd "$$(realpath $(2))" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	grep -E "Verdict|Found difference|diagnosis" eqcheck.log | tail -5; exit $$status
 endef
+
+# points of a netlist that differ from a base netlist's, register by register: $(call find-changed-points,BASE,NEW,FOLDER)
+define find-changed-points
+rm -rf $(3)
+mkdir -p $(3)/in
+cp $(1) $(3)/in/base.v
+cp $(2) $(3)/in/patched.v
+sed -e 's|@TOP@|$(TOP)|g' -e 's|@CELL_LIBERTY@|$(CELL_LIBERTY)|' -e 's|@SRAM_LIBERTY@|$(SRAM_LIBERTY)|' \
+	-e 's|@THREADS@|$(THREADS)|' tools/changed_points.yaml.in > $(3)/job.yaml
+cd "$$(realpath $(3))" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ]; then tail -20 $(3)/eqcheck.log; echo "the comparison ended with $$status, where a change gives 1"; exit 1; fi
+$(PYTHON) tools/changed_points.py $(3)/report.json $(3)/points.txt
+endef
