@@ -48,6 +48,7 @@ prerequisites:
 -include flow/layout.mk
 -include flow/finish.mk
 -include flow/pictures.mk
+-include eco/omni.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)

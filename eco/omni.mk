@@ -1,0 +1,92 @@
+# release 1.2: OMNI patched into the release 1.1 layout on spare cells
+OMNI_DIR := $(BUILD)/omni
+OMNI_SRC := $(OMNI_DIR)/src
+OMNI_PATCHES := $(sort $(wildcard eco/omni/*.patch))
+OMNI_RTL := $(addprefix $(OMNI_SRC)/,$(RTL))
+OMNI_SYNTH_DIR := $(OMNI_DIR)/synth
+OMNI_NETLIST := $(OMNI_SYNTH_DIR)/$(TOP).v
+OMNI_POINTS := $(OMNI_DIR)/cones/points.txt
+OMNI_FINAL := $(OMNI_DIR)/final
+OMNI_DEF := $(OMNI_FINAL)/$(TOP).def
+OMNI_GDS := $(OMNI_FINAL)/$(TOP).gds
+OMNI_BASE_CHECK := $(OMNI_DIR)/base.ok
+BASE_HASH := eco/omni/base.sha256
+OMNI_COPY := rtl tb model tests design.json
+
+.PHONY: omni omni-sources omni-synth omni-cones omni-base omni-layout omni-equivalence
+
+omni: $(OMNI_DEF) $(OMNI_GDS)
+omni-sources: $(OMNI_DIR)/design.json
+omni-synth: $(OMNI_NETLIST)
+omni-cones: $(OMNI_POINTS)
+omni-base: $(OMNI_BASE_CHECK)
+omni-layout: $(OMNI_DEF)
+
+# patched copy of the sources
+$(call stamp,omni_sources): $(OMNI_PATCHES) design.json scripts/eco_design.py $(RTL) \
+		$(wildcard tb/*.sv model/*.py tests/*.py tests/cases/*) FORCE
+	$(write-stamp)
+
+$(OMNI_DIR)/design.json: $(call stamp,omni_sources)
+	rm -rf $(OMNI_SRC)
+	mkdir -p $(OMNI_SRC)
+	cp -r $(OMNI_COPY) $(OMNI_SRC)/
+	for patch in $(OMNI_PATCHES); do patch --batch --silent -d $(OMNI_SRC) -p1 < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(OMNI_SRC)/design.json $(OMNI_SRC) $@
+
+$(OMNI_RTL): $(OMNI_DIR)/design.json ;
+
+# synthesis of the patched RTL, the netlist that the patched layout must equal
+$(call stamp,omni_synth): $(OMNI_DIR)/design.json $(OMNI_RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(write-stamp)
+
+$(OMNI_NETLIST): RTL := $(OMNI_RTL)
+$(OMNI_NETLIST): RTL_INC := $(OMNI_SRC)/rtl
+$(OMNI_NETLIST): $(call stamp,omni_synth)
+	$(call synthesize,$(OMNI_SYNTH_DIR),constraints/func.sdc)
+
+# registers and outputs whose cones the change reaches
+$(call stamp,omni_cones): $(SYNTH_NETLIST) $(OMNI_NETLIST) tools/changed_points.yaml.in tools/changed_points.py FORCE
+	$(write-stamp)
+
+$(OMNI_POINTS): $(call stamp,omni_cones)
+	$(call find-changed-points,$(SYNTH_NETLIST),$(OMNI_NETLIST),$(OMNI_DIR)/cones)
+
+# the base must be release 1.1's layout, bit for bit
+$(OMNI_BASE_CHECK): $(FINAL_DEF) $(BASE_HASH)
+	@built=$$(sha256sum < $(FINAL_DEF) | cut -d ' ' -f 1); \
+	expected=$$(cut -d ' ' -f 1 $(BASE_HASH)); \
+	if [ "$$built" != "$$expected" ]; then \
+		echo "the base layout $(FINAL_DEF) has sha256 $$built, release 1.1's is $$expected: an input of the base changed" >&2; \
+		exit 1; \
+	fi
+	@mkdir -p $(@D)
+	@echo "base layout is release 1.1's ($$(cut -d ' ' -f 1 $(BASE_HASH)))" | tee $@
+
+# the patch stage on the base database
+$(call stamp,omni_layout): $(FINAL_DEF) $(OMNI_POINTS) flow/spare_patch.tcl eco/omni/edits.tcl flow/settings.tcl \
+		flow/clock_budget.tcl constraints/func.sdc FORCE
+	$(write-stamp)
+
+$(OMNI_DEF) $(OMNI_FINAL)/$(TOP).v $(OMNI_FINAL)/$(TOP).odb &: $(OMNI_BASE_CHECK) $(call stamp,omni_layout)
+	rm -rf $(OMNI_FINAL)
+	mkdir -p $(OMNI_FINAL)
+	PATCH_DIR=$(OMNI_FINAL) PATCH_EDITS=eco/omni/edits.tcl PATCH_POINTS=$(OMNI_POINTS) PATCH_BASE_DB=$(BUILD)/final/$(TOP).odb \
+		PATCH_BASE_SPEF_SLOW=$(BUILD)/final/$(TOP)_slow.spef PATCH_BASE_SPEF_FAST=$(BUILD)/final/$(TOP)_fast.spef \
+		$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(OMNI_FINAL)/patch.log flow/spare_patch.tcl
+
+$(call stamp,omni_gds): $(OMNI_DEF) scripts/merge_gds.py FORCE
+	$(write-stamp)
+
+$(OMNI_GDS): $(call stamp,omni_gds)
+	$(PYTHON) scripts/merge_gds.py --def $(OMNI_DEF) --out $@ --map $(KIT_PLATFORM)/sg13g2.map \
+		--lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+		--lef $(KIT_PLATFORM)/lef/$(SRAM_MASTER).lef \
+		--gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds --gds $(KIT_PLATFORM)/gds/$(SRAM_MASTER).gds
+
+# equivalence of the patched layout's netlist with the patched RTL
+omni-equivalence: RTL := $(OMNI_RTL)
+omni-equivalence: RTL_INC := $(OMNI_SRC)/rtl
+omni-equivalence: SYNTH_DIR := $(OMNI_SYNTH_DIR)
+omni-equivalence: $(OMNI_FINAL)/$(TOP).v $(OMNI_NETLIST)
+	$(call prove-equivalence,$(OMNI_FINAL)/$(TOP).v,$(OMNI_DIR)/equivalence)
