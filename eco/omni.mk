@@ -90,3 +90,49 @@ omni-equivalence: RTL_INC := $(OMNI_SRC)/rtl
 omni-equivalence: SYNTH_DIR := $(OMNI_SYNTH_DIR)
 omni-equivalence: $(OMNI_FINAL)/$(TOP).v $(OMNI_NETLIST)
 	$(call prove-equivalence,$(OMNI_FINAL)/$(TOP).v,$(OMNI_DIR)/equivalence)
+
+# hand-off views of release 1.2, written by the base's view script from the patched database
+OMNI_VIEWS := $(OMNI_DIR)/views
+OMNI_VIEW_LIBS := $(foreach corner,slow typ fast,$(OMNI_VIEWS)/$(TOP)_$(corner).lib)
+OMNI_HANDOFF := $(OMNI_VIEW_LIBS) $(OMNI_VIEWS)/$(TOP).lef $(OMNI_VIEWS)/$(TOP)_pins.csv $(OMNI_VIEWS)/$(TOP)_spares_used.csv
+OMNI_ENV = BUILD_DIR=$(OMNI_DIR) SDC_FUNC=constraints/func.sdc $(if $(ROUTER_HOOK),ROUTER_HOOK=$(ROUTER_HOOK))
+
+.PHONY: omni-views omni-handoff
+omni-views: $(OMNI_HANDOFF) $(foreach mode,func scan,$(OMNI_VIEWS)/$(TOP)_$(mode).sdc)
+
+$(call stamp,omni_views): $(OMNI_DEF) flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/scan.sdc FORCE
+	$(write-stamp)
+
+$(OMNI_VIEWS)/$(TOP)_%.lib: $(call stamp,omni_views)
+	mkdir -p $(@D)
+	VIEW_TASK=timing VIEW_CORNER=$* $(OMNI_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/views_$*.log flow/views.tcl
+
+$(OMNI_VIEWS)/$(TOP)_%.sdc: $(call stamp,omni_views)
+	mkdir -p $(@D)
+	VIEW_TASK=constraints VIEW_MODE=$* $(OMNI_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/views_$*.log flow/views.tcl
+
+$(OMNI_VIEWS)/$(TOP).lef $(OMNI_VIEWS)/$(TOP)_pins.csv $(OMNI_VIEWS)/$(TOP)_spares.csv &: $(call stamp,omni_views)
+	mkdir -p $(OMNI_VIEWS)
+	VIEW_TASK=abstract $(OMNI_ENV) $(ROUTER) $(ROUTER_LOG) $(OMNI_VIEWS)/views_abstract.log flow/views.tcl
+
+$(OMNI_VIEWS)/$(TOP)_spares_used.csv: $(OMNI_VIEWS)/$(TOP)_spares.csv scripts/spare_list.py
+	$(PYTHON) scripts/spare_list.py --spares $< --used $(OMNI_FINAL)/spare_roles.csv --out $@
+
+# the committed copies of release 1.2, beside release 1.1's
+omni-handoff: $(OMNI_HANDOFF)
+	mkdir -p handoff/release_1_2
+	cp $(OMNI_VIEW_LIBS) $(OMNI_VIEWS)/$(TOP).lef $(OMNI_VIEWS)/$(TOP)_pins.csv handoff/release_1_2/
+	cp $(OMNI_VIEWS)/$(TOP)_spares_used.csv handoff/release_1_2/$(TOP)_spares.csv
+
+# layer-by-layer comparison of the two releases' masks
+OMNI_MASKS := $(OMNI_DIR)/masks/xor.txt
+.PHONY: omni-masks
+omni-masks: $(OMNI_MASKS)
+
+$(call stamp,omni_masks): $(FINAL_GDS) $(OMNI_GDS) scripts/mask_compare.py FORCE
+	$(write-stamp)
+
+$(OMNI_MASKS): $(call stamp,omni_masks)
+	mkdir -p $(@D)
+	$(PYTHON) scripts/mask_compare.py --base $(FINAL_GDS) --patched $(OMNI_GDS) \
+		--layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --out $@

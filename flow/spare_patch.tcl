@@ -184,7 +184,7 @@ proc spare {master point output_net role} {
   }
   $output connect $out
   touch $out
-  dict set ::spare_roles $name $role
+  dict set ::spare_roles $name [list $output_net $role]
   lappend ::patch_lines [format "spare %s %s at %.1f um from (%.1f, %.1f): %s" $name $master $best_distance \
     {*}$point $role]
   return $name
@@ -435,9 +435,10 @@ close $summary
 puts [read [open $stage_dir/patch.rpt]]
 
 set roles [open $stage_dir/spare_roles.csv w]
-puts $roles "instance,role"
+puts $roles "instance,net,function"
 foreach name [lsort [dict keys $spare_roles]] {
-  puts $roles "$name,[dict get $spare_roles $name]"
+  lassign [dict get $spare_roles $name] output_net role
+  puts $roles "$name,$output_net,\"$role\""
 }
 close $roles
 set nets_file [open $stage_dir/touched_nets.txt w]

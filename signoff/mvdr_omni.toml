@@ -98,3 +98,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# the patch moves pins of 71 nets, which are routed again; detailed routing may move a few neighbours
+# (one in the recorded run)
+[[goal]]
+figure = "nets_rerouted"
+max = 80
