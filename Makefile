@@ -92,10 +92,11 @@ $(call stamp,power): flow/settings.tcl scripts/feed_points.py FORCE
 signoff/$(TOP).power.toml: $(call stamp,power)
 	$(PYTHON) scripts/feed_points.py --settings flow/settings.tcl --out $@
 
-# full sign-off from the routed layout
+# full sign-off from the routed layout, release 1.1 and then its patch, release 1.2
 signoff: prerequisites $(FINAL_DEF) $(FINAL_GDS) signoff/$(TOP).power.toml
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 	$(MAKE) check
+	$(MAKE) omni-signoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/place $(BUILD)/final $(BUILD)/equivalence $(BUILD)/signoff $(STAMP_DIR)

@@ -173,6 +173,73 @@ and pins.
      - make signoff and make check check every program and Python module that they need first, and stop with the names of the missing ones.
      - make prerequisites, seen to fail with a Python that lacks pytest (Verification, Project checks).
 
+Release 1.2 change
+==================
+
+Release 1.2 adds CONFIG0.OMNI after the masks of release 1.1, as a patch of its metal layers on spare cells
+(specification and interface, OMNI). ETA reaches only 255/256, so the block could not give the unprocessed
+reference that a quiet-scene program needs, and stopping the beamformer to get it would restart its estimates.
+The change was worked through case by case before the patch was built, and the patch stage's first runs added
+E5. Each case has its test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A holding bit that clears on hresetn lets the core capture OMNI = 0 with a new ETA after a write of both
+       and a reset between the hold's load and the core's capture, a set that the registers never held.
+     - serious
+     - The holding bit has no reset, as the rest of the holding register, so its RESET_B goes on a tie-high net
+       of its neighbours (net49283).
+     - Bench run omni (hresetn in each of 64 clk cycles after a write of OMNI with ETA 200), seen to fail on an
+       RTL copy whose bit clears on hresetn (Verification, OMNI); equiv and rtl of signoff/mvdr_omni.toml on the
+       patched layout; crossings with the bit listed as qualified.
+   * - E2
+     - A core bit on a leaf behind u_clock_gate misses the one-cycle capture pulse while the core is idle
+       between frames, so a write of OMNI would not reach the core until the next transfer.
+     - serious
+     - The core bit joins a leaf of the free-running tree (clknet_leaf_3_clock_tap_0_clock). The patch stage
+       traces each new register's clock to its port and stops on a clock gate.
+     - The stage's check, seen to fail on a leaf behind u_clock_gate.u_gate_centre_3_1 (runs/16_release_1_2.rst);
+       bench run omni (writes while the core is idle), seen to fail on an RTL copy with the bit on the gated
+       clock.
+   * - E3
+     - Every hclk leaf already drove eight registers, the Liberty fanout limit, so a new register on any of them
+       breaks the fanout check.
+     - serious
+     - The two new hclk registers share a new leaf driven by a spare buffer (spare_r10c04_buf) from the trunk
+       net clknet_2_0__f_hclk, one buffer deep as the other leaves. The core bit's leaf held five registers.
+     - Sign-off's electrical (fanout) and clocks checks on the patched layout; make omni-check-clock with the new
+       sinks counted.
+   * - E4
+     - If any input of the base changed, make would rebuild another layout and the patch would land on it.
+     - serious
+     - make checks the base DEF's sha256 against release 1.1's (eco/omni/base.sha256) and stops before the
+       patch.
+     - make signoff on a shallow clean clone (runs/16_release_1_2.rst); the check seen to fail with the
+       placement density changed from 0.55 to 0.56.
+   * - E5
+     - Incremental global routing put an antenna diode in place of two fill cells for the long unbuffered wire
+       of hwdata[28], a change of the base layers.
+     - serious
+     - hwdata[28] gets a spare input buffer at its pin, as the other inputs have, and the stage stops when a cell
+       is added, moved or resized.
+     - The stage's check, seen to fail on that diode (runs/16_release_1_2.rst); sign-off's frozen check
+       (base_layers 0 changes).
+   * - E6
+     - The three new registers are spare flip-flops outside the scan chains, so scan tests neither them nor the
+       logic that loads them.
+     - minor
+     - Stated in the verification document; the chains and their order are release 1.1's.
+     - make omni-check-scan passes on the patched netlist. Open: stuck-at faults of the OMNI logic are not
+       covered by scan.
+
 Second set of cases
 ===================
 

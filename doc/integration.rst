@@ -223,6 +223,50 @@ of the gcell columns beside the west stack south of the P2 strip. ``handoff/mvdr
 cell with its master, the lower left corner of its placement in block coordinates and its group; ``make views``
 writes it from the final database.
 
+Release 1.2
+-----------
+
+Release 1.2 patches release 1.1 in its metal layers. The base layers, the outline, the pins, their order and the
+abstract's obstructions are unchanged, and so is the block's place in the chip. What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - CONFIG0 bit 28
+     - reserved, read 0
+     - OMNI, read-write, reset 0 (Interface specification, CONFIG0)
+   * - ID
+     - 0x4D56_0002
+     - 0x4D56_0003, REVISION 3 in bits 15:0
+   * - ``hwdata[28]``
+     - unread, no arc
+     - setup and hold arcs to ``hclk`` (setup 0.171 ns, hold -0.075 ns at the smallest slews, slow model)
+   * - ``hrdata[28]``
+     - constant 0, no arc
+     - clock-to-output from ``hclk`` (1.546 ns at the smallest load, slow model)
+   * - ``hrdata[0]``
+     - clock-to-output 1.587 ns
+     - 1.722 ns, through the ID's new revision bit (slow model, smallest load)
+   * - masks
+     - 
+     - Via1 to Via4 and Metal2 to Metal5 changed, Metal1, TopVia1 to TopMetal2 and every front-end layer unchanged
+       (``make omni-masks``, runs/16_release_1_2.rst)
+   * - spare cells
+     - 1,848 unused
+     - 23 used, listed with their new net and function in ``handoff/release_1_2/mvdr_spares.csv``
+
+The views of release 1.2 are built by ``make omni-views`` from the patched database and committed in
+``handoff/release_1_2/``, beside those of release 1.1 in ``handoff/``. The SPEF, SDC and netlists of release 1.2
+are in ``build/omni/views/``. The three new registers are spare flip-flops: the configuration bit and its
+holding bit on ``hclk`` (the holding bit without reset, on a tie-high net), and the core copy on the free-running
+``clk`` tree, reset by the core reset. They are in no scan chain. The two ``hclk`` registers share a new leaf net,
+driven from the trunk by the spare buffer of group r10c04, because every ``hclk`` leaf already drove eight
+registers. After release 1.2, group r09c05 has no spare flip-flop left. Group r10c04 keeps one, and groups
+r10c05, r09c04, r09c06, r00c04 and r00c05 keep both.
+
 Timing views
 ------------
 

@@ -240,7 +240,7 @@ Registers
      - CONFIG0
      - RW
      - 0x0833_A480
-     - Speech threshold, forgetting shifts, cue mix and reference microphones
+     - Speech threshold, forgetting shifts, cue mix, reference microphones and OMNI
    * - 0x04
      - CONFIG1
      - RW
@@ -264,8 +264,8 @@ Registers
    * - 0x14
      - ID
      - RO
-     - 0x4D56_0002
-     - Constant
+     - 0x4D56_0003
+     - Block code and register map revision
    * - 0x18 to 0xFC
      -
      - none
@@ -313,7 +313,14 @@ CONFIG0
      - 2
      - any
      - Reference microphone of the right output
-   * - 31:28
+   * - 28
+     - OMNI
+     - 0
+     - any
+     - Omnidirectional output. When 1, eta is exactly 1 in place of ETA / 256, so each output is its reference
+       microphone's sample and the estimates go on adapting. ETA keeps its value and reads back as written.
+       Added in release 1.2.
+   * - 31:29
      -
      - 0
      - ignored
@@ -343,6 +350,13 @@ CONFIG1
 
 A clamped value is what the register reads back and what the core uses. REF_LEFT and REF_RIGHT may be equal.
 
+OMNI serves programs that need the unprocessed reference, such as a quiet scene with an omnidirectional
+response, without stopping the beamformer. The bin program, its cycle counts, the frame latency and the
+throughput stay as they are, and clearing OMNI returns to the beamformer at a bin boundary with current
+estimates. The specification gives the reason and derives the output bit for bit (chapter Algorithm, section
+OMNI, and chapter Arithmetic, section Output with OMNI). In release 1.1 bit 28 is reserved, ignored when written
+and read as 0.
+
 STATUS
 ------
 
@@ -361,6 +375,41 @@ STATUS
    * - 31:2
      -
      - Read 0
+
+ID
+--
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+     - Function
+   * - 31:16
+     - BLOCK
+     - 0x4D56
+     - Block code, "MV" in ASCII, the same in every release
+   * - 15:0
+     - REVISION
+     - 3
+     - Revision of the register map
+
+.. list-table::
+   :header-rows: 1
+
+   * - REVISION
+     - Releases
+     - Register map
+   * - 2
+     - 1.0 and 1.1
+     - as in this document, with CONFIG0 bit 28 reserved
+   * - 3
+     - 1.2
+     - adds CONFIG0.OMNI
+
+Software can tell from REVISION whether OMNI exists, without a write to CONFIG0. The fields of the ID are
+defined in release 1.2, and the values of releases 1.0 and 1.1 follow the same layout.
 
 EVENTS and BINS
 ---------------
@@ -382,6 +431,10 @@ the release of ``hresetn``. The core applies a captured configuration at the sta
 once. One bin is therefore the first to use every field of a new configuration, and the bins before it use the
 old one. Each configuration that the core uses is a complete set of register values that the registers held at
 some time, never a mixture.
+
+OMNI is a field of CONFIG0 like the others (added in release 1.2). It is captured by the same transfer and
+applied at the same bin start as every other field, and ``hresetn`` returns it to 0 with the rest of the
+registers. A bin never uses OMNI from one register set and ETA or a reference from another.
 
 Requests that meet
 ==================
@@ -418,6 +471,14 @@ Requests that meet
      - Not taken. ``in_ready`` stays 0 until initialization ends, and the first bin uses the register values unless ``hresetn`` is low.
    * - Configuration change while bins stream
      - Applied between bins. The first bin that starts after the capture uses every new field, and earlier bins use only old fields. Which bin that is depends on the phase of the two clocks, within the bound above.
+   * - OMNI set or cleared while bins stream (release 1.2)
+     - As for any configuration change. Ry, Rn, P, v and h adapt in every bin whatever OMNI is, so the first bin with the new value continues from current estimates, and no bin is dropped or delayed.
+   * - OMNI written while the core is idle between frames (release 1.2)
+     - The transfer needs no bin in flight. The core holds the new value within 42 ``clk`` cycles of the write, and the next bin uses it.
+   * - OMNI written with a new ETA, then ``hresetn`` during the transfer (release 1.2)
+     - The core uses both new values or neither, and takes the reset values (OMNI 0, ETA 51) after the release. It never uses OMNI 0 with the new ETA, a set that the registers never held.
+   * - ETA or a reference written while OMNI is 1 (release 1.2)
+     - Stored and read back as written. The reference takes effect at the next bin start, and ETA from the first bin that starts with OMNI at 0.
    * - Output back-pressure
      - ``out_valid`` and ``out_data`` hold until taken. With both output entries full no bin starts, and ``in_ready`` falls once the input holds two bins. Nothing is lost or reordered.
    * - Bin with the same index as the bin before

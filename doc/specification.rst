@@ -13,6 +13,8 @@ In speech-absent bins it also updates the noise covariance Rn and its inverse P 
 update with forgetting, together with a diagonal loading term. It then takes one power-iteration step on the
 generalized eigenvector, derives the relative transfer function, forms the left and right MVDR weights, mixes in
 the partial-noise share that keeps the interaural cues, and filters the bin.
+With CONFIG0.OMNI set, the share is the whole reference, so each output is its reference microphone's sample
+while the estimates go on adapting (added in release 1.2).
 
 The block is one flat level, ``mvdr``, on IHP SG13G2 with nine RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs.
 It runs on the core clock ``clk`` at 135.168 MHz (5,632 times the 24 kHz sample rate), so an eight-sample hop

@@ -136,3 +136,37 @@ $(OMNI_MASKS): $(call stamp,omni_masks)
 	mkdir -p $(@D)
 	$(PYTHON) scripts/mask_compare.py --base $(FINAL_GDS) --patched $(OMNI_GDS) \
 		--layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --out $@
+
+# the project's own checks on release 1.2
+OMNI_CHECKS := omni-check-model omni-check-reset omni-check-scan omni-check-rules omni-check-clock omni-check-views \
+	omni-masks
+.PHONY: omni-check $(OMNI_CHECKS)
+omni-check:
+	$(MAKE) $(OMNI_CHECKS)
+
+omni-check-model: $(OMNI_DIR)/design.json
+	cd $(OMNI_SRC) && $(PYTHON) -m pytest -q tests
+
+omni-check-reset: $(OMNI_DIR)/design.json
+	BUILD=$(BUILD) RTL_DIR=$(OMNI_SRC)/rtl RESET_XCHECK_DIR=$(OMNI_DIR)/reset_xcheck scripts/reset_xcheck.sh
+
+# the new registers are in no chain, so the chains and their report are the base's
+omni-check-scan: $(OMNI_FINAL)/$(TOP).v
+	BUILD=$(BUILD) SCAN_NETLIST=$(OMNI_FINAL)/$(TOP).v SCAN_REPORT=$(BUILD)/place/scan_chains.rpt \
+		SCAN_SHIFT_DIR=$(OMNI_DIR)/scan_shift scripts/scan_shift.sh
+
+omni-check-rules: $(OMNI_DEF)
+	$(PYTHON) scripts/rule_report.py --def $(OMNI_DEF) --settings flow/settings.tcl --out $(OMNI_DIR)/rule_report.txt
+
+omni-check-clock: $(OMNI_DEF) scripts/clock_report.tcl flow/clock_budget.tcl
+	CLOCK_DB=$(OMNI_FINAL)/$(TOP).odb CLOCK_SPEF=$(OMNI_FINAL)/$(TOP)_slow.spef CLOCK_REPORT=$(OMNI_DIR)/clock.rpt \
+		$(OMNI_ENV) $(ROUTER) $(ROUTER_LOG) $(OMNI_DIR)/clock.log scripts/clock_report.tcl
+
+omni-check-views: $(OMNI_VIEWS)/$(TOP).lef $(OMNI_VIEW_LIBS) $(OMNI_VIEWS)/$(TOP)_spares_used.csv
+	$(call check-views-in,$(OMNI_VIEWS),$(OMNI_ENV))
+
+# sign-off of release 1.2 with its own configuration, then the project's checks on it
+.PHONY: omni-signoff
+omni-signoff: prerequisites omni omni-views omni-sources signoff/$(TOP).power.toml
+	$(SIGNOFF) run signoff/$(TOP)_omni.toml -j $(SIGNOFF_CORES)
+	$(MAKE) omni-check

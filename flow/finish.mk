@@ -13,7 +13,6 @@ VIEW_SDCS := $(foreach mode,func scan,$(VIEW_DIR)/$(TOP)_$(mode).sdc)
 VIEW_ABSTRACT := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv $(VIEW_DIR)/$(TOP)_spares.csv $(VIEW_DIR)/$(TOP).v \
 	$(VIEW_DIR)/$(TOP)_pg.v
 HANDOFF_VIEWS := $(VIEW_LIBS) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv $(VIEW_DIR)/$(TOP)_spares.csv
-VIEW_CHECK_DIR := $(VIEW_DIR)/check
 CLOCK_REPORT := $(BUILD)/final/clock.rpt
 
 CHECKS += check-clock check-views
@@ -94,20 +93,25 @@ handoff: $(HANDOFF_VIEWS)
 # sign-off holds the committed views to the built ones
 signoff: views
 
-# abstract against the rules, and the slow model against flat timing of the routed block
+# abstract against the rules, and the slow model against flat timing of the routed block:
+# $(call check-views-in,VIEW FOLDER,FLOW ENVIRONMENT)
+define check-views-in
+$(PYTHON) scripts/check_abstract.py --lef $(1)/$(TOP).lef --netlist $(1)/$(TOP).v \
+	--tech-lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --cell-lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef --settings flow/settings.tcl
+mkdir -p $(1)/check
+$(PYTHON) scripts/model_check.py wrapper --netlist $(1)/$(TOP).v --out $(1)/check/wrapper.v
+PORT_TIMING_SIDE=flat PORT_TIMING_OUT=$(1)/check/flat.txt PORT_TIMING_SPEF=$(1)/$(TOP)_slow.spef \
+	$(2) $(ROUTER) $(ROUTER_LOG) $(1)/check/flat.log scripts/port_timing.tcl
+PORT_TIMING_SIDE=model PORT_TIMING_OUT=$(1)/check/model.txt PORT_TIMING_LIB=$(1)/$(TOP)_slow.lib \
+	PORT_TIMING_LEF=$(1)/$(TOP).lef \
+	PORT_TIMING_WRAPPER=$(1)/check/wrapper.v $(2) $(ROUTER) $(ROUTER_LOG) $(1)/check/model.log \
+	scripts/port_timing.tcl
+$(PYTHON) scripts/model_check.py compare --flat $(1)/check/flat.txt --model $(1)/check/model.txt \
+	--netlist $(1)/$(TOP).v
+endef
+
 check-views: $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_slow.spef
-	$(PYTHON) scripts/check_abstract.py --lef $(VIEW_DIR)/$(TOP).lef --netlist $(VIEW_DIR)/$(TOP).v \
-		--tech-lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --cell-lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef --settings flow/settings.tcl
-	mkdir -p $(VIEW_CHECK_DIR)
-	$(PYTHON) scripts/model_check.py wrapper --netlist $(VIEW_DIR)/$(TOP).v --out $(VIEW_CHECK_DIR)/wrapper.v
-	PORT_TIMING_SIDE=flat PORT_TIMING_OUT=$(VIEW_CHECK_DIR)/flat.txt PORT_TIMING_SPEF=$(VIEW_DIR)/$(TOP)_slow.spef \
-		$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(VIEW_CHECK_DIR)/flat.log scripts/port_timing.tcl
-	PORT_TIMING_SIDE=model PORT_TIMING_OUT=$(VIEW_CHECK_DIR)/model.txt PORT_TIMING_LIB=$(VIEW_DIR)/$(TOP)_slow.lib \
-		PORT_TIMING_LEF=$(VIEW_DIR)/$(TOP).lef \
-		PORT_TIMING_WRAPPER=$(VIEW_CHECK_DIR)/wrapper.v $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(VIEW_CHECK_DIR)/model.log \
-		scripts/port_timing.tcl
-	$(PYTHON) scripts/model_check.py compare --flat $(VIEW_CHECK_DIR)/flat.txt --model $(VIEW_CHECK_DIR)/model.txt \
-		--netlist $(VIEW_DIR)/$(TOP).v
+	$(call check-views-in,$(VIEW_DIR),$(FLOW_ENV))
 
 # core clock skew and insertion delay on the final layout
 check-clock: $(FINAL_DEF) scripts/clock_report.tcl flow/clock_budget.tcl

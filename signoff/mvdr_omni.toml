@@ -74,6 +74,44 @@ names = ["haddr[0]", "haddr[1]", "haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]
          "htrans[0]", "hburst", "hprot", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "the register map decodes haddr[7:2] only, IDLE and BUSY both mean no transfer, and no register field uses hwdata[31:29], the burst or the protection signals"
 
+# the SRAM access checker is bound into the SRAM wrapper, which the bench itself may not reach, so it runs in a
+# second build of the patched bench with the same runs
+[[extra_bench]]
+top = "mvdr_tb"
+files = ["build/omni/src/tb/mvdr_tb_memory.sv", "build/omni/src/tb/mvdr_tb_ahb.sv", "build/omni/src/tb/mvdr_tb_bins.sv", "build/omni/src/tb/mvdr_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload +cases=build/omni/src/tests/cases",
+  "+test=stalls +seed=1 +cases=build/omni/src/tests/cases",
+  "+test=absent +cases=build/omni/src/tests/cases",
+  "+test=resets_alone +seed=2 +cases=build/omni/src/tests/cases",
+  "+test=resets_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +cases=build/omni/src/tests/cases",
+  "+test=ahb +seed=4 +cases=build/omni/src/tests/cases",
+  "+test=stream +seed=5 +cases=build/omni/src/tests/cases",
+  "+test=omni +seed=6 +cases=build/omni/src/tests/cases",
+  "+test=inverse +cases=build/omni/src/tests/cases",
+  "+test=pause +test_mode +cases=build/omni/src/tests/cases",
+  "+test=coherent +cases=build/omni/src/tests/cases",
+  "+test=ears +cases=build/omni/src/tests/cases",
+]
+
+# the committed hand-off views of release 1.2 must equal the ones that make omni-views builds from its layout
+[[rebuilt]]
+committed = "handoff/release_1_2/mvdr_*.lib"
+built = "build/omni/views/mvdr_*.lib"
+
+[[rebuilt]]
+committed = "handoff/release_1_2/mvdr.lef"
+built = "build/omni/views/mvdr.lef"
+
+[[rebuilt]]
+committed = "handoff/release_1_2/mvdr_pins.csv"
+built = "build/omni/views/mvdr_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/release_1_2/mvdr_spares.csv"
+built = "build/omni/views/mvdr_spares_used.csv"
+
 # metal-only patch of release 1.1
 [frozen]
 start = "build/final/mvdr.def"

@@ -53,6 +53,22 @@ The partial-noise share that keeps the interaural cues mixes in the unprocessed 
 w_X'' = (1 - eta) w_X + eta e_X with eta = ETA / 256. The outputs are z_L = w_L''^H y and z_R = w_R''^H y. The weights
 read the P written in the same bin, so the update, the weights and the output of one bin form one dependent chain.
 
+OMNI
+----
+
+With CONFIG0.OMNI at 1, eta is exactly 1 in place of ETA / 256, so 1 - eta is exactly 0, w_X'' = e_X for each ear
+and z_L and z_R are the samples of microphones REF_LEFT and REF_RIGHT. The arithmetic returns them unchanged, bit
+for bit and full scale included, for every state of the bin (chapter Arithmetic, section Output with OMNI).
+Added in release 1.2.
+
+OMNI exists for programs that need the unprocessed reference, such as a quiet scene with an omnidirectional
+response. ETA reaches only 255/256, so the cue mix alone cannot give the reference unchanged, and stopping the
+beamformer to get it would restart its estimates. OMNI changes only the two constants that BEGIN forms from eta.
+Every step of the program runs as before, so Ry, Rn, P, v and h go on adapting, and a bin that starts after OMNI
+is cleared filters with current estimates. The program, its cycle counts, the frame latency and the throughput
+are the same with OMNI at 0 or 1. OMNI is latched by BEGIN with the rest of the configuration, and ETA keeps its
+value while OMNI is 1.
+
 Program
 -------
 

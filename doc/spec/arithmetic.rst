@@ -125,11 +125,13 @@ ALPHA_RN        1 - 2^-b                             2^b - 1, -b
 LAMBDA          1 - 2^-b                             2^b - 1, -b
 D_BIAS          2^b - 1                              2^b - 1, 0
 C_BIAS          (2^b - 1) 2^-LOAD_SHIFT              2^b - 1, -LOAD_SHIFT
-ETA             ETA / 256                            ETA, -8
-ONE_MINUS_ETA   (256 - ETA) / 256                    256 - ETA, -8
+ETA             eta = ETA / 256, or 1 with OMNI      ETA, -8, or 256, -8 with OMNI
+ONE_MINUS_ETA   1 - eta                              256 - ETA, -8, or 0, -8 with OMNI
 =============== ==================================== =================================
 
-With the reset configuration, for example, ALPHA_RY is 7864320 * 2^-23 and ETA is 6684672 * 2^-25.
+With the reset configuration, for example, ALPHA_RY is 7864320 * 2^-23 and ETA is 6684672 * 2^-25. With OMNI
+(added in release 1.2), ETA is 4194304 * 2^-22, exactly 1, and ONE_MINUS_ETA is the zero block, mantissa 0 with
+exponent -31, the same block as ETA for ETA = 0.
 
 Ops
 ---
@@ -184,6 +186,27 @@ products:
 
 The result lies within 4 * 2^-23 below the exact reciprocal, never above it. The reciprocal of 1 is
 8388607 * 2^-23.
+
+Output with OMNI
+----------------
+
+With OMNI each output sample equals its reference microphone's input sample bit for bit, in every bin,
+re-initialized or not, and for every input, -32768 included. Added in release 1.2. The steps 31 to 36 of the
+program give this as follows, with e_R and e_G the exponents of R and G before step 31:
+
+* Step 31 multiplies R by the zero block. The product is zero, and by the rule for zero blocks it gets the
+  exponent max(e_R - 58, -512).
+* Steps 32 and 33 give zero scalars SL and SR with exponent e_S = max(e_R - 107, -512).
+* In steps 34 and 35 the term with G adds nothing, and its bound e_S + e_G + 47 stays below 51. R is at most the
+  exact reciprocal of S = H^H G, which is at least one accumulator step of step 29, 2^(e_G - 26), when it is
+  positive, so e_R <= 4 - e_G, and a zero R has the exponent -512. The accumulator exponent is therefore at most
+  0, and the unit term, 2^22 at exponent -22, is added without loss. WL and WR are normalized to 2^22 at exponent
+  -22 in the entry of their reference and 0 elsewhere.
+* In step 36 each product is 2^22 y at exponent -22, aligned without loss to the accumulator exponent -34. The
+  conversion shifts the sum right by exactly 34 bits, with nothing to round, and the result fits 16 bits without
+  saturation.
+
+The output bin index is the input bin's, as in every bin.
 
 Conversions
 -----------
