@@ -38,7 +38,8 @@ rising edge. The testbench uses its own random generator, seeded by ``+seed``, s
 simulator. It holds ``scan_en`` low and ``scan_in`` at zero, and ``test_mode`` low unless ``+test_mode`` is given.
 
 The model writes each case NAME into ``tests/cases``: the input bins, the expected output bins, the AHB writes and
-the expected EVENTS register. A case starts from both resets. A write listed before bin 0 is made once STATUS.READY
+the expected EVENTS register. Case omni has an expected file for each of its CONFIG0 values instead (section
+OMNI). A case starts from both resets. A write listed before bin 0 is made once STATUS.READY
 is 1, and a write listed before a later bin k is made after every output of bins 0 to k - 1 has left the block, so
 bin k is the first to use it. After each write the testbench waits the configuration bound (42 core cycles) and
 for SYNC_BUSY to clear before it offers the next bin. A case file that is missing, empty or not hexadecimal fails
@@ -114,14 +115,25 @@ meant to finish within 40 s together in the two-state simulator.
        SYNC_BUSY set by a word write and not by a narrow one, narrow writes ignored, the later of two writes
        wins, L4 (a write in the first cycle after ``hresetn``, read back), the last of several writes during
        a transfer is the one the core uses, the outputs of case range, and ETA across its range (cuemix, with
-       ETA from 193 to 255 among its twelve values)
+       ETA from 193 to 255 among its twelve values). Release 1.2 adds the ID 0x4D56_0003, OMNI's reset value,
+       its read-back (alone, with ETA 51 and 200 as written, in the data phase of its own write, after a write
+       to CONFIG1), bits 31:29 reading 0, and OMNI cleared by ``hresetn``
    * - ``+test=stream +seed=5``
      - case stream, with CONFIG0 written while bin 64 is offered and bins stream without a pause
      - O5: the outputs must equal one of the candidate files ``stream.out.K.hex`` (K from 56 to 80), so exactly
        one bin is first to use both new fields; the run prints K
-   * - ``+test=linkdown``
-     - case linkdown (one index, b = 8, microphones 2 and 3 at zero, then y3 = y2, then zero input)
-     - O2 and L1, bit-exact, with the model's EVENTS count
+   * - ``+test=omni +seed=6``
+     - case omni (272 bins) with CONFIG0 changed while bins stream: write pairs 0 to 24 ``hclk`` cycles apart,
+       writes 0 to 189 ``clk`` cycles after an output bin, OMNI with ETA 200 followed by ``hresetn`` 0 to 63
+       ``clk`` cycles after the write, and writes while the core is idle between frames. Added in release 1.2.
+     - every output against the model under the rule of section OMNI below, and every output with OMNI equal
+       to its reference samples; E1 and E2 of the release 1.2 review
+   * - ``+test=inverse``
+     - case linkdown (one index, b = 8, microphones 2 and 3 at zero, then y3 = y2, then zero input), then case
+       rounding (one index, b = 12, microphone 2 18 dB down)
+     - O2 and L1, bit-exact, with the model's EVENTS count. L3: Ry, Rn and P rounded stochastically, bit-exact
+       with the model's LFSR. In release 1.1 these were the runs ``+test=linkdown`` and ``+test=rounding``.
+       Release 1.2 joins them, because the sign-off command allows twelve runs and run omni needs one.
    * - ``+test=pause +test_mode``
      - case pause, with ``test_mode`` high so that ``rst_n`` reaches the core without the synchronizer
      - O3 through the outputs (the stored h is not changed by speech-absent bins)
@@ -129,14 +141,65 @@ meant to finish within 40 s together in the two-state simulator.
      - case coherent (target at 10 dB SNR on one index, silent bins, target again), then case silence (zero
        input until v is replaced by all ones)
      - O4 and L2
-   * - ``+test=rounding``
-     - case rounding (one index, b = 12, microphone 2 18 dB down)
-     - L3: Ry, Rn and P rounded stochastically, bit-exact with the model's LFSR
    * - ``+test=ears``
      - cases rightear, deadref, linkloss, reinit and indefinite
      - cases 1, 3 and 2 of the second set, bit-exact; left and right output levels of rightear within 3 dB;
        reinit must expect and give at least one re-initialization (EVENTS = 2); indefinite takes the
        reciprocal of a negative h^H P h for the weights of a speech-absent bin, bit-exact
+
+OMNI
+----
+
+Case omni has eight CONFIG0 values (``omni.sets.hex``) that differ only in ETA, OMNI and the references. None of
+these fields reaches Ry, Rn, P, v, h or the LFSR, so the model gives the output of every bin under each value in
+a file of its own (``omni.out.J.hex``), and a bin's output tells which value it started with. The run records the
+cycle in which each write or ``hresetn`` began and the cycle by which it had ended, and streams the bins back to
+back. When all have left, it assigns each output bin, in order, the earliest change that meets these rules, and
+fails when none does:
+
+- the output equals the model's output of that change's value,
+- the change is not earlier than the one of the bin before,
+- the change began before the bin's output was taken,
+- the change is not earlier than any change that had ended 42 ``clk`` cycles or more before the bin was taken
+  at the input.
+
+A value may thus be skipped when another write follows it closely, as the interface specification allows, but no
+bin uses a value before it was written, after a later one has reached the core, or out of order. Set 0 is the
+reset value, and set 3 holds OMNI 0 with the ETA of set 2 and is never written, so a core that mixes the fields
+of two writes gives an output of set 3 or of no set. The sets other than 0, 2 and 3 have references of their own,
+so that OMNI taken from one write and the other fields from another give an output of neither. Every output that
+is assigned a value with OMNI must also equal the input samples of its reference microphones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Part
+     - Drives
+     - Checks
+   * - write pairs
+     - bins 0 to 47: two writes in back-to-back address phases, then 25 pairs that set OMNI and clear it
+       again 0 to 24 ``hclk`` cycles later, so that the second write lands before, during and after the first
+       one's transfer
+     - order, no mixture, the last write of each pair reaches the core within the bound
+   * - bin boundaries
+     - bins 48 to 127: 28 writes that toggle OMNI, 0 to 189 ``clk`` cycles after an output bin is taken in steps
+       of 7, so that the capture falls on every part of a bin and near its start
+     - a value captured during a bin is first used by the next bin, within the bound on both sides of a bin
+       start
+   * - ``hresetn`` in a transfer
+     - bins 128 to 255: OMNI with ETA 200 written over the reset value, then ``hresetn`` asserted 0 to 63
+       ``clk`` cycles after the write, across the load of the holding register and the capture in the core,
+       and held for 80 ``hclk`` cycles, longer than a bin
+     - finding E1: the core uses OMNI with ETA 200 or the reset value, never OMNI 0 with ETA 200
+   * - idle
+     - bins 256 to 271: four writes that toggle OMNI while no bin is in flight, 600 ``clk`` cycles after the
+       last output, each followed after 42 ``clk`` cycles by four bins
+     - finding E2: the first bin after each write uses it
+
+EVENTS, BINS and STATUS are checked after the case as in every case. The run prints how many bins used a value
+with OMNI, how many written values reached a bin in each part, and in how many of the 64 ``hresetn`` offsets the
+core had captured OMNI with ETA 200 before the reset.
 
 Status copy
 -----------
@@ -160,8 +223,8 @@ A fault prints a line that starts with ``BENCH FAIL sram`` and ends the run.
 
 The sign-off command does not accept a bind in the testbench itself. With the checker in the first build, its design
 check fails with ``1 places where the bench reaches inside the design`` and names the bind. The checker therefore
-runs in a second build of the same testbench, which ``signoff/mvdr.toml`` lists as an extra bench with the same
-twelve runs. The bench check runs only the first build, while the coverage and mutants checks run both, so CI runs
+runs in a second build of the same testbench, which ``signoff/mvdr.toml`` lists as an extra bench with the
+twelve runs of release 1.1 and ``signoff/mvdr_omni.toml`` with those of release 1.2. The bench check runs only the first build, while the coverage and mutants checks run both, so CI runs
 the checker in its coverage step. The mutants check simulates a flattened netlist that has no ``mvdr_sram``
 instance, so there the second build only repeats the first.
 
@@ -233,6 +296,9 @@ only in the second build, which the bench check does not run. The model scenario
 of thousands of bins in the model itself, and the testbench runs the shorter cases above bit-exact. The resets are
 swept over cycles, not over the phase inside a cycle, and a mixture of old and new configuration bits (case 5 of the
 second set) cannot arise in a zero-delay simulation, so that case rests on the structure of the crossing.
+Run omni checks the release 1.2 RTL. Findings E1 and E2 of the release 1.2 review concern how the patched
+layout joins OMNI's flops to a reset and a clock, which only a simulation of the patched netlist or the
+patch stage's own checks can see.
 
 Results
 -------
@@ -419,6 +485,131 @@ further mutant, because the mutants check simulates a flattened netlist in which
        the SRAM access checker would fail on a load that changes the register without a read, but the
        mutant makes none.
 
+Release 1.2
+~~~~~~~~~~~
+
+The release 1.2 sources are the copy that ``make omni-sources`` patches with ``eco/omni`` (the RTL with OMNI, the
+model, the cases and the testbench). They were judged by ``signoff run signoff/mvdr_omni.toml -j 4 --only
+lock,design,bench,coverage,mutants,gatesim,size,rtl``, which passed every check, gatesim on the resynthesized and
+the patched final netlist included, and each run was repeated in the four-state simulator with the kit's SRAM and
+cell models. Every run passed in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Two-state
+     - Four-state
+     - Run time
+     - Figures and notes
+   * - workload
+     - pass
+     - pass
+     - 0.4 s
+     - frame_cycles 23,534, frame_latency_cycles 24,490, as in release 1.1
+   * - stalls
+     - pass
+     - pass
+     - 0.2 s
+     -
+   * - absent
+     - pass
+     - pass
+     - 0.2 s
+     -
+   * - resets_alone
+     - pass
+     - pass
+     - 0.1 s
+     -
+   * - resets_min
+     - pass
+     - pass
+     - 0.6 s
+     -
+   * - ahb
+     - pass
+     - pass
+     - 0.1 s
+     - ID 0x4D56_0003, OMNI reset 0 and read back
+   * - stream
+     - pass
+     - pass
+     - 0.1 s
+     - bin 62 is the first to use the new CONFIG0, as in release 1.1
+   * - omni
+     - pass
+     - pass
+     - 0.2 s
+     - 272 bins, 102 with OMNI, 213 changes. 17 of 52 values of the write pairs reached a bin, 28 of 28 at
+       bin boundaries and 4 of 4 while idle. OMNI with ETA 200 reached the core before ``hresetn`` in 54 of
+       the 64 offsets, and the reset value stayed in the other 10.
+   * - inverse
+     - pass
+     - pass
+     - 0.9 s
+     - linkdown 800 bins and rounding 600 bins bit-exact, EVENTS 0
+   * - pause
+     - pass
+     - pass
+     - 0.3 s
+     -
+   * - coherent
+     - pass
+     - pass
+     - 0.5 s
+     -
+   * - ears
+     - pass
+     - pass
+     - 0.9 s
+     -
+
+The twelve runs take 4.5 s together in the two-state simulator on this machine, and the sign-off bench check
+with its build 16 s. The write pairs mostly skip their first value, because a bin starts only every 185 cycles
+or so and the second write follows within 24 ``hclk`` cycles. The part still checks that no bin mixes the two
+and that the second value reaches the core in time.
+
+With both builds of the testbench, whose second build runs the twelve runs of release 1.2 as
+``signoff/mvdr_omni.toml`` lists them, the coverage check took 183 s and the mutants check 626 s beside other
+runs. ``signoff/mvdr.toml`` keeps the twelve runs of release 1.1 for the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Release 1.1
+     - Release 1.2
+   * - lines
+     - 90%
+     - 98.6% (1,007 of 1,021)
+     - 98.6% (1,010 of 1,024)
+   * - branches
+     - 90%
+     - 97.4% (445 of 457)
+     - 97.4% (447 of 459)
+   * - mutants, all modules
+     - 26 of 30
+     - 28 of 30
+     - 28 of 30
+   * - mutants, control logic
+     - 14 of 20
+     - 18 of 20
+     - 18 of 20
+
+The new lines (OMNI's register and the choice of eta in the sequencer) and both arms of that choice are
+reached. The points that are not reached are those of release 1.1. The draw is the same as before, and no
+mutant fell in the new logic. The survivors are again 10, 17, 90 and 99 (table above), and 11 mutants were set
+aside by the rule for idle SRAM pins and redrawn. The gate-level check passed 24 of 24 items on the
+resynthesized netlist and the patched layout's netlist.
+
+The three OMNI registers are spare flip-flops outside the scan chains, which keep the order and length of release
+1.1, and ``make omni-check-scan`` shifts every chain of the patched netlist. Scan therefore tests neither the
+three registers nor the 20 spare gates and buffers that load and read them, nor the pins of the base's cells that the patch
+moved to the new nets (finding E6). Their function rests on the bench, the gate-level runs and the equivalence
+checks.
+
 Scan shift
 ~~~~~~~~~~
 
@@ -497,6 +688,24 @@ the repository or of a placed DEF, never in the committed files.
    * - clock report
      - a tree with 0.709 ns of skew, and a placed database with no tree
      - exit 1
+   * - release 1.2 base check (``make omni-base``)
+     - a clone with the placement density set to 0.56 instead of 0.55
+     - the base DEF's sha256 b6015abf... is not release 1.1's, make stops before the patch
+   * - changed-cone reader (``tools/changed_points.py``)
+     - the checker's report with 10 of 26 differing points listed, and one that says equivalent
+     - exit 1, naming the count or the verdict
+   * - patch stage, points against the changed cones
+     - the list of changed cones without ``hrdata[0]``
+     - the stage stops, naming both lists
+   * - patch stage, cells after routing
+     - the first patch, in which incremental global routing put an antenna diode in place of two fill cells
+     - the stage stops, naming ANTENNA_1 and the two fill cells
+   * - patch stage, clock of a new register
+     - the core copy of OMNI joined to a leaf of the gated clock
+     - the stage stops, naming the path through u_clock_gate.u_gate_centre_3_1
+   * - mask comparison (``make omni-masks``)
+     - the patched GDS with one Activ box added
+     - exit 1, front-end layer Activ.drawing changed
    * - clock report and the stage clock figures
      - the routed database of run r08, whose SRAM clocks run 0.26 to 0.39 ns ahead against the designed 0.6 ns
      - exit 1, one miss for each SRAM, and insertion 3.116 ns over 2.7 ns
@@ -545,6 +754,35 @@ the repository or of a placed DEF, never in the committed files.
      - the write mask of the wrapper with bit 0 held low
      - all twelve runs fail, for example ``u_sram_p1 returns 6b06c800795e936c for address 0, last written
        6b06c800795e936d`` in workload
+
+Run omni and the OMNI checks of run ahb were run on copies of the release 1.2 RTL with one fault
+each, through the sign-off command's bench check. Every other run passed on each copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Fault in the copy
+     - Failing runs
+     - First failure
+   * - OMNI's holding bit cleared by ``hresetn`` (finding E1)
+     - omni
+     - output bin 139 uses set 3 (CONFIG0 08c8a480, OMNI 0 with ETA 200) where only set 0 or set 2 may stand
+   * - the core's OMNI bit on the gated clock (finding E2)
+     - omni
+     - output bin 256, the first after a write while the core idles, uses no set: OMNI was not captured
+   * - OMNI taken straight from the AHB register, past the transfer
+     - omni
+     - output bin 71 gives OMNI with the references of the set before, a mixture
+   * - OMNI ignored by the sequencer
+     - omni
+     - output bin 7 uses no set
+   * - ID left at 0x4D56_0002
+     - ahb, resets_alone
+     - ID reads 4d560002, expected 4d560003
+   * - CONFIG0 bit 28 not read back
+     - ahb
+     - CONFIG0 reads 0fffffff after writing ffffffff, expected 1fffffff
 
 The unconnected-supply count of the placement step was not seen to fail on a planted fault.
 

@@ -170,3 +170,10 @@ omni-check-views: $(OMNI_VIEWS)/$(TOP).lef $(OMNI_VIEW_LIBS) $(OMNI_VIEWS)/$(TOP
 omni-signoff: prerequisites omni omni-views omni-sources signoff/$(TOP).power.toml
 	$(SIGNOFF) run signoff/$(TOP)_omni.toml -j $(SIGNOFF_CORES)
 	$(MAKE) omni-check
+
+# the patch drawn over the base: used spares and the wires of the nets routed again
+.PHONY: omni-picture
+omni-picture: $(OMNI_DEF)
+	$(PYTHON) scripts/patch_picture.py $(OMNI_DEF) $(OMNI_DIR)/pictures/$(TOP)_patch.png \
+		--used $(OMNI_FINAL)/spare_roles.csv --nets $(OMNI_FINAL)/touched_nets.txt \
+		--title "Release 1.2, OMNI patched on spare cells"

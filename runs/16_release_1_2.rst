@@ -1,0 +1,197 @@
+Release 1.2: OMNI in metal only
+===============================
+
+Release 1.2 adds CONFIG0.OMNI (eta of exactly one) and the ID 0x4D56_0003 to release 1.1 as the chip's team would
+after tape-out: the RTL, model, cases and bench change as patches in ``eco/omni``, and the release 1.1 layout is
+patched on its spare cells by a scripted stage, with every base layer, the pins, the pin order and the outline
+unchanged. ``make omni`` builds it from a checkout in about four minutes on four threads after the base's final
+stage:
+
+#. ``omni-base`` holds the base DEF to release 1.1's sha256 (0adbc438...) and stops otherwise.
+#. ``omni-sources`` copies rtl, tb, model, tests and design.json to ``build/omni/src`` and applies the patches.
+#. ``omni-synth`` synthesizes the patched RTL with the base's script (69,969 cells, 6,864 registers).
+#. ``omni-cones`` compares the two synthesized netlists register by register with the equivalence checker.
+#. ``omni-layout`` runs ``flow/spare_patch.tcl`` on ``build/final/mvdr.odb`` with ``eco/omni/edits.tcl``.
+#. The GDS is merged as for the base.
+
+Changed cones
+-------------
+
+The comparison found 26 points that differ and 3 registers of the patched netlist without partner, and decided
+every point::
+
+    26 changed points, 3 new registers: u_ahb.omni$_DFFE_PN0P_, u_config_sync.config_core[33]$_DFFE_PN0P_,
+    u_config_sync.config_hold[33]$_DFFE_PP_
+
+The points are ``hrdata[0]`` (ID bit 0), ``hrdata[28]``, eta_value[15:22], eta_exponent[3:0], rest_value[15:22]
+and rest_exponent[3:0] of the sequencer. The other bits of those registers are the same under OMNI, because eta
+= 1 and 1 - eta = 0 keep the normalized mantissa's top bit at 22 and the exponents' two top bits. The stage
+refuses an edit list whose points differ from this list.
+
+Patch
+-----
+
+Each sequencer register loads at the bin start through an enable mux that synthesis built into its D cone, with a
+hold net (low at the start) or a start net (high at the start) from the same buffer tree. The cone of each bit was
+read from the base netlist and evaluated over all its inputs: for 19 of the 20 bits that must load 0 under OMNI,
+moving one start pin to ``omni_plain_start`` (bin start and OMNI clear) or one hold pin to ``omni_plain_hold`` does
+it without a gate of its own. rest_value[22] and the four bits that must load 1 take one spare each. The read data
+uses the base's own select nets: ``hrdata[28]`` is a NOR of the inverted CONFIG0 read select (net69188, which
+reads CONFIG0 bit 25) with OMNI inverted, and ID bit 0 is the XOR of ``hrdata[0]``'s old value and the select of ID
+bit 30, which are never high together. Every base cell keeps its master and place. The equivalence checks prove
+the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Groups
+   * - CONFIG0.OMNI with its write mux, its read NOR and the ID XOR
+     - dff0, mux2, nor2, xor2
+     - r10c04, r10c06, r10c03
+   * - ``hwdata[28]`` input buffer at the pin
+     - buf
+     - r10c10
+   * - new ``hclk`` leaf for the two ``hclk`` registers
+     - buf
+     - r10c04
+   * - holding bit (no reset, tie-high net49283) with its load logic
+     - dff1, nor2, a21oi
+     - r09c05
+   * - core copy (``clknet_leaf_3_clock_tap_0_clock``, core reset net60715) with its capture mux
+     - dff0, mux2
+     - r09c05
+   * - OMNI down to the sequencer, 1.3 mm
+     - buf, buf
+     - r09c05, r05c05
+   * - bin start with OMNI clear and its copy, bin hold or OMNI set, bin start with OMNI set and inverted
+     - nor2, buf, inv0, inv1, nand2
+     - r00c05
+   * - bits that load 1 (eta_value[22], eta_exponent[3], eta_exponent[1], rest_exponent[0]) and rest_value[22]
+     - a21oi, a21oi, o21ai, mux2, mux2
+     - r00c05, r00c04, r01c06
+
+That is 23 of the 1,848 spares. Every ``hclk`` leaf drove eight registers, the Liberty fanout limit, so the
+configuration bit and the holding bit share a new leaf from a spare buffer on the trunk net
+``clknet_2_0__f_hclk``, one buffer deep as the other leaves (finding E3). The stage prints each new register's
+clock and reset::
+
+    flop spare_r10c04_dff0 clock omni_hclk_leaf (spare_r10c04_buf(sg13g2_buf_4) <- clkbuf_2_0__f_hclk(sg13g2_buf_16)
+         <- clkbuf_1_0_0_hclk(sg13g2_buf_16) <- clkbuf_0_hclk(sg13g2_buf_16) <- port:hclk) reset net59234
+    flop spare_r09c05_dff1 clock omni_hclk_leaf (...) reset net49283
+    flop spare_r09c05_dff0 clock clknet_leaf_3_clock_tap_0_clock (clkbuf_leaf_3_clock_tap_0_clock(sg13g2_buf_8)
+         <- ... <- clock_spine_0(sg13g2_buf_16) <- port:clk) reset net60715
+
+The touched nets (71, their old and new nets and the spares' tie nets) lose their wires between the two halves of
+an incremental global route, and detailed routing routes them again. It moved one more net, ``_0601_``, beside the
+rest_exponent[0] mux, so sign-off counts 72 nets rerouted against the ceiling of 80.
+
+Failures along the way
+----------------------
+
+- The first patch fed ``hwdata[28]`` from its pin, 1 mm away, straight into the write mux. Incremental global
+  routing found an antenna violation on that wire and put in a diode in place of two fill cells, a base-layer
+  change, and sign-off's frozen check failed with ``base_layers: 3 changes: FILLER_399_1601 ... ANTENNA_1
+  (sg13g2_antennanp new at 768.48 1508.22 MX)``. The stage now compares every cell's master and place after
+  routing and stops; it did so on that patch (``the patch changed cells: ANTENNA_1 sg13g2_antennanp ... is new;
+  FILLER_399_1601 ... is gone``). ``hwdata[28]`` now has a spare input buffer at its pin, as the other inputs have,
+  and routing adds nothing (finding E5).
+- The first clock search joined the configuration bit to the trunk net ``clknet_2_2__f_hclk``; the search now
+  takes leaves only, and new leaves come from spare buffers on trunk nets.
+- Spares and their tie nets are dont_touch, so the stage clears the flag to disconnect a pin and sets it again.
+
+Checks seen to fail
+-------------------
+
+- Clock check (finding E2): a copy of the edit list with the core copy on a leaf of the gated clock stopped the
+  stage with ``spare_r09c05_dff0 is clocked by clknet_leaf_17__2679__centre_3_1 behind a clock gate:
+  clkbuf_leaf_17__2679__centre_3_1(sg13g2_buf_8) <- ... <- u_clock_gate.u_gate_centre_3_1(sg13g2_slgcp_1)``.
+- Base check (finding E4): a clone with ``place_density`` 0.56 rebuilt the base, and ``make omni-base`` stopped
+  with ``the base layout build/final/mvdr.def has sha256 b6015abf..., release 1.1's is 0adbc438...: an input of
+  the base changed``.
+- Point check: a changed-cone list without ``hrdata[0]`` stopped the stage, naming both lists.
+- Mask check: the patched GDS with one Activ box added gave exit 1 with Activ.drawing among the changed front-end
+  layers.
+
+Timing of the patched paths
+---------------------------
+
+The stage times every changed endpoint with the base's extracted parasitics before the patch and with its own
+extraction after it, in mode func. Worst slack over each group, in ns (router):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - 24 sequencer bits
+     - slow
+     - +1.862
+     - +1.523
+     - +0.661
+     - +0.697
+   * - 24 sequencer bits
+     - fast
+     - +5.185
+     - +5.049
+     - +0.240
+     - +0.253
+   * - ``hrdata[0]``, ``hrdata[28]``
+     - slow
+     - +6.968 (``hrdata[28]`` constant)
+     - +6.640
+     - +1.067
+     - +1.036
+   * - ``hrdata[0]``, ``hrdata[28]``
+     - fast
+     - +8.466
+     - +8.343
+     - +0.384
+     - +0.344
+   * - three new registers
+     - slow
+     -
+     - +6.671
+     -
+     - +0.371
+   * - three new registers
+     - fast
+     -
+     - +7.112
+     -
+     - +0.116
+
+The whole design keeps setup +0.730 ns (slow) and hold +0.047 ns (fast) by the router, as release 1.1. Mode scan
+and the typical corner are timed by sign-off's slack check below.
+
+Masks
+-----
+
+``make omni-masks`` (``scripts/mask_compare.py``) XORs the GDS of both releases layer by layer with KLayout::
+
+    10/0  Metal2.drawing   back-end   2129  207.570
+    19/0  Via1.drawing     back-end    113    2.257
+    29/0  Via2.drawing     back-end   1107   12.561
+    30/0  Metal3.drawing   back-end   1187  527.501
+    49/0  Via3.drawing     back-end    105    3.790
+    50/0  Metal4.drawing   back-end    659  556.720
+    66/0  Via4.drawing     back-end    132    4.765
+    67/0  Metal5.drawing   back-end    204  706.724
+    layers compared 35, changed 8: Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing, Via3.drawing,
+    Metal4.drawing, Via4.drawing, Metal5.drawing
+    front-end layers changed: none
+
+The columns are XOR polygons and area in um2. Metal1, TopVia1 and TopMetal1 are unchanged, and so is every
+front-end layer. The file has no TopMetal2 or TopVia2 shapes in either release.
+
+Not checked
+-----------
+
+The new registers are in no scan chain, so scan covers neither them nor their logic (finding E6). The pin moves
+were found by evaluating each cone over all its inputs in a scratch script that the repository does not keep,
+not by an ECO tool, so only the equivalence checks stand behind the edit list.
