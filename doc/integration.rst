@@ -354,4 +354,6 @@ block. The model check stands in for the first, and the second is the chip's.
 The whole sign-off run of release 1.1 (runs/signoff_excerpts.rst) passed every check in modes func and scan at
 the slow, typical and fast corners, and the project's own checks passed on it, with the model check's 611 figures
 within tolerance. The rule report's three counts on its final DEF are zero. The layout routes with the route
-stage's gate on, from a clean checkout.
+stage's gate on, from a clean checkout. The whole sign-off run of release 1.2 with ``signoff/mvdr_omni.toml``
+passed every check as well, its frozen check included, and so did the project's checks on it (``make
+omni-check``).

@@ -189,6 +189,27 @@ Masks
 The columns are XOR polygons and area in um2. Metal1, TopVia1 and TopMetal1 are unchanged, and so is every
 front-end layer. The file has no TopMetal2 or TopVia2 shapes in either release.
 
+Sign-off
+--------
+
+The whole recorded run of ``signoff/mvdr_omni.toml`` on this layout passed every check (runs/signoff_excerpts.rst)::
+
+    PASS  frozen       11 of 11 items passed, 222 s
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  slack        42 of 42 items passed, 309 s
+    PASS  drc          3 of 3 items passed, 2078 s
+    PASS  gatesim      24 of 24 items passed, 2194 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS mvdr_omni: 31 passed; not applicable: levels, faults, record
+
+The frozen figures were cells added, removed, resized and moved 0, and nets rerouted 72. Setup is +0.725 ns and
+hold +0.0595 ns, the figures of release 1.1, because the worst paths are not among the patched ones. Port
+register skew on ``hclk`` rose from 0.002 to 0.048 ns, with the OMNI register on its new leaf 0.05 ns later than
+the mean, against the limit of 0.6 ns. ``make omni-check`` passed after it: the model tests and the four-state reset
+run of the patched copy, the scan shift of all eight chains of the patched netlist, the rule report (0, 0, 0), the
+clock report (6,734 registers, skew 0.198 ns, insertion 2.312 ns, SRAM offsets -0.611 to -0.645 ns), the view checks
+of the release 1.2 views and the mask comparison.
+
 Not checked
 -----------
 

@@ -57,9 +57,18 @@ release run, bf81f77      make signoff,        +0.725     0.000     +0.170 /    
                           SIGNOFF PASS                              +0.0595
 CI at cc0f210 and later   final (gate on) and  +0.725     --        +0.0595 (fast)   0 gcells        --     1,764,684    this table
                           timing checks
+release 1.2 patch, first  patch stage,         +0.730     0.000     +0.159 /         0 gcells        0      1,764,684    16_release_1_2.rst
+                          frozen failed                             +0.047
+release 1.2 patch         patch stage          +0.730     0.000     +0.159 /         0 gcells        0      1,764,684    16_release_1_2.rst
+                                                                    +0.047
+recorded run, release     whole sign-off run   +0.725     0.000     +0.170 /         0 gcells        0      1,764,684    signoff_excerpts.rst
+1.2 (mvdr_omni)                                                     +0.0595
+CI with release 1.2       patch stage, bench,  +0.725     --        +0.0595 (fast)   0 gcells        --     1,764,684    this table
+                          frozen, equiv
 ========================  ===================  =========  ========  ===============  ==============  =====  ===========  ==========================
 
-Area is the synthesized netlist (cells and the nine SRAMs). The run at f92c490 lost 3.9 ns in legalization because
+Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,
+so they give its area; the resynthesized patched netlist, which only the equivalence checks use, has 1,771,506 um2. The run at f92c490 lost 3.9 ns in legalization because
 buffers added by repair were joined to a far region and moved up to 896 um. The next commit shares the placement
 rules between stages and joins each new cell to the region it stands in, which gave the row below it. Model
 scenarios are recorded in model_scenarios.rst.

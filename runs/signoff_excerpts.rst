@@ -3,6 +3,81 @@ Sign-off report excerpts
 
 Lines copied from the output and the report (report.json) of the sign-off command, version 1.6d.
 
+Whole run of release 1.2
+------------------------
+
+``signoff run signoff/mvdr_omni.toml -j 4 --record`` on the patched layout that ``make omni`` and ``make
+omni-views`` built at commit e6c90bb from the release 1.1 base (final DEF sha256 0adbc438...), with the sources
+that ``make omni-sources`` patched from eco/omni. 39 min 44 s on four threads, beside a CI run. The run added the
+rows of mvdr_omni to runs/signoff.csv, which the record check then had nothing to compare with::
+
+    signoff 1.6d: mvdr_omni (block, ihp-sg13g2); logs in build/signoff/mvdr_omni
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  structure    7 of 7 items passed, 23 s
+            note: constant outputs that are listed: 4
+            note: unread inputs that are listed: 37
+    PASS  bench        16 of 16 items passed, 62 s
+    PASS  crossings    7 of 7 items passed, 84 s
+            note: mode scan only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: listed with a reason, and not verified: other/rst_n
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  placement    3 of 3 items passed, 86 s
+    PASS  grid         7 of 7 items passed, 194 s
+    PASS  frozen       11 of 11 items passed, 222 s
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  antenna      1 of 1 items passed, 241 s
+    PASS  equiv        6 of 6 items passed, 263 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  coverage     3 of 3 items passed, 300 s
+            note: 11 points in constant functions, or in code that constants switch off, are not counted
+            note: lines: 98.6% by the design's own bench alone, which is what binds at a release
+            note: branches: 97.4% by the design's own bench alone, which is what binds at a release
+    PASS  parasitics   3 of 3 items passed, 308 s
+    PASS  electrical   19 of 19 items passed, 308 s
+    PASS  slack        42 of 42 items passed, 309 s
+    PASS  corners      12 of 12 items passed, 309 s
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  routing      6 of 6 items passed, 464 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  constrained  19 of 19 items passed, 490 s
+    PASS  clocks       16 of 16 items passed, 490 s
+    PASS  sdc          23 of 23 items passed, 490 s
+    PASS  exceptions   3 of 3 items passed, 490 s
+    PASS  power        4 of 4 items passed, 528 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  lvs          10 of 10 items passed, 750 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+    PASS  macros       7 of 7 items passed, 833 s
+    PASS  ir           2 of 2 items passed, 969 s
+            note: static, with ideal supplies: VDD at the 226 points of power.sources; VSS at the 230 points of power.sources
+    PASS  rtl          6 of 6 items passed, 1171 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  drc          3 of 3 items passed, 2078 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  gatesim      24 of 24 items passed, 2194 s
+    PASS  mutants      2 of 2 items passed, 2377 s
+            note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 10 (all): ../..build/omni/src/rtl/mvdr_sram.sv:54: 'request_enable & ~request_write' stuck at 1, in the logic of u_sram_p2.read_issued
+            note: survivor 17 (all): ../..build/omni/src/rtl/mvdr_writeback.sv:399: 'rounding && step[0] && round_stochastic' inverted as the condition of 'if (rounding && step[0] && round_stochastic) begin', in the logic of u_writeback.word_overflow
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 90 (control): ../..build/omni/src/rtl/mvdr_writeback.sv:376: 'step == last_step' stuck at 1, in the logic of u_writeback.finishing
+            note: survivor 99 (control): ../..build/omni/src/rtl/mvdr_microcode.sv:424: u_microcode.recip_check stuck at 1
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_frame_cycles=23534 bench_frame_latency_cycles=24490 synth_cells=69960 die_area_um2=3.7782e+06 core_area_um2=3.7782e+06 cell_area_um2=1.1652e+06 wire_length_um=5.6594e+06 power_mw=63.01 period_ns=7.398 setup_slack_ns=0.72453 hold_slack_ns=0.059519 timed_endpoints=29631 exceptions=14 excepted_endpoints=326 max_delays_ns=7.398
+    SIGNOFF PASS mvdr_omni: 31 passed; not applicable: levels, faults, record
+
 Whole run of release 1.1
 ------------------------
 
