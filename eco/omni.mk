@@ -177,3 +177,24 @@ omni-picture: $(OMNI_DEF)
 	$(PYTHON) scripts/patch_picture.py $(OMNI_DEF) $(OMNI_DIR)/pictures/$(TOP)_patch.png \
 		--used $(OMNI_FINAL)/spare_roles.csv --nets $(OMNI_FINAL)/touched_nets.txt \
 		--title "Release 1.2, OMNI patched on spare cells"
+
+# timing of the patched endpoints before and after the patch, in every mode at every corner
+OMNI_TIMING := $(OMNI_DIR)/timing
+OMNI_TIMING_RUNS := $(foreach label,base patched,$(foreach mode,func scan,$(foreach corner,slow typ fast,\
+	$(OMNI_TIMING)/$(label)_$(mode)_$(corner).txt)))
+.PHONY: omni-timing
+omni-timing: $(OMNI_TIMING)/endpoints.txt
+
+$(OMNI_TIMING)/points.txt: $(OMNI_POINTS) $(OMNI_DEF)
+	mkdir -p $(@D)
+	cat $(OMNI_POINTS) > $@
+	grep -o '^flop [^ ]*' $(OMNI_FINAL)/patch.rpt | sed 's|^flop \(.*\)|\1/D|' >> $@
+
+$(OMNI_TIMING)/%.txt: $(OMNI_TIMING)/points.txt scripts/endpoint_timing.tcl
+	label=$$(echo $* | cut -d_ -f1); mode=$$(echo $* | cut -d_ -f2); corner=$$(echo $* | cut -d_ -f3); \
+	dir=$$([ $$label = base ] && echo $(BUILD)/final || echo $(OMNI_FINAL)); \
+	TIMING_LABEL=$$label TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_DIR=$$dir TIMING_POINTS=$< TIMING_OUT=$@ \
+		$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(OMNI_TIMING)/$*.log scripts/endpoint_timing.tcl
+
+$(OMNI_TIMING)/endpoints.txt: $(OMNI_TIMING_RUNS)
+	cat $^ > $@

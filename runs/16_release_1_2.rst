@@ -117,57 +117,152 @@ Checks seen to fail
 Timing of the patched paths
 ---------------------------
 
-The stage times every changed endpoint with the base's extracted parasitics before the patch and with its own
-extraction after it, in mode func. Worst slack over each group, in ns (router):
+``make omni-timing`` (``scripts/endpoint_timing.tcl``) times every changed endpoint and the three new registers'
+D pins on the base and on the patched database, each with its own extracted parasitics, in modes func and scan at
+the slow, typical and fast corners, one corner a session. Worst slack over each group, in ns (router). The base
+does not time the spare flip-flops, whose pins are tied, and its ``hrdata`` figures are those of ``hrdata[0]``
+alone, because ``hrdata[28]`` is constant there.
 
 .. list-table::
    :header-rows: 1
 
    * - Endpoints
+     - Mode
      - Corner
      - Setup before
      - Setup after
      - Hold before
      - Hold after
    * - 24 sequencer bits
+     - func
      - slow
      - +1.862
      - +1.523
      - +0.661
      - +0.697
    * - 24 sequencer bits
+     - func
+     - typ
+     - +4.009
+     - +3.787
+     - +0.394
+     - +0.415
+   * - 24 sequencer bits
+     - func
      - fast
      - +5.185
      - +5.049
      - +0.240
      - +0.253
-   * - ``hrdata[0]``, ``hrdata[28]``
+   * - 24 sequencer bits
+     - scan
      - slow
-     - +6.968 (``hrdata[28]`` constant)
-     - +6.640
-     - +1.067
-     - +1.036
-   * - ``hrdata[0]``, ``hrdata[28]``
+     - +33.486
+     - +33.147
+     - +0.661
+     - +0.698
+   * - 24 sequencer bits
+     - scan
+     - typ
+     - +35.633
+     - +35.411
+     - +0.394
+     - +0.415
+   * - 24 sequencer bits
+     - scan
      - fast
-     - +8.466
-     - +8.343
+     - +36.809
+     - +36.673
+     - +0.240
+     - +0.253
+   * - hrdata[0], hrdata[28]
+     - func
+     - slow
+     - +6.969
+     - +6.658
+     - +1.066
+     - +1.030
+   * - hrdata[0], hrdata[28]
+     - func
+     - typ
+     - +7.912
+     - +7.725
+     - +0.630
+     - +0.582
+   * - hrdata[0], hrdata[28]
+     - func
+     - fast
+     - +8.467
+     - +8.347
      - +0.384
-     - +0.344
-   * - three new registers
+     - +0.340
+   * - hrdata[0], hrdata[28]
+     - scan
      - slow
-     -
-     - +6.671
-     -
-     - +0.371
-   * - three new registers
+     - +26.369
+     - +26.058
+     - +1.066
+     - +1.030
+   * - hrdata[0], hrdata[28]
+     - scan
+     - typ
+     - +27.313
+     - +27.125
+     - +0.630
+     - +0.582
+   * - hrdata[0], hrdata[28]
+     - scan
      - fast
-     -
+     - +27.867
+     - +27.747
+     - +0.384
+     - +0.340
+   * - three new registers
+     - func
+     - slow
+     - 
+     - +6.671
+     - 
+     - +0.365
+   * - three new registers
+     - func
+     - typ
+     - 
+     - +6.952
+     - 
+     - +0.207
+   * - three new registers
+     - func
+     - fast
+     - 
      - +7.112
-     -
-     - +0.116
+     - 
+     - +0.115
+   * - three new registers
+     - scan
+     - slow
+     - 
+     - +6.671
+     - 
+     - +0.365
+   * - three new registers
+     - scan
+     - typ
+     - 
+     - +6.952
+     - 
+     - +0.207
+   * - three new registers
+     - scan
+     - fast
+     - 
+     - +7.112
+     - 
+     - +0.115
 
-The whole design keeps setup +0.730 ns (slow) and hold +0.047 ns (fast) by the router, as release 1.1. Mode scan
-and the typical corner are timed by sign-off's slack check below.
+The patch costs the sequencer's bits up to 0.34 ns of setup, against margins above 1.5 ns, and gives or takes a
+few tens of picoseconds of hold. The whole design keeps setup +0.730 ns (slow) and hold +0.047 ns (fast) by the
+router, as release 1.1. The full file is ``build/omni/timing/endpoints.txt``.
 
 Masks
 -----
