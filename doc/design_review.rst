@@ -198,8 +198,10 @@ E5. Each case has its test or run.
      - The holding bit has no reset, as the rest of the holding register, so its RESET_B goes on a tie-high net
        of its neighbours (net49283).
      - Bench run omni (hresetn in each of 64 clk cycles after a write of OMNI with ETA 200), seen to fail on an
-       RTL copy whose bit clears on hresetn (Verification, OMNI); equiv and rtl of signoff/mvdr_omni.toml on the
-       patched layout; crossings with the bit listed as qualified.
+       RTL copy whose bit clears on hresetn (Verification, OMNI); the patch stage's check that each new register
+       has its neighbour's clock and reset source, seen to fail with the holding bit on hresetn
+       (runs/16_release_1_2.rst); equiv and rtl of signoff/mvdr_omni.toml on the patched layout; crossings with
+       the bit listed as qualified.
    * - E2
      - A core bit on a leaf behind u_clock_gate misses the one-cycle capture pulse while the core is idle
        between frames, so a write of OMNI would not reach the core until the next transfer.

@@ -700,6 +700,9 @@ the repository or of a placed DEF, never in the committed files.
    * - patch stage, cells after routing
      - the first patch, in which incremental global routing put an antenna diode in place of two fill cells
      - the stage stops, naming ANTENNA_1 and the two fill cells
+   * - patch stage, clock and reset source of a new register
+     - the holding bit's RESET_B on the ``hresetn`` tree instead of a tie-high net
+     - the stage stops: reset source port hresetn, where its neighbour has a tie cell
    * - patch stage, clock of a new register
      - the core copy of OMNI joined to a leaf of the gated clock
      - the stage stops, naming the path through u_clock_gate.u_gate_centre_3_1

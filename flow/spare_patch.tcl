@@ -278,9 +278,44 @@ proc check_free_clock {flop} {
   return $path
 }
 
-proc report_flop {flop} {
+# the cell that a net comes from through buffers and inverters, with the inversions counted; a tie cell goes
+# by its master, since each register may have a tie of its own
+proc net_root {net_name} {
+  set current [net $net_name]
+  set inversions 0
+  while {1} {
+    set source [driver $current]
+    if {$source eq "NULL"} {
+      return "port [join [lmap bterm [$current getBTerms] {$bterm getName}]] inverted $inversions"
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return "tie $master inverted $inversions"
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return "[$inst getName]/[[$source getMTerm] getName] inverted $inversions"
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inversions [expr {1 - $inversions}]
+    }
+    set current [[$inst findITerm A] getNet]
+  }
+}
+
+# a new register takes the clock source and the reset source of its RTL neighbour
+proc check_like {flop neighbour} {
   set path [clock_path [pin_net $flop CLK]]
-  lappend ::patch_lines "flop $flop clock [pin_net $flop CLK] ([join $path { <- }]) reset [pin_net $flop RESET_B]"
+  set clock_source [lindex $path end]
+  set reset_source [net_root [pin_net $flop RESET_B]]
+  set neighbour_clock [lindex [clock_path [pin_net $neighbour CLK]] end]
+  set neighbour_reset [net_root [pin_net $neighbour RESET_B]]
+  if {$clock_source ne $neighbour_clock || $reset_source ne $neighbour_reset} {
+    error "$flop has clock source $clock_source and reset source $reset_source, its neighbour $neighbour has\
+      $neighbour_clock and $neighbour_reset"
+  }
+  lappend ::patch_lines "flop $flop clock [pin_net $flop CLK] ([join $path { <- }]) reset [pin_net $flop RESET_B]\
+    ($reset_source), as $neighbour"
 }
 
 # timing of the endpoints that the patch changes, before it

@@ -75,13 +75,16 @@ the result.
 That is 23 of the 1,848 spares. Every ``hclk`` leaf drove eight registers, the Liberty fanout limit, so the
 configuration bit and the holding bit share a new leaf from a spare buffer on the trunk net
 ``clknet_2_0__f_hclk``, one buffer deep as the other leaves (finding E3). The stage prints each new register's
-clock and reset::
+clock and reset, and stops unless each has the clock source and reset source of its RTL neighbour::
 
     flop spare_r10c04_dff0 clock omni_hclk_leaf (spare_r10c04_buf(sg13g2_buf_4) <- clkbuf_2_0__f_hclk(sg13g2_buf_16)
          <- clkbuf_1_0_0_hclk(sg13g2_buf_16) <- clkbuf_0_hclk(sg13g2_buf_16) <- port:hclk) reset net59234
-    flop spare_r09c05_dff1 clock omni_hclk_leaf (...) reset net49283
+         (port hresetn inverted 0), as u_ahb.ref_right[0]$_DFFE_PN0P_
+    flop spare_r09c05_dff1 clock omni_hclk_leaf (...) reset net49283 (tie sg13g2_tiehi inverted 0),
+         as u_config_sync.config_hold[27]$_DFFE_PP_
     flop spare_r09c05_dff0 clock clknet_leaf_3_clock_tap_0_clock (clkbuf_leaf_3_clock_tap_0_clock(sg13g2_buf_8)
-         <- ... <- clock_spine_0(sg13g2_buf_16) <- port:clk) reset net60715
+         <- ... <- clock_spine_0(sg13g2_buf_16) <- port:clk) reset net60715 (_4682_/X inverted 0),
+         as u_config_sync.config_core[23]$_DFFE_PN0P_
 
 The touched nets (71, their old and new nets and the spares' tie nets) lose their wires between the two halves of
 an incremental global route, and detailed routing routes them again. It moved one more net, ``_0601_``, beside the
@@ -107,6 +110,10 @@ Checks seen to fail
 - Clock check (finding E2): a copy of the edit list with the core copy on a leaf of the gated clock stopped the
   stage with ``spare_r09c05_dff0 is clocked by clknet_leaf_17__2679__centre_3_1 behind a clock gate:
   clkbuf_leaf_17__2679__centre_3_1(sg13g2_buf_8) <- ... <- u_clock_gate.u_gate_centre_3_1(sg13g2_slgcp_1)``.
+- Source check (finding E1): a copy of the edit list with the holding bit's RESET_B on the ``hresetn`` tree
+  stopped the stage with ``spare_r09c05_dff1 has clock source port:hclk and reset source port hresetn inverted
+  0, its neighbour u_config_sync.config_hold[27]$_DFFE_PP_ has port:hclk and tie sg13g2_tiehi inverted 0``. The
+  check, added after the recorded sign-off run, leaves the patched DEF as it was (sha256 fdbfb05c...).
 - Base check (finding E4): a clone with ``place_density`` 0.56 rebuilt the base, and ``make omni-base`` stopped
   with ``the base layout build/final/mvdr.def has sha256 b6015abf..., release 1.1's is 0adbc438...: an input of
   the base changed``.

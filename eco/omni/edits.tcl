@@ -194,6 +194,6 @@ attach $register D omni_rest_exponent_0
 
 set new_endpoints [list $omni_register/D $omni_hold/D $omni_core/D]
 check_free_clock $omni_core
-foreach flop [list $omni_register $omni_hold $omni_core] {
-  report_flop $flop
-}
+check_like $omni_register {u_ahb.ref_right[0]$_DFFE_PN0P_}
+check_like $omni_hold {u_config_sync.config_hold[27]$_DFFE_PP_}
+check_like $omni_core {u_config_sync.config_core[23]$_DFFE_PN0P_}

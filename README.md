@@ -55,7 +55,7 @@ Each release is tagged, but the table is what names its commit, because a clone 
 |---|---|---|---|---|
 | 1.0 (v1.0) | 800a104 | first signed-off layout, hand-off views, route gate open (`ROUTE_TRIAL=1`) | all (first) | `make signoff` and `signoff run --release` on clean clones, runs/12_release.rst |
 | 1.1 (v1.1) | bf81f77 | spare cells in the base layers, rail stacks with narrow vias and the route gate closed, prerequisite check, pictures by unit, clock and congestion, memory test access stated | all (new placement) | whole recorded sign-off run (runs/signoff_excerpts.rst) and `make signoff` on a clean clone, runs/15_release_1_1.rst |
-| 1.2 (v1.2) | the commit that adds this row | CONFIG0.OMNI (eta of exactly one) and ID 0x4D56_0003, patched into 1.1 on 23 spare cells | Via1 to Via4, Metal2 to Metal5; no front-end layer, Metal1, TopVia1 and TopMetal1 unchanged | whole recorded sign-off run of signoff/mvdr_omni.toml with frozen passing (runs/signoff_excerpts.rst) and `make signoff` on a shallow clean clone, runs/16_release_1_2.rst |
+| 1.2 (v1.2) | named once `make signoff` on its clean clone has run | CONFIG0.OMNI (eta of exactly one) and ID 0x4D56_0003, patched into 1.1 on 23 spare cells | Via1 to Via4, Metal2 to Metal5; no front-end layer, Metal1, TopVia1 and TopMetal1 unchanged | whole recorded sign-off run of signoff/mvdr_omni.toml with frozen passing (runs/signoff_excerpts.rst) and `make signoff` on a shallow clean clone, runs/16_release_1_2.rst |
 
 Release 1.0 stays buildable at its commit. Release 1.1 has the same RTL, outline, pins and pin order as 1.0, and a
 new placement. Release 1.2 keeps every cell of 1.1 in its place, fill included, and the pins, pin order and outline.
@@ -68,8 +68,8 @@ netlist register by register with the equivalence checker (26 points and 3 new r
 stage flow/spare_patch.tcl with the edit list eco/omni/edits.tcl on the base database. The stage builds the change
 from spare cells only, taking the nearest spare of each kind, moves pins of base cells between nets, reroutes the
 touched nets by incremental global routing and detailed routing, and stops if a cell was added, moved or resized,
-if a new register's clock passes a clock gate, if a net breaks the fanout limit, or if its points differ from the
-changed cones (runs/16_release_1_2.rst).
+if a new register's clock passes a clock gate or its clock or reset source differs from its RTL neighbour's, if a
+net breaks the fanout limit, or if its points differ from the changed cones (runs/16_release_1_2.rst).
 
 | figure (sign-off's frozen check) | goal | release 1.2 |
 |---|---|---|
