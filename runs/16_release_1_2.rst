@@ -312,6 +312,37 @@ run of the patched copy, the scan shift of all eight chains of the patched netli
 clock report (6,734 registers, skew 0.198 ns, insertion 2.312 ns, SRAM offsets -0.611 to -0.645 ns), the view checks
 of the release 1.2 views and the mask comparison.
 
+Release run
+-----------
+
+``make signoff`` was run on a shallow clean clone (``git clone --depth 1``) of commit 10b7e5b, the release commit
+of 1.2, in a build folder of its own. It synthesized the RTL of release 1.1, built its layout to GDS and its views,
+ran ``signoff/mvdr.toml`` and ``make check``, then checked the base DEF's hash, patched the sources, synthesized
+them, found the changed cones, ran the patch stage, built the views of release 1.2, ran ``signoff/mvdr_omni.toml``
+and ``make omni-check``, and ended with exit 0 after 82 min 29 s, on four threads for the router and four for
+sign-off, beside a CI run of the same commit::
+
+    SIGNOFF PASS mvdr: 30 passed; not applicable: lock, frozen, levels, faults
+    base layout is release 1.1's (0adbc43815cd9e19f203e0f4d8685067bb3bdbdd3019bbd971cb9e8c64e0873b)
+    26 changed points, 3 new registers: u_ahb.omni$_DFFE_PN0P_, u_config_sync.config_core[33]$_DFFE_PN0P_,
+        u_config_sync.config_hold[33]$_DFFE_PP_
+    spares_used 23
+    PASS  frozen       11 of 11 items passed, 226 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mvdr_omni: 31 passed; not applicable: lock, levels, faults
+    19 passed in 8.34s
+    X-CHECK PASS at 10590237
+    SCAN SHIFT PASS
+    model check: pass, 615 figures within 10 ps optimistic, 222 ps pessimistic on inputs
+    layers compared 35, changed 8: Metal2.drawing, Via1.drawing, Via2.drawing, Metal3.drawing, Via3.drawing,
+        Metal4.drawing, Via4.drawing, Metal5.drawing
+    front-end layers changed: none
+
+Both record checks compared with runs/signoff.csv and passed. The clone built the same final DEF of release 1.1
+(sha256 0adbc438...) and the same patched DEF (sha256 fdbfb05c...) as the working copy. The lock check reads N/A
+in a clone, which has no copy of the locked limits beside it. CI on a clean clone of the same commit passed all 24
+steps in 14 min 20 s.
+
 Not checked
 -----------
 

@@ -30,11 +30,18 @@ the wires of the 71 nets whose pins it moved, by layer. `make omni-picture` drew
 ## Status
 
 **Release 1.2 is signed off, and so is its base, release 1.1.** The whole recorded sign-off run of release 1.2
-(`signoff run signoff/mvdr_omni.toml -j 4 --record` on the patched layout of commit e6c90bb, with the sources that
+(`signoff run signoff/mvdr_omni.toml -j 4 --record` on the patched layout of commit e6c90bb, which commit 10b7e5b
+rebuilds bit for bit, with the sources that
 `make omni-sources` patches) gave `SIGNOFF PASS mvdr_omni: 31 passed` in modes func and scan, the frozen check
 among them, in 39 min 44 s (runs/signoff_excerpts.rst, runs/signoff.csv). Every check of the project's own passed
 on it (`make omni-check`). CI on a clean clone of commit e6c90bb passed all 24 steps in 14 min 1 s, the patch stage
 on the base layout and release 1.2's bench and frozen, equiv and structure checks included.
+
+This is release 1.2, commit 10b7e5b, tagged v1.2. `make signoff` on a shallow clean clone of that commit built
+release 1.1's layout (the same DEF, sha256 0adbc438...), signed it off, checked its hash, patched it to the same
+release 1.2 layout (sha256 fdbfb05c...), signed that off with its frozen check, and passed every project check
+of both (exit 0 in 82 min 29 s, runs/16_release_1_2.rst); CI on a clean clone of it passed all 24 steps in
+14 min 20 s. Later commits change only documents and run records.
 
 Release 1.1 (commit bf81f77, tagged v1.1) stays signed off and buildable: its whole recorded sign-off run gave
 `SIGNOFF PASS mvdr: 30 passed` in modes func and scan (runs/signoff_excerpts.rst), `make signoff` on a clean clone
@@ -55,7 +62,7 @@ Each release is tagged, but the table is what names its commit, because a clone 
 |---|---|---|---|---|
 | 1.0 (v1.0) | 800a104 | first signed-off layout, hand-off views, route gate open (`ROUTE_TRIAL=1`) | all (first) | `make signoff` and `signoff run --release` on clean clones, runs/12_release.rst |
 | 1.1 (v1.1) | bf81f77 | spare cells in the base layers, rail stacks with narrow vias and the route gate closed, prerequisite check, pictures by unit, clock and congestion, memory test access stated | all (new placement) | whole recorded sign-off run (runs/signoff_excerpts.rst) and `make signoff` on a clean clone, runs/15_release_1_1.rst |
-| 1.2 (v1.2) | named once `make signoff` on its clean clone has run | CONFIG0.OMNI (eta of exactly one) and ID 0x4D56_0003, patched into 1.1 on 23 spare cells | Via1 to Via4, Metal2 to Metal5; no front-end layer, Metal1, TopVia1 and TopMetal1 unchanged | whole recorded sign-off run of signoff/mvdr_omni.toml with frozen passing (runs/signoff_excerpts.rst) and `make signoff` on a shallow clean clone, runs/16_release_1_2.rst |
+| 1.2 (v1.2) | 10b7e5b | CONFIG0.OMNI (eta of exactly one) and ID 0x4D56_0003, patched into 1.1 on 23 spare cells | Via1 to Via4, Metal2 to Metal5; no front-end layer, Metal1, TopVia1 and TopMetal1 unchanged | whole recorded sign-off run of signoff/mvdr_omni.toml with frozen passing (runs/signoff_excerpts.rst) and `make signoff` on a shallow clean clone, runs/16_release_1_2.rst |
 
 Release 1.0 stays buildable at its commit. Release 1.1 has the same RTL, outline, pins and pin order as 1.0, and a
 new placement. Release 1.2 keeps every cell of 1.1 in its place, fill included, and the pins, pin order and outline.
