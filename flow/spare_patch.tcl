@@ -232,7 +232,7 @@ proc copy_with_room {net_name point {kind any}} {
   return $best
 }
 
-# clock leaves of a branch: the nets below the first cell above the seed leaf that is not a clock buffer
+# the drivers from a clock net up to its port, or to the first cell that is neither buffer nor inverter
 proc clock_path {net_name} {
   set path {}
   set current [net $net_name]
