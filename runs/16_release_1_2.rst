@@ -343,6 +343,11 @@ Both record checks compared with runs/signoff.csv and passed. The clone built th
 in a clone, which has no copy of the locked limits beside it. CI on a clean clone of the same commit passed all 24
 steps in 14 min 20 s.
 
+``signoff run signoff/mvdr_omni.toml -j 4 --release`` in the same clone, with the release bars, passed in 22 min
+4 s::
+
+    SIGNOFF PASS mvdr_omni: 31 passed; not applicable: lock, levels, faults
+
 Not checked
 -----------
 
