@@ -79,10 +79,7 @@ $(call stamp,omni_gds): $(OMNI_DEF) scripts/merge_gds.py FORCE
 	$(write-stamp)
 
 $(OMNI_GDS): $(call stamp,omni_gds)
-	$(PYTHON) scripts/merge_gds.py --def $(OMNI_DEF) --out $@ --map $(KIT_PLATFORM)/sg13g2.map \
-		--lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
-		--lef $(KIT_PLATFORM)/lef/$(SRAM_MASTER).lef \
-		--gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds --gds $(KIT_PLATFORM)/gds/$(SRAM_MASTER).gds
+	$(call merge-gds,$(OMNI_DEF),$@)
 
 # equivalence of the patched layout's netlist with the patched RTL
 omni-equivalence: RTL := $(OMNI_RTL)

@@ -57,11 +57,16 @@ $(FINAL_DEF): $(call stamp,final)
 $(call stamp,gds): $(FINAL_DEF) scripts/merge_gds.py FORCE
 	$(write-stamp)
 
+# the kit's cell and SRAM layouts merged under a routed DEF: $(call merge-gds,DEF,GDS)
+define merge-gds
+$(PYTHON) scripts/merge_gds.py --def $(1) --out $(2) --map $(KIT_PLATFORM)/sg13g2.map \
+	--lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	--lef $(KIT_PLATFORM)/lef/$(SRAM_MASTER).lef \
+	--gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds --gds $(KIT_PLATFORM)/gds/$(SRAM_MASTER).gds
+endef
+
 $(FINAL_GDS): $(call stamp,gds)
-	$(PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --out $@ --map $(KIT_PLATFORM)/sg13g2.map \
-		--lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
-		--lef $(KIT_PLATFORM)/lef/$(SRAM_MASTER).lef \
-		--gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds --gds $(KIT_PLATFORM)/gds/$(SRAM_MASTER).gds
+	$(call merge-gds,$(FINAL_DEF),$@)
 
 # hand-off views
 $(call stamp,views_timing): $(FINAL_DEF) flow/views.tcl flow/settings.tcl constraints/func.sdc FORCE
