@@ -315,6 +315,11 @@ of the release 1.2 views and the mask comparison.
 Release run
 -----------
 
+A first ``make signoff`` on a shallow clone of commit 8774bc4 was stopped 15 minutes in, in the base's sign-off
+run, because the patch stage then gained the check of each new register's clock and reset source; a CI run of
+that commit stopped with it. Partial sign-off runs of the ECO configuration before the recorded one (logic,
+layout and timing checks; bench, coverage, mutants, gatesim and rtl) all passed and are superseded by it.
+
 ``make signoff`` was run on a shallow clean clone (``git clone --depth 1``) of commit 10b7e5b, the release commit
 of 1.2, in a build folder of its own. It synthesized the RTL of release 1.1, built its layout to GDS and its views,
 ran ``signoff/mvdr.toml`` and ``make check``, then checked the base DEF's hash, patched the sources, synthesized

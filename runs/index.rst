@@ -65,6 +65,9 @@ recorded run, release     whole sign-off run   +0.725     0.000     +0.170 /    
 1.2 (mvdr_omni)                                                     +0.0595
 CI with release 1.2       patch stage, bench,  +0.725     --        +0.0595 (fast)   0 gcells        --     1,764,684    this table
                           frozen, equiv
+release run 1, 8774bc4    make signoff,        --         --        --               --              --     1,764,684    16_release_1_2.rst
+                          stopped at the base
+                          run
 release run, 10b7e5b      make signoff,        +0.725     0.000     +0.170 /         0 gcells        0      1,764,684    16_release_1_2.rst
                           both configs,                             +0.0595
                           SIGNOFF PASS

@@ -103,7 +103,8 @@ have arcs (Integration notes, Release 1.2).
 ## Targets
 
 "Sign-off" is the recorded whole run of each release (sign-off command 1.6d, runs/signoff_excerpts.rst):
-signoff/mvdr.toml on release 1.1 and signoff/mvdr_omni.toml on release 1.2. "Router" is the router's own figure
+signoff/mvdr.toml on the layout of commit 5f51a04 for release 1.1, and signoff/mvdr_omni.toml on the patched
+layout of commit e6c90bb for release 1.2; the release commits bf81f77 and 10b7e5b rebuild both layouts bit for bit. "Router" is the router's own figure
 on the same layout (build/final/final.rpt and `make check-clock` for 1.1, build/omni/final/patch.rpt and
 `make omni-check-clock` for 1.2). "Bench" figures come from the same runs' bench checks. The rule report is
 `make check-rules` and `make omni-check-rules`.
@@ -129,6 +130,7 @@ on the same layout (build/final/final.rpt and `make check-clock` for 1.1, build/
 | clock trunk | Metal4 and Metal5 only | 0 trunk segments off Metal4 and Metal5 | 0 | rule report |
 | padding | one site each side of cells with 5 or more signal pins | 0 unpadded | 0 | rule report |
 | global routing | no gcell over the calibrated capacity | 0 gcells, first route and route after repair | 0 gcells in the incremental route | router |
+| patched endpoints, every mode and corner | no negative slack | | setup at least +1.523 ns, hold at least +0.115 ns | `make omni-timing`, runs/16_release_1_2.rst |
 | static IR drop | 3% per rail, fed at the TopMetal1 crossings | VDD 0.233%, VSS 0.230% | VDD 0.233%, VSS 0.230% | sign-off |
 | DRC, LVS, antennas | clean | 0 markers of 862 rules; LVS clean (238,756 instances); 0 antenna nets | 0 markers of 862 rules; LVS clean (238,756 instances, 83,237 nets); 0 antenna nets | sign-off |
 | routing | no open, short or marker | 0 of 81,519 nets open, 0 shorts, 0 violations | 0 of 81,543 nets open, 0 shorts, 0 violations | sign-off |
@@ -172,7 +174,7 @@ Release 1.2 uses 23 of them (Release 1.2 above).
 - **Memory test.** The nine SRAMs have their BIST ports tied off and scan does not reach their arrays, so the block
   gives the chip no way to test them in production. The Integration notes (Memory test) say what the chip would
   have to add.
-- **Scan of the OMNI logic.** The three registers of release 1.2 are spare flip-flops outside the scan chains, so
+- **Scan of the OMNI logic** (signoff/pending, flow:omni_scan). The three registers of release 1.2 are spare flip-flops outside the scan chains, so
   scan tests neither them nor the 20 spare gates and buffers around them (review table, E6). Their function rests
   on the bench, the gate-level runs and the equivalence checks.
 - The OMNI patch's pin moves were found by evaluating each cone in a scratch script that the repository does not
