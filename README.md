@@ -42,7 +42,7 @@ release 1.1's layout (the same DEF, sha256 0adbc438...), signed it off, checked 
 release 1.2 layout (sha256 fdbfb05c...), signed that off with its frozen check, and passed every project check
 of both (exit 0 in 82 min 29 s, runs/16_release_1_2.rst), `signoff run signoff/mvdr_omni.toml --release` in the
 same clone passed too; CI on a clean clone of it passed all 24 steps in
-14 min 20 s. Later commits change only documents, run records and one comment of the patch stage, which rebuilds the same patched DEF.
+14 min 20 s. Later commits change only documents, run records, one comment of the patch stage (which rebuilds the same patched DEF) and the GDS merge recipe, now shared by both releases with the same command line.
 
 Release 1.1 (commit bf81f77, tagged v1.1) stays signed off and buildable: its whole recorded sign-off run gave
 `SIGNOFF PASS mvdr: 30 passed` in modes func and scan (runs/signoff_excerpts.rst), `make signoff` on a clean clone
