@@ -48,7 +48,6 @@ prerequisites:
 -include flow/layout.mk
 -include flow/finish.mk
 -include flow/pictures.mk
--include eco/omni.mk
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -92,11 +91,10 @@ $(call stamp,power): flow/settings.tcl scripts/feed_points.py FORCE
 signoff/$(TOP).power.toml: $(call stamp,power)
 	$(PYTHON) scripts/feed_points.py --settings flow/settings.tcl --out $@
 
-# full sign-off from the routed layout, release 1.1 and then its patch, release 1.2
+# full sign-off from the routed layout
 signoff: prerequisites $(FINAL_DEF) $(FINAL_GDS) signoff/$(TOP).power.toml
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 	$(MAKE) check
-	$(MAKE) omni-signoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/place $(BUILD)/final $(BUILD)/equivalence $(BUILD)/signoff $(STAMP_DIR)

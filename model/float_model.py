@@ -5,7 +5,7 @@ BINS = 128
 
 class Config:
     def __init__(self, threshold=128, alpha_shift=4, lambda_shift=10, eta=51,
-                 ref_left=0, ref_right=2, load_shift=8):
+                 ref_left=0, ref_right=2, load_shift=8, omni=0):
         self.threshold = threshold
         self.alpha_shift = alpha_shift
         self.lambda_shift = lambda_shift
@@ -13,6 +13,7 @@ class Config:
         self.ref_left = ref_left
         self.ref_right = ref_right
         self.load_shift = load_shift
+        self.omni = omni
 
 
 class BinState:
@@ -66,7 +67,7 @@ class FloatMvdr:
         # weights and filter
         g = state.p @ state.h
         r = 1 / np.real(state.h.conj() @ g)
-        eta = config.eta / 256
+        eta = 1.0 if config.omni else config.eta / 256
         outputs = []
         for ref in (config.ref_left, config.ref_right):
             w = (1 - eta) * np.conj(state.h[ref]) * r * g

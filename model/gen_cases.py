@@ -13,9 +13,9 @@ BIN_WIDTH_HZ = 12000.0 / 128
 MIC_POSITIONS = np.array([(0.006, 0.075), (-0.006, 0.075), (0.006, -0.075), (-0.006, -0.075)])
 
 
-def config0(threshold=128, alpha_shift=4, lambda_shift=10, eta=51, ref_left=0, ref_right=2):
+def config0(threshold=128, alpha_shift=4, lambda_shift=10, eta=51, ref_left=0, ref_right=2, omni=0):
     return (threshold | alpha_shift << 8 | lambda_shift << 12 | eta << 16
-            | ref_left << 24 | ref_right << 26)
+            | ref_left << 24 | ref_right << 26 | omni << 28)
 
 
 # signals
@@ -269,6 +269,36 @@ def case_cuemix():
     return words, writes
 
 
+# Only ETA, OMNI and the references change between these sets, and none of them reaches Ry, Rn, P, v, h or the
+# LFSR, so a bin's output depends only on the set that it starts with. Set 0 is the reset value, and set 3
+# (OMNI 0 with the ETA of set 2) is never written by the bench, so a core that uses it has mixed two sets.
+# The other sets have references of their own, so that a bin which takes OMNI from one set and the other
+# fields from the next gives an output of neither.
+OMNI_SETS = (
+    config0(),
+    config0(eta=10, ref_left=1, ref_right=3, omni=1),
+    config0(eta=200, omni=1),
+    config0(eta=200),
+    config0(eta=0, ref_left=2, ref_right=1, omni=1),
+    config0(eta=128, ref_left=3, ref_right=0),
+    config0(eta=255, ref_left=1, ref_right=0, omni=1),
+    config0(eta=255, ref_left=2, ref_right=3),
+)
+OMNI_BINS = 272
+
+
+def case_omni():
+    rng = np.random.default_rng(117)
+    words = frame_bins(rng, 3, 0.5)[:OMNI_BINS]
+    # full-scale samples on the reference microphones, which pass unchanged in OMNI
+    for number in range(5, OMNI_BINS, 37):
+        samples, index, presence = M.unpack_in(words[number])
+        extreme = (-32768, 32767) if number % 2 else (32767, -32768)
+        samples = [extreme if mic in (0, 3) else sample for mic, sample in enumerate(samples)]
+        words[number] = M.pack_in(samples, index, presence)
+    return words, []
+
+
 def case_silence():
     rng = np.random.default_rng(115)
     index = 5
@@ -301,6 +331,7 @@ CASES = {
     "range": case_range,
     "silence": case_silence,
     "cuemix": case_cuemix,
+    "omni": case_omni,
 }
 
 
@@ -335,6 +366,15 @@ def stream_outputs(words, writes):
     return results, branch.events
 
 
+def set_outputs(words):
+    results = []
+    for value in OMNI_SETS:
+        outputs, events = run_case(words, [(0, M.CONFIG0, value)])
+        results.append((outputs, events))
+    assert len({events for _, events in results}) == 1
+    return [outputs for outputs, _ in results], results[0][1]
+
+
 def generate(directory):
     directory = pathlib.Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
@@ -347,6 +387,11 @@ def generate(directory):
             candidates, events = stream_outputs(words, writes)
             for first, outputs in candidates.items():
                 files[f"{name}.out.{first}.hex"] = hex_lines(outputs, 18)
+        elif name == "omni":
+            outputs_by_set, events = set_outputs(words)
+            files[f"{name}.sets.hex"] = hex_lines(OMNI_SETS, 8)
+            for number, outputs in enumerate(outputs_by_set):
+                files[f"{name}.out.{number}.hex"] = hex_lines(outputs, 18)
         else:
             outputs, events = run_case(words, writes)
             files[f"{name}.out.hex"] = hex_lines(outputs, 18)

@@ -16,7 +16,7 @@ STATUS = 0x08
 EVENTS = 0x0C
 BINS_DONE = 0x10
 ID = 0x14
-ID_VALUE = 0x4D560002
+ID_VALUE = 0x4D560003
 
 ONE16 = 1 << 14
 INIT_DIAG_R = 1 << 14
@@ -95,6 +95,7 @@ class Config:
         self.eta = 51
         self.ref_left = 0
         self.ref_right = 2
+        self.omni = 0
         self.load_shift = 8
 
     def write(self, offset, data):
@@ -105,16 +106,20 @@ class Config:
             self.eta = data >> 16 & 0xFF
             self.ref_left = data >> 24 & 3
             self.ref_right = data >> 26 & 3
+            self.omni = data >> 28 & 1
         elif offset == CONFIG1:
             self.load_shift = min(data & 0x1F, 24)
 
     def read(self, offset):
         if offset == CONFIG0:
             return (self.threshold | self.alpha_shift << 8 | self.lambda_shift << 12
-                    | self.eta << 16 | self.ref_left << 24 | self.ref_right << 26)
+                    | self.eta << 16 | self.ref_left << 24 | self.ref_right << 26 | self.omni << 28)
         if offset == CONFIG1:
             return self.load_shift
         return 0
+
+    def eta_scaled(self):
+        return 256 if self.omni else self.eta
 
     def copy(self):
         other = Config()
@@ -267,8 +272,8 @@ class Mvdr:
             "LAMBDA": real_scalar(2**b - 1, -b),
             "D_BIAS": real_scalar(2**b - 1, 0),
             "C_BIAS": real_scalar(2**b - 1, -load),
-            "ETA": real_scalar(config.eta, -8),
-            "ONE_MINUS_ETA": real_scalar(256 - config.eta, -8),
+            "ETA": real_scalar(config.eta_scaled(), -8),
+            "ONE_MINUS_ETA": real_scalar(256 - config.eta_scaled(), -8),
         }
 
     def index(self, ctx, name):

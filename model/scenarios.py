@@ -330,7 +330,7 @@ def scenario_cases():
                 fixed.ahb_write(address, data)
             config = fixed.config
             floating.config = F.Config(config.threshold, config.alpha_shift, config.lambda_shift, config.eta,
-                                       config.ref_left, config.ref_right, config.load_shift)
+                                       config.ref_left, config.ref_right, config.load_shift, config.omni)
             samples, index, presence = M.unpack_in(word)
             left, right, _ = M.unpack_out(fixed.process(word))
             fixed_out.append((complex(*left), complex(*right)))

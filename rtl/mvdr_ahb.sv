@@ -34,7 +34,7 @@ module mvdr_ahb (
   localparam logic [5:0] INDEX_EVENTS = 6'h03;
   localparam logic [5:0] INDEX_BINS = 6'h04;
   localparam logic [5:0] INDEX_ID = 6'h05;
-  localparam logic [31:0] ID_VALUE = 32'h4D56_0002;
+  localparam logic [31:0] ID_VALUE = 32'h4D56_0003;
 
   logic       address_phase;
   logic       write_phase;
@@ -48,6 +48,7 @@ module mvdr_ahb (
   logic [7:0] eta;
   logic [1:0] ref_left;
   logic [1:0] ref_right;
+  logic       omni;
   logic [4:0] load_shift;
 
   logic       write_config0;
@@ -98,6 +99,7 @@ module mvdr_ahb (
       eta <= 8'd51;
       ref_left <= 2'd0;
       ref_right <= 2'd2;
+      omni <= 1'b0;
     end else if (write_config0) begin
       threshold <= hwdata[7:0];
       alpha_shift <= next_alpha_shift;
@@ -105,6 +107,7 @@ module mvdr_ahb (
       eta <= hwdata[23:16];
       ref_left <= hwdata[25:24];
       ref_right <= hwdata[27:26];
+      omni <= hwdata[28];
     end
   end
 
@@ -116,7 +119,7 @@ module mvdr_ahb (
     end
   end
 
-  assign config0 = {4'd0, ref_right, ref_left, eta, lambda_shift, alpha_shift, threshold};
+  assign config0 = {3'd0, omni, ref_right, ref_left, eta, lambda_shift, alpha_shift, threshold};
   assign config1 = {27'd0, load_shift};
 
   // read data

@@ -21,7 +21,7 @@ module mvdr_config_sync (
   input  logic [23:0] core_bins
 );
 
-  localparam logic [32:0] CONFIG_RESET = {5'd8, 2'd2, 2'd0, 8'd51, 4'd10, 4'd4, 8'd128};
+  localparam logic [33:0] CONFIG_RESET = {1'b0, 5'd8, 2'd2, 2'd0, 8'd51, 4'd10, 4'd4, 8'd128};
 
   logic        config_pending;
   logic        config_loading;
@@ -29,11 +29,11 @@ module mvdr_config_sync (
   logic        config_request;
   logic        config_start;
   logic        config_acknowledge_hclk;
-  logic [32:0] config_hold;
+  logic [33:0] config_hold;
   logic        config_request_clk;
   logic        config_acknowledge;
   logic        config_capture;
-  logic [32:0] config_core;
+  logic [33:0] config_core;
   logic        config_needed;
   logic        config_needed_hclk;
 
@@ -71,7 +71,7 @@ module mvdr_config_sync (
 
   always_ff @(posedge hclk) begin
     if (config_loading) begin
-      config_hold <= {config1[4:0], config0[27:0]};
+      config_hold <= {config0[28], config1[4:0], config0[27:0]};
     end
   end
 
@@ -115,7 +115,7 @@ module mvdr_config_sync (
     end
   end
 
-  assign core_config0 = {4'd0, config_core[27:0]};
+  assign core_config0 = {3'd0, config_core[33], config_core[27:0]};
   assign core_config1 = {27'd0, config_core[32:28]};
 
   // status source, clk

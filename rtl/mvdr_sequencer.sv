@@ -95,6 +95,7 @@ module mvdr_sequencer (
   logic [7:0] init_address;
   logic       init_odd;
   logic       begin_bin;
+  logic [8:0] eta_scaled;
 
   // initialization sweep, which starts one cycle after reset so that no memory request is made in reset
   always_ff @(posedge clk or negedge reset_n) begin
@@ -170,6 +171,9 @@ module mvdr_sequencer (
     end
   endfunction
 
+  // omnidirectional mode takes eta as exactly one
+  assign eta_scaled = config0[28] ? 9'd256 : {1'b0, config0[23:16]};
+
   // the microprogram machine sees these change only at a bin start
   always_ff @(posedge clk) begin
     if (begin_bin) begin
@@ -178,10 +182,10 @@ module mvdr_sequencer (
       absent <= bin_presence < config0[7:0];
       alpha_shift <= config0[11:8];
       lambda_shift <= config0[15:12];
-      eta_value <= normalized_value({1'b0, config0[23:16]});
-      eta_exponent <= normalized_exponent({1'b0, config0[23:16]});
-      rest_value <= normalized_value(9'd256 - {1'b0, config0[23:16]});
-      rest_exponent <= normalized_exponent(9'd256 - {1'b0, config0[23:16]});
+      eta_value <= normalized_value(eta_scaled);
+      eta_exponent <= normalized_exponent(eta_scaled);
+      rest_value <= normalized_value(9'd256 - eta_scaled);
+      rest_exponent <= normalized_exponent(9'd256 - eta_scaled);
       ref_left <= config0[25:24];
       ref_right <= config0[27:26];
       load_shift <= config1[4:0];

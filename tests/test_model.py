@@ -140,8 +140,82 @@ def test_register_range_rules():
     model.ahb_write(M.CONFIG1, 31)
     assert model.ahb_read(M.CONFIG1) == 24
     model.ahb_write(M.CONFIG0, 0xFFFFFFFF)
-    assert model.ahb_read(M.CONFIG0) == 0x0FFFFFFF
-    assert model.ahb_read(M.ID) == 0x4D560002
+    assert model.ahb_read(M.CONFIG0) == 0x1FFFFFFF
+    assert model.ahb_read(M.ID) == 0x4D560003
+
+
+def test_omni_register():
+    model = M.Mvdr()
+    assert model.ahb_read(M.CONFIG0) == 0x0833A480
+    assert model.ahb_read(M.ID) >> 16 == 0x4D56 and model.ahb_read(M.ID) & 0xFFFF == 3
+    model.ahb_write(M.CONFIG0, 0x10C8A480)
+    assert model.ahb_read(M.CONFIG0) == 0x10C8A480
+    assert model.config.eta == 200 and model.config.omni == 1
+    model.ahb_write(M.CONFIG0, 0xE0C8A480)
+    assert model.ahb_read(M.CONFIG0) == 0x00C8A480
+    model.reset()
+    assert model.ahb_read(M.CONFIG0) >> 28 & 1 == 0
+
+
+def test_omni_constants():
+    model = M.Mvdr()
+    model.ahb_write(M.CONFIG0, G.config0(eta=17, omni=1))
+    constants = model.constants(model.config)
+    assert (constants["ETA"].entries, constants["ETA"].exponent) == ([(2**22, 0)], -22)
+    assert (constants["ONE_MINUS_ETA"].entries, constants["ONE_MINUS_ETA"].exponent) == ([(0, 0)], -31)
+
+
+def test_omni_output_is_reference_sample():
+    words, _ = G.case_omni()
+    outputs, _ = G.set_outputs(words)
+    full_scale = 0
+    for value, results in zip(G.OMNI_SETS, outputs):
+        if not value >> 28 & 1:
+            continue
+        left_ref, right_ref = value >> 24 & 3, value >> 26 & 3
+        for word, out in zip(words, results):
+            samples, index, _ = M.unpack_in(word)
+            left, right, out_index = M.unpack_out(out)
+            assert (left, right, out_index) == (samples[left_ref], samples[right_ref], index)
+            full_scale += -32768 in left + right
+    assert full_scale > 0
+
+
+def test_omni_keeps_adapting():
+    words, writes = G.case_workload()
+    words = words[:192]
+    plain, omni = M.Mvdr(), M.Mvdr()
+    omni.ahb_write(M.CONFIG0, G.config0(omni=1))
+    for word in words:
+        plain.process(word)
+        omni.process(word)
+    assert omni.sram == plain.sram
+    assert (omni.lfsr.state, omni.events, omni.bins_done) == (plain.lfsr.state, plain.events, plain.bins_done)
+
+
+def test_omni_applies_at_bin_start():
+    words, _ = G.case_omni()
+    words = words[:96]
+    outputs, _ = G.set_outputs(words)
+    rng = random.Random(11)
+    for _ in range(20):
+        model = M.Mvdr()
+        chosen = [0]
+        got = []
+        for number, word in enumerate(words):
+            if rng.random() < 0.2:
+                chosen.append(rng.randrange(len(G.OMNI_SETS)))
+                model.ahb_write(M.CONFIG0, G.OMNI_SETS[chosen[-1]])
+            got.append(model.process(word))
+            assert got[-1] == outputs[chosen[-1]][number]
+
+
+def test_float_model_omni():
+    floating = F.FloatMvdr(F.Config(omni=1, eta=3, ref_left=1, ref_right=3))
+    y = [complex(100, -7), complex(-3, 40), complex(5, 5), complex(-32768, 32767)]
+    for index in range(4):
+        left, right = floating.process(y, index, 200)
+        assert abs(left - y[1]) < 1e-6 and abs(right - y[3]) < 1e-6
 
 
 def test_fixed_point_tracks_float():
