@@ -70,8 +70,8 @@
       "+test=omni +seed=6",
       "+test=inverse",
       "+test=pause +test_mode",
-      "+test=coherent",
-      "+test=ears"
+      "+test=scenes",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",
