@@ -82,10 +82,10 @@ plusargs = [
   "+test=resets_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
   "+test=ahb +seed=4",
   "+test=stream +seed=5",
-  "+test=linkdown",
+  "+test=omni +seed=6",
+  "+test=inverse",
   "+test=pause +test_mode",
   "+test=coherent",
-  "+test=rounding",
   "+test=ears",
 ]
 
