@@ -16,7 +16,18 @@ STATUS = 0x08
 EVENTS = 0x0C
 BINS_DONE = 0x10
 ID = 0x14
-ID_VALUE = 0x4D560003
+MBIST_CONTROL = 0x18
+MBIST_STATUS = 0x1C
+MBIST_FAIL = 0x20
+ID_VALUE = 0x4D560004
+
+MBIST_START = 1 << 0
+MBIST_INJECT = 1 << 1
+MBIST_ALL = 1 << 2
+MBIST_BUSY = 1 << 0
+MBIST_DONE = 1 << 1
+MBIST_PASS = 1 << 2
+MBIST_VALID = 1 << 0
 
 ONE16 = 1 << 14
 INIT_DIAG_R = 1 << 14
@@ -82,6 +93,44 @@ def matrix_full(values):
 
 def diagonal_values(diag):
     return [diag] * 4 + [0] * 12
+
+
+# memory test
+
+WORD_MASK = 2**64 - 1
+BACKGROUNDS = 7
+MARCH = (
+    ("up", ("w0",)),
+    ("up", ("r0", "w1")),
+    ("up", ("r1", "w0")),
+    ("down", ("r0", "w1")),
+    ("down", ("r1", "w0")),
+    ("up", ("r0",)),
+)
+
+
+def background_word(background):
+    if background == 0:
+        return 0
+    return sum((i >> (background - 1) & 1) << i for i in range(64))
+
+
+def march_word(background, address, value):
+    return background_word(background) ^ (WORD_MASK if (address & 1) ^ value else 0)
+
+
+def control_fields(control):
+    return {
+        "sram": control >> 4 & 0xF,
+        "background": control >> 8 & 7,
+        "element": control >> 12 & 7,
+        "address": control >> 16 & 0xFF,
+        "bit": control >> 24 & 0x3F,
+    }
+
+
+def fail_word(sram, background, element, address, bit):
+    return MBIST_VALID | sram << 4 | background << 8 | element << 12 | address << 16 | bit << 24
 
 
 # configuration
@@ -177,14 +226,24 @@ class Mvdr:
         self.lfsr = A.Lfsr()
         self.events = 0
         self.bins_done = 0
+        self.mbist_status = 0
+        self.mbist_fail = 0
         self.sram = {name: [0] * WORDS for name in SRAM_NAMES}
+        self.initialization_sweep()
+
+    def initialization_sweep(self):
         for index in range(BINS):
             self.initialize_bin(index)
 
     # ahb
 
     def ahb_write(self, address, data):
-        self.config.write(address & 0xFC, data & 0xFFFFFFFF)
+        offset, data = address & 0xFC, data & 0xFFFFFFFF
+        if offset == MBIST_CONTROL:
+            if data & MBIST_START:
+                self.memory_test(data)
+        else:
+            self.config.write(offset, data)
 
     def ahb_read(self, address):
         offset = address & 0xFC
@@ -198,7 +257,56 @@ class Mvdr:
             return self.bins_done
         if offset == ID:
             return ID_VALUE
+        if offset == MBIST_STATUS:
+            return self.mbist_status
+        if offset == MBIST_FAIL:
+            return self.mbist_fail
         return 0
+
+    # memory test
+
+    # An accepted test runs at once between two bins. It leaves the configuration, the LFSR, EVENTS and BINS as
+    # they were, and the closing sweep returns every bin to its state after reset.
+    def memory_test(self, control=MBIST_START):
+        fields = control_fields(control)
+        armed = set()
+        if control & MBIST_INJECT:
+            armed = set(range(len(SRAM_NAMES))) if control & MBIST_ALL else {fields["sram"]}
+        injected = (fields["background"], fields["element"], fields["address"])
+        failed = set()
+        record = 0
+
+        for background in range(BACKGROUNDS):
+            for element, (order, operations) in enumerate(MARCH):
+                addresses = range(WORDS) if order == "up" else range(WORDS - 1, -1, -1)
+                for address in addresses:
+                    for operation in operations:
+                        word = march_word(background, address, int(operation[1]))
+                        if operation[0] == "w":
+                            for name in SRAM_NAMES:
+                                self.sram[name][address] = word
+                            continue
+
+                        failing = []
+                        for number, name in enumerate(SRAM_NAMES):
+                            expected = word
+                            if number in armed and (background, element, address) == injected:
+                                expected ^= 1 << fields["bit"]
+                            difference = self.sram[name][address] ^ expected
+                            if difference:
+                                failing.append((number, difference))
+
+                        failed.update(number for number, _ in failing)
+                        if failing and not record:
+                            number, difference = failing[0]
+                            bit = (difference & -difference).bit_length() - 1
+                            record = fail_word(number, background, element, address, bit)
+
+        self.mbist_status = MBIST_DONE | (0 if failed else MBIST_PASS)
+        for number in failed:
+            self.mbist_status |= 1 << (16 + number)
+        self.mbist_fail = record
+        self.initialization_sweep()
 
     # sram images
 
@@ -535,6 +643,9 @@ def main():
         stem = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / args.case
     words = read_hex(f"{stem}.in.hex")
     writes = read_writes(f"{stem}.cfg.hex")
+    test_file = pathlib.Path(f"{stem}.test.hex")
+    if test_file.exists():
+        writes += [(number, MBIST_CONTROL, MBIST_START) for number in read_hex(test_file)]
     model = Mvdr()
     for number, word in enumerate(words):
         model.trace = sys.stdout if args.first <= number <= args.last else None

@@ -141,13 +141,13 @@ def test_register_range_rules():
     assert model.ahb_read(M.CONFIG1) == 24
     model.ahb_write(M.CONFIG0, 0xFFFFFFFF)
     assert model.ahb_read(M.CONFIG0) == 0x1FFFFFFF
-    assert model.ahb_read(M.ID) == 0x4D560003
+    assert model.ahb_read(M.ID) == 0x4D560004
 
 
 def test_omni_register():
     model = M.Mvdr()
     assert model.ahb_read(M.CONFIG0) == 0x0833A480
-    assert model.ahb_read(M.ID) >> 16 == 0x4D56 and model.ahb_read(M.ID) & 0xFFFF == 3
+    assert model.ahb_read(M.ID) >> 16 == 0x4D56 and model.ahb_read(M.ID) & 0xFFFF >= 3
     model.ahb_write(M.CONFIG0, 0x10C8A480)
     assert model.ahb_read(M.CONFIG0) == 0x10C8A480
     assert model.config.eta == 200 and model.config.omni == 1
@@ -238,6 +238,119 @@ def test_reinit_counts_events():
     model.run(words, writes)
     assert model.events > 0
     assert model.bins_done == len(words)
+
+
+def memory_state(model):
+    return {name: list(words) for name, words in model.sram.items()}
+
+
+def control_word(sram=0, background=0, element=0, address=0, bit=0, inject=True, every=False):
+    return (M.MBIST_START | inject * M.MBIST_INJECT | every * M.MBIST_ALL | sram << 4 | background << 8
+            | element << 12 | address << 16 | bit << 24)
+
+
+def test_memory_test_restores_initial_state():
+    words, writes = G.case_reinit()
+    model = M.Mvdr()
+    model.run(words, writes)
+    config = model.config.read(M.CONFIG0), model.config.read(M.CONFIG1)
+    lfsr, events, bins_done = model.lfsr.state, model.events, model.bins_done
+    assert memory_state(model) != memory_state(M.Mvdr()) and events > 0
+
+    model.ahb_write(M.MBIST_CONTROL, M.MBIST_START)
+    assert memory_state(model) == memory_state(M.Mvdr())
+    assert (model.config.read(M.CONFIG0), model.config.read(M.CONFIG1)) == config
+    assert (model.lfsr.state, model.events, model.bins_done) == (lfsr, events, bins_done)
+    assert model.ahb_read(M.EVENTS) == events and model.ahb_read(M.BINS_DONE) == bins_done
+
+
+def test_memory_test_registers():
+    model = M.Mvdr()
+    assert model.ahb_read(M.ID) == 0x4D560004
+    for offset in (M.MBIST_CONTROL, M.MBIST_STATUS, M.MBIST_FAIL):
+        assert model.ahb_read(offset) == 0
+
+    for data in (0, control_word(sram=2, bit=7, inject=True) & ~M.MBIST_START, 0xFFFFFFFE):
+        model.ahb_write(M.MBIST_CONTROL, data)
+        assert model.ahb_read(M.MBIST_STATUS) == 0 and model.ahb_read(M.MBIST_FAIL) == 0
+
+    model.ahb_write(M.MBIST_CONTROL, control_word(sram=4, element=2, address=9, bit=3))
+    assert model.ahb_read(M.MBIST_STATUS) == M.MBIST_DONE | 1 << 20
+    model.ahb_write(M.MBIST_CONTROL, M.MBIST_START)
+    assert model.ahb_read(M.MBIST_CONTROL) == 0
+    assert model.ahb_read(M.MBIST_STATUS) == 0x6 and model.ahb_read(M.MBIST_FAIL) == 0
+    assert model.ahb_read(M.MBIST_STATUS) & M.MBIST_BUSY == 0
+    assert model.ahb_read(M.MBIST_FAIL + 4) == 0
+
+    model.reset()
+    assert model.ahb_read(M.MBIST_STATUS) == 0 and model.ahb_read(M.MBIST_FAIL) == 0
+
+
+# An injected bit fails exactly one read of each injected SRAM when its background, element and address name a
+# read, and the record takes the lowest such SRAM with the injected fields.
+def expected_result(control):
+    fields = M.control_fields(control)
+    if not control & M.MBIST_INJECT or fields["background"] > 6 or not 1 <= fields["element"] <= 5:
+        return M.MBIST_DONE | M.MBIST_PASS, 0
+    srams = list(range(9)) if control & M.MBIST_ALL else [fields["sram"]] if fields["sram"] <= 8 else []
+    if not srams:
+        return M.MBIST_DONE | M.MBIST_PASS, 0
+    status = M.MBIST_DONE | sum(1 << (16 + sram) for sram in srams)
+    record = M.MBIST_VALID | control & 0x3F_FF_77_F0
+    if control & M.MBIST_ALL:
+        record &= ~0xF0
+    return status, record
+
+
+def test_inject_record():
+    rng = random.Random(23)
+    controls = [control_word(sram=sram, background=sram % 7, element=1 + sram % 5, address=17 * sram,
+                             bit=7 * sram) for sram in range(16)]
+    controls += [control_word(sram=sram, every=True, background=6, element=3, address=255, bit=63)
+                 for sram in (0, 5, 9, 15)]
+    controls += [control_word(sram=1, background=7, element=2), control_word(sram=1, element=0),
+                 control_word(sram=1, element=6, address=3), control_word(sram=1, element=7),
+                 control_word(sram=3, element=4, bit=5, inject=False)]
+    controls += [rng.getrandbits(32) | M.MBIST_START for _ in range(12)]
+    model = M.Mvdr()
+    for control in controls:
+        model.ahb_write(M.MBIST_CONTROL, control)
+        assert (model.ahb_read(M.MBIST_STATUS), model.ahb_read(M.MBIST_FAIL)) == expected_result(control)
+        assert memory_state(model) == memory_state(M.Mvdr())
+    records = [expected_result(control)[1] for control in controls]
+    assert {record >> 4 & 0xF for record in records if record} == set(range(9))
+
+
+def test_march_words():
+    patterns = [0, 0xAAAAAAAAAAAAAAAA, 0xCCCCCCCCCCCCCCCC, 0xF0F0F0F0F0F0F0F0, 0xFF00FF00FF00FF00,
+                0xFFFF0000FFFF0000, 0xFFFFFFFF00000000]
+    assert [M.background_word(background) for background in range(M.BACKGROUNDS)] == patterns
+    assert M.march_word(3, 6, 0) == patterns[3] and M.march_word(3, 6, 1) == patterns[3] ^ M.WORD_MASK
+    assert M.march_word(3, 7, 0) == patterns[3] ^ M.WORD_MASK and M.march_word(3, 7, 1) == patterns[3]
+    operations = sum(len(steps) for _, steps in M.MARCH) * M.WORDS * M.BACKGROUNDS
+    assert operations == 17920
+    assert [order for order, _ in M.MARCH] == ["up", "up", "up", "down", "down", "up"]
+
+
+class StuckAtOne(list):
+    def __init__(self, words, address, bits):
+        super().__init__(words)
+        self.address = address
+        self.bits = bits
+
+    def __setitem__(self, address, word):
+        if address == self.address:
+            word |= self.bits
+        super().__setitem__(address, word)
+
+
+def test_stuck_bits_are_recorded():
+    model = M.Mvdr()
+    model.sram["rn0"] = StuckAtOne(model.sram["rn0"], 6, 1 << 60 | 1 << 12)
+    model.sram["ry1"] = StuckAtOne(model.sram["ry1"], 6, 1 << 9)
+    model.ahb_write(M.MBIST_CONTROL, M.MBIST_START)
+    assert model.ahb_read(M.MBIST_STATUS) == M.MBIST_DONE | 1 << (16 + 3) | 1 << (16 + 6)
+    assert model.ahb_read(M.MBIST_FAIL) == M.fail_word(3, 0, 1, 6, 12)
 
 
 def differing_files(left, right):
