@@ -313,6 +313,21 @@ def case_silence():
     return words, [(0, M.CONFIG0, config0(alpha_shift=1))]
 
 
+MBIST_BINS_BEFORE = 256
+
+
+# Slow forgetting (b = 12) and levels twice the workload's keep the rounded LSBs of Rn and P visible in about
+# one output in six after the test, so a rounding sequence restarted by the test changes the expected output.
+def case_mbist():
+    rng = np.random.default_rng(118)
+    words = frame_bins(rng, 4, 0.5, noise_level=1200.0, speech_level=6000.0)
+    return words, [(0, M.CONFIG0, config0(lambda_shift=12, eta=16))]
+
+
+def with_memory_test(writes):
+    return list(writes) + [(MBIST_BINS_BEFORE, M.MBIST_CONTROL, M.MBIST_START)]
+
+
 CASES = {
     "workload": case_workload,
     "absent": case_absent,
@@ -332,6 +347,7 @@ CASES = {
     "silence": case_silence,
     "cuemix": case_cuemix,
     "omni": case_omni,
+    "mbist": case_mbist,
 }
 
 
@@ -392,6 +408,10 @@ def generate(directory):
             files[f"{name}.sets.hex"] = hex_lines(OMNI_SETS, 8)
             for number, outputs in enumerate(outputs_by_set):
                 files[f"{name}.out.{number}.hex"] = hex_lines(outputs, 18)
+        elif name == "mbist":
+            outputs, events = run_case(words, with_memory_test(writes))
+            files[f"{name}.out.hex"] = hex_lines(outputs, 18)
+            files[f"{name}.test.hex"] = f"{MBIST_BINS_BEFORE:08x}\n"
         else:
             outputs, events = run_case(words, writes)
             files[f"{name}.out.hex"] = hex_lines(outputs, 18)

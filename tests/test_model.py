@@ -264,6 +264,56 @@ def test_memory_test_restores_initial_state():
     assert model.ahb_read(M.EVENTS) == events and model.ahb_read(M.BINS_DONE) == bins_done
 
 
+def test_rounding_continues_after_memory_test():
+    words, writes = G.case_mbist()
+    first, second = words[:G.MBIST_BINS_BEFORE], words[G.MBIST_BINS_BEFORE:]
+    tested, swept = M.Mvdr(), M.Mvdr()
+    tested.run(first, writes)
+    swept.run(first, writes)
+    steps = tested.lfsr.steps
+
+    tested.ahb_write(M.MBIST_CONTROL, M.MBIST_START)
+    swept.sram = memory_state(M.Mvdr())
+    assert tested.lfsr.steps == steps
+    assert tested.run(second) == swept.run(second)
+
+
+def test_mbist_case_depends_on_what_the_test_keeps():
+    words, writes = G.case_mbist()
+    first, second = words[:G.MBIST_BINS_BEFORE], words[G.MBIST_BINS_BEFORE:]
+    outputs = M.Mvdr().run(words, G.with_memory_test(writes))
+    assert outputs[:G.MBIST_BINS_BEFORE] == M.Mvdr().run(first, writes)
+
+    def after(change):
+        model = M.Mvdr()
+        model.run(first, writes)
+        model.ahb_write(M.MBIST_CONTROL, M.MBIST_START)
+        change(model)
+        return model.run(second)
+
+    def restart_rounding(model):
+        model.lfsr = A.Lfsr()
+
+    def reset_config(model):
+        model.config = M.Config()
+
+    def lose_first_sweep_write(model):
+        for name in M.SRAM_NAMES:
+            model.sram[name][0] = M.march_word(M.BACKGROUNDS - 1, 0, 0)
+
+    assert after(lambda model: None) == outputs[G.MBIST_BINS_BEFORE:]
+    variants = {
+        "no test": M.Mvdr().run(words, writes)[G.MBIST_BINS_BEFORE:],
+        "rounding restarted": after(restart_rounding),
+        "configuration reset": after(reset_config),
+        "first sweep write lost": after(lose_first_sweep_write),
+    }
+    differing = {name: sum(got != want for got, want in zip(variant, outputs[G.MBIST_BINS_BEFORE:]))
+                 for name, variant in variants.items()}
+    assert min(differing.values()) > 0, differing
+    assert differing["rounding restarted"] >= 20, differing
+
+
 def test_memory_test_registers():
     model = M.Mvdr()
     assert model.ahb_read(M.ID) == 0x4D560004
