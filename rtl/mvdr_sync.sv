@@ -1,5 +1,6 @@
 module mvdr_sync #(
-  parameter int WIDTH = 1
+  parameter int   WIDTH = 1,
+  parameter logic RESET_VALUE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,8 +14,8 @@ module mvdr_sync #(
   // stage1 feeds only stage2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= '0;
-      stage2 <= '0;
+      stage1 <= {WIDTH{RESET_VALUE}};
+      stage2 <= {WIDTH{RESET_VALUE}};
     end else begin
       stage1 <= d;
       stage2 <= stage1;
