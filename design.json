@@ -15,6 +15,7 @@
     "rtl/mvdr_fetch.sv",
     "rtl/mvdr_microcode.sv",
     "rtl/mvdr_sequencer.sv",
+    "rtl/mvdr_mbist.sv",
     "rtl/mvdr_input.sv",
     "rtl/mvdr_output.sv",
     "rtl/mvdr.sv"

@@ -48,6 +48,32 @@ module mvdr #(
   logic [31:0]  core_config0;
   logic [31:0]  core_config1;
 
+  logic         start_written;
+  logic [25:0]  start_control;
+  logic         mbist_busy;
+  logic         mbist_done;
+  logic [8:0]   mbist_failed;
+  logic [23:0]  mbist_record;
+  logic         core_start_request;
+  logic         core_start_acknowledge;
+  logic [25:0]  core_start_fields;
+  logic         core_mbist_busy;
+  logic         core_mbist_done;
+  logic [8:0]   core_mbist_failed;
+  logic [23:0]  core_mbist_record;
+  logic         drained;
+  logic         test_request;
+  logic         test_start;
+  logic         test_active;
+  logic         test_hold;
+  logic         test_enable;
+  logic         test_write;
+  logic [7:0]   test_address;
+  logic [63:0]  test_word;
+  logic [8:0]   test_armed;
+  logic [5:0]   compare_code;
+  logic [8:0]   sram_fail;
+
   logic         accept;
   logic         bin_valid;
   logic         bin_take;
@@ -237,29 +263,48 @@ module mvdr #(
     .config0        (config0),
     .config1        (config1),
     .config_written (config_written),
-    .status_ready   (status_ready),
-    .status_busy    (status_busy),
-    .status_events  (status_events),
-    .status_bins    (status_bins)
-  );
-
-  mvdr_config_sync u_config_sync (
-    .clk            (clk),
-    .core_reset_n   (reset_n),
-    .hclk           (hclk),
-    .hresetn        (hresetn),
-    .config0        (config0),
-    .config1        (config1),
-    .config_written (config_written),
+    .start_written  (start_written),
+    .start_control  (start_control),
     .status_ready   (status_ready),
     .status_busy    (status_busy),
     .status_events  (status_events),
     .status_bins    (status_bins),
-    .core_config0   (core_config0),
-    .core_config1   (core_config1),
-    .core_ready     (initialized),
-    .core_events    (event_count),
-    .core_bins      (bin_count)
+    .mbist_busy     (mbist_busy),
+    .mbist_done     (mbist_done),
+    .mbist_failed   (mbist_failed),
+    .mbist_record   (mbist_record)
+  );
+
+  mvdr_config_sync u_config_sync (
+    .clk                    (clk),
+    .core_reset_n           (reset_n),
+    .hclk                   (hclk),
+    .hresetn                (hresetn),
+    .config0                (config0),
+    .config1                (config1),
+    .config_written         (config_written),
+    .status_ready           (status_ready),
+    .status_busy            (status_busy),
+    .status_events          (status_events),
+    .status_bins            (status_bins),
+    .start_written          (start_written),
+    .start_control          (start_control),
+    .mbist_busy             (mbist_busy),
+    .mbist_done             (mbist_done),
+    .mbist_failed           (mbist_failed),
+    .mbist_record           (mbist_record),
+    .core_config0           (core_config0),
+    .core_config1           (core_config1),
+    .core_ready             (initialized),
+    .core_events            (event_count),
+    .core_bins              (bin_count),
+    .core_start_request     (core_start_request),
+    .core_start_acknowledge (core_start_acknowledge),
+    .core_start_fields      (core_start_fields),
+    .core_mbist_busy        (core_mbist_busy),
+    .core_mbist_done        (core_mbist_done),
+    .core_mbist_failed      (core_mbist_failed),
+    .core_mbist_record      (core_mbist_record)
   );
 
   // bin input
@@ -290,9 +335,19 @@ module mvdr #(
     .config0            (core_config0),
     .config1            (core_config1),
     .initialized        (initialized),
-    .event_count             (event_count),
-    .bin_count               (bin_count),
+    .event_count        (event_count),
+    .bin_count          (bin_count),
     .output_full        (output_full),
+    .drained            (drained),
+    .test_request       (test_request),
+    .test_start         (test_start),
+    .test_active        (test_active),
+    .test_hold          (test_hold),
+    .test_enable        (test_enable),
+    .test_write         (test_write),
+    .test_address       (test_address),
+    .test_word          (test_word),
+    .test_armed         (test_armed),
     .clock_enable       (clock_enable),
     .start              (start),
     .samples            (samples),
@@ -341,6 +396,34 @@ module mvdr #(
     .s_sram_write       (s_sram_write),
     .s_sram_address     (s_sram_address),
     .s_sram_write_data  (s_sram_write_data)
+  );
+
+  // memory test controller
+  mvdr_mbist u_mbist (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .start_request     (core_start_request),
+    .start_acknowledge (core_start_acknowledge),
+    .start_fields      (core_start_fields),
+    .initialized       (initialized),
+    .drained           (drained),
+    .output_valid      (out_valid),
+    .test_request      (test_request),
+    .test_start        (test_start),
+    .test_active       (test_active),
+    .test_hold         (test_hold),
+    .test_enable       (test_enable),
+    .test_write        (test_write),
+    .test_address      (test_address),
+    .test_word         (test_word),
+    .test_armed        (test_armed),
+    .compare_code      (compare_code),
+    .sram_fail         (sram_fail),
+    .busy              (core_mbist_busy),
+    .done              (core_mbist_done),
+    .failed            (core_mbist_failed),
+    .record            (core_mbist_record)
   );
 
   // gated clock of the microprogram machine and its datapath
@@ -606,87 +689,114 @@ module mvdr #(
 
   // inverse noise covariance
   mvdr_sram u_sram_p0 (
-    .clk        (clk),
-    .enable     (p_sram_enable),
-    .write      (p_sram_write),
-    .address    (p_sram_address),
-    .write_data (p_sram_write_data[63:0]),
-    .read_data  (p_read_data[63:0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .enable       (p_sram_enable),
+    .write        (p_sram_write),
+    .address      (p_sram_address),
+    .write_data   (p_sram_write_data[63:0]),
+    .read_data    (p_read_data[63:0]),
+    .compare_code (compare_code),
+    .fail         (sram_fail[0])
   );
 
   mvdr_sram u_sram_p1 (
-    .clk        (clk),
-    .enable     (p_sram_enable),
-    .write      (p_sram_write),
-    .address    (p_sram_address),
-    .write_data (p_sram_write_data[127:64]),
-    .read_data  (p_read_data[127:64])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .enable       (p_sram_enable),
+    .write        (p_sram_write),
+    .address      (p_sram_address),
+    .write_data   (p_sram_write_data[127:64]),
+    .read_data    (p_read_data[127:64]),
+    .compare_code (compare_code),
+    .fail         (sram_fail[1])
   );
 
   mvdr_sram u_sram_p2 (
-    .clk        (clk),
-    .enable     (p_sram_enable),
-    .write      (p_sram_write),
-    .address    (p_sram_address),
-    .write_data (p_sram_write_data[191:128]),
-    .read_data  (p_read_data[191:128])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .enable       (p_sram_enable),
+    .write        (p_sram_write),
+    .address      (p_sram_address),
+    .write_data   (p_sram_write_data[191:128]),
+    .read_data    (p_read_data[191:128]),
+    .compare_code (compare_code),
+    .fail         (sram_fail[2])
   );
 
   // noise covariance
   mvdr_sram u_sram_rn0 (
-    .clk        (clk),
-    .enable     (rn_sram_enable),
-    .write      (rn_sram_write),
-    .address    (rn_sram_address),
-    .write_data (rn_sram_write_data[63:0]),
-    .read_data  (rn_read_data[63:0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .enable       (rn_sram_enable),
+    .write        (rn_sram_write),
+    .address      (rn_sram_address),
+    .write_data   (rn_sram_write_data[63:0]),
+    .read_data    (rn_read_data[63:0]),
+    .compare_code (compare_code),
+    .fail         (sram_fail[3])
   );
 
   mvdr_sram u_sram_rn1 (
-    .clk        (clk),
-    .enable     (rn_sram_enable),
-    .write      (rn_sram_write),
-    .address    (rn_sram_address),
-    .write_data (rn_sram_write_data[127:64]),
-    .read_data  (rn_read_data[127:64])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .enable       (rn_sram_enable),
+    .write        (rn_sram_write),
+    .address      (rn_sram_address),
+    .write_data   (rn_sram_write_data[127:64]),
+    .read_data    (rn_read_data[127:64]),
+    .compare_code (compare_code),
+    .fail         (sram_fail[4])
   );
 
   // noisy-speech covariance
   mvdr_sram u_sram_ry0 (
-    .clk        (clk),
-    .enable     (ry_sram_enable),
-    .write      (ry_sram_write),
-    .address    (ry_sram_address),
-    .write_data (ry_sram_write_data[63:0]),
-    .read_data  (ry_read_data[63:0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .enable       (ry_sram_enable),
+    .write        (ry_sram_write),
+    .address      (ry_sram_address),
+    .write_data   (ry_sram_write_data[63:0]),
+    .read_data    (ry_read_data[63:0]),
+    .compare_code (compare_code),
+    .fail         (sram_fail[5])
   );
 
   mvdr_sram u_sram_ry1 (
-    .clk        (clk),
-    .enable     (ry_sram_enable),
-    .write      (ry_sram_write),
-    .address    (ry_sram_address),
-    .write_data (ry_sram_write_data[127:64]),
-    .read_data  (ry_read_data[127:64])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .enable       (ry_sram_enable),
+    .write        (ry_sram_write),
+    .address      (ry_sram_address),
+    .write_data   (ry_sram_write_data[127:64]),
+    .read_data    (ry_read_data[127:64]),
+    .compare_code (compare_code),
+    .fail         (sram_fail[6])
   );
 
   // eigenvector, transfer function and exponents
   mvdr_sram u_sram_s0 (
-    .clk        (clk),
-    .enable     (s_sram_enable),
-    .write      (s_sram_write),
-    .address    (s_sram_address),
-    .write_data (s_sram_write_data[63:0]),
-    .read_data  (s_read_data[63:0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .enable       (s_sram_enable),
+    .write        (s_sram_write),
+    .address      (s_sram_address),
+    .write_data   (s_sram_write_data[63:0]),
+    .read_data    (s_read_data[63:0]),
+    .compare_code (compare_code),
+    .fail         (sram_fail[7])
   );
 
   mvdr_sram u_sram_s1 (
-    .clk        (clk),
-    .enable     (s_sram_enable),
-    .write      (s_sram_write),
-    .address    (s_sram_address),
-    .write_data (s_sram_write_data[127:64]),
-    .read_data  (s_read_data[127:64])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .enable       (s_sram_enable),
+    .write        (s_sram_write),
+    .address      (s_sram_address),
+    .write_data   (s_sram_write_data[127:64]),
+    .read_data    (s_read_data[127:64]),
+    .compare_code (compare_code),
+    .fail         (sram_fail[8])
   );
 
 endmodule

@@ -21,11 +21,19 @@ module mvdr_ahb (
   output logic [31:0] config1,
   output logic        config_written,
 
+  // memory test start
+  output logic        start_written,
+  output logic [25:0] start_control,
+
   // status from the core
   input  logic        status_ready,
   input  logic        status_busy,
   input  logic [15:0] status_events,
-  input  logic [23:0] status_bins
+  input  logic [23:0] status_bins,
+  input  logic        mbist_busy,
+  input  logic        mbist_done,
+  input  logic [8:0]  mbist_failed,
+  input  logic [23:0] mbist_record
 );
 
   localparam logic [5:0] INDEX_CONFIG0 = 6'h00;
@@ -34,7 +42,10 @@ module mvdr_ahb (
   localparam logic [5:0] INDEX_EVENTS = 6'h03;
   localparam logic [5:0] INDEX_BINS = 6'h04;
   localparam logic [5:0] INDEX_ID = 6'h05;
-  localparam logic [31:0] ID_VALUE = 32'h4D56_0003;
+  localparam logic [5:0] INDEX_MBIST_CONTROL = 6'h06;
+  localparam logic [5:0] INDEX_MBIST_STATUS = 6'h07;
+  localparam logic [5:0] INDEX_MBIST_FAIL = 6'h08;
+  localparam logic [31:0] ID_VALUE = 32'h4D56_0004;
 
   logic       address_phase;
   logic       write_phase;
@@ -56,6 +67,8 @@ module mvdr_ahb (
   logic [3:0] next_alpha_shift;
   logic [3:0] next_lambda_shift;
   logic [4:0] next_load_shift;
+  logic       mbist_pass;
+  logic       mbist_valid;
   logic [31:0] read_value;
 
   // zero wait states, never an error
@@ -85,6 +98,10 @@ module mvdr_ahb (
   assign write_config0 = write_phase & write_word & (index == INDEX_CONFIG0);
   assign write_config1 = write_phase & write_word & (index == INDEX_CONFIG1);
   assign config_written = write_config0 | write_config1;
+
+  // START is taken only from a word write while the core is ready and no test is under way
+  assign start_written = write_phase & write_word & (index == INDEX_MBIST_CONTROL) & hwdata[0] & ~mbist_busy & status_ready;
+  assign start_control = {hwdata[29:16], hwdata[14:12], hwdata[10:8], hwdata[7:4], hwdata[2:1]};
 
   // out-of-range values are stored clamped
   assign next_alpha_shift = (hwdata[11:8] == 4'd0) ? 4'd1 : hwdata[11:8];
@@ -123,6 +140,9 @@ module mvdr_ahb (
   assign config1 = {27'd0, load_shift};
 
   // read data
+  assign mbist_pass = mbist_done & (mbist_failed == 9'd0);
+  assign mbist_valid = mbist_failed != 9'd0;
+
   always_comb begin
     case (index)
       INDEX_CONFIG0: read_value = config0;
@@ -131,6 +151,8 @@ module mvdr_ahb (
       INDEX_EVENTS: read_value = {16'd0, status_events};
       INDEX_BINS: read_value = {8'd0, status_bins};
       INDEX_ID: read_value = ID_VALUE;
+      INDEX_MBIST_STATUS: read_value = {7'd0, mbist_failed, 13'd0, mbist_pass, mbist_done, mbist_busy};
+      INDEX_MBIST_FAIL: read_value = {2'd0, mbist_record[23:10], 1'b0, mbist_record[9:7], 1'b0, mbist_record[6:4], mbist_record[3:0], 3'd0, mbist_valid};
       default: read_value = 32'd0;
     endcase
   end

@@ -20,6 +20,18 @@ module mvdr_sequencer (
   // output stage
   input  logic         output_full,
 
+  // memory test
+  output logic         drained,
+  input  logic         test_request,
+  input  logic         test_start,
+  input  logic         test_active,
+  input  logic         test_hold,
+  input  logic         test_enable,
+  input  logic         test_write,
+  input  logic [7:0]   test_address,
+  input  logic [63:0]  test_word,
+  input  logic [8:0]   test_armed,
+
   // microprogram machine
   output logic         clock_enable,
   output logic         start,
@@ -97,7 +109,18 @@ module mvdr_sequencer (
   logic       begin_bin;
   logic [8:0] eta_scaled;
 
-  // initialization sweep, which starts one cycle after reset so that no memory request is made in reset
+  logic         own_request;
+  logic         own_enable;
+  logic         own_write;
+  logic [7:0]   own_address;
+  logic [63:0]  test_data [9];
+  logic [191:0] own_p_data;
+  logic [127:0] own_rn_data;
+  logic [127:0] own_ry_data;
+  logic [127:0] own_s_data;
+
+  // initialization sweep, which starts one cycle after reset so that no memory request is made in reset,
+  // and again after a memory test in the cycle after the test's last one
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       sweeping <= 1'b0;
@@ -105,7 +128,7 @@ module mvdr_sequencer (
       initialized <= 1'b0;
       reinit_pending <= 1'b0;
     end else begin
-      if (~initialized & ~sweeping) begin
+      if (~initialized & ~sweeping & ~test_hold) begin
         sweeping <= 1'b1;
       end
       if (sweeping) begin
@@ -115,16 +138,23 @@ module mvdr_sequencer (
           initialized <= 1'b1;
         end
       end
+      if (test_start) begin
+        initialized <= 1'b0;
+      end
       reinit_pending <= reinit;
     end
   end
 
-  assign accept = initialized;
+  // no new bin from the cycle in which a memory test is requested
+  assign accept = initialized & ~test_request;
 
   // a re-initialization writes word 0 in the cycle of the request and word 1 in the next
   assign init_write = sweeping | reinit | reinit_pending;
   assign init_address = sweeping ? sweep_address : {index, reinit_pending};
   assign init_odd = init_address[0];
+
+  // a memory test waits for the bins already taken and their re-initialization writes
+  assign drained = ~bin_valid & ~running & ~init_write;
 
   // bin start, possibly in the cycle in which the previous bin reports done
   assign begin_bin = initialized & bin_valid & (~running | done) & ~output_full;
@@ -196,26 +226,58 @@ module mvdr_sequencer (
   // the gated flops see reset edges even when the reset pin never toggled
   assign clock_enable = running | ~reset_n;
 
-  // memory requests, initialization first; a bin start reads the state words of its bin itself, two cycles
-  // sooner than the program could
+  // test word of each SRAM, with its own inject flag in the setup cycle
   always_comb begin
-    if (init_write) begin
-      p_sram_enable = 1'b1;
-      p_sram_write = 1'b1;
-      p_sram_address = init_address;
-      p_sram_write_data = init_odd ? 192'd0 : P_EVEN;
-      rn_sram_enable = 1'b1;
-      rn_sram_write = 1'b1;
-      rn_sram_address = init_address;
-      rn_sram_write_data = init_odd ? 128'd0 : R_EVEN;
-      ry_sram_enable = 1'b1;
-      ry_sram_write = 1'b1;
-      ry_sram_address = init_address;
-      ry_sram_write_data = init_odd ? 128'd0 : R_EVEN;
-      s_sram_enable = 1'b1;
-      s_sram_write = 1'b1;
-      s_sram_address = init_address;
-      s_sram_write_data = init_odd ? S_ODD : S_EVEN;
+    for (int n = 0; n < 9; n++) begin
+      test_data[n] = test_word;
+      test_data[n][6] = test_word[6] | test_armed[n];
+    end
+  end
+
+  // requests of the memory test and the initialization, which share one select in front of the
+  // program's requests to keep the request register paths at one gate
+  assign own_request = test_active | init_write;
+
+  always_comb begin
+    if (test_active) begin
+      own_enable = test_enable;
+      own_write = test_write;
+      own_address = test_address;
+      own_p_data = {test_data[2], test_data[1], test_data[0]};
+      own_rn_data = {test_data[4], test_data[3]};
+      own_ry_data = {test_data[6], test_data[5]};
+      own_s_data = {test_data[8], test_data[7]};
+    end else begin
+      own_enable = 1'b1;
+      own_write = 1'b1;
+      own_address = init_address;
+      own_p_data = init_odd ? 192'd0 : P_EVEN;
+      own_rn_data = init_odd ? 128'd0 : R_EVEN;
+      own_ry_data = init_odd ? 128'd0 : R_EVEN;
+      own_s_data = init_odd ? S_ODD : S_EVEN;
+    end
+  end
+
+  // memory requests, test and initialization first; a bin start reads the state words of its bin itself,
+  // two cycles sooner than the program could
+  always_comb begin
+    if (own_request) begin
+      p_sram_enable = own_enable;
+      p_sram_write = own_write;
+      p_sram_address = own_address;
+      p_sram_write_data = own_p_data;
+      rn_sram_enable = own_enable;
+      rn_sram_write = own_write;
+      rn_sram_address = own_address;
+      rn_sram_write_data = own_rn_data;
+      ry_sram_enable = own_enable;
+      ry_sram_write = own_write;
+      ry_sram_address = own_address;
+      ry_sram_write_data = own_ry_data;
+      s_sram_enable = own_enable;
+      s_sram_write = own_write;
+      s_sram_address = own_address;
+      s_sram_write_data = own_s_data;
     end else begin
       p_sram_enable = p_enable;
       p_sram_write = p_write;
