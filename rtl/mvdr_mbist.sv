@@ -36,6 +36,8 @@ module mvdr_mbist (
 );
 
   // compare codes: inject, polarity, background, compare
+  // The hold code (background 7, no compare) keeps the wrappers' compare clocks running between
+  // reads, because they carry each read's address bit along the read pipeline.
   localparam logic [5:0] CODE_IDLE = 6'b00_000_0;
   localparam logic [5:0] CODE_SETUP = 6'b10_000_0;
   localparam logic [5:0] CODE_REPORT = 6'b01_000_0;

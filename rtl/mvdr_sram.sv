@@ -135,6 +135,8 @@ module mvdr_sram (
   end
 
   // compare, setup and report
+  // Setup takes its flag and bit number from the write-data input, not from the request register,
+  // because the test drives that cycle with the enable low.
   always_ff @(posedge test_clk) begin
     if (code_compare) begin
       fail <= |mismatch;
