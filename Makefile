@@ -14,7 +14,7 @@ PLACED_DEF ?= $(BUILD)/place/$(TOP).def
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
-CHECKS := check-model check-reset check-scan check-targets
+CHECKS := check-model check-reset check-faulty check-scan check-targets
 
 # content stamps
 # Each stage depends on a stamp of its inputs, rewritten only when their content changes, so that a
@@ -27,7 +27,7 @@ define write-stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth equivalence early check check-model check-reset check-scan ci signoff clean prerequisites FORCE
+.PHONY: all synth equivalence early check check-model check-reset check-faulty check-scan ci signoff clean prerequisites FORCE
 all: place
 
 include tools/tools.mk
@@ -75,6 +75,9 @@ check-model:
 
 check-reset:
 	BUILD=$(BUILD) scripts/reset_xcheck.sh
+
+check-faulty:
+	BUILD=$(BUILD) scripts/faulty_sram.sh $(FAULTY_OPTIONS)
 
 # through every chain of the final netlist once it exists, else of the placed one
 SCAN_NETLIST = $(if $(wildcard $(FINAL_DEF)),$(BUILD)/final/$(TOP).v,$(PLACED_NETLIST))
