@@ -646,6 +646,185 @@ clocks). ``--cut 7:1`` fails chain 7 in the same way. Once a final layout exists
 its netlist (``build/final/mvdr.v``) instead, with the chain lengths of the placement, and the final netlist of the
 recorded layout passed all eight chains.
 
+Faulty SRAM test
+----------------
+
+``make check-faulty`` (``scripts/faulty_sram.sh``) runs the memory test of the whole block, in the RTL, against
+SRAMs with known faults and compares MBIST_STATUS and MBIST_FAIL with a reference. The four-state simulator reads
+``tb/faulty_sram.sv`` in place of the PDK's SRAM model. That model has the macro's pins and behaves like the PDK's
+model at port A when no fault is set: a write stores the word under ``A_BM``, a read loads ``A_DOUT``, and
+``A_DOUT`` holds between reads. It fails the run when ``A_BIST_EN`` is not 0 at a clock edge. Each copy finds its
+SRAM from its instance name (``u_sram_p0`` is SRAM 0, ``u_sram_s1`` SRAM 8) and applies the faults of that SRAM
+from a table that the testbench sets before each test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Kind
+     - Settings
+     - Behaviour
+   * - stuck
+     - cell, value
+     - every write leaves the cell at the value
+   * - no_rise, no_fall
+     - cell
+     - a write cannot change the cell from 0 to 1 (no_rise) or from 1 to 0 (no_fall)
+   * - no_word
+     - word
+     - writes to the address are lost, and a read of it leaves ``A_DOUT`` as the previous read left it
+   * - alias
+     - word, to
+     - reads and writes of the address reach word ``to`` instead
+   * - no_read
+     - word
+     - a read of the address leaves ``A_DOUT`` unchanged, and writes work
+   * - invert, force
+     - cell, aggressor, on, value (force)
+     - a write in which the aggressor rises (``on=rise``) or falls inverts the cell, or sets it to the value
+   * - state
+     - cell, aggressor, state, value
+     - after every write, the cell is set to the value while the aggressor holds the state
+   * - slow_read
+     - cell
+     - a read of the cell's address returns that bit as the previous read left it
+
+``scripts/march_reference.py`` runs March C- over the seven backgrounds, as the interface specification gives the
+test, on Python copies of the same faulty memories. It gives MBIST_STATUS (DONE, PASS and the FAIL bits) and
+MBIST_FAIL of each case: the first failing read, the lowest-numbered SRAM failing in it and that SRAM's lowest
+failing bit. When a test starts, the memories and ``A_DOUT`` hold whatever the function or the previous test
+left, so the reference runs each case from all zeros, all ones and random contents and refuses a case whose
+result differs between them. A slow read at address 0 is refused for this reason, since the test's first read
+would show the word of the function's last read. It also refuses a case with faults that passes.
+
+The testbench (``tb/faulty_sram_tb.sv``) resets both domains, requires ID 0x4D56_0004, and then runs the cases
+one after another without a reset. For each it sets the faults, waits for STATUS.READY with MBIST_STATUS.BUSY
+clear, writes START alone, requires BUSY in the next read, and polls MBIST_STATUS until DONE is set and BUSY
+clear. Both registers must then equal the reference's words. The bin ports stay idle. The cases are listed in
+``tests/cases/faulty_sram.faults``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 28 40
+
+   * - Case
+     - SRAM
+     - Fault
+     - MBIST_FAIL (background, element, address, bit)
+   * - good
+     - none
+     - none
+     - 0, with PASS
+   * - stuck_at_0
+     - p0
+     - 0x35 bit 17 stuck at 0
+     - p0: 0, 1, 0x35, 17
+   * - stuck_at_1
+     - s1
+     - 0xC2 bit 63 stuck at 1
+     - s1: 0, 1, 0xC2, 63
+   * - two_bits
+     - ry0
+     - 0x4D bits 40 and 9 stuck at 0
+     - ry0: 0, 1, 0x4D, 9
+   * - no_rise
+     - rn1
+     - 0x10 bit 5
+     - rn1: 0, 2, 0x10, 5
+   * - no_fall
+     - ry0
+     - 0x81 bit 44
+     - ry0: 0, 2, 0x81, 44
+   * - no_word
+     - p2
+     - 0xFF
+     - p2: 0, 1, 0xFF, 0
+   * - alias
+     - s0
+     - 0x9B reaches 0x1B
+     - s0: 0, 1, 0x9B, 0
+   * - no_read
+     - rn0
+     - 0xEE
+     - rn0: 0, 1, 0xEE, 0
+   * - invert_words
+     - ry1
+     - 0x77 bit 9 falling inverts 0x22 bit 30
+     - ry1: 0, 2, 0x22, 30
+   * - force_up
+     - p1
+     - 0x05 bit 12 rising sets 0xA0 bit 50
+     - p1: 0, 5, 0xA0, 50
+   * - force_down
+     - p1
+     - 0xA0 bit 12 rising clears 0x05 bit 50
+     - p1: 0, 3, 0x05, 50
+   * - force_late
+     - rn0
+     - 0xA0 bit 12 falling sets 0x05 bit 50
+     - rn0: 0, 4, 0x05, 50
+   * - force_last
+     - ry1
+     - 0x05 bit 12 rising clears 0xFF bit 50
+     - ry1: 0, 5, 0xFF, 50
+   * - state_words
+     - rn1
+     - 0x3B bit 58 at 1 clears 0xD4 bit 0
+     - rn1: 0, 2, 0xD4, 0
+   * - state_bits
+     - s0
+     - 0xE9 bit 35 at 1 sets bit 3
+     - s0: 6, 2, 0xE9, 3
+   * - state_bits_1
+     - p2
+     - 0x5C bit 12 at 1 sets bit 13
+     - p2: 1, 2, 0x5C, 13
+   * - slow_read
+     - rn1
+     - 0x3F bit 22
+     - rn1: 0, 1, 0x3F, 22
+   * - same_cycle
+     - p2, ry1
+     - 0x64 bit 48 of p2 and bit 7 of ry1 stuck at 0
+     - p2: 0, 2, 0x64, 48, FAIL bits of p2 and ry1
+   * - higher_first
+     - s1, p0
+     - 0x02 bit 0 of s1 and 0x01 bit 33 of p0 stuck at 1
+     - s1: 0, 1, 0x02, 0, FAIL bits of p0 and s1
+
+All 20 cases pass on the release 2.0 RTL, in about 4 s. Every test took 17,948 to 17,956 ``clk`` cycles from the
+START write to the read that showed DONE. Without faults, the model passed all fourteen runs of the testbench with
+the SRAM access checker on the RTL of release 1.2.
+
+``scripts/faulty_sram.sh --no-compare`` (``make check-faulty FAULTY_OPTIONS=--no-compare``) runs the cases on a
+copy of the RTL in which the wrappers' mismatch is forced to zero, and every case but good then fails, with
+MBIST_STATUS reading PASS. Edits of the record logic in copies of the RTL were caught by the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Edit
+     - Failing cases
+   * - the wrapper keeps the highest failing bit
+     - two_bits, no_word, alias, no_read
+   * - the controller records the highest-numbered failing SRAM
+     - same_cycle
+   * - a failing read after the first one overwrites the record
+     - all 19 with faults
+   * - the FAIL bits follow the last compare instead of holding
+     - all 19 with faults
+   * - the address of the record taken one stage early
+     - force_up, force_last
+   * - the element or the background of the record taken one stage early
+     - force_last
+   * - the expected word inverted by the address bit of the cycle before
+     - all 20
+
+Faults that show only through the macro's timing or ``A_DLY``, faults of the BIST port and faults that the March
+test does not claim (inversion and idempotent coupling inside a word) are not modelled, and INJECT is left to the
+testbench.
+
 Project checks seen to fail
 ---------------------------
 
@@ -740,6 +919,9 @@ the repository or of a placed DEF, never in the committed files.
    * - scan shift run
      - one flop's scan input tied low (chains 3 and 7 in turn)
      - that chain fails, the others pass
+   * - faulty SRAM test
+     - the wrappers' mismatch forced to zero (``--no-compare``)
+     - 19 of 20 cases fail, each reading PASS
    * - model tests
      - a wrong LFSR mask, one digit changed in a committed case file
      - pytest fails

@@ -207,7 +207,7 @@ Release 1.2 uses 23 of them (Release 1.2 above).
 | `make cts route final views` | the later layout stages and the hand-off views |
 | `make handoff` | copies the Liberty models, the abstract, the pin order and the spare-cell list into handoff/ |
 | `make signoff` | the layout, the hand-off views, the whole sign-off run and the project's own checks, then the same for release 1.2 (`make omni-signoff`) |
-| `make check` | the project's own checks (model, four-state reset, scan shift, targets, rules, clock, hand-off views) |
+| `make check` | the project's own checks (model, four-state reset, faulty SRAMs, scan shift, targets, rules, clock, hand-off views) |
 | `make prerequisites` | the programs and Python modules that `make signoff` and `make check` need, which both look for first |
 | `make pictures picture` | the placement by unit, the clock tree, the congestion map and the routed picture of the final layout |
 | `make route-capacity` | what global routing counts in a box of gcells (`CAPACITY_BOX`, `CAPACITY_ADJUSTMENTS`) |
