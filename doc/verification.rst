@@ -699,8 +699,8 @@ would show the word of the function's last read. It also refuses a case with fau
 
 The testbench (``tb/faulty_sram_tb.sv``) resets both domains, requires ID 0x4D56_0004, and then runs the cases
 one after another without a reset. For each it sets the faults, waits for STATUS.READY with MBIST_STATUS.BUSY
-clear, writes START alone, requires BUSY in the next read, and polls MBIST_STATUS until DONE is set and BUSY
-clear. Both registers must then equal the reference's words. The bin ports stay idle. The cases are listed in
+clear and writes START alone. The next reads must show BUSY alone in MBIST_STATUS and zero in MBIST_FAIL, because
+an accepted START clears the previous result. It then polls MBIST_STATUS until DONE is set and BUSY clear. Both registers must then equal the reference's words. The bin ports stay idle. The cases are listed in
 ``tests/cases/faulty_sram.faults``.
 
 .. list-table::
@@ -792,7 +792,7 @@ clear. Both registers must then equal the reference's words. The bin ports stay 
      - 0x02 bit 0 of s1 and 0x01 bit 33 of p0 stuck at 1
      - s1: 0, 1, 0x02, 0, FAIL bits of p0 and s1
 
-All 20 cases pass on the release 2.0 RTL, in about 4 s. Every test took 17,948 to 17,956 ``clk`` cycles from the
+All 20 cases pass on the release 2.0 RTL, in about 4 s. Every test took 17,940 to 17,948 ``clk`` cycles from the
 START write to the read that showed DONE. Without faults, the model passed all fourteen runs of the testbench with
 the SRAM access checker on the RTL of release 1.2.
 
