@@ -697,10 +697,11 @@ left, so the reference runs each case from all zeros, all ones and random conten
 result differs between them. A slow read at address 0 is refused for this reason, since the test's first read
 would show the word of the function's last read. It also refuses a case with faults that passes.
 
-The testbench (``tb/faulty_sram_tb.sv``) resets both domains, requires ID 0x4D56_0004, and then runs the cases
-one after another without a reset. For each it sets the faults, waits for STATUS.READY with MBIST_STATUS.BUSY
-clear and writes START alone. The next reads must show BUSY alone in MBIST_STATUS and zero in MBIST_FAIL, because
-an accepted START clears the previous result. It then polls MBIST_STATUS until DONE is set and BUSY clear. Both registers must then equal the reference's words. The bin ports stay idle. The cases are listed in
+The testbench (``tb/faulty_sram_tb.sv``) resets both domains, requires ID 0x4D56_0004, and then runs the cases one
+after another without a reset. For each it sets the faults, waits for STATUS.READY with MBIST_STATUS.BUSY clear and
+writes START alone. The next reads must show BUSY alone in MBIST_STATUS and zero in MBIST_FAIL, because an accepted
+START clears the previous result. It then polls MBIST_STATUS until DONE is set and BUSY clear. Both registers must
+then equal the reference's words. The bin ports stay idle. The cases are listed in
 ``tests/cases/faulty_sram.faults``.
 
 .. list-table::
