@@ -52,7 +52,7 @@ Ports
      - ``clk``
      - The block takes the bin at this edge if ``in_valid`` is high. Driven by a register, independent of ``in_valid`` in the same cycle.
      - 0
-     - 0 until initialization ends, then 1 from the 260th rising ``clk`` edge after ``rst_n`` rises, so the first bin is taken at the 261st
+     - 0 until initialization ends, then 1 from the 260th rising ``clk`` edge after ``rst_n`` rises, so the first bin is taken at the 261st. 0 from the cycle after the core sees a memory test request until the sweep after the test ends
    * - ``in_data``
      - in
      - 143
@@ -264,9 +264,24 @@ Registers
    * - 0x14
      - ID
      - RO
-     - 0x4D56_0003
+     - 0x4D56_0004
      - Block code and register map revision
-   * - 0x18 to 0xFC
+   * - 0x18
+     - MBIST_CONTROL
+     - WO
+     - 0x0000_0000
+     - Memory test start and fault injection, reads 0
+   * - 0x1C
+     - MBIST_STATUS
+     - RO
+     - 0x0000_0001
+     - Memory test BUSY, DONE, PASS and the fail flag of each SRAM
+   * - 0x20
+     - MBIST_FAIL
+     - RO
+     - 0x0000_0000
+     - First failure of the memory test
+   * - 0x24 to 0xFC
      -
      - none
      - 0
@@ -368,7 +383,7 @@ STATUS
      - Function
    * - 0
      - READY
-     - The core is out of reset, initialized, and holds a configuration captured since its reset. Rises within 4 ``hclk`` cycles of the end of initialization and falls within 3 ``hclk`` cycles of the assertion of ``rst_n``.
+     - The core is out of reset, initialized, and holds a configuration captured since its reset. READY is 0 while a memory test runs and during the initialization sweep after it. Rises within 4 ``hclk`` cycles of the end of initialization and falls within 3 ``hclk`` cycles of the assertion of ``rst_n``.
    * - 1
      - SYNC_BUSY
      - A configuration transfer is pending or in flight. Set from the cycle after a write to CONFIG0 or CONFIG1, after ``hresetn``, and while the core is in reset. When it reads 0 with READY at 1, the core has captured the current register values.
@@ -392,7 +407,7 @@ ID
      - Block code, "MV" in ASCII, the same in every release
    * - 15:0
      - REVISION
-     - 3
+     - 4
      - Revision of the register map
 
 .. list-table::
@@ -407,8 +422,12 @@ ID
    * - 3
      - 1.2
      - adds CONFIG0.OMNI
+   * - 4
+     - 2.0
+     - adds the memory test (MBIST_CONTROL, MBIST_STATUS, MBIST_FAIL)
 
-Software can tell from REVISION whether OMNI exists, without a write to CONFIG0. The fields of the ID are
+Software can tell from REVISION whether OMNI exists, without a write to CONFIG0, and whether the memory test
+exists: with REVISION 3 or lower, offsets 0x18 to 0x20 read 0 and ignore writes. The fields of the ID are
 defined in release 1.2, and the values of releases 1.0 and 1.1 follow the same layout.
 
 EVENTS and BINS
@@ -420,6 +439,161 @@ after its output bin is first offered, so both registers are exact 18 ``hclk`` c
 has been taken. A core reset returns the counters to 0, and the registers show this within 6 ``hclk`` cycles of
 the release of ``rst_n``. Until then they keep their values from before the reset. ``hresetn`` clears both
 registers, and they read 0 until the first copy after its release, within 17 ``hclk`` cycles.
+
+MBIST_CONTROL
+-------------
+
+A write acts only when it is a word write with START at 1 while MBIST_STATUS.BUSY is 0 and STATUS.READY is 1, as
+the registers read in the write's data phase. It then requests one memory test with the INJECT fields written.
+Any other write to MBIST_CONTROL has no effect at all, and the register always reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Function
+   * - 0
+     - START
+     - 1 requests a memory test
+   * - 1
+     - INJECT
+     - 1 inverts one bit of the expected word at one read, so that the test fails there
+   * - 2
+     - ALL
+     - With INJECT, inject at every SRAM, and SRAM is ignored
+   * - 3
+     -
+     - Ignored
+   * - 7:4
+     - SRAM
+     - SRAM number 0 to 8 (table below). 9 to 15 name no SRAM
+   * - 10:8
+     - BACKGROUND
+     - Background 0 to 6. 7 names no background
+   * - 11
+     -
+     - Ignored
+   * - 14:12
+     - ELEMENT
+     - March element 1 to 5. Element 0 holds no read, and 0, 6 and 7 name no read
+   * - 15
+     -
+     - Ignored
+   * - 23:16
+     - ADDRESS
+     - Word address 0 to 255
+   * - 29:24
+     - BIT
+     - Bit 0 to 63 of the word
+   * - 31:30
+     -
+     - Ignored
+
+With INJECT at 0 the other fields are ignored. With INJECT at 1 the test fails at the read that the fields name,
+in the SRAM named (or in all nine with ALL), and at that bit, unless an SRAM has already failed earlier. When the
+fields name no read, no SRAM or no background, nothing is injected and a test of good memories passes.
+
+========== =========== ========== =========== ========== ===========
+number     SRAM        number     SRAM        number     SRAM
+========== =========== ========== =========== ========== ===========
+0          u_sram_p0   3          u_sram_rn0  6          u_sram_ry1
+1          u_sram_p1   4          u_sram_rn1  7          u_sram_s0
+2          u_sram_p2   5          u_sram_ry0  8          u_sram_s1
+========== =========== ========== =========== ========== ===========
+
+MBIST_STATUS
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Function
+   * - 0
+     - BUSY
+     - A test is requested, waiting or running. Set by the accepted write to MBIST_CONTROL and by ``hresetn``, and
+       cleared by the first status copy loaded after the start transfer or the reset that shows the core idle.
+   * - 1
+     - DONE
+     - A test has run to its end since the last core reset or accepted START
+   * - 2
+     - PASS
+     - DONE, and no read of any SRAM failed
+   * - 15:3
+     -
+     - Read 0
+   * - 24:16
+     - FAIL
+     - Bit 16 + n is 1 when SRAM n failed at least one read of the last test
+   * - 31:25
+     -
+     - Read 0
+
+An accepted START clears DONE, PASS, FAIL and MBIST_FAIL at once. A core reset clears them in the core, which the
+registers show with the next status copy. ``hresetn`` returns MBIST_STATUS to 0x0000_0001 and MBIST_FAIL to 0 until
+the next status copy.
+
+MBIST_FAIL
+----------
+
+The fields stand where MBIST_CONTROL has the INJECT fields, so that software can compare the two words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Function
+   * - 0
+     - VALID
+     - A failure was recorded
+   * - 3:1
+     -
+     - Read 0
+   * - 7:4
+     - SRAM
+     - The lowest-numbered SRAM that failed in the first cycle in which any SRAM failed
+   * - 10:8
+     - BACKGROUND
+     - Background of that read
+   * - 11
+     -
+     - Read 0
+   * - 14:12
+     - ELEMENT
+     - March element of that read
+   * - 15
+     -
+     - Read 0
+   * - 23:16
+     - ADDRESS
+     - Address of that read
+   * - 29:24
+     - BIT
+     - Lowest failing bit of that SRAM's first failing read
+   * - 31:30
+     -
+     - Read 0
+
+The whole register reads 0 when no failure was recorded.
+
+Memory test
+-----------
+
+The memory test checks the nine SRAMs by March C- over seven data backgrounds at the core clock (specification,
+chapter Memory test). The chip runs it at power-up or in production test, never inside a frame, as follows.
+
+1. Wait for STATUS.READY = 1 and MBIST_STATUS.BUSY = 0.
+2. Write MBIST_CONTROL with START = 1 (and the INJECT fields, to test the test).
+3. Poll MBIST_STATUS until BUSY = 0. The test takes 17,920 operations. With the block idle BUSY clears 6,638 to
+   6,654 ``hclk`` cycles after the write (about 133 us), and ``in_ready`` is low for 18,189 ``clk`` cycles.
+4. Read PASS, or FAIL and MBIST_FAIL.
+
+While the test waits and runs, ``in_ready`` is 0. Bins already taken are processed and leave first, then
+``out_valid`` and STATUS.READY stay 0 until the test and the initialization sweep after it have ended. Every bin
+state then starts again from its initial value, as after a reset. The configuration, EVENTS and BINS are kept.
 
 Configuration
 =============
@@ -491,3 +665,29 @@ Requests that meet
      - The core sees either the complete word set of that transfer or none of it, and holds the register values within the bound after the release.
    * - Both resets together
      - Each domain behaves as for its own reset. After both releases the core holds the register reset values before initialization ends.
+   * - Write to MBIST_CONTROL while MBIST_STATUS.BUSY is 1 or STATUS.READY is 0 (release 2.0)
+     - No effect. The request in progress keeps its INJECT fields, and no second test is requested.
+   * - Narrow write to MBIST_CONTROL, or a word write with START at 0 (release 2.0)
+     - No effect.
+   * - START while bins stream (release 2.0)
+     - ``in_ready`` falls in the cycle after the core sees the request. The bins in the input stage are processed and leave as ``out_ready`` allows, then the test runs. No bin is lost, reordered or changed. Bins offered afterwards are taken after the test and the sweep, and start from initial bin states.
+   * - CONFIG0 or CONFIG1 written during a test (release 2.0)
+     - Sent to the core as usual. The first bin after the test uses it.
+   * - Read of MBIST_STATUS or MBIST_FAIL during a test (release 2.0)
+     - BUSY reads 1. DONE, PASS, FAIL and MBIST_FAIL read 0 until the result arrives.
+   * - ``rst_n`` during the START transfer, in any ``clk`` or ``hclk`` cycle of it (release 2.0)
+     - The request is acknowledged and no test runs after the reset. If the core acted on the edge before the reset, the test ends at the reset. BUSY clears with the first status copy after the transfer, showing DONE 0.
+   * - START in the first ``hclk`` cycle after ``rst_n`` rises (release 2.0)
+     - Ignored while STATUS.READY is 0, which lasts until the sweep after the reset has ended. A START that the ``hclk`` side accepted before READY fell reaches a core that is not initialized, which ignores it.
+   * - ``rst_n`` during a test (release 2.0)
+     - The test ends at once and its result is cleared. The sweep after the reset initializes every SRAM, and MBIST_STATUS shows BUSY 0 and DONE 0 after the next status copy.
+   * - ``hresetn`` during the START transfer, in any ``clk`` cycle of it (release 2.0)
+     - The request is cleared. If the core had already acted on it, the test runs to its end with the INJECT fields written. Otherwise no test runs. MBIST_STATUS reads 0x0000_0001 until the first status copy loaded after the reset, which shows the core's state.
+   * - START in the first ``hclk`` cycle after ``hresetn`` rises (release 2.0)
+     - Ignored, because BUSY reads 1 and READY 0 after ``hresetn``.
+   * - ``hresetn`` during a test (release 2.0)
+     - The test runs on. MBIST_STATUS reads 0x0000_0001 and MBIST_FAIL 0 until the first status copy loaded after the reset, and the result is readable once the test has ended.
+   * - ``rst_n`` or ``hresetn`` during the result transfer (release 2.0)
+     - Each as above. The ``hclk`` side takes a result only from a complete status copy loaded after the start transfer or its own reset, so it never shows the result of a test that the core has cleared, nor a mixture of two copies.
+   * - Both resets during a test (release 2.0)
+     - As for ``rst_n``. The test ends, and no test runs after the releases until a new START.

@@ -14,7 +14,8 @@ update with forgetting, together with a diagonal loading term. It then takes one
 generalized eigenvector, derives the relative transfer function, forms the left and right MVDR weights, mixes in
 the partial-noise share that keeps the interaural cues, and filters the bin.
 With CONFIG0.OMNI set, the share is the whole reference, so each output is its reference microphone's sample
-while the estimates go on adapting (added in release 1.2).
+while the estimates go on adapting (added in release 1.2). A built-in self-test of the nine SRAMs, started and read
+over AHB, checks the memories at power-up or in production test (added in release 2.0).
 
 The block is one flat level, ``mvdr``, on IHP SG13G2 with nine RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs.
 It runs on the core clock ``clk`` at 135.168 MHz (5,632 times the 24 kHz sample rate), so an eight-sample hop
@@ -58,7 +59,10 @@ Units
      - AHB-Lite slave, configuration and status crossing
    * - SRAM interface
      - mvdr_sram
-     - Macro wrapper with write register and read capture register
+     - Macro wrapper with write register, read capture register and the memory test's compare
+   * - Memory test controller
+     - mvdr_mbist
+     - March sequence into the sequencer's request select, compare code, failure record (release 2.0)
 
 Clock gates, synchronizers and SRAMs are used only through the wrappers mvdr_clock_gate, mvdr_sync,
 mvdr_reset_sync and mvdr_sram. Ports and registers are specified in the interface document.
@@ -99,6 +103,8 @@ estimate, so ``LANES`` is 2. The layout adds ties, port buffers, the clock tree 
 .. include:: spec/microarchitecture.rst
 
 .. include:: spec/clocks_resets.rst
+
+.. include:: spec/memory_test.rst
 
 .. include:: spec/floorplan.rst
 
