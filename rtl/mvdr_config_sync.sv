@@ -245,6 +245,7 @@ module mvdr_config_sync (
   // memory test result, hclk
   // The first copy captured with the start handshake idle may have been loaded before the core saw
   // the request, so the result follows only the second and later ones. BUSY reads 1 until then.
+  // The fail flags and the record are shown only with DONE, since the bit number arrives last.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       status_fresh <= 1'b0;
@@ -263,8 +264,8 @@ module mvdr_config_sync (
       if (status_fresh) begin
         mbist_busy <= status_hold[40];
         mbist_done <= status_hold[41];
-        mbist_failed <= status_hold[50:42];
-        mbist_record <= status_hold[74:51];
+        mbist_failed <= status_hold[41] ? status_hold[50:42] : 9'd0;
+        mbist_record <= status_hold[41] ? status_hold[74:51] : 24'd0;
       end
     end
   end
