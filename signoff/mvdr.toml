@@ -43,6 +43,16 @@ scheme = "qualified"
 from = ["u_config_sync.config_hold", "u_config_sync.status_hold"]
 reason = "holding registers, stable from before the request toggles until the acknowledge returns, and captured only under the synchronized request"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.start_request", "u_mbist.start_acknowledge"]
+reason = "request and acknowledge levels of the memory test's start handshake, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.start_hold"]
+reason = "the memory test's INJECT fields, loaded one hclk cycle before the start request rises and unchanged until the handshake has ended and a status copy shows the test, and taken by the core only on the edge of the synchronized request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -56,16 +66,16 @@ reason = "zero-wait-state slave that never signals an error"
 
 [[allow]]
 what = "constant_output"
-names = ["hrdata[28]", "hrdata[29]", "hrdata[31]"]
-reason = "no register of the map drives these read-data bits, and the ID register holds 0 in them"
+names = ["hrdata[31]"]
+reason = "no register of the map drives this read-data bit, and the ID register holds 0 in it"
 
 [[allow]]
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]",
          "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]",
          "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]",
-         "htrans[0]", "hburst", "hprot", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "the register map decodes haddr[7:2] only, IDLE and BUSY both mean no transfer, and no register field uses hwdata[31:28], the burst or the protection signals"
+         "htrans[0]", "hburst", "hprot", "hwdata[30]", "hwdata[31]"]
+reason = "the register map decodes haddr[7:2] only, IDLE and BUSY both mean no transfer, and no register field uses hwdata[31:30], the burst or the protection signals"
 
 # the SRAM access checker is bound into the SRAM wrapper, which the bench itself may not reach, so it runs in a
 # second build of the bench with the same runs. Only the coverage and mutants checks run an extra bench, and the
