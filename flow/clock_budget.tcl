@@ -129,24 +129,3 @@ proc report_clock_budget {stage file_name} {
   puts [join $lines \n]
   return $misses
 }
-
-# clock nets that reach no register or macro pin
-proc trunk_net_names {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" && [lsearch [lmap bterm [$net getBTerms] {$bterm getName}] *clk] < 0} {
-      continue
-    }
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_*gcp_1 [$master getName]]} {
-        incr sinks
-      }
-    }
-    if {$sinks == 0} {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}

@@ -1,28 +1,10 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/stage.tcl
 set stage_dir $build_dir/cts
 file mkdir $stage_dir
 
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $build_dir/place/$design_name.odb
-if {[info exists ::env(ROUTER_HOOK)]} {
-  source $::env(ROUTER_HOOK)
-}
-set block [ord::get_db_block]
-
-# constraints
-# the flow times shift paths too, so scan_en and test_mode stay free here
-set sdc_file $::env(SDC_FUNC)
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-source $platform_dir/setRC.tcl
+open_stage $build_dir/place/$design_name.odb 0
 set_dont_use $dont_use_cells
 
 source $flow_dir/placement_rules.tcl
@@ -150,7 +132,6 @@ foreach gate [$block getInsts] {
 # from the clock pin with a node every 300 um, and from each node a rib to every tap at that height, with a buffer every
 # 400 um. Each group of sinks (one SRAM channel, or one 400 um tile of a band or of the centre) hangs
 # on a tap of its own at its middle, and the tree builder makes only the trees below the taps.
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set root_net [[$block findBTerm clk] getNet]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -393,11 +374,7 @@ if {[llength $loads] == 1} {
 }
 
 # port budgets follow the tree
-set ::clock_tree_built 1
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_propagated_clock [all_clocks]
+read_flow_constraints 1
 estimate_parasitics -placement
 
 # tap delays
@@ -572,21 +549,9 @@ check_placement -verbose
 
 # reports
 estimate_parasitics -placement
-set summary [open $stage_dir/timing.rpt w]
-foreach corner {slow fast} {
-  puts $summary [format "%s setup_wns_ns %.3f" $corner [worst_slack -max -corner $corner]]
-  puts $summary [format "%s setup_tns_ns %.3f" $corner [total_negative_slack -max -corner $corner]]
-  puts $summary [format "%s hold_wns_ns %.3f" $corner [worst_slack -min -corner $corner]]
-  puts $summary [format "%s hold_tns_ns %.3f" $corner [total_negative_slack -min -corner $corner]]
-}
-puts $summary "slew_violations [sta::max_slew_violation_count]"
-puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
-puts $summary "fanout_violations [sta::max_fanout_violation_count]"
-close $summary
-puts [read [open $stage_dir/timing.rpt]]
+write_report $stage_dir/timing.rpt [timing_lines]
 report_clock_skew > $stage_dir/skew.rpt
 report_clock_budget cts $stage_dir/clock.rpt
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
+write_path_reports $stage_dir
 
 write_db $stage_dir/$design_name.odb

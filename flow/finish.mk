@@ -26,28 +26,28 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_ABSTRACT) $(FINAL_GDS)
 
 # stages, each from the database that the one before saved
-$(call stamp,cts): $(PLACED_DEF) flow/cts.tcl flow/settings.tcl flow/placement_rules.tcl flow/clock_budget.tcl constraints/func.sdc FORCE
+$(call stamp,cts): $(PLACED_DEF) flow/cts.tcl flow/settings.tcl flow/stage.tcl flow/placement_rules.tcl flow/clock_budget.tcl constraints/func.sdc FORCE
 	$(write-stamp)
 
 $(CTS_DB): $(call stamp,cts)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/cts.log flow/cts.tcl
 
-$(call stamp,route): $(CTS_DB) flow/route.tcl flow/placement_rules.tcl flow/clock_budget.tcl FORCE
+$(call stamp,route): $(CTS_DB) flow/route.tcl flow/stage.tcl flow/routing.tcl flow/placement_rules.tcl flow/clock_budget.tcl FORCE
 	$(write-stamp)
 
 $(ROUTE_DB): $(call stamp,route)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/route.log flow/route.tcl
 
-$(call stamp,eco): $(ROUTE_DB) flow/eco.tcl flow/placement_rules.tcl flow/clock_budget.tcl FORCE
+$(call stamp,eco): $(ROUTE_DB) flow/eco.tcl flow/stage.tcl flow/routing.tcl flow/placement_rules.tcl flow/clock_budget.tcl FORCE
 	$(write-stamp)
 
 $(ECO_DB): $(call stamp,eco)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/eco.log flow/eco.tcl
 
-$(call stamp,final): $(ECO_DB) flow/finish.tcl flow/clock_budget.tcl FORCE
+$(call stamp,final): $(ECO_DB) flow/finish.tcl flow/stage.tcl flow/settings.tcl flow/clock_budget.tcl FORCE
 	$(write-stamp)
 
 $(FINAL_DEF): $(call stamp,final)
@@ -69,21 +69,21 @@ $(FINAL_GDS): $(call stamp,gds)
 	$(call merge-gds,$(FINAL_DEF),$@)
 
 # hand-off views
-$(call stamp,views_timing): $(FINAL_DEF) flow/views.tcl flow/settings.tcl constraints/func.sdc FORCE
+$(call stamp,views_timing): $(FINAL_DEF) flow/views.tcl flow/stage.tcl flow/settings.tcl constraints/func.sdc FORCE
 	$(write-stamp)
 
 $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(call stamp,views_timing)
 	mkdir -p $(@D)
 	VIEW_TASK=timing VIEW_CORNER=$* $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/views_$*.log flow/views.tcl
 
-$(call stamp,views_constraints): constraints/func.sdc constraints/scan.sdc $(FINAL_DEF) flow/views.tcl FORCE
+$(call stamp,views_constraints): constraints/func.sdc constraints/scan.sdc $(FINAL_DEF) flow/views.tcl flow/stage.tcl FORCE
 	$(write-stamp)
 
 $(VIEW_DIR)/$(TOP)_%.sdc: $(call stamp,views_constraints)
 	mkdir -p $(@D)
 	VIEW_TASK=constraints VIEW_MODE=$* $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/views_$*.log flow/views.tcl
 
-$(call stamp,views_abstract): $(FINAL_DEF) flow/views.tcl flow/settings.tcl FORCE
+$(call stamp,views_abstract): $(FINAL_DEF) flow/views.tcl flow/stage.tcl flow/settings.tcl FORCE
 	$(write-stamp)
 
 $(VIEW_ABSTRACT) &: $(call stamp,views_abstract)

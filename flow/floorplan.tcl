@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/stage.tcl
 set stage_dir $build_dir/floorplan
 file mkdir $stage_dir
 
@@ -11,17 +12,11 @@ foreach lib $slow_libs {
 }
 read_verilog $::env(NETLIST)
 link_design $design_name
-if {[info exists ::env(ROUTER_HOOK)]} {
-  source $::env(ROUTER_HOOK)
-}
+source_router_hook
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc to_dbu {value} {
-  return [expr {round($value * $::dbu)}]
-}
 
 proc master_area {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}]

@@ -5,8 +5,8 @@ PLACE_DB := $(PLACE_DIR)/$(TOP).odb
 LAYOUT_PICTURE ?= $(PLACE_DIR)/$(TOP).png
 comma := ,
 
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/placement_rules.tcl flow/scan_stitch.tcl flow/spares.tcl
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/routing.tcl flow/place.tcl flow/placement_rules.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 CHECKS += check-rules
 

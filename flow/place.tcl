@@ -1,5 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/stage.tcl
+source $flow_dir/routing.tcl
 set stage_dir $build_dir/place
 file mkdir $stage_dir
 
@@ -7,16 +9,10 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $build_dir/floorplan/$design_name.odb
-if {[info exists ::env(ROUTER_HOOK)]} {
-  source $::env(ROUTER_HOOK)
-}
+source_router_hook
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc to_dbu {value} {
-  return [expr {round($value * $::dbu)}]
-}
 
 # timing at the slow corner
 with_output_to_variable sdc_messages {
@@ -28,7 +24,7 @@ source $platform_dir/setRC.tcl
 set_timing_derate -late [expr {1.0 + $ocv_derate}]
 set_timing_derate -early [expr {1.0 - $ocv_derate}]
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+apply_routing_layers {}
 
 source $flow_dir/placement_rules.tcl
 set padded_masters [pad_large_cells]
@@ -215,13 +211,7 @@ if {$unmatched > 0} {
 # keep-out, and turned as the stacks want them
 set die [$block getDieArea]
 set tech [$db getTech]
-set keepout_box {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
-    set keepout_box $box
-  }
-}
+set keepout_box [keepout_box]
 set west_orients {MX R0}
 set east_orients {R180 MY}
 set illegal 0
@@ -243,7 +233,7 @@ foreach macro $macros {
   if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
     lappend bad "outside the die"
   }
-  if {$keepout_box ne "" && [$box xMax] > [$keepout_box xMin] && [$box xMin] < [$keepout_box xMax] \
+  if {[$box xMax] > [$keepout_box xMin] && [$box xMin] < [$keepout_box xMax] \
     && [$box yMax] > [$keepout_box yMin] && [$box yMin] < [$keepout_box yMax]} {
     lappend bad "in the keep-out"
   }

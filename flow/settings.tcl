@@ -13,11 +13,23 @@ set slow_libs [list \
 set fast_libs [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]
+set corner_libs [dict create \
+  slow $slow_libs \
+  typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_lib_dir/${sram_master}_typ_1p20V_25C.lib] \
+  fast $fast_libs]
 set site_name CoreSite
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+# plain fill cells only, because the decap cells break the Metal1 spacing rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set design_name mvdr
 set build_dir $::env(BUILD_DIR)
+
+# extraction
+# The kit's rules are nominal. Capacitance is scaled by the spread of its other rule sets to read as sign-off
+# does, and the typical view takes the nominal file.
+set corner_capacitance {slow 1.12 fast 0.88}
+set corner_spefs [dict create slow ${design_name}_slow.spef typ $design_name.spef fast ${design_name}_fast.spef]
 
 # floorplan
 # The outline was sized once from the 52% rule on the first full netlist and is frozen since, so a later

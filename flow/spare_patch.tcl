@@ -1,32 +1,13 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/stage.tcl
+source $flow_dir/routing.tcl
 set stage_dir $::env(PATCH_DIR)
 set edits_file $::env(PATCH_EDITS)
 file mkdir $stage_dir
 
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $::env(PATCH_BASE_DB)
-if {[info exists ::env(ROUTER_HOOK)]} {
-  source $::env(ROUTER_HOOK)
-}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-set sdc_file $::env(SDC_FUNC)
-set ::clock_tree_built 1
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+open_stage $::env(PATCH_BASE_DB)
 source $flow_dir/clock_budget.tcl
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set max_fanout 8
 
 # the base layout as it was signed off
@@ -355,14 +336,7 @@ proc cell_places {} {
 }
 set places_before [cell_places]
 
-# routing layers as the base's route stage set them
-set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$clock_top_layer
-if {[info commands hold_net_layers] ne ""} {
-  hold_net_layers [trunk_net_names] $clock_bottom_layer $clock_top_layer
-}
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+apply_routing_layers
 
 # the patch itself, between the two halves of an incremental global route
 global_route -start_incremental
@@ -405,12 +379,11 @@ foreach name [dict keys $touched_nets] {
   }
 }
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $signal_bottom_layer \
-  -top_routing_layer $signal_top_layer -verbose 1
+route_details $stage_dir/route_drc.rpt
 check_antennas -report_file $stage_dir/antenna.rpt
 set antenna_count [ant::antenna_violation_count]
 drt::check_drc -output_file $stage_dir/drc.rpt
-set drc_count [regexp -all -line {^\s*violation type} [read [open $stage_dir/drc.rpt]]]
+set drc_count [marker_count $stage_dir/drc.rpt]
 global_connect
 
 # metal only: the router's own repairs may not add, move or resize a cell
@@ -438,36 +411,13 @@ write_def $stage_dir/$design_name.def
 write_verilog -remove_cells $fill_cells $stage_dir/$design_name.v
 
 # extracted timing, as the base's final stage reads it
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -allow_connection_faults
-write_spef $stage_dir/$design_name.spef
-set nominal [read [open $stage_dir/$design_name.spef]]
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set spef [open $stage_dir/${design_name}_$corner.spef w]
-  puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
-  close $spef
-  read_spef -corner $corner $stage_dir/${design_name}_$corner.spef
-}
+extract_corners $stage_dir/$design_name
 set timing_after [endpoint_lines after]
 
 # reports
-set summary [open $stage_dir/patch.rpt w]
-puts $summary "spares_used [llength $used_spares]"
-puts $summary "nets_touched [dict size $touched_nets]"
-puts $summary "drc_markers $drc_count"
-puts $summary "antenna_violations $antenna_count"
-foreach corner {slow fast} {
-  puts $summary [format "%s setup_wns_ns %.3f" $corner [worst_slack -max -corner $corner]]
-  puts $summary [format "%s setup_tns_ns %.3f" $corner [total_negative_slack -max -corner $corner]]
-  puts $summary [format "%s hold_wns_ns %.3f" $corner [worst_slack -min -corner $corner]]
-}
-puts $summary "slew_violations [sta::max_slew_violation_count]"
-puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
-puts $summary "fanout_violations [sta::max_fanout_violation_count]"
-puts $summary [join $patch_lines \n]
-puts $summary [join $timing_before \n]
-puts $summary [join $timing_after \n]
-close $summary
-puts [read [open $stage_dir/patch.rpt]]
+write_report $stage_dir/patch.rpt [list "spares_used [llength $used_spares]" "nets_touched [dict size $touched_nets]" \
+  "drc_markers $drc_count" "antenna_violations $antenna_count" {*}[timing_lines] {*}$patch_lines {*}$timing_before \
+  {*}$timing_after]
 
 set roles [open $stage_dir/spare_roles.csv w]
 puts $roles "instance,net,function"
@@ -481,6 +431,5 @@ puts $nets_file [join [lsort [dict keys $touched_nets]] \n]
 close $nets_file
 
 report_clock_budget patch $stage_dir/clock.rpt
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
+write_path_reports $stage_dir
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/stage.tcl
 set stage_dir $build_dir/views
 file mkdir $stage_dir
 set final_dir $build_dir/final
@@ -11,12 +12,6 @@ set corner slow
 if {$task eq "timing"} {
   set corner $::env(VIEW_CORNER)
 }
-set corner_libs [dict create \
-  slow $slow_libs \
-  typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_lib_dir/${sram_master}_typ_1p20V_25C.lib] \
-  fast $fast_libs]
-set corner_spefs [dict create slow ${design_name}_slow.spef typ $design_name.spef fast ${design_name}_fast.spef]
-
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
@@ -41,19 +36,7 @@ proc microns {value} {
 }
 
 if {$task eq "abstract"} {
-  # keep-out
-  # the one hard placement blockage in the southeast corner of the die
-  set keepouts {}
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 && [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
-      lappend keepouts $box
-    }
-  }
-  if {[llength $keepouts] != 1} {
-    error "the keep-out is one hard placement blockage in the southeast corner, found [llength $keepouts]"
-  }
-  set keepout [lindex $keepouts 0]
+  set keepout [keepout_box]
 
   # Shapes overhang the die by up to a via pad, so the keep-out is carried out past the south and east edges.
   set far [expr {[$die xMax] + [$die yMax]}]

@@ -1,14 +1,13 @@
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
 source $root_dir/flow/settings.tcl
-source $root_dir/flow/clock_budget.tcl
+source $root_dir/flow/stage.tcl
+source $root_dir/flow/routing.tcl
 set map_file $::env(CONGESTION_MAP)
 set report_file $::env(CONGESTION_REPORT)
 file mkdir [file dirname $map_file]
 
 read_db $::env(CONGESTION_DB)
-if {[info exists ::env(ROUTER_HOOK)]} {
-  source $::env(ROUTER_HOOK)
-}
+source_router_hook
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,51 +24,17 @@ foreach net [$block getNets] {
 }
 puts "detailed wires removed from $removed nets"
 
-# The router writes the markers of an earlier route into the report of a route that leaves none,
-# so they are cleared before each route.
-proc clear_route_markers {} {
-  set markers [$::block findMarkerCategory "Global route"]
-  if {$markers ne "NULL"} {
-    odb::dbMarkerCategory_destroy $markers
-  }
-}
-
 # routing layers and trunk nets as in the route stage
-set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $clock_bottom_layer-$clock_top_layer
-set trunk_nets [trunk_net_names]
-if {[info commands hold_net_layers] ne ""} {
-  hold_net_layers $trunk_nets $clock_bottom_layer $clock_top_layer
-}
-puts "trunk nets: [llength $trunk_nets]"
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+puts "trunk nets: [llength [apply_routing_layers]]"
 
-set bottom [$tech findLayer $signal_bottom_layer]
-set top [$tech findLayer $signal_top_layer]
-if {$bottom eq "NULL" || $top eq "NULL"} {
-  error "no layer $signal_bottom_layer or $signal_top_layer in the technology"
-}
-set layers {}
-foreach layer [$tech getLayers] {
-  set level [$layer getRoutingLevel]
-  if {[$layer getType] eq "ROUTING" && $level >= [$bottom getRoutingLevel] && $level <= [$top getRoutingLevel]} {
-    lappend layers $layer
-  }
-}
+set layers [signal_layers]
 
 # global route as in the route stage
 clear_route_markers
 close [open $report_file w]
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report_file
 set grid [$block getGCellGrid]
-if {$grid eq "NULL"} {
-  error "the router left no gcell grid"
-}
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-lappend grid_x [[$block getDieArea] xMax]
-lappend grid_y [[$block getDieArea] yMax]
+lassign [gcell_edges] grid_x grid_y
 set columns [expr {[llength $grid_x] - 1}]
 set rows [expr {[llength $grid_y] - 1}]
 foreach layer $layers {

@@ -2,11 +2,6 @@ source flow/settings.tcl
 set corner $::env(TIMING_CORNER)
 set label $::env(TIMING_LABEL)
 set mode $::env(TIMING_MODE)
-set corner_libs [dict create \
-  slow $slow_libs \
-  typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_lib_dir/${sram_master}_typ_1p20V_25C.lib] \
-  fast $fast_libs]
-set corner_spefs [dict create slow ${design_name}_slow.spef typ $design_name.spef fast ${design_name}_fast.spef]
 
 # one corner a session, so that no corner's delays reach another's figures
 foreach lib [dict get $corner_libs $corner] {

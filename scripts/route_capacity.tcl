@@ -3,10 +3,10 @@
 # where usage exceeds capacity. Giving one vertical layer an adjustment of 1 reads the other alone.
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
+source $flow_dir/routing.tcl
 read_db $::env(CAPACITY_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 lassign [lmap value $::env(CAPACITY_BOX) {expr {round($value * $dbu)}}] box_x1 box_y1 box_x2 box_y2
 set strip_layers [expr {[info exists ::env(CAPACITY_STRIP)] ? $::env(CAPACITY_STRIP) : ""}]
 set adjustments [expr {[info exists ::env(CAPACITY_ADJUSTMENTS)] ? $::env(CAPACITY_ADJUSTMENTS) : $route_layer_adjustments}]
@@ -70,9 +70,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach {layer adjustment} $adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+apply_routing_layers $adjustments
 file delete $::env(CAPACITY_REPORT)
 global_route -allow_congestion -congestion_iterations 0 -congestion_report_file $::env(CAPACITY_REPORT)
 if {![file exists $::env(CAPACITY_REPORT)]} {

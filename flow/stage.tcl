@@ -1,0 +1,108 @@
+proc to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc source_router_hook {} {
+  if {[info exists ::env(ROUTER_HOOK)]} {
+    uplevel #0 [list source $::env(ROUTER_HOOK)]
+  }
+}
+
+# functional constraints
+# the flow times shift paths too, so scan_en and test_mode stay free here
+proc read_flow_constraints {tree_built} {
+  set ::clock_tree_built $tree_built
+  read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# a stage from the clock tree on: both corners, the database, the constraints and the kit's wire values
+proc open_stage {database {tree_built 1}} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [dict get $::corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $database
+  source_router_hook
+  set ::block [ord::get_db_block]
+  set ::dbu [$::block getDbUnitsPerMicron]
+  read_flow_constraints $tree_built
+  uplevel #0 [list source $::platform_dir/setRC.tcl]
+}
+
+# keep-out
+# the one hard placement blockage in the southeast corner of the die
+proc keepout_box {} {
+  set die [$::block getDieArea]
+  set found {}
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 && [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+      lappend found $box
+    }
+  }
+  if {[llength $found] != 1} {
+    error "the keep-out is one hard placement blockage in the southeast corner, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# extracted parasitics of both corners, written beside PREFIX.spef and read back
+# Faults of the layout only warn here, so that a dirty route still gets its figures.
+proc extract_corners {prefix} {
+  extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules -allow_connection_faults
+  write_spef $prefix.spef
+  set nominal [read [open $prefix.spef]]
+  foreach {corner scale} $::corner_capacitance {
+    set spef [open ${prefix}_$corner.spef w]
+    puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
+    close $spef
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# timing and electrical figures, one a line
+proc timing_lines {{label ""}} {
+  set prefix [expr {$label eq "" ? "" : "$label "}]
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines [format "%s%s setup_wns_ns %.3f" $prefix $corner [worst_slack -max -corner $corner]]
+    lappend lines [format "%s%s setup_tns_ns %.3f" $prefix $corner [total_negative_slack -max -corner $corner]]
+    lappend lines [format "%s%s hold_wns_ns %.3f" $prefix $corner [worst_slack -min -corner $corner]]
+    lappend lines [format "%s%s hold_tns_ns %.3f" $prefix $corner [total_negative_slack -min -corner $corner]]
+  }
+  lappend lines "${prefix}slew_violations [sta::max_slew_violation_count]"
+  lappend lines "${prefix}capacitance_violations [sta::max_capacitance_violation_count]"
+  lappend lines "${prefix}fanout_violations [sta::max_fanout_violation_count]"
+  return $lines
+}
+
+proc write_report {file_name lines} {
+  set out [open $file_name w]
+  puts $out [join $lines \n]
+  close $out
+  puts [join $lines \n]
+}
+
+# worst paths of both checks, as stage_dir/PREFIXsetup.rpt and PREFIXhold.rpt
+proc write_path_reports {stage_dir {prefix ""}} {
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/${prefix}setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/${prefix}hold.rpt
+}
+
+# detailed routing of the signal layers
+proc route_details {drc_file} {
+  detailed_route -output_drc $drc_file -bottom_routing_layer $::signal_bottom_layer \
+    -top_routing_layer $::signal_top_layer -verbose 1
+}
+
+# markers in a report of the router or the design-rule check
+proc marker_count {file_name} {
+  return [regexp -all -line {^\s*violation type} [read [open $file_name]]]
+}
