@@ -43,6 +43,12 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
+set wired_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set wired_before [$net getName] 1
+  }
+}
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -83,11 +89,21 @@ foreach net [$block getNets] {
     continue
   }
   incr changed
+  dict unset wired_before $name
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
+
+# The router also takes the wires off nets that a repair touched and then left as they were, so every
+# net that had wires before the repairs and has none now is routed again too.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [dict exists $wired_before [$net getName]]} {
+    dict unset wired_before [$net getName]
+    incr changed
+  }
+}
 puts "eco: $changed nets to route again"
 
 if {$changed > 0} {
