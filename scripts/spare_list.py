@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell list of a patched release: the base list with each used spare's new net and function."""
+"""Spare-cell list of a patched layout: the base list with each used spare's new net and function."""
 import argparse
 import csv
 import sys
@@ -7,6 +7,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--spares", required=True, help="the spare list that the views stage writes")
 parser.add_argument("--used", required=True, help="the patch stage's list of used spares")
+parser.add_argument("--change", required=True, help="name of the change, for the header line")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -20,7 +21,7 @@ if unknown:
 
 with open(arguments.out, "w", newline="") as out:
     for line in header:
-        out.write(line + ", with the net and function of each spare that release 1.2 uses\n")
+        out.write(line + f", with the net and function of each spare that {arguments.change} uses\n")
     writer = csv.writer(out, lineterminator="\n")
     writer.writerow(["instance", "cell", "x_um", "y_um", "group", "net", "function"])
     for row in spares:
