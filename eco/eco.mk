@@ -146,7 +146,7 @@ $(PATCH_MASKS): $(call stamp,patch_$(ECO_NAME)_masks)
 
 # the project's own checks on the patched layout
 PATCH_CHECKS := patch-check-model patch-check-reset patch-check-scan patch-check-rules patch-check-clock \
-	patch-check-views patch-masks
+	patch-check-views patch-check-pins patch-masks
 .PHONY: patch-check $(PATCH_CHECKS)
 patch-check:
 	$(MAKE) -f Makefile -f eco/eco.mk ECO=$(ECO) $(PATCH_CHECKS)
@@ -171,6 +171,9 @@ patch-check-clock: $(PATCH_DEF) scripts/clock_report.tcl flow/clock_budget.tcl
 
 patch-check-views: $(PATCH_VIEWS)/$(TOP).lef $(PATCH_VIEW_LIBS) $(PATCH_VIEWS)/$(TOP)_spares_used.csv
 	$(call check-views-in,$(PATCH_VIEWS),$(PATCH_ENV))
+
+patch-check-pins: $(PATCH_VIEWS)/$(TOP).lef
+	$(call check-pins-of,$(PATCH_VIEWS)/$(TOP).lef)
 
 # sign-off of the patched layout with its own configuration, then the project's checks on it
 .PHONY: patch-signoff

@@ -15,9 +15,9 @@ VIEW_ABSTRACT := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv $(VIEW_DIR)/
 HANDOFF_VIEWS := $(VIEW_LIBS) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv $(VIEW_DIR)/$(TOP)_spares.csv
 CLOCK_REPORT := $(BUILD)/final/clock.rpt
 
-CHECKS += check-clock check-views
+CHECKS += check-clock check-views check-pins
 
-.PHONY: cts route eco final views handoff check-clock check-views route-capacity
+.PHONY: cts route eco final views handoff check-clock check-views check-pins route-capacity
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
@@ -117,6 +117,15 @@ endef
 
 check-views: $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_slow.spef
 	$(call check-views-in,$(VIEW_DIR),$(FLOW_ENV))
+
+# pins, layers, shapes and pin order held to the released abstract: $(call check-pins-of,LEF)
+define check-pins-of
+$(PYTHON) scripts/check_pins.py --lef $(1) --pins $(basename $(1))_pins.csv \
+	--reference-lef $(PIN_REFERENCE)/$(TOP).lef --reference-pins $(PIN_REFERENCE)/$(TOP)_pins.csv
+endef
+
+check-pins: $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv
+	$(call check-pins-of,$(VIEW_DIR)/$(TOP).lef)
 
 # core clock skew and insertion delay on the final layout
 check-clock: $(FINAL_DEF) scripts/clock_report.tcl flow/clock_budget.tcl

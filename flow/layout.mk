@@ -3,6 +3,8 @@ PLACE_DIR := $(BUILD)/place
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP).odb
 PLACE_DB := $(PLACE_DIR)/$(TOP).odb
 LAYOUT_PICTURE ?= $(PLACE_DIR)/$(TOP).png
+# the released abstract whose pins every later layout keeps
+PIN_REFERENCE := handoff/release_1_2
 comma := ,
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
@@ -16,13 +18,13 @@ floorplan: $(FLOORPLAN_DB)
 
 place: $(PLACE_DB)
 
-$(call stamp,floorplan): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) FORCE
+$(call stamp,floorplan): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(PIN_REFERENCE)/$(TOP).lef FORCE
 	$(write-stamp)
 
 $(FLOORPLAN_DB) $(FLOORPLAN_DIR)/$(TOP).def &: $(call stamp,floorplan)
 	rm -rf $(FLOORPLAN_DIR)
 	mkdir -p $(FLOORPLAN_DIR)
-	BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) $(ROUTER) $(ROUTER_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
+	BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) PIN_REFERENCE=$(PIN_REFERENCE) $(ROUTER) $(ROUTER_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
 
 $(call stamp,place): $(FLOORPLAN_DB) $(PLACE_SCRIPTS) constraints/func.sdc FORCE
 	$(write-stamp)

@@ -1,49 +1,48 @@
-set west_pins {}
-set east_pins {}
-set north_pins {}
+# The pins are frozen at the released abstract, so that the block drops into the chip's place and the chip's
+# routes still reach it. Pin placement from the netlist's connections reordered every edge once the netlist
+# changed, so each pin is placed with the released layer and shape instead. The rules they were first placed
+# by stand in the specification (bins in on the west edge above the west stack, out on the east edge above
+# the east stack, the rest on the north edge over the centre, clk between two TopMetal1 straps).
+set released_pins [dict create]
+set pin_name ""
+set in_port 0
+foreach line [split [read [open $::env(PIN_REFERENCE)/$design_name.lef]] \n] {
+  if {[regexp {^\s*PIN (\S+)\s*$} $line -> name]} {
+    set pin_name $name
+  } elseif {$pin_name ne "" && [regexp {^\s*USE (POWER|GROUND) ;} $line]} {
+    set pin_name ""
+  } elseif {$pin_name ne "" && [regexp {^\s*PORT\s*$} $line]} {
+    set in_port 1
+  } elseif {$in_port && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+    set pin_layer $layer
+  } elseif {$in_port && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+    if {![dict exists $released_pins $pin_name]} {
+      dict set released_pins $pin_name [list $pin_layer $x1 $y1 $x2 $y2]
+    }
+  } elseif {[regexp {^\s*END (\S+)\s*$} $line -> name] && $name eq $pin_name} {
+    set pin_name ""
+    set in_port 0
+  }
+}
+
+set unplaced {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[string match in_* $name]} {
-    lappend west_pins $name
-  } elseif {[string match out_* $name]} {
-    lappend east_pins $name
-  } else {
-    lappend north_pins $name
+  if {![dict exists $released_pins $name]} {
+    lappend unplaced $name
+    continue
   }
+  lassign [dict get $released_pins $name] layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] \
+    -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  dict unset released_pins $name
 }
-
-# bins enter beside the input stage and leave beside the output stage
-set west_low [expr {$west_stack_top + $pin_corner_clearance}]
-set east_low [expr {$east_stack_top + $pin_corner_clearance}]
-set north_high [expr {$die_height - $pin_corner_clearance}]
-set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$north_high
-set_io_pin_constraint -pin_names $east_pins -region right:$east_low-$north_high
-
-# clk enters at the head of the trunk, which runs down the centre column
-# between two top straps, whose rail stacks take Metal4 under them on every row
-set strap_gap [expr {$top_strap_pitch / 2}]
-set gap_index [expr {round(($die_width / 2 - $top_strap_offset - $strap_gap / 2) / $strap_gap)}]
-set trunk_x [expr {$top_strap_offset + $strap_gap / 2 + $gap_index * $strap_gap}]
-set trunk_x [expr {round($trunk_x / $track_pitch_x) * $track_pitch_x}]
-set clock_pin_size {0.2 0.72}
-place_pin -pin_name clk -layer $pin_layer_vertical -pin_size $clock_pin_size \
-  -location [list $trunk_x [expr {$die_height - [lindex $clock_pin_size 1] / 2}]]
-set north_pins [lsearch -all -inline -not -exact $north_pins clk]
-
-# resets, AHB and test above the centre band
-set centre_low [expr {$stack_width - 200.0}]
-set centre_high [expr {$die_width - $stack_width + 200.0}]
-set_io_pin_constraint -pin_names $north_pins -region top:$centre_low-$centre_high
-
-# The rail stacks under each top strap reach the north edge on Metal4, so pins keep 3 um clear of them.
-set strap_clearance 3.0
-set strap_exclusions {}
-for {set x [expr {$top_strap_offset + $top_strap_width / 2}]} {$x < $die_width} {set x [expr {$x + $top_strap_pitch}]} {
-  lappend strap_exclusions -exclude [format "top:%.2f-%.2f" [expr {$x - $strap_clearance}] [expr {$x + $strap_clearance}]]
+foreach name [dict keys $released_pins] {
+  lappend unplaced "$name (released, not in the netlist)"
 }
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_clearance -min_distance 2 -min_distance_in_tracks {*}$strap_exclusions
+if {[llength $unplaced]} {
+  error "ports and released pins differ: [join [lrange $unplaced 0 9] {, }]"
+}

@@ -60,11 +60,6 @@ set region_members {
 }
 set max_region_density 0.50
 
-# pins
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal4
-set pin_corner_clearance 30.0
-
 # routing layers
 set signal_bottom_layer Metal2
 set signal_top_layer Metal5

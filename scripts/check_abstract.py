@@ -136,6 +136,17 @@ def read_abstract(path):
     return macro
 
 
+def verdict(check, failures):
+    """Print each failure and the check's result line, and give the exit status."""
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        print(f"{check}: {len(failures)} failures")
+        return 1
+    print(f"{check}: pass")
+    return 0
+
+
 def read_tech(tech_lef, cell_lef, site_name, reserved_layer):
     """Routing layers in order, the site size and the spacing table of the reserved layer."""
     routing = []
@@ -336,13 +347,7 @@ def main():
     straps = ", ".join(f"{name} {len(pin['shapes'])} straps" for name, pin in sorted(supply_pins.items()))
     print(f"layers {' '.join(routing)}, {len(tracks)} reserved {reserved_layer} tracks, "
           f"{len(signal_pins)} signal pins, {len(ports)} netlist ports, supply pins {straps}")
-    for failure in failures:
-        print(f"FAIL {failure}")
-    if failures:
-        print(f"abstract check: {len(failures)} failures")
-        return 1
-    print("abstract check: pass")
-    return 0
+    return verdict("abstract check", failures)
 
 
 if __name__ == "__main__":
