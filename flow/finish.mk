@@ -33,7 +33,7 @@ $(CTS_DB): $(call stamp,cts)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/cts.log flow/cts.tcl
 
-$(call stamp,route): $(CTS_DB) flow/route.tcl flow/stage.tcl flow/routing.tcl flow/placement_rules.tcl flow/clock_budget.tcl FORCE
+$(call stamp,route): $(CTS_DB) flow/route.tcl flow/stage.tcl flow/routing.tcl flow/mouths.tcl flow/placement_rules.tcl flow/clock_budget.tcl FORCE
 	$(write-stamp)
 
 $(ROUTE_DB): $(call stamp,route)

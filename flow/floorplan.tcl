@@ -308,10 +308,21 @@ foreach region [dict keys $region_boxes] {
     incr density_failures
   }
 }
+source $flow_dir/mouths.tcl
+set full_mouths 0
+foreach line [mouth_lines] {
+  puts $report $line
+  if {[dict get [lrange $line 2 end] use_pct] > 100} {
+    incr full_mouths
+  }
+}
 close $report
 puts [exec cat $stage_dir/floorplan.rpt]
 if {$density_failures > 0} {
   error "$density_failures regions start at or above [expr {100 * $max_region_density}]% density"
+}
+if {$full_mouths > 0} {
+  error "$full_mouths channel mouths carry more nets than they have tracks"
 }
 
 write_db $stage_dir/$design_name.odb

@@ -7,8 +7,8 @@ LAYOUT_PICTURE ?= $(PLACE_DIR)/$(TOP).png
 PIN_REFERENCE := handoff/release_1_2
 comma := ,
 
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/routing.tcl flow/place.tcl flow/placement_rules.tcl flow/scan_stitch.tcl flow/spares.tcl
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/mouths.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/routing.tcl flow/mouths.tcl flow/place.tcl flow/placement_rules.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 CHECKS += check-rules
 

@@ -304,6 +304,8 @@ foreach region [$block getRegions] {
   }
   puts $report [format "region %s density_pct %.1f" [$region getName] [expr {100 * $cell_area / $area}]]
 }
+source $flow_dir/mouths.tcl
+puts $report [join [mouth_lines] \n]
 close $report
 puts [exec cat $stage_dir/place.rpt]
 

@@ -48,8 +48,9 @@ set overflow 0
 if {[file exists $stage_dir/congestion.rpt]} {
   set overflow [marker_count $stage_dir/congestion.rpt]
 }
+source $flow_dir/mouths.tcl
 write_report $stage_dir/global.rpt [list "overflow_gcells $overflow" {*}[timing_lines] \
-  "antenna_violations [ant::antenna_violation_count]"]
+  "antenna_violations [ant::antenna_violation_count]" {*}[mouth_lines] {*}[mouth_route_lines $stage_dir/congestion.rpt]]
 set clock_misses [report_clock_budget global_route $stage_dir/clock.rpt]
 write_path_reports $stage_dir global_
 write_db $stage_dir/${design_name}_global.odb
