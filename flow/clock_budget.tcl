@@ -7,7 +7,9 @@
 # SRAM inputs needs no delay cells in the full rows beside the pins.
 set sram_clock_offset 0.6
 set sram_offset_tolerance 0.1
-set clock_budget [dict create trunk 1.6 insertion 2.7 skew 0.6]
+# The leaf trees are balanced to their latest register, since the tree builder skews none on purpose, and a
+# gate copy of 400 to 600 registers takes four levels, about 0.66 ns.
+set clock_budget [dict create trunk 1.6 gate 0.25 leaf 0.7 insertion 2.7 skew 0.6]
 
 proc clock_figures {clock_name} {
   set corner [lindex [sta::corners] 0]
@@ -60,46 +62,41 @@ proc clock_figures {clock_name} {
   return $figures
 }
 
-# the trunk's share: the latest arrival at the end of a rib, at a tap or gate copy or at the first
-# of the delay cells that hold it back to the latest tap
-proc trunk_arrival {} {
-  set block [ord::get_db_block]
-  set latest 0.0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match clock_tap_* $name]} {
-      set iterm [$inst findITerm A]
-    } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-      set iterm [$inst findITerm CLK]
-    } else {
+# Shares of the insertion delay, each the largest over the branches: the trunk up to the head of a branch
+# (the end of its rib), the delay cells that hold a branch back to the latest one, a clock gate copy, and
+# the leaf tree from a tap or gate copy to its registers.
+proc branch_figures {} {
+  set figures [dict create trunk 0.0 pads 0.0 gate 0.0 leaf 0.0]
+  dict for {name entry} [clock_branches] {
+    lassign $entry inst input output
+    set head [branch_head $inst $input]
+    set head [get_property [get_pins [[$head getInst] getName]/[[$head getMTerm] getName]] arrival_max_rise]
+    set entry [get_property [get_pins $name/$input] arrival_max_rise]
+    set exit [get_property [get_pins $name/$output] arrival_max_rise]
+    if {![string is double -strict $head] || ![string is double -strict $exit]} {
       continue
     }
-    while {1} {
-      set driver ""
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq "" || ![string match clock_delay_* [$driver getName]]} {
-        break
-      }
-      set iterm [$driver findITerm A]
+    set latest $exit
+    foreach pin [branch_registers $inst $output] {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
-    set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      set latest [expr {max($latest, $arrival)}]
+    dict set figures trunk [expr {max([dict get $figures trunk], $head)}]
+    dict set figures pads [expr {max([dict get $figures pads], $entry - $head)}]
+    if {$input eq "CLK"} {
+      dict set figures gate [expr {max([dict get $figures gate], $exit - $entry)}]
     }
+    dict set figures leaf [expr {max([dict get $figures leaf], $latest - $exit)}]
   }
-  return $latest
+  return $figures
 }
 
 # one line a stage, and a line for each SRAM clock pin
 proc report_clock_budget {stage file_name} {
   set figures [clock_figures clk]
-  set lines [list [format "%s clk registers %d insertion_ns %.3f at %s skew_ns %.3f trunk_ns %.3f" $stage \
-    [dict get $figures registers] [lindex [dict get $figures insertion] 1] [lindex [dict get $figures insertion] 0] \
-    [dict get $figures skew] [trunk_arrival]]]
+  set branches [branch_figures]
+  set lines [list [format "%s clk registers %d insertion_ns %.3f at %s skew_ns %.3f trunk_ns %.3f pads_ns %.3f\
+    gate_ns %.3f leaf_ns %.3f" $stage [dict get $figures registers] [lindex [dict get $figures insertion] 1] \
+    [lindex [dict get $figures insertion] 0] [dict get $figures skew] {*}[dict values $branches]]]
   set misses {}
   foreach macro [dict get $figures macros] {
     lassign $macro pin latency count mean
@@ -111,8 +108,11 @@ proc report_clock_budget {stage file_name} {
         $::sram_clock_offset $::sram_offset_tolerance]
     }
   }
-  if {[trunk_arrival] > [dict get $::clock_budget trunk]} {
-    lappend misses [format "trunk %.3f ns is over its budget of %.1f ns" [trunk_arrival] [dict get $::clock_budget trunk]]
+  foreach part {trunk gate leaf} {
+    if {[dict get $branches $part] > [dict get $::clock_budget $part]} {
+      lappend misses [format "%s %.3f ns is over its budget of %.2f ns" $part [dict get $branches $part] \
+        [dict get $::clock_budget $part]]
+    }
   }
   if {[lindex [dict get $figures insertion] 1] > [dict get $::clock_budget insertion]} {
     lappend misses [format "insertion %.3f ns is over %.1f ns" [lindex [dict get $figures insertion] 1] [dict get $::clock_budget insertion]]
@@ -128,4 +128,111 @@ proc report_clock_budget {stage file_name} {
   close $out
   puts [join $lines \n]
   return $misses
+}
+
+proc add_buffer {master name input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc source_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# branches of the trunk by name: each tap and each clock gate copy, with its input and output pins
+proc clock_branches {} {
+  set branches [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_tap_* [$inst getName]]} {
+      dict set branches [$inst getName] [list $inst A X]
+    } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      dict set branches [$inst getName] [list $inst CLK GCLK]
+    }
+  }
+  return $branches
+}
+
+# the first pin of a branch, behind the delay cells already in front of its tap
+proc branch_head {inst input_name} {
+  set head [$inst findITerm $input_name]
+  while {1} {
+    set driver [source_pin [$head getNet]]
+    if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+      return $head
+    }
+    set head [[$driver getInst] findITerm A]
+  }
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# register clock pins below a tap or gate copy, SRAM clock pins aside
+proc branch_registers {inst output} {
+  set sinks {}
+  foreach pin [get_fanout -from [get_pins [$inst getName]/$output] -endpoints_only] {
+    if {[get_property $pin is_clock] && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# tap delays
+# Every branch of the trunk gets a chain of buf_8 (about 0.1 ns each) at its head, so that the mean arrival
+# of its registers comes up to that of the latest branch. SRAM clock pins hang on nets behind the head, so a
+# chain keeps their designed offset.
+set pad_master_name sg13g2_buf_8
+set pad_delay 0.1
+proc balance_branches {round report} {
+  set branches [clock_branches]
+  set arrivals [dict create]
+  dict for {name entry} $branches {
+    lassign $entry inst input output
+    dict set arrivals $name [mean_arrival [branch_registers $inst $output]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set master [[ord::get_db] findMaster $::pad_master_name]
+  set index 0
+  dict for {name entry} $branches {
+    lassign $entry inst input output
+    set short [expr {$latest - [dict get $arrivals $name]}]
+    set count [expr {int(round($short / $::pad_delay))}]
+    puts $report [format "round %d %s mean_ns %.3f short_ns %.3f added %d" $round $name [dict get $arrivals $name] \
+      $short $count]
+    set head [branch_head $inst $input]
+    set net [$head getNet]
+    lassign [[$head getInst] getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      set pad [add_buffer $master clock_delay_${index}_${round}_$step $net \
+        [expr {$x - ($step + 1) * round(4.0 * $::dbu)}] $y]
+      $pad setDoNotTouch 1
+      set net [[$pad findITerm X] getNet]
+    }
+    if {$count > 0} {
+      set dont_touch [[$head getInst] isDoNotTouch]
+      [$head getInst] setDoNotTouch 0
+      $head disconnect
+      $head connect $net
+      [$head getInst] setDoNotTouch $dont_touch
+    }
+    incr index
+  }
 }

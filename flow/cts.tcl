@@ -135,7 +135,7 @@ foreach gate [$block getInsts] {
 set die [$block getDieArea]
 set root_net [[$block findBTerm clk] getNet]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-set pad_master [[ord::get_db] findMaster sg13g2_buf_8]
+set pad_master [[ord::get_db] findMaster $pad_master_name]
 set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set trunk_x [$clock_pin_box xCenter]
 set edge_inset [expr {round(20.0 * $dbu)}]
@@ -143,17 +143,6 @@ set trunk_step [expr {round(400.0 * $dbu)}]
 set spine_step [expr {round(300.0 * $dbu)}]
 set tile_size [expr {round(400.0 * $dbu)}]
 set smallest_group 16
-
-proc add_buffer {master name input_net x y} {
-  set inst [odb::dbInst_create $::block $master $name]
-  set net [odb::dbNet_create $::block ${name}_clock]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm X] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
 
 # sink groups
 # SRAM clock pins stay out of the groups. The tree builder would pad every branch to match a macro
@@ -378,56 +367,11 @@ read_flow_constraints 1
 estimate_parasitics -placement
 
 # tap delays
-# every tap is given a chain of buf_8 in front of it, so that its registers' mean arrival comes up to
-# that of the latest tap. Two rounds, since each chain changes its own load.
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-proc tap_sinks {tap output} {
-  set sinks {}
-  foreach pin [get_fanout -from [get_pins [$tap getName]/$output] -endpoints_only] {
-    if {[get_property $pin is_clock]} {
-      lappend sinks $pin
-    }
-  }
-  return $sinks
-}
-set pad_delay 0.1
 set balance [open $stage_dir/tap_balance.rpt w]
 for {set round 1} {$round <= 2} {incr round} {
-  set arrivals [dict create]
-  dict for {key entry} $taps {
-    lassign $entry tap input output
-    dict set arrivals $key [mean_arrival [tap_sinks $tap $output]]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  dict for {key entry} $taps {
-    lassign $entry tap input_name output
-    set short [expr {$latest - [dict get $arrivals $key]}]
-    set count [expr {int(round($short / $pad_delay))}]
-    puts $balance [format "round %d %s %s mean_ns %.3f short_ns %.3f added %d" $round [$tap getName] $key \
-      [dict get $arrivals $key] $short $count]
-    lassign [$tap getLocation] x y
-    set input [$tap findITerm $input_name]
-    for {set step 0} {$step < $count} {incr step} {
-      set name [format "clock_delay_%d_%d_%d" [lsearch [dict keys $taps] $key] $round $step]
-      set pad [add_buffer $pad_master $name [$input getNet] [expr {$x - $step * round(4.0 * $dbu)}] $y]
-      set dont_touch [$tap isDoNotTouch]
-      $tap setDoNotTouch 0
-      $input disconnect
-      $input connect [[$pad findITerm X] getNet]
-      $tap setDoNotTouch $dont_touch
-      $pad setDoNotTouch 1
-    }
-  }
+  balance_branches $round $balance
   estimate_parasitics -placement
 }
-close $balance
-puts [read [open $stage_dir/tap_balance.rpt]]
 
 # SRAM clock pins
 # each SRAM clock pin joins the net of its tap's subtree, with room under the fanout limit, whose
@@ -449,7 +393,8 @@ dict for {macro_name entry} $macro_taps {
   set wanted [expr {[mean_arrival $captures] - $sram_clock_offset}]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   set best ""
-  # candidates: the nets of the tap's subtree, and those of the delay chain in front of the tap
+  # candidates: the nets of the tap's subtree, and those of the delay chain in front of the tap, but not
+  # the net at the branch's head, which later delay cells go behind
   set candidates {}
   set pending [list $tap_net]
   while {[llength $pending]} {
@@ -464,16 +409,15 @@ dict for {macro_name entry} $macro_taps {
   }
   set net $tap_net
   while {1} {
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$driver eq "" || ![string match clock_tap_* [[$driver getInst] getName]] \
-      && ![string match clock_delay_* [[$driver getInst] getName]]} {
+    set net [[[[source_pin $net] getInst] findITerm A] getNet]
+    set driver [source_pin $net]
+    if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} {
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
     lappend candidates $net
   }
   foreach net $candidates {
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set driver [source_pin $net]
     if {$driver eq "" || [llength [$net getITerms]] > 8} {
       continue
     }
@@ -503,6 +447,10 @@ dict for {macro_name entry} $macro_taps {
   $macro_pin connect $best
 }
 estimate_parasitics -placement
+balance_branches 3 $balance
+estimate_parasitics -placement
+close $balance
+puts [read [open $stage_dir/tap_balance.rpt]]
 join_regions
 detailed_placement
 

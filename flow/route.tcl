@@ -22,8 +22,17 @@ file delete $stage_dir/congestion.rpt
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# timing repair at global route
+# tap delays on the global routes
+# the routes move the branches' arrivals by 0.01 to 0.14 ns against the placement's estimate, so each branch
+# is held back once more to the latest, and the new trunk nets are held to the trunk's layers
 global_route -start_incremental
+set balance [open $stage_dir/tap_balance.rpt w]
+balance_branches 4 $balance
+close $balance
+apply_routing_layers
+estimate_parasitics -global_routing
+
+# timing repair at global route
 repair_design
 puts "reset tree buffers sized up: [size_reset_trees]"
 repair_timing -setup -setup_margin 0.1
