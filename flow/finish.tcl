@@ -59,6 +59,7 @@ lappend summary [format "utilization_pct %.2f" \
   [expr {100 * ([dict get $area cells] + [dict get $area spares] + [dict get $area macros]) / $free_area}]]
 lappend summary [format "utilization_without_spares_pct %.2f" \
   [expr {100 * ([dict get $area cells] + [dict get $area macros]) / $free_area}]]
+lappend summary {*}[spare_reach_lines $spare_reach]
 write_report $stage_dir/final.rpt $summary
 report_clock_budget final $stage_dir/clock.rpt
 write_path_reports $stage_dir

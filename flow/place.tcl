@@ -304,6 +304,7 @@ foreach region [$block getRegions] {
   }
   puts $report [format "region %s density_pct %.1f" [$region getName] [expr {100 * $cell_area / $area}]]
 }
+puts $report [join [spare_reach_lines $spare_reach] \n]
 source $flow_dir/mouths.tcl
 puts $report [join [mouth_lines] \n]
 close $report

@@ -99,16 +99,22 @@ set rail_stack_landing_width 0.2
 set place_density 0.55
 
 # spare cells
-# Groups stand on a triangular lattice, rows 151.2 um apart and every other row shifted by half the
-# 172.8 um pitch, so that no point of the lattice's area is more than about 100 um from a group.
+# Groups stand on a triangular lattice, every other row shifted by half the pitch. Pitches are stretched to
+# whole intervals, at most 172.8 um along a row and 151.2 um between rows, so that no point between them is
+# more than about 97 um from a group. The outer rows stand 50.4 um in from the die's edges, which keeps an
+# edge point halfway between two groups of a row within 96 um.
+set spare_reach 100.0
 set spare_pitch 172.8
 set spare_row_pitch 151.2
+set spare_edge_inset 50.4
 # each SRAM's pin edge keeps a band clear, where the capture and write registers and the buses crowd,
 # and so do the gcell columns beside the west stack south of the P2 strip, which global routing filled
 set spare_pin_band 10.0
 set spare_clear_box {784.48 824.42 828.0 1065.96}
 set spare_search_step 7.2
 set spare_search_reach 57.6
+# the fill looks for places out of reach on a grid of one gcell
+set spare_sample_step 7.2
 set spare_group_width 40.0
 # a tie cell holds at most eight inputs, the kit's fanout limit
 set spare_tie_fanout 8

@@ -106,3 +106,54 @@ proc route_details {drc_file} {
 proc marker_count {file_name} {
   return [regexp -all -line {^\s*violation type} [read [open $file_name]]]
 }
+
+# reach from every register to the middle of its nearest spare group, and the farthest
+proc spare_reach_lines {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bounds [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([^_]+)_} [$inst getName] -> group]} {
+      set box [$inst getBBox]
+      set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[dict exists $bounds $group]} {
+        lassign [dict get $bounds $group] x1 y1 x2 y2
+        set edges [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+          [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+      }
+      dict set bounds $group $edges
+    }
+  }
+  set middles [lmap {group edges} $bounds {
+    lassign $edges x1 y1 x2 y2
+    list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]
+  }]
+  set registers 0
+  set beyond 0
+  set farthest 0.0
+  set farthest_name ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest inf
+    foreach middle $middles {
+      set nearest [expr {min($nearest, hypot([lindex $middle 0] - $x, [lindex $middle 1] - $y))}]
+    }
+    incr registers
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name [$inst getName]
+    }
+    if {$nearest > $reach} {
+      incr beyond
+    }
+  }
+  return [list "spare_groups [dict size $bounds]" "spare_registers $registers" \
+    [format "spare_register_reach_max_um %.1f %s" $farthest $farthest_name] \
+    [format "spare_registers_beyond_%gum %d" $reach $beyond]]
+}
