@@ -56,7 +56,7 @@ set east_stack {u_sram_ry0 u_sram_ry1 u_sram_rn0 u_sram_rn1}
 set region_members {
   west_band  {u_input u_lane[0]}
   east_band  {u_output u_lane[1]}
-  centre     {u_fetch u_writeback u_registers u_sequencer u_microcode u_reciprocal u_ahb u_config_sync u_lane[2]}
+  centre     {u_fetch u_writeback u_registers u_sequencer u_microcode u_reciprocal u_ahb u_config_sync u_mbist u_lane[2]}
 }
 set max_region_density 0.50
 
