@@ -190,6 +190,25 @@ set total [sta::total_negative_slack -max]
 puts $report [format "worst_slack_ns %.3f" $worst]
 puts $report [format "tns_ns %.3f" $total]
 
+# paths into the SRAM wrappers' request registers, which the memory test's select lengthens
+set request_pins {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set wrapper [string range [$macro getName] 0 [string last . [$macro getName]]]
+  set pins [get_pins -quiet -of_objects [get_cells -quiet "${wrapper}request_*"] -filter "direction == input && is_clock == 0"]
+  lappend request_pins {*}$pins
+  set path [lindex [find_timing_paths -to $pins -path_delay max] 0]
+  if {$path eq ""} {
+    lappend failures "no timed path into the request registers of $wrapper"
+    continue
+  }
+  puts $report [format "request_paths %s endpoints %d worst_slack_ns %.3f from %s" [string trimright $wrapper .] \
+    [llength $pins] [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+}
+report_checks -path_delay max -to $request_pins -group_path_count 9 -format full > $stage_dir/request_paths.rpt
+
 with_output_to_variable setup_messages {
   check_setup -verbose -unconstrained_endpoints
 }
