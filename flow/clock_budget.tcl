@@ -8,8 +8,9 @@
 set sram_clock_offset 0.6
 set sram_offset_tolerance 0.1
 # The leaf trees are balanced to their latest register, since the tree builder skews none on purpose, and a
-# gate copy of 400 to 600 registers takes four levels, about 0.66 ns.
-set clock_budget [dict create trunk 1.6 gate 0.25 leaf 0.7 insertion 2.7 skew 0.6]
+# gate copy of 400 to 640 registers takes four levels, about 0.66 ns. The gate copy drives the root buffer
+# of such a tree, 0.25 ns once routed.
+set clock_budget [dict create trunk 1.6 gate 0.27 leaf 0.7 insertion 2.7 skew 0.6]
 
 proc clock_figures {clock_name} {
   set corner [lindex [sta::corners] 0]
@@ -201,38 +202,57 @@ proc branch_registers {inst output} {
 # chain keeps their designed offset.
 set pad_master_name sg13g2_buf_8
 set pad_delay 0.1
+proc insert_pads {iterm count name} {
+  set master [[ord::get_db] findMaster $::pad_master_name]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set pad [add_buffer $master ${name}_$step $net [expr {$x - ($step + 1) * round(4.0 * $::dbu)}] $y]
+    $pad setDoNotTouch 1
+    set net [[$pad findITerm X] getNet]
+  }
+  if {$count > 0} {
+    set dont_touch [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    [$iterm getInst] setDoNotTouch $dont_touch
+  }
+}
+
+# A gate that hangs on a tap's branch follows the tap: delay cells in front of the gate itself bring its
+# registers up to the tap's, and those at the branch's head move both.
 proc balance_branches {round report} {
   set branches [clock_branches]
   set arrivals [dict create]
+  set heads [dict create]
+  set tap_of_head [dict create]
   dict for {name entry} $branches {
     lassign $entry inst input output
     dict set arrivals $name [mean_arrival [branch_registers $inst $output]]
+    dict set heads $name [branch_head $inst $input]
+    if {[string match clock_tap_* $name]} {
+      dict set tap_of_head [dict get $heads $name] $name
+    }
   }
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set master [[ord::get_db] findMaster $::pad_master_name]
   set index 0
   dict for {name entry} $branches {
     lassign $entry inst input output
-    set short [expr {$latest - [dict get $arrivals $name]}]
-    set count [expr {int(round($short / $::pad_delay))}]
-    puts $report [format "round %d %s mean_ns %.3f short_ns %.3f added %d" $round $name [dict get $arrivals $name] \
-      $short $count]
-    set head [branch_head $inst $input]
-    set net [$head getNet]
-    lassign [[$head getInst] getLocation] x y
-    for {set step 0} {$step < $count} {incr step} {
-      set pad [add_buffer $master clock_delay_${index}_${round}_$step $net \
-        [expr {$x - ($step + 1) * round(4.0 * $::dbu)}] $y]
-      $pad setDoNotTouch 1
-      set net [[$pad findITerm X] getNet]
+    set head [dict get $heads $name]
+    if {![string match clock_tap_* $name] && [dict exists $tap_of_head $head]} {
+      set tap [dict get $tap_of_head $head]
+      set short [expr {[dict get $arrivals $tap] - [dict get $arrivals $name]}]
+      set pin [$inst findITerm $input]
+    } else {
+      set tap ""
+      set short [expr {$latest - [dict get $arrivals $name]}]
+      set pin $head
     }
-    if {$count > 0} {
-      set dont_touch [[$head getInst] isDoNotTouch]
-      [$head getInst] setDoNotTouch 0
-      $head disconnect
-      $head connect $net
-      [$head getInst] setDoNotTouch $dont_touch
-    }
+    set count [expr {max(0, int(round($short / $::pad_delay)))}]
+    puts $report [format "round %d %s mean_ns %.3f short_ns %.3f added %d%s" $round $name [dict get $arrivals $name] \
+      $short $count [expr {$tap eq "" ? "" : " behind $tap"}]]
+    insert_pads $pin $count clock_delay_${index}_$round
     incr index
   }
 }

@@ -147,8 +147,12 @@ set smallest_group 16
 # sink groups
 # SRAM clock pins stay out of the groups. The tree builder would pad every branch to match a macro
 # leaf, so each pin joins its channel's subtree once the trees are built.
+# A clock gate whose registers all stand in one channel (a wrapper's test gate) hangs on that channel's
+# branch behind its tap's lead, where the gate and its short tree take about the time of the tap and its
+# tree, so that the nine gates take no ribs of their own from the spine.
 set macro_pins {}
 set gate_pins {}
+set channel_gates [dict create]
 set groups [dict create]
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
@@ -160,7 +164,14 @@ foreach iterm [$root_net getITerms] {
     continue
   }
   if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-    lappend gate_pins $iterm
+    set regions [lsort -unique [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+      expr {[$load isInputSignal] && [[$load getInst] getGroup] ne "NULL" ? [[[$load getInst] getGroup] getName] : [continue]}
+    }]]
+    if {[llength $regions] == 1 && [string match *_channel_* [lindex $regions 0]]} {
+      dict lappend channel_gates [lindex $regions 0] $iterm
+    } else {
+      lappend gate_pins $iterm
+    }
     continue
   }
   set group [$inst getGroup]
@@ -338,6 +349,9 @@ assign_ndr -ndr clock_spine -net [$root_net getName]
 # Liberty allows a fanout of 8, which binds the tree as well, so leaf clusters stay at 8.
 # estimates take the trunk's own layer, since the platform's clock wire is four times as resistive.
 set leaf_nets [lmap entry [dict values $taps] {[[[lindex $entry 0] findITerm [lindex $entry 2]] getNet] getName}]
+foreach iterm [concat {*}[dict values $channel_gates]] {
+  lappend leaf_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+}
 lappend leaf_nets [[[$block findBTerm hclk] getNet] getName]
 set_wire_rc -clock -layer $clock_bottom_layer
 set cts_args [list -sink_clustering_size 8 -distance_between_buffers 300 -apply_ndr none \
@@ -366,6 +380,35 @@ if {[llength $loads] == 1} {
 read_flow_constraints 1
 estimate_parasitics -placement
 
+# SRAM lead
+# each channel's tap gets two delay cells of its own in front of it, so that its SRAM clock pins find a net
+# about 0.6 ns ahead of the channel's registers in front of the tap in every placement
+set lead_master [[ord::get_db] findMaster $pad_master_name]
+dict for {key entry} $taps {
+  if {![string match *_channel_* $key]} {
+    continue
+  }
+  lassign $entry tap input_name output
+  set input [$tap findITerm $input_name]
+  lassign [$tap getLocation] x y
+  for {set step 0} {$step < 2} {incr step} {
+    set lead [add_buffer $lead_master clock_delay_lead_[lsearch [dict keys $taps] $key]_$step [$input getNet] \
+      [expr {$x - ($step + 1) * round(4.0 * $dbu)}] $y]
+    $lead setDoNotTouch 1
+    $tap setDoNotTouch 0
+    $input disconnect
+    $input connect [[$lead findITerm X] getNet]
+    $tap setDoNotTouch 1
+  }
+  if {[dict exists $channel_gates $key]} {
+    foreach iterm [dict get $channel_gates $key] {
+      $iterm disconnect
+      $iterm connect [$input getNet]
+    }
+  }
+}
+estimate_parasitics -placement
+
 # tap delays
 set balance [open $stage_dir/tap_balance.rpt w]
 for {set round 1} {$round <= 2} {incr round} {
@@ -374,10 +417,11 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # SRAM clock pins
-# each SRAM clock pin joins the net of its tap's subtree, with room under the fanout limit, whose
-# arrival best matches the mean arrival of the registers that capture the SRAM's read data, less the
-# designed offset of flow/clock_budget.tcl. The offset is sized from hold at the SRAM inputs, and takes
-# time from the write and address paths, which have over 5 ns to spare.
+# each SRAM clock pin joins the net of the delay chain in front of its channel's tap, with room under the
+# fanout limit, whose arrival best matches the mean arrival of the registers that capture the SRAM's read
+# data, less the designed offset of flow/clock_budget.tcl. The offset is sized from hold at the SRAM
+# inputs, and takes time from the write and address paths, which have over 5 ns to spare. A pin on a net
+# of the tap's own tree loaded it and held the whole channel 0.5 ns late.
 proc pin_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -393,20 +437,8 @@ dict for {macro_name entry} $macro_taps {
   set wanted [expr {[mean_arrival $captures] - $sram_clock_offset}]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   set best ""
-  # candidates: the nets of the tap's subtree, and those of the delay chain in front of the tap, but not
-  # the net at the branch's head, which later delay cells go behind
+  # candidates: the nets of the delay chain, not the net at the branch's head, which later delay cells go behind
   set candidates {}
-  set pending [list $tap_net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend candidates $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        lappend pending [[[$iterm getInst] findITerm X] getNet]
-      }
-    }
-  }
   set net $tap_net
   while {1} {
     set net [[[[source_pin $net] getInst] findITerm A] getNet]
