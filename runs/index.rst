@@ -71,6 +71,14 @@ release run 1, 8774bc4    make signoff,        --         --        --          
 release run, 10b7e5b      make signoff,        +0.725     0.000     +0.170 /         0 gcells        0      1,764,684    16_release_1_2.rst
                           both configs,                             +0.0595
                           SIGNOFF PASS
+release 1.0 rebuilt       global route         +0.649     0.000     +0.152 /         1 gcell         --     1,764,684    17_release_2_0_layout.rst
+(800a104), skew study     (trial), skew                             +0.072
+OMNI in rtl/, flow of     final (trial)        +0.439     0.000     +0.215 /         1 gcell         0      1,771,506    17_release_2_0_layout.rst
+release 1.2                                                          +0.079
+r2a, OMNI in rtl/, 2.0    final and project    +0.406     0.000     +0.174 /         0 gcells        0      1,771,506    17_release_2_0_layout.rst
+flow (57edc3c)            checks                                    +0.043
+r2b, memory test (flow    final and project    +0.383     0.000     +0.169 /         0 gcells        0      1,857,938    17_release_2_0_layout.rst
+d1cc1ce)                  checks but targets                        +0.055
 ========================  ===================  =========  ========  ===============  ==============  =====  ===========  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,
