@@ -4,13 +4,7 @@ source $flow_dir/stage.tcl
 set stage_dir $build_dir/cts
 file mkdir $stage_dir
 
-open_stage $build_dir/place/$design_name.odb 0
-set_dont_use $dont_use_cells
-
-source $flow_dir/placement_rules.tcl
-source $flow_dir/clock_budget.tcl
-file delete $stage_dir/clock.rpt
-pad_large_cells
+open_repair_stage $stage_dir $build_dir/place/$design_name.odb 0
 
 proc middle_of {points} {
   set sum_x 0.0
@@ -146,7 +140,7 @@ set smallest_group 16
 
 # sink groups
 # SRAM clock pins stay out of the groups. The tree builder would pad every branch to match a macro
-# leaf, so each pin joins its channel's subtree once the trees are built.
+# leaf, so each pin joins the delay chain in front of its channel's tap once the trees are built.
 # A clock gate whose registers all stand in one channel (a wrapper's test gate) hangs on that channel's
 # branch behind its tap's lead, where the gate and its short tree take about the time of the tap and its
 # tree, so that the nine gates take no ribs of their own from the spine.
@@ -383,7 +377,6 @@ estimate_parasitics -placement
 # SRAM lead
 # each channel's tap gets two delay cells of its own in front of it, so that its SRAM clock pins find a net
 # about 0.6 ns ahead of the channel's registers in front of the tap in every placement
-set lead_master [[ord::get_db] findMaster $pad_master_name]
 dict for {key entry} $taps {
   if {![string match *_channel_* $key]} {
     continue
@@ -392,7 +385,7 @@ dict for {key entry} $taps {
   set input [$tap findITerm $input_name]
   lassign [$tap getLocation] x y
   for {set step 0} {$step < 2} {incr step} {
-    set lead [add_buffer $lead_master clock_delay_lead_[lsearch [dict keys $taps] $key]_$step [$input getNet] \
+    set lead [add_buffer $pad_master clock_delay_lead_[lsearch [dict keys $taps] $key]_$step [$input getNet] \
       [expr {$x - ($step + 1) * round(4.0 * $dbu)}] $y]
     $lead setDoNotTouch 1
     $tap setDoNotTouch 0

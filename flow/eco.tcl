@@ -4,13 +4,7 @@ source $flow_dir/stage.tcl
 set stage_dir $build_dir/eco
 file mkdir $stage_dir
 
-open_stage $build_dir/route/$design_name.odb
-set_dont_use $dont_use_cells
-
-source $flow_dir/placement_rules.tcl
-source $flow_dir/clock_budget.tcl
-file delete $stage_dir/clock.rpt
-pad_large_cells
+open_repair_stage $stage_dir $build_dir/route/$design_name.odb
 source $flow_dir/routing.tcl
 apply_routing_layers
 

@@ -4,14 +4,8 @@ source $flow_dir/stage.tcl
 set stage_dir $build_dir/route
 file mkdir $stage_dir
 
-open_stage $build_dir/cts/$design_name.odb
+open_repair_stage $stage_dir $build_dir/cts/$design_name.odb
 set_wire_rc -clock -layer $clock_bottom_layer
-set_dont_use $dont_use_cells
-
-source $flow_dir/placement_rules.tcl
-source $flow_dir/clock_budget.tcl
-file delete $stage_dir/clock.rpt
-pad_large_cells
 
 source $flow_dir/routing.tcl
 puts "trunk nets: [llength [apply_routing_layers]]"

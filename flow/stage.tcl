@@ -36,6 +36,17 @@ proc open_stage {database {tree_built 1}} {
   uplevel #0 [list source $::platform_dir/setRC.tcl]
 }
 
+# a stage that repairs: the same, with the placement rules, the clock budget and the padding
+proc open_repair_stage {stage_dir database {tree_built 1}} {
+  open_stage $database $tree_built
+  set_dont_use $::dont_use_cells
+  foreach name {placement_rules clock_budget} {
+    uplevel #0 [list source $::flow_dir/$name.tcl]
+  }
+  file delete $stage_dir/clock.rpt
+  pad_large_cells
+}
+
 # keep-out
 # the one hard placement blockage in the southeast corner of the die
 proc keepout_box {} {
