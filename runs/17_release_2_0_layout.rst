@@ -111,8 +111,9 @@ east 1        270 / 285          285 / 306          309          0
 
 Before placement each channel's mouth gains 15 to 18 nets: the six compare-code bits reach the two wrappers of
 a channel on two nets each, because synthesis buffers the code for every wrapper on its own, then two fail
-wires and the test gates' test enable. The placed counts move by up to 20 from one placement to the next with
-repair's buffers, so the memory test's share is judged before placement. Global routing left no gcell over the
+wires and the test gates' test enable. Placement's repair rebuilds that buffering: in the placed r2b design 6
+code nets cross each mouth but the P bank's (west 1), where 10 do, and the fail wires add at most 2. The
+placed totals move by up to 20 from one placement to the next with repair's buffers. Global routing left no gcell over the
 calibrated capacity at any mouth or anywhere else in either build.
 
 Paths into the request registers
