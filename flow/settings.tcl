@@ -13,11 +13,23 @@ set slow_libs [list \
 set fast_libs [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]
+set corner_libs [dict create \
+  slow $slow_libs \
+  typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_lib_dir/${sram_master}_typ_1p20V_25C.lib] \
+  fast $fast_libs]
 set site_name CoreSite
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+# plain fill cells only, because the decap cells break the Metal1 spacing rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set design_name mvdr
 set build_dir $::env(BUILD_DIR)
+
+# extraction
+# The kit's rules are nominal. Capacitance is scaled by the spread of its other rule sets to read as sign-off
+# does, and the typical view takes the nominal file.
+set corner_capacitance {slow 1.12 fast 0.88}
+set corner_spefs [dict create slow ${design_name}_slow.spef typ $design_name.spef fast ${design_name}_fast.spef]
 
 # floorplan
 # The outline was sized once from the 52% rule on the first full netlist and is frozen since, so a later
@@ -47,11 +59,6 @@ set region_members {
   centre     {u_fetch u_writeback u_registers u_sequencer u_microcode u_reciprocal u_ahb u_config_sync u_mbist u_lane[2]}
 }
 set max_region_density 0.50
-
-# pins
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal4
-set pin_corner_clearance 30.0
 
 # routing layers
 set signal_bottom_layer Metal2
@@ -92,16 +99,22 @@ set rail_stack_landing_width 0.2
 set place_density 0.55
 
 # spare cells
-# Groups stand on a triangular lattice, rows 151.2 um apart and every other row shifted by half the
-# 172.8 um pitch, so that no point of the lattice's area is more than about 100 um from a group.
+# Groups stand on a triangular lattice, every other row shifted by half the pitch. Pitches are stretched to
+# whole intervals, at most 172.8 um along a row and 151.2 um between rows, so that no point between them is
+# more than about 97 um from a group. The outer rows stand 50.4 um in from the die's edges, which keeps an
+# edge point halfway between two groups of a row within 96 um.
+set spare_reach 100.0
 set spare_pitch 172.8
 set spare_row_pitch 151.2
+set spare_edge_inset 50.4
 # each SRAM's pin edge keeps a band clear, where the capture and write registers and the buses crowd,
 # and so do the gcell columns beside the west stack south of the P2 strip, which global routing filled
 set spare_pin_band 10.0
 set spare_clear_box {784.48 824.42 828.0 1065.96}
 set spare_search_step 7.2
 set spare_search_reach 57.6
+# the fill looks for places out of reach on a grid of one gcell
+set spare_sample_step 7.2
 set spare_group_width 40.0
 # a tie cell holds at most eight inputs, the kit's fanout limit
 set spare_tie_fanout 8
