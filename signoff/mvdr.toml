@@ -95,8 +95,8 @@ plusargs = [
   "+test=omni +seed=6",
   "+test=inverse",
   "+test=pause +test_mode",
-  "+test=coherent",
-  "+test=ears",
+  "+test=scenes",
+  "+test=mbist",
 ]
 
 # the committed hand-off views must equal the ones that make views builds from the final layout
