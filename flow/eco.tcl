@@ -50,7 +50,9 @@ foreach inst [$block getInsts] {
 
 # last repairs
 global_route -start_incremental
-repair_design
+# the stage's extraction reads a few percent under sign-off's on long bus nets (the sequencer's select drove a
+# pin 0.7% over its slew limit), so slew and load keep 5% in hand here
+repair_design -slew_margin 5 -cap_margin 5
 puts "reset tree buffers sized up: [size_reset_trees]"
 repair_timing -setup -setup_margin 0.05
 # the parasitics are extracted as sign-off reads them, so hold keeps a smaller margin than before routing.
