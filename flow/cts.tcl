@@ -1,34 +1,10 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/stage.tcl
 set stage_dir $build_dir/cts
 file mkdir $stage_dir
 
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $build_dir/place/$design_name.odb
-if {[info exists ::env(ROUTER_HOOK)]} {
-  source $::env(ROUTER_HOOK)
-}
-set block [ord::get_db_block]
-
-# constraints
-# the flow times shift paths too, so scan_en and test_mode stay free here
-set sdc_file $::env(SDC_FUNC)
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-
-source $flow_dir/placement_rules.tcl
-source $flow_dir/clock_budget.tcl
-file delete $stage_dir/clock.rpt
-pad_large_cells
+open_repair_stage $stage_dir $build_dir/place/$design_name.odb 0
 
 proc middle_of {points} {
   set sum_x 0.0
@@ -150,11 +126,10 @@ foreach gate [$block getInsts] {
 # from the clock pin with a node every 300 um, and from each node a rib to every tap at that height, with a buffer every
 # 400 um. Each group of sinks (one SRAM channel, or one 400 um tile of a band or of the centre) hangs
 # on a tap of its own at its middle, and the tree builder makes only the trees below the taps.
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set root_net [[$block findBTerm clk] getNet]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-set pad_master [[ord::get_db] findMaster sg13g2_buf_8]
+set pad_master [[ord::get_db] findMaster $pad_master_name]
 set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set trunk_x [$clock_pin_box xCenter]
 set edge_inset [expr {round(20.0 * $dbu)}]
@@ -163,22 +138,15 @@ set spine_step [expr {round(300.0 * $dbu)}]
 set tile_size [expr {round(400.0 * $dbu)}]
 set smallest_group 16
 
-proc add_buffer {master name input_net x y} {
-  set inst [odb::dbInst_create $::block $master $name]
-  set net [odb::dbNet_create $::block ${name}_clock]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm X] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
 # sink groups
 # SRAM clock pins stay out of the groups. The tree builder would pad every branch to match a macro
-# leaf, so each pin joins its channel's subtree once the trees are built.
+# leaf, so each pin joins the delay chain in front of its channel's tap once the trees are built.
+# A clock gate whose registers all stand in one channel (a wrapper's test gate) hangs on that channel's
+# branch behind its tap's lead, where the gate and its short tree take about the time of the tap and its
+# tree, so that the nine gates take no ribs of their own from the spine.
 set macro_pins {}
 set gate_pins {}
+set channel_gates [dict create]
 set groups [dict create]
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
@@ -190,7 +158,14 @@ foreach iterm [$root_net getITerms] {
     continue
   }
   if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-    lappend gate_pins $iterm
+    set regions [lsort -unique [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+      expr {[$load isInputSignal] && [[$load getInst] getGroup] ne "NULL" ? [[[$load getInst] getGroup] getName] : [continue]}
+    }]]
+    if {[llength $regions] == 1 && [string match *_channel_* [lindex $regions 0]]} {
+      dict lappend channel_gates [lindex $regions 0] $iterm
+    } else {
+      lappend gate_pins $iterm
+    }
     continue
   }
   set group [$inst getGroup]
@@ -368,6 +343,9 @@ assign_ndr -ndr clock_spine -net [$root_net getName]
 # Liberty allows a fanout of 8, which binds the tree as well, so leaf clusters stay at 8.
 # estimates take the trunk's own layer, since the platform's clock wire is four times as resistive.
 set leaf_nets [lmap entry [dict values $taps] {[[[lindex $entry 0] findITerm [lindex $entry 2]] getNet] getName}]
+foreach iterm [concat {*}[dict values $channel_gates]] {
+  lappend leaf_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+}
 lappend leaf_nets [[[$block findBTerm hclk] getNet] getName]
 set_wire_rc -clock -layer $clock_bottom_layer
 set cts_args [list -sink_clustering_size 8 -distance_between_buffers 300 -apply_ndr none \
@@ -393,70 +371,50 @@ if {[llength $loads] == 1} {
 }
 
 # port budgets follow the tree
-set ::clock_tree_built 1
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_propagated_clock [all_clocks]
+read_flow_constraints 1
+estimate_parasitics -placement
+
+# SRAM lead
+# each channel's tap gets two delay cells of its own in front of it, so that its SRAM clock pins find a net
+# about 0.6 ns ahead of the channel's registers in front of the tap in every placement
+dict for {key entry} $taps {
+  if {![string match *_channel_* $key]} {
+    continue
+  }
+  lassign $entry tap input_name output
+  set input [$tap findITerm $input_name]
+  lassign [$tap getLocation] x y
+  for {set step 0} {$step < 2} {incr step} {
+    set lead [add_buffer $pad_master clock_delay_lead_[lsearch [dict keys $taps] $key]_$step [$input getNet] \
+      [expr {$x - ($step + 1) * round(4.0 * $dbu)}] $y]
+    $lead setDoNotTouch 1
+    $tap setDoNotTouch 0
+    $input disconnect
+    $input connect [[$lead findITerm X] getNet]
+    $tap setDoNotTouch 1
+  }
+  if {[dict exists $channel_gates $key]} {
+    foreach iterm [dict get $channel_gates $key] {
+      $iterm disconnect
+      $iterm connect [$input getNet]
+    }
+  }
+}
 estimate_parasitics -placement
 
 # tap delays
-# every tap is given a chain of buf_8 in front of it, so that its registers' mean arrival comes up to
-# that of the latest tap. Two rounds, since each chain changes its own load.
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-proc tap_sinks {tap output} {
-  set sinks {}
-  foreach pin [get_fanout -from [get_pins [$tap getName]/$output] -endpoints_only] {
-    if {[get_property $pin is_clock]} {
-      lappend sinks $pin
-    }
-  }
-  return $sinks
-}
-set pad_delay 0.1
 set balance [open $stage_dir/tap_balance.rpt w]
 for {set round 1} {$round <= 2} {incr round} {
-  set arrivals [dict create]
-  dict for {key entry} $taps {
-    lassign $entry tap input output
-    dict set arrivals $key [mean_arrival [tap_sinks $tap $output]]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  dict for {key entry} $taps {
-    lassign $entry tap input_name output
-    set short [expr {$latest - [dict get $arrivals $key]}]
-    set count [expr {int(round($short / $pad_delay))}]
-    puts $balance [format "round %d %s %s mean_ns %.3f short_ns %.3f added %d" $round [$tap getName] $key \
-      [dict get $arrivals $key] $short $count]
-    lassign [$tap getLocation] x y
-    set input [$tap findITerm $input_name]
-    for {set step 0} {$step < $count} {incr step} {
-      set name [format "clock_delay_%d_%d_%d" [lsearch [dict keys $taps] $key] $round $step]
-      set pad [add_buffer $pad_master $name [$input getNet] [expr {$x - $step * round(4.0 * $dbu)}] $y]
-      set dont_touch [$tap isDoNotTouch]
-      $tap setDoNotTouch 0
-      $input disconnect
-      $input connect [[$pad findITerm X] getNet]
-      $tap setDoNotTouch $dont_touch
-      $pad setDoNotTouch 1
-    }
-  }
+  balance_branches $round $balance
   estimate_parasitics -placement
 }
-close $balance
-puts [read [open $stage_dir/tap_balance.rpt]]
 
 # SRAM clock pins
-# each SRAM clock pin joins the net of its tap's subtree, with room under the fanout limit, whose
-# arrival best matches the mean arrival of the registers that capture the SRAM's read data, less the
-# designed offset of flow/clock_budget.tcl. The offset is sized from hold at the SRAM inputs, and takes
-# time from the write and address paths, which have over 5 ns to spare.
+# each SRAM clock pin joins the net of the delay chain in front of its channel's tap, with room under the
+# fanout limit, whose arrival best matches the mean arrival of the registers that capture the SRAM's read
+# data, less the designed offset of flow/clock_budget.tcl. The offset is sized from hold at the SRAM
+# inputs, and takes time from the write and address paths, which have over 5 ns to spare. A pin on a net
+# of the tap's own tree loaded it and held the whole channel 0.5 ns late.
 proc pin_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -472,31 +430,19 @@ dict for {macro_name entry} $macro_taps {
   set wanted [expr {[mean_arrival $captures] - $sram_clock_offset}]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   set best ""
-  # candidates: the nets of the tap's subtree, and those of the delay chain in front of the tap
+  # candidates: the nets of the delay chain, not the net at the branch's head, which later delay cells go behind
   set candidates {}
-  set pending [list $tap_net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend candidates $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        lappend pending [[[$iterm getInst] findITerm X] getNet]
-      }
-    }
-  }
   set net $tap_net
   while {1} {
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {$driver eq "" || ![string match clock_tap_* [[$driver getInst] getName]] \
-      && ![string match clock_delay_* [[$driver getInst] getName]]} {
+    set net [[[[source_pin $net] getInst] findITerm A] getNet]
+    set driver [source_pin $net]
+    if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} {
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
     lappend candidates $net
   }
   foreach net $candidates {
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set driver [source_pin $net]
     if {$driver eq "" || [llength [$net getITerms]] > 8} {
       continue
     }
@@ -526,6 +472,10 @@ dict for {macro_name entry} $macro_taps {
   $macro_pin connect $best
 }
 estimate_parasitics -placement
+balance_branches 3 $balance
+estimate_parasitics -placement
+close $balance
+puts [read [open $stage_dir/tap_balance.rpt]]
 join_regions
 detailed_placement
 
@@ -572,21 +522,9 @@ check_placement -verbose
 
 # reports
 estimate_parasitics -placement
-set summary [open $stage_dir/timing.rpt w]
-foreach corner {slow fast} {
-  puts $summary [format "%s setup_wns_ns %.3f" $corner [worst_slack -max -corner $corner]]
-  puts $summary [format "%s setup_tns_ns %.3f" $corner [total_negative_slack -max -corner $corner]]
-  puts $summary [format "%s hold_wns_ns %.3f" $corner [worst_slack -min -corner $corner]]
-  puts $summary [format "%s hold_tns_ns %.3f" $corner [total_negative_slack -min -corner $corner]]
-}
-puts $summary "slew_violations [sta::max_slew_violation_count]"
-puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
-puts $summary "fanout_violations [sta::max_fanout_violation_count]"
-close $summary
-puts [read [open $stage_dir/timing.rpt]]
+write_report $stage_dir/timing.rpt [timing_lines]
 report_clock_skew > $stage_dir/skew.rpt
 report_clock_budget cts $stage_dir/clock.rpt
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
+write_path_reports $stage_dir
 
 write_db $stage_dir/$design_name.odb

@@ -1,34 +1,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/stage.tcl
 set stage_dir $build_dir/eco
 file mkdir $stage_dir
 
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_db $build_dir/route/$design_name.odb
-if {[info exists ::env(ROUTER_HOOK)]} {
-  source $::env(ROUTER_HOOK)
-}
-set block [ord::get_db_block]
-
-set sdc_file $::env(SDC_FUNC)
-set ::clock_tree_built 1
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-
-source $flow_dir/placement_rules.tcl
-source $flow_dir/clock_budget.tcl
-file delete $stage_dir/clock.rpt
-pad_large_cells
+open_repair_stage $stage_dir $build_dir/route/$design_name.odb
+source $flow_dir/routing.tcl
+apply_routing_layers
 
 # parasitics
 # sign-off's own files are taken when ECO_SPEF_SLOW and ECO_SPEF_FAST name them.
@@ -37,27 +15,7 @@ if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
   read_spef -corner slow $::env(ECO_SPEF_SLOW)
   read_spef -corner fast $::env(ECO_SPEF_FAST)
 } else {
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -allow_connection_faults
-  write_spef $stage_dir/${design_name}_before.spef
-  set nominal [read [open $stage_dir/${design_name}_before.spef]]
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set spef [open $stage_dir/${design_name}_before_$corner.spef w]
-    puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
-    close $spef
-    read_spef -corner $corner $stage_dir/${design_name}_before_$corner.spef
-  }
-}
-
-proc timing_lines {label} {
-  set lines {}
-  foreach corner {slow fast} {
-    lappend lines [format "%s %s setup_wns_ns %.3f" $label $corner [worst_slack -max -corner $corner]]
-    lappend lines [format "%s %s setup_tns_ns %.3f" $label $corner [total_negative_slack -max -corner $corner]]
-    lappend lines [format "%s %s hold_wns_ns %.3f" $label $corner [worst_slack -min -corner $corner]]
-  }
-  lappend lines "$label slew_violations [sta::max_slew_violation_count]"
-  lappend lines "$label capacitance_violations [sta::max_capacitance_violation_count]"
-  return $lines
+  extract_corners $stage_dir/${design_name}_before
 }
 set report_lines [timing_lines before]
 
@@ -79,6 +37,12 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
+set wired_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set wired_before [$net getName] 1
+  }
+}
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -86,7 +50,9 @@ foreach inst [$block getInsts] {
 
 # last repairs
 global_route -start_incremental
-repair_design
+# the stage's extraction reads a few percent under sign-off's on long bus nets (the sequencer's select drove a
+# pin 0.7% over its slew limit), so slew and load keep 5% in hand here
+repair_design -slew_margin 5 -cap_margin 5
 puts "reset tree buffers sized up: [size_reset_trees]"
 repair_timing -setup -setup_margin 0.05
 # the parasitics are extracted as sign-off reads them, so hold keeps a smaller margin than before routing.
@@ -119,42 +85,38 @@ foreach net [$block getNets] {
     continue
   }
   incr changed
+  dict unset wired_before $name
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
+
+# The router also takes the wires off nets that a repair touched and then left as they were, so every
+# net that had wires before the repairs and has none now is routed again too.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [dict exists $wired_before [$net getName]]} {
+    dict unset wired_before [$net getName]
+    incr changed
+  }
+}
 puts "eco: $changed nets to route again"
 
 if {$changed > 0} {
-  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $signal_bottom_layer \
-    -top_routing_layer $signal_top_layer -verbose 1
+  route_details $stage_dir/drc.rpt
   check_antennas -report_file $stage_dir/antenna.rpt
   if {[ant::antenna_violation_count] > 0} {
     repair_antennas sg13g2_antennanp -ratio_margin 20
-    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $signal_bottom_layer \
-      -top_routing_layer $signal_top_layer -verbose 1
+    route_details $stage_dir/drc.rpt
     check_antennas -report_file $stage_dir/antenna.rpt
   }
 }
 write_db $stage_dir/$design_name.odb
 
 # figures after the repairs
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -allow_connection_faults
-write_spef $stage_dir/$design_name.spef
-set nominal [read [open $stage_dir/$design_name.spef]]
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set spef [open $stage_dir/${design_name}_$corner.spef w]
-  puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
-  close $spef
-  read_spef -corner $corner $stage_dir/${design_name}_$corner.spef
-}
+extract_corners $stage_dir/$design_name
 lappend report_lines "rerouted_nets $changed"
 lappend report_lines {*}[timing_lines after]
-set summary [open $stage_dir/eco.rpt w]
-puts $summary [join $report_lines \n]
-close $summary
-puts [join $report_lines \n]
+write_report $stage_dir/eco.rpt $report_lines
 report_clock_budget eco $stage_dir/clock.rpt
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $stage_dir/setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $stage_dir/hold.rpt
+write_path_reports $stage_dir

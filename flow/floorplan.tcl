@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/stage.tcl
 set stage_dir $build_dir/floorplan
 file mkdir $stage_dir
 
@@ -11,17 +12,11 @@ foreach lib $slow_libs {
 }
 read_verilog $::env(NETLIST)
 link_design $design_name
-if {[info exists ::env(ROUTER_HOOK)]} {
-  source $::env(ROUTER_HOOK)
-}
+source_router_hook
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc to_dbu {value} {
-  return [expr {round($value * $::dbu)}]
-}
 
 proc master_area {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}]
@@ -313,10 +308,21 @@ foreach region [dict keys $region_boxes] {
     incr density_failures
   }
 }
+source $flow_dir/mouths.tcl
+set full_mouths 0
+foreach line [mouth_lines] {
+  puts $report $line
+  if {[dict get [lrange $line 2 end] use_pct] > 100} {
+    incr full_mouths
+  }
+}
 close $report
 puts [exec cat $stage_dir/floorplan.rpt]
 if {$density_failures > 0} {
   error "$density_failures regions start at or above [expr {100 * $max_region_density}]% density"
+}
+if {$full_mouths > 0} {
+  error "$full_mouths channel mouths carry more nets than they have tracks"
 }
 
 write_db $stage_dir/$design_name.odb

@@ -3,10 +3,12 @@ PLACE_DIR := $(BUILD)/place
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP).odb
 PLACE_DB := $(PLACE_DIR)/$(TOP).odb
 LAYOUT_PICTURE ?= $(PLACE_DIR)/$(TOP).png
+# the released abstract whose pins every later layout keeps
+PIN_REFERENCE := handoff/release_1_2
 comma := ,
 
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/placement_rules.tcl flow/scan_stitch.tcl flow/spares.tcl
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/mouths.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/routing.tcl flow/mouths.tcl flow/place.tcl flow/placement_rules.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 CHECKS += check-rules
 
@@ -16,15 +18,15 @@ floorplan: $(FLOORPLAN_DB)
 
 place: $(PLACE_DB)
 
-$(call stamp,floorplan): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) FORCE
+$(call stamp,floorplan): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(ROUTER_HOOK) $(PIN_REFERENCE)/$(TOP).lef FORCE
 	$(write-stamp)
 
 $(FLOORPLAN_DB) $(FLOORPLAN_DIR)/$(TOP).def &: $(call stamp,floorplan)
 	rm -rf $(FLOORPLAN_DIR)
 	mkdir -p $(FLOORPLAN_DIR)
-	BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) $(ROUTER) $(ROUTER_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
+	BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) PIN_REFERENCE=$(PIN_REFERENCE) $(ROUTER) $(ROUTER_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
 
-$(call stamp,place): $(FLOORPLAN_DB) $(PLACE_SCRIPTS) constraints/func.sdc FORCE
+$(call stamp,place): $(FLOORPLAN_DB) $(PLACE_SCRIPTS) $(ROUTER_HOOK) constraints/func.sdc FORCE
 	$(write-stamp)
 
 $(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(call stamp,place)

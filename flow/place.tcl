@@ -1,5 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/stage.tcl
+source $flow_dir/routing.tcl
 set stage_dir $build_dir/place
 file mkdir $stage_dir
 
@@ -7,16 +9,10 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $build_dir/floorplan/$design_name.odb
-if {[info exists ::env(ROUTER_HOOK)]} {
-  source $::env(ROUTER_HOOK)
-}
+source_router_hook
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc to_dbu {value} {
-  return [expr {round($value * $::dbu)}]
-}
 
 # timing at the slow corner
 with_output_to_variable sdc_messages {
@@ -28,7 +24,7 @@ source $platform_dir/setRC.tcl
 set_timing_derate -late [expr {1.0 + $ocv_derate}]
 set_timing_derate -early [expr {1.0 - $ocv_derate}]
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+apply_routing_layers {}
 
 source $flow_dir/placement_rules.tcl
 set padded_masters [pad_large_cells]
@@ -194,6 +190,25 @@ set total [sta::total_negative_slack -max]
 puts $report [format "worst_slack_ns %.3f" $worst]
 puts $report [format "tns_ns %.3f" $total]
 
+# paths into the SRAM wrappers' request registers, which the memory test's select lengthens
+set request_pins {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set wrapper [string range [$macro getName] 0 [string last . [$macro getName]]]
+  set pins [get_pins -quiet -of_objects [get_cells -quiet "${wrapper}request_*"] -filter "direction == input && is_clock == 0"]
+  lappend request_pins {*}$pins
+  set path [lindex [find_timing_paths -to $pins -path_delay max] 0]
+  if {$path eq ""} {
+    lappend failures "no timed path into the request registers of $wrapper"
+    continue
+  }
+  puts $report [format "request_paths %s endpoints %d worst_slack_ns %.3f from %s" [string trimright $wrapper .] \
+    [llength $pins] [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+}
+report_checks -path_delay max -to $request_pins -group_path_count 9 -format full > $stage_dir/request_paths.rpt
+
 with_output_to_variable setup_messages {
   check_setup -verbose -unconstrained_endpoints
 }
@@ -215,13 +230,7 @@ if {$unmatched > 0} {
 # keep-out, and turned as the stacks want them
 set die [$block getDieArea]
 set tech [$db getTech]
-set keepout_box {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
-    set keepout_box $box
-  }
-}
+set keepout_box [keepout_box]
 set west_orients {MX R0}
 set east_orients {R180 MY}
 set illegal 0
@@ -243,7 +252,7 @@ foreach macro $macros {
   if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
     lappend bad "outside the die"
   }
-  if {$keepout_box ne "" && [$box xMax] > [$keepout_box xMin] && [$box xMin] < [$keepout_box xMax] \
+  if {[$box xMax] > [$keepout_box xMin] && [$box xMin] < [$keepout_box xMax] \
     && [$box yMax] > [$keepout_box yMin] && [$box yMin] < [$keepout_box yMax]} {
     lappend bad "in the keep-out"
   }
@@ -314,6 +323,9 @@ foreach region [$block getRegions] {
   }
   puts $report [format "region %s density_pct %.1f" [$region getName] [expr {100 * $cell_area / $area}]]
 }
+puts $report [join [spare_reach_lines $spare_reach] \n]
+source $flow_dir/mouths.tcl
+puts $report [join [mouth_lines] \n]
 close $report
 puts [exec cat $stage_dir/place.rpt]
 
