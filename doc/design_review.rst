@@ -242,6 +242,73 @@ E5. Each case has its test or run.
      - make omni-check-scan passes on the patched netlist. Open: stuck-at faults of the OMNI logic are not
        covered by scan.
 
+Release 2.0 change
+==================
+
+Release 2.0 adds a built-in self-test of the nine SRAMs (specification, chapter Memory test), because releases 1.1
+and 1.2 gave the chip no production test of them: their BIST ports were tied off and scan stopped at their pins.
+It is the change of the RTL after the freeze, and it makes a new base, laid out again with release 1.2's outline,
+pins and pin order, with OMNI in the RTL. Its plan was reviewed as the first plan was, by working cases through it,
+and the cases below were fixed in the plan before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Each wrapper returned one fail bit a cycle, so the controller could never learn which of the 64 bits
+       failed, and the SRAM recorded when several fail in one cycle was not stated.
+     - serious
+     - Each wrapper keeps its first failing read's lowest failing bit and shifts it out on its fail wire after
+       the march. The controller records the lowest-numbered SRAM failing in the first failing cycle, with the
+       background, element and address of that read from a delay line matched to the pipeline.
+     - Bench run mbist (INJECT at several bits, every record field). Faulty-SRAM test (two SRAMs failing in the
+       same cycle, a higher-numbered SRAM failing first).
+   * - M2
+     - A start sent as a held request, like the configuration, is taken again after a core reset, so a test
+       restarts during the initialization sweep; a START written during rst_n starts one after it; after
+       hresetn, BUSY reads 0 until the first status copy and a second START runs a second test.
+     - serious
+     - The core acts only on a rising edge of the synchronized request, when initialized and idle, and the
+       synchronizer and edge detector leave reset as if the request were high. The hclk side ignores START while
+       BUSY or READY is 0, and BUSY is set by the write and by hresetn and follows only a status copy loaded after
+       the start transfer or the reset.
+     - Bench run resets_min (rst_n in every clk and hclk cycle of a START transfer, hresetn in every clk cycle,
+       START in the first cycle after each reset, resets inside a test). Interface, Requests that meet.
+   * - M3
+     - A channel mouth has about 281 tracks and a pair already sends about 266 nets through it. The planned 16
+       command wires, two fail wires and a bit index would take it to about 298, and the frozen macros and
+       outline leave no room to widen it.
+     - serious
+     - The test enters at the sequencer's request select beside the initialization sweep and uses the function's
+       own buses. Only the compare stays in the wrapper, fed by a six-wire compare code shared by all nine
+       wrappers, with one fail wire for each SRAM, so at most eight new nets cross a mouth.
+     - The floorplan's mouth report (nets against tracks at each of the five mouths) and global routing with no
+       gcell over the calibrated capacity.
+   * - M4
+     - Release 1.2 uses all twelve bench runs, so a thirteenth fails the design check, and one INJECT at one SRAM
+       and bit leaves mutants in the other wrappers, in the per-bit compare, in a shared data decode and in the
+       address order of the down elements.
+     - serious
+     - Two runs are joined to free one. INJECT has SRAM, ALL, background, element, address and bit fields, and
+       the run injects at every wrapper and several bits and checks the exact cycle count and every record field.
+       The mutant draw is judged on this bench before the RTL freeze.
+     - Sign-off's design, bench, coverage and mutants checks on the twelve runs.
+   * - M5
+     - With backgrounds that depend only on the bit index, every read of an element expects the same word, and
+       the kit's model changes A_DOUT only on a read, so an address that reaches no word or a read that is not
+       performed returns the previous word and passes.
+     - serious
+     - The word is inverted at odd addresses, so the reads at neighbouring addresses of an element expect
+       complementary words.
+     - Faulty-SRAM test (an address that reaches no word, a read that is not performed and a slow read bit, each
+       reported at its SRAM, address and bit).
+
 Second set of cases
 ===================
 
