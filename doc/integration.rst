@@ -174,12 +174,44 @@ step. Capture is not constrained.
 Memory test
 -----------
 
-The block gives the chip no way to test the nine SRAMs in production. Each macro's BIST port is tied off in its
-wrapper (the BIST enable low, the BIST inputs at constants). Scan reaches the registers around the SRAMs but not
-their arrays, and the scan mode does not constrain capture, so no scan pattern writes or reads a word. A chip that
-needs the arrays tested must add a memory BIST controller and bring the BIST ports of each ``u_sram_*`` macro to
-it, which is an RTL change of the wrappers and of the block's ports, and a new base of the layout. Until then the
-arrays are tested only by the functional patterns that reach them through the ports.
+From release 2.0 the block tests its own nine SRAMs (specification, chapter Memory test). The test runs March C-
+over seven data backgrounds on all nine SRAMs at once, on ``clk`` at 135.168 MHz in mode func, over the function's
+own request and read paths. The chip needs no port, clock or mode for it, only the AHB registers:
+
+1. Release both resets and wait until STATUS.READY reads 1 and MBIST_STATUS.BUSY reads 0.
+2. Write MBIST_CONTROL = 0x0000_0001 (START).
+3. Poll MBIST_STATUS until BUSY reads 0. With the block idle this takes 6,638 to 6,654 ``hclk`` cycles (about
+   133 us): 17,920 operations and 13 cycles of start, pipeline and report on ``clk``, and the two crossings.
+4. MBIST_STATUS = 0x0000_0006 (DONE and PASS) means that every SRAM passed. Otherwise the FAIL bits name every SRAM
+   that failed and MBIST_FAIL gives the first failure: SRAM, background, element, address and lowest failing bit.
+
+The block is out of service during the test. ``in_ready`` is low from the request until the initialization sweep
+after the test has ended (18,189 ``clk`` cycles with the block idle), and every bin starts again from its initial
+state. The configuration registers, EVENTS and BINS keep their values. The chip runs the test at power-up or in
+production test, never inside a frame, because the bins of a frame would wait for it.
+
+To check the test itself, the chip writes START with INJECT and the place of one bit (MBIST_CONTROL, Interface).
+On good memories the test must then fail at exactly that SRAM, background, element, address and bit, and MBIST_FAIL
+reads back the INJECT fields in the same bit positions with VALID at 1. With ALL, every FAIL bit is set and SRAM 0
+is recorded.
+
+The test finds stuck-at, transition and address-decoder faults, a read that is not performed, a read bit that is too
+slow for the clock, inversion, idempotent and state coupling between words, and state coupling between the bits of
+a word, in every SRAM, together with faults on the request and read wires between the wrappers' registers and the
+macros. It leaves untested:
+
+* the macros' own BIST ports, which stay tied off in the wrappers,
+* the byte mask, which is tied high, since the function writes whole words,
+* data retention, because the test has no pause,
+* inversion and idempotent coupling between two bits of one word, and linked or pattern-sensitive faults.
+
+The ID register's REVISION tells software which register map it has. REVISION 4 (release 2.0) has the memory test,
+REVISION 3 (release 1.2) has OMNI without it, and REVISION 2 (releases 1.0 and 1.1) neither. Offsets 0x18 to 0x20
+read 0 and ignore writes below REVISION 4.
+
+During the march every SRAM is read or written in every cycle, which the function never does. The power and static
+IR drop of the test are given beside those of the workload in the README, and both stay within the block's share of
+the drop.
 
 Spare cells
 -----------
