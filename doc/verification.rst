@@ -39,12 +39,13 @@ simulator. It holds ``scan_en`` low and ``scan_in`` at zero, and ``test_mode`` l
 
 The model writes each case NAME into ``tests/cases``: the input bins, the expected output bins, the AHB writes and
 the expected EVENTS register. Case omni has an expected file for each of its CONFIG0 values instead (section
-OMNI). A case starts from both resets. A write listed before bin 0 is made once STATUS.READY
-is 1, and a write listed before a later bin k is made after every output of bins 0 to k - 1 has left the block, so
-bin k is the first to use it. After each write the testbench waits the configuration bound (42 core cycles) and
-for SYNC_BUSY to clear before it offers the next bin. A case file that is missing, empty or not hexadecimal fails
-the run. Eighteen ``hclk`` cycles after the last output bin of a case, EVENTS must equal the model's count, BINS
-the number of bins since the core reset, and STATUS must read READY alone.
+OMNI), and case mbist names the number of bins that it takes before its memory test. A case starts from both
+resets. A write listed before bin 0 is made once STATUS.READY is 1, and a write listed before a later bin k is
+made after every output of bins 0 to k - 1 has left the block, so bin k is the first to use it. After each write
+the testbench waits the configuration bound (42 core cycles) and for SYNC_BUSY to clear before it offers the next
+bin. A case file that is missing, empty or not hexadecimal fails the run. Eighteen ``hclk`` cycles after the last
+output bin of a case, EVENTS must equal the model's count, BINS the number of bins since the core reset, and
+STATUS must read READY alone.
 
 These checks apply in every run:
 
@@ -99,25 +100,29 @@ meant to finish within 40 s together in the two-state simulator.
    * - ``+test=resets_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
      - from a random start state: both resets at their minimum (10 ``clk`` and 2 ``hclk`` cycles), case config;
        ``rst_n`` alone at its minimum with bin 0 waiting; ``hresetn`` alone at its minimum twice, with a read
-       of CONFIG0 and of STATUS in the first cycle after it; then the reset moved through a configuration transfer one cycle at a time
-       (``rst_n`` in each ``clk`` and each ``hclk`` cycle, ``hresetn`` in each ``clk`` cycle, both in each
-       ``hclk`` cycle)
+       of CONFIG0 and of STATUS in the first cycle after it; then the reset moved through a configuration
+       transfer one cycle at a time (``rst_n`` in each ``clk`` and each ``hclk`` cycle, ``hresetn`` in each
+       ``clk`` cycle, both in each ``hclk`` cycle); then the same for the transfer of a START, and resets
+       inside a running memory test (section Memory test runs)
      - L5 and case 5 of the second set: after each reset the first three output bins match the configuration
-       that the AHB registers hold (config after ``rst_n``, the reset values after ``hresetn``)
+       that the AHB registers hold (config after ``rst_n``, the reset values after ``hresetn``). In a START
+       transfer and inside a test, each reset has the outcome that the interface specification gives under
+       Requests that meet (finding M2 of the release 2.0 review).
    * - ``+test=ahb +seed=4``
-     - every register and 58 unmapped offsets, aliases above offset 0xFF and with ``haddr[1:0]`` set,
-       patterns, byte and halfword transfers, writes to read-only offsets, unselected, IDLE and BUSY
-       transfers, an address phase held by another slave's wait state, a write and a read of one register
-       back to back, two writes to one register back to back, ``hresetn`` at its minimum and at 40 cycles,
-       writes during ``rst_n`` and during a configuration transfer, then case config twice, case range and
-       case cuemix
+     - every register and 55 unmapped offsets, aliases above offset 0xFF and with ``haddr[1:0]`` set,
+       patterns, byte and halfword transfers, writes to read-only offsets and to offsets 0x24 and 0xFC,
+       unselected, IDLE and BUSY transfers, an address phase held by another slave's wait state, a write and a
+       read of one register back to back, two writes to one register back to back, ``hresetn`` at its minimum
+       and at 40 cycles, writes during ``rst_n`` and during a configuration transfer, then case config twice,
+       case range and case cuemix
      - reset values, ID, reserved bits read 0, a and b written as 0 read 1, LOAD_SHIFT above 24 reads 24,
        SYNC_BUSY set by a word write and not by a narrow one, narrow writes ignored, the later of two writes
        wins, L4 (a write in the first cycle after ``hresetn``, read back), the last of several writes during
        a transfer is the one the core uses, the outputs of case range, and ETA across its range (cuemix, with
-       ETA from 193 to 255 among its twelve values). Release 1.2 adds the ID 0x4D56_0003, OMNI's reset value,
-       its read-back (alone, with ETA 51 and 200 as written, in the data phase of its own write, after a write
-       to CONFIG1), bits 31:29 reading 0, and OMNI cleared by ``hresetn``
+       ETA from 193 to 255 among its twelve values). OMNI's reset value, its read-back (alone, with ETA 51 and
+       200 as written, in the data phase of its own write, after a write to CONFIG1), bits 31:29 reading 0, and
+       OMNI cleared by ``hresetn``. ID 0x4D56_0004, MBIST_CONTROL reading 0, and MBIST_STATUS and MBIST_FAIL
+       reading 0 once the core is initialized
    * - ``+test=stream +seed=5``
      - case stream, with CONFIG0 written while bin 64 is offered and bins stream without a pause
      - O5: the outputs must equal one of the candidate files ``stream.out.K.hex`` (K from 56 to 80), so exactly
@@ -137,15 +142,21 @@ meant to finish within 40 s together in the two-state simulator.
    * - ``+test=pause +test_mode``
      - case pause, with ``test_mode`` high so that ``rst_n`` reaches the core without the synchronizer
      - O3 through the outputs (the stored h is not changed by speech-absent bins)
-   * - ``+test=coherent``
-     - case coherent (target at 10 dB SNR on one index, silent bins, target again), then case silence (zero
-       input until v is replaced by all ones)
-     - O4 and L2
-   * - ``+test=ears``
-     - cases rightear, deadref, linkloss, reinit and indefinite
-     - cases 1, 3 and 2 of the second set, bit-exact; left and right output levels of rightear within 3 dB;
-       reinit must expect and give at least one re-initialization (EVENTS = 2); indefinite takes the
-       reciprocal of a negative h^H P h for the weights of a speech-absent bin, bit-exact
+   * - ``+test=scenes``
+     - case coherent (target at 10 dB SNR on one index, silent bins, target again), case silence (zero input
+       until v is replaced by all ones), then cases rightear, deadref, linkloss, reinit and indefinite
+     - O4 and L2. Cases 1, 3 and 2 of the second set, bit-exact. Left and right output levels of rightear
+       within 3 dB. Reinit must expect and give at least one re-initialization (EVENTS = 2), and indefinite
+       takes the reciprocal of a negative h^H P h for the weights of a speech-absent bin, bit-exact. Until
+       release 1.2 these were the runs ``+test=coherent`` and ``+test=ears``. Both replay model cases from
+       both resets with no seed and no traffic shaping, so release 2.0 joins them without a change of
+       stimulus, to free a run for mbist.
+   * - ``+test=mbist``
+     - 21 memory tests on good memories with and without INJECT, START written while BUSY, while READY is 0,
+       with START at 0 and as narrow writes, then case mbist (512 bins with a test after bin 255). Added in
+       release 2.0.
+     - the cycle counts of every test at ``in_ready`` and in MBIST_STATUS, every field of MBIST_STATUS and
+       MBIST_FAIL, every START that must be ignored, and the bins around a test (section Memory test runs)
 
 OMNI
 ----
@@ -201,6 +212,122 @@ EVENTS, BINS and STATUS are checked after the case as in every case. The run pri
 with OMNI, how many written values reached a bin in each part, and in how many of the 64 ``hresetn`` offsets the
 core had captured OMNI with ETA 200 before the reset.
 
+Memory test runs
+----------------
+
+Runs mbist and resets_min start memory tests over MBIST_CONTROL and judge each one at the ports and registers
+by the cycle counts of the specification (chapter Memory test). The testbench takes cycle E, in which the core
+acts on the START, as the cycle before ``in_ready`` is first seen low. The core must act within one ``hclk`` and
+four ``clk`` periods of the edge that ends the START's data phase. Every test on the idle block is then held to
+these rules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Signal or register
+     - Rule
+   * - ``in_ready``
+     - 0 from cycle E + 1, and 1 again in exactly cycle E + 18,190. ``out_valid`` stays 0 from the test's start
+       until then.
+   * - MBIST_STATUS
+     - BUSY alone in the transfer after the START and in the 16 reads after the start handshake, BUSY alone
+       halfway through the test, and BUSY alone in every read until DONE is set in the core (cycle
+       E + 17,933). BUSY must then read 0 within 17 ``hclk`` cycles of DONE, and between 6,638 and 6,654
+       ``hclk`` cycles after the START's data phase.
+   * - MBIST_FAIL
+     - 0 after the START and halfway through the test
+   * - STATUS.READY
+     - 0 halfway through the test, 1 again after it
+   * - result
+     - MBIST_STATUS and MBIST_FAIL as the INJECT fields give them: DONE and PASS for a value that names no read,
+       otherwise DONE with the FAIL bit of the named SRAM (all nine with ALL), and MBIST_FAIL equal to the
+       written fields with VALID at 1 (SRAM 0 with ALL)
+
+Run mbist first reads MBIST_STATUS (0x0000_0001), MBIST_FAIL, MBIST_CONTROL and ID after both resets, and
+MBIST_STATUS and MBIST_FAIL at 0 once the core is initialized. It then runs the 22 tests below, all but the last
+on the idle block and the last in case mbist. Each INJECT value sets every field, so that every field of
+MBIST_FAIL is compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Tests
+     - INJECT
+     - Result
+   * - 1
+     - none, with every other field set (0x0709_4235)
+     - PASS
+   * - 9
+     - SRAM 0 to 8 in turn, over backgrounds 0 to 6 and elements 1 to 5, at addresses 0, 255, 1, 254, 128 and
+       others, odd and even, and at bits 0, 63, 31, 32, 1 and others
+     - that SRAM fails at that read and bit
+   * - 1
+     - ALL, with 11 in the SRAM field
+     - every FAIL bit, SRAM 0 recorded
+   * - 10
+     - values that name no read: SRAM 9 to 15, background 7, element 0 and element 6
+     - PASS
+   * - 1
+     - in case mbist, element 7
+     - PASS
+
+These writes must start nothing and leave MBIST_STATUS and MBIST_FAIL as they read:
+
+- a second START with ALL while BUSY, back to back with the first and halfway through a test,
+- a word write with START at 0, byte and halfword writes with START at 1 and to the upper bytes, and word writes
+  to MBIST_STATUS and MBIST_FAIL,
+- START while STATUS.READY is 0: during ``rst_n``, in the first ``hclk`` cycle after it, and 100 cycles into the
+  initialization sweep after it. ``in_ready`` must then rise 260 cycles after the release and MBIST_STATUS read 0.
+
+Case mbist (512 bins, b = 12, ETA 16) runs a test between its second and third frames. Its expected outputs
+differ from those of a run in which the test restarts the rounding sequence (41 of the 256 bins after it), resets
+the configuration or loses the first write of the sweep after it. Bins 0 to 255 are offered back to back, and
+START is written while bin 255 is taken, followed at once by a second START that must be ignored. The testbench
+then offers the remaining bins and holds ``out_ready`` low for 1,000 cycles before the last two output bins, so
+that the input stage is empty and no bin runs while the output stage is still full. No test may start then.
+``in_ready`` must rise exactly 18,190 cycles after the output of bin 255 is taken, and bin 256 must be taken at
+that edge. ``out_valid`` and STATUS.READY stay 0 during the test, all 512 output bins must equal the
+model's, and EVENTS and BINS must be exact after the case.
+
+With ``+power`` the run makes one test on good memories and prints the start and end of its march (cycles E + 3
+to E + 17,922) as ``FIGURE march_start_ns`` and ``FIGURE march_end_ns``. ``signoff/mvdr_memory_test.toml`` takes
+that window as its power workload.
+
+Run resets_min moves each reset through the transfer of a START, in the same way as through a configuration
+transfer. The START handshake takes at most 8 ``hclk`` and 8 ``clk`` periods (219 ns), and the sweeps cover
+32 ``clk`` cycles (237 ns) and 12 ``hclk`` cycles (240 ns). Every point starts after both resets, writes START
+with INJECT at every SRAM (ALL), asserts the reset at its minimum length, and writes a second START with other
+INJECT fields in the first ``hclk`` cycle after the release, so that a result would show which write ran.
+``hresetn`` is held for 41 to 61 ns here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Part
+     - Drives
+     - Checks
+   * - ``rst_n`` in a START transfer
+     - ``rst_n`` asserted 0 to 31 ``clk`` cycles and 0 to 11 ``hclk`` cycles after the START
+     - no test after the reset (one may only have begun before it), ``in_ready`` rising 260 cycles after the
+       release, MBIST_STATUS and MBIST_FAIL reading 0
+   * - ``hresetn`` in a START transfer
+     - ``hresetn`` asserted 0 to 31 ``clk`` cycles after the START
+     - MBIST_STATUS reading 0x0000_0001 right after the reset. At most one test runs. It must begin within
+       four ``clk`` periods of the assertion, none may run when the reset came before the request rose, and
+       one must run when the reset came four ``clk`` periods or more after it. A test that runs keeps the
+       first START's fields and is held to every rule above.
+   * - resets inside a test
+     - ``rst_n`` 5 cycles into a test, both resets halfway through one, ``hresetn`` halfway through one
+     - after ``rst_n`` the test ends, no test follows, ``in_ready`` rises 260 cycles after the release and the
+       result reads 0. After ``hresetn`` alone MBIST_STATUS reads 0x0000_0001 and MBIST_FAIL 0 in the first
+       cycle, and the test runs on to its full result and timing.
+
+The INJECT bit of the START sweep steps by 5 from bit 53 (mod 64) at each offset, so the tests that run inject at
+a new bit in every wrapper, 29 bits in all.
+
 Status copy
 -----------
 
@@ -223,9 +350,9 @@ A fault prints a line that starts with ``BENCH FAIL sram`` and ends the run.
 
 The sign-off command does not accept a bind in the testbench itself. With the checker in the first build, its design
 check fails with ``1 places where the bench reaches inside the design`` and names the bind. The checker therefore
-runs in a second build of the same testbench, which ``signoff/mvdr.toml`` lists as an extra bench with the
-twelve runs of release 1.1 and ``signoff/mvdr_omni.toml`` with those of release 1.2. The bench check runs only the first build, while the coverage and mutants checks run both, so CI runs
-the checker in its coverage step. The mutants check simulates a flattened netlist that has no ``mvdr_sram``
+runs in a second build of the same testbench, which ``signoff/mvdr.toml`` lists as an extra bench with the same
+twelve runs. The bench check runs only the first build, while the coverage and mutants checks run both, so CI
+runs the checker in its coverage step. The mutants check simulates a flattened netlist that has no ``mvdr_sram``
 instance, so there the second build only repeats the first.
 
 These checks apply in every run of the second build:
@@ -271,13 +398,19 @@ holds for word 0 and word 1 alike.
      -
 
 A read beyond the upper bound fails at once, and the rest is judged when the next bin starts and at the end of the
-run. A core reset abandons the running bin. The wrapper has no reset, so the checks begin four ``clk`` edges after
-``rst_n`` is first seen low, when no word of the random start is left in its pipeline. A run fails when a wrapper
-has no checker, when it ends while a bin is running, or when no bin ran to its end.
+run. A core reset abandons the running bin or test. The wrapper has no reset, so the checks begin four ``clk``
+edges after ``rst_n`` is first seen low, when no word of the random start is left in its pipeline. A run fails
+when a wrapper has no checker, when it ends while a bin is running, or when no bin ran to its end.
 
 Because steps may share a read, a read of step 19 or 28 that has moved ahead of the P update is not told apart from
 separate reads for steps 3 and 4 as long as the counts stay in range. Such a fault is left to the output
 comparison.
+
+A memory test is followed access by access. It begins with a write of word 0 at address 0 to all nine SRAMs,
+which may come only after the running bin has stored its state. From then on every cycle must be the next access
+of March C- over the seven backgrounds, the same in all nine SRAMs, with the addresses in each element's order and
+every write with its background's word. After the test a new initialization sweep must come before any bin. The
+words read during the test are left to the wrappers' own compare.
 
 Figures
 -------
@@ -295,141 +428,157 @@ that leaves every output word unchanged is not seen there. Finding O1 is checked
 only in the second build, which the bench check does not run. The model scenarios of O2, O3, O4 and L3 run for tens
 of thousands of bins in the model itself, and the testbench runs the shorter cases above bit-exact. The resets are
 swept over cycles, not over the phase inside a cycle, and a mixture of old and new configuration bits (case 5 of the
-second set) cannot arise in a zero-delay simulation, so that case rests on the structure of the crossing.
-Run omni checks the release 1.2 RTL. Findings E1 and E2 of the release 1.2 review concern how the patched
-layout joins OMNI's flops to a reset and a clock, which only a simulation of the patched netlist or the
-patch stage's own checks can see.
+second set) cannot arise in a zero-delay simulation, so that case rests on the structure of the crossing. Findings
+E1 and E2 of the release 1.2 review concerned how that release's patch joined OMNI's spare flip-flops to a reset
+and a clock. OMNI is now part of the RTL, where run omni sees both faults (section Project checks seen to fail).
+
+The memory test is verified with these gaps:
+
+- ``rst_n`` or ``hresetn`` during the transfer of the result, a case of Requests that meet in the interface
+  specification, is not swept.
+- CONFIG0 or CONFIG1 written during a test, another such case, is not tried.
+- Each wrapper's decoder of BIT is seen to invert 30 to 32 of its 64 bits, in run mbist and the START sweep
+  together.
+- The address order of the March elements is checked only by the SRAM access checker of the second build. The
+  mutants check cannot bind that checker, so a mutant that ran a down element upward would survive there. The
+  force cases of the faulty-SRAM test, which fail in elements 3 to 5, do see the address order.
+- The configuration-transfer sweep of run resets_min holds ``hresetn`` for 21 to 40 ns, which is below the
+  specification's minimum of 40 ns. The START sweep holds it for 41 to 61 ns.
+- The window of 6,638 to 6,654 ``hclk`` cycles in which BUSY must clear holds for the 7.398 ns clock only. The
+  testbench applies it whatever ``+period_ns`` gives.
+- The runs of release 2.0 have not yet been simulated at gate level or in the four-state simulator (Results).
 
 Results
 -------
 
-The runs below were made on the RTL with two lanes, in the two-state simulator with the PDK's SRAM and cell models
-and through the sign-off command's bench check, and again in the four-state simulator. The run times are those of
-the two-state simulator without its build.
+The runs below were made on the release 2.0 RTL with two lanes by the sign-off command's bench check on the
+release 2.0 bench (commit 7244aba), in the two-state simulator with the PDK's SRAM and cell models. In two such
+checks all twelve runs passed in 11.6 to 13.9 s of simulation together, about 2 s of it in mbist and 3.7 s in
+resets_min, and the check with its build took 35 to 42 s.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 10 74
 
    * - Run
-     - Two-state
-     - Four-state
-     - Run time
+     - Result
      - Figures and notes
    * - workload
      - pass
-     - pass
-     - 0.9 s
      - frame_cycles 23,534, frame_latency_cycles 24,490
    * - stalls
      - pass
-     - pass
-     - 0.6 s
      -
    * - absent
      - pass
-     - pass
-     - 0.4 s
      - frame_cycles 24,194, frame_latency_cycles 25,150, 6,061 BINS reads within their bounds
    * - resets_alone
      - pass
-     - pass
-     - 0.1 s
      - ``in_ready`` rises 260 cycles after ``rst_n``
    * - resets_min
      - pass
-     - pass
-     - 0.7 s
-     - offsets 0 to 48 ``clk`` and 0 to 19 ``hclk`` cycles; four-state also from a random two-state start
+     - configuration transfer swept over offsets 0 to 48 ``clk`` and 0 to 19 ``hclk`` cycles. ``hresetn`` in a
+       START transfer: a test ran at 29 of the 32 offsets.
    * - ahb
      - pass
-     - pass
-     - 0.1 s
      -
    * - stream
      - pass
-     - pass
-     - 0.1 s
      - bin 62 is the first to use the new CONFIG0 (1 of 25 candidates)
-   * - linkdown
+   * - omni
      - pass
+     - 272 bins, 102 with OMNI, 213 changes. 17 of 52 values of the write pairs reached a bin, 28 of 28 at bin
+       boundaries and 4 of 4 while idle. OMNI with ETA 200 reached the core before ``hresetn`` in 54 of the 64
+       offsets, and the reset value stayed in the other 10.
+   * - inverse
      - pass
-     - 0.8 s
-     - EVENTS 0
+     - linkdown 800 bins and rounding 600 bins bit-exact, EVENTS 0
    * - pause
      - pass
-     - pass
-     - 0.5 s
      -
-   * - coherent
+   * - scenes
      - pass
+     - left 47.05 dB and right 47.45 dB in rightear
+   * - mbist
      - pass
-     - 1.0 s
-     -
-   * - rounding
-     - pass
-     - pass
-     - 0.9 s
-     -
-   * - ears
-     - pass
-     - pass
-     - 1.3 s
-     - left 47.0 dB and right 47.5 dB in rightear, EVENTS 2 in reinit, EVENTS 4 in indefinite
+     - 22 tests. In each of the 21 on the idle block BUSY read 0 between 6,640 and 6,646 ``hclk`` cycles after
+       the START, and ``in_ready`` was low in cycles E + 1 to E + 18,189. Case mbist: 512 bins, 256 before the
+       test and 256 after it.
 
-All twelve runs take about 8 s together, and the sign-off bench check with its build 27 s. The four-state
-results of the runs that did not change with the cases cuemix and indefinite and the BINS check are those of the
-earlier bench and were not repeated.
+The write pairs of run omni mostly skip their first value, because a bin starts only every 185 cycles or so and the
+second write follows within 24 ``hclk`` cycles. The part still checks that no bin mixes the two and that the second
+value reaches the core in time.
 
-The second build passed all twelve runs in the two-state simulator and again in the four-state simulator, where
-the random start of resets_min is an unknown one. Its checker followed 5,551 bins and compared 211,616 words
-read from the nine SRAMs (17,540 in workload and 10,240 in absent). The twelve runs take about 15 s together in
-the two-state simulator, and the build about a minute.
+The second build passed all twelve runs in the coverage check below. The release 2.0 runs have not been repeated in
+the four-state simulator, where only the faulty-SRAM test has run the memory test so far.
+
+Release 1.1 ran linkdown, rounding, coherent and ears as runs of their own. Its twelve runs passed in both
+simulators, and the checker of its second build followed 5,551 bins and compared 211,616 words. Release 1.2 added
+OMNI as a metal patch on the release 1.1 layout. Its sources were the copy that ``make omni-sources`` patched with
+``eco/omni`` at that release's commit (10b7e5b), and ``signoff run signoff/mvdr_omni.toml`` passed every check on
+them, coverage, mutants and the gate-level runs on the patched netlist included, with each run passing again in
+the four-state simulator. Its three OMNI registers were spare flip-flops outside the scan chains, so scan tested
+neither them nor the 20 spare gates and buffers that load and read them (finding E6).
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
 
-In the whole sign-off run of the routed layout (runs/signoff_excerpts.rst) the gate-level check ran all twelve
-runs of the first build on the synthesized netlist and on the final netlist, each from three random starts and
-from all ones, with cells from Liberty and no delays. All 24 items passed. The SRAM access checker does not run
-there, because the netlists have no ``mvdr_sram`` instance to bind it to.
+In the whole sign-off runs of releases 1.1 and 1.2 (runs/signoff_excerpts.rst) the gate-level check ran all
+twelve runs of the first build on the synthesized netlist and on the final netlist, each from three random starts
+and from all ones, with cells from Liberty and no delays. All 24 items passed in both. The release 2.0 runs have not
+been simulated at gate level yet, and the whole sign-off run of release 2.0 will do so. The SRAM access checker does
+not run there, because the netlists have no ``mvdr_sram`` instance to bind it to.
 
 Coverage
 ~~~~~~~~
 
 ``signoff run signoff/mvdr.toml -j 4 --only coverage`` builds both benches with line and branch coverage and runs
-all their runs. CI runs it after the function step, where it took 51 s. The runs reach 98.6% of the lines (1,007
-of 1,021) and 97.4% of the branches (445 of 457), against a bar of 90%, and the first build alone gives the same
-figures. Of the points not reached, line 435 of ``mvdr_microcode.sv`` (a checked reciprocal that meets a value
-that is not positive) and line 182 of ``mvdr_writeback.sv`` (a block above its exponent range) show that no case
-re-initializes a bin through d, the loading denominator or the exponent of P. Every re-initialization of cases
-reinit and indefinite comes from a diagonal of P that is not positive.
+all their runs. The figures below come from sign-off's coverage and mutants checks on the release 2.0 bench (commit
+7244aba), where the coverage check took 85 s. The whole recorded sign-off run of release 2.0 will replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Release 1.2
+     - Release 2.0
+   * - lines
+     - 90%
+     - 98.6% (1,010 of 1,024)
+     - 98.9% (1,229 of 1,243)
+   * - branches
+     - 90%
+     - 97.4% (447 of 459)
+     - 97.8% (537 of 549)
+   * - mutants, all modules
+     - 26 of 30
+     - 28 of 30
+     - 29 of 30
+   * - mutants, control logic
+     - 14 of 20
+     - 18 of 20
+     - 16 of 20
+
+The first build alone gives the same coverage. The 12 branch points not reached all lie in units older than
+release 2.0 (the microcode, the reciprocal unit and the write-back), and none in the memory test. Among them,
+line 435 of ``mvdr_microcode.sv`` (a checked reciprocal that meets a value that is not positive) and line 182 of
+``mvdr_writeback.sv`` (a block above its exponent range) show that no case re-initializes a bin through d, the
+loading denominator or the exponent of P. Every re-initialization of cases reinit and indefinite comes from a
+diagonal of P that is not positive.
 
 Mutants
 ~~~~~~~
 
 ``signoff run signoff/mvdr.toml --only mutants`` draws 30 mutants over all modules and 20 in control logic. The
-same draw was judged before and after the new cases and checks.
+release 2.0 RTL gives a new draw, so its numbers are not those of release 1.2. The check took 382 s. It caught 28
+of 30 and 15 of 20 before the two tests for mutants 3 and 97 below were added, and 29 of 30 and 16 of 20 after
+them. Mutant 13 (the scan enable of the memory test's clock gate) was set aside by the rule for scan mode, and
+mutant 107 of the control draw was proved equivalent. The second build catches no further mutant, because the
+mutants check simulates a flattened netlist in which its checker is not bound.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Draw
-     - Bar
-     - Before
-     - After
-   * - all modules
-     - 26 of 30
-     - 27 of 30
-     - 28 of 30
-   * - control logic
-     - 14 of 20
-     - 15 of 20
-     - 18 of 20
-
-Every survivor of the first run is listed below with the test that now catches it, or with the reason why no test
-can. Mutants 10, 17, 90 and 99 still survive and stay within the bars (28 of 30 and 18 of 20 with the second build,
-in 255 s and 307 s on two runs). The wrapper mutant was number 9 in the earlier draw. The second build catches no
-further mutant, because the mutants check simulates a flattened netlist in which its checker is not bound.
+Every survivor of the draw is listed below with the test that now catches it, or with the reason why no test can.
+Mutants 18, 90 and 102 are the survivors of release 1.2's draw, under the new numbering.
 
 .. list-table::
    :header-rows: 1
@@ -438,24 +587,16 @@ further mutant, because the mutants check simulates a flattened netlist in which
    * - Mutant
      - Place and change
      - Test or reason
-   * - 25
-     - ``mvdr_sequencer.sv`` line 174, bit 3 of ``rest_exponent`` stuck at 1
-     - caught by case cuemix in the ahb run. Below ETA 193, 256 - ETA has its top bit at 7 or 8, where that
-       exponent bit is 1 anyway.
    * - 97
-     - ``mvdr_sequencer.sv`` line 168, a bit of the priority chain of ``normalized_exponent`` for
-       ``rest_exponent`` stuck at 1
-     - caught by case cuemix in the ahb run, for the same reason
-   * - 91
-     - ``mvdr_writeback.sv`` line 178, ``mode != MODE_VNORM`` inverted, so only VNORM blocks are clamped
-     - caught by case indefinite in the ears run. The reciprocal of a negative h^H P h returns zero at the
-       lowest register exponent, and the blocks that scale it reach the clamp.
-   * - 96
-     - ``mvdr_config_sync.sv`` line 141, ``status_loading`` stuck at 1, so the status holding register follows
-       the counters in every cycle
-     - caught by the BINS bounds in the absent run. The counts are still valid, but they reach BINS sooner
-       than the handshake allows.
-   * - 17
+     - ``mvdr_mbist.sv`` line 113, ``~output_valid`` stuck at 1 in ``test_start``, so a test may start while the
+       output stage is full
+     - caught by case mbist in run mbist, which holds its last two output bins until the input stage is empty
+       and no bin runs
+   * - 3
+     - ``mvdr_sram.sv`` line 123, bit 39 of the inversion decoded from BIT stuck at 0 in ``u_sram_ry0``
+     - caught by run resets_min. Each test of the START sweep injects at every SRAM at another bit, 29 bits in
+       all, bit 39 among them.
+   * - 18
      - ``mvdr_writeback.sv`` line 399, load condition of ``word_overflow`` inverted
      - not reachable by any test. ``round_overflow`` is loaded with the last group of a block and holds until
        the block is rounded, so in the cycles of ``word_valid`` the register holds the same value as without
@@ -467,7 +608,7 @@ further mutant, because the mutants check simulates a flattened netlist in which
        ``round_stochastic`` is loaded from the same mode in the same cycle and masks exactly those blocks in
        ``block_valid``, the only user of ``finishing``. Every other block has ``last_step`` 0, so
        ``block_valid`` is the same in every cycle.
-   * - 99
+   * - 102
      - ``mvdr_microcode.sv`` line 424, ``recip_check`` stuck at 1
      - not reached. The flag only matters in a speech-absent bin, and the one unchecked reciprocal there that
        can meet a value that is not positive is that of the weights (h^H P h). It ends in cycle 154 of the bin
@@ -476,139 +617,21 @@ further mutant, because the mutants check simulates a flattened netlist in which
        In case indefinite (bin 15) the next speech-absent bin is re-initialized, which sets k to 0. The model,
        run on 1,200 seeded variants of that case (60 bins each, b of 1 or 2, LOAD_SHIFT of 0 or 1, 30% or 50%
        of the bins speech-present), gave 189 such bins and not one output that the mutant changes.
-   * - 10
-     - ``mvdr_sram.sv`` line 54, ``read_issued`` stuck at 1 in ``u_sram_p2``, so the capture register loads
-       in every cycle
-     - not reachable by any test. The PDK's SRAM model changes ``A_DOUT`` only on a read, because the
-       wrapper holds ``A_REN`` low on writes, so a capture register that loads in every cycle holds the same
-       word as one that loads after reads only, from the first read after power-up on. The capture rule of
-       the SRAM access checker would fail on a load that changes the register without a read, but the
-       mutant makes none.
+   * - 99
+     - ``mvdr_config_sync.sv`` line 145, ``ready_flag`` never reset
+     - cannot be caught against the specification. ``config_needed`` resets to 1, so the flag still clears at
+       the first ``clk`` edge inside ``rst_n``. READY then falls at most one ``hclk`` cycle later, still within
+       the 3 ``hclk`` cycles that the interface specification allows.
+   * - 101
+     - ``mvdr_sequencer.sv`` line 157, ``~init_write`` stuck at 1 in ``drained``, so a test need not wait for a
+       pending re-initialization write
+     - not seen at the ports. Case reinit, stopped at its first re-initializing bin (bin 43) with a test right
+       after it, gave ``in_ready`` rising 18,190 cycles after the last output with and without the mutant,
+       because the re-initialization writes end before that bin's output can leave.
 
-Release 1.2
-~~~~~~~~~~~
-
-The release 1.2 sources are the copy that ``make omni-sources`` patches with ``eco/omni`` (the RTL with OMNI, the
-model, the cases and the testbench). They were judged by ``signoff run signoff/mvdr_omni.toml -j 4 --only
-lock,design,bench,coverage,mutants,gatesim,size,rtl``, which passed every check, gatesim on the resynthesized and
-the patched final netlist included, and each run was repeated in the four-state simulator with the kit's SRAM and
-cell models. Every run passed in both.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Two-state
-     - Four-state
-     - Run time
-     - Figures and notes
-   * - workload
-     - pass
-     - pass
-     - 0.4 s
-     - frame_cycles 23,534, frame_latency_cycles 24,490, as in release 1.1
-   * - stalls
-     - pass
-     - pass
-     - 0.2 s
-     -
-   * - absent
-     - pass
-     - pass
-     - 0.2 s
-     -
-   * - resets_alone
-     - pass
-     - pass
-     - 0.1 s
-     -
-   * - resets_min
-     - pass
-     - pass
-     - 0.6 s
-     -
-   * - ahb
-     - pass
-     - pass
-     - 0.1 s
-     - ID 0x4D56_0003, OMNI reset 0 and read back
-   * - stream
-     - pass
-     - pass
-     - 0.1 s
-     - bin 62 is the first to use the new CONFIG0, as in release 1.1
-   * - omni
-     - pass
-     - pass
-     - 0.2 s
-     - 272 bins, 102 with OMNI, 213 changes. 17 of 52 values of the write pairs reached a bin, 28 of 28 at
-       bin boundaries and 4 of 4 while idle. OMNI with ETA 200 reached the core before ``hresetn`` in 54 of
-       the 64 offsets, and the reset value stayed in the other 10.
-   * - inverse
-     - pass
-     - pass
-     - 0.9 s
-     - linkdown 800 bins and rounding 600 bins bit-exact, EVENTS 0
-   * - pause
-     - pass
-     - pass
-     - 0.3 s
-     -
-   * - coherent
-     - pass
-     - pass
-     - 0.5 s
-     -
-   * - ears
-     - pass
-     - pass
-     - 0.9 s
-     -
-
-The twelve runs take 4.5 s together in the two-state simulator on this machine, and the sign-off bench check
-with its build 16 s. The write pairs mostly skip their first value, because a bin starts only every 185 cycles
-or so and the second write follows within 24 ``hclk`` cycles. The part still checks that no bin mixes the two
-and that the second value reaches the core in time.
-
-With both builds of the testbench, whose second build runs the twelve runs of release 1.2 as
-``signoff/mvdr_omni.toml`` lists them, the coverage check took 183 s and the mutants check 626 s beside other
-runs. ``signoff/mvdr.toml`` keeps the twelve runs of release 1.1 for the base.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Bar
-     - Release 1.1
-     - Release 1.2
-   * - lines
-     - 90%
-     - 98.6% (1,007 of 1,021)
-     - 98.6% (1,010 of 1,024)
-   * - branches
-     - 90%
-     - 97.4% (445 of 457)
-     - 97.4% (447 of 459)
-   * - mutants, all modules
-     - 26 of 30
-     - 28 of 30
-     - 28 of 30
-   * - mutants, control logic
-     - 14 of 20
-     - 18 of 20
-     - 18 of 20
-
-The new lines (OMNI's register and the choice of eta in the sequencer) and both arms of that choice are
-reached. The points that are not reached are those of release 1.1. The draw is the same as before, and no
-mutant fell in the new logic. The survivors are again 10, 17, 90 and 99 (table above), and 11 mutants were set
-aside by the rule for idle SRAM pins and redrawn. The gate-level check passed 24 of 24 items on the
-resynthesized netlist and the patched layout's netlist.
-
-The three OMNI registers are spare flip-flops outside the scan chains, which keep the order and length of release
-1.1, and ``make omni-check-scan`` shifts every chain of the patched netlist. Scan therefore tests neither the
-three registers nor the 20 spare gates and buffers that load and read them, nor the pins of the base's cells that the patch
-moved to the new nets (finding E6). Their function rests on the bench, the gate-level runs and the equivalence
-checks.
+Cases cuemix and indefinite and the BINS bounds of run absent were added for survivors of release 1.1's draw.
+Release 1.2's draw also left a capture register of ``u_sram_p2`` that loads in every cycle, which no test can reach
+because the PDK's SRAM model changes ``A_DOUT`` only on a read. That mutant is not in this draw.
 
 Scan shift
 ~~~~~~~~~~
@@ -689,13 +712,13 @@ from a table that the testbench sets before each test.
      - cell
      - a read of the cell's address returns that bit as the previous read left it
 
-``scripts/march_reference.py`` runs March C- over the seven backgrounds, as the interface specification gives the
-test, on Python copies of the same faulty memories. It gives MBIST_STATUS (DONE, PASS and the FAIL bits) and
-MBIST_FAIL of each case: the first failing read, the lowest-numbered SRAM failing in it and that SRAM's lowest
-failing bit. When a test starts, the memories and ``A_DOUT`` hold whatever the function or the previous test
-left, so the reference runs each case from all zeros, all ones and random contents and refuses a case whose
-result differs between them. A slow read at address 0 is refused for this reason, since the test's first read
-would show the word of the function's last read. It also refuses a case with faults that passes.
+``scripts/march_reference.py`` runs March C- over the seven backgrounds, as the specification gives the test
+(chapter Memory test), on Python copies of the same faulty memories. It gives MBIST_STATUS (DONE, PASS and the
+FAIL bits) and MBIST_FAIL of each case: the first failing read, the lowest-numbered SRAM failing in it and that
+SRAM's lowest failing bit. When a test starts, the memories and ``A_DOUT`` hold whatever the function or the
+previous test left, so the reference runs each case from all zeros, all ones and random contents and refuses a
+case whose result differs between them. A slow read at address 0 is refused for this reason, since the test's
+first read would show the word of the function's last read. It also refuses a case with faults that passes.
 
 The testbench (``tb/faulty_sram_tb.sv``) resets both domains, requires ID 0x4D56_0004, and then runs the cases one
 after another without a reset. For each it sets the faults, waits for STATUS.READY with MBIST_STATUS.BUSY clear and
@@ -794,8 +817,9 @@ then equal the reference's words. The bin ports stay idle. The cases are listed 
      - s1: 0, 1, 0x02, 0, FAIL bits of p0 and s1
 
 All 20 cases pass on the release 2.0 RTL, in about 4 s. Every test took 17,940 to 17,948 ``clk`` cycles from the
-START write to the read that showed DONE. Without faults, the model passed all fourteen runs of the testbench with
-the SRAM access checker on the RTL of release 1.2.
+reads that follow the START to the read that showed DONE. With no fault set, the faulty model also passed all
+fourteen tests of the testbench with the SRAM access checker on the RTL of release 1.2, in place of the PDK's
+model. ``make check`` includes the test, and CI runs it in its faulty step.
 
 ``scripts/faulty_sram.sh --no-compare`` (``make check-faulty FAULTY_OPTIONS=--no-compare``) runs the cases on a
 copy of the RTL in which the wrappers' mismatch is forced to zero, and every case but good then fails, with
@@ -823,14 +847,17 @@ MBIST_STATUS reading PASS. Edits of the record logic in copies of the RTL were c
      - all 20
 
 Faults that show only through the macro's timing or ``A_DLY``, faults of the BIST port and faults that the March
-test does not claim (inversion and idempotent coupling inside a word) are not modelled, and INJECT is left to the
-testbench.
+test does not claim (inversion and idempotent coupling inside a word) are not modelled, and INJECT is left to run
+mbist.
 
 Project checks seen to fail
 ---------------------------
 
 Every check that the project writes was run once on a bad input and failed. The bad inputs were made in copies of
-the repository or of a placed DEF, never in the committed files.
+the repository or of a placed DEF, never in the committed files. The base check, the patch stage and the mask
+comparison were seen to fail on release 1.2's patch at that release's commit (10b7e5b), where the targets were
+``make omni-base`` and ``make omni-masks``. ``eco/eco.mk`` keeps the same checks for the next metal change as
+``patch-base``, ``patch-masks`` and the patch stage.
 
 .. list-table::
    :header-rows: 1
@@ -868,7 +895,7 @@ the repository or of a placed DEF, never in the committed files.
    * - clock report
      - a tree with 0.709 ns of skew, and a placed database with no tree
      - exit 1
-   * - release 1.2 base check (``make omni-base``)
+   * - base check of a metal change
      - a clone with the placement density set to 0.56 instead of 0.55
      - the base DEF's sha256 b6015abf... is not release 1.1's, make stops before the patch
    * - changed-cone reader (``tools/changed_points.py``)
@@ -886,7 +913,7 @@ the repository or of a placed DEF, never in the committed files.
    * - patch stage, clock of a new register
      - the core copy of OMNI joined to a leaf of the gated clock
      - the stage stops, naming the path through u_clock_gate.u_gate_centre_3_1
-   * - mask comparison (``make omni-masks``)
+   * - mask comparison of a metal change
      - the patched GDS with one Activ box added
      - exit 1, front-end layer Activ.drawing changed
    * - clock report and the stage clock figures
@@ -941,8 +968,8 @@ the repository or of a placed DEF, never in the committed files.
      - all twelve runs fail, for example ``u_sram_p1 returns 6b06c800795e936c for address 0, last written
        6b06c800795e936d`` in workload
 
-Run omni and the OMNI checks of run ahb were run on copies of the release 1.2 RTL with one fault
-each, through the sign-off command's bench check. Every other run passed on each copy.
+Run omni and the OMNI checks of run ahb were run on copies of the release 1.2 RTL with one fault each, through the
+sign-off command's bench check at that release's commit. Every other run passed on each copy.
 
 .. list-table::
    :header-rows: 1
@@ -969,6 +996,38 @@ each, through the sign-off command's bench check. Every other run passed on each
    * - CONFIG0 bit 28 not read back
      - ahb
      - CONFIG0 reads 0fffffff after writing ffffffff, expected 1fffffff
+
+Runs mbist and resets_min were run on copies of the release 2.0 RTL with one fault each, and each copy failed the
+run below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Fault in the copy
+     - Failing run
+   * - START accepted while MBIST_STATUS.BUSY is 1
+     - mbist
+   * - START accepted while STATUS.READY is 0
+     - mbist
+   * - the request synchronizer and the acknowledge reset to 0, and the core acting on an edge before it is
+       initialized
+     - resets_min
+   * - ``hresetn`` not clearing the loaded start request
+     - resets_min
+   * - a test starting while the output stage is full (mutant 97)
+     - mbist, in case mbist
+   * - bit 39 of the decoded BIT never inverting, in every wrapper (mutant 3)
+     - resets_min
+
+Two further edits were not caught, and cannot be at the ports, because each removes a redundant defence of the
+start crossing: the request synchronizer reset to 0 alone, and the ``hclk`` side taking the test's fields from
+every status capture instead of only the second one after the start handshake.
+
+The first commit of the memory-test RTL failed run mbist at 203,555 ns with ``halfway: register 1c reads
+00010001, expected 00000001``. The ``hclk`` side showed a FAIL bit before DONE, where the interface specification
+has DONE, PASS, FAIL and MBIST_FAIL read 0 until the result arrives. The RTL was changed to show the fail flags
+and the record only with DONE (commit 9405d7c), and the run passes.
 
 The unconnected-supply count of the placement step was not seen to fail on a planted fault.
 
