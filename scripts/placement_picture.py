@@ -29,6 +29,7 @@ UNITS = [
     ("u_reciprocal", 0x784212),
     ("u_ahb", 0x1B2631),
     ("u_config_sync", 0x9ACD32),
+    ("u_mbist", 0x00FFFF),
     ("u_sram_s0", 0x76D7C4),
     ("u_sram_s1", 0x117864),
     ("u_sram_p0", 0xF8C471),
