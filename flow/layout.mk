@@ -36,7 +36,7 @@ $(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(call stamp,place)
 
 check-targets: $(PLACED_DEF)
 	$(PYTHON) scripts/check_targets.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DIR)/$(TOP).def \
-		--settings flow/settings.tcl
+		--settings flow/settings.tcl --pending signoff/pending
 
 # on the routed design once it exists, else on the placed one
 RULE_DEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))

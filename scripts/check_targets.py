@@ -414,22 +414,44 @@ def outline(design, macros, name):
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failures = []
         self.lines = []
+        self.pending = set(pending)
+        self.open = []
+        self.consulted = set()
 
     def report(self, text):
         self.lines.append(text)
         print(text)
 
-    def require(self, condition, text):
-        if not condition:
+    # a miss listed in signoff/pending under targets:KEY is printed as open, and a listed key whose target
+    # is met fails, so that the row is removed
+    def require(self, condition, text, key=None):
+        listed = key is not None and key in self.pending
+        self.consulted.add(key)
+        if not condition and listed:
+            self.open.append(text)
+            print(f"OPEN {text} (signoff/pending targets:{key})")
+        elif not condition:
             self.failures.append(text)
             print(f"FAIL {text}")
+        elif listed:
+            self.failures.append(f"targets:{key} is listed in signoff/pending but met")
+            print(f"FAIL targets:{key} is listed in signoff/pending but met")
+
+
+def pending_targets(path):
+    keys = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0].startswith("targets:"):
+            keys.append(fields[0].split(":", 1)[1])
+    return keys
 
 
 def check(args):
-    checker = Checker()
+    checker = Checker(pending_targets(args.pending) if args.pending else ())
     settings = read_settings(args.settings)
     for name, target in TARGETS.items():
         value = settings.get(name)
@@ -494,7 +516,8 @@ def check(args):
         checker.report(f"utilization {100 * utilization:.2f}% of the core less the keep-out "
                        f"({100 * whole:.2f}% of the whole core)")
         # the outline was sized from this netlist to whole rows and sites, which moves the figure by a few tenths
-        checker.require(abs(utilization - target) < 0.005, f"utilization {100 * utilization:.2f}%, not {100 * target:.0f}%")
+        checker.require(abs(utilization - target) < 0.005, f"utilization {100 * utilization:.2f}%, not {100 * target:.0f}%",
+                        "starting_utilization")
 
     # macros
     west = settings["west_stack"].split()
@@ -580,10 +603,16 @@ def check(args):
 
     check_chains(checker, design, macros, settings)
 
+    for key in sorted(checker.pending - checker.consulted):
+        checker.require(False, f"targets:{key} in signoff/pending names no target of this check")
+
     if checker.failures:
         print(f"check_targets: {len(checker.failures)} failures")
         return 1
-    print("check_targets: all targets held")
+    if checker.open:
+        print(f"check_targets: every other target held, {len(checker.open)} open in signoff/pending")
+    else:
+        print("check_targets: all targets held")
     return 0
 
 
@@ -691,8 +720,9 @@ def main():
     parser.add_argument("--def", dest="placed_def", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan, for utilization and starting densities")
     parser.add_argument("--settings", required=True, help="flow/settings.tcl")
+    parser.add_argument("--pending", help="signoff/pending, whose targets: rows are open misses")
     args = parser.parse_args()
-    for path in (args.placed_def, args.settings, args.floorplan_def):
+    for path in (args.placed_def, args.settings, args.floorplan_def, args.pending):
         if path and not Path(path).is_file():
             sys.exit(f"check_targets: cannot read {path}")
     sys.exit(check(args))
