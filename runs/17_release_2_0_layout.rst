@@ -155,10 +155,24 @@ Failures along the way
   come back once the nine test gates no longer took ribs of their own through the centre; no other change was
   made for it, so it may return on another placement.
 
+Equivalence and the ECO trial
+-----------------------------
+
+``make equivalence`` proves r2b's placed netlist equal to its RTL. The final netlists did not prove: the checker
+ended inconclusive after 1,409 s on r2a, 1,418 s on r2b and 1,462 s on the OMNI netlist laid out by release
+1.2's flow, with 343 to 379 registers without partner and the clock gate copies among them. The flow changes
+are therefore not the cause, and no final netlist of the new base has been proved.
+
+A trial change kept outside the repository (ID revision 4 to 5) ran through ``eco/eco.mk`` on r2b: the base
+check passed, the changed cones were ``hrdata[0]`` alone, and the patch stage built it from one spare XOR (4
+nets rerouted, 0 markers, ``hrdata[0]`` setup +6.822 ns before and +6.510 ns after at the slow corner). Its
+equivalence was inconclusive like the base's final netlist. With an empty edit list the stage stopped with
+``the patch names the points {}, the changed cones are {{hrdata[0]}}``.
+
 Not run
 -------
 
 Sign-off was not run on either build, nor CI. ``make check-targets`` fails on r2b: the starting utilization is
 54.74% against the 52% that the outline was sized to once, whereas the plan freezes the outline and lets the
-utilization move. ``check-reset`` and the ECO through ``eco/eco.mk`` were not run; the patch stage alone ran on
-r2a's final layout with one spare inverter and came back with 0 markers and unchanged timing.
+utilization move. On r2b the view check, the scan shift through every chain and the four-state reset run
+passed; the mask comparison and sign-off of the trial ECO were not run.
