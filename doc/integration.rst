@@ -118,20 +118,20 @@ block's insertion delay.
      - Skew over the registers
      - Limit
    * - ``clk``
-     - 1.606 ns (clock pins of ``u_sram_s0`` and ``u_sram_s1``)
-     - 2.312 ns
-     - 0.198 ns
+     - 1.842 ns (clock pins of ``u_sram_p0`` and ``u_sram_p1``)
+     - 2.618 ns
+     - 0.147 ns
      - 2.7 ns insertion, 0.6 ns skew
    * - ``hclk``
-     - 0.450 ns
-     - 0.452 ns
-     - 0.002 ns
+     - 0.472 ns
+     - 0.479 ns
+     - 0.007 ns
      -
 
 The ``clk`` figures come from the clock report of the final database (``make check-clock``,
 ``build/final/clock.rpt``) with an ideal edge at the port, and the ``hclk`` figures from the clock-tree arcs of the
 slow timing model at its smallest input transition. The earliest sinks of ``clk`` are the SRAM clock pins, which
-run ahead of their capture registers by a designed 0.611 to 0.645 ns, so the spread between the minimum and maximum
+run ahead of their capture registers by a designed 0.659 to 0.676 ns, so the spread between the minimum and maximum
 clock-tree arcs of the models is wider than the skew over the registers. The chip's tree should balance the
 ``clk`` port against the models' arcs of each corner.
 
@@ -216,7 +216,7 @@ the drop.
 Spare cells
 -----------
 
-The block carries 132 groups of spare cells in its base layers, so that a logic fix found after the masks are made
+The block carries 150 groups of spare cells in its base layers, so that a logic fix found after the masks are made
 needs new metal masks only. Every group holds the same 14 cells, named ``spare_<group>_<cell>``:
 
 .. list-table::
@@ -245,59 +245,48 @@ Every output of a spare cell is open. The flip-flops are held in reset, so their
 up. Their clock pins are tied rather than joined to the tree: a joined flop would load a leaf net and burn clock
 power for nothing, and would take part in the tree's balance. An ECO that uses a spare flop joins its CLK pin to
 the nearest leaf net of its clock and times the change. The spare cells are in no scan chain, and no spare cell is
-counted in the clock report. Groups r10c05 (926, 1,513 um) and r09c05 (841, 1,369 um) stand nearest the AHB slave
-and the configuration crossing, and serve fixes on ``hclk``.
+counted in the clock report.
 
-The groups stand on a triangular lattice over the standard-cell area, 170.0 um apart in x in rows 144.3 um apart,
-every other row shifted by half a pitch, each group moved to the nearest place within 57.6 um that keeps it off
-the SRAMs and their halos, 10 um clear of each SRAM's pin edge, out of the keep-out and the channel mouths, and out
-of the gcell columns beside the west stack south of the P2 strip. ``handoff/mvdr_spares.csv`` lists every spare
-cell with its master, the lower left corner of its placement in block coordinates and its group; ``make views``
-writes it from the final database.
+The lattice leaves the SRAMs free. The open core is split into columns at the stacks' and the keep-out's inner
+edges, with rows at most 151.2 um apart running 50.4 um in from the die's edges, and one row down the middle of each
+SRAM channel. A group moved off a blocked point stays on its own side of a stack's edge, and a group is added where
+a place in the rows is still further than 96.2 um from every group. Every register stands within 96.1 um of a
+group. ``handoff/mvdr_spares.csv`` lists every spare cell with its master, the lower left corner of its placement
+in block coordinates and its group; ``make views`` writes it from the final database.
 
-Release 1.2
------------
+Releases 1.2 and 2.0
+--------------------
 
-Release 1.2 patches release 1.1 in its metal layers. The base layers, the outline, the pins, their order and the
-abstract's obstructions are unchanged, and so is the block's place in the chip. What changes for the chip:
+Release 1.2 patched release 1.1 in its metal layers to add CONFIG0.OMNI (ID 0x4D56_0003), on 23 spare cells, with
+the base layers, outline, pins and pin order unchanged; its views are kept in ``handoff/release_1_2/`` and its
+build at its own commit. Release 2.0 is a new base with the same outline, macro placement, pins, pin order and
+ports as release 1.2, so it drops into the same place on the chip, but every mask changes. What changes for the
+chip against release 1.2:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.1
      - Release 1.2
-   * - CONFIG0 bit 28
-     - reserved, read 0
-     - OMNI, read-write, reset 0 (Interface specification, CONFIG0)
+     - Release 2.0
    * - ID
-     - 0x4D56_0002
-     - 0x4D56_0003, REVISION 3 in bits 15:0
-   * - ``hwdata[28]``
-     - unread, no arc
-     - setup and hold arcs to ``hclk`` (setup 0.171 ns, hold -0.075 ns at the smallest slews, slow model)
-   * - ``hrdata[28]``
-     - constant 0, no arc
-     - clock-to-output from ``hclk`` (1.546 ns at the smallest load, slow model)
-   * - ``hrdata[0]``
-     - clock-to-output 1.587 ns
-     - 1.722 ns, through the ID's new revision bit (slow model, smallest load)
-   * - masks
-     - 
-     - Via1 to Via4 and Metal2 to Metal5 changed, Metal1, TopVia1 to TopMetal2 and every front-end layer unchanged
-       (``make omni-masks``, runs/16_release_1_2.rst)
+     - 0x4D56_0003
+     - 0x4D56_0004, REVISION 4
+   * - offsets 0x18 to 0x20
+     - read 0, writes ignored
+     - MBIST_CONTROL, MBIST_STATUS and MBIST_FAIL (Memory test above)
+   * - ``hwdata[29]``, ``hrdata[29]``
+     - unread, constant 0
+     - MBIST_CONTROL.BIT and MBIST_FAIL.BIT, with arcs to ``hclk``
+   * - OMNI registers
+     - three spare flip-flops outside the scan chains
+     - ordinary flops in the chains
    * - spare cells
-     - 1,848 unused
-     - 23 used, listed with their new net and function in ``handoff/release_1_2/mvdr_spares.csv``
-
-The views of release 1.2 are built by ``make omni-views`` from the patched database and committed in
-``handoff/release_1_2/``, beside those of release 1.1 in ``handoff/``. The SPEF, SDC and netlists of release 1.2
-are in ``build/omni/views/``. The three new registers are spare flip-flops: the configuration bit and its
-holding bit on ``hclk`` (the holding bit without reset, on a tie-high net), and the core copy on the free-running
-``clk`` tree, reset by the core reset. They are in no scan chain. The two ``hclk`` registers share a new leaf net,
-driven from the trunk by the spare buffer of group r10c04, because every ``hclk`` leaf already drove eight
-registers. After release 1.2, group r09c05 has no spare flip-flop left. Group r10c04 keeps one, and groups
-r10c05, r09c04, r09c06, r00c04 and r00c05 keep both.
+     - 1,848, 23 of them used
+     - 150 groups, 2,100 cells, all unused, every register within 100 um of a group
+   * - masks
+     -
+     - all (new placement)
 
 Timing views
 ------------
@@ -383,9 +372,6 @@ database it was built from. Sign-off judges the GDS, the netlist and the timing 
 extraction. It does not judge the timing models against the layout, nor flat timing across the chip and the
 block. The model check stands in for the first, and the second is the chip's.
 
-The whole sign-off run of release 1.1 (runs/signoff_excerpts.rst) passed every check in modes func and scan at
-the slow, typical and fast corners, and the project's own checks passed on it, with the model check's 611 figures
-within tolerance. The rule report's three counts on its final DEF are zero. The layout routes with the route
-stage's gate on, from a clean checkout. The whole sign-off run of release 1.2 with ``signoff/mvdr_omni.toml``
-passed every check as well, its frozen check included, and so did the project's checks on it (``make
-omni-check``).
+The whole sign-off run of release 2.0 (runs/signoff_excerpts.rst) passed every check in modes func and scan at
+the slow, typical and fast corners, and the project's own checks passed on it. The rule report's three counts on
+its final DEF are zero. Releases 1.1 and 1.2 were signed off at their own commits.

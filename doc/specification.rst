@@ -91,6 +91,11 @@ SRAM wrappers, AHB and crossing  about 5,000
 total                            69,775
 ================================ ===============
 
+Release 2.0 adds the memory test, and synthesis gives 77,218 cells against 69,969 for the same RTL without it.
+The compare in each SRAM wrapper (expected word, compare, inversion of the injected bit and the search for the
+lowest failing bit) takes about 600 cells, the sequencer's request select 810, the controller about 700 and the
+start and result crossing 340. The plan had estimated 3,300 cells for the test.
+
 One lane missed the latency margin (35,073 cycles against 28,800) and three lanes moved further from the
 estimate, so ``LANES`` is 2. The layout adds ties, port buffers, the clock tree and repair cells to these.
 

@@ -146,7 +146,9 @@ clk                            north   Metal4       x = 1,178.88 um, midway betw
 all other ports                north   Metal4       above the centre and 200 um to each side
 ============================== ======= ============ ================================================
 
-Pins keep 30 um from the die's corners and two tracks from each other. North pins keep 3 um clear of every
+From release 2.0 the floorplan places every pin exactly where release 1.2's abstract has it, with its layer and
+shape, because pins placed from a new netlist's connections would reorder the edges. Pins keep 30 um from the
+die's corners and two tracks from each other. North pins keep 3 um clear of every
 TopMetal1 strap, whose rail stacks reach the north edge on Metal4. Supply pins are the TopMetal1 straps of the
 power grid chapter.
 
@@ -197,27 +199,27 @@ Spare cells
 -----------
 
 Spare cells are placed after the scan stitch and the placement repairs, so they are in no chain and the spare
-flops stay plain flops. They stand in groups of 14 cells on a triangular lattice: rows 144.3 um apart, cells of a
-row 170.0 um apart, every other row shifted by half of that. These are the nearest pitches to 151.2 um and
-172.8 um that divide the die's height and width into whole rows and columns, and on such a lattice no point is
-more than about 100 um from a lattice point. Each group moves to the nearest place within 57.6 um, in steps of one
-gcell, where its two rows of 40 um keep off the SRAMs and their halos, 10 um clear of each SRAM's pin edge, out of
-the keep-out and the channel mouths, and out of the gcell columns beside the west stack from the P2 SRAM to the
-west band, which global routing fills. A lattice point with no such place within reach is dropped.
+flops stay plain flops. They stand in groups of 14 cells. The lattice leaves the SRAMs free: the open core is split
+into columns at the stacks' and the keep-out's inner edges, each fitted with whole intervals of at most 172.8 um,
+and rows at most 151.2 um apart run across the die, 50.4 um in from its edges, every other row shifted by half an
+interval. Each SRAM channel has one row down its middle, spaced for its height. Each group moves to the nearest
+place within 57.6 um, in steps of one gcell, where its two rows of 40 um keep off the SRAMs and their halos, 10 um
+clear of each SRAM's pin edge, out of the keep-out and the channel mouths, and a group moved off a blocked point
+stays on its own side of a stack's edge. Where a place in the rows is still further than 96.2 um from every group,
+a group is added there.
 
 =================================== ==========================================
-figure                              value
+figure (release 2.0)                value
 =================================== ==========================================
-groups, lattice points dropped      132, 27 (over the SRAMs)
-spare cells                         1,848, of which 396 tie cells
-spare cell area                     29,219 um2, 2.5% of the cell area
-registers within 100 um of a group  6,814 of 6,861, the farthest at 119.1 um
+groups                              150 (141 lattice points, 9 added)
+spare cells                         2,100
+spare cell area                     33,204 um2, 2.6% of the cell area
+registers within 100 um of a group  all 7,337, the farthest at 96.1 um
 =================================== ==========================================
 
-The registers further than 100 um stand at the pin edges of u_sram_s0 and u_sram_s1 and in the corners of the
-centre region, where the nearest lattice point fell on an SRAM or its pin edge. The list of groups and cells, the
-tie-offs and the use of a spare flop are given in the Integration notes. Every spare cell and its tie nets are
-dont_touch, so repair, resizing and buffer removal leave them alone in every later stage.
+The list of groups and cells, the tie-offs and the use of a spare flop are given in the Integration notes. Every
+spare cell and its tie nets are dont_touch, so repair, resizing and buffer removal leave them alone in every later
+stage.
 
 Clock trunk
 -----------
@@ -234,8 +236,13 @@ the clock tree stage (``flow/cts.tcl``) rather than by the tree builder:
 * A rib runs from the nearest spine node with room under the fanout limit of 8 to each tap, first along the
   spine to the tap's height and then across, with a buf_16 every 400 um.
 * The tree builder builds only the trees below the taps and the gate copies, and the hclk tree.
-* Each tap gets a chain of sg13g2_buf_8 (about 0.1 ns each) in front of it, so that its registers' mean arrival
-  comes up to that of the latest tap.
+* Each branch gets a chain of sg13g2_buf_8 (about 0.1 ns each) at the end of its rib, ahead of the SRAM clock
+  pins, so that its registers' mean arrival comes up to that of the latest branch. The branches are balanced twice
+  before the SRAM clock pins join, once after, and once more on the global routes.
+* A clock gate whose registers all stand in one channel (each SRAM wrapper's compare gate) hangs behind its
+  channel tap's two lead cells, with delay cells of its own up to the tap's registers, instead of taking a rib.
+* The tree builder makes no skew on purpose (``-max_skew 0``), which it had chosen for some placements and not
+  for others, so that the skew moved between 0.2 and 0.51 ns from one placement to the next.
 * Every trunk net, that is every clock net between the pin and the leaf buffers, is held to Metal4 and Metal5.
 
 hclk enters on the north edge above the AHB registers, whose domain lies in the centre.
@@ -248,13 +255,17 @@ Skew is the spread of the arrivals at the registers alone, as sign-off measures 
 0.6 ns. The trunk is budgeted as follows:
 
 ====================================== ========== ===================================================
-part                                   budget     measured in the run of the sign-off
+part                                   budget     measured on release 2.0's final layout
 ====================================== ========== ===================================================
-trunk, pin to the end of the last rib  1.6 ns     1.46 ns
-clock gate copy                        0.25 ns    0.2 to 0.25 ns
-leaf tree below a tap or gate copy     0.6 ns     0.4 to 0.6 ns
-insertion delay                        2.45 ns    2.3 to 2.45 ns, 0.25 ns under the limit
+trunk, pin to the end of the last rib  1.6 ns     1.490 ns
+delay chains, to the head of a branch             up to 1.874 ns
+clock gate copy                        0.27 ns    0.256 ns
+leaf tree below a tap or gate copy     0.7 ns     0.625 ns
+insertion delay                        2.7 ns     2.618 ns, skew 0.147 ns
 ====================================== ========== ===================================================
+
+Leaf trees balanced without skew on purpose reach 0.62 to 0.66 ns below the largest gate copies (400 to 640
+registers), so the leaf budget is 0.7 ns and the insertion has 0.08 ns to spare (runs/17_release_2_0_layout.rst).
 
 Every layout stage from the clock tree on writes the clock's insertion, skew, trunk arrival and SRAM offsets to
 ``clock.rpt`` in its folder, and the route stage stops before detailed routing when one of them breaks its limit.
