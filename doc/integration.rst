@@ -89,15 +89,16 @@ inside the block, as the Power grid section of the specification describes.
      - 226, where each strap crosses a VDD TopMetal1 strap (x = 37.62 + 50.16 n um), none over the keep-out
      - 230, at the VSS TopMetal1 straps (x = 12.54 + 50.16 n um), none over the keep-out
    * - Block's share of the static IR-drop budget, and its measured drop
-     - 1% (12 mV), measured 0.233% (2.80 mV)
-     - 1% (12 mV), measured 0.230% (2.76 mV)
+     - 1% (12 mV), measured 0.214% (2.57 mV), in the memory test 0.545% (6.54 mV)
+     - 1% (12 mV), measured 0.206% (2.47 mV), in the memory test 0.565% (6.78 mV)
    * - Chip's share, from its supply pads to the feed points
      - 2% (24 mV)
      - 2% (24 mV)
 
 The feed points are listed in ``signoff/mvdr.power.toml``, which ``scripts/feed_points.py`` writes from the
 grid's settings, and the analysis puts both nets' points on the centre line of each pair. The measured drop is that of the whole sign-off run (runs/signoff_excerpts.rst), with ideal
-supplies at the feed points and the activity of the workload run at the typical corner.
+supplies at the feed points and the activity of the workload run at the typical corner, and that of the memory
+test from the same layout with one test's march as the workload (``signoff/mvdr_memory_test.toml``).
 
 The two shares add up to the limit of the specification, because the drop inside the block and the drop in the
 chip's grid add.

@@ -3,6 +3,97 @@ Sign-off report excerpts
 
 Lines copied from the output and the report (report.json) of the sign-off command, version 1.6d.
 
+Whole run of release 2.0
+------------------------
+
+``signoff run signoff/mvdr.toml -j 8 --record --out build/signoff/full`` on the layout that ``make final`` and
+``make views`` built at commit dc191b9 (final DEF sha256 4e57ec51...; the release commit 5b27123 changes only
+the target check's recipe among the build's inputs), 38 min 33 s on eight
+threads, beside other runs. The run rewrote the mvdr rows of runs/signoff.csv, which the record check then had
+nothing to compare with::
+
+    signoff 1.6d: mvdr (block, ihp-sg13g2); logs in build/signoff/full
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  structure    7 of 7 items passed, 64 s
+            note: constant outputs that are listed: 3
+            note: unread inputs that are listed: 36
+    PASS  antenna      1 of 1 items passed, 119 s
+    PASS  crossings    8 of 8 items passed, 162 s
+            note: mode scan only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: listed with a reason, and not verified: other/rst_n
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  equiv        6 of 6 items passed, 201 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  placement    3 of 3 items passed, 213 s
+    PASS  grid         7 of 7 items passed, 234 s
+    PASS  bench        16 of 16 items passed, 238 s
+    PASS  macros       7 of 7 items passed, 275 s
+    PASS  electrical   19 of 19 items passed, 313 s
+    PASS  parasitics   3 of 3 items passed, 316 s
+    PASS  slack        42 of 42 items passed, 319 s
+    PASS  corners      12 of 12 items passed, 321 s
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  coverage     3 of 3 items passed, 413 s
+            note: 11 points in constant functions, or in code that constants switch off, are not counted
+            note: lines: 98.9% by the design's own bench alone, which is what binds at a release
+            note: branches: 97.8% by the design's own bench alone, which is what binds at a release
+    PASS  rtl          6 of 6 items passed, 539 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  constrained  19 of 19 items passed, 610 s
+    PASS  clocks       16 of 16 items passed, 610 s
+    PASS  exceptions   3 of 3 items passed, 610 s
+    PASS  sdc          23 of 23 items passed, 610 s
+    PASS  power        4 of 4 items passed, 817 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  routing      6 of 6 items passed, 952 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  lvs          10 of 10 items passed, 960 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+    PASS  ir           2 of 2 items passed, 1214 s
+            note: static, with ideal supplies: VDD at the 226 points of power.sources; VSS at the 230 points of power.sources
+    PASS  gatesim      24 of 24 items passed, 1351 s
+    PASS  mutants      2 of 2 items passed, 1661 s
+            note: all: set aside by rule, without proof, and redrawn: 13. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 18 (all): rtl/mvdr_writeback.sv:399: 'rounding && step[0] && round_stochastic' inverted as the condition of 'if (rounding && step[0] && round_stochastic) begin', in the logic of u_writeback.word_overflow
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 90 (control): rtl/mvdr_writeback.sv:376: 'step == last_step' stuck at 1, in the logic of u_writeback.finishing
+            note: survivor 99 (control): rtl/mvdr_config_sync.sv:145: u_config_sync.ready_flag is never reset
+            note: survivor 101 (control): rtl/mvdr_sequencer.sv:157: '~init_write' stuck at 1 in '~bin_valid & ~running & ~init_write', in the logic of u_mbist.drained
+            note: survivor 102 (control): rtl/mvdr_microcode.sv:424: u_microcode.recip_check stuck at 1
+    PASS  drc          3 of 3 items passed, 2305 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_frame_cycles=23534 bench_frame_latency_cycles=24490 synth_cells=77218 die_area_um2=3.7782e+06 core_area_um2=3.7782e+06 cell_area_um2=1.2788e+06 wire_length_um=6.1112e+06 power_mw=65.289 period_ns=7.398 setup_slack_ns=0.22044 hold_slack_ns=0.087455 timed_endpoints=31699 exceptions=14 excepted_endpoints=578 max_delays_ns=7.398
+    SIGNOFF PASS mvdr: 30 passed; not applicable: frozen, levels, faults, record
+    rc=0
+
+Power and static IR drop of the memory test, ``signoff run signoff/mvdr_memory_test.toml -j 4 --only power,ir`` on
+the same layout, with one test on good memories as the workload (run mbist with ``+power``), its march as the
+window::
+
+    PASS  power        4 of 4 items passed, 200 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: activity is counted from 3395 to 134980 ns of the run's 137015
+    PASS  ir           2 of 2 items passed, 354 s
+            note: static, with ideal supplies: VDD at the 226 points of power.sources; VSS at the 230 points of power.sources
+    figures: power_mw=118.46
+    SIGNOFF PARTIAL mvdr_memory_test (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+    ir drop/VDD 0.54483 % (at most 3), 6.54 mV at load_slew62805 (525.57, 956.507)
+    ir drop/VSS 0.56517 % (at most 3), 6.78 mV at load_slew62529 (532.496, 959.814)
+
 Whole run of release 1.2
 ------------------------
 
