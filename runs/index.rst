@@ -81,6 +81,8 @@ r2b, memory test (flow    final and project    +0.383     0.000     +0.169 /    
 d1cc1ce)                  checks but targets                        +0.055
 release 2.0 (dc191b9),    whole sign-off run,  +0.220     0.000     +0.246 /         0 gcells        0      1,855,982    18_release_2_0.rst
 recorded run              SIGNOFF PASS                              +0.087
+5b27123, shallow clean    make signoff,        +0.220     0.000     +0.246 /         0 gcells        0      1,855,982    18_release_2_0.rst
+clone                     SIGNOFF PASS                              +0.087
 ========================  ===================  =========  ========  ===============  ==============  =====  ===========  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,
