@@ -27,11 +27,11 @@ doc/images/mvdr_congestion.png. `make pictures picture` drew all four from the f
 
 **Release 2.0 passes sign-off with one target open.** The whole recorded sign-off run of release 2.0
 (`signoff run signoff/mvdr.toml -j 8 --record` on the layout that `make final` and `make views` built at commit
-5b27123) gave `SIGNOFF PASS mvdr: 30 passed` in modes func and scan, in 38 min 33 s (runs/signoff_excerpts.rst,
+dc191b9, which the release commit 5b27123 rebuilds bit for bit) gave `SIGNOFF PASS mvdr: 30 passed` in modes func and scan, in 38 min 33 s (runs/signoff_excerpts.rst,
 runs/signoff.csv), and every project check passed (`make check`). The open target is the starting utilization:
 54.69% against the specification's 52%, because release 2.0 keeps release 1.2's outline, so that the block drops
 into the same place on the chip, and the memory test adds about 7,400 cells (signoff/pending,
-targets:starting_utilization). `make signoff` on a shallow clean clone of commit 5b27123 rebuilt the same final DEF (sha256 4e57ec51...), gave `SIGNOFF PASS mvdr: 30 passed` with the record check passing (the lock check is N/A in a clone), and passed every project check, exit 0 in 52 min 48 s (runs/18_release_2_0.rst). `signoff run --release` on the working copy's layout passed too (31 passed, in 30 min 14 s). CI on a clean clone passed all 19 steps in 17 min 9 s. Later commits change only documents, run records and signoff/pending.
+targets:starting_utilization). `make signoff` on a shallow clean clone of commit 5b27123 rebuilt the same final DEF (sha256 4e57ec51...), gave `SIGNOFF PASS mvdr: 30 passed` with the record check passing (the lock check is N/A in a clone), and passed every project check, exit 0 in 52 min 48 s (runs/18_release_2_0.rst). `signoff run --release` on the working copy's layout passed too (31 passed, in 30 min 14 s). CI on clean clones passed all 19 steps, in 17 min 9 s on eed8b76 and in 17 min 17 s on 3a2de24. Later commits change only documents, run records and signoff/pending.
 
 **RTL freeze** is declared again for release 2.0, with the frozen outline of 2,379.84 x 1,587.60 um, release 1.2's.
 The memory test is the change of the RTL after the first freeze. Its reason was the open item of releases 1.1 and
@@ -92,7 +92,7 @@ patch`) stays for the next metal ECO on release 2.0; it last ran on release 1.2 
 ## Targets
 
 "Sign-off" is the recorded whole run of release 2.0 (sign-off command 1.6d, runs/signoff_excerpts.rst) on the
-layout of commit 5b27123. "Router" is the router's own figure on the same layout (build/final/final.rpt,
+layout of commit dc191b9, which 5b27123 rebuilds bit for bit. "Router" is the router's own figure on the same layout (build/final/final.rpt,
 `make check-clock`). "Bench" figures come from the same run's bench check. The rule report is `make
 check-rules`. Release 1.2's figures are those of its own run (runs/16_release_1_2.rst).
 
