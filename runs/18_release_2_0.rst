@@ -26,7 +26,7 @@ make check                            first failed on the starting utilization (
 signoff run --release, working copy   SIGNOFF PASS mvdr, 31 passed (record included), 30 min 14 s
 make signoff, shallow clean clone     exit 0 in 52 min 48 s: same final DEF (sha256 4e57ec51...), SIGNOFF PASS mvdr,
 of 5b27123                            30 passed, lock N/A, record passed; make check passed
-CI on clean clones of eed8b76 and    19 of 19 steps passed, in 17 min 9 s and 17 min 17 s
+CI on clean clones of eed8b76 and     19 of 19 steps passed, in 17 min 9 s and 17 min 17 s
 3a2de24
 ====================================  ===========================================================================
 
