@@ -142,7 +142,7 @@ set smallest_group 16
 # SRAM clock pins stay out of the groups. The tree builder would pad every branch to match a macro
 # leaf, so each pin joins the delay chain in front of its channel's tap once the trees are built.
 # A clock gate whose registers all stand in one channel (a wrapper's test gate) hangs on that channel's
-# branch behind its tap's lead, where the gate and its short tree take about the time of the tap and its
+# branch behind its tap's two offset cells, where the gate and its short tree take about the time of the tap and its
 # tree, so that the nine gates take no ribs of their own from the spine.
 set macro_pins {}
 set gate_pins {}
@@ -374,7 +374,7 @@ if {[llength $loads] == 1} {
 read_flow_constraints 1
 estimate_parasitics -placement
 
-# SRAM lead
+# SRAM offset cells
 # each channel's tap gets two delay cells of its own in front of it, so that its SRAM clock pins find a net
 # about 0.6 ns ahead of the channel's registers in front of the tap in every placement
 dict for {key entry} $taps {
@@ -385,12 +385,12 @@ dict for {key entry} $taps {
   set input [$tap findITerm $input_name]
   lassign [$tap getLocation] x y
   for {set step 0} {$step < 2} {incr step} {
-    set lead [add_buffer $pad_master clock_delay_lead_[lsearch [dict keys $taps] $key]_$step [$input getNet] \
+    set offset_cell [add_buffer $pad_master clock_delay_lead_[lsearch [dict keys $taps] $key]_$step [$input getNet] \
       [expr {$x - ($step + 1) * round(4.0 * $dbu)}] $y]
-    $lead setDoNotTouch 1
+    $offset_cell setDoNotTouch 1
     $tap setDoNotTouch 0
     $input disconnect
-    $input connect [[$lead findITerm X] getNet]
+    $input connect [[$offset_cell findITerm X] getNet]
     $tap setDoNotTouch 1
   }
   if {[dict exists $channel_gates $key]} {

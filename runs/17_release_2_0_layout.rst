@@ -75,8 +75,8 @@ gate copies of 400 to 640 registers, so their budget is now 0.7 ns, and the gate
 
 The memory test brought ten clock gates. As branches of their own, the nine wrapper gates took the trunk to 1.72
 ns and the insertion to 2.69 ns at global route, and the route gate stopped. Each wrapper's test gate now hangs
-behind its channel tap's two lead cells, with delay cells of its own up to the tap's registers. The SRAM clock
-pins join the lead and delay chain in front of the tap only: one on a tap's output net loaded the tap's tree and
+behind its channel tap's two offset cells, with delay cells of its own up to the tap's registers. The SRAM clock
+pins join the offset cells and the delay chain in front of the tap only: one on a tap's output net loaded the tap's tree and
 held the channel 0.5 ns late (insertion 3.0 ns, skew 0.43 ns after the tree).
 
 Spare cells

@@ -240,7 +240,7 @@ the clock tree stage (``flow/cts.tcl``) rather than by the tree builder:
   pins, so that its registers' mean arrival comes up to that of the latest branch. The branches are balanced twice
   before the SRAM clock pins join, once after, and once more on the global routes.
 * A clock gate whose registers all stand in one channel (each SRAM wrapper's compare gate) hangs behind its
-  channel tap's two lead cells, with delay cells of its own up to the tap's registers, instead of taking a rib.
+  channel tap's two offset cells, with delay cells of its own up to the tap's registers, instead of taking a rib.
 * The tree builder makes no skew on purpose (``-max_skew 0``), which it had chosen for some placements and not
   for others, so that the skew moved between 0.2 and 0.51 ns from one placement to the next.
 * Every trunk net, that is every clock net between the pin and the leaf buffers, is held to Metal4 and Metal5.
