@@ -288,8 +288,10 @@ and the cases below were fixed in the plan before the RTL was written.
      - The test enters at the sequencer's request select beside the initialization sweep and uses the function's
        own buses. Only the compare stays in the wrapper, fed by a six-wire compare code shared by all nine
        wrappers, with one fail wire for each SRAM, so at most eight new nets cross a mouth.
-     - The floorplan's mouth report (nets against tracks at each of the five mouths) and global routing with no
-       gcell over the calibrated capacity.
+     - The mouth report of the floorplan and placement stages (nets against tracks at each of the five mouths)
+       and global routing with no gcell over the calibrated capacity, which holds. Open: after placement west
+       channel 1 carries 12 new nets, because synthesis and repair buffer the code for its wrappers separately
+       (signoff/pending, flow:mouth_nets).
    * - M4
      - Release 1.2 uses all twelve bench runs, so a thirteenth fails the design check, and one INJECT at one SRAM
        and bit leaves mutants in the other wrappers, in the per-bit compare, in a shared data decode and in the

@@ -79,8 +79,16 @@ r2a, OMNI in rtl/, 2.0    final and project    +0.406     0.000     +0.174 /    
 flow (57edc3c)            checks                                    +0.043
 r2b, memory test (flow    final and project    +0.383     0.000     +0.169 /         0 gcells        0      1,857,938    17_release_2_0_layout.rst
 d1cc1ce)                  checks but targets                        +0.055
+memory test, flow before  global route,        --         --        --               --              --     1,855,982    18_release_2_0.rst
+the clock gate fix        stopped (trunk
+                          1.718 ns)
+release 2.0 layout,       sign-off layout      +0.220     0.000     +0.246 /         0 gcells        0      1,855,982    18_release_2_0.rst
+before the ECO margin     checks, electrical                        +0.087
+                          failed (2 pins)
 release 2.0 (dc191b9),    whole sign-off run,  +0.220     0.000     +0.246 /         0 gcells        0      1,855,982    18_release_2_0.rst
 recorded run              SIGNOFF PASS                              +0.087
+release 2.0, working      signoff --release,   +0.220     0.000     +0.246 /         0 gcells        0      1,855,982    18_release_2_0.rst
+copy                      SIGNOFF PASS                              +0.087
 5b27123, shallow clean    make signoff,        +0.220     0.000     +0.246 /         0 gcells        0      1,855,982    18_release_2_0.rst
 clone                     SIGNOFF PASS                              +0.087
 ========================  ===================  =========  ========  ===============  ==============  =====  ===========  ==========================
