@@ -31,7 +31,7 @@ dc191b9, which the release commit 5b27123 rebuilds bit for bit) gave `SIGNOFF PA
 runs/signoff.csv), and every project check passed (`make check`). The open target is the starting utilization:
 54.69% against the specification's 52%, because release 2.0 keeps release 1.2's outline, so that the block drops
 into the same place on the chip, and the memory test adds about 7,400 cells (signoff/pending,
-targets:starting_utilization). `make signoff` on a shallow clean clone of commit 5b27123 rebuilt the same final DEF (sha256 4e57ec51...), gave `SIGNOFF PASS mvdr: 30 passed` with the record check passing (the lock check is N/A in a clone), and passed every project check, exit 0 in 52 min 48 s (runs/18_release_2_0.rst). `signoff run --release` on the working copy's layout passed too (31 passed, in 30 min 14 s). CI on clean clones passed all 19 steps, in 17 min 9 s on eed8b76 and in 17 min 17 s on 3a2de24. Later commits change only documents, run records and signoff/pending.
+targets:starting_utilization). `make signoff` on a shallow clean clone of commit 5b27123 rebuilt the same final DEF (sha256 4e57ec51...), gave `SIGNOFF PASS mvdr: 30 passed` with the record check passing (the lock check is N/A in a clone), and passed every project check, exit 0 in 52 min 48 s (runs/18_release_2_0.rst). `signoff run --release` on the working copy's layout passed too (31 passed, in 30 min 14 s). CI on clean clones passed all 19 steps, in 17 min 9 s on eed8b76 and in 17 min 17 s on 3a2de24. Later commits change documents, run records and signoff/pending, one testbench task that two reset sweeps now share (the bench check passes its twelve runs) and comments of the clock tree stage (the same final DEF).
 
 **RTL freeze** is declared again for release 2.0, with the frozen outline of 2,379.84 x 1,587.60 um, release 1.2's.
 The memory test is the change of the RTL after the first freeze. Its reason was the open item of releases 1.1 and
