@@ -323,3 +323,79 @@ def test_final_area_fails_on_empty_or_missing_layout(kit):
     result = final_area(kit, kit / "missing.def")
     assert result.returncode != 0
     assert "cannot read the DEF" in result.stderr
+
+
+SUMS = r"""module top(clk, in);
+  \$shl  #(.A_SIGNED(32'd0),.A_WIDTH(32'd2),.B_SIGNED(32'd0),.B_WIDTH(32'd1),.Y_WIDTH(32'd2)) _1_ (.A(\u_s/a ),.B(\u_s/b ),.Y(\op$.7.y ));
+endmodule
+"""
+
+BOXED = r"""module top(clk, in);
+  input clk;
+  input [2:0] in;
+  wire [2:0] \op$.7.a ;
+  wire [1:0] \op$.7.y ;
+  wire [9:0] _10_;
+  wire [1:0] \u_s/a ;
+  \$dff  #(.WIDTH(32'd1)) _2_ (.CLK(clk),.D(in[0]),.Q(\u_s/a [0]));
+  \$dff  #(.WIDTH(32'd1)) _3_ (.CLK(clk),.D(in[1]),.Q(\u_s/a [1]));
+  \$dff  #(.WIDTH(32'd1)) _4_ (.CLK(clk),.D(in[2]),.Q(\u_s/b ));
+  assign \op$.7.a  = { \u_s/b , \u_s/a [1], \u_s/a [0] };
+assign _10_[0]=\u_s/a [0]&~\u_s/b ;
+assign _10_[1]=\u_s/a [1]&~\u_s/b ;
+assign _10_[2]=\u_s/a [0]&\u_s/b ;
+assign _10_[3]=~_10_[1]&~_10_[2];
+assign _10_[4]=~_10_[3];
+  assign \op$.7.y  = { _10_[4], _10_[0] };
+assign _10_[5]=_10_[4]^\u_s/a [0];
+endmodule
+"""
+
+FINAL_NETLIST = r"""module top(clk, in);
+  input clk;
+  input [2:0] in;
+  dff_1 \u_s.a[0]$_DFF_P_  (.CLK(clk), .D(in[0]), .Q(\u_s.a[0] ));
+  dff_1 \u_s.a[1]$_DFF_P_  (.CLK(clk), .D(in[1]), .Q(\u_s.a[1] ));
+  dff_1 \u_s.b$_DFF_P_  (.CLK(clk), .D(in[2]), .Q(\u_s.b ));
+  inv_1 \u_s._1_  (.A(\u_s.b ), .Y(\u_s.bn ));
+  nand2_1 \u_s._2_  (.A(\u_s.a[0] ), .B(\u_s.bn ), .Y(\u_s.y0n ));
+  inv_1 \u_s._3_  (.A(\u_s.y0n ), .Y(\u_s.y0 ));
+  a22oi_1 \u_s._4_  (.A1(\u_s.a[1] ), .A2(\u_s.bn ), .B1(\u_s.a[0] ), .B2(\u_s.b ), .Y(\u_s.y1n ));
+  xor2_1 \u_s._5_  (.A(\u_s.y1n ), .B(\u_s.a[0] ), .Y(\u_s.z ));
+endmodule
+"""
+
+REGISTERS = """# source\tfate\tinstance\tpin\tpolarity\tdetail
+u_s/a[0]\tkept\tu_s/a[0]$_DFF_P_\tQ\tsame\t-
+u_s/a[1]\tkept\tu_s/a[1]$_DFF_P_\tQ\tsame\t-
+u_s/b\tkept\tu_s/b$_DFF_P_\tQ\tsame\t-
+"""
+
+
+def shift_cells(kit, boxed=BOXED, registers=REGISTERS):
+    stages = kit / "stages"
+    stages.mkdir(exist_ok=True)
+    (stages / "ladder.txt").write_text("stage\tsums\tsums.v\ttop\nstage\tadders\tadders.v\ttop\n")
+    (stages / "sums.v").write_text(SUMS)
+    (stages / "adders.v").write_text(boxed)
+    (kit / "registers.tsv").write_text(registers)
+    (kit / "final.v").write_text(FINAL_NETLIST)
+    return run("tools/shift_cells.py", kit / "final.v", "--stages", stages, "--registers", kit / "registers.tsv",
+               "--liberty", kit / "small.lib", "--out", kit / "shift.txt")
+
+
+def test_shift_cells(kit):
+    result = shift_cells(kit)
+    assert result.returncode == 0, result.stderr
+    # the inverter of the shift amount stands at the box's input, and the xor behind its output
+    assert (kit / "shift.txt").read_text().split() == ["u_s._2_", "u_s._3_", "u_s._4_"]
+
+
+@pytest.mark.parametrize("boxed, registers, message", [
+    (BOXED.replace(r"assign \op$.7.y", r"assign \op$.6.y"), REGISTERS, "bounds of every shift operator"),
+    (BOXED, REGISTERS.replace("u_s/b\tkept", "u_s/b\tkapt"), "u_s.b$_DFF_P_ is not in the register list"),
+])
+def test_shift_cells_fails_on_bad_input(kit, boxed, registers, message):
+    result = shift_cells(kit, boxed, registers)
+    assert result.returncode != 0
+    assert message in result.stderr
