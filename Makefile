@@ -31,6 +31,7 @@ endef
 all: place
 
 include tools/tools.mk
+include tools/area.mk
 
 # prerequisites
 # a long run stops at once, with the names, when a program or Python module that its targets need is missing
@@ -83,6 +84,19 @@ check-faulty:
 SCAN_NETLIST = $(if $(wildcard $(FINAL_DEF)),$(BUILD)/final/$(TOP).v,$(PLACED_NETLIST))
 check-scan: $(PLACED_NETLIST)
 	BUILD=$(BUILD) SCAN_NETLIST=$(SCAN_NETLIST) SCAN_REPORT=$(BUILD)/place/scan_chains.rpt scripts/scan_shift.sh
+
+# area by unit and cell class at synthesis, and the final cell area of the routed layout
+AREA_DIR := $(BUILD)/area
+.PHONY: area-report final-area
+area-report: $(SYNTH_NETLIST) $(SHIFT_CELLS)
+	mkdir -p $(AREA_DIR)
+	$(PYTHON) scripts/area_report.py $(SYNTH_NETLIST) --shift-cells $(SHIFT_CELLS) \
+		$(if $(wildcard $(BUILD)/floorplan/$(TOP).def),--floorplan-def $(BUILD)/floorplan/$(TOP).def) \
+		--rst $(AREA_DIR)/synth_area.rst --csv $(AREA_DIR)/synth_area.csv
+
+final-area: $(FINAL_DEF)
+	mkdir -p $(AREA_DIR)
+	$(PYTHON) scripts/final_area.py $(FINAL_DEF) --rst $(AREA_DIR)/final_area.rst --csv $(AREA_DIR)/final_area.csv
 
 ci:
 	bash .ci/run
