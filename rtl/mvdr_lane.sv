@@ -175,16 +175,18 @@ module mvdr_lane #(
     .carry(tree_carry_im)
   );
 
-  // carry-save register, without the carry row's low bit, which is always zero. The shift of a term is taken here,
-  // a cycle after its operands, because the fetch needs that cycle to compute it.
+  // carry-save register, without the carry row's low six bits, which the tree always leaves zero. The shift of a
+  // term is taken here, a cycle after its operands, because the fetch needs that cycle to compute it.
+  localparam int CARRY_LOW = 6;
+
   logic                     partial_valid;
   logic                     partial_start;
   logic                     partial_last;
   logic [SHIFT_WIDTH-1:0]   partial_shift;
   row_t                     sum_re;
   row_t                     sum_im;
-  logic [PRODUCT_WIDTH-1:1] carry_re;
-  logic [PRODUCT_WIDTH-1:1] carry_im;
+  logic [PRODUCT_WIDTH-1:CARRY_LOW] carry_re;
+  logic [PRODUCT_WIDTH-1:CARRY_LOW] carry_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,8 +204,8 @@ module mvdr_lane #(
     partial_shift <= in_shift;
     sum_re <= tree_sum_re;
     sum_im <= tree_sum_im;
-    carry_re <= tree_carry_re[PRODUCT_WIDTH-1:1];
-    carry_im <= tree_carry_im[PRODUCT_WIDTH-1:1];
+    carry_re <= tree_carry_re[PRODUCT_WIDTH-1:CARRY_LOW];
+    carry_im <= tree_carry_im[PRODUCT_WIDTH-1:CARRY_LOW];
   end
 
   // aligned term register
@@ -221,8 +223,8 @@ module mvdr_lane #(
   logic signed [ALIGNED_WIDTH-1:0] aligned_re;
   logic signed [ALIGNED_WIDTH-1:0] aligned_im;
 
-  assign product_re = sum_re + {carry_re, 1'b0};
-  assign product_im = sum_im + {carry_im, 1'b0};
+  assign product_re = sum_re + {carry_re, CARRY_LOW'(0)};
+  assign product_im = sum_im + {carry_im, CARRY_LOW'(0)};
 
   // start and valid are doubled, one copy for each half of the accumulator, to keep their fan-out off the loop
   always_ff @(posedge clk or negedge rst_n) begin

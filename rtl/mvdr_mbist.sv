@@ -82,7 +82,8 @@ module mvdr_mbist (
   logic        collecting;
   logic        finish;
 
-  logic        compare_delay [1:4];
+  logic        compare_read;
+  logic        compare_delay [3:4];
   logic [2:0]  background_delay [1:4];
   logic [2:0]  element_delay [1:4];
   logic [7:0]  address_delay [1:4];
@@ -243,18 +244,17 @@ module mvdr_mbist (
   end
 
   // compare code and the read's place, delayed to the compare
+  // The compare bit of the code is the read flag's second stage, so the flag's delay line takes it from there.
   assign inject_here = inject & (background == inject_background) & (element == inject_element) & (address == inject_address);
 
   always_ff @(posedge test_clk or negedge reset_n) begin
     if (!reset_n) begin
-      compare_delay[1] <= 1'b0;
-      compare_delay[2] <= 1'b0;
+      compare_read <= 1'b0;
       compare_delay[3] <= 1'b0;
       compare_delay[4] <= 1'b0;
     end else begin
-      compare_delay[1] <= operating & reading;
-      compare_delay[2] <= compare_delay[1];
-      compare_delay[3] <= compare_delay[2];
+      compare_read <= operating & reading;
+      compare_delay[3] <= compare_code[0];
       compare_delay[4] <= compare_delay[3];
     end
   end
@@ -273,7 +273,7 @@ module mvdr_mbist (
   end
 
   always_comb begin
-    if (compare_delay[1]) begin
+    if (compare_read) begin
       next_code = {inject_delay, polarity_delay, background_delay[1], 1'b1};
     end else if (reporting) begin
       next_code = CODE_REPORT;

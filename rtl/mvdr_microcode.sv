@@ -95,18 +95,25 @@ module mvdr_microcode #(
 
   `include "mvdr_microcode_rom.svh"
 
+  localparam int REGISTER_BITS = $clog2(VECTOR_REGISTERS > SCALAR_REGISTERS ? VECTOR_REGISTERS : SCALAR_REGISTERS);
+
   typedef struct packed {
-    logic                  argmax;
-    logic [2:0]            mode;
-    logic [2:0]            dest;
-    logic [2:0]            register_number;
-    logic [1:0]            matrix;
-    logic                  check;
-    logic [3:0]            group_number;
-    logic [LANES-1:0]      enable;
-    logic                  first;
-    logic                  last;
+    logic                     argmax;
+    logic [2:0]               mode;
+    logic [2:0]               dest;
+    logic [REGISTER_BITS-1:0] register_number;
+    logic [1:0]               matrix;
+    logic                     check;
+    logic [3:0]               group_number;
+    logic [LANES-1:0]         enable;
+    logic                     first;
+    logic                     last;
   } token_t;
+
+  typedef struct packed {
+    logic [2:0]               dest;
+    logic [REGISTER_BITS-1:0] register_number;
+  } block_t;
 
   logic                   active;
   logic                   running;
@@ -134,8 +141,11 @@ module mvdr_microcode #(
   token_t                 token [4];
   logic signed [11:0]     token_exponent [1:3];
   token_t                 token_new;
-  token_t                 pending [2];
-  token_t                 matrix_token;
+  block_t                 pending_new;
+  block_t                 pending [2];
+  logic [1:0]             word_matrix;
+  logic                   word_check;
+  logic [REGISTER_BITS-1:0] recip_number;
   logic [1:0]             pending_count;
   logic                   pending_push;
   logic                   pending_pop;
@@ -268,9 +278,130 @@ module mvdr_microcode #(
     end
   end
 
+  // op register
+  // Only the bits in which the launched words of the program differ are stored, one flop for each set of bits
+  // that are alike in all of them. The other bits are the program's constants, and the launch cycle is read
+  // from the program word alone.
+  localparam int OP_BITS = $bits(microcode_t);
+  localparam int POSITION_BITS = $clog2(OP_BITS);
+  localparam int NONE = 255;
+
+  typedef logic [OP_BITS-1:0][7:0] op_map_t;
+
+  function automatic op_map_t alike_bits();
+    microcode_t                              program_word;
+    logic [PROGRAM_WORDS-1:0]                launched;
+    logic [OP_BITS-1:0][PROGRAM_WORDS-1:0]   columns;
+    microcode_t                              read_from_op;
+    op_map_t                                 alike;
+
+    read_from_op = '1;
+    read_from_op.launch = '0;
+    launched = '0;
+    for (int word_address = PROGRAM_WORDS - 1; word_address >= 0; word_address--) begin
+      program_word = MICROCODE[LANES][word_address];
+      launched = {launched[PROGRAM_WORDS-2:0], program_word.kind != KIND_END};
+      for (int position = 0; position < OP_BITS; position++) begin
+        columns[position] = {columns[position][PROGRAM_WORDS-2:0], program_word[position] & (program_word.kind != KIND_END)};
+      end
+    end
+
+    for (int position = 0; position < OP_BITS; position++) begin
+      alike[position] = 8'(NONE);
+      if (read_from_op[position] && columns[position] != '0 && columns[position] != launched) begin
+        for (int other = position; other >= 0; other--) begin
+          if (read_from_op[other] && columns[other] == columns[position]) begin
+            alike[position] = 8'(other);
+          end
+        end
+      end
+    end
+    return alike;
+  endfunction
+
+  localparam op_map_t OP_ALIKE = alike_bits();
+
+  // flop of each bit, or NONE
+  function automatic op_map_t op_slots();
+    op_map_t slots;
+    int      count;
+
+    count = 0;
+    for (int position = 0; position < OP_BITS; position++) begin
+      slots[position] = 8'(NONE);
+      if (OP_ALIKE[position] == 8'(position)) begin
+        slots[position] = 8'(count);
+        count++;
+      end else if (OP_ALIKE[position] != 8'(NONE)) begin
+        slots[position] = slots[OP_ALIKE[position]];
+      end
+    end
+    return slots;
+  endfunction
+
+  // bit of the program word that each flop takes
+  function automatic op_map_t op_positions();
+    op_map_t positions;
+    int      count;
+
+    positions = '0;
+    count = 0;
+    for (int position = 0; position < OP_BITS; position++) begin
+      if (OP_ALIKE[position] == 8'(position)) begin
+        positions[count] = 8'(position);
+        count++;
+      end
+    end
+    return positions;
+  endfunction
+
+  function automatic int op_flops();
+    int count;
+
+    count = 0;
+    for (int position = 0; position < OP_BITS; position++) begin
+      if (OP_ALIKE[position] == 8'(position)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic microcode_t op_constants();
+    microcode_t constants;
+
+    constants = '0;
+    for (int word_address = PROGRAM_WORDS - 1; word_address >= 0; word_address--) begin
+      if (MICROCODE[LANES][word_address].kind != KIND_END) begin
+        constants = MICROCODE[LANES][word_address];
+      end
+    end
+    constants.launch = '0;
+    return constants;
+  endfunction
+
+  localparam op_map_t OP_SLOT = op_slots();
+  localparam op_map_t OP_POSITION = op_positions();
+  localparam int OP_FLOPS = op_flops();
+  localparam microcode_t OP_CONSTANTS = op_constants();
+
+  logic [OP_FLOPS-1:0] op_stored;
+
   always_ff @(posedge clk) begin
     if (launch) begin
-      op <= word_now;
+      for (int flop = 0; flop < OP_FLOPS; flop++) begin
+        op_stored[flop] <= word_now[POSITION_BITS'(OP_POSITION[flop])];
+      end
+    end
+  end
+
+  for (genvar position = 0; position < OP_BITS; position++) begin : g_op
+    localparam int SLOT = int'(OP_SLOT[position]);
+
+    if (SLOT == NONE) begin : g_constant
+      assign op[position] = OP_CONSTANTS[position];
+    end else begin : g_stored
+      assign op[position] = op_stored[SLOT];
     end
   end
 
@@ -279,7 +410,7 @@ module mvdr_microcode #(
     token_new.argmax = op.kind == KIND_ARGMAX;
     token_new.mode = op.mode;
     token_new.dest = op.dest;
-    token_new.register_number = op.dest_register;
+    token_new.register_number = REGISTER_BITS'(op.dest_register);
     token_new.matrix = op.matrix;
     token_new.check = op.check[0];
     token_new.group_number = group;
@@ -323,24 +454,28 @@ module mvdr_microcode #(
     end
   end
 
+  assign pending_new.dest = token[3].dest;
+  assign pending_new.register_number = token[3].register_number;
+
   always_ff @(posedge clk) begin
     if (pending_pop) begin
-      pending[0] <= (pending_push & (pending_count == 2'd1)) ? token[3] : pending[1];
+      pending[0] <= (pending_push & (pending_count == 2'd1)) ? pending_new : pending[1];
       if (pending_push & (pending_count == 2'd2)) begin
-        pending[1] <= token[3];
+        pending[1] <= pending_new;
       end
     end else if (pending_push) begin
       if (pending_count == 2'd0) begin
-        pending[0] <= token[3];
+        pending[0] <= pending_new;
       end else begin
-        pending[1] <= token[3];
+        pending[1] <= pending_new;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (token_valid[3] & token[3].last & matrix_mode(token[3].mode)) begin
-      matrix_token <= token[3];
+      word_matrix <= token[3].matrix;
+      word_check <= token[3].check;
     end
   end
 
@@ -363,15 +498,18 @@ module mvdr_microcode #(
   // normalized blocks into the register file
   assign block_write = block_valid;
   assign block_dest = pending[0].dest;
-  assign block_register = pending[0].register_number;
+  assign block_register = 3'(pending[0].register_number);
 
   // largest power for ARGMAX, the first of equal ones wins
   // the lane sums are registered first, so that the compare chain starts at a flop next to it
+  // Only the group bits that reach the two-bit index are kept, one with an even lane count and two otherwise.
+  localparam int GROUP_BITS = (LANES % 2 == 0) ? 1 : 2;
+
   logic                   power_valid;
   logic                   power_first;
   logic                   power_last;
   logic [LANES-1:0]       power_enable;
-  logic [3:0]             power_position;
+  logic [GROUP_BITS-1:0]  power_group;
   logic [LANES*56-1:0]    power;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -386,7 +524,7 @@ module mvdr_microcode #(
     power_first <= token[3].first;
     power_last <= token[3].last;
     power_enable <= token[3].enable;
-    power_position <= token[3].group_number * 4'(LANES);
+    power_group <= token[3].group_number[GROUP_BITS-1:0];
     power <= lane_result_re;
   end
 
@@ -397,7 +535,7 @@ module mvdr_microcode #(
       if (power_enable[lane]) begin
         if ((power_first & (lane == 0)) | (power[56*lane +: 56] > group_power)) begin
           group_power = power[56*lane +: 56];
-          group_index = 2'(power_position) + 2'(lane);
+          group_index = 2'(32'(power_group) * LANES + lane);
         end
       end
     end
@@ -414,11 +552,8 @@ module mvdr_microcode #(
   assign index_value = group_index;
 
   // matrix words to memory and the new exponent to the register file
-  logic [1:0] word_matrix;
-
-  assign word_matrix = matrix_token.matrix;
   assign matrix_write = word_valid & ~word_index;
-  assign matrix_select = matrix_token.matrix;
+  assign matrix_select = word_matrix;
 
   // re-initialization requests from a reciprocal or from the update of P
   always_ff @(posedge clk or negedge reset_n) begin
@@ -427,21 +562,21 @@ module mvdr_microcode #(
       reinit <= 1'b0;
       recip_pending <= 1'b0;
       recip_check <= 1'b0;
-      recip_register <= 3'd0;
+      recip_number <= '0;
       store_step <= 2'd0;
     end else begin
       if (start) begin
         reinit_flag <= 1'b0;
       end else if (recip_done & recip_check & ~recip_positive) begin
         reinit_flag <= 1'b1;
-      end else if (word_valid & ~word_index & matrix_token.check & (word_overflow | word_diagonal_low)) begin
+      end else if (word_valid & ~word_index & word_check & (word_overflow | word_diagonal_low)) begin
         reinit_flag <= 1'b1;
       end
       reinit <= launch & (word_now.kind == KIND_CHECK) & reinit_flag;
       recip_pending <= launch & (word_now.kind == KIND_RECIP);
       if (launch & (word_now.kind == KIND_RECIP)) begin
         recip_check <= word_now.check[0];
-        recip_register <= word_now.dest_register;
+        recip_number <= REGISTER_BITS'(word_now.dest_register);
       end
       if (launch & (word_now.kind == KIND_STORE)) begin
         store_step <= 2'd1;
@@ -454,6 +589,7 @@ module mvdr_microcode #(
   end
 
   assign recip_start = recip_pending;
+  assign recip_register = 3'(recip_number);
   assign recip_write = recip_done;
   assign initial_load = launch & (word_now.kind == KIND_CHECK) & reinit_flag;
   assign advance_loading = absent & ~reinit_flag;

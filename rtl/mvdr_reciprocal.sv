@@ -106,7 +106,7 @@ module mvdr_reciprocal #(
 
   // operand registers
   logic [FRACTION-1:0]  divisor;
-  logic [SCALE_WIDTH-1:0] scale;
+  logic [EXPONENT_WIDTH-1:0] scale;
   logic                 scale_positive;
   logic                 below_floor;
   logic                 at_floor;
@@ -215,21 +215,27 @@ module mvdr_reciprocal #(
   );
 
   // carry-save registers
-  large_t large_sum;
-  large_t large_carry;
-  small_t small_sum;
-  small_t small_carry;
-  large_t large_total;
-  logic [DELTA_BITS-1:0] delta_sum;
+  // The trees leave carry bits 0 to 4 and 6 (large) and 0 to 3 and 5 (small) at zero, so these are not stored.
+  // The sum bits below the lowest carry bit then carry nothing upward, and both results are read well above them.
+  logic [LARGE_WIDTH-1:5] large_sum;
+  logic [LARGE_WIDTH-1:7] large_carry;
+  logic                   large_carry_low;
+  logic [SMALL_WIDTH-1:4] small_sum;
+  logic [SMALL_WIDTH-1:6] small_carry;
+  logic                   small_carry_low;
+  large_t                 large_total;
+  logic [DELTA_BITS-1:0]  delta_sum;
 
   always_ff @(posedge clk) begin
-    large_sum <= large_tree_sum;
-    large_carry <= large_tree_carry;
-    small_sum <= small_tree_sum;
-    small_carry <= small_tree_carry;
+    large_sum <= large_tree_sum[LARGE_WIDTH-1:5];
+    large_carry <= large_tree_carry[LARGE_WIDTH-1:7];
+    large_carry_low <= large_tree_carry[5];
+    small_sum <= small_tree_sum[SMALL_WIDTH-1:4];
+    small_carry <= small_tree_carry[SMALL_WIDTH-1:6];
+    small_carry_low <= small_tree_carry[4];
   end
 
-  assign large_total = large_sum + large_carry;
+  assign large_total = {large_sum + {large_carry, 1'b0, large_carry_low}, 5'd0};
   assign delta_sum = large_total[FRACTION - 1 +: DELTA_BITS];
 
   // newton steps: c0 = (2^32 - a t) / 2^8, y1 = c0 t / 2^9, delta = (2^45 - a y1) / 2^22, all floored
@@ -239,7 +245,7 @@ module mvdr_reciprocal #(
         small_negate <= 1'b1;
         small_add <= 1'b0;
         divisor <= justified;
-        scale <= input_scale;
+        scale <= input_scale[EXPONENT_WIDTH-1:0];
         scale_positive <= input_positive;
         below_floor <= input_scale < EXPONENT_MIN;
         at_floor <= input_scale == EXPONENT_MIN;
@@ -276,28 +282,33 @@ module mvdr_reciprocal #(
   logic [FRACTION-1:0] estimate;
   logic short_estimate;
 
-  assign estimate_sum = small_sum + small_carry;
+  assign estimate_sum = {small_sum + {small_carry, 1'b0, small_carry_low}, 4'd0};
   assign final_shift = below_floor ? floor_shift : 5'd0;
   assign estimate = FRACTION'(estimate_sum >> (FRACTION + 32'(final_shift)));
   assign short_estimate = !estimate[FRACTION-1];
+
+  // a result is never negative, so its sign bit is not stored
+  logic [FRACTION-1:0] result_fraction;
 
   always_ff @(posedge clk) begin
     if (step == 3'd6) begin
       positive <= scale_positive;
       if (!scale_positive) begin
-        result <= '0;
+        result_fraction <= '0;
         result_exponent <= EXPONENT_MIN[EXPONENT_WIDTH-1:0];
       end else if (below_floor || (at_floor && short_estimate)) begin
-        result <= WIDTH'(estimate);
+        result_fraction <= estimate;
         result_exponent <= EXPONENT_MIN[EXPONENT_WIDTH-1:0];
       end else if (short_estimate) begin
-        result <= WIDTH'({estimate, 1'b0});
-        result_exponent <= EXPONENT_WIDTH'(scale - SCALE_WIDTH'(1));
+        result_fraction <= {estimate[FRACTION-2:0], 1'b0};
+        result_exponent <= scale - EXPONENT_WIDTH'(1);
       end else begin
-        result <= WIDTH'(estimate);
-        result_exponent <= scale[EXPONENT_WIDTH-1:0];
+        result_fraction <= estimate;
+        result_exponent <= scale;
       end
     end
   end
+
+  assign result = {1'b0, result_fraction};
 
 endmodule

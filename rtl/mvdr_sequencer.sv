@@ -204,6 +204,18 @@ module mvdr_sequencer (
   // omnidirectional mode takes eta as exactly one
   assign eta_scaled = config0[28] ? 9'd256 : {1'b0, config0[23:16]};
 
+  // A normalized value has its leading one at bit 22 and at most eight bits below it, and its exponent lies in
+  // -31 to -22, so only the bits that can change are stored.
+  logic [7:0] eta_fraction;
+  logic [3:0] eta_exponent_low;
+  logic [7:0] rest_fraction;
+  logic [3:0] rest_exponent_low;
+
+  assign eta_value = {1'b0, eta_fraction, 15'd0};
+  assign eta_exponent = {2'b10, eta_exponent_low};
+  assign rest_value = {1'b0, rest_fraction, 15'd0};
+  assign rest_exponent = {2'b10, rest_exponent_low};
+
   // the microprogram machine sees these change only at a bin start
   always_ff @(posedge clk) begin
     if (begin_bin) begin
@@ -212,10 +224,10 @@ module mvdr_sequencer (
       absent <= bin_presence < config0[7:0];
       alpha_shift <= config0[11:8];
       lambda_shift <= config0[15:12];
-      eta_value <= normalized_value(eta_scaled);
-      eta_exponent <= normalized_exponent(eta_scaled);
-      rest_value <= normalized_value(9'd256 - eta_scaled);
-      rest_exponent <= normalized_exponent(9'd256 - eta_scaled);
+      eta_fraction <= 8'(normalized_value(eta_scaled) >> 15);
+      eta_exponent_low <= 4'(normalized_exponent(eta_scaled));
+      rest_fraction <= 8'(normalized_value(9'd256 - eta_scaled) >> 15);
+      rest_exponent_low <= 4'(normalized_exponent(9'd256 - eta_scaled));
       ref_left <= config0[25:24];
       ref_right <= config0[27:26];
       load_shift <= config1[4:0];

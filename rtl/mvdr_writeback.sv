@@ -128,17 +128,17 @@ module mvdr_writeback #(
   end
 
   // running bit length of the block
-  logic [SUM_WIDTH-1:0] magnitude_held;
+  logic [SUM_WIDTH-2:0] magnitude_held;
   logic [SUM_WIDTH-1:0] magnitude_block;
   logic                 nonzero_held;
   logic                 nonzero_block;
 
-  assign magnitude_block = (sum_first ? '0 : magnitude_held) | magnitude;
+  assign magnitude_block = (sum_first ? '0 : SUM_WIDTH'(magnitude_held)) | magnitude;
   assign nonzero_block = (!sum_first && nonzero_held) || group_nonzero;
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
-      magnitude_held <= magnitude_block;
+      magnitude_held <= magnitude_block[SUM_WIDTH-2:0];
       nonzero_held <= nonzero_block;
     end
   end
@@ -211,6 +211,7 @@ module mvdr_writeback #(
   logic [1:0]           step;
   logic [3:0]           select [RANDOM_ROUNDERS];
   logic [1:0]           last_step;
+  logic                 last_matrix;
   logic [2:0]           round_mode;
   logic [6:0]           round_shift [ROUNDERS];
   logic [6:0]           round_overflow_bit;
@@ -265,9 +266,11 @@ module mvdr_writeback #(
       round_exponent <= 10'(exponent_wide + shift);
       round_overflow <= overflow;
       round_zero <= !nonzero_block;
-      last_step <= matrix_mode ? 2'd3 : 2'd0;
+      last_matrix <= matrix_mode;
     end
   end
+
+  assign last_step = {2{last_matrix}};
 
   // eight rounders take a whole vector block in one cycle, and the first four, which also round stochastically,
   // take a matrix block four values a cycle in value order

@@ -42,8 +42,9 @@ writes at edges 4 to 259 and in_ready is high from edge 260, so the first bin ca
 A bin starts when a bin is waiting in the input buffer, no bin is running (or the running one reports done in
 that cycle), and the output buffer is not full. At the start the controller latches the samples, the bin index,
 the active configuration and the speech decision (presence below THRESHOLD), together with eta / 256 and
-1 - eta / 256 as normalized 24-bit constants. These registers change only at a bin start, so the inputs of the
-microprogram machine are held while it is idle. The controller also reads the two state words of the bin itself,
+1 - eta / 256 as normalized 24-bit constants. A normalized constant has its leading one at bit 22 and its exponent
+lies in -31 to -22, so only bits 22 to 15 of the value and the low four bits of the exponent are stored. These
+registers change only at a bin start, so the inputs of the microprogram machine are held while it is idle. The controller also reads the two state words of the bin itself,
 word 0 in the start cycle with the index at the head of the input buffer and word 1 in the next cycle, two cycles
 earlier than the program could.
 
@@ -104,6 +105,12 @@ reads for a speech-present bin. Unused op words are zero (END at cycle 0) and un
 that no bin reaches. ``model/gen_microcode.py --check`` fails when the committed file differs from what the
 generator writes.
 
+The op register holds only what the program can change. The RTL compares the launched words (kind other than END)
+of the program for its lane count when it is elaborated. A bit that is the same in all of them is a constant, bits
+that are equal in all of them share one flop, and the launch field is read from the ROM word alone. At every lane
+count this leaves 54 flops for the 97 bits below the launch field, with 27 constants and 16 bits that share a flop.
+Another program gives other figures without a change to the RTL.
+
 Op execution
 ------------
 
@@ -159,9 +166,11 @@ the lane sums, which are the exact powers, and keeps the first largest in the or
 the real part of its source to the reciprocal unit.
 
 A token goes with the last term of every group through four stages beside the lanes, so it meets the sums. It
-names the block's mode, destination and group, and the block's exponent joins it at the second stage. Register blocks leave the write-back in order and are
-matched to a two-entry queue of tokens, and the matrix block in flight is kept apart, because its words can leave
-in the same cycle as a later register block.
+names the block's mode, destination and group, and the block's exponent joins it at the second stage. The register
+number takes two bits, enough for four vector and three scalar registers. Register blocks leave the write-back in
+order and are matched to a two-entry queue that keeps the destination and register number of each. The matrix
+block in flight is kept apart as its matrix and check bits, because its words can leave in the same cycle as a
+later register block.
 
 Pipeline and latencies
 ----------------------
