@@ -32,10 +32,18 @@ module mvdr_sram (
   logic        failed;
   logic [5:0]  fail_bit;
   logic [5:0]  background_select;
-  logic [63:0] pattern;
-  logic [63:0] inversion;
-  logic [63:0] expected;
-  logic [63:0] mismatch;
+  logic        word_polarity;
+  logic [7:0]  column_pattern;
+  logic [7:0]  row_inverted;
+  logic [7:0]  difference [8];
+  logic [7:0]  row_failed;
+  logic [7:0]  injected_select;
+  logic [7:0]  injected_inversion;
+  logic [7:0]  injected_row;
+  logic [7:0]  mismatch;
+  logic [2:0]  first_row;
+  logic [7:0]  first_row_bits;
+  logic [2:0]  first_column;
   logic [5:0]  lowest_bit;
 
   // request register
@@ -110,29 +118,61 @@ module mvdr_sram (
     read_address_bit <= issued_address_bit;
   end
 
-  // expected word
+  // expected word by row and column
+  // Bit i is column i[2:0] of row i[5:3]. Backgrounds 1 to 3 vary along a row and are compared bit by
+  // bit. Backgrounds 4 to 6 and the polarity invert whole rows, so they are applied to each row's
+  // result. Column 0, whose pattern is always 0, needs no gate.
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       background_select[k] = code_background == 3'(k + 1);
     end
-    for (int i = 0; i < 64; i++) begin
-      pattern[i] = |(background_select & 6'(i));
+    for (int j = 0; j < 8; j++) begin
+      column_pattern[j] = |(background_select[2:0] & 3'(j));
+      row_inverted[j] = word_polarity ^ (|(background_select[5:3] & 3'(j)));
     end
   end
 
-  assign inversion = (code_inject & armed) ? 64'd1 << inject_bit : 64'd0;
-  assign expected = pattern ^ {64{read_address_bit ^ code_polarity}} ^ inversion;
-  assign mismatch = read_data ^ expected;
+  assign word_polarity = read_address_bit ^ code_polarity;
+
+  // failing rows
+  always_comb begin
+    for (int row = 0; row < 8; row++) begin
+      difference[row] = read_data[8 * row +: 8] ^ column_pattern;
+      row_failed[row] = row_inverted[row] ? ~&difference[row] : |difference[row];
+    end
+  end
+
+  // injected row
+  // The row that holds an armed and injected bit is taken out whole, because the inverted bit changes the
+  // row's result. The row's inversion and the injected bit are joined first, which synthesis builds smaller.
+  assign injected_select = (code_inject & armed) ? 8'd1 << inject_bit[5:3] : 8'd0;
+  assign injected_inversion = {8{row_inverted[inject_bit[5:3]]}} ^ (8'd1 << inject_bit[2:0]);
+  assign injected_row = difference[inject_bit[5:3]] ^ injected_inversion;
+  assign mismatch = (row_failed & ~injected_select) | ({8{|injected_row}} & injected_select);
 
   // lowest failing bit
-  always_comb begin
-    lowest_bit = 6'd0;
-    for (int i = 63; i >= 0; i--) begin
-      if (mismatch[i]) begin
-        lowest_bit = 6'(i);
+  function automatic logic [2:0] lowest_set(input logic [7:0] bits);
+    lowest_set = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest_set = 3'(i);
       end
     end
+  endfunction
+
+  assign first_row = lowest_set(mismatch);
+
+  always_comb begin
+    if (code_inject && armed && inject_bit[5:3] == first_row) begin
+      first_row_bits = injected_row;
+    end else begin
+      first_row_bits = difference[first_row] ^ {8{row_inverted[first_row]}};
+    end
   end
+
+  assign first_column = lowest_set(first_row_bits);
+
+  assign lowest_bit = {first_row, first_column};
 
   // compare, setup and report
   // Setup takes its flag and bit number from the write-data input, not from the request register,

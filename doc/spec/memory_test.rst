@@ -88,6 +88,17 @@ failed. In the set-up cycle at the start of a test, each wrapper clears its reco
 the memory enable low. After the march, six report cycles shift out the wrapper's record on the fail wire.
 A channel mouth therefore carries at most eight new nets: the six code wires and the fail wires of its two SRAMs.
 
+The wrapper compares the word in eight rows of eight bits, bit i standing in row i[5:3] and column i[2:0].
+Backgrounds 1 to 3 change along a row, so each read bit is compared with its column's pattern, and column 0,
+whose pattern is 0 in every background, needs no gate. Backgrounds 4 to 6 and the polarity (the code's polarity
+and the read's address bit 0) invert whole rows and are applied to each row's result: a row fails when its
+compared bits are not all equal to the row's inversion. The row that holds an armed and injected bit is taken out
+of the word whole and compared bit by bit, and its result replaces that row's. The lowest failing bit is the
+lowest failing column of the lowest failing row. The fail wire and the record are exactly those of a compare of
+the whole word with the expected word, in every cycle and from every state, and the compare registers are the same.
+Synthesis gives about 530 cells for the compare of one wrapper, against about 600 for the whole-word compare of
+release 2.0.
+
 The controller's counters, delay line and record, and each wrapper's compare registers, are clocked through a
 clock gate (mvdr_clock_gate) that runs only while a test is requested or active (in the wrapper, while its code is
 not idle), so the registers of the test cost no power in service. The start edge detector and the test state run
