@@ -24,8 +24,11 @@ set_keep_registers
 set_reset_inputs {rst_n hresetn}
 
 # unit borders stay, so that every cell name starts with its unit and the floorplan can place it by query
-set_keep_hierarchy {mvdr_input mvdr_output mvdr_sequencer mvdr_microcode mvdr_fetch mvdr_writeback mvdr_lane
-    mvdr_reciprocal mvdr_registers mvdr_ahb mvdr_config_sync mvdr_mbist mvdr_sram}
+# a unit synthesized alone for its area has no borders to keep
+if {$top eq "mvdr"} {
+    set_keep_hierarchy {mvdr_input mvdr_output mvdr_sequencer mvdr_microcode mvdr_fetch mvdr_writeback mvdr_lane
+        mvdr_reciprocal mvdr_registers mvdr_ahb mvdr_config_sync mvdr_mbist mvdr_sram}
+}
 
 foreach folder $includes {
     read_rtl -include $folder
