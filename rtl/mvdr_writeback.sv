@@ -161,7 +161,7 @@ module mvdr_writeback #(
   scale_t exponent_high;
   scale_t length_low;
   scale_t length_high;
-  scale_t clamped_length;
+  logic signed [9:0] block_exponent_next;
   scale_t shift;
   logic   overflow;
 
@@ -172,23 +172,27 @@ module mvdr_writeback #(
   assign length_low = exponent_low - exponent_wide + width;
   assign length_high = exponent_high - exponent_wide + width;
 
+  // the shift of a clamped block comes from the exponent alone, which keeps the bit length out of its subtraction
   always_comb begin
-    clamped_length = scale_t'(length);
+    block_exponent_next = 10'(exponent_wide + scale_t'(length) - width);
+    shift = scale_t'(length) - width;
     overflow = 1'b0;
     if (mode != MODE_VNORM) begin
-      if (clamped_length < length_low) begin
-        clamped_length = length_low;
-      end
-      if (clamped_length > length_high) begin
-        clamped_length = length_high;
+      if (scale_t'(length) < length_low) begin
+        block_exponent_next = 10'(exponent_low);
+        shift = exponent_low - exponent_wide;
+      end else if (scale_t'(length) > length_high) begin
+        block_exponent_next = 10'(exponent_high);
+        shift = exponent_high - exponent_wide;
         overflow = 1'b1;
       end
     end
-    shift = clamped_length - width;
     if (mode == MODE_HSET) begin
+      block_exponent_next = -10'sd14;
       shift = scale_t'(-14) - exponent_wide;
     end
     if (mode == MODE_OUTPUT) begin
+      block_exponent_next = '0;
       shift = -exponent_wide;
     end
   end
@@ -209,10 +213,10 @@ module mvdr_writeback #(
   // rounding state, loaded by the last group
   logic                 rounding;
   logic [1:0]           step;
-  logic [3:0]           select [RANDOM_ROUNDERS];
+  logic [3:0]           select;
   logic [1:0]           last_step;
   logic [2:0]           round_mode;
-  logic [6:0]           round_shift [ROUNDERS];
+  logic [6:0]           round_shift;
   logic [6:0]           round_overflow_bit;
   logic                 round_overflow_any;
   logic signed [9:0]    round_exponent;
@@ -242,27 +246,22 @@ module mvdr_writeback #(
   // a last group must not cut short the rounding of the block before it
   assert property (@(posedge clk) disable iff (!rst_n) sum_valid && sum_last |-> !rounding || step == last_step);
 
-  // each rounder gets its own one-hot copy of the step and its own copy of the shift, which keeps the fan-out of
-  // both off the rounding path
+  // one-hot step of a matrix block
   always_ff @(posedge clk) begin
-    for (int rounder = 0; rounder < RANDOM_ROUNDERS; rounder++) begin
-      if (sum_valid && sum_last) begin
-        select[rounder] <= 4'b0001;
-      end else begin
-        select[rounder] <= {select[rounder][2:0], 1'b0};
-      end
+    if (sum_valid && sum_last) begin
+      select <= 4'b0001;
+    end else begin
+      select <= {select[2:0], 1'b0};
     end
   end
 
   always_ff @(posedge clk) begin
     if (sum_valid && sum_last) begin
       round_mode <= mode;
-      for (int rounder = 0; rounder < ROUNDERS; rounder++) begin
-        round_shift[rounder] <= window_shift_clamped;
-      end
+      round_shift <= window_shift_clamped;
       round_overflow_bit <= overflow_bit_clamped;
       round_overflow_any <= overflow_any;
-      round_exponent <= 10'(exponent_wide + shift);
+      round_exponent <= block_exponent_next;
       round_overflow <= overflow;
       round_zero <= !nonzero_block;
       last_step <= matrix_mode ? 2'd3 : 2'd0;
@@ -273,16 +272,17 @@ module mvdr_writeback #(
   // take a matrix block four values a cycle in value order
   logic                 round_stochastic;
   logic                 round_wide;
-  logic [SUM_WIDTH-2:0] overflow_mask;
+  logic [SUM_WIDTH-1:0] overflow_mask;
   logic signed [23:0]   rounded [ROUNDERS];
   logic signed [23:0]   rounded_nearest [ROUNDERS];
 
   assign round_stochastic = round_mode == MODE_RYRN || round_mode == MODE_P;
   assign round_wide = round_mode == MODE_REGISTER || round_mode == MODE_P;
 
+  // with the overflow bit below bit 0 every bit counts, and only a zero value escapes
   always_comb begin
-    for (int bit_index = 0; bit_index < SUM_WIDTH - 1; bit_index++) begin
-      overflow_mask[bit_index] = 7'(bit_index) >= round_overflow_bit;
+    for (int bit_index = 0; bit_index < SUM_WIDTH; bit_index++) begin
+      overflow_mask[bit_index] = round_overflow_any || 7'(bit_index) >= round_overflow_bit;
     end
   end
 
@@ -311,21 +311,19 @@ module mvdr_writeback #(
 
     sum_t                             value;
     logic signed [EXTENDED_WIDTH-1:0] extended;
-    logic signed [EXTENDED_WIDTH-1:0] shifted;
+    logic [23+KEPT:0]                 window;
     logic signed [23:0]               integer_part;
     logic [KEPT-1:0]                  fraction;
-    logic [SUM_WIDTH-2:0]             changes;
     logic                             saturate;
 
     // floor(value * 2^kept / 2^s) keeps 24 integer and the fraction bits that the random word can reach
     assign extended = {value, {(24 + KEPT){1'b0}}};
-    assign shifted = extended >>> round_shift[rounder];
-    assign integer_part = shifted[KEPT +: 24];
-    assign fraction = shifted[KEPT-1:0];
+    assign window = (24 + KEPT)'(extended >>> round_shift);
+    assign integer_part = window[KEPT +: 24];
+    assign fraction = window[KEPT-1:0];
 
-    // a result overflows when the value changes sign at or above the bit that becomes the result's sign
-    assign changes = value[SUM_WIDTH-1:1] ^ value[SUM_WIDTH-2:0];
-    assign saturate = round_overflow_any ? value != '0 : (changes & overflow_mask) != '0;
+    // a result saturates unless the value's bits are all equal from the one that becomes the result's sign upward
+    assign saturate = (value & overflow_mask) != '0 && (round_overflow_any || (~value & overflow_mask) != '0);
 
     // rounding to nearest adds the top fraction bit, and that result alone goes to the register file
     assign rounded_nearest[rounder] = finish(integer_part, fraction[KEPT-1], saturate, value[SUM_WIDTH-1], round_wide);
@@ -337,7 +335,7 @@ module mvdr_writeback #(
       always_comb begin
         value = '0;
         for (int part = 0; part < SLOTS / RANDOM_ROUNDERS; part++) begin
-          if (select[rounder][part]) begin
+          if (select[part]) begin
             value = value | slots[RANDOM_ROUNDERS * part + rounder];
           end
         end
@@ -352,7 +350,7 @@ module mvdr_writeback #(
 
       // stochastic rounding adds the random word to the whole kept fraction
       assign fraction_sum = {1'b0, fraction} + {1'b0, random};
-      assign rounded[rounder] = round_stochastic ? finish(integer_part, fraction_sum[KEPT], saturate, value[SUM_WIDTH-1], round_wide) : rounded_nearest[rounder];
+      assign rounded[rounder] = finish(integer_part, round_stochastic ? fraction_sum[KEPT] : fraction[KEPT-1], saturate, value[SUM_WIDTH-1], round_wide);
     end else begin : g_nearest
       assign value = slots[rounder];
       assign rounded[rounder] = rounded_nearest[rounder];

@@ -163,6 +163,36 @@ names the block's mode, destination and group, and the block's exponent joins it
 matched to a two-entry queue of tokens, and the matrix block in flight is kept apart, because its words can leave
 in the same cycle as a later register block.
 
+Write-back
+----------
+
+The write-back holds the sums of a block in 16 slots of 56 bits, which each group writes as it arrives. In the
+cycle of the last group it finds the block's bit length from the magnitudes gathered over the groups and forms the
+result exponent, the shift s and the overflow flag. The shift of a clamped block (the range limit less the
+exponent) is formed beside the shift of an unclamped one (the bit length less the width), and the comparison of
+the bit length with the range only selects between them. The shift is then clamped to the range in which the
+result still changes and loaded, as s + 24, into one 7-bit shift register that all rounders read, together with
+the mode, the overflow bit (the value bit that becomes the result's sign) and a one-hot step register.
+
+Eight rounders then take a vector block in one cycle, and the first four take a matrix block in four cycles, four
+values a cycle in value order. Each rounder extracts a window of the sign-extended value, with zeros below bit 0.
+The window holds the 24 integer bits of floor(x / 2^s) and the fraction bits below them, 32 in the four rounders
+that also round stochastically and 1 in the others. A value saturates unless its bits are all equal from the
+overflow bit upward, and every nonzero value saturates when the overflow bit lies below bit 0. Rounding to nearest
+adds the top fraction bit, and stochastic rounding adds the carry of the 32 fraction bits and the rounder's LFSR
+word. Matrix words leave from the registers of the rounded values.
+
+============================== ======== ==========================================================================
+part                           bits     content
+============================== ======== ==========================================================================
+slots                          16 x 56  sums of the block
+bit length and nonzero flag    55 + 1   gathered over the groups of a block
+rounding state                 39       mode, shift, overflow bit and flags, exponent, zero flag, step counters
+LFSR                           32       random words of stochastic rounding
+rounded values                 8 x 24   results of the rounders, read as SRAM words
+word registers                 13       valid, index, width, exponent, overflow, diagonal check
+============================== ======== ==========================================================================
+
 Pipeline and latencies
 ----------------------
 
