@@ -325,6 +325,7 @@ module mvdr #(
   // bin controller
   mvdr_sequencer u_sequencer (
     .clk                (clk),
+    .scan_en            (scan_en),
     .reset_n            (reset_n),
     .accept             (accept),
     .bin_valid          (bin_valid),
@@ -520,6 +521,9 @@ module mvdr #(
     .SCALARS (SCALARS)
   ) u_fetch (
     .clk              (gated_clk),
+    .free_clk         (clk),
+    .clock_enable     (clock_enable),
+    .scan_en          (scan_en),
     .term_valid       (term_valid),
     .term_first       (term_first),
     .sum_first        (sum_first),
@@ -577,6 +581,9 @@ module mvdr #(
     .SCALARS (SCALARS)
   ) u_registers (
     .clk              (gated_clk),
+    .free_clk         (clk),
+    .clock_enable     (clock_enable),
+    .scan_en          (scan_en),
     .block_write      (block_write),
     .block_dest       (block_dest),
     .block_register   (block_register),
@@ -649,6 +656,9 @@ module mvdr #(
     .LANES (LANES)
   ) u_writeback (
     .clk               (gated_clk),
+    .free_clk          (clk),
+    .clock_enable      (clock_enable),
+    .scan_en           (scan_en),
     .rst_n             (reset_n),
     .sum_valid         (sum_valid),
     .sum_enable        (sum_enable),

@@ -4,6 +4,9 @@ module mvdr_fetch #(
   parameter int SCALARS = 3
 ) (
   input  logic                        clk,
+  input  logic                        free_clk,
+  input  logic                        clock_enable,
+  input  logic                        scan_en,
 
   // term stage of the microprogram machine
   input  logic                        term_valid,
@@ -171,10 +174,19 @@ module mvdr_fetch #(
   endfunction
 
   // word 0 of a matrix is held here, word 1 stays in the capture register of its memory
-  always_ff @(posedge clk) begin
-    if (buffer_load) begin
-      buffer <= lane_word(buffer_group, p_read_data, rn_read_data, ry_read_data);
-    end
+  // the buffer loads behind a clock gate of its own on the free-running clock, with the unit's clock
+  // enable in its enable, so that it stands behind one gate and needs no hold multiplexer
+  logic buffer_clk;
+
+  mvdr_clock_gate u_buffer_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable & buffer_load),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer <= lane_word(buffer_group, p_read_data, rn_read_data, ry_read_data);
   end
 
   assign high_word = lane_word(matrix, p_read_data, rn_read_data, ry_read_data);

@@ -3,6 +3,9 @@ module mvdr_registers #(
   parameter int SCALARS = 3
 ) (
   input  logic                  clk,
+  input  logic                  free_clk,
+  input  logic                  clock_enable,
+  input  logic                  scan_en,
 
   // normalized block from the write-back
   input  logic                  block_write,
@@ -106,21 +109,50 @@ module mvdr_registers #(
   end
 
   // vector and scalar registers
+  // every register below loads behind a clock gate of its own on the free-running clock, with the
+  // unit's clock enable in its enable, so that it stands behind one gate and needs no hold multiplexer
+  logic vector_write [VECTORS];
+  logic vector_clk [VECTORS];
+  logic scalar_block [SCALARS];
+  logic scalar_write [SCALARS];
+  logic scalar_clk [SCALARS];
+  logic v_write;
+  logic h_write;
+  logic v_clk;
+  logic h_clk;
+
   for (genvar number = 0; number < VECTORS; number++) begin : g_vector
-    always_ff @(posedge clk) begin
-      if (block_write & (block_dest == DEST_VREG) & (block_register == 3'(number))) begin
-        vector_values[192*number +: 192] <= block_values;
-        vector_exponents[10*number +: 10] <= block_exponent;
-      end
+    assign vector_write[number] = block_write & (block_dest == DEST_VREG) & (block_register == 3'(number));
+
+    mvdr_clock_gate u_gate (
+      .clk         (free_clk),
+      .enable      (clock_enable & vector_write[number]),
+      .test_enable (scan_en),
+      .gated_clk   (vector_clk[number])
+    );
+
+    always_ff @(posedge vector_clk[number]) begin
+      vector_values[192*number +: 192] <= block_values;
+      vector_exponents[10*number +: 10] <= block_exponent;
     end
   end
 
   for (genvar number = 0; number < SCALARS; number++) begin : g_scalar
-    always_ff @(posedge clk) begin
-      if (block_write & (block_dest == DEST_SREG) & (block_register == 3'(number))) begin
+    assign scalar_block[number] = block_write & (block_dest == DEST_SREG) & (block_register == 3'(number));
+    assign scalar_write[number] = scalar_block[number] | (recip_write & (recip_register == 3'(number)));
+
+    mvdr_clock_gate u_gate (
+      .clk         (free_clk),
+      .enable      (clock_enable & scalar_write[number]),
+      .test_enable (scan_en),
+      .gated_clk   (scalar_clk[number])
+    );
+
+    always_ff @(posedge scalar_clk[number]) begin
+      if (scalar_block[number]) begin
         scalar_values[48*number +: 48] <= block_values[47:0];
         scalar_exponents[10*number +: 10] <= block_exponent;
-      end else if (recip_write & (recip_register == 3'(number))) begin
+      end else begin
         scalar_values[48*number +: 48] <= {24'd0, recip_value};
         scalar_exponents[10*number +: 10] <= recip_exponent;
       end
@@ -128,22 +160,39 @@ module mvdr_registers #(
   end
 
   // eigenvector and transfer function
-  always_ff @(posedge clk) begin
+  assign v_write = initial_load | (block_write & (block_dest == DEST_V)) | state_load_low;
+  assign h_write = initial_load | (block_write & (block_dest == DEST_H)) | state_load_high;
+
+  mvdr_clock_gate u_v_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable & v_write),
+    .test_enable (scan_en),
+    .gated_clk   (v_clk)
+  );
+
+  mvdr_clock_gate u_h_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable & h_write),
+    .test_enable (scan_en),
+    .gated_clk   (h_clk)
+  );
+
+  always_ff @(posedge v_clk) begin
     if (initial_load) begin
       v_values <= ONES;
     end else if (block_write & (block_dest == DEST_V)) begin
       v_values <= block_zero ? ONES : block_short;
-    end else if (state_load_low) begin
+    end else begin
       v_values <= state_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge h_clk) begin
     if (initial_load) begin
       h_values <= ONES;
     end else if (block_write & (block_dest == DEST_H)) begin
       h_values <= h_set;
-    end else if (state_load_high) begin
+    end else begin
       h_values <= h_loaded;
     end
   end

@@ -1,5 +1,6 @@
 module mvdr_sequencer (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset_n,
 
   // bin input

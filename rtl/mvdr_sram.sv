@@ -17,6 +17,7 @@ module mvdr_sram (
   logic [7:0]  request_address;
   logic [63:0] request_data;
   logic        read_issued;
+  logic        read_clk;
   logic [63:0] macro_data;
 
   logic [5:0]  code;
@@ -72,16 +73,23 @@ module mvdr_sram (
   );
 
   // read capture
-  // A_DOUT arrives about 5.2 ns after the clock at the slow corner, so nothing but the
-  // enable mux may stand between the macro pin and this register.
+  // A_DOUT arrives about 5.2 ns after the clock at the slow corner, so nothing may stand between the
+  // macro pin and this register.
   always_ff @(posedge clk) begin
     read_issued <= request_enable & ~request_write;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      read_data <= macro_data;
-    end
+  // the capture register loads behind a clock gate of its own, whose enable comes from a flop, so
+  // that no hold multiplexer stands on the path from A_DOUT
+  mvdr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_data;
   end
 
   // memory test code

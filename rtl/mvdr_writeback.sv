@@ -4,6 +4,9 @@ module mvdr_writeback #(
   parameter int EXPONENT_WIDTH = 12
 ) (
   input  logic                             clk,
+  input  logic                             free_clk,
+  input  logic                             clock_enable,
+  input  logic                             scan_en,
   input  logic                             rst_n,
   input  logic                             sum_valid,
   input  logic [LANES-1:0]                 sum_enable,
@@ -117,13 +120,21 @@ module mvdr_writeback #(
   end
 
   // block buffer
-  sum_t slots [SLOTS];
+  // each slot has a clock gate of its own on the free-running clock, with the unit's clock enable in its
+  // enable, so that its registers stand behind one gate and need no hold multiplexer
+  sum_t             slots [SLOTS];
+  logic [SLOTS-1:0] slot_clk;
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (sum_valid && slot_write[slot]) begin
-        slots[slot] <= slot_input[slot];
-      end
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    mvdr_clock_gate u_gate (
+      .clk         (free_clk),
+      .enable      (clock_enable & sum_valid & slot_write[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      slots[slot] <= slot_input[slot];
     end
   end
 
@@ -359,13 +370,21 @@ module mvdr_writeback #(
     end
   end
 
-  // rounded values of a word
+  // rounded values of a word, each half behind a gate of its own
   logic signed [23:0] rounded_held [2 * RANDOM_ROUNDERS];
+  logic [1:0]         half_clk;
 
-  always_ff @(posedge clk) begin
-    if (rounding) begin
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    mvdr_clock_gate u_gate (
+      .clk         (free_clk),
+      .enable      (clock_enable & rounding & (step[0] == 1'(half))),
+      .test_enable (scan_en),
+      .gated_clk   (half_clk[half])
+    );
+
+    always_ff @(posedge half_clk[half]) begin
       for (int rounder = 0; rounder < RANDOM_ROUNDERS; rounder++) begin
-        rounded_held[RANDOM_ROUNDERS * 32'(step[0]) + rounder] <= rounded[rounder];
+        rounded_held[RANDOM_ROUNDERS * half + rounder] <= rounded[rounder];
       end
     end
   end
