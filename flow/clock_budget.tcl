@@ -9,8 +9,9 @@ set sram_clock_offset 0.6
 set sram_offset_tolerance 0.1
 # The leaf trees are balanced to their latest register, since the tree builder skews none on purpose, and a
 # gate copy of 400 to 640 registers takes four levels, about 0.66 ns. The gate copy drives the root buffer
-# of such a tree, 0.25 ns once routed.
-set clock_budget [dict create trunk 1.6 gate 0.27 leaf 0.7 insertion 2.7 skew 0.6]
+# of such a tree, 0.25 ns once routed, and a register group's gate, which stands where its registers are
+# placed rather than at its tree's root, up to 0.28 ns. Trunk, gate and leaf add up to 2.6 ns.
+set clock_budget [dict create trunk 1.6 gate 0.3 leaf 0.7 insertion 2.7 skew 0.6]
 
 proc clock_figures {clock_name} {
   set corner [lindex [sta::corners] 0]
@@ -197,13 +198,16 @@ proc branch_registers {inst output} {
 }
 
 # tap delays
-# Every branch of the trunk gets a chain of buf_8 (about 0.1 ns each) at its head, so that the mean arrival
-# of its registers comes up to that of the latest branch. SRAM clock pins hang on nets behind the head, so a
-# chain keeps their designed offset.
+# Every branch of the trunk gets a chain of delay cells at its head, so that the mean arrival of its registers
+# comes up to that of the latest branch. SRAM clock pins hang on nets behind the head, so a chain keeps their
+# designed offset. Each cell of a chain drives the next one alone, so a buf_2 serves. The offset cells in front
+# of a channel's tap and those in front of an SRAM clock pin carry SRAM pins, and stay buf_8.
 set pad_master_name sg13g2_buf_8
 set pad_delay 0.1
+set chain_master_name sg13g2_buf_2
+set chain_delay 0.1
 proc insert_pads {iterm count name} {
-  set master [[ord::get_db] findMaster $::pad_master_name]
+  set master [[ord::get_db] findMaster $::chain_master_name]
   set net [$iterm getNet]
   lassign [[$iterm getInst] getLocation] x y
   for {set step 0} {$step < $count} {incr step} {
@@ -249,7 +253,7 @@ proc balance_branches {round report} {
       set short [expr {$latest - [dict get $arrivals $name]}]
       set pin $head
     }
-    set count [expr {max(0, int(round($short / $::pad_delay)))}]
+    set count [expr {max(0, int(round($short / $::chain_delay)))}]
     puts $report [format "round %d %s mean_ns %.3f short_ns %.3f added %d%s" $round $name [dict get $arrivals $name] \
       $short $count [expr {$tap eq "" ? "" : " behind $tap"}]]
     insert_pads $pin $count clock_delay_${index}_$round

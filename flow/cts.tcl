@@ -30,6 +30,12 @@ foreach gate [$block getInsts] {
     continue
   }
   set gated_net [[$gate findITerm GCLK] getNet]
+  set regions [lsort -unique [lmap load [$gated_net getITerms] {
+    expr {[$load isInputSignal] && [[$load getInst] getGroup] ne "NULL" ? [[[$load getInst] getGroup] getName] : [continue]}
+  }]]
+  if {[llength $regions] == 1 && [string match *_channel_* [lindex $regions 0]]} {
+    continue
+  }
   set by_tile [dict create]
   set tile_group [dict create]
   foreach iterm [$gated_net getITerms] {
@@ -144,8 +150,12 @@ set smallest_group 16
 # A clock gate whose registers all stand in one channel (a wrapper's test gate) hangs on that channel's
 # branch behind its tap's two offset cells, where the gate and its short tree take about the time of the tap and its
 # tree, so that the nine gates take no ribs of their own from the spine.
+# The core's clock gate and its copies are taps of their own. Every other gate holds one register group
+# and hangs on the rib end of the nearest tap, beside that tap, so that it takes no rib and its registers
+# stand behind one gate stage like the core's.
 set macro_pins {}
 set gate_pins {}
+set group_gates {}
 set channel_gates [dict create]
 set groups [dict create]
 foreach iterm [$root_net getITerms] {
@@ -163,8 +173,10 @@ foreach iterm [$root_net getITerms] {
     }]]
     if {[llength $regions] == 1 && [string match *_channel_* [lindex $regions 0]]} {
       dict lappend channel_gates [lindex $regions 0] $iterm
-    } else {
+    } elseif {[string match u_clock_gate.* [$inst getName]]} {
       lappend gate_pins $iterm
+    } else {
+      lappend group_gates $iterm
     }
     continue
   }
@@ -291,6 +303,33 @@ dict for {key place} $tap_places {
   incr tap_index
 }
 
+# register group gates on the rib ends
+foreach iterm $group_gates {
+  lassign [$iterm getAvgXY] found gate_x gate_y
+  set best ""
+  dict for {key entry} $taps {
+    lassign $entry tap input output
+    if {[string match *_channel_* $key]} {
+      continue
+    }
+    set rib_end [[$tap findITerm $input] getNet]
+    if {[llength [$rib_end getITerms]] > 8} {
+      continue
+    }
+    lassign [$tap getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $rib_end
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no rib end has room under the fanout limit for [[$iterm getInst] getName]"
+  }
+  $iterm disconnect
+  $iterm connect $best
+}
+
 # each SRAM clock pin belongs to the tap of the channel it faces
 set macro_taps [dict create]
 foreach iterm $macro_pins {
@@ -343,7 +382,7 @@ assign_ndr -ndr clock_spine -net [$root_net getName]
 # Liberty allows a fanout of 8, which binds the tree as well, so leaf clusters stay at 8.
 # estimates take the trunk's own layer, since the platform's clock wire is four times as resistive.
 set leaf_nets [lmap entry [dict values $taps] {[[[lindex $entry 0] findITerm [lindex $entry 2]] getNet] getName}]
-foreach iterm [concat {*}[dict values $channel_gates]] {
+foreach iterm [concat {*}[dict values $channel_gates] $group_gates] {
   lappend leaf_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
 lappend leaf_nets [[[$block findBTerm hclk] getNet] getName]
@@ -383,6 +422,7 @@ dict for {key entry} $taps {
   }
   lassign $entry tap input_name output
   set input [$tap findITerm $input_name]
+  set head_net [$input getNet]
   lassign [$tap getLocation] x y
   for {set step 0} {$step < 2} {incr step} {
     set offset_cell [add_buffer $pad_master clock_delay_lead_[lsearch [dict keys $taps] $key]_$step [$input getNet] \
@@ -396,7 +436,7 @@ dict for {key entry} $taps {
   if {[dict exists $channel_gates $key]} {
     foreach iterm [dict get $channel_gates $key] {
       $iterm disconnect
-      $iterm connect [$input getNet]
+      $iterm connect $head_net
     }
   }
 }
@@ -418,30 +458,71 @@ for {set round 1} {$round <= 2} {incr round} {
 proc pin_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
-dict for {macro_name entry} $macro_taps {
-  lassign $entry pin_name tap_net
-  set macro_pin [[$block findInst $macro_name] findITerm $pin_name]
+
+# nets of the delay chain in front of a pin, not the net at the branch's head, which later delay cells go behind
+proc delay_chain_nets {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [source_pin $net]
+    if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+      return $nets
+    }
+    lappend nets $net
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# the register clock pins that capture an SRAM's read data, and the delay chain in front of the gate that
+# clocks them (or of the channel's tap, for registers on the tap's own tree), so that the pin and its captures
+# move together whenever delay cells go in at the head of that branch
+proc sram_captures {macro_name} {
   set captures {}
   foreach pin [get_fanout -from [get_pins -of_objects [get_cells $macro_name] -filter "direction == output"] -endpoints_only] {
     foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"] {
       lappend captures $clock_pin
     }
   }
+  return $captures
+}
+
+# a delay cell that drives an SRAM clock pin is a buf_8, as the offset cells are
+proc join_sram_pin {macro_pin net} {
+  set driver [[source_pin $net] getInst]
+  if {[[$driver getMaster] getName] eq $::chain_master_name} {
+    $driver setDoNotTouch 0
+    $driver swapMaster [[ord::get_db] findMaster $::pad_master_name]
+    $driver setDoNotTouch 1
+  }
+  $macro_pin connect $net
+}
+
+proc sram_clock_candidates {tap_net captures} {
+  set net [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $captures 0]]] findITerm CLK] getNet]
+  while {1} {
+    set driver [source_pin $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+      return [delay_chain_nets [$inst findITerm CLK]]
+    }
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [delay_chain_nets [[[source_pin $tap_net] getInst] findITerm A]]
+}
+dict for {macro_name entry} $macro_taps {
+  lassign $entry pin_name tap_net
+  set macro_pin [[$block findInst $macro_name] findITerm $pin_name]
+  set captures [sram_captures $macro_name]
   set wanted [expr {[mean_arrival $captures] - $sram_clock_offset}]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   set best ""
-  # candidates: the nets of the delay chain, not the net at the branch's head, which later delay cells go behind
-  set candidates {}
-  set net $tap_net
-  while {1} {
-    set net [[[[source_pin $net] getInst] findITerm A] getNet]
-    set driver [source_pin $net]
-    if {$driver eq "" || ![string match clock_delay_* [[$driver getInst] getName]]} {
-      break
-    }
-    lappend candidates $net
-  }
-  foreach net $candidates {
+  foreach net [sram_clock_candidates $tap_net $captures] {
     set driver [source_pin $net]
     if {$driver eq "" || [llength [$net getITerms]] > 8} {
       continue
@@ -469,10 +550,45 @@ dict for {macro_name entry} $macro_taps {
     $pad setDoNotTouch 1
     set best [[$pad findITerm X] getNet]
   }
-  $macro_pin connect $best
+  join_sram_pin $macro_pin $best
 }
 estimate_parasitics -placement
 balance_branches 3 $balance
+
+# the last round moves some capture registers against their SRAM's clock pin, which then joins the net of
+# its chains that matches best again
+estimate_parasitics -placement
+dict for {macro_name entry} $macro_taps {
+  lassign $entry pin_name tap_net
+  set macro_pin [[$block findInst $macro_name] findITerm $pin_name]
+  set captures [sram_captures $macro_name]
+  set wanted [expr {[mean_arrival $captures] - $sram_clock_offset}]
+  set early [expr {$wanted - [pin_arrival $macro_name/$pin_name]}]
+  if {abs($early) < $pad_delay / 2 || [string match clock_sram_delay_* [[[source_pin [$macro_pin getNet]] getInst] getName]]} {
+    continue
+  }
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  set current [$macro_pin getNet]
+  set best ""
+  foreach net [sram_clock_candidates $tap_net $captures] {
+    if {$net ne $current && [llength [$net getITerms]] > 8} {
+      continue
+    }
+    lassign [[source_pin $net] getAvgXY] found x y
+    set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set arrival [pin_arrival [[[source_pin $net] getInst] getName]/X]
+    set cost [expr {abs($arrival + 0.0002 * $reach - $wanted)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best ne $current && $best_cost < abs($early)} {
+    $macro_pin disconnect
+    join_sram_pin $macro_pin $best
+    puts $balance [format "sram %s early_ns %.3f moved from %s to %s" $macro_name $early [$current getName] [$best getName]]
+  }
+}
 estimate_parasitics -placement
 close $balance
 puts [read [open $stage_dir/tap_balance.rpt]]

@@ -57,6 +57,9 @@ puts "reset tree buffers sized up: [size_reset_trees]"
 repair_timing -setup -setup_margin 0.05
 # the parasitics are extracted as sign-off reads them, so hold keeps a smaller margin than before routing.
 repair_timing -hold -hold_margin 0.05
+# hold buffers on the SRAM write-data nets can leave a macro pin just over its slew limit, so slew and load
+# are repaired once more behind them
+repair_design -slew_margin 5 -cap_margin 5
 
 # cells that kept their master and place are locked, so that only new and resized cells move.
 set locked {}
