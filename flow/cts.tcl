@@ -413,6 +413,57 @@ if {[llength $loads] == 1} {
 read_flow_constraints 1
 estimate_parasitics -placement
 
+# smaller tree buffers on early branches
+# The tree builder takes buf_16 for most levels of the small trees below register group gates, where a
+# buf_8 holds the slew well inside its limit. On every branch that runs well ahead of the latest one, each
+# tree buffer that drives 8 pins or fewer becomes a buf_8, and goes back where its output slew passes
+# the limit below. The latest branches keep theirs, so that insertion does not grow.
+set small_tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set large_tree_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set tree_slew_limit 0.15
+proc tree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+      lappend buffers $inst {*}[tree_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $buffers
+}
+set arrivals [dict create]
+dict for {name entry} [clock_branches] {
+  lassign $entry inst input output
+  set registers [branch_registers $inst $output]
+  if {[llength $registers] > 0} {
+    dict set arrivals $name [list [mean_arrival $registers] $inst $output]
+  }
+}
+set latest [tcl::mathfunc::max {*}[lmap entry [dict values $arrivals] {lindex $entry 0}]]
+set swapped {}
+dict for {name entry} $arrivals {
+  lassign $entry arrival inst output
+  if {$arrival > $latest - 0.15} {
+    continue
+  }
+  foreach buffer [tree_buffers [[$inst findITerm $output] getNet]] {
+    if {[$buffer getMaster] eq $large_tree_buffer && [llength [[[$buffer findITerm X] getNet] getITerms]] <= 9} {
+      $buffer swapMaster $small_tree_buffer
+      lappend swapped $buffer
+    }
+  }
+}
+estimate_parasitics -placement
+set restored 0
+foreach buffer $swapped {
+  if {[get_property [get_pins [$buffer getName]/X] slew_max] > $tree_slew_limit} {
+    $buffer swapMaster $large_tree_buffer
+    incr restored
+  }
+}
+puts "tree buffers made buf_8: [expr {[llength $swapped] - $restored}], kept buf_16 for slew: $restored"
+estimate_parasitics -placement
+
 # SRAM offset cells
 # each channel's tap gets two delay cells of its own in front of it, so that its SRAM clock pins find a net
 # about 0.6 ns ahead of the channel's registers in front of the tap in every placement
@@ -515,11 +566,14 @@ proc sram_clock_candidates {tap_net captures} {
   }
   return [delay_chain_nets [[[source_pin $tap_net] getInst] findITerm A]]
 }
+# The routed capture registers come out 0.02 to 0.09 ns later against their SRAM clock pin than this stage
+# estimates them (0.05 ns on average over the nine), so each pin is joined that much later than the designed offset.
+set sram_route_drift 0.05
 dict for {macro_name entry} $macro_taps {
   lassign $entry pin_name tap_net
   set macro_pin [[$block findInst $macro_name] findITerm $pin_name]
   set captures [sram_captures $macro_name]
-  set wanted [expr {[mean_arrival $captures] - $sram_clock_offset}]
+  set wanted [expr {[mean_arrival $captures] - $sram_clock_offset + $sram_route_drift}]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
   set best ""
   foreach net [sram_clock_candidates $tap_net $captures] {
@@ -562,7 +616,7 @@ dict for {macro_name entry} $macro_taps {
   lassign $entry pin_name tap_net
   set macro_pin [[$block findInst $macro_name] findITerm $pin_name]
   set captures [sram_captures $macro_name]
-  set wanted [expr {[mean_arrival $captures] - $sram_clock_offset}]
+  set wanted [expr {[mean_arrival $captures] - $sram_clock_offset + $sram_route_drift}]
   set early [expr {$wanted - [pin_arrival $macro_name/$pin_name]}]
   if {abs($early) < $pad_delay / 2 || [string match clock_sram_delay_* [[[source_pin [$macro_pin getNet]] getInst] getName]]} {
     continue
