@@ -310,6 +310,7 @@ module mvdr #(
   // bin input
   mvdr_input u_input (
     .clk          (clk),
+    .scan_en      (scan_en),
     .reset_n      (reset_n),
     .accept       (accept),
     .in_valid     (in_valid),
@@ -439,6 +440,9 @@ module mvdr #(
     .LANES (LANES)
   ) u_microcode (
     .clk               (gated_clk),
+    .free_clk          (clk),
+    .clock_enable      (clock_enable),
+    .scan_en           (scan_en),
     .reset_n           (reset_n),
     .start             (start),
     .absent            (absent),
@@ -623,6 +627,9 @@ module mvdr #(
   for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
     mvdr_lane u_unit (
       .clk          (gated_clk),
+      .free_clk     (clk),
+      .clock_enable (clock_enable),
+      .scan_en      (scan_en),
       .rst_n        (reset_n),
       .in_valid     (lane_valid[lane]),
       .in_start     (lane_start),
@@ -684,6 +691,7 @@ module mvdr #(
   // bin output
   mvdr_output u_output (
     .clk          (clk),
+    .scan_en      (scan_en),
     .reset_n      (reset_n),
     .result_valid (result_valid),
     .left_re      (left_re),

@@ -1,5 +1,6 @@
 module mvdr_input (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset_n,
   input  logic         accept,
   input  logic         in_valid,
@@ -44,9 +45,19 @@ module mvdr_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= in_data;
+  // each entry loads behind a clock gate of its own, so that it needs no hold multiplexer
+  logic [1:0] entry_clk;
+
+  for (genvar number = 0; number < 2; number++) begin : g_entry
+    mvdr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & (write_pointer == 1'(number))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[number])
+    );
+
+    always_ff @(posedge entry_clk[number]) begin
+      entry[number] <= in_data;
     end
   end
 

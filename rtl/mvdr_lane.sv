@@ -4,6 +4,9 @@ module mvdr_lane #(
   parameter int SHIFT_WIDTH = 6
 ) (
   input  logic                        clk,
+  input  logic                        free_clk,
+  input  logic                        clock_enable,
+  input  logic                        scan_en,
   input  logic                        rst_n,
   input  logic                        in_valid,
   input  logic                        in_start,
@@ -271,13 +274,31 @@ module mvdr_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      out_re <= base_re + term_re;
-    end
-    if (product_valid_copy) begin
-      out_im <= base_im + term_im;
-    end
+  // each half of the accumulator loads behind a clock gate of its own on the free-running clock, with the
+  // lane's clock enable in its enable, so that it stands behind one gate and needs no hold multiplexer
+  logic re_clk;
+  logic im_clk;
+
+  mvdr_clock_gate u_re_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable & product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (re_clk)
+  );
+
+  mvdr_clock_gate u_im_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable & product_valid_copy),
+    .test_enable (scan_en),
+    .gated_clk   (im_clk)
+  );
+
+  always_ff @(posedge re_clk) begin
+    out_re <= base_re + term_re;
+  end
+
+  always_ff @(posedge im_clk) begin
+    out_im <= base_im + term_im;
   end
 
 endmodule

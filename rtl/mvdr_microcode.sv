@@ -2,6 +2,9 @@ module mvdr_microcode #(
   parameter int LANES = 2
 ) (
   input  logic                  clk,
+  input  logic                  free_clk,
+  input  logic                  clock_enable,
+  input  logic                  scan_en,
   input  logic                  reset_n,
 
   // bin controller
@@ -385,13 +388,21 @@ module mvdr_microcode #(
   localparam int OP_FLOPS = op_flops();
   localparam microcode_t OP_CONSTANTS = op_constants();
 
+  // the stored fields and the largest power below load behind clock gates of their own on the free-running
+  // clock, with the unit's clock enable in their enables, so that they need no hold multiplexer
   logic [OP_FLOPS-1:0] op_stored;
+  logic                op_clk;
 
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      for (int flop = 0; flop < OP_FLOPS; flop++) begin
-        op_stored[flop] <= word_now[POSITION_BITS'(OP_POSITION[flop])];
-      end
+  mvdr_clock_gate u_op_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable & launch),
+    .test_enable (scan_en),
+    .gated_clk   (op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    for (int flop = 0; flop < OP_FLOPS; flop++) begin
+      op_stored[flop] <= word_now[POSITION_BITS'(OP_POSITION[flop])];
     end
   end
 
@@ -541,11 +552,18 @@ module mvdr_microcode #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (power_valid) begin
-      best_power <= group_power;
-      best_index <= group_index;
-    end
+  logic power_clk;
+
+  mvdr_clock_gate u_power_gate (
+    .clk         (free_clk),
+    .enable      (clock_enable & power_valid),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    best_power <= group_power;
+    best_index <= group_index;
   end
 
   assign index_write = power_valid & power_last;

@@ -1,5 +1,6 @@
 module mvdr_output (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_n,
   input  logic        result_valid,
   input  logic [15:0] left_re,
@@ -40,21 +41,39 @@ module mvdr_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      if (spare_valid) begin
-        out_data <= spare;
-      end else begin
-        out_data <= result;
-      end
-    end else if (result_valid & ~out_valid) begin
+  // both entries load behind clock gates of their own, so that they need no hold multiplexer
+  logic head_load;
+  logic spare_load;
+  logic head_clk;
+  logic spare_clk;
+
+  assign head_load = pop | (result_valid & ~out_valid);
+  assign spare_load = result_valid & (pop ? spare_valid : out_valid);
+
+  mvdr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  mvdr_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (pop & spare_valid) begin
+      out_data <= spare;
+    end else begin
       out_data <= result;
     end
-    if (result_valid) begin
-      if (pop ? spare_valid : out_valid) begin
-        spare <= result;
-      end
-    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare <= result;
   end
 
 endmodule

@@ -218,21 +218,29 @@ module mvdr_sequencer (
   assign rest_exponent = {2'b10, rest_exponent_low};
 
   // the microprogram machine sees these change only at a bin start
-  always_ff @(posedge clk) begin
-    if (begin_bin) begin
-      samples <= bin_samples;
-      index <= bin_index;
-      absent <= bin_presence < config0[7:0];
-      alpha_shift <= config0[11:8];
-      lambda_shift <= config0[15:12];
-      eta_fraction <= 8'(normalized_value(eta_scaled) >> 15);
-      eta_exponent_low <= 4'(normalized_exponent(eta_scaled));
-      rest_fraction <= 8'(normalized_value(9'd256 - eta_scaled) >> 15);
-      rest_exponent_low <= 4'(normalized_exponent(9'd256 - eta_scaled));
-      ref_left <= config0[25:24];
-      ref_right <= config0[27:26];
-      load_shift <= config1[4:0];
-    end
+  // they load behind a clock gate of their own, so that they need no hold multiplexer
+  logic bin_clk;
+
+  mvdr_clock_gate u_bin_gate (
+    .clk         (clk),
+    .enable      (begin_bin),
+    .test_enable (scan_en),
+    .gated_clk   (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
+    samples <= bin_samples;
+    index <= bin_index;
+    absent <= bin_presence < config0[7:0];
+    alpha_shift <= config0[11:8];
+    lambda_shift <= config0[15:12];
+    eta_fraction <= 8'(normalized_value(eta_scaled) >> 15);
+    eta_exponent_low <= 4'(normalized_exponent(eta_scaled));
+    rest_fraction <= 8'(normalized_value(9'd256 - eta_scaled) >> 15);
+    rest_exponent_low <= 4'(normalized_exponent(9'd256 - eta_scaled));
+    ref_left <= config0[25:24];
+    ref_right <= config0[27:26];
+    load_shift <= config1[4:0];
   end
 
   // gated clock runs from the bin start to the cycle after done, and in reset so that
