@@ -1,0 +1,8 @@
+#!/bin/sh
+# Lockstep runs of the current RTL against release 2.0, four at a time. RTL_DIR selects another RTL folder,
+# and LOCKSTEP_ONLY a subset of the runs in tests/units/lockstep.runs.
+set -e
+cd "$(dirname "$0")/.."
+build=${BUILD:-build}
+mkdir -p "$build/lockstep"
+exec make --no-print-directory -f tools/lockstep.mk -j 4 lockstep BUILD="$build" "$@"

@@ -1,0 +1,1017 @@
+`timescale 1ns / 1ps
+
+`define LOCKSTEP_MACRO(design, sram) design.sram.u_macro.i_SRAM_1P_behavioral_bm_bist
+
+`define LOCKSTEP_FILL(sram) \
+  for (int address = 0; address < 256; address++) begin \
+    word = {$urandom(), $urandom()}; \
+    `LOCKSTEP_MACRO(dut, sram).memory[address] = word; \
+    `LOCKSTEP_MACRO(reference, sram).memory[address] = word; \
+  end \
+  word = {$urandom(), $urandom()}; \
+  `LOCKSTEP_MACRO(dut, sram).dr_r = word; \
+  `LOCKSTEP_MACRO(reference, sram).dr_r = word;
+
+module lockstep_tb;
+
+  localparam real CLK_PERIOD = 7.398;
+  localparam real HCLK_PERIOD = 20.0;
+  localparam real DRIVE_DELAY = 1.0;
+  localparam int RST_N_MIN = 10;
+  localparam int HRESETN_MIN = 2;
+  localparam int READY_POLLS = 4000;
+  localparam int WATCHDOG_CYCLES = 100000;
+  localparam int INIT_CYCLES = 260;
+  localparam int TEST_CYCLES = 18189;
+  // the march ends in this cycle, counted from the edge before in_ready first reads low, and its result
+  // crosses to hclk in the next 17 hclk cycles at most (specification, chapter Memory test)
+  localparam int MARCH_END_CYCLE = 17933;
+  localparam int START_SWEEP_CYCLES = 32;
+  localparam int START_SWEEP_HCLK = 14;
+  localparam int RESULT_SWEEP_FIRST = -8;
+  localparam int RESULT_SWEEP_CYCLES = 64;
+  localparam int RESULT_SWEEP_HCLK = 24;
+  localparam int MAX_WRITES = 64;
+
+  localparam logic [31:0] CONFIG0 = 32'h00;
+  localparam logic [31:0] CONFIG1 = 32'h04;
+  localparam logic [31:0] STATUS = 32'h08;
+  localparam logic [31:0] MBIST_CONTROL = 32'h18;
+  localparam logic [31:0] MBIST_STATUS = 32'h1C;
+  localparam logic [31:0] MBIST_FAIL = 32'h20;
+  localparam logic [31:0] CONFIG0_RESET = 32'h0833_A480;
+  localparam logic [31:0] CONFIG1_RESET = 32'h0000_0008;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  typedef enum int {CORE, AHB, BOTH} reset_kind_t;
+
+  logic         clk;
+  logic         hclk;
+  logic         rst_n;
+  logic         in_valid;
+  logic [142:0] in_data;
+  logic         out_ready;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic         hresetn;
+  logic         hsel;
+  logic [31:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [2:0]   hburst;
+  logic [3:0]   hprot;
+  logic [31:0]  hwdata;
+  logic         hready;
+
+  logic         dut_in_ready;
+  logic         dut_out_valid;
+  logic [70:0]  dut_out_data;
+  logic         dut_hreadyout;
+  logic [31:0]  dut_hrdata;
+  logic         dut_hresp;
+  logic [7:0]   dut_scan_out;
+  logic         reference_in_ready;
+  logic         reference_out_valid;
+  logic [70:0]  reference_out_data;
+  logic         reference_hreadyout;
+  logic [31:0]  reference_hrdata;
+  logic         reference_hresp;
+  logic [7:0]   reference_scan_out;
+
+  string        run_name;
+  int           seed;
+  longint       cycle_limit;
+
+  // run figures
+  longint       cycle;
+  longint       compares;
+  longint       unknown_compares;
+  longint       bins_in;
+  longint       bins_out;
+  longint       in_flight;
+  longint       progress_cycle;
+  int           core_resets;
+  int           ahb_resets;
+  int           starts;
+  int           tests_seen;
+  int           scan_stretches;
+  int           low_cycles;
+
+  mvdr dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (dut_in_ready),
+    .in_data   (in_data),
+    .out_valid (dut_out_valid),
+    .out_ready (out_ready),
+    .out_data  (dut_out_data),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (dut_hreadyout),
+    .hrdata    (dut_hrdata),
+    .hresp     (dut_hresp),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (dut_scan_out)
+  );
+
+  mvdr_2_0 reference (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (reference_in_ready),
+    .in_data   (in_data),
+    .out_valid (reference_out_valid),
+    .out_ready (out_ready),
+    .out_data  (reference_out_data),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (reference_hreadyout),
+    .hrdata    (reference_hrdata),
+    .hresp     (reference_hresp),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (reference_scan_out)
+  );
+
+  mvdr_tb_ahb u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (dut_hreadyout),
+    .hrdata    (dut_hrdata),
+    .hresp     (dut_hresp)
+  );
+
+  task automatic fail(input string message);
+    $display("LOCKSTEP FAIL %s: %s", run_name, message);
+    $fatal(1);
+  endtask
+
+  // port comparison
+  // Every output is compared at both edges of both clocks, in four states, so an x in one design and a
+  // value in the other is a difference too.
+  task automatic compare_ports();
+    string differences;
+    differences = "";
+    if (dut_in_ready !== reference_in_ready)
+      differences = {differences, $sformatf(" in_ready %b/%b", dut_in_ready, reference_in_ready)};
+    if (dut_out_valid !== reference_out_valid)
+      differences = {differences, $sformatf(" out_valid %b/%b", dut_out_valid, reference_out_valid)};
+    if (dut_out_data !== reference_out_data)
+      differences = {differences, $sformatf(" out_data %h/%h", dut_out_data, reference_out_data)};
+    if (dut_hreadyout !== reference_hreadyout)
+      differences = {differences, $sformatf(" hreadyout %b/%b", dut_hreadyout, reference_hreadyout)};
+    if (dut_hrdata !== reference_hrdata)
+      differences = {differences, $sformatf(" hrdata %h/%h", dut_hrdata, reference_hrdata)};
+    if (dut_hresp !== reference_hresp)
+      differences = {differences, $sformatf(" hresp %b/%b", dut_hresp, reference_hresp)};
+    if (dut_scan_out !== reference_scan_out)
+      differences = {differences, $sformatf(" scan_out %h/%h", dut_scan_out, reference_scan_out)};
+    compares++;
+    if ($isunknown({dut_in_ready, dut_out_valid, dut_out_data, dut_hreadyout, dut_hrdata, dut_hresp, dut_scan_out}))
+      unknown_compares++;
+    if (differences != "")
+      fail($sformatf("at %0.3f ns, clk cycle %0d, rst_n %b, hresetn %b, scan_en %b, current/release 2.0:%s",
+                     $realtime, cycle, rst_n, hresetn, scan_en, differences));
+  endtask
+
+  always @(clk or hclk)
+    compare_ports();
+
+  // cycle count and watchdog
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n === 1'b1 && in_valid === 1'b1 && dut_in_ready === 1'b1) begin
+      bins_in++;
+      in_flight++;
+    end
+    if (rst_n === 1'b1 && dut_out_valid === 1'b1 && out_ready === 1'b1) begin
+      bins_out++;
+      in_flight--;
+    end
+    if (rst_n !== 1'b1)
+      in_flight = 0;
+    if (rst_n === 1'b1 && dut_in_ready === 1'b0)
+      low_cycles <= low_cycles + 1;
+    else
+      low_cycles <= 0;
+    if (low_cycles == MARCH_END_CYCLE)
+      tests_seen++;
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: run longer than %0d clk cycles", cycle_limit));
+    if (cycle - progress_cycle > WATCHDOG_CYCLES)
+      fail($sformatf("watchdog: no bin and no bus transfer for %0d clk cycles", WATCHDOG_CYCLES));
+  end
+
+  int last_transfers;
+  always @(posedge clk) begin
+    if (u_ahb.transfers != last_transfers || (rst_n === 1'b1 && in_valid === 1'b1 && dut_in_ready === 1'b1)) begin
+      last_transfers = u_ahb.transfers;
+      progress_cycle = cycle;
+    end
+  end
+
+  // bin sender
+  // A queued bin is offered in most cycles and may be withdrawn in others. While in_ready is low, a gap may
+  // carry a junk bin with in_valid high, which the block must not take.
+  logic [142:0] bin_queue [$];
+  int           gap_percent;
+  bit           offered;
+
+  initial begin
+    in_valid = 1'b0;
+    in_data = '0;
+    offered = 1'b0;
+    forever begin
+      @(posedge clk);
+      if (offered && rst_n === 1'b1 && dut_in_ready === 1'b1)
+        void'(bin_queue.pop_front());
+      #(DRIVE_DELAY);
+      offered = bin_queue.size() > 0 && $urandom_range(99) >= gap_percent;
+      if (offered) begin
+        in_valid = 1'b1;
+        in_data = bin_queue[0];
+      end else begin
+        in_valid = dut_in_ready === 1'b0 && $urandom_range(3) == 0;
+        in_data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+      end
+    end
+  end
+
+  task automatic queue_bin(input logic [142:0] word);
+    while (bin_queue.size() >= 2)
+      @(posedge clk);
+    bin_queue.push_back(word);
+  endtask
+
+  // output back-pressure
+  int ready_percent;
+  int stall_left;
+
+  initial begin
+    out_ready = 1'b1;
+    stall_left = 0;
+    forever begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      if (stall_left > 0) begin
+        stall_left--;
+        out_ready = 1'b0;
+      end else if ($urandom_range(9999) < 2) begin
+        stall_left = 50 + $urandom_range(600);
+        out_ready = 1'b0;
+      end else begin
+        out_ready = $urandom_range(99) < ready_percent;
+      end
+    end
+  end
+
+  // bus access
+  // The bus model serves one request at a time, and several processes share it.
+  bit ahb_claimed;
+
+  task automatic claim_bus();
+    while (ahb_claimed)
+      wait (!ahb_claimed);
+    ahb_claimed = 1'b1;
+  endtask
+
+  task automatic transfer(input logic select, input logic [1:0] trans, input logic write, input logic [31:0] address,
+                          input logic [31:0] data, input logic [2:0] size, input int held, input bit release_reset,
+                          output logic [31:0] read_data);
+    claim_bus();
+    u_ahb.transfer(select, trans, write, address, data, size, held, release_reset, read_data);
+    ahb_claimed = 1'b0;
+  endtask
+
+  task automatic write(input logic [31:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    transfer(1'b1, NONSEQ, 1'b1, address, data, 3'd2, 0, 1'b0, unused);
+  endtask
+
+  task automatic read(input logic [31:0] address, output logic [31:0] data);
+    transfer(1'b1, NONSEQ, 1'b0, address, 32'h0, 3'd2, 0, 1'b0, data);
+  endtask
+
+  task automatic read_registers();
+    logic [31:0] data;
+    for (int offset = 0; offset <= 'h24; offset += 4)
+      read(offset, data);
+    read({$urandom_range(255), 24'h0} | ($urandom_range(63) << 2), data);
+  endtask
+
+  task automatic wait_register(input logic [31:0] address, input int bit_index, input logic value);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    read(address, data);
+    while (data[bit_index] !== value) begin
+      polls++;
+      if (polls > READY_POLLS)
+        fail($sformatf("register %02h bit %0d did not read %b after %0d reads", address, bit_index, value, polls));
+      repeat ($urandom_range(3)) @(posedge hclk);
+      read(address, data);
+    end
+  endtask
+
+  task automatic wait_ready();
+    wait_register(STATUS, 0, 1'b1);
+  endtask
+
+  task automatic wait_settled();
+    wait_register(STATUS, 1, 1'b0);
+  endtask
+
+  // background bus traffic
+  // config_mode 0 rewrites the configuration in use, 1 writes random values over every field's range.
+  bit          background;
+  bit          background_idle;
+  int          config_mode;
+  int          background_gap;
+  logic [31:0] config0_value;
+  logic [31:0] config1_value;
+
+  function automatic logic [31:0] random_address();
+    logic [31:0] address;
+    address = $urandom();
+    if ($urandom_range(1))
+      address[7:2] = $urandom_range(9);
+    return address;
+  endfunction
+
+  task automatic config_write();
+    logic [31:0] data;
+    logic [31:0] address;
+    address = $urandom_range(1) ? CONFIG1 : CONFIG0;
+    if (config_mode == 1)
+      data = $urandom();
+    else
+      data = address == CONFIG0 ? config0_value : config1_value;
+    write(address, data);
+  endtask
+
+  task automatic random_operation();
+    logic [31:0] data;
+    logic [31:0] second;
+    logic [31:0] control;
+    int draw;
+    draw = $urandom_range(99);
+    if (draw < 40) begin
+      transfer(1'b1, NONSEQ, 1'b0, random_address(), 32'h0, $urandom_range(2), $urandom_range(3) == 0 ?
+               $urandom_range(3) : 0, 1'b0, data);
+    end else if (draw < 60) begin
+      config_write();
+    end else if (draw < 70) begin
+      transfer(1'b1, NONSEQ, 1'b1, random_address(), $urandom(), $urandom_range(1), 0, 1'b0, data);
+    end else if (draw < 78) begin
+      control = $urandom();
+      control[0] = 1'b0;
+      transfer(1'b1, NONSEQ, 1'b1, MBIST_CONTROL | ($urandom() & 32'hFFFF_FF03), control, 3'd2, 0, 1'b0, data);
+    end else if (draw < 84) begin
+      transfer(1'b1, NONSEQ, 1'b1, {$urandom_range(255), 24'h0} | (($urandom_range(1) ? 2 + $urandom_range(3) :
+               7 + $urandom_range(56)) << 2), $urandom(), 3'd2, $urandom_range(2), 1'b0, data);
+    end else if (draw < 90) begin
+      transfer($urandom_range(1), $urandom_range(1), $urandom_range(1), random_address(), $urandom(), 3'd2, 0,
+               1'b0, data);
+    end else if (draw < 93) begin
+      transfer(1'b0, NONSEQ, $urandom_range(1), random_address(), $urandom(), 3'd2, 0, 1'b0, data);
+    end else if (draw < 97) begin
+      claim_bus();
+      second = config_mode == 1 ? $urandom() : config0_value;
+      u_ahb.write_then_read(CONFIG0, second, random_address(), 1'b0, data);
+      ahb_claimed = 1'b0;
+    end else begin
+      claim_bus();
+      data = config_mode == 1 ? $urandom() : config1_value;
+      second = config_mode == 1 ? $urandom() : config0_value;
+      u_ahb.write_pair(CONFIG1, data, CONFIG0, second);
+      ahb_claimed = 1'b0;
+    end
+  endtask
+
+  initial begin
+    background = 1'b0;
+    background_idle = 1'b1;
+    background_gap = 40;
+    forever begin
+      wait (background);
+      background_idle = 1'b0;
+      repeat ($urandom_range(background_gap)) @(posedge hclk);
+      if (background && hresetn === 1'b1)
+        random_operation();
+      background_idle = 1'b1;
+      @(posedge hclk);
+    end
+  end
+
+  task automatic stop_background();
+    background = 1'b0;
+    wait (background_idle);
+  endtask
+
+  // resets
+  task automatic both_resets(input int core_cycles, input int ahb_cycles);
+    fork
+      begin
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        rst_n = 1'b0;
+        core_resets++;
+        repeat (core_cycles) @(posedge clk);
+        #(DRIVE_DELAY);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge hclk);
+        #(DRIVE_DELAY);
+        u_ahb.reset_assert();
+        ahb_resets++;
+        repeat (ahb_cycles) @(posedge hclk);
+        #(DRIVE_DELAY);
+        u_ahb.reset_release();
+      end
+    join
+  endtask
+
+  // rst_n is asserted and released at any time in the cycle, hresetn asserted at any time and released
+  // just after an hclk edge; with a bus access in the first hclk cycle after its release where access is set
+  task automatic random_reset(input reset_kind_t kind, input bit minimum, input bit access);
+    logic [31:0] data;
+    fork
+      if (kind != AHB) begin
+        #($urandom_range(999) * CLK_PERIOD / 1000.0);
+        rst_n = 1'b0;
+        core_resets++;
+        repeat (minimum ? RST_N_MIN : RST_N_MIN + $urandom_range(40)) @(posedge clk);
+        #($urandom_range(999) * CLK_PERIOD / 1000.0);
+        rst_n = 1'b1;
+      end
+      if (kind != CORE) begin
+        claim_bus();
+        #($urandom_range(999) * HCLK_PERIOD / 1000.0);
+        u_ahb.reset_assert();
+        ahb_resets++;
+        repeat ((minimum ? HRESETN_MIN : HRESETN_MIN + $urandom_range(10)) - 1) @(posedge hclk);
+        if (access) begin
+          u_ahb.transfer(1'b1, NONSEQ, $urandom_range(1), random_address(), $urandom(), 3'd2, 0, 1'b1, data);
+        end else begin
+          @(posedge hclk);
+          #(DRIVE_DELAY);
+          u_ahb.reset_release();
+        end
+        ahb_claimed = 1'b0;
+      end
+    join
+  endtask
+
+  // memory test control word
+  // Fields from a test number, so that every value of every field comes at least once in 256 tests. Most
+  // tests name a read, so that ADDRESS and BIT act, and the ignored bits are random.
+  function automatic logic [31:0] test_control(input int number);
+    logic [31:0] control;
+    control = $urandom();
+    control[0] = 1'b1;
+    control[1] = number % 16 != 15;
+    control[2] = number % 7 == 0;
+    control[7:4] = 4'(number % 32 < 16 ? number % 16 : (number * 7) % 9);
+    control[10:8] = 3'(number % 16 < 8 ? (number / 2) % 8 : number % 7);
+    control[14:12] = 3'(number % 8 == 0 ? (number / 8) % 8 : 1 + number % 5);
+    control[23:16] = 8'((number * 167) % 256);
+    control[29:24] = 6'((number * 29 + number / 64) % 64);
+    return control;
+  endfunction
+
+  // random bins
+  // Segments of three kinds: uniform words over every field's range; a few indices with the level walking
+  // through every shift, with dead or repeated microphones, which drives the block exponents over their range;
+  // and full-scale, zero and unit samples.
+  task automatic random_segment();
+    logic [142:0] word;
+    logic signed [15:0] part;
+    int kind;
+    int length;
+    int shift;
+    int indices [4];
+    logic [3:0] dead;
+    bit repeated;
+    kind = $urandom_range(2);
+    length = 32 + $urandom_range(480);
+    shift = $urandom_range(15);
+    dead = $urandom_range(3) == 0 ? 4'($urandom()) : 4'h0;
+    repeated = $urandom_range(4) == 0;
+    foreach (indices[i])
+      indices[i] = $urandom_range(127);
+    for (int n = 0; n < length; n++) begin
+      word = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+      if (kind == 1) begin
+        if ($urandom_range(7) == 0)
+          shift = $urandom_range(1) ? (shift < 15 ? shift + 1 : 15) : (shift > 0 ? shift - 1 : 0);
+        for (int part_index = 0; part_index < 8; part_index++) begin
+          part = $signed(word[16 * part_index +: 16]) >>> shift;
+          word[16 * part_index +: 16] = dead[part_index / 2] ? 16'sd0 : part;
+        end
+        word[134:128] = 7'(indices[$urandom_range(3)]);
+        if ($urandom_range(1))
+          word[142:135] = $urandom_range(1) ? 8'd0 : 8'($urandom_range(127));
+      end else if (kind == 2) begin
+        for (int part_index = 0; part_index < 8; part_index++) begin
+          case ($urandom_range(5))
+            0: word[16 * part_index +: 16] = 16'h8000;
+            1: word[16 * part_index +: 16] = 16'h7FFF;
+            2: word[16 * part_index +: 16] = 16'h0000;
+            3: word[16 * part_index +: 16] = 16'hFFFF;
+            4: word[16 * part_index +: 16] = 16'h0001;
+            default: ;
+          endcase
+        end
+        word[134:128] = 7'(indices[$urandom_range(1)]);
+        word[142:135] = $urandom_range(1) ? 8'hFF : 8'h00;
+      end
+      if (repeated)
+        word[127:96] = word[95:64];
+      queue_bin(word);
+    end
+  endtask
+
+  bit random_bins;
+
+  initial begin
+    random_bins = 1'b0;
+    forever begin
+      wait (random_bins);
+      random_segment();
+    end
+  end
+
+  task automatic drain();
+    longint last;
+    last = cycle + 4 * WATCHDOG_CYCLES;
+    while (bin_queue.size() > 0 || in_flight > 0) begin
+      @(posedge clk);
+      if (cycle > last)
+        fail($sformatf("%0d bins queued and %0d in the block after %0d cycles", bin_queue.size(), in_flight,
+                       4 * WATCHDOG_CYCLES));
+    end
+  endtask
+
+  task automatic start_clean();
+    both_resets(RST_N_MIN + $urandom_range(20), HRESETN_MIN + $urandom_range(4));
+    config0_value = CONFIG0_RESET;
+    config1_value = CONFIG1_RESET;
+    wait_ready();
+  endtask
+
+  // runs
+
+  // a scenario or bench case from the model's generator: its bins, its register writes before the bins that
+  // they name, the configuration in use written again at random times and random reads
+  task automatic run_stimulus(input string name, input string directory);
+    int bins_file;
+    int writes_file;
+    string line;
+    logic [95:0] writes [MAX_WRITES];
+    logic [142:0] word;
+    int write_count;
+    int next_write;
+    int number;
+    bins_file = $fopen({directory, "/", name, ".bins.hex"}, "r");
+    if (bins_file == 0)
+      fail($sformatf("missing stimulus %s/%s.bins.hex", directory, name));
+    foreach (writes[i])
+      writes[i] = '1;
+    writes_file = $fopen({directory, "/", name, ".writes.hex"}, "r");
+    if (writes_file == 0)
+      fail($sformatf("missing stimulus %s/%s.writes.hex", directory, name));
+    $fclose(writes_file);
+    $readmemh({directory, "/", name, ".writes.hex"}, writes);
+    write_count = 0;
+    while (write_count < MAX_WRITES && writes[write_count] !== '1)
+      write_count++;
+
+    start_clean();
+    config_mode = 0;
+    next_write = 0;
+    number = 0;
+    while ($fgets(line, bins_file) > 0) begin
+      if ($sscanf(line, "%h", word) != 1)
+        fail($sformatf("%s line %0d is not hexadecimal", name, number + 1));
+      if (next_write < write_count && writes[next_write][95:64] == number) begin
+        stop_background();
+        while (bin_queue.size() > 0)
+          @(posedge clk);
+        for (; next_write < write_count && writes[next_write][95:64] == number; next_write++) begin
+          write(writes[next_write][63:32], writes[next_write][31:0]);
+          if (writes[next_write][63:32] == CONFIG0)
+            config0_value = writes[next_write][31:0];
+          if (writes[next_write][63:32] == CONFIG1)
+            config1_value = writes[next_write][31:0];
+        end
+        if (number == 0)
+          wait_settled();
+      end
+      background = 1'b1;
+      queue_bin(word);
+      number++;
+    end
+    $fclose(bins_file);
+    drain();
+    stop_background();
+    repeat (20) @(posedge hclk);
+    read_registers();
+    $display("stimulus %s: %0d bins, %0d register writes", name, number, write_count);
+  endtask
+
+  task automatic run_random();
+    start_clean();
+    config_mode = 1;
+    config_write();
+    background = 1'b1;
+    random_bins = 1'b1;
+    while (cycle < cycle_limit - 2 * WATCHDOG_CYCLES) begin
+      repeat (2000) @(posedge clk);
+      gap_percent = $urandom_range(3) == 0 ? $urandom_range(80) : 5;
+      ready_percent = $urandom_range(3) == 0 ? 30 + $urandom_range(70) : 95;
+      if ($urandom_range(3) == 0)
+        read_registers();
+    end
+    random_bins = 1'b0;
+    drain();
+    stop_background();
+    read_registers();
+  endtask
+
+  // one memory test a number, started while random bins stream, with the registers read during it
+  task automatic run_memory_tests(input int first, input int count);
+    logic [31:0] control;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] unused;
+    start_clean();
+    config_mode = 1;
+    background = 1'b1;
+    random_bins = 1'b1;
+    for (int number = first; number < first + count; number++) begin
+      control = test_control(number);
+      repeat ($urandom_range(3000)) @(posedge clk);
+      case ($urandom_range(7))
+        0: begin
+          transfer(1'b1, NONSEQ, 1'b1, MBIST_CONTROL, control, $urandom_range(1), 0, 1'b0, unused);
+          write(MBIST_CONTROL, control);
+        end
+        1: begin
+          claim_bus();
+          u_ahb.write_pair(MBIST_CONTROL, control, MBIST_CONTROL, test_control(number + 1));
+          ahb_claimed = 1'b0;
+        end
+        2: begin
+          claim_bus();
+          u_ahb.write_then_read(MBIST_CONTROL, control, MBIST_STATUS, 1'b0, data);
+          ahb_claimed = 1'b0;
+        end
+        default: write(MBIST_CONTROL, control);
+      endcase
+      starts++;
+      repeat ($urandom_range(5)) begin
+        repeat ($urandom_range(4000)) @(posedge clk);
+        read(MBIST_STATUS, data);
+        read(MBIST_FAIL, data);
+      end
+      wait_register(MBIST_STATUS, 0, 1'b0);
+      wait_ready();
+      read(MBIST_STATUS, status);
+      read(MBIST_FAIL, data);
+      if (status[1] !== 1'b1)
+        fail($sformatf("test %0d with MBIST_CONTROL %h did not run", number, control));
+      $display("test %0d: MBIST_CONTROL %h, MBIST_STATUS %h, MBIST_FAIL %h", number, control, status, data);
+    end
+    random_bins = 1'b0;
+    drain();
+    stop_background();
+    read_registers();
+  endtask
+
+  // a short stretch in mode scan, with random shift data and capture cycles, then both resets
+  task automatic scan_stretch();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    test_mode = 1'b1;
+    repeat (100 + $urandom_range(200)) begin
+      scan_en = $urandom_range(7) != 0;
+      scan_in = $urandom();
+      @(posedge clk);
+      #(DRIVE_DELAY);
+    end
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    test_mode = 1'b0;
+    scan_stretches++;
+    both_resets(RST_N_MIN, HRESETN_MIN);
+  endtask
+
+  // resets of either domain, of both, at random times and lengths in random traffic and memory tests
+  task automatic run_resets(input int count);
+    logic [31:0] data;
+    reset_kind_t kind;
+    start_clean();
+    config_mode = 1;
+    background = 1'b1;
+    random_bins = 1'b1;
+    for (int number = 0; number < count; number++) begin
+      if ($urandom_range(3) == 0) begin
+        if ($urandom_range(3) != 0) begin
+          wait_ready();
+          wait_register(MBIST_STATUS, 0, 1'b0);
+        end
+        write(MBIST_CONTROL, test_control($urandom_range(255)));
+        starts++;
+        repeat ($urandom_range(1) ? $urandom_range(TEST_CYCLES) : TEST_CYCLES + $urandom_range(2000)) @(posedge clk);
+      end else begin
+        repeat ($urandom_range(3000)) @(posedge clk);
+      end
+      kind = reset_kind_t'($urandom_range(2));
+      random_reset(kind, $urandom_range(1), $urandom_range(1));
+      if (number % 16 == 8)
+        scan_stretch();
+      if ($urandom_range(2) == 0)
+        read_registers();
+    end
+    random_bins = 1'b0;
+    drain();
+    stop_background();
+    wait_register(MBIST_STATUS, 0, 1'b0);
+    wait_ready();
+    read_registers();
+  endtask
+
+  // clk or hclk edges from the reference point, then the drive delay
+  task automatic wait_offset(input bit hclk_units, input int offset);
+    if (hclk_units) begin
+      repeat (offset) @(posedge hclk);
+    end else begin
+      @(posedge clk);
+      repeat (offset) @(posedge clk);
+    end
+    #(DRIVE_DELAY);
+  endtask
+
+  // after a reset in a transfer: a START in the first hclk cycle after the release, which must be ignored, then
+  // any test to its end, and the registers
+  task automatic after_reset(input reset_kind_t kind);
+    logic [31:0] data;
+    if (kind == CORE) begin
+      write(MBIST_CONTROL, test_control($urandom_range(255)));
+    end
+    repeat (INIT_CYCLES + 40) @(posedge clk);
+    wait_register(MBIST_STATUS, 0, 1'b0);
+    wait_ready();
+    read(MBIST_STATUS, data);
+    read(MBIST_FAIL, data);
+    read(STATUS, data);
+  endtask
+
+  // Both resets at their minimum. hresetn is released with the address phase of a START, which must be ignored.
+  // The bus model may still be closing the START when hresetn is asserted, and it is done one hclk period later.
+  task automatic reset_during(input reset_kind_t kind);
+    logic [31:0] data;
+    if (kind != CORE) begin
+      u_ahb.reset_assert();
+      ahb_resets++;
+    end
+    if (kind != AHB) begin
+      rst_n = 1'b0;
+      core_resets++;
+    end
+    fork
+      if (kind != AHB) begin
+        repeat (RST_N_MIN) @(posedge clk);
+        #(DRIVE_DELAY);
+        rst_n = 1'b1;
+      end
+      if (kind != CORE) begin
+        repeat (HRESETN_MIN - 1) @(posedge hclk);
+        claim_bus();
+        u_ahb.transfer(1'b1, NONSEQ, 1'b1, MBIST_CONTROL, test_control($urandom_range(255)), 3'd2, 0, 1'b1, data);
+        ahb_claimed = 1'b0;
+      end
+    join
+  endtask
+
+  // a few random bins through the block, which then stands idle, so that out_data holds a value
+  task automatic idle_with_bins();
+    logic [142:0] word;
+    repeat (1 + $urandom_range(3)) begin
+      word = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+      queue_bin(word);
+    end
+    drain();
+  endtask
+
+  // a reset in every clk and hclk cycle of the START transfer, from the edge that ends the write's data phase
+  task automatic sweep_start(input reset_kind_t kind);
+    int transfers;
+    for (int hclk_units = 0; hclk_units < 2; hclk_units++) begin
+      for (int offset = 0; offset < (hclk_units ? START_SWEEP_HCLK : START_SWEEP_CYCLES); offset++) begin
+        both_resets(RST_N_MIN, HRESETN_MIN);
+        wait_ready();
+        wait_register(MBIST_STATUS, 0, 1'b0);
+        idle_with_bins();
+        transfers = u_ahb.transfers;
+        fork
+          write(MBIST_CONTROL, test_control(offset + 64 * hclk_units));
+          begin
+            wait (u_ahb.transfers != transfers);
+            wait_offset(hclk_units, offset);
+            reset_during(kind);
+          end
+        join
+        starts++;
+        after_reset(kind);
+        $display("START sweep, reset %s %0d %s cycles after the data phase: %0d tests seen", kind.name(), offset,
+                 hclk_units ? "hclk" : "clk", tests_seen);
+      end
+    end
+  endtask
+
+  // a reset in every clk and hclk cycle around the end of the march and the transfer of its result
+  task automatic sweep_result(input reset_kind_t kind);
+    longint test_edge;
+    for (int hclk_units = 0; hclk_units < 2; hclk_units++) begin
+      for (int offset = 0; offset < (hclk_units ? RESULT_SWEEP_HCLK : RESULT_SWEEP_CYCLES); offset++) begin
+        both_resets(RST_N_MIN, HRESETN_MIN);
+        wait_ready();
+        wait_register(MBIST_STATUS, 0, 1'b0);
+        idle_with_bins();
+        write(MBIST_CONTROL, test_control(offset + 64 * hclk_units + 128));
+        starts++;
+        while (dut_in_ready !== 1'b0)
+          @(posedge clk);
+        test_edge = cycle - 1;
+        while (cycle < test_edge + MARCH_END_CYCLE + RESULT_SWEEP_FIRST + (hclk_units ? 0 : offset))
+          @(posedge clk);
+        #(DRIVE_DELAY);
+        if (hclk_units)
+          wait_offset(1'b1, offset);
+        reset_during(kind);
+        after_reset(kind);
+        $display("result sweep, reset %s %0d %s cycles after the march end %0d: %0d tests seen", kind.name(),
+                 hclk_units ? offset : offset + RESULT_SWEEP_FIRST, hclk_units ? "hclk" : "clk",
+                 RESULT_SWEEP_FIRST, tests_seen);
+      end
+    end
+  endtask
+
+  function automatic reset_kind_t kind_argument();
+    string name;
+    if (!$value$plusargs("kind=%s", name))
+      name = "CORE";
+    if (name == "AHB")
+      return AHB;
+    if (name == "BOTH")
+      return BOTH;
+    return CORE;
+  endfunction
+
+  // clocks, memories and the run
+  initial begin
+    logic [63:0] word;
+    string directory;
+    string list;
+    string name;
+    int first;
+    int count;
+    real hclk_offset;
+
+    clk = 1'b0;
+    hclk = 1'b0;
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    cycle = 0;
+    compares = 0;
+    unknown_compares = 0;
+    bins_in = 0;
+    bins_out = 0;
+    in_flight = 0;
+    progress_cycle = 0;
+    core_resets = 0;
+    ahb_resets = 0;
+    starts = 0;
+    tests_seen = 0;
+    scan_stretches = 0;
+    low_cycles = 0;
+    last_transfers = 0;
+    ahb_claimed = 1'b0;
+    config_mode = 0;
+    config0_value = CONFIG0_RESET;
+    config1_value = CONFIG1_RESET;
+
+    if (!$value$plusargs("run=%s", run_name))
+      run_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("cycles=%d", cycle_limit))
+      cycle_limit = 50_000_000;
+    if (!$value$plusargs("gap_percent=%d", gap_percent))
+      gap_percent = 10;
+    if (!$value$plusargs("ready_percent=%d", ready_percent))
+      ready_percent = 90;
+    void'($urandom(seed));
+
+    `LOCKSTEP_FILL(u_sram_p0)
+    `LOCKSTEP_FILL(u_sram_p1)
+    `LOCKSTEP_FILL(u_sram_p2)
+    `LOCKSTEP_FILL(u_sram_rn0)
+    `LOCKSTEP_FILL(u_sram_rn1)
+    `LOCKSTEP_FILL(u_sram_ry0)
+    `LOCKSTEP_FILL(u_sram_ry1)
+    `LOCKSTEP_FILL(u_sram_s0)
+    `LOCKSTEP_FILL(u_sram_s1)
+
+    hclk_offset = $urandom_range(19999) / 1000.0;
+    $display("run %s, seed %0d, clk period %0.3f ns, hclk period %0.1f ns from %0.3f ns", run_name, seed,
+             CLK_PERIOD, HCLK_PERIOD, hclk_offset);
+    fork
+      forever #(CLK_PERIOD / 2.0) clk = ~clk;
+      begin
+        #(hclk_offset);
+        forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+      end
+    join_none
+    #(DRIVE_DELAY / 2.0);
+
+    case (run_name)
+      "stimulus": begin
+        if (!$value$plusargs("stimulus=%s", list))
+          fail("no +stimulus=NAME[,NAME]");
+        if (!$value$plusargs("stimulus_dir=%s", directory))
+          directory = "build/lockstep/stimulus";
+        name = "";
+        for (int i = 0; i <= list.len(); i++) begin
+          if (i == list.len() || list[i] == ",") begin
+            run_stimulus(name, directory);
+            name = "";
+          end else begin
+            name = {name, string'(list[i])};
+          end
+        end
+      end
+      "random": run_random();
+      "mbist": begin
+        if (!$value$plusargs("first=%d", first))
+          first = 0;
+        if (!$value$plusargs("tests=%d", count))
+          count = 16;
+        run_memory_tests(first, count);
+      end
+      "resets": begin
+        if (!$value$plusargs("resets=%d", count))
+          count = 40;
+        run_resets(count);
+      end
+      "start_sweep": sweep_start(kind_argument());
+      "result_sweep": sweep_result(kind_argument());
+      default: fail("unknown run");
+    endcase
+
+    $display("%0d clk cycles, %0d comparisons (%0d with x), %0d bins in, %0d bins out, %0d bus transfers, %s, %s", cycle,
+             compares, unknown_compares, bins_in, bins_out, u_ahb.transfers,
+             $sformatf("%0d rst_n, %0d hresetn", core_resets, ahb_resets),
+             $sformatf("%0d START writes, %0d tests seen, %0d scan stretches", starts, tests_seen, scan_stretches));
+    $display("LOCKSTEP PASS %s", run_name);
+    $finish;
+  end
+
+endmodule
