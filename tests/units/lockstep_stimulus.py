@@ -14,17 +14,16 @@ import mvdr_model as M  # noqa: E402
 # inputs of the long scenarios of model/scenarios.py, drawn in the same order from the same seeds
 
 
+# microphones kept while the far link is down or silent; a repeated link copies microphone 2 to 3
+LINK_GAINS = {"noise": (1, 1, 1, 1), "down": (1, 1, 0, 0), "repeat": (1, 1, 1, 0), "zero": (0, 0, 0, 0)}
+
+
 def linkdown(variant):
     rng = np.random.default_rng(201)
     for kind, count in (("noise", 1000), (variant, 20000), ("noise", 2000)):
         for _ in range(count):
-            y = G.noise(rng, 900.0)
-            if kind == "down":
-                y[2:] = 0
-            elif kind == "repeat":
-                y[3] = y[2]
-            elif kind == "zero":
-                y[:] = 0
+            y = G.noise(rng, 900.0) * np.array(LINK_GAINS[kind])
+            y[3] += (kind == "repeat") * y[2]
             yield y, 8, 0
 
 
@@ -81,20 +80,9 @@ def deadref():
         yield y, 50, 230 if speech else 20
 
 
-def workload():
-    rng = np.random.default_rng(208)
-    for _ in range(20):
-        for index in range(128):
-            speech = rng.random() < 0.5
-            y = G.noise(rng, 600.0 / np.sqrt(1 + index / 16))
-            if speech:
-                y = y + G.transfer(index, 0.0) * G.noise(rng, 3000.0, 1)[0]
-            yield y, index, G.presence_value(rng, speech)
-
-
-# name: (inputs, CONFIG0 fields)
+# name: (inputs, CONFIG0 fields); the workload scenario draws its frames as the bench cases do
 SCENARIOS = {
-    "workload": (workload, {}),
+    "workload": (lambda: G.frame_bins(np.random.default_rng(208), 20, 0.5), {}),
     "linkdown-down": (lambda: linkdown("down"), {"lambda_shift": 8}),
     "linkdown-repeat": (lambda: linkdown("repeat"), {"lambda_shift": 8}),
     "linkdown-zero": (lambda: linkdown("zero"), {"lambda_shift": 8}),
@@ -110,7 +98,7 @@ SCENARIOS = {
 
 def scenario(name):
     inputs, fields = SCENARIOS[name]
-    words = [G.bin_word(y, index, presence) for y, index, presence in inputs()]
+    words = [item if isinstance(item, int) else G.bin_word(*item) for item in inputs()]
     return words, [(0, M.CONFIG0, G.config0(**fields))]
 
 

@@ -12,7 +12,33 @@
   `LOCKSTEP_MACRO(dut, sram).dr_r = word; \
   `LOCKSTEP_MACRO(reference, sram).dr_r = word;
 
+`define LOCKSTEP_DESIGN(name, instance, outputs) \
+  name instance ( \
+    .*, \
+    .in_ready  (outputs.in_ready), \
+    .out_valid (outputs.out_valid), \
+    .out_data  (outputs.out_data), \
+    .hreadyout (outputs.hreadyout), \
+    .hrdata    (outputs.hrdata), \
+    .hresp     (outputs.hresp), \
+    .scan_out  (outputs.scan_out) \
+  );
+
 module lockstep_tb;
+
+  // register offsets and reset values
+  typedef enum logic [31:0] {
+    CONFIG0 = 32'h00,
+    CONFIG1 = 32'h04,
+    STATUS = 32'h08,
+    MBIST_CONTROL = 32'h18,
+    MBIST_STATUS = 32'h1C,
+    MBIST_FAIL = 32'h20
+  } register_t;
+
+  localparam logic [31:0] CONFIG0_RESET = 32'h0833_A480;
+  localparam logic [31:0] CONFIG1_RESET = 32'h0000_0008;
+  localparam logic [1:0] NONSEQ = 2'b10;
 
   localparam real CLK_PERIOD = 7.398;
   localparam real HCLK_PERIOD = 20.0;
@@ -33,145 +59,59 @@ module lockstep_tb;
   localparam int RESULT_SWEEP_HCLK = 24;
   localparam int MAX_WRITES = 64;
 
-  localparam logic [31:0] CONFIG0 = 32'h00;
-  localparam logic [31:0] CONFIG1 = 32'h04;
-  localparam logic [31:0] STATUS = 32'h08;
-  localparam logic [31:0] MBIST_CONTROL = 32'h18;
-  localparam logic [31:0] MBIST_STATUS = 32'h1C;
-  localparam logic [31:0] MBIST_FAIL = 32'h20;
-  localparam logic [31:0] CONFIG0_RESET = 32'h0833_A480;
-  localparam logic [31:0] CONFIG1_RESET = 32'h0000_0008;
-  localparam logic [1:0] NONSEQ = 2'b10;
-
   typedef enum int {CORE, AHB, BOTH} reset_kind_t;
 
-  logic         clk;
-  logic         hclk;
-  logic         rst_n;
+  logic         clk = 1'b0;
+  logic         hclk = 1'b0;
+  logic         rst_n = 1'b0;
   logic         in_valid;
   logic [142:0] in_data;
   logic         out_ready;
-  logic         test_mode;
-  logic         scan_en;
-  logic [7:0]   scan_in;
-  logic         hresetn;
-  logic         hsel;
-  logic [31:0]  haddr;
-  logic [1:0]   htrans;
-  logic         hwrite;
-  logic [2:0]   hsize;
-  logic [2:0]   hburst;
-  logic [3:0]   hprot;
-  logic [31:0]  hwdata;
-  logic         hready;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = 8'h00;
 
-  logic         dut_in_ready;
-  logic         dut_out_valid;
-  logic [70:0]  dut_out_data;
-  logic         dut_hreadyout;
-  logic [31:0]  dut_hrdata;
-  logic         dut_hresp;
-  logic [7:0]   dut_scan_out;
-  logic         reference_in_ready;
-  logic         reference_out_valid;
-  logic [70:0]  reference_out_data;
-  logic         reference_hreadyout;
-  logic [31:0]  reference_hrdata;
-  logic         reference_hresp;
-  logic [7:0]   reference_scan_out;
+  // bus between the bus model and both designs
+  logic         hresetn, hsel, hwrite, hready;
+  logic [31:0]  haddr, hwdata;
+  logic [2:0]   hsize, hburst;
+  logic [1:0]   htrans;
+  logic [3:0]   hprot;
+
+  typedef struct packed {
+    logic        in_ready;
+    logic        out_valid;
+    logic [70:0] out_data;
+    logic        hreadyout;
+    logic [31:0] hrdata;
+    logic        hresp;
+    logic [7:0]  scan_out;
+  } outputs_t;
+
+  outputs_t     dut_outputs;
+  outputs_t     reference_outputs;
 
   string        run_name;
   int           seed;
   longint       cycle_limit;
 
   // run figures
-  longint       cycle;
-  longint       compares;
-  longint       unknown_compares;
-  longint       bins_in;
-  longint       bins_out;
-  longint       in_flight;
-  longint       progress_cycle;
-  int           core_resets;
-  int           ahb_resets;
-  int           starts;
-  int           tests_seen;
-  int           scan_stretches;
-  int           low_cycles;
+  longint       cycle = 0;
+  longint       compares = 0, unknown_compares = 0;
+  longint       bins_in = 0, bins_out = 0, in_flight = 0;
+  longint       progress_cycle = 0;
+  int           core_resets = 0, ahb_resets = 0;
+  int           starts = 0, tests_seen = 0, scan_stretches = 0;
+  int           low_cycles = 0;
 
-  mvdr dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_ready  (dut_in_ready),
-    .in_data   (in_data),
-    .out_valid (dut_out_valid),
-    .out_ready (out_ready),
-    .out_data  (dut_out_data),
-    .hclk      (hclk),
-    .hresetn   (hresetn),
-    .hsel      (hsel),
-    .haddr     (haddr),
-    .htrans    (htrans),
-    .hwrite    (hwrite),
-    .hsize     (hsize),
-    .hburst    (hburst),
-    .hprot     (hprot),
-    .hwdata    (hwdata),
-    .hready    (hready),
-    .hreadyout (dut_hreadyout),
-    .hrdata    (dut_hrdata),
-    .hresp     (dut_hresp),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (dut_scan_out)
-  );
-
-  mvdr_2_0 reference (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_ready  (reference_in_ready),
-    .in_data   (in_data),
-    .out_valid (reference_out_valid),
-    .out_ready (out_ready),
-    .out_data  (reference_out_data),
-    .hclk      (hclk),
-    .hresetn   (hresetn),
-    .hsel      (hsel),
-    .haddr     (haddr),
-    .htrans    (htrans),
-    .hwrite    (hwrite),
-    .hsize     (hsize),
-    .hburst    (hburst),
-    .hprot     (hprot),
-    .hwdata    (hwdata),
-    .hready    (hready),
-    .hreadyout (reference_hreadyout),
-    .hrdata    (reference_hrdata),
-    .hresp     (reference_hresp),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (reference_scan_out)
-  );
+  `LOCKSTEP_DESIGN(mvdr, dut, dut_outputs)
+  `LOCKSTEP_DESIGN(mvdr_2_0, reference, reference_outputs)
 
   mvdr_tb_ahb u_ahb (
-    .hclk      (hclk),
-    .hresetn   (hresetn),
-    .hsel      (hsel),
-    .haddr     (haddr),
-    .htrans    (htrans),
-    .hwrite    (hwrite),
-    .hsize     (hsize),
-    .hburst    (hburst),
-    .hprot     (hprot),
-    .hwdata    (hwdata),
-    .hready    (hready),
-    .hreadyout (dut_hreadyout),
-    .hrdata    (dut_hrdata),
-    .hresp     (dut_hresp)
+    .*,
+    .hreadyout (dut_outputs.hreadyout),
+    .hrdata    (dut_outputs.hrdata),
+    .hresp     (dut_outputs.hresp)
   );
 
   task automatic fail(input string message);
@@ -179,32 +119,22 @@ module lockstep_tb;
     $fatal(1);
   endtask
 
+  function automatic string describe_outputs(input string name, input outputs_t outputs);
+    return $sformatf("  %s %b %b %h %b %h %b %h", name, outputs.in_ready, outputs.out_valid, outputs.out_data,
+                     outputs.hreadyout, outputs.hrdata, outputs.hresp, outputs.scan_out);
+  endfunction
+
   // port comparison
   // Every output is compared at both edges of both clocks, in four states, so an x in one design and a
   // value in the other is a difference too.
   task automatic compare_ports();
-    string differences;
-    differences = "";
-    if (dut_in_ready !== reference_in_ready)
-      differences = {differences, $sformatf(" in_ready %b/%b", dut_in_ready, reference_in_ready)};
-    if (dut_out_valid !== reference_out_valid)
-      differences = {differences, $sformatf(" out_valid %b/%b", dut_out_valid, reference_out_valid)};
-    if (dut_out_data !== reference_out_data)
-      differences = {differences, $sformatf(" out_data %h/%h", dut_out_data, reference_out_data)};
-    if (dut_hreadyout !== reference_hreadyout)
-      differences = {differences, $sformatf(" hreadyout %b/%b", dut_hreadyout, reference_hreadyout)};
-    if (dut_hrdata !== reference_hrdata)
-      differences = {differences, $sformatf(" hrdata %h/%h", dut_hrdata, reference_hrdata)};
-    if (dut_hresp !== reference_hresp)
-      differences = {differences, $sformatf(" hresp %b/%b", dut_hresp, reference_hresp)};
-    if (dut_scan_out !== reference_scan_out)
-      differences = {differences, $sformatf(" scan_out %h/%h", dut_scan_out, reference_scan_out)};
     compares++;
-    if ($isunknown({dut_in_ready, dut_out_valid, dut_out_data, dut_hreadyout, dut_hrdata, dut_hresp, dut_scan_out}))
+    if ($isunknown(dut_outputs))
       unknown_compares++;
-    if (differences != "")
-      fail($sformatf("at %0.3f ns, clk cycle %0d, rst_n %b, hresetn %b, scan_en %b, current/release 2.0:%s",
-                     $realtime, cycle, rst_n, hresetn, scan_en, differences));
+    if (dut_outputs !== reference_outputs)
+      fail($sformatf("at %0.3f ns, clk cycle %0d, rst_n %b, hresetn %b, scan_en %b\n%s\n%s\n%s", $realtime, cycle,
+                     rst_n, hresetn, scan_en, "  in_ready out_valid out_data hreadyout hrdata hresp scan_out",
+                     describe_outputs("current    ", dut_outputs), describe_outputs("release 2.0", reference_outputs)));
   endtask
 
   always @(clk or hclk)
@@ -213,17 +143,17 @@ module lockstep_tb;
   // cycle count and watchdog
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (rst_n === 1'b1 && in_valid === 1'b1 && dut_in_ready === 1'b1) begin
+    if (rst_n === 1'b1 && in_valid === 1'b1 && dut_outputs.in_ready === 1'b1) begin
       bins_in++;
       in_flight++;
     end
-    if (rst_n === 1'b1 && dut_out_valid === 1'b1 && out_ready === 1'b1) begin
+    if (rst_n === 1'b1 && dut_outputs.out_valid === 1'b1 && out_ready === 1'b1) begin
       bins_out++;
       in_flight--;
     end
     if (rst_n !== 1'b1)
       in_flight = 0;
-    if (rst_n === 1'b1 && dut_in_ready === 1'b0)
+    if (rst_n === 1'b1 && dut_outputs.in_ready === 1'b0)
       low_cycles <= low_cycles + 1;
     else
       low_cycles <= 0;
@@ -235,9 +165,9 @@ module lockstep_tb;
       fail($sformatf("watchdog: no bin and no bus transfer for %0d clk cycles", WATCHDOG_CYCLES));
   end
 
-  int last_transfers;
+  int last_transfers = 0;
   always @(posedge clk) begin
-    if (u_ahb.transfers != last_transfers || (rst_n === 1'b1 && in_valid === 1'b1 && dut_in_ready === 1'b1)) begin
+    if (u_ahb.transfers != last_transfers || (rst_n === 1'b1 && in_valid === 1'b1 && dut_outputs.in_ready === 1'b1)) begin
       last_transfers = u_ahb.transfers;
       progress_cycle = cycle;
     end
@@ -256,7 +186,7 @@ module lockstep_tb;
     offered = 1'b0;
     forever begin
       @(posedge clk);
-      if (offered && rst_n === 1'b1 && dut_in_ready === 1'b1)
+      if (offered && rst_n === 1'b1 && dut_outputs.in_ready === 1'b1)
         void'(bin_queue.pop_front());
       #(DRIVE_DELAY);
       offered = bin_queue.size() > 0 && $urandom_range(99) >= gap_percent;
@@ -264,7 +194,7 @@ module lockstep_tb;
         in_valid = 1'b1;
         in_data = bin_queue[0];
       end else begin
-        in_valid = dut_in_ready === 1'b0 && $urandom_range(3) == 0;
+        in_valid = dut_outputs.in_ready === 1'b0 && $urandom_range(3) == 0;
         in_data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
       end
     end
@@ -300,7 +230,7 @@ module lockstep_tb;
 
   // bus access
   // The bus model serves one request at a time, and several processes share it.
-  bit ahb_claimed;
+  bit ahb_claimed = 1'b0;
 
   task automatic claim_bus();
     while (ahb_claimed)
@@ -316,9 +246,9 @@ module lockstep_tb;
     ahb_claimed = 1'b0;
   endtask
 
-  task automatic write(input logic [31:0] address, input logic [31:0] data);
+  task automatic write(input logic [31:0] address, input logic [31:0] data, input logic [2:0] size = 3'd2);
     logic [31:0] unused;
-    transfer(1'b1, NONSEQ, 1'b1, address, data, 3'd2, 0, 1'b0, unused);
+    transfer(1'b1, NONSEQ, 1'b1, address, data, size, 0, 1'b0, unused);
   endtask
 
   task automatic read(input logic [31:0] address, output logic [31:0] data);
@@ -358,10 +288,10 @@ module lockstep_tb;
   // config_mode 0 rewrites the configuration in use, 1 writes random values over every field's range.
   bit          background;
   bit          background_idle;
-  int          config_mode;
+  int          config_mode = 0;
   int          background_gap;
-  logic [31:0] config0_value;
-  logic [31:0] config1_value;
+  logic [31:0] config0_value = CONFIG0_RESET;
+  logic [31:0] config1_value = CONFIG1_RESET;
 
   function automatic logic [31:0] random_address();
     logic [31:0] address;
@@ -442,58 +372,55 @@ module lockstep_tb;
   endtask
 
   // resets
-  task automatic both_resets(input int core_cycles, input int ahb_cycles);
-    fork
-      begin
-        @(posedge clk);
-        #(DRIVE_DELAY);
-        rst_n = 1'b0;
-        core_resets++;
-        repeat (core_cycles) @(posedge clk);
-        #(DRIVE_DELAY);
-        rst_n = 1'b1;
-      end
-      begin
-        @(posedge hclk);
-        #(DRIVE_DELAY);
-        u_ahb.reset_assert();
-        ahb_resets++;
-        repeat (ahb_cycles) @(posedge hclk);
-        #(DRIVE_DELAY);
-        u_ahb.reset_release();
-      end
-    join
-  endtask
-
-  // rst_n is asserted and released at any time in the cycle, hresetn asserted at any time and released
-  // just after an hclk edge; with a bus access in the first hclk cycle after its release where access is set
-  task automatic random_reset(input reset_kind_t kind, input bit minimum, input bit access);
-    logic [31:0] data;
+  // The resets of kind are asserted together at once. rst_n is held for core_cycles rising edges of clk and
+  // released core_release ns after the last, and hresetn for ahb_cycles rising edges of hclk. With access set,
+  // hresetn is released with the address phase of a transfer, as in the first hclk cycle after a reset. The bus
+  // model may still be closing a transfer when hresetn is asserted, and is done one hclk period later.
+  task automatic hold_resets(input reset_kind_t kind, input int core_cycles, input real core_release,
+                             input int ahb_cycles, input bit access, input logic write_access,
+                             input logic [31:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    if (kind != CORE) begin
+      u_ahb.reset_assert();
+      ahb_resets++;
+    end
+    if (kind != AHB) begin
+      rst_n = 1'b0;
+      core_resets++;
+    end
     fork
       if (kind != AHB) begin
-        #($urandom_range(999) * CLK_PERIOD / 1000.0);
-        rst_n = 1'b0;
-        core_resets++;
-        repeat (minimum ? RST_N_MIN : RST_N_MIN + $urandom_range(40)) @(posedge clk);
-        #($urandom_range(999) * CLK_PERIOD / 1000.0);
+        repeat (core_cycles) @(posedge clk);
+        #(core_release);
         rst_n = 1'b1;
       end
       if (kind != CORE) begin
-        claim_bus();
-        #($urandom_range(999) * HCLK_PERIOD / 1000.0);
-        u_ahb.reset_assert();
-        ahb_resets++;
-        repeat ((minimum ? HRESETN_MIN : HRESETN_MIN + $urandom_range(10)) - 1) @(posedge hclk);
+        repeat (ahb_cycles - 1) @(posedge hclk);
         if (access) begin
-          u_ahb.transfer(1'b1, NONSEQ, $urandom_range(1), random_address(), $urandom(), 3'd2, 0, 1'b1, data);
+          claim_bus();
+          u_ahb.transfer(1'b1, NONSEQ, write_access, address, data, 3'd2, 0, 1'b1, read_data);
+          ahb_claimed = 1'b0;
         end else begin
           @(posedge hclk);
           #(DRIVE_DELAY);
           u_ahb.reset_release();
         end
-        ahb_claimed = 1'b0;
       end
     join
+  endtask
+
+  task automatic both_resets(input int core_cycles, input int ahb_cycles);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    hold_resets(BOTH, core_cycles, DRIVE_DELAY, ahb_cycles, 1'b0, 1'b0, 32'h0, 32'h0);
+  endtask
+
+  // resets at any time in the cycle, of random length, with rst_n released at any time in the cycle
+  task automatic random_reset(input reset_kind_t kind, input bit minimum, input bit access);
+    #($urandom_range(999) * CLK_PERIOD / 1000.0);
+    hold_resets(kind, minimum ? RST_N_MIN : RST_N_MIN + $urandom_range(40), $urandom_range(999) * CLK_PERIOD / 1000.0,
+                minimum ? HRESETN_MIN : HRESETN_MIN + $urandom_range(10), access, $urandom_range(1), random_address(),
+                $urandom());
   endtask
 
   // memory test control word
@@ -593,6 +520,21 @@ module lockstep_tb;
     wait_ready();
   endtask
 
+  // random bins and bus traffic with random configurations, from both resets
+  task automatic start_traffic();
+    start_clean();
+    config_mode = 1;
+    config_write();
+    background = 1'b1;
+    random_bins = 1'b1;
+  endtask
+
+  task automatic end_traffic();
+    random_bins = 1'b0;
+    drain();
+    stop_background();
+  endtask
+
   // runs
 
   // a scenario or bench case from the model's generator: its bins, its register writes before the bins that
@@ -654,11 +596,7 @@ module lockstep_tb;
   endtask
 
   task automatic run_random();
-    start_clean();
-    config_mode = 1;
-    config_write();
-    background = 1'b1;
-    random_bins = 1'b1;
+    start_traffic();
     while (cycle < cycle_limit - 2 * WATCHDOG_CYCLES) begin
       repeat (2000) @(posedge clk);
       gap_percent = $urandom_range(3) == 0 ? $urandom_range(80) : 5;
@@ -666,9 +604,7 @@ module lockstep_tb;
       if ($urandom_range(3) == 0)
         read_registers();
     end
-    random_bins = 1'b0;
-    drain();
-    stop_background();
+    end_traffic();
     read_registers();
   endtask
 
@@ -677,17 +613,13 @@ module lockstep_tb;
     logic [31:0] control;
     logic [31:0] status;
     logic [31:0] data;
-    logic [31:0] unused;
-    start_clean();
-    config_mode = 1;
-    background = 1'b1;
-    random_bins = 1'b1;
+    start_traffic();
     for (int number = first; number < first + count; number++) begin
       control = test_control(number);
       repeat ($urandom_range(3000)) @(posedge clk);
       case ($urandom_range(7))
         0: begin
-          transfer(1'b1, NONSEQ, 1'b1, MBIST_CONTROL, control, $urandom_range(1), 0, 1'b0, unused);
+          write(MBIST_CONTROL, control, $urandom_range(1));
           write(MBIST_CONTROL, control);
         end
         1: begin
@@ -716,9 +648,7 @@ module lockstep_tb;
         fail($sformatf("test %0d with MBIST_CONTROL %h did not run", number, control));
       $display("test %0d: MBIST_CONTROL %h, MBIST_STATUS %h, MBIST_FAIL %h", number, control, status, data);
     end
-    random_bins = 1'b0;
-    drain();
-    stop_background();
+    end_traffic();
     read_registers();
   endtask
 
@@ -744,10 +674,7 @@ module lockstep_tb;
   task automatic run_resets(input int count);
     logic [31:0] data;
     reset_kind_t kind;
-    start_clean();
-    config_mode = 1;
-    background = 1'b1;
-    random_bins = 1'b1;
+    start_traffic();
     for (int number = 0; number < count; number++) begin
       if ($urandom_range(3) == 0) begin
         if ($urandom_range(3) != 0) begin
@@ -767,21 +694,19 @@ module lockstep_tb;
       if ($urandom_range(2) == 0)
         read_registers();
     end
-    random_bins = 1'b0;
-    drain();
-    stop_background();
+    end_traffic();
     wait_register(MBIST_STATUS, 0, 1'b0);
     wait_ready();
     read_registers();
   endtask
 
-  // clk or hclk edges from the reference point, then the drive delay
-  task automatic wait_offset(input bit hclk_units, input int offset);
-    if (hclk_units) begin
-      repeat (offset) @(posedge hclk);
-    end else begin
-      @(posedge clk);
-      repeat (offset) @(posedge clk);
+  // rising edges of hclk or clk, then the drive delay
+  task automatic wait_edges(input bit hclk_units, input int count);
+    repeat (count) begin
+      if (hclk_units)
+        @(posedge hclk);
+      else
+        @(posedge clk);
     end
     #(DRIVE_DELAY);
   endtask
@@ -801,36 +726,18 @@ module lockstep_tb;
     read(STATUS, data);
   endtask
 
-  // Both resets at their minimum. hresetn is released with the address phase of a START, which must be ignored.
-  // The bus model may still be closing the START when hresetn is asserted, and it is done one hclk period later.
+  // a reset at its minimum, after which hresetn is released with a START, which must be ignored
   task automatic reset_during(input reset_kind_t kind);
-    logic [31:0] data;
-    if (kind != CORE) begin
-      u_ahb.reset_assert();
-      ahb_resets++;
-    end
-    if (kind != AHB) begin
-      rst_n = 1'b0;
-      core_resets++;
-    end
-    fork
-      if (kind != AHB) begin
-        repeat (RST_N_MIN) @(posedge clk);
-        #(DRIVE_DELAY);
-        rst_n = 1'b1;
-      end
-      if (kind != CORE) begin
-        repeat (HRESETN_MIN - 1) @(posedge hclk);
-        claim_bus();
-        u_ahb.transfer(1'b1, NONSEQ, 1'b1, MBIST_CONTROL, test_control($urandom_range(255)), 3'd2, 0, 1'b1, data);
-        ahb_claimed = 1'b0;
-      end
-    join
+    hold_resets(kind, RST_N_MIN, DRIVE_DELAY, HRESETN_MIN, 1'b1, 1'b1, MBIST_CONTROL, test_control($urandom_range(255)));
   endtask
 
-  // a few random bins through the block, which then stands idle, so that out_data holds a value
-  task automatic idle_with_bins();
+  // Each point of a sweep starts from both resets and a few random bins through the block, which then stands
+  // idle with a value on out_data.
+  task automatic sweep_point();
     logic [142:0] word;
+    both_resets(RST_N_MIN, HRESETN_MIN);
+    wait_ready();
+    wait_register(MBIST_STATUS, 0, 1'b0);
     repeat (1 + $urandom_range(3)) begin
       word = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
       queue_bin(word);
@@ -838,56 +745,51 @@ module lockstep_tb;
     drain();
   endtask
 
-  // a reset in every clk and hclk cycle of the START transfer, from the edge that ends the write's data phase
-  task automatic sweep_start(input reset_kind_t kind);
+  // a reset in a clk or hclk cycle of the START transfer, counted from the edge that ends the write's data phase
+  task automatic start_point(input reset_kind_t kind, input bit hclk_units, input int offset);
     int transfers;
-    for (int hclk_units = 0; hclk_units < 2; hclk_units++) begin
-      for (int offset = 0; offset < (hclk_units ? START_SWEEP_HCLK : START_SWEEP_CYCLES); offset++) begin
-        both_resets(RST_N_MIN, HRESETN_MIN);
-        wait_ready();
-        wait_register(MBIST_STATUS, 0, 1'b0);
-        idle_with_bins();
-        transfers = u_ahb.transfers;
-        fork
-          write(MBIST_CONTROL, test_control(offset + 64 * hclk_units));
-          begin
-            wait (u_ahb.transfers != transfers);
-            wait_offset(hclk_units, offset);
-            reset_during(kind);
-          end
-        join
-        starts++;
-        after_reset(kind);
-        $display("START sweep, reset %s %0d %s cycles after the data phase: %0d tests seen", kind.name(), offset,
-                 hclk_units ? "hclk" : "clk", tests_seen);
+    transfers = u_ahb.transfers;
+    fork
+      write(MBIST_CONTROL, test_control(offset + 64 * hclk_units));
+      begin
+        wait (u_ahb.transfers != transfers);
+        wait_edges(hclk_units, hclk_units ? offset : offset + 1);
+        reset_during(kind);
       end
-    end
+    join
   endtask
 
-  // a reset in every clk and hclk cycle around the end of the march and the transfer of its result
-  task automatic sweep_result(input reset_kind_t kind);
+  // a reset in a clk cycle around the end of the march, or in an hclk cycle after RESULT_SWEEP_FIRST, which
+  // covers the transfer of the result
+  task automatic result_point(input reset_kind_t kind, input bit hclk_units, input int offset);
     longint test_edge;
+    write(MBIST_CONTROL, test_control(offset + 64 * hclk_units + 128));
+    while (dut_outputs.in_ready !== 1'b0)
+      @(posedge clk);
+    test_edge = cycle - 1;
+    while (cycle < test_edge + MARCH_END_CYCLE + RESULT_SWEEP_FIRST + (hclk_units ? 0 : offset))
+      @(posedge clk);
+    wait_edges(1'b1, hclk_units ? offset : 0);
+    reset_during(kind);
+  endtask
+
+  task automatic sweep(input bit result, input reset_kind_t kind);
+    int points;
     for (int hclk_units = 0; hclk_units < 2; hclk_units++) begin
-      for (int offset = 0; offset < (hclk_units ? RESULT_SWEEP_HCLK : RESULT_SWEEP_CYCLES); offset++) begin
-        both_resets(RST_N_MIN, HRESETN_MIN);
-        wait_ready();
-        wait_register(MBIST_STATUS, 0, 1'b0);
-        idle_with_bins();
-        write(MBIST_CONTROL, test_control(offset + 64 * hclk_units + 128));
+      if (result)
+        points = hclk_units ? RESULT_SWEEP_HCLK : RESULT_SWEEP_CYCLES;
+      else
+        points = hclk_units ? START_SWEEP_HCLK : START_SWEEP_CYCLES;
+      for (int offset = 0; offset < points; offset++) begin
+        sweep_point();
+        if (result)
+          result_point(kind, hclk_units, offset);
+        else
+          start_point(kind, hclk_units, offset);
         starts++;
-        while (dut_in_ready !== 1'b0)
-          @(posedge clk);
-        test_edge = cycle - 1;
-        while (cycle < test_edge + MARCH_END_CYCLE + RESULT_SWEEP_FIRST + (hclk_units ? 0 : offset))
-          @(posedge clk);
-        #(DRIVE_DELAY);
-        if (hclk_units)
-          wait_offset(1'b1, offset);
-        reset_during(kind);
         after_reset(kind);
-        $display("result sweep, reset %s %0d %s cycles after the march end %0d: %0d tests seen", kind.name(),
-                 hclk_units ? offset : offset + RESULT_SWEEP_FIRST, hclk_units ? "hclk" : "clk",
-                 RESULT_SWEEP_FIRST, tests_seen);
+        $display("%s sweep, reset %s at %s offset %0d: %0d tests seen", result ? "result" : "START", kind.name(),
+                 hclk_units ? "hclk" : "clk", offset, tests_seen);
       end
     end
   endtask
@@ -903,7 +805,19 @@ module lockstep_tb;
     return CORE;
   endfunction
 
-  // clocks, memories and the run
+  // clocks
+  // hclk starts at a phase that the run draws from its seed
+  real hclk_offset = -1.0;
+
+  always #(CLK_PERIOD / 2.0) clk = ~clk;
+
+  initial begin
+    wait (hclk_offset >= 0.0);
+    #(hclk_offset);
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  // memories and the run
   initial begin
     logic [63:0] word;
     string directory;
@@ -911,32 +825,6 @@ module lockstep_tb;
     string name;
     int first;
     int count;
-    real hclk_offset;
-
-    clk = 1'b0;
-    hclk = 1'b0;
-    rst_n = 1'b0;
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = 8'h00;
-    cycle = 0;
-    compares = 0;
-    unknown_compares = 0;
-    bins_in = 0;
-    bins_out = 0;
-    in_flight = 0;
-    progress_cycle = 0;
-    core_resets = 0;
-    ahb_resets = 0;
-    starts = 0;
-    tests_seen = 0;
-    scan_stretches = 0;
-    low_cycles = 0;
-    last_transfers = 0;
-    ahb_claimed = 1'b0;
-    config_mode = 0;
-    config0_value = CONFIG0_RESET;
-    config1_value = CONFIG1_RESET;
 
     if (!$value$plusargs("run=%s", run_name))
       run_name = "random";
@@ -963,13 +851,6 @@ module lockstep_tb;
     hclk_offset = $urandom_range(19999) / 1000.0;
     $display("run %s, seed %0d, clk period %0.3f ns, hclk period %0.1f ns from %0.3f ns", run_name, seed,
              CLK_PERIOD, HCLK_PERIOD, hclk_offset);
-    fork
-      forever #(CLK_PERIOD / 2.0) clk = ~clk;
-      begin
-        #(hclk_offset);
-        forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
-      end
-    join_none
     #(DRIVE_DELAY / 2.0);
 
     case (run_name)
@@ -1001,8 +882,8 @@ module lockstep_tb;
           count = 40;
         run_resets(count);
       end
-      "start_sweep": sweep_start(kind_argument());
-      "result_sweep": sweep_result(kind_argument());
+      "start_sweep": sweep(1'b0, kind_argument());
+      "result_sweep": sweep(1'b1, kind_argument());
       default: fail("unknown run");
     endcase
 
