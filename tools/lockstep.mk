@@ -26,11 +26,12 @@ LOCKSTEP_SOURCES := tb/mvdr_tb_ahb.sv tests/units/lockstep_tb.sv $(LOCKSTEP_RTL)
 # each run writes its status and never stops make, so that every run is reported
 lockstep: $(LOCKSTEP_ONLY:%=$(LOCKSTEP_DIR)/%.status)
 	@failed=0; \
+	if [ -z "$(strip $(LOCKSTEP_ONLY))" ]; then echo "no lockstep run listed"; exit 1; fi; \
 	for name in $(LOCKSTEP_ONLY); do \
 		status=$$(cat $(LOCKSTEP_DIR)/$$name.status); \
 		figures=$$(grep -E "^[0-9]+ clk cycles" $(LOCKSTEP_DIR)/$$name.log | head -1); \
 		printf "%-16s %-8s %s\n" $$name "$$status" "$$figures"; \
-		[ "$$status" = pass ] || { failed=1; grep -E "LOCKSTEP FAIL|BENCH FAIL|rror" $(LOCKSTEP_DIR)/$$name.log | head -5; }; \
+		[ "$$status" = pass ] || { failed=1; grep -E -A3 "LOCKSTEP FAIL|BENCH FAIL|rror" $(LOCKSTEP_DIR)/$$name.log | head -8; }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "lockstep failed, see $(LOCKSTEP_DIR)"; exit 1; fi; \
 	echo "LOCKSTEP PASS: $(words $(LOCKSTEP_ONLY)) runs"
