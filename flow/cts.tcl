@@ -142,7 +142,7 @@ set edge_inset [expr {round(20.0 * $dbu)}]
 set trunk_step [expr {round(400.0 * $dbu)}]
 set spine_step [expr {round(300.0 * $dbu)}]
 set tile_size [expr {round(400.0 * $dbu)}]
-set smallest_group 16
+set smallest_group 8
 
 # sink groups
 # SRAM clock pins stay out of the groups. The tree builder would pad every branch to match a macro
@@ -237,6 +237,32 @@ foreach iterm $gate_pins {
   lassign [$iterm getAvgXY] found x y
   dict set tap_places [[$iterm getInst] getName] [list $x $y]
 }
+
+# register group gates by tap
+# each group gate hangs on the rib end of the nearest tap outside the channels, seven at most to a tap, so that
+# the rib end stays under the fanout limit. A gate that finds no such tap takes a rib of its own.
+set hung_gates [dict create]
+foreach iterm $group_gates {
+  lassign [$iterm getAvgXY] found gate_x gate_y
+  set best ""
+  dict for {key place} $tap_places {
+    if {[string match *_channel_* $key] || ([dict exists $hung_gates $key] && [llength [dict get $hung_gates $key]] >= 7)} {
+      continue
+    }
+    set distance [expr {abs([lindex $place 0] - $gate_x) + abs([lindex $place 1] - $gate_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $key
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    dict set tap_places [[$iterm getInst] getName] [list $gate_x $gate_y]
+  } else {
+    dict lappend hung_gates $best $iterm
+  }
+}
+puts "register group gates: [llength $group_gates], on [dict size $hung_gates] taps"
+
 set lowest [tcl::mathfunc::min {*}[lmap place [dict values $tap_places] {lindex $place 1}]]
 set spine_nodes {}
 set spine_input $root_net
@@ -278,6 +304,9 @@ dict for {key place} $tap_places {
   set node_y [lindex [$node getLocation] 1]
   set length [expr {abs($tap_y - $node_y) + abs($tap_x - $trunk_x)}]
   set rib_count [expr {int(($length - 1) / $trunk_step)}]
+  if {[dict exists $hung_gates $key]} {
+    set rib_count [expr {max($rib_count, 1)}]
+  }
   for {set step 1} {$step <= $rib_count} {incr step} {
     set along [expr {$step * $length / ($rib_count + 1)}]
     set rise [expr {min($along, abs($tap_y - $node_y))}]
@@ -304,30 +333,13 @@ dict for {key place} $tap_places {
 }
 
 # register group gates on the rib ends
-foreach iterm $group_gates {
-  lassign [$iterm getAvgXY] found gate_x gate_y
-  set best ""
-  dict for {key entry} $taps {
-    lassign $entry tap input output
-    if {[string match *_channel_* $key]} {
-      continue
-    }
-    set rib_end [[$tap findITerm $input] getNet]
-    if {[llength [$rib_end getITerms]] > 8} {
-      continue
-    }
-    lassign [$tap getLocation] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $rib_end
-      set best_distance $distance
-    }
+dict for {key iterms} $hung_gates {
+  lassign [dict get $taps $key] tap input output
+  set rib_end [[$tap findITerm $input] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $rib_end
   }
-  if {$best eq ""} {
-    error "no rib end has room under the fanout limit for [[$iterm getInst] getName]"
-  }
-  $iterm disconnect
-  $iterm connect $best
 }
 
 # each SRAM clock pin belongs to the tap of the channel it faces

@@ -388,8 +388,8 @@ module mvdr_microcode #(
   localparam int OP_FLOPS = op_flops();
   localparam microcode_t OP_CONSTANTS = op_constants();
 
-  // the stored fields and the largest power below load behind clock gates of their own on the free-running
-  // clock, with the unit's clock enable in their enables, so that they need no hold multiplexer
+  // the stored fields load behind a clock gate of their own on the free-running clock, with the unit's clock
+  // enable in its enable, so that they need no hold multiplexer
   logic [OP_FLOPS-1:0] op_stored;
   logic                op_clk;
 
@@ -552,18 +552,11 @@ module mvdr_microcode #(
     end
   end
 
-  logic power_clk;
-
-  mvdr_clock_gate u_power_gate (
-    .clk         (free_clk),
-    .enable      (clock_enable & power_valid),
-    .test_enable (scan_en),
-    .gated_clk   (power_clk)
-  );
-
-  always_ff @(posedge power_clk) begin
-    best_power <= group_power;
-    best_index <= group_index;
+  always_ff @(posedge clk) begin
+    if (power_valid) begin
+      best_power <= group_power;
+      best_index <= group_index;
+    end
   end
 
   assign index_write = power_valid & power_last;
