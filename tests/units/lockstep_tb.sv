@@ -128,17 +128,37 @@ module lockstep_tb;
   // Every output is compared at both edges of both clocks, in four states, so an x in one design and a
   // value in the other is a difference too.
   task automatic compare_ports();
+    outputs_t current;
+    outputs_t release_2_0;
+    current = dut_outputs;
+    release_2_0 = reference_outputs;
+    if (!out_data_known) begin
+      current.out_data = '0;
+      release_2_0.out_data = '0;
+    end
     compares++;
-    if ($isunknown(dut_outputs))
+    if ($isunknown(current))
       unknown_compares++;
-    if (dut_outputs !== reference_outputs)
+    if (current !== release_2_0)
       fail($sformatf("at %0.3f ns, clk cycle %0d, rst_n %b, hresetn %b, scan_en %b\n%s\n%s\n%s", $realtime, cycle,
                      rst_n, hresetn, scan_en, "  in_ready out_valid out_data hreadyout hrdata hresp scan_out",
                      describe_outputs("current    ", dut_outputs), describe_outputs("release 2.0", reference_outputs)));
   endtask
 
+  // In mode scan every register group behind a clock gate of its own loads in each shift cycle, where
+  // release 2.0's hold multiplexers kept it, so ports are compared in functional mode only. A scan stretch
+  // ends with both resets, which leave out_data as the stretch left it in each design (it has no reset), so
+  // out_data is compared again from the first output bin on.
+  logic comparing = 1'b1;
+  logic out_data_known = 1'b1;
+
+  always @(posedge clk)
+    if (comparing && dut_outputs.out_valid === 1'b1)
+      out_data_known <= 1'b1;
+
   always @(clk or hclk)
-    compare_ports();
+    if (comparing)
+      compare_ports();
 
   // cycle count and watchdog
   always @(posedge clk) begin
@@ -656,6 +676,8 @@ module lockstep_tb;
   task automatic scan_stretch();
     @(posedge clk);
     #(DRIVE_DELAY);
+    comparing = 1'b0;
+    out_data_known = 1'b0;
     test_mode = 1'b1;
     repeat (100 + $urandom_range(200)) begin
       scan_en = $urandom_range(7) != 0;
@@ -668,6 +690,7 @@ module lockstep_tb;
     test_mode = 1'b0;
     scan_stretches++;
     both_resets(RST_N_MIN, HRESETN_MIN);
+    comparing = 1'b1;
   endtask
 
   // resets of either domain, of both, at random times and lengths in random traffic and memory tests
