@@ -5,6 +5,7 @@ module writeback_lockstep_tb;
   localparam int LANES = 2;
   localparam int SUM_WIDTH = 56;
   localparam int OUTPUT_WIDTH = 408;
+  localparam int INPUT_WIDTH = 1 + LANES + 2 * LANES * SUM_WIDTH + 4 + 1 + 1 + 3 + 12;
 
   localparam logic [2:0] MODE_RYRN = 3'd1;
   localparam logic [2:0] MODE_P = 3'd2;
@@ -12,6 +13,8 @@ module writeback_lockstep_tb;
 
   logic                       clk = 1'b0;
   logic                       rst_n = 1'b0;
+  logic                       running = 1'b1;
+  logic                       clock_enable;
   logic                       sum_valid = 1'b0;
   logic [LANES-1:0]           sum_enable = '0;
   logic [LANES*SUM_WIDTH-1:0] sum_re = '0;
@@ -27,9 +30,11 @@ module writeback_lockstep_tb;
 
   always #5 clk = ~clk;
 
-  // both units on the same inputs, unit 0 reworked and unit 1 as released
+  // the core's clock gate is open in reset, as in the block
+  assign clock_enable = running | ~rst_n;
+
+  // both units on the same inputs, unit 0 reworked and unit 1 as released, each behind its own core clock gate
 `define WRITEBACK_PORTS \
-    .clk               (clk), \
     .rst_n             (rst_n), \
     .sum_valid         (sum_valid), \
     .sum_enable        (sum_enable), \
@@ -51,13 +56,28 @@ module writeback_lockstep_tb;
     .word_overflow     (outputs[1]), \
     .word_diagonal_low (outputs[0])
 
+`define CORE_GATE_PORTS \
+    .clk         (clk), \
+    .enable      (clock_enable), \
+    .test_enable (1'b0), \
+    .gated_clk   (gated_clk)
+
   for (genvar unit = 0; unit < 2; unit++) begin : g_unit
     logic [OUTPUT_WIDTH-1:0] outputs;
+    logic                    gated_clk;
 
     if (unit == 0) begin : g_reworked
-      mvdr_writeback #(.LANES(LANES)) u_writeback (`WRITEBACK_PORTS);
+      mvdr_clock_gate u_clock_gate (`CORE_GATE_PORTS);
+      mvdr_writeback #(.LANES(LANES)) u_writeback (
+        .clk          (gated_clk),
+        .free_clk     (clk),
+        .clock_enable (clock_enable),
+        .scan_en      (1'b0),
+        `WRITEBACK_PORTS
+      );
     end else begin : g_release
-      mvdr_writeback_2_0 #(.LANES(LANES)) u_writeback (`WRITEBACK_PORTS);
+      mvdr_clock_gate_2_0 u_clock_gate (`CORE_GATE_PORTS);
+      mvdr_writeback_2_0 #(.LANES(LANES)) u_writeback (.clk(gated_clk), `WRITEBACK_PORTS);
     end
   end
 
@@ -126,6 +146,9 @@ module writeback_lockstep_tb;
   longint             cycles;
   longint             differences;
   longint             resets;
+  longint             stopped_cycles;
+  int                 stop_left;
+  logic [INPUT_WIDTH-1:0] held;
 
   task automatic start_block();
     int kind;
@@ -181,6 +204,12 @@ module writeback_lockstep_tb;
     end
   endtask
 
+  // while the core clock is stopped the inputs may take any value, and the issue that was due comes back after
+  task automatic drive_stopped();
+    drive_idle();
+    sum_valid = 1'($urandom());
+  endtask
+
   task automatic next_inputs();
     if (gap > 0) begin
       gap--;
@@ -213,7 +242,7 @@ module writeback_lockstep_tb;
   longint carry_count [2];
 
   always @(posedge clk) begin
-    if (rst_n && sum_valid && sum_last) begin
+    if (rst_n && clock_enable && sum_valid && sum_last) begin
       mode_count[mode]++;
       shift_seen[`RELEASE.window_shift_clamped] = 1'b1;
       if (`RELEASE.overflow) clamp_high_count++;
@@ -226,7 +255,7 @@ module writeback_lockstep_tb;
 
   for (genvar rounder = 0; rounder < 8; rounder++) begin : g_saturate
     always @(posedge clk) begin
-      if (rst_n && `RELEASE.rounding && `RELEASE.g_rounder[rounder].saturate &&
+      if (rst_n && clock_enable && `RELEASE.rounding && `RELEASE.g_rounder[rounder].saturate &&
           `RELEASE.g_rounder[rounder].value != '0) begin
         saturate_count[rounder]++;
       end
@@ -234,7 +263,7 @@ module writeback_lockstep_tb;
   end
 
   always @(posedge clk) begin
-    if (rst_n && `RELEASE.rounding && `RELEASE.round_stochastic) begin
+    if (rst_n && clock_enable && `RELEASE.rounding && `RELEASE.round_stochastic) begin
       carry_count[`RELEASE.g_rounder[0].g_random.fraction_sum[32]]++;
     end
   end
@@ -286,14 +315,35 @@ module writeback_lockstep_tb;
     blocks = 0;
     differences = 0;
     resets = 0;
+    stopped_cycles = 0;
+    stop_left = 0;
     start_block();
 
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     while (cycles < limit) begin
       @(negedge clk);
-      next_inputs();
+      if (stop_left > 0) begin
+        stop_left--;
+        stopped_cycles++;
+        if (stop_left == 0) begin
+          running = 1'b1;
+          {sum_valid, sum_enable, sum_re, sum_im, sum_group, sum_first, sum_last, mode, exponent} = held;
+        end else begin
+          drive_stopped();
+        end
+      end else begin
+        next_inputs();
+        if ($urandom_range(0, 199) == 0) begin
+          held = {sum_valid, sum_enable, sum_re, sum_im, sum_group, sum_first, sum_last, mode, exponent};
+          running = 1'b0;
+          stop_left = $urandom_range(1, 40);
+          drive_stopped();
+        end
+      end
       if ($urandom_range(0, 19999) == 0) begin
+        running = 1'b1;
+        stop_left = 0;
         #($urandom_range(1, 4));
         rst_n = 1'b0;
         resets++;
@@ -309,7 +359,8 @@ module writeback_lockstep_tb;
       seen += shift_seen[shift];
       if (!shift_seen[shift]) $display("window shift %0d not seen", shift);
     end
-    $display("cycles %0d, blocks %0d, resets %0d, differences %0d", cycles, blocks, resets, differences);
+    $display("cycles %0d, blocks %0d, resets %0d, stopped clock cycles %0d, differences %0d", cycles, blocks, resets,
+             stopped_cycles, differences);
     foreach (mode_count[index]) $display("blocks in mode %0d: %0d", index, mode_count[index]);
     $display("window shifts seen %0d of 113, clamped low %0d, clamped high %0d, overflow bit below the value %0d",
              seen, clamp_low_count, clamp_high_count, overflow_any_count);
@@ -317,7 +368,7 @@ module writeback_lockstep_tb;
     $display("stochastic rounding kept %0d and raised %0d values of rounder 0", carry_count[0], carry_count[1]);
 
     reached = seen == 113 && clamp_low_count > 0 && clamp_high_count > 0 && overflow_any_count > 0 &&
-              carry_count[0] > 0 && carry_count[1] > 0 && resets > 0;
+              carry_count[0] > 0 && carry_count[1] > 0 && resets > 0 && stopped_cycles > 0;
     foreach (mode_count[index]) reached &= mode_count[index] > 0;
     foreach (saturate_count[index]) reached &= saturate_count[index] > 0;
     if (!reached) $error("the operands fell short of their range");
