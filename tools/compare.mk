@@ -27,7 +27,9 @@ compare-area:
 	done
 
 # release 2.0's rtl as the golden, the new wrapper's netlist as the candidate, first register by register,
-# then with registers free as a replacement for any power-up state
+# then with registers free as a replacement for any power-up state, both with scan_en low
+# The pairing reads the capture gate as an enable, because release 2.0's capture register has a hold
+# multiplexer in its place and the gate's latch has no partner.
 compare-proof:
 	@$(call synthesize-wrapper,$(COMPARE_DIR)/netlist,mvdr_sram,$(COMPARE_RTL) rtl/mvdr_clock_gate.sv)
 	@rm -rf $(COMPARE_DIR)/proof
@@ -38,11 +40,11 @@ compare-proof:
 		|| { tail -20 $(COMPARE_DIR)/proof/reference.log; exit 1; }
 	@cp $(COMPARE_DIR)/netlist/mvdr_sram.v $(COMPARE_DIR)/proof/in/netlist.v
 	@cp -r $(COMPARE_DIR)/netlist/stages $(COMPARE_DIR)/proof/in/stages
-	@cd "$$(realpath $(COMPARE_DIR)/proof)" && for claim in "registers: paired" "mode: replace"; do \
+	@cd "$$(realpath $(COMPARE_DIR)/proof)" && for claim in "registers: paired\nclock_gates: as_enables" "mode: replace"; do \
 		sed -e 's|@CELL_LIBERTY@|$(CELL_LIBERTY)|' -e 's|@SRAM_LIBERTY@|$(SRAM_LIBERTY)|' -e "s|@CLAIM@|$$claim|" \
 			-e 's|@THREADS@|$(THREADS)|' $(CURDIR)/tools/sram_eqcheck.yaml.in > job.yaml; \
 		eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-		echo "$$claim: exit $$status"; grep -E "Verdict|Found difference" eqcheck.log | tail -3; \
+		printf '%s: exit %s\n' "$$claim" $$status | sed 's/\\n/, /'; grep -E "Verdict|Found difference" eqcheck.log | tail -3; \
 		if [ $$status -ne 0 ]; then \
 			echo "the wrapper is not proved equal to release 2.0's, see $(COMPARE_DIR)/proof/eqcheck.log"; exit 1; fi; \
 	done

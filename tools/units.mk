@@ -1,7 +1,11 @@
 # unit proofs against release 2.0, included by the Makefile after tools.mk
 # Each unit of UNITS is synthesized alone, and eqcheck proves that its netlist acts, from a reset, as a
 # behaviour of its own RTL (proof current) and of its release 2.0 version NAME_2_0 (proof release).
-UNITS ?= mvdr_lane mvdr_microcode mvdr_reciprocal mvdr_sequencer mvdr_mbist mvdr_writeback
+# Units that gained clock gate ports are proved inside harnesses with release 2.0's ports, wired as the block
+# wires them (tests/units/unit_harness.py).
+GATED_UNITS := mvdr_writeback mvdr_registers mvdr_fetch mvdr_lane mvdr_microcode
+FREE_CLOCK_UNITS := mvdr_sequencer mvdr_input mvdr_output
+UNITS ?= $(GATED_UNITS) $(FREE_CLOCK_UNITS) mvdr_sram mvdr_reciprocal mvdr_mbist
 UNIT_DIR ?= $(BUILD)/units
 UNIT_RTL_DIR ?= rtl
 RELEASE_UNIT_DIR := tests/release_2_0
@@ -13,27 +17,42 @@ UNIT_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdc
 UNIT_LIBERTY := $(CELL_LIBERTY) $(SRAM_LIBERTY)
 
 unit_sources = $(patsubst rtl/%,$(1)/%,$(RTL))
+unit_domain = $(if $(filter $(1),$(GATED_UNITS)),gated,$(if $(filter $(1),$(FREE_CLOCK_UNITS)),free))
+unit_top = $(if $(call unit_domain,$(1)),$(1)_harness,$(1))
+release_top = $(if $(filter gated,$(call unit_domain,$(1))),$(1)_harness_2_0,$(1)_2_0)
+current_harness = $(if $(call unit_domain,$(1)),$(2)/harness/harness.sv)
+release_harness = $(if $(filter gated,$(call unit_domain,$(1))),$(2)/harness/harness_2_0.sv)
+
+# harness files from the ports of release 2.0's unit: $(call unit-harness,UNIT,FOLDER)
+define unit-harness
+gatesyn ports --top $(1)_2_0 -I $(RELEASE_UNIT_DIR) -o $(2)/release_ports.json $(RELEASE_UNIT_RTL) \
+	> $(2)/release_ports.log 2>&1 || { tail -20 $(2)/release_ports.log; exit 1; }
+$(PYTHON) tests/units/unit_harness.py --ports $(2)/release_ports.json --unit $(1) --domain $(call unit_domain,$(1)) \
+	--out $(2)/harness
+endef
 
 # netlist, references and jobs: $(call unit-proof-inputs,UNIT,FOLDER,RTL_DIR)
 # The checker refuses paths through links and inputs in its own folder, so the inputs go one level below.
 define unit-proof-inputs
 rm -rf $(2)
 mkdir -p $(2)/in
-gatesyn ports --top $(1) -I $(3) -o $(2)/ports.json $(call unit_sources,$(3)) > $(2)/ports.log 2>&1 \
-	|| { tail -20 $(2)/ports.log; exit 1; }
-gatesyn --top $(1) $(addprefix --lib ,$(UNIT_LIBERTY)) $(addprefix --lef ,$(UNIT_LEF)) --period $(UNIT_PERIOD_PS) \
-	--registers keep --same-polarity --threads $(THREADS) --stages $(2)/in/stages -I $(3) -o $(2)/in/netlist.v \
-	$(call unit_sources,$(3)) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
-gatesyn ref --top $(1) -I $(3) $(addprefix --lib ,$(UNIT_LIBERTY)) --findings $(2)/in/current.findings \
-	-o $(2)/in/current.v $(call unit_sources,$(3)) > $(2)/current_reference.log 2>&1 \
-	|| { tail -20 $(2)/current_reference.log; exit 1; }
-gatesyn ref --top $(1)_2_0 -I $(RELEASE_UNIT_DIR) $(addprefix --lib ,$(UNIT_LIBERTY)) --findings $(2)/in/release.findings \
-	-o $(2)/in/release.v $(RELEASE_UNIT_RTL) > $(2)/release_reference.log 2>&1 \
-	|| { tail -20 $(2)/release_reference.log; exit 1; }
+$(if $(call unit_domain,$(1)),$(call unit-harness,$(1),$(2)))
+gatesyn ports --top $(call unit_top,$(1)) -I $(3) -o $(2)/ports.json $(call unit_sources,$(3)) \
+	$(call current_harness,$(1),$(2)) > $(2)/ports.log 2>&1 || { tail -20 $(2)/ports.log; exit 1; }
+gatesyn --top $(call unit_top,$(1)) $(addprefix --lib ,$(UNIT_LIBERTY)) $(addprefix --lef ,$(UNIT_LEF)) \
+	--period $(UNIT_PERIOD_PS) --registers keep --same-polarity --threads $(THREADS) --stages $(2)/in/stages \
+	-I $(3) -o $(2)/in/netlist.v $(call unit_sources,$(3)) $(call current_harness,$(1),$(2)) \
+	> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+gatesyn ref --top $(call unit_top,$(1)) -I $(3) $(addprefix --lib ,$(UNIT_LIBERTY)) --findings $(2)/in/current.findings \
+	-o $(2)/in/current.v $(call unit_sources,$(3)) $(call current_harness,$(1),$(2)) \
+	> $(2)/current_reference.log 2>&1 || { tail -20 $(2)/current_reference.log; exit 1; }
+gatesyn ref --top $(call release_top,$(1)) -I $(RELEASE_UNIT_DIR) $(addprefix --lib ,$(UNIT_LIBERTY)) \
+	--findings $(2)/in/release.findings -o $(2)/in/release.v $(RELEASE_UNIT_RTL) $(call release_harness,$(1),$(2)) \
+	> $(2)/release_reference.log 2>&1 || { tail -20 $(2)/release_reference.log; exit 1; }
 for proof in current release; do \
-	top=$(1); [ $$proof = release ] && top=$(1)_2_0; \
-	$(PYTHON) tools/unit_job.py --ports $(2)/ports.json --unit $(1) --golden in/$$proof.v --golden-top $$top \
-		--netlist in/netlist.v $(addprefix --liberty ,$(UNIT_LIBERTY)) \
+	top=$(call unit_top,$(1)); [ $$proof = release ] && top=$(call release_top,$(1)); \
+	$(PYTHON) tools/unit_job.py --ports $(2)/ports.json --unit $(call unit_top,$(1)) --golden in/$$proof.v \
+		--golden-top $$top --netlist in/netlist.v $(addprefix --liberty ,$(UNIT_LIBERTY)) \
 		--threads $(THREADS) --budget $(UNIT_BUDGET_S) --report $$proof.json > $(2)/$$proof.yaml || exit 1; \
 done
 endef
@@ -41,8 +60,10 @@ endef
 # one proof, whose exit status is kept: $(call run-unit-proof,FOLDER,current|release)
 # Only exit 0 passes, since a real difference can also end as 2, no answer.
 define run-unit-proof
-cd "$$(realpath $(1))" && eqcheck --config $(2).yaml > $(2).log 2>&1; status=$$?; echo $$status > $(2).status; \
-	echo "$(notdir $(1)) against its $(2) RTL, exit $$status: $$(grep -E 'Verdict' $(2).log | tail -1 | sed 's/.*Verdict: //')"; \
+cd "$$(realpath $(1))" && start=$$(date +%s); eqcheck --config $(2).yaml > $(2).log 2>&1; status=$$?; \
+	echo $$status > $(2).status; \
+	echo "$(notdir $(1)) against its $(2) RTL, exit $$status in $$(( $$(date +%s) - start )) s:" \
+		"$$(grep -E 'Verdict' $(2).log | tail -1 | sed 's/.*Verdict: //')"; \
 	grep -E "Found difference|diagnosis" $(2).log | tail -3; \
 	exit $$status
 endef
@@ -52,23 +73,31 @@ prove-units: $(addprefix prove-unit-,$(UNITS))
 
 prove-unit-%: FORCE
 	$(call unit-proof-inputs,$*,$(UNIT_DIR)/$*,$(UNIT_RTL_DIR))
-	$(call run-unit-proof,$(UNIT_DIR)/$*,current)
-	$(call run-unit-proof,$(UNIT_DIR)/$*,release)
+	@$(call run-unit-proof,$(UNIT_DIR)/$*,current)
+	@$(call run-unit-proof,$(UNIT_DIR)/$*,release)
 
-# The release proof must find a difference (exit 1) in a copy of the reciprocal whose stored carry row has its
-# bit 6 set, one bit of the constant that the carry-save registers leave out.
+# One change in a copy of rtl/ for each kind of proof, each of which the release proof must find (exit 1) while
+# the copy's own proof passes: a bit of the reciprocal's stored carry row that release 2.0 always holds at 0, a
+# lane's accumulator gate without the core's clock enable, an input entry gate on the other write pointer, and
+# the SRAM capture gate on the inverted read flag.
+ONE_BIT_UNITS := mvdr_reciprocal mvdr_lane mvdr_input mvdr_sram
+one_bit_edit_mvdr_reciprocal := s/{large_carry, 1'b0, large_carry_low}/{large_carry, 1'b1, large_carry_low}/
+one_bit_edit_mvdr_lane := s/(clock_enable & product_valid_copy)/(product_valid_copy)/
+one_bit_edit_mvdr_input := s/(push & (write_pointer == 1'(number)))/(push \& (write_pointer != 1'(number)))/
+one_bit_edit_mvdr_sram := s/\.enable      (read_issued)/.enable      (~read_issued)/
 UNIT_ONE_BIT_DIR = $(UNIT_DIR)/one_bit
-UNIT_ONE_BIT_FOLDER = $(UNIT_ONE_BIT_DIR)/mvdr_reciprocal
 
-prove-units-one-bit: FORCE
-	rm -rf $(UNIT_ONE_BIT_DIR)
-	mkdir -p $(UNIT_ONE_BIT_DIR)
-	cp -r rtl $(UNIT_ONE_BIT_DIR)/rtl
-	sed -i "s/{large_carry, 1'b0, large_carry_low}/{large_carry, 1'b1, large_carry_low}/" $(UNIT_ONE_BIT_DIR)/rtl/mvdr_reciprocal.sv
-	! cmp -s rtl/mvdr_reciprocal.sv $(UNIT_ONE_BIT_DIR)/rtl/mvdr_reciprocal.sv
-	$(call unit-proof-inputs,mvdr_reciprocal,$(UNIT_ONE_BIT_FOLDER),$(UNIT_ONE_BIT_DIR)/rtl)
-	$(call run-unit-proof,$(UNIT_ONE_BIT_FOLDER),current)
-	-$(call run-unit-proof,$(UNIT_ONE_BIT_FOLDER),release)
-	@status=$$(cat $(UNIT_ONE_BIT_FOLDER)/release.status); if [ "$$status" != 1 ]; then \
-		echo "the changed reciprocal ended with $$status against release 2.0, where a difference gives 1"; exit 1; fi
-	@echo "the changed reciprocal differs from release 2.0, as it must"
+prove-units-one-bit: $(addprefix prove-unit-one-bit-,$(ONE_BIT_UNITS))
+
+prove-unit-one-bit-%: FORCE
+	@rm -rf $(UNIT_ONE_BIT_DIR)/rtl_$*
+	@mkdir -p $(UNIT_ONE_BIT_DIR)
+	@cp -r rtl $(UNIT_ONE_BIT_DIR)/rtl_$*
+	@sed -i "$(one_bit_edit_$*)" $(UNIT_ONE_BIT_DIR)/rtl_$*/$*.sv
+	@diff rtl/$*.sv $(UNIT_ONE_BIT_DIR)/rtl_$*/$*.sv | grep '^[<>]' || { echo "the change to $* matched nothing"; exit 1; }
+	$(call unit-proof-inputs,$*,$(UNIT_ONE_BIT_DIR)/$*,$(UNIT_ONE_BIT_DIR)/rtl_$*)
+	@$(call run-unit-proof,$(UNIT_ONE_BIT_DIR)/$*,current)
+	-@$(call run-unit-proof,$(UNIT_ONE_BIT_DIR)/$*,release)
+	@status=$$(cat $(UNIT_ONE_BIT_DIR)/$*/release.status); if [ "$$status" != 1 ]; then \
+		echo "the changed $* ended with $$status against release 2.0, where a difference gives 1"; exit 1; fi
+	@echo "the changed $* differs from release 2.0, as it must"
