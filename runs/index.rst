@@ -91,10 +91,20 @@ release 2.0, working      signoff --release,   +0.220     0.000     +0.246 /    
 copy                      SIGNOFF PASS                              +0.087
 5b27123, shallow clean    make signoff,        +0.220     0.000     +0.246 /         0 gcells        0      1,855,982    18_release_2_0.rst
 clone                     SIGNOFF PASS                              +0.087
+r21 candidates (4)        global placement     +0.353     --        --               --              --     1,843,539    19_release_2_1_area.rst
+                                               to +0.663                                                       to 1,846,557
+r21 trials of the clock   tree stage to final  +0.056     --        --               --              0      1,815,971    19_release_2_1_area.rst
+tree stage (23)           (15 stopped: tree                                                                    to 1,763,280
+                          or route stage
+                          checks, one stall)
+c175abf, release 2.1      final, slack,        +0.162     0.000     +0.089 /         --              0      1,763,280    19_release_2_1_area.rst
+layout                    electrical and                            +0.0126
+                          clocks PASS
 ========================  ===================  =========  ========  ===============  ==============  =====  ===========  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,
 so they give its area; the resynthesized patched netlist, which only the equivalence checks use, has 1,771,506 um2. The run at f92c490 lost 3.9 ns in legalization because
 buffers added by repair were joined to a far region and moved up to 896 um. The next commit shares the placement
 rules between stages and joins each new cell to the region it stands in, which gave the row below it. Model
-scenarios are recorded in model_scenarios.rst.
+scenarios are recorded in model_scenarios.rst. The candidates of release 2.1 are the branches of its run record, each
+placed alone; the trial row counts the layouts of the clock tree stage's rework, whose WNS is the last one's.
