@@ -95,5 +95,10 @@ Failed or open
   read gate's chain, whose buf_2 cells speed up more at the fast corner than the request registers' tree, so
   the pin's lead over its request registers shrinks there. A trial that kept the pins on the tap's chain and
   let the channel gates follow the tap's head stalled in the route stage and was stopped.
+- The mutants check catches 12 of 20 control mutants on release 2.1's RTL against the bar of 14 (the draw
+  follows the reworked text; release 2.0 caught 16 of 20). The survivors are 91, 100 and 109 in the write-back's
+  rounding step, overflow clamp and slot choice, 102 in the microcode's reciprocal check, 104 in the sequencer's
+  eta exponent, 107 (the core clock enable held off in reset) and release 2.0's 98 and 101. The sign-off bench is
+  locked for this release, so the miss stands in signoff/pending (mvdr:mutants:control); all mutants: 27 of 30.
 - Not run on this layout: the whole sign-off run, coverage, mutants, gatesim, equivalence, power and IR, the
   decks, the hand-off views, the pictures, ``make signoff`` on a clean clone.

@@ -153,6 +153,9 @@ group is added where a place is still further than 96.2 um from every group (run
   signoff` on a clean clone are still to be done. Its setup margin at the router (+0.056 ns, the wrappers'
   compare) and its fast-corner hold at an SRAM write-data pin (+0.0126 ns at sign-off) are thin; the causes are
   in runs/19_release_2_1_area.rst. The README's targets table below is release 2.0's.
+- **Mutants on release 2.1's RTL** (signoff/pending, mvdr:mutants:control): 12 of 20 control mutants caught
+  against the bar of 14, because the reworked text draws a new set and the locked bench takes no new test; the
+  survivors and their places are in runs/19_release_2_1_area.rst.
 - The memory test's cells are about twice the plan's estimate, and west channel 1 carries 12 new nets after
   placement against the plan's 8 (buffered copies of the compare code); the mouth stays under half of its tracks.
 - The bench does not sweep a reset during the result transfer, tries each wrapper's BIT decoder at 30 to 32 of
