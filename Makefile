@@ -14,7 +14,7 @@ PLACED_DEF ?= $(BUILD)/place/$(TOP).def
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
-CHECKS := check-model check-reset check-faulty check-scan check-targets
+CHECKS := check-model check-reset check-faulty check-scan check-targets check-units check-lockstep
 
 # content stamps
 # Each stage depends on a stamp of its inputs, rewritten only when their content changes, so that a
@@ -27,11 +27,13 @@ define write-stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth equivalence early check check-model check-reset check-faulty check-scan ci signoff clean prerequisites FORCE
+.PHONY: all synth equivalence early check check-model check-reset check-faulty check-scan check-units check-lockstep ci signoff clean \
+	prerequisites FORCE
 all: place
 
 include tools/tools.mk
 include tools/area.mk
+include tools/units.mk
 
 # prerequisites
 # a long run stops at once, with the names, when a program or Python module that its targets need is missing
@@ -76,6 +78,16 @@ check-model:
 
 check-reset:
 	BUILD=$(BUILD) scripts/reset_xcheck.sh
+
+# release 2.1's reworked units against release 2.0's: proofs of each unit, the SRAM wrapper's proof, lockstep
+# run and inject test, the write-back's lockstep run, each with a one-bit change that must fail, and the
+# whole-block lockstep runs
+check-units: prove-units prove-units-one-bit
+	$(MAKE) -f tools/compare.mk compare-proof compare-lockstep compare-inject BUILD=$(BUILD)
+	$(MAKE) -f Makefile -f tools/writeback.mk writeback-lockstep writeback-lockstep-one-bit BUILD=$(BUILD)
+
+check-lockstep:
+	BUILD=$(BUILD) scripts/lockstep.sh
 
 check-faulty:
 	BUILD=$(BUILD) scripts/faulty_sram.sh $(FAULTY_OPTIONS)
