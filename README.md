@@ -37,7 +37,8 @@ area is 1,169,419 um2 (1,278,800), so the final area falls further than the floo
 (16 of 16), the project's target, rule and clock checks, the whole-block lockstep runs against release 2.0 and
 the unit proofs against release 2.0. The whole sign-off run, coverage, mutants, gatesim, the equivalence
 checks, power and IR, the decks, the hand-off views and the pictures have not been run on it, so the
-figures, pictures and views below are still release 2.0's.
+figures, pictures and views below are still release 2.0's. CI (`.ci/run`) passed 19 of 19 steps on a clean clone
+of commit 63cd0b4 in about 15 minutes, with the mutants check open as listed below.
 
 **Release 2.0 passes sign-off with one target open.** The whole recorded sign-off run of release 2.0
 (`signoff run signoff/mvdr.toml -j 8 --record` on the layout that `make final` and `make views` built at commit
