@@ -311,6 +311,57 @@ and the cases below were fixed in the plan before the RTL was written.
      - Faulty-SRAM test (an address that reaches no word, a read that is not performed and a slow read bit, each
        reported at its SRAM, address and bit).
 
+Release 2.1 change
+==================
+
+Release 2.1 takes area back in release 2.0's outline, with the function, pins and ports unchanged and release
+2.0's bench locked. Its reason is the one open target of release 2.0, the starting utilization (54.69% against
+52%). The plan was reviewed by working cases through the clock tree stage, the budget and the proof of unchanged
+function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Every clock gate on clk was a trunk branch, so gates at the leaf level would take the trunk over its
+       budget, and a gate behind a copy of the core's gate would put two gate stages in series, about 2.9 ns
+       of insertion against 2.7.
+     - serious
+     - Each group's enable is merged into a copy of the clock gate wrapper fed from the free-running clock (one
+       gate on any path). The clock tree stage hangs the group gates on the rib ends of the nearest taps, seven
+       at most to a tap, and the channel gates at the head of their channel. Late enables (the memory request
+       registers) keep their multiplexers.
+     - Clock budget of the layout of commit c175abf (insertion 2.571 ns, skew 0.216 ns, gate 0.265 ns, route
+       stage's budget passing); sign-off's slack check with its gating checks (passed on that layout). Open: the
+       whole sign-off run.
+   * - A2
+     - A rework trimmed to what the bench reaches would pass the locked bench and a lockstep run on its
+       stimulus, and the equivalence checker could not pair reworked registers.
+     - serious
+     - Each reworked unit is proved against its release 2.0 version at its ports, through harnesses that clock
+       both sides as the block does, and the whole block runs in lockstep with release 2.0 on the model's long
+       scenarios, random operands over the whole range and reset sweeps.
+     - make check-units (22 proofs, the SRAM wrapper's proof, lockstep and inject runs, the write-back's
+       lockstep run, each seen to fail on a one-bit change) and make check-lockstep (23 runs). Open: sign-off's
+       equivalence checks on the final netlist.
+   * - A3
+     - The rule that the final area falls by at least as much as the floorplan's had no baseline and no script.
+     - minor
+     - scripts/final_area.py measures the final cell area (tree, repair and spares in, fill out).
+     - Run record of release 2.1's area recovery: 1,278,800 um2 for release 2.0's final layout, 1,169,419 um2
+       for commit c175abf's.
+   * - A4
+     - The plan counted OMNI in the memory test's area, so the memory test alone seemed able to reach 52.0%.
+     - minor
+     - The budget counts 91,500 um2 for the memory test and names what the other units give.
+     - The budget in the run record of release 2.1's area recovery.
+
 Second set of cases
 ===================
 

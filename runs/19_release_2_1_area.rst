@@ -71,6 +71,18 @@ The final area falls by 109,381 um2, more than the floorplan figure (95,672), so
 into repair. The sign-off figures of release 2.1 come from ``signoff run signoff/mvdr.toml --only
 slack,electrical,clocks`` on the layout of this commit (all three passed); release 2.0's are its whole run.
 
+Sign-off's slack, electrical and clock checks on this layout (``--only slack,electrical,clocks``)::
+
+    PASS  electrical   19 of 19 items passed, 137 s
+    PASS  slack        42 of 42 items passed, 137 s
+    PASS  clocks       16 of 16 items passed, 237 s
+    figures: period_ns=7.398 setup_slack_ns=0.16238 hold_slack_ns=0.012567
+
+.. image:: images/19_release_2_1_routed.png
+
+The picture is the routed layout with its Metal4 and Metal5 wires, drawn by ``make picture`` from the final DEF
+of commit c175abf (sha256 8701991e00b02608...).
+
 Clock tree stage
 ----------------
 
