@@ -48,7 +48,11 @@ module mvdr_input (
   // each entry loads behind a clock gate of its own, so that it needs no hold multiplexer
   logic [1:0] entry_clk;
 
+  // Each entry's register is declared in its own block, because one array written on two clocks is read as
+  // a memory that cannot be mapped to flops.
   for (genvar number = 0; number < 2; number++) begin : g_entry
+    logic [142:0] stored;
+
     mvdr_clock_gate u_gate (
       .clk         (clk),
       .enable      (push & (write_pointer == 1'(number))),
@@ -57,8 +61,10 @@ module mvdr_input (
     );
 
     always_ff @(posedge entry_clk[number]) begin
-      entry[number] <= in_data;
+      stored <= in_data;
     end
+
+    assign entry[number] = stored;
   end
 
   // field unpack

@@ -125,7 +125,11 @@ module mvdr_writeback #(
   sum_t             slots [SLOTS];
   logic [SLOTS-1:0] slot_clk;
 
+  // Each slot's register is declared in its own block, because one array written on sixteen clocks is
+  // read as a memory that cannot be mapped to flops.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    sum_t stored;
+
     mvdr_clock_gate u_gate (
       .clk         (free_clk),
       .enable      (clock_enable & sum_valid & slot_write[slot]),
@@ -134,8 +138,10 @@ module mvdr_writeback #(
     );
 
     always_ff @(posedge slot_clk[slot]) begin
-      slots[slot] <= slot_input[slot];
+      stored <= slot_input[slot];
     end
+
+    assign slots[slot] = stored;
   end
 
   // running bit length of the block
@@ -383,10 +389,15 @@ module mvdr_writeback #(
       .gated_clk   (half_clk[half])
     );
 
-    always_ff @(posedge half_clk[half]) begin
-      for (int rounder = 0; rounder < RANDOM_ROUNDERS; rounder++) begin
-        rounded_held[RANDOM_ROUNDERS * half + rounder] <= rounded[rounder];
+    // one register for each value, for the reason given at the slots
+    for (genvar rounder = 0; rounder < RANDOM_ROUNDERS; rounder++) begin : g_rounder
+      logic signed [23:0] stored;
+
+      always_ff @(posedge half_clk[half]) begin
+        stored <= rounded[rounder];
       end
+
+      assign rounded_held[RANDOM_ROUNDERS * half + rounder] = stored;
     end
   end
 
