@@ -80,10 +80,10 @@ check-reset:
 	BUILD=$(BUILD) scripts/reset_xcheck.sh
 
 # release 2.1's reworked units against release 2.0's: proofs of each unit, the SRAM wrapper's proof, lockstep
-# run and inject test, the write-back's lockstep run, each with a one-bit change that must fail, and the
-# whole-block lockstep runs
+# run and inject test, the write-back's lockstep run, each with a one-bit change that must fail; check-lockstep
+# runs the whole block beside release 2.0's
 check-units: prove-units prove-units-one-bit
-	$(MAKE) -f tools/compare.mk compare-proof compare-lockstep compare-inject BUILD=$(BUILD)
+	$(MAKE) -f tools/compare.mk compare-proof compare-lockstep compare-inject compare-one-bit BUILD=$(BUILD)
 	$(MAKE) -f Makefile -f tools/writeback.mk writeback-lockstep writeback-lockstep-one-bit BUILD=$(BUILD)
 
 check-lockstep:

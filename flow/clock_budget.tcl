@@ -224,39 +224,25 @@ proc insert_pads {iterm count name} {
   }
 }
 
-# A gate that hangs on a tap's branch follows the tap: delay cells in front of the gate itself bring its
-# registers up to the tap's, and those at the branch's head move both.
+# every branch comes up to the latest one by delay cells at its head
 proc balance_branches {round report} {
   set branches [clock_branches]
   set arrivals [dict create]
   set heads [dict create]
-  set tap_of_head [dict create]
   dict for {name entry} $branches {
     lassign $entry inst input output
     dict set arrivals $name [mean_arrival [branch_registers $inst $output]]
     dict set heads $name [branch_head $inst $input]
-    if {[string match clock_tap_* $name]} {
-      dict set tap_of_head [dict get $heads $name] $name
-    }
   }
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set index 0
   dict for {name entry} $branches {
     lassign $entry inst input output
-    set head [dict get $heads $name]
-    if {![string match clock_tap_* $name] && [dict exists $tap_of_head $head]} {
-      set tap [dict get $tap_of_head $head]
-      set short [expr {[dict get $arrivals $tap] - [dict get $arrivals $name]}]
-      set pin [$inst findITerm $input]
-    } else {
-      set tap ""
-      set short [expr {$latest - [dict get $arrivals $name]}]
-      set pin $head
-    }
+    set short [expr {$latest - [dict get $arrivals $name]}]
     set count [expr {max(0, int(round($short / $::chain_delay)))}]
-    puts $report [format "round %d %s mean_ns %.3f short_ns %.3f added %d%s" $round $name [dict get $arrivals $name] \
-      $short $count [expr {$tap eq "" ? "" : " behind $tap"}]]
-    insert_pads $pin $count clock_delay_${index}_$round
+    puts $report [format "round %d %s mean_ns %.3f short_ns %.3f added %d" $round $name [dict get $arrivals $name] \
+      $short $count]
+    insert_pads [dict get $heads $name] $count clock_delay_${index}_$round
     incr index
   }
 }

@@ -147,9 +147,9 @@ set smallest_group 8
 # sink groups
 # SRAM clock pins stay out of the groups. The tree builder would pad every branch to match a macro
 # leaf, so each pin joins the delay chain in front of its channel's tap once the trees are built.
-# A clock gate whose registers all stand in one channel (a wrapper's test gate) hangs on that channel's
-# branch behind its tap's two offset cells, where the gate and its short tree take about the time of the tap and its
-# tree, so that the nine gates take no ribs of their own from the spine.
+# A clock gate whose registers all stand in one channel (a wrapper's test or read capture gate) hangs on that
+# channel's head net, ahead of its tap's two offset cells, and is balanced as a branch of its own, so that the
+# channel's gates take no ribs of their own from the spine.
 # The core's clock gate and its copies are taps of their own. Every other gate holds one register group
 # and hangs on the rib end of the nearest tap, beside that tap, so that it takes no rib and its registers
 # stand behind one gate stage like the core's.
@@ -578,6 +578,29 @@ proc sram_clock_candidates {tap_net captures} {
   }
   return [delay_chain_nets [[[source_pin $tap_net] getInst] findITerm A]]
 }
+
+# the candidate net whose arrival, with about 0.2 ps a micron of new wire, best matches the wanted one, as
+# {net cost arrival}. The pin's current net stays a candidate at the fanout limit.
+proc best_sram_net {macro_pin tap_net captures wanted reach_price current} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  set best {}
+  foreach net [sram_clock_candidates $tap_net $captures] {
+    set driver [source_pin $net]
+    if {$driver eq "" || ($net ne $current && [llength [$net getITerms]] > 8)} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set arrival [expr {[pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]] + 0.0002 * $reach}]
+    set cost [expr {abs($arrival - $wanted) + $reach_price * $reach}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $net $cost $arrival]
+    }
+  }
+  return $best
+}
+
 # The routed capture registers come out 0.02 to 0.09 ns later against their SRAM clock pin than this stage
 # estimates them (0.05 ns on average over the nine), so each pin is joined that much later than the designed offset.
 set sram_route_drift 0.05
@@ -587,23 +610,8 @@ dict for {macro_name entry} $macro_taps {
   set captures [sram_captures $macro_name]
   set wanted [expr {[mean_arrival $captures] - $sram_clock_offset + $sram_route_drift}]
   lassign [$macro_pin getAvgXY] found pin_x pin_y
-  set best ""
-  foreach net [sram_clock_candidates $tap_net $captures] {
-    set driver [source_pin $net]
-    if {$driver eq "" || [llength [$net getITerms]] > 8} {
-      continue
-    }
-    lassign [$driver getAvgXY] found x y
-    set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    # about 0.2 ps a micron of new wire, with a small price on reach itself
-    set cost [expr {abs($arrival + 0.0002 * $reach - $wanted) + 0.0001 * $reach}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_arrival [expr {$arrival + 0.0002 * $reach}]
-    }
-  }
+  # a small price on reach itself keeps the pin near its net
+  lassign [best_sram_net $macro_pin $tap_net $captures $wanted 0.0001 ""] best best_cost best_arrival
 
   # where no net of the subtree comes late enough, a chain of buf_8 beside the pin makes up the rest
   set count [expr {int(round(($wanted - $best_arrival) / $pad_delay))}]
@@ -633,22 +641,8 @@ dict for {macro_name entry} $macro_taps {
   if {abs($early) < $pad_delay / 2 || [string match clock_sram_delay_* [[[source_pin [$macro_pin getNet]] getInst] getName]]} {
     continue
   }
-  lassign [$macro_pin getAvgXY] found pin_x pin_y
   set current [$macro_pin getNet]
-  set best ""
-  foreach net [sram_clock_candidates $tap_net $captures] {
-    if {$net ne $current && [llength [$net getITerms]] > 8} {
-      continue
-    }
-    lassign [[source_pin $net] getAvgXY] found x y
-    set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set arrival [pin_arrival [[[source_pin $net] getInst] getName]/X]
-    set cost [expr {abs($arrival + 0.0002 * $reach - $wanted)}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
-  }
+  lassign [best_sram_net $macro_pin $tap_net $captures $wanted 0.0 $current] best best_cost
   if {$best ne $current && $best_cost < abs($early)} {
     $macro_pin disconnect
     join_sram_pin $macro_pin $best

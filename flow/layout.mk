@@ -12,7 +12,7 @@ PLACE_SCRIPTS := flow/settings.tcl flow/stage.tcl flow/routing.tcl flow/mouths.t
 
 CHECKS += check-rules
 
-.PHONY: floorplan place check-targets check-rules picture
+.PHONY: floorplan place check-targets check-rules picture mouth-nets
 
 floorplan: $(FLOORPLAN_DB)
 
@@ -37,6 +37,11 @@ $(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(call stamp,place)
 check-targets: $(PLACED_DEF)
 	$(PYTHON) scripts/check_targets.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DIR)/$(TOP).def \
 		--settings flow/settings.tcl --pending signoff/pending
+
+# memory test nets (compare code, fail wires, test enable) through each channel mouth of the placed design
+mouth-nets: $(PLACE_DB)
+	BUILD_DIR=$(BUILD) MOUTH_DB=$(PLACE_DB) MOUTH_REPORT=$(PLACE_DIR)/mouth_nets.rpt $(ROUTER) $(ROUTER_LOG) $(PLACE_DIR)/mouth_nets.log \
+		scripts/mouth_test_nets.tcl
 
 # on the routed design once it exists, else on the placed one
 RULE_DEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))

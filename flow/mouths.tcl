@@ -47,7 +47,25 @@ proc pin_channel {iterm mouths reach} {
   return ""
 }
 
-# signal nets with pins both in a channel and outside it, by channel
+# the mouths that a signal net crosses, that is the channels where it has pins when it has pins elsewhere too
+proc net_mouths {net mouths reach} {
+  if {[$net getSigType] in {POWER GROUND}} {
+    return {}
+  }
+  set places [dict create]
+  foreach iterm [$net getITerms] {
+    dict set places [pin_channel $iterm $mouths $reach] 1
+  }
+  if {[llength [$net getBTerms]]} {
+    dict set places "" 1
+  }
+  if {[dict size $places] < 2} {
+    return {}
+  }
+  return [lsearch -all -inline -not -exact [dict keys $places] ""]
+}
+
+# signal nets through each mouth
 proc mouth_nets {mouths} {
   set block [ord::get_db_block]
   set reach [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
@@ -56,23 +74,8 @@ proc mouth_nets {mouths} {
     dict set counts [lindex $mouth 0] 0
   }
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set places [dict create]
-    foreach iterm [$net getITerms] {
-      dict set places [pin_channel $iterm $mouths $reach] 1
-    }
-    if {[llength [$net getBTerms]]} {
-      dict set places "" 1
-    }
-    if {[dict size $places] < 2} {
-      continue
-    }
-    foreach name [dict keys $places] {
-      if {$name ne ""} {
-        dict incr counts $name
-      }
+    foreach name [net_mouths $net $mouths $reach] {
+      dict incr counts $name
     }
   }
   return $counts

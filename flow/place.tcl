@@ -40,7 +40,7 @@ source $flow_dir/scan_stitch.tcl
 
 # SRAM read capture
 # read data leaves an SRAM 5.5 ns after its clock at the slow corner, so the register that captures
-# each bit, and the select in front of it, are moved right to the bit's pin in the channel.
+# each bit, and any cell between the pin and that register, are moved right to the bit's pin in the channel.
 set row_step [expr {round(3.78 * $dbu)}]
 set captured 0
 foreach macro [$block getInsts] {
