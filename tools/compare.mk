@@ -9,7 +9,7 @@ RELEASED_SRAM := tests/release_2_0/mvdr_sram_2_0.sv tests/release_2_0/mvdr_clock
 SRAM_SDC := constraints/mvdr_sram.sdc
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-.PHONY: compare-area compare-proof compare-lockstep compare-inject
+.PHONY: compare-area compare-proof compare-lockstep compare-inject compare-one-bit
 
 # synthesis of one wrapper: $(call synthesize-wrapper,FOLDER,TOP,FILES)
 define synthesize-wrapper
@@ -68,3 +68,24 @@ compare-inject:
 		grep -E "^sram inject|SRAM INJECT|rror" $(COMPARE_DIR)/inject.log | head -30; \
 		if [ $$status -ne 0 ] || ! grep -q "SRAM INJECT PASS" $(COMPARE_DIR)/inject.log; then \
 			echo "inject run failed, see $(COMPARE_DIR)/inject.log"; exit 1; fi
+
+# One change in a copy of the wrapper, the injected row one place too high, which the proof, the lockstep run
+# and the inject run must each find: $(call compare-must-fail,TARGET,FOLDER,EVIDENCE)
+COMPARE_ONE_BIT_DIR = $(COMPARE_DIR)/one_bit
+define compare-must-fail
+@if $(MAKE) --no-print-directory -f tools/compare.mk $(1) COMPARE_RTL=$(COMPARE_ONE_BIT_DIR)/mvdr_sram.sv \
+	COMPARE_DIR=$(COMPARE_ONE_BIT_DIR)/$(2) BUILD=$(BUILD) > $(COMPARE_ONE_BIT_DIR)/$(2).log 2>&1; then \
+	echo "the changed wrapper passed $(1)"; exit 1; fi
+@grep -q "$(3)" -r $(COMPARE_ONE_BIT_DIR)/$(2) $(COMPARE_ONE_BIT_DIR)/$(2).log \
+	|| { echo "$(1) failed on the changed wrapper without '$(3)', see $(COMPARE_ONE_BIT_DIR)/$(2).log"; exit 1; }
+@echo "the changed wrapper fails $(1), as it must"
+endef
+
+compare-one-bit:
+	@rm -rf $(COMPARE_ONE_BIT_DIR)
+	@mkdir -p $(COMPARE_ONE_BIT_DIR)
+	@sed "s/8'd1 << inject_bit\[5:3\]/8'd2 << inject_bit[5:3]/" $(COMPARE_RTL) > $(COMPARE_ONE_BIT_DIR)/mvdr_sram.sv
+	@diff $(COMPARE_RTL) $(COMPARE_ONE_BIT_DIR)/mvdr_sram.sv | grep '^[<>]' || { echo "the change matched nothing"; exit 1; }
+	$(call compare-must-fail,compare-proof,proof,Found difference)
+	$(call compare-must-fail,compare-lockstep,lockstep,SRAM COMPARE DIFFERENCE)
+	$(call compare-must-fail,compare-inject,inject,SRAM INJECT FAIL)
