@@ -86,8 +86,21 @@ check-units: prove-units prove-units-one-bit
 	$(MAKE) -f tools/compare.mk compare-proof compare-lockstep compare-inject compare-one-bit BUILD=$(BUILD)
 	$(MAKE) -f Makefile -f tools/writeback.mk writeback-lockstep writeback-lockstep-one-bit BUILD=$(BUILD)
 
+# the runs must find one change in a copy of rtl/: the output head that no longer loads into an empty stage
+LOCKSTEP_ONE_BIT_DIR = $(BUILD)/lockstep_one_bit
 check-lockstep:
 	BUILD=$(BUILD) scripts/lockstep.sh
+	rm -rf $(LOCKSTEP_ONE_BIT_DIR)
+	mkdir -p $(LOCKSTEP_ONE_BIT_DIR)
+	cp -r rtl $(LOCKSTEP_ONE_BIT_DIR)/rtl
+	sed -i 's/assign head_load = pop | (result_valid & ~out_valid);/assign head_load = pop | (result_valid \& out_valid);/' \
+		$(LOCKSTEP_ONE_BIT_DIR)/rtl/mvdr_output.sv
+	diff rtl/mvdr_output.sv $(LOCKSTEP_ONE_BIT_DIR)/rtl/mvdr_output.sv | grep '^[<>]' || { echo "the change matched nothing"; exit 1; }
+	if BUILD=$(BUILD) RTL_DIR=$(LOCKSTEP_ONE_BIT_DIR)/rtl LOCKSTEP_DIR=$(LOCKSTEP_ONE_BIT_DIR)/runs LOCKSTEP_ONLY=cases \
+		scripts/lockstep.sh > $(LOCKSTEP_ONE_BIT_DIR)/lockstep.log 2>&1; then \
+		echo "the changed RTL passed the lockstep run"; exit 1; fi
+	grep -q "LOCKSTEP FAIL" -r $(LOCKSTEP_ONE_BIT_DIR)/runs || { echo "the run failed without a difference"; exit 1; }
+	@echo "the changed RTL differs from release 2.0 in the lockstep run, as it must"
 
 check-faulty:
 	BUILD=$(BUILD) scripts/faulty_sram.sh $(FAULTY_OPTIONS)
