@@ -337,9 +337,9 @@ function.
        gate on any path). The clock tree stage hangs the group gates on the rib ends of the nearest taps, seven
        at most to a tap, and the channel gates at the head of their channel. Late enables (the memory request
        registers) keep their multiplexers.
-     - Clock budget of the layout of commit c175abf (insertion 2.571 ns, skew 0.216 ns, gate 0.265 ns, route
-       stage's budget passing); sign-off's slack check with its gating checks (passed on that layout). Open: the
-       whole sign-off run.
+     - Clock budget of release 2.1's final layout (insertion 2.514 ns, skew 0.259 ns, gate 0.274 ns, route
+       stage's budget passing, make check-clock); the whole recorded sign-off run of release 2.1, whose slack
+       check holds every gate's enable (runs/20_release_2_1.rst).
    * - A2
      - A rework trimmed to what the bench reaches would pass the locked bench and a lockstep run on its
        stimulus, and the equivalence checker could not pair reworked registers.
@@ -348,14 +348,15 @@ function.
        both sides as the block does, and the whole block runs in lockstep with release 2.0 on the model's long
        scenarios, random operands over the whole range and reset sweeps.
      - make check-units (22 proofs, the SRAM wrapper's proof, lockstep and inject runs, the write-back's
-       lockstep run, each seen to fail on a one-bit change) and make check-lockstep (23 runs). Open: sign-off's
-       equivalence checks on the final netlist.
+       lockstep run, each seen to fail on a one-bit change) and make check-lockstep (23 runs), both in CI;
+       sign-off's equivalence and rtl checks in the whole run of release 2.1 (runs/20_release_2_1.rst). The
+       whole-block lockstep runs are seen to fail on a one-bit change of the output stage.
    * - A3
      - The rule that the final area falls by at least as much as the floorplan's had no baseline and no script.
      - minor
      - scripts/final_area.py measures the final cell area (tree, repair and spares in, fill out).
-     - Run record of release 2.1's area recovery: 1,278,800 um2 for release 2.0's final layout, 1,169,419 um2
-       for commit c175abf's.
+     - Run record of release 2.1's area recovery: 1,278,800 um2 for release 2.0's final layout; release 2.1's
+       is 1,174,341 um2 (runs/20_release_2_1.rst).
    * - A4
      - The plan counted OMNI in the memory test's area, so the memory test alone seemed able to reach 52.0%.
      - minor

@@ -119,20 +119,20 @@ block's insertion delay.
      - Skew over the registers
      - Limit
    * - ``clk``
-     - 1.842 ns (clock pins of ``u_sram_p0`` and ``u_sram_p1``)
-     - 2.618 ns
-     - 0.147 ns
+     - 1.765 ns (clock pin of ``u_sram_rn0``)
+     - 2.514 ns
+     - 0.259 ns
      - 2.7 ns insertion, 0.6 ns skew
    * - ``hclk``
-     - 0.472 ns
-     - 0.479 ns
-     - 0.007 ns
+     - 0.471 ns
+     - 0.476 ns
+     - 0.005 ns
      -
 
 The ``clk`` figures come from the clock report of the final database (``make check-clock``,
 ``build/final/clock.rpt``) with an ideal edge at the port, and the ``hclk`` figures from the clock-tree arcs of the
 slow timing model at its smallest input transition. The earliest sinks of ``clk`` are the SRAM clock pins, which
-run ahead of their capture registers by a designed 0.659 to 0.676 ns, so the spread between the minimum and maximum
+run ahead of their capture registers by a designed 0.554 to 0.639 ns, so the spread between the minimum and maximum
 clock-tree arcs of the models is wider than the skew over the registers. The chip's tree should balance the
 ``clk`` port against the models' arcs of each corner.
 
@@ -206,9 +206,9 @@ macros. It leaves untested:
 * data retention, because the test has no pause,
 * inversion and idempotent coupling between two bits of one word, and linked or pattern-sensitive faults.
 
-The ID register's REVISION tells software which register map it has. REVISION 4 (release 2.0) has the memory test,
-REVISION 3 (release 1.2) has OMNI without it, and REVISION 2 (releases 1.0 and 1.1) neither. Offsets 0x18 to 0x20
-read 0 and ignore writes below REVISION 4.
+The ID register's REVISION tells software which register map it has. REVISION 4 (releases 2.0 and 2.1) has the
+memory test, REVISION 3 (release 1.2) has OMNI without it, and REVISION 2 (releases 1.0 and 1.1) neither. Offsets
+0x18 to 0x20 read 0 and ignore writes below REVISION 4.
 
 During the march every SRAM is read or written in every cycle, which the function never does. The power and static
 IR drop of the test are given beside those of the workload in the README, and both stay within the block's share of
@@ -217,7 +217,7 @@ the drop.
 Spare cells
 -----------
 
-The block carries 150 groups of spare cells in its base layers, so that a logic fix found after the masks are made
+The block carries 148 groups of spare cells in its base layers, so that a logic fix found after the masks are made
 needs new metal masks only. Every group holds the same 14 cells, named ``spare_<group>_<cell>``:
 
 .. list-table::
@@ -251,12 +251,12 @@ counted in the clock report.
 The lattice leaves the SRAMs free. The open core is split into columns at the stacks' and the keep-out's inner
 edges, with rows at most 151.2 um apart running 50.4 um in from the die's edges, and one row down the middle of each
 SRAM channel. A group moved off a blocked point stays on its own side of a stack's edge, and a group is added where
-a place in the rows is still further than 96.2 um from every group. Every register stands within 96.1 um of a
+a place in the rows is still further than 96.2 um from every group. Every register stands within 96.9 um of a
 group. ``handoff/mvdr_spares.csv`` lists every spare cell with its master, the lower left corner of its placement
 in block coordinates and its group; ``make views`` writes it from the final database.
 
-Releases 1.2 and 2.0
---------------------
+Releases 1.2 to 2.1
+-------------------
 
 Release 1.2 patched release 1.1 in its metal layers to add CONFIG0.OMNI (ID 0x4D56_0003), on 23 spare cells, with
 the base layers, outline, pins and pin order unchanged; its views are kept in ``handoff/release_1_2/`` and its
@@ -285,6 +285,38 @@ chip against release 1.2:
    * - spare cells
      - 1,848, 23 of them used
      - 150 groups, 2,100 cells, all unused, every register within 100 um of a group
+   * - masks
+     -
+     - all (new placement)
+
+Release 2.1 is a new base again, with release 2.0's function, register map, ID, outline, macro placement, pins,
+pin order and ports, so it drops into release 2.0's place and software sees no change. Its RTL recovers area
+inside the block (runs/20_release_2_1.rst). What changes for the chip against release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - pins, pin order, ports, function, registers, ID
+     -
+     - unchanged
+   * - timing views
+     - release 2.0's models
+     - new models and SPEF from the new layout; the arcs move with the new clock tree and placement
+   * - ``clk`` insertion, skew, slow corner
+     - 2.618 ns, 0.147 ns
+     - 2.514 ns, 0.259 ns
+   * - power of the workload, typical corner
+     - 65.3 mW
+     - 39.2 mW
+   * - power of the memory test's march
+     - 118.5 mW
+     - 107.0 mW
+   * - spare cells
+     - 150 groups, 2,100 cells
+     - 148 groups, 2,072 cells, every register within 96.9 um of a group
    * - masks
      -
      - all (new placement)
@@ -373,6 +405,7 @@ database it was built from. Sign-off judges the GDS, the netlist and the timing 
 extraction. It does not judge the timing models against the layout, nor flat timing across the chip and the
 block. The model check stands in for the first, and the second is the chip's.
 
-The whole sign-off run of release 2.0 (runs/signoff_excerpts.rst) passed every check in modes func and scan at
-the slow, typical and fast corners, and the project's own checks passed on it. The rule report's three counts on
+The whole sign-off run of release 2.1 (runs/signoff_excerpts.rst) passed every check in modes func and scan at
+the slow, typical and fast corners, and the project's own checks passed on it. Release 2.0 was signed off at its
+own commit. The rule report's three counts on
 its final DEF are zero. Releases 1.1 and 1.2 were signed off at their own commits.

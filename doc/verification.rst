@@ -437,8 +437,9 @@ The memory test is verified with these gaps:
 - ``rst_n`` or ``hresetn`` during the transfer of the result, a case of Requests that meet in the interface
   specification, is not swept.
 - CONFIG0 or CONFIG1 written during a test, another such case, is not tried.
-- Each wrapper's decoder of BIT is seen to invert 30 to 32 of its 64 bits, in run mbist and the START sweep
-  together.
+- Each wrapper's injected bit is seen at 30 to 32 of its 64 bits, in run mbist and the START sweep together.
+  The inject test of ``make check-units`` requests every bit of every wrapper (section Release 2.1 against
+  release 2.0).
 - The address order of the March elements is checked only by the SRAM access checker of the second build. The
   mutants check cannot bind that checker, so a mutant that ran a down element upward would survive there. The
   force cases of the faulty-SRAM test, which fail in elements 3 to 5, do see the address order.
@@ -543,26 +544,31 @@ all their runs. The figures below come from sign-off's coverage and mutants chec
      - Bar
      - Release 1.2
      - Release 2.0
+     - Release 2.1
    * - lines
      - 90%
      - 98.6% (1,010 of 1,024)
      - 98.9% (1,229 of 1,243)
+     - 98.8% (1,231 of 1,246)
    * - branches
      - 90%
      - 97.4% (447 of 459)
      - 97.8% (537 of 549)
+     - 97.9% (505 of 516)
    * - mutants, all modules
      - 26 of 30
      - 28 of 30
      - 29 of 30
+     - 28 of 30
    * - mutants, control logic
      - 14 of 20
      - 18 of 20
      - 16 of 20
+     - 14 of 20
 
 The first build alone gives the same coverage. The 12 branch points not reached all lie in units older than
 release 2.0 (the microcode, the reciprocal unit and the write-back), and none in the memory test. Among them,
-line 435 of ``mvdr_microcode.sv`` (a checked reciprocal that meets a value that is not positive) and line 182 of
+line 581 of ``mvdr_microcode.sv`` (a checked reciprocal that meets a value that is not positive) and line 195 of
 ``mvdr_writeback.sv`` (a block above its exponent range) show that no case re-initializes a bin through d, the
 loading denominator or the exponent of P. Every re-initialization of cases reinit and indefinite comes from a
 diagonal of P that is not positive.
@@ -578,7 +584,9 @@ mutant 107 of the control draw was proved equivalent. The second build catches n
 mutants check simulates a flattened netlist in which its checker is not bound.
 
 Every survivor of the draw is listed below with the test that now catches it, or with the reason why no test can.
-Mutants 18, 90 and 102 are the survivors of release 1.2's draw, under the new numbering.
+Mutants 18, 90 and 102 are the survivors of release 1.2's draw, under the new numbering. The draw was made on
+release 2.0's RTL, and its places are given here as lines of the current RTL, where the code in question keeps its
+function.
 
 .. list-table::
    :header-rows: 1
@@ -588,28 +596,30 @@ Mutants 18, 90 and 102 are the survivors of release 1.2's draw, under the new nu
      - Place and change
      - Test or reason
    * - 97
-     - ``mvdr_mbist.sv`` line 113, ``~output_valid`` stuck at 1 in ``test_start``, so a test may start while the
+     - ``mvdr_mbist.sv`` line 114, ``~output_valid`` stuck at 1 in ``test_start``, so a test may start while the
        output stage is full
      - caught by case mbist in run mbist, which holds its last two output bins until the input stage is empty
        and no bin runs
    * - 3
-     - ``mvdr_sram.sv`` line 123, bit 39 of the inversion decoded from BIT stuck at 0 in ``u_sram_ry0``
+     - ``mvdr_sram.sv`` of release 2.0, line 123, bit 39 of the inversion decoded from BIT stuck at 0 in
+       ``u_sram_ry0``. The current compare decodes BIT as a row and a column (lines 156 and 157) and has no
+       such inversion.
      - caught by run resets_min. Each test of the START sweep injects at every SRAM at another bit, 29 bits in
        all, bit 39 among them.
    * - 18
-     - ``mvdr_writeback.sv`` line 399, load condition of ``word_overflow`` inverted
+     - ``mvdr_writeback.sv`` line 419, load condition of ``word_overflow`` inverted
      - not reachable by any test. ``round_overflow`` is loaded with the last group of a block and holds until
        the block is rounded, so in the cycles of ``word_valid`` the register holds the same value as without
        the mutant. It differs only while ``word_valid`` is low, and its one reader (``mvdr_microcode.sv`` line
-       437) takes it only together with ``word_valid``.
+       583) takes it only together with ``word_valid``.
    * - 90
-     - ``mvdr_writeback.sv`` line 376, ``step == last_step`` stuck at 1
+     - ``mvdr_writeback.sv`` line 396, ``step == last_step`` stuck at 1
      - not reachable by any test. ``last_step`` is 3 only for blocks of mode RYRN or P, and
        ``round_stochastic`` is loaded from the same mode in the same cycle and masks exactly those blocks in
        ``block_valid``, the only user of ``finishing``. Every other block has ``last_step`` 0, so
        ``block_valid`` is the same in every cycle.
    * - 102
-     - ``mvdr_microcode.sv`` line 424, ``recip_check`` stuck at 1
+     - ``mvdr_microcode.sv`` line 570, ``recip_check`` stuck at 1
      - not reached. The flag only matters in a speech-absent bin, and the one unchecked reciprocal there that
        can meet a value that is not positive is that of the weights (h^H P h). It ends in cycle 154 of the bin
        at two lanes, before STORE in cycle 184, so the mutant keeps k from advancing. The cases reach such a
@@ -623,7 +633,7 @@ Mutants 18, 90 and 102 are the survivors of release 1.2's draw, under the new nu
        the first ``clk`` edge inside ``rst_n``. READY then falls at most one ``hclk`` cycle later, still within
        the 3 ``hclk`` cycles that the interface specification allows.
    * - 101
-     - ``mvdr_sequencer.sv`` line 157, ``~init_write`` stuck at 1 in ``drained``, so a test need not wait for a
+     - ``mvdr_sequencer.sv`` line 158, ``~init_write`` stuck at 1 in ``drained``, so a test need not wait for a
        pending re-initialization write
      - not seen at the ports. Case reinit, stopped at its first re-initializing bin (bin 43) with a test right
        after it, gave ``in_ready`` rising 18,190 cycles after the last output with and without the mutant,
@@ -632,6 +642,54 @@ Mutants 18, 90 and 102 are the survivors of release 1.2's draw, under the new nu
 Cases cuemix and indefinite and the BINS bounds of run absent were added for survivors of release 1.1's draw.
 Release 1.2's draw also left a capture register of ``u_sram_p2`` that loads in every cycle, which no test can reach
 because the PDK's SRAM model changes ``A_DOUT`` only on a read. That mutant is not in this draw.
+
+Mutants of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's RTL draws another set, and the bench is locked for this release, so no test could be added to it. The
+draw on the release RTL catches 28 of 30 mutants and 14 of 20 in control logic, the bar (the draw on commit c175abf's
+RTL, before the write-back and input stage declared their registers per block, caught 12 of 20). One mutant of the
+control draw was proved equivalent and one of each draw set aside by the rule for scan mode. Survivors of the same
+change as in release 2.0's draw carry the reason given above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Place and change
+     - Test or reason
+   * - 10 (all)
+     - ``mvdr_sram.sv`` line 189, bit 4 of ``u_sram_ry1.inject_bit`` held at 1 in compare cycles
+     - not caught by the bench, which tries 30 to 32 of each wrapper's bits. A like change, bit 4 of the injected
+       bit loaded as 1 in every wrapper, fails 320 of the 640 tests of the inject run of ``make check-units``,
+       at every SRAM and at each of the 32 bits with bit 4 low.
+   * - 18 (all)
+     - ``mvdr_writeback.sv`` line 430, load condition of ``word_overflow`` inverted
+     - not reachable by any test, as mutant 18 of release 2.0's draw.
+   * - 91
+     - ``mvdr_writeback.sv`` line 407, ``step == last_step`` stuck at 1
+     - not reachable by any test, as mutant 90 of release 2.0's draw.
+   * - 98
+     - ``mvdr_config_sync.sv`` line 145, ``ready_flag`` never reset
+     - cannot be caught against the specification, as mutant 99 of release 2.0's draw.
+   * - 100
+     - ``mvdr_writeback.sv`` line 198, the overflow flag of a block above its exponent range held at 0
+     - not reached by the bench, since no case has such a block (the branch point above). The same change fails
+       the write-back's lockstep run of ``make check-units`` (71,256 differing cycles in 300,000).
+   * - 102
+     - ``mvdr_microcode.sv`` line 570, ``recip_check`` stuck at 1
+     - not reached, as mutant 102 of release 2.0's draw.
+   * - 104
+     - ``mvdr_sequencer.sv`` line 200, bit 0 of the constant ``bit_number - 30`` inverted in one step of the
+       search for eta's leading one, which gives the stored low bits of eta's exponent
+     - not caught by the bench. The change reaches the output only for eta values whose leading one stands at
+       that step's bit, and the report does not name the step. Not tried in the lockstep runs.
+   * - 107
+     - ``mvdr_sequencer.sv`` line 248, ``~reset_n`` stuck at 0 in lane 0's clock enable
+     - no effect at any port, by reasoning and not proved. The lane reads the enable only in its accumulator
+       gates, beside ``product_valid`` and its copy, which the same ``reset_n`` holds at 0, so both gates are off
+       during reset with or without the term, and the term is 0 after it.
 
 Scan shift
 ~~~~~~~~~~
@@ -849,6 +907,42 @@ MBIST_STATUS reading PASS. Edits of the record logic in copies of the RTL were c
 Faults that show only through the macro's timing or ``A_DLY``, faults of the BIST port and faults that the March
 test does not claim (inversion and idempotent coupling inside a word) are not modelled, and INJECT is left to run
 mbist.
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 changes the structure of eleven units, not their behaviour, and release 2.0's bench stays locked.
+``make check`` therefore runs two targets against release 2.0's RTL, which ``tests/release_2_0/`` keeps with each
+module renamed ``NAME_2_0``.
+
+``make check-units`` synthesizes each of the eleven units alone (write-back, register file, fetch, lane,
+microcode, sequencer, input and output stages, SRAM wrapper, reciprocal unit and memory test controller), and the
+equivalence checker proves the netlist against the unit's own RTL and against release 2.0's unit at its ports,
+with registers free and ``scan_en`` at 0. Units that gained clock gate ports are proved inside harnesses written
+by ``tests/units/unit_harness.py``, which give both sides release 2.0's ports and clock the five units behind the
+core gate through a core clock gate on both sides, as the block does. The target then proves the SRAM wrapper
+against release 2.0's once more, register by register with its capture gate read as an enable and then with
+registers free, runs both wrappers in lockstep on the same read words, and runs 640 memory tests of the block with
+INJECT at each of the 64 bits of every SRAM, then at each bit with ALL. Last, the write-back's lockstep run clocks
+both write-backs through their core gates for 20 million cycles of random blocks, stops the clock for 1 to 40
+cycles at random, and compares every output in every cycle.
+
+Two kinds of one-bit change must fail there. In four copies of ``rtl/``, each with one change (in the reciprocal
+unit, the lane, the input stage or the SRAM wrapper), the release proof must report a difference while the copy's
+own proof passes. A write-back whose slot gates lack ``clock_enable`` must differ within 300,000 cycles of its
+lockstep run. The SRAM wrapper's lockstep and inject runs have no such change in ``make check``.
+
+``make check-lockstep`` (``scripts/lockstep.sh``) runs the whole block beside release 2.0's in the 23 runs of
+``tests/units/lockstep.runs``, and compares every output port at both edges of ``clk`` and ``hclk``. The runs
+replay the model's long scenarios and every bench case, and drive random bins and registers, memory tests that
+write every INJECT value, resets at any point, and reset sweeps over the START and result transfers.
+``tests/units/lockstep.rst`` describes them. Ports are not compared during a scan stretch, because there the gated
+groups load in every shift cycle where release 2.0's multiplexers held them. The target then runs the cases' run
+on a copy of ``rtl/`` whose output head no longer loads into an empty stage, which must fail with a difference.
+
+Both targets passed on release 2.1's RTL, ``make check-units`` in 10 min 56 s and ``make check-lockstep`` in
+3 min 15 s on four threads (runs/20_release_2_1.rst). The write-back's first proof and lockstep run are recorded
+in runs/writeback_rework.rst.
 
 Project checks seen to fail
 ---------------------------

@@ -6,101 +6,109 @@ own estimate before sign-off, except in the sign-off rows. Hold is slow / fast. 
 capacity of the run's own layer adjustments, which the calibration changed (08_route_calibration.rst). A dash
 means that the run did not reach the figure.
 
-========================  ===================  =========  ========  ===============  ==============  =====  ===========  ==========================
-run                       stage reached        WNS (ns)   TNS (ns)  hold (ns)        overflow        DRC    area (um2)   record
-========================  ===================  =========  ========  ===============  ==============  =====  ===========  ==========================
-lane trial                synthesis (lane)     --         --        --               --              --     141,145      lane_trial.rst
-lanes 1, 2, 3             synthesis            +0.11,     --        --               --              --     --           05_lane_count.rst
+========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
+run                       stage reached        WNS (ns)   TNS (ns)  hold (ns)        overflow        DRC    area (um2)    record
+========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
+lane trial                synthesis (lane)     --         --        --               --              --     141,145       lane_trial.rst
+lanes 1, 2, 3             synthesis            +0.11,     --        --               --              --     --            05_lane_count.rst
                                                +0.16,
                                                +0.002
-trial-a, trial-b,         clock tree to final  -1.947     -21.6     +0.166 / +0.098  3,845 gcells    6,393  stand-in     01_trial_clock_tree.rst,
-trial-c (stand-in)        (trial-b)                                                                                      02_trial_routing.rst
-full-1                    clock tree           -0.671     -17.3     +0.015 / +0.008  --              --     1,764,684    03_full_clock_tree.rst
-full-1                    global route         -1.274     -35.0     +0.087 / -0.020  23 to 25% of    --     1,764,684    04_full_global_route.rst
+trial-a, trial-b,         clock tree to final  -1.947     -21.6     +0.166 / +0.098  3,845 gcells    6,393  stand-in      01_trial_clock_tree.rst,
+trial-c (stand-in)        (trial-b)                                                                                       02_trial_routing.rst
+full-1                    clock tree           -0.671     -17.3     +0.015 / +0.008  --              --     1,764,684     03_full_clock_tree.rst
+full-1                    global route         -1.274     -35.0     +0.087 / -0.020  23 to 25% of    --     1,764,684     04_full_global_route.rst
                                                                                      the die
-CI at f92c490             global placement     -3.075     -101.6    --               --              --     1,764,684    this table
-CI at f957201             global placement     +0.152     0.000     --               --              --     1,764,684    this table
-CI at d0d9a18, ccde827    global placement     -0.068     -0.068    --               --              --     1,764,684    this table
-r08 (centre region)       detailed route,      +0.423     --        +0.072 / +0.009  240 tracks      73     1,764,684    06_centre_region.rst
+CI at f92c490             global placement     -3.075     -101.6    --               --              --     1,764,684     this table
+CI at f957201             global placement     +0.152     0.000     --               --              --     1,764,684     this table
+CI at d0d9a18, ccde827    global placement     -0.068     -0.068    --               --              --     1,764,684     this table
+r08 (centre region)       detailed route,      +0.423     --        +0.072 / +0.009  240 tracks      73     1,764,684     06_centre_region.rst
                           trial only
-r09 (grid, pin fixes)     global route         +0.352     --        +0.095           102 gcells      --     1,764,684    06_centre_region.rst
-r09 rebuilt at 1122052    detailed route,      +0.329     0.000     +0.101 / -0.002  102 gcells      0      1,764,684    07_clock_trunk.rst
+r09 (grid, pin fixes)     global route         +0.352     --        +0.095           102 gcells      --     1,764,684     06_centre_region.rst
+r09 rebuilt at 1122052    detailed route,      +0.329     0.000     +0.101 / -0.002  102 gcells      0      1,764,684     07_clock_trunk.rst
                           trial only
-trunk, old adjustments    final                +0.491     0.000     +0.220 / +0.056  94 gcells       0      1,764,684    07_clock_trunk.rst
-trial2 (sign-off)         whole sign-off run   +0.517     0.000     -0.066 (scan     94 gcells       262    1,764,684    10_first_signoff.rst
+trunk, old adjustments    final                +0.491     0.000     +0.220 / +0.056  94 gcells       0      1,764,684     07_clock_trunk.rst
+trial2 (sign-off)         whole sign-off run   +0.517     0.000     -0.066 (scan     94 gcells       262    1,764,684     10_first_signoff.rst
                                                                     removal)
-calibration runs (11)     global route         +0.105     --        --               0 to 64 gcells  --     1,764,684    08_route_calibration.rst
+calibration runs (11)     global route         +0.105     --        --               0 to 64 gcells  --     1,764,684     08_route_calibration.rst
                                                to +0.707
-trial3 (sign-off)         sign-off, stopped    --         --        -0.049 (scan     1 gcell         --     1,764,684    10_first_signoff.rst
+trial3 (sign-off)         sign-off, stopped    --         --        -0.049 (scan     1 gcell         --     1,764,684     10_first_signoff.rst
                           in the decks                              removal)
-recorded run, 3988043     whole sign-off run   +0.517     0.000     +0.153 /         1 gcell         0      1,764,684    10_first_signoff.rst
+recorded run, 3988043     whole sign-off run   +0.517     0.000     +0.153 /         1 gcell         0      1,764,684     10_first_signoff.rst
                                                                     +0.0596
-release run, 34dbb3a      make signoff,        +0.517     0.000     +0.153 /         1 gcell         0      1,764,684    12_release.rst
+release run, 34dbb3a      make signoff,        +0.517     0.000     +0.153 /         1 gcell         0      1,764,684     12_release.rst
                           SIGNOFF PASS                              +0.0596
-v1.0, clean clone         make signoff and     +0.517     0.000     +0.153 /         1 gcell         0      1,764,684    12_release.rst
+v1.0, clean clone         make signoff and     +0.517     0.000     +0.153 /         1 gcell         0      1,764,684     12_release.rst
                           --release, PASS                           +0.0596
-CI at 34dbb3a, 3a347ad,   final (trial route)  +0.517     --        +0.0596 (fast)   1 gcell         --     1,764,684    12_release.rst
+CI at 34dbb3a, 3a347ad,   final (trial route)  +0.517     --        +0.0596 (fast)   1 gcell         --     1,764,684     12_release.rst
 2b58e7f                   and timing checks
-route gate attempts (4)   global route         +0.432     --        +0.166 to        1 to 3 gcells   --     1,764,684    11_route_gate.rst
+route gate attempts (4)   global route         +0.432     --        +0.166 to        1 to 3 gcells   --     1,764,684     11_route_gate.rst
                                                to +0.728            +0.212
-release 1.0 clock tree    route stage, gate    +0.491     0.000     +0.148 (slow)    1 / 0 gcells    0      1,764,684    13_rail_stacks.rst
+release 1.0 clock tree    route stage, gate    +0.491     0.000     +0.148 (slow)    1 / 0 gcells    0      1,764,684     13_rail_stacks.rst
 rerouted                  on                                                         (first /
                                                                                      repaired)
-narrow stacks, no spares  final                +0.483     0.000     +0.127 / +0.049  0 gcells        0      1,764,684    13_rail_stacks.rst
-spare lattice trials (4)  placement            --         --        --               --              --     1,764,684    14_spare_cells.rst
-record run 1, 9a583d8     whole sign-off run,  --         --        --               0 gcells        --     1,764,684    14_spare_cells.rst
+narrow stacks, no spares  final                +0.483     0.000     +0.127 / +0.049  0 gcells        0      1,764,684     13_rail_stacks.rst
+spare lattice trials (4)  placement            --         --        --               --              --     1,764,684     14_spare_cells.rst
+record run 1, 9a583d8     whole sign-off run,  --         --        --               0 gcells        --     1,764,684     14_spare_cells.rst
                           stopped (netlist
                           reader)
-recorded run, release     whole sign-off run   +0.725     0.000     +0.170 /         0 gcells        0      1,764,684    signoff_excerpts.rst
+recorded run, release     whole sign-off run   +0.725     0.000     +0.170 /         0 gcells        0      1,764,684     signoff_excerpts.rst
 1.1 (5f51a04)                                                       +0.0595
-release run, bf81f77      make signoff,        +0.725     0.000     +0.170 /         0 gcells        0      1,764,684    15_release_1_1.rst
+release run, bf81f77      make signoff,        +0.725     0.000     +0.170 /         0 gcells        0      1,764,684     15_release_1_1.rst
                           SIGNOFF PASS                              +0.0595
-CI at cc0f210 and later   final (gate on) and  +0.725     --        +0.0595 (fast)   0 gcells        --     1,764,684    this table
+CI at cc0f210 and later   final (gate on) and  +0.725     --        +0.0595 (fast)   0 gcells        --     1,764,684     this table
                           timing checks
-release 1.2 patch, first  patch stage,         +0.730     0.000     +0.159 /         0 gcells        0      1,764,684    16_release_1_2.rst
+release 1.2 patch, first  patch stage,         +0.730     0.000     +0.159 /         0 gcells        0      1,764,684     16_release_1_2.rst
                           frozen failed                             +0.047
-release 1.2 patch         patch stage          +0.730     0.000     +0.159 /         0 gcells        0      1,764,684    16_release_1_2.rst
+release 1.2 patch         patch stage          +0.730     0.000     +0.159 /         0 gcells        0      1,764,684     16_release_1_2.rst
                                                                     +0.047
-recorded run, release     whole sign-off run   +0.725     0.000     +0.170 /         0 gcells        0      1,764,684    signoff_excerpts.rst
+recorded run, release     whole sign-off run   +0.725     0.000     +0.170 /         0 gcells        0      1,764,684     signoff_excerpts.rst
 1.2 (mvdr_omni)                                                     +0.0595
-CI with release 1.2       patch stage, bench,  +0.725     --        +0.0595 (fast)   0 gcells        --     1,764,684    this table
+CI with release 1.2       patch stage, bench,  +0.725     --        +0.0595 (fast)   0 gcells        --     1,764,684     this table
                           frozen, equiv
-release run 1, 8774bc4    make signoff,        --         --        --               --              --     1,764,684    16_release_1_2.rst
+release run 1, 8774bc4    make signoff,        --         --        --               --              --     1,764,684     16_release_1_2.rst
                           stopped at the base
                           run
-release run, 10b7e5b      make signoff,        +0.725     0.000     +0.170 /         0 gcells        0      1,764,684    16_release_1_2.rst
+release run, 10b7e5b      make signoff,        +0.725     0.000     +0.170 /         0 gcells        0      1,764,684     16_release_1_2.rst
                           both configs,                             +0.0595
                           SIGNOFF PASS
-release 1.0 rebuilt       global route         +0.649     0.000     +0.152 /         1 gcell         --     1,764,684    17_release_2_0_layout.rst
+release 1.0 rebuilt       global route         +0.649     0.000     +0.152 /         1 gcell         --     1,764,684     17_release_2_0_layout.rst
 (800a104), skew study     (trial), skew                             +0.072
-OMNI in rtl/, flow of     final (trial)        +0.439     0.000     +0.215 /         1 gcell         0      1,771,506    17_release_2_0_layout.rst
+OMNI in rtl/, flow of     final (trial)        +0.439     0.000     +0.215 /         1 gcell         0      1,771,506     17_release_2_0_layout.rst
 release 1.2                                                          +0.079
-r2a, OMNI in rtl/, 2.0    final and project    +0.406     0.000     +0.174 /         0 gcells        0      1,771,506    17_release_2_0_layout.rst
+r2a, OMNI in rtl/, 2.0    final and project    +0.406     0.000     +0.174 /         0 gcells        0      1,771,506     17_release_2_0_layout.rst
 flow (57edc3c)            checks                                    +0.043
-r2b, memory test (flow    final and project    +0.383     0.000     +0.169 /         0 gcells        0      1,857,938    17_release_2_0_layout.rst
+r2b, memory test (flow    final and project    +0.383     0.000     +0.169 /         0 gcells        0      1,857,938     17_release_2_0_layout.rst
 d1cc1ce)                  checks but targets                        +0.055
-memory test, flow before  global route,        --         --        --               --              --     1,855,982    18_release_2_0.rst
+memory test, flow before  global route,        --         --        --               --              --     1,855,982     18_release_2_0.rst
 the clock gate fix        stopped (trunk
                           1.718 ns)
-release 2.0 layout,       sign-off layout      +0.220     0.000     +0.246 /         0 gcells        0      1,855,982    18_release_2_0.rst
+release 2.0 layout,       sign-off layout      +0.220     0.000     +0.246 /         0 gcells        0      1,855,982     18_release_2_0.rst
 before the ECO margin     checks, electrical                        +0.087
                           failed (2 pins)
-release 2.0 (dc191b9),    whole sign-off run,  +0.220     0.000     +0.246 /         0 gcells        0      1,855,982    18_release_2_0.rst
+release 2.0 (dc191b9),    whole sign-off run,  +0.220     0.000     +0.246 /         0 gcells        0      1,855,982     18_release_2_0.rst
 recorded run              SIGNOFF PASS                              +0.087
-release 2.0, working      signoff --release,   +0.220     0.000     +0.246 /         0 gcells        0      1,855,982    18_release_2_0.rst
+release 2.0, working      signoff --release,   +0.220     0.000     +0.246 /         0 gcells        0      1,855,982     18_release_2_0.rst
 copy                      SIGNOFF PASS                              +0.087
-5b27123, shallow clean    make signoff,        +0.220     0.000     +0.246 /         0 gcells        0      1,855,982    18_release_2_0.rst
+5b27123, shallow clean    make signoff,        +0.220     0.000     +0.246 /         0 gcells        0      1,855,982     18_release_2_0.rst
 clone                     SIGNOFF PASS                              +0.087
-r21 candidates (4)        global placement     +0.353     --        --               --              --     1,843,539    19_release_2_1_area.rst
-                                               to +0.663                                                       to 1,846,557
-r21 trials of the clock   tree stage to final  +0.056     --        --               --              0      1,815,971    19_release_2_1_area.rst
-tree stage (23)           (15 stopped: tree                                                                    to 1,763,280
+r21 candidates (4)        global placement     +0.353     --        --               --              --     1,843,539     19_release_2_1_area.rst
+                                               to +0.663                                                    to 1,846,557
+r21 trials of the clock   tree stage to final  +0.056     --        --               --              0      1,815,971     19_release_2_1_area.rst
+tree stage (23)           (15 stopped: tree                                                                 to 1,763,280
                           or route stage
                           checks, one stall)
-c175abf, release 2.1      final, slack,        +0.162     0.000     +0.089 /         --              0      1,763,280    19_release_2_1_area.rst
+c175abf, release 2.1      final, slack,        +0.162     0.000     +0.089 /         --              0      1,763,280     19_release_2_1_area.rst
 layout                    electrical and                            +0.0126
                           clocks PASS
-========================  ===================  =========  ========  ===============  ==============  =====  ===========  ==========================
+c175abf, first whole      whole sign-off run,  +0.162     0.000     +0.089 /         0 gcells        --     1,763,280     20_release_2_1.rst
+run                       rtl check ERROR,                          +0.0126
+                          stopped
+release 2.1 layout,       whole sign-off run,  +0.331     0.000     +0.241 /         0 gcells        0      1,763,280     20_release_2_1.rst
+first run                 FAIL (pending row                         +0.078
+                          with nothing under)
+release 2.1, recorded     whole sign-off run,  +0.331     0.000     +0.241 /         0 gcells        0      1,763,280     20_release_2_1.rst
+run                       SIGNOFF PASS                              +0.078
+========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,
 so they give its area; the resynthesized patched netlist, which only the equivalence checks use, has 1,771,506 um2. The run at f92c490 lost 3.9 ns in legalization because

@@ -3,6 +3,98 @@ Sign-off report excerpts
 
 Lines copied from the output and the report (report.json) of the sign-off command, version 1.6d.
 
+Whole run of release 2.1
+------------------------
+
+``signoff run signoff/mvdr.toml -j 8 --record --out build/signoff/full`` on the layout that ``make final`` and
+``make views`` built from the files of release 2.1 (final DEF sha256 c34b05cf...), 29 min 31 s on eight threads,
+beside other runs. The run rewrote the mvdr rows of runs/signoff.csv::
+
+    signoff 1.6d: mvdr (block, ihp-sg13g2); logs in build/signoff/full
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    7 of 7 items passed, 33 s
+            note: constant outputs that are listed: 3
+            note: unread inputs that are listed: 36
+    PASS  antenna      1 of 1 items passed, 75 s
+    PASS  crossings    8 of 8 items passed, 82 s
+            note: mode scan only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: listed with a reason, and not verified: other/rst_n
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  placement    3 of 3 items passed, 119 s
+    PASS  equiv        6 of 6 items passed, 126 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  parasitics   3 of 3 items passed, 132 s
+    PASS  electrical   19 of 19 items passed, 133 s
+    PASS  slack        42 of 42 items passed, 133 s
+    PASS  corners      12 of 12 items passed, 134 s
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  grid         7 of 7 items passed, 150 s
+    PASS  bench        16 of 16 items passed, 152 s
+    PASS  coverage     3 of 3 items passed, 251 s
+            note: 37 points in constant functions, or in code that constants switch off, are not counted
+            note: lines: 98.8% by the design's own bench alone, which is what binds at a release
+            note: branches: 97.9% by the design's own bench alone, which is what binds at a release
+    PASS  macros       7 of 7 items passed, 251 s
+    PASS  constrained  19 of 19 items passed, 263 s
+    PASS  clocks       16 of 16 items passed, 263 s
+    PASS  exceptions   3 of 3 items passed, 263 s
+    PASS  sdc          23 of 23 items passed, 263 s
+    PASS  routing      6 of 6 items passed, 323 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  rtl          6 of 6 items passed, 365 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  lvs          10 of 10 items passed, 574 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+    PASS  power        4 of 4 items passed, 1090 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  gatesim      24 of 24 items passed, 1121 s
+    PASS  ir           2 of 2 items passed, 1171 s
+            note: static, with ideal supplies: VDD at the 226 points of power.sources; VSS at the 230 points of power.sources
+    PASS  mutants      2 of 2 items passed, 1522 s
+            note: all: set aside by rule, without proof, and redrawn: 14. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 10 (all): rtl/mvdr_sram.sv:189: u_sram_ry1.inject_bit[4] stuck at 1 in 'if (code_compare) begin', in the logic of u_sram_ry1.inject_bit (Yosys's $mux, pin B, bit 4 of 6)
+            note: survivor 18 (all): rtl/mvdr_writeback.sv:430: 'rounding && step[0] && round_stochastic' inverted as the condition of 'if (rounding && step[0] && round_stochastic) begin', in the logic of u_writeback.word_overflow
+            note: control: set aside by rule, without proof, and redrawn: 101. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: control: 70.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 91 (control): rtl/mvdr_writeback.sv:407: 'step == last_step' stuck at 1, in the logic of u_writeback.finishing
+            note: survivor 98 (control): rtl/mvdr_config_sync.sv:145: u_config_sync.ready_flag is never reset
+            note: survivor 100 (control): rtl/mvdr_writeback.sv:198: 'mode != MODE_VNORM' stuck at 0 in 'if (scale_t'(length) < length_low) begin', in the logic of u_writeback.overflow
+            note: survivor 102 (control): rtl/mvdr_microcode.sv:570: u_microcode.recip_check stuck at 1
+            note: survivor 104 (control): rtl/mvdr_sequencer.sv:200: bit 0 of a constant inverted in 'normalized_exponent = 6'(bit_number - 30);', in the logic of u_sequencer.eta_exponent_low (Yosys's $mux, pin B, bit 0 of 3)
+            note: survivor 107 (control): rtl/mvdr_sequencer.sv:248: '~reset_n' stuck at 0, in the logic of u_lane[0].u_unit.clock_enable
+    PASS  drc          3 of 3 items passed, 1765 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_frame_cycles=23534 bench_frame_latency_cycles=24490 synth_cells=67551 die_area_um2=3.7782e+06 core_area_um2=3.7782e+06 cell_area_um2=1.1743e+06 wire_length_um=5.8208e+06 power_mw=39.189 period_ns=7.398 setup_slack_ns=0.33132 hold_slack_ns=0.077777 timed_endpoints=31133 exceptions=14 excepted_endpoints=578 max_delays_ns=7.398
+    SIGNOFF PASS mvdr: 30 passed; not applicable: frozen, levels, faults, record
+    rc=0
+
+Power and static IR drop of the memory test, ``signoff run signoff/mvdr_memory_test.toml -j 4 --only power,ir`` on
+the same layout::
+
+    PASS  power        4 of 4 items passed, 166 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: activity is counted from 3395 to 134980 ns of the run's 137015
+    PASS  ir           2 of 2 items passed, 281 s
+            note: static, with ideal supplies: VDD at the 226 points of power.sources; VSS at the 230 points of power.sources
+    figures: power_mw=106.97
+    SIGNOFF PARTIAL mvdr_memory_test (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+    ir drop/VDD 0.35192 % (at most 3), 4.22 mV at u_sram_s1.read_data[4]$_DFF_P_ (55.252, 275.448)
+    ir drop/VSS 0.35958 % (at most 3), 4.32 mV at hold77328 (2174.12, 937.232)
+
 Whole run of release 2.0
 ------------------------
 

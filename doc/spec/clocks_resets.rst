@@ -28,9 +28,16 @@ In mode func, ``test_mode`` and ``scan_en`` are low. Mode scan is the shift mode
 ``scan_en`` high. Scan chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, so no chain crosses
 between the domains.
 
-One clock gate, mvdr_clock_gate (sg13g2_slgcp_1), derives the gated clock of the microprogram machine and its
-datapath from ``clk``. Its test enable is ``scan_en``, so the gated registers shift in mode scan. The gated
-clock is off while the core is in reset.
+The core gate (``u_clock_gate``, an mvdr_clock_gate around sg13g2_slgcp_1) derives the gated clock of the
+microprogram machine and its datapath from ``clk``. Its test enable is ``scan_en``, so the gated registers shift
+in mode scan. The gated clock runs while the core is in reset (Microarchitecture, section Clock gating).
+
+Register groups of several units load behind clock gates of their own, each a copy of the same wrapper with
+``scan_en`` on its test enable (Microarchitecture, section Register groups behind clock gates). A group gate of a
+unit behind the core gate takes the free-running ``clk`` and has the core gate's enable in its own, so no register
+stands behind two gates in series. The memory test's controller and each SRAM wrapper's compare registers have a
+gate of their own as well (chapter Memory test). The place of each gate in the clock tree is given in the
+Floorplan, section Clock trunk.
 
 The crossing
 ------------

@@ -230,17 +230,28 @@ the clock tree stage (``flow/cts.tcl``) rather than by the tree builder:
 * A spine of sg13g2_buf_16 runs south down the centre from the pin, with a node every 300 um down to the lowest
   tap. Its nets take double width and spacing on Metal4.
 * The sinks are grouped. Each SRAM channel is one group, and the free registers of each band and of the centre
-  are grouped by 400 um tiles. The gated registers of each region are split among copies of the clock gate in the
-  same tiles, and registers of tiles with fewer than 16 join the nearest tile that has a copy. Each group has a
-  buf_16 tap at its middle, and each gate copy is a tap of its own.
+  are grouped by 400 um tiles, a group of fewer than 8 registers joining the nearest group of its region. The
+  registers behind each clock gate outside the channels, the core gate and every register group gate alike, are
+  split among copies of that gate by the same tiles, and registers of tiles with fewer than 16 join the nearest
+  tile that has a copy. Each group has a buf_16 tap at its middle, and each copy of the core gate is a tap of its
+  own.
 * A rib runs from the nearest spine node with room under the fanout limit of 8 to each tap, first along the
   spine to the tap's height and then across, with a buf_16 every 400 um.
-* The tree builder builds only the trees below the taps and the gate copies, and the hclk tree.
-* Each branch gets a chain of sg13g2_buf_8 (about 0.1 ns each) at the end of its rib, ahead of the SRAM clock
-  pins, so that its registers' mean arrival comes up to that of the latest branch. The branches are balanced twice
-  before the SRAM clock pins join, once after, and once more on the global routes.
-* A clock gate whose registers all stand in one channel (each SRAM wrapper's compare gate) hangs behind its
-  channel tap's two offset cells, with delay cells of its own up to the tap's registers, instead of taking a rib.
+* Every other gate outside the channels (each register group gate and the memory test's gate), and each of its
+  copies, hangs on the rib end of the nearest tap outside the channels, seven at most to a tap, so that the rib
+  end stays under the fanout limit. A tap that carries gates has at least one rib buffer of its own, and a gate
+  that finds no tap with room takes a rib of its own. The gate's registers therefore stand behind one gate stage,
+  as the core gate's do.
+* A clock gate whose registers all stand in one channel (each SRAM wrapper's compare gate and read capture gate)
+  hangs at the head of its channel's branch, ahead of the tap's two offset cells, instead of taking a rib.
+* The tree builder builds only the trees below the taps and the gates, and the hclk tree. On every branch whose
+  registers arrive 0.15 ns or more ahead of the latest branch, each tree buffer that drives 8 pins or fewer
+  becomes a buf_8, unless its output slew would then pass 0.15 ns.
+* Each branch, every gate included, gets a chain of sg13g2_buf_2 delay cells (about 0.1 ns each) at its head,
+  so that its registers' mean arrival comes up to that of the latest branch. Each cell of a chain drives only
+  the next one. The branches are balanced twice before the SRAM clock pins join, once after, and once more on
+  the global routes. Delay cells that drive an SRAM clock pin, the offset cells included, are sg13g2_buf_8.
+* Each SRAM clock pin joins the delay chain in front of its read capture gate (section SRAM clock offset).
 * The tree builder makes no skew on purpose (``-max_skew 0``), which it had chosen for some placements and not
   for others, so that the skew moved between 0.2 and 0.51 ns from one placement to the next.
 * Every trunk net, that is every clock net between the pin and the leaf buffers, is held to Metal4 and Metal5.
@@ -254,18 +265,21 @@ Insertion delay is the latest clock arrival at any sink of ``clk``, SRAM clock p
 Skew is the spread of the arrivals at the registers alone, as sign-off measures it. The limits are 2.7 ns and
 0.6 ns. The trunk is budgeted as follows:
 
-====================================== ========== ===================================================
-part                                   budget     measured on release 2.0's final layout
-====================================== ========== ===================================================
-trunk, pin to the end of the last rib  1.6 ns     1.490 ns
-delay chains, to the head of a branch             up to 1.874 ns
-clock gate copy                        0.27 ns    0.256 ns
-leaf tree below a tap or gate copy     0.7 ns     0.625 ns
-insertion delay                        2.7 ns     2.618 ns, skew 0.147 ns
-====================================== ========== ===================================================
+====================================== ========== ========================== ==========================
+part                                   budget     release 2.0's final layout release 2.1's final layout
+====================================== ========== ========================== ==========================
+trunk, pin to the end of the last rib  1.6 ns     1.490 ns                   1.356 ns
+delay chains, to the head of a branch             up to 1.874 ns             up to 1.837 ns
+clock gate, a copy or a group gate     0.3 ns     0.256 ns                   0.274 ns
+leaf tree below a tap or gate copy     0.7 ns     0.625 ns                   0.654 ns
+insertion delay                        2.7 ns     2.618 ns, skew 0.147 ns    2.514 ns, skew 0.259 ns
+====================================== ========== ========================== ==========================
 
 Leaf trees balanced without skew on purpose reach 0.62 to 0.66 ns below the largest gate copies (400 to 640
-registers), so the leaf budget is 0.7 ns and the insertion has 0.08 ns to spare (runs/17_release_2_0_layout.rst).
+registers), so the leaf budget is 0.7 ns (runs/17_release_2_0_layout.rst). A register group's gate stands among its
+registers rather than at the root of its tree, which lengthens its stage, so the gate budget is 0.3 ns. Trunk, gate
+and leaf add up to 2.6 ns, 0.1 ns inside the limit. Both columns come from the router's clock report of the final
+layout (make check-clock, runs/17_release_2_0_layout.rst and runs/20_release_2_1.rst).
 
 Every layout stage from the clock tree on writes the clock's insertion, skew, trunk arrival and SRAM offsets to
 ``clock.rpt`` in its folder, and the route stage stops before detailed routing when one of them breaks its limit.
@@ -282,3 +296,16 @@ the offset makes it up without delay cells, which the full rows beside the pins 
 the same 0.6 ns from the setup of the inputs, which have over 5 ns to spare, and gives it to the read path,
 which meets timing with about 1.0 ns to spare without it. The stage reports and the clock report hold every SRAM
 clock pin to its offset.
+
+Each SRAM clock pin joins the delay chain in front of the gate of its read capture register, at the net whose
+arrival best matches the capture registers' mean arrival less the offset, so that the pin and its captures move
+together when delay cells go in at the head of that branch. The pin is joined 0.05 ns later than the offset asks,
+which is the mean drift of the routed capture registers against their pin (0.02 to 0.09 ns over the nine,
+runs/19_release_2_1_area.rst). Where no net of the chain comes late enough, buf_8 delay cells beside the pin make up
+the rest. After the last balancing round, a pin that has moved more than half a delay cell from its target joins
+the net of its chain that matches best again.
+
+The block's least hold slack is at the SRAM write-data pins at the fast corner (+0.078 ns at sign-off on release
+2.1's layout, runs/20_release_2_1.rst). The SRAM clock pin hangs on the read gate's chain, whose buf_2 cells speed
+up more at the fast corner than the tree of the request registers, so the pin's lead over its request registers
+shrinks there.

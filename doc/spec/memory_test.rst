@@ -88,16 +88,27 @@ failed. In the set-up cycle at the start of a test, each wrapper clears its reco
 the memory enable low. After the march, six report cycles shift out the wrapper's record on the fail wire.
 A channel mouth therefore carries at most eight new nets: the six code wires and the fail wires of its two SRAMs.
 
-The wrapper compares the word in eight rows of eight bits, bit i standing in row i[5:3] and column i[2:0].
-Backgrounds 1 to 3 change along a row, so each read bit is compared with its column's pattern, and column 0,
+The wrapper compares the word by rows of eight bits, bit i standing in row i[5:3] and column i[2:0]. Backgrounds 1
+to 3 change along a row, so each row is compared bit by bit with the background's column pattern, and column 0,
 whose pattern is 0 in every background, needs no gate. Backgrounds 4 to 6 and the polarity (the code's polarity
-and the read's address bit 0) invert whole rows and are applied to each row's result: a row fails when its
-compared bits are not all equal to the row's inversion. The row that holds an armed and injected bit is taken out
-of the word whole and compared bit by bit, and its result replaces that row's. The lowest failing bit is the
-lowest failing column of the lowest failing row. The fail wire and the record are exactly those of a compare of
-the whole word with the expected word, in every cycle and from every state, and the compare registers are the same.
-Synthesis gives about 530 cells for the compare of one wrapper, against about 600 for the whole-word compare of
-release 2.0.
+XOR the read's address bit 0) invert whole rows, so they are applied to each row's result. A row fails when its
+compared bits are not all equal to the row's inversion.
+
+An injected bit is found by its row (BIT[5:3]) and its column (BIT[2:0]). When the wrapper is armed and the inject
+wire is high, the row that holds the bit is taken out whole. Its compared bits are inverted by the row's inversion
+and by the one-hot column of the bit, and the row fails when any of them is 1, in place of its own result.
+
+The lowest failing bit takes its row from the lowest failing row and its column from the lowest differing bit of
+that row, read from the injected row's bits when the injection lies in that row. In a compare cycle the fail
+register takes the OR of the row results. On the first failing compare after the set-up cycle the wrapper sets its
+failed flag and keeps the six-bit number of the lowest failing bit as its record, which later compares leave
+alone. The report cycles shift the record out on the fail wire, bit 0 first. The fail wire and the record are
+exactly those of release 2.0's compare of the whole word with the expected word, in every cycle and from every
+state, and the compare registers are the same.
+
+At synthesis the nine wrappers take 9,132 um2 less than release 2.0's 151,236 um2, in which each compare held
+about 600 cells (runs/19_release_2_1_area.rst). The compare by rows is deeper, and the path from the read data to
+the record is among the longest of the block (+0.387 ns at sign-off on release 2.1's layout, runs/20_release_2_1.rst).
 
 The controller's counters, delay line and record, and each wrapper's compare registers, are clocked through a
 clock gate (mvdr_clock_gate) that runs only while a test is requested or active (in the wrapper, while its code is

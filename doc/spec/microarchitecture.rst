@@ -31,6 +31,9 @@ mvdr_registers    gated            vector and scalar registers, v, h, m, k and t
 mvdr_output       clk              output bin assembly, two-entry buffer
 ================= ================ ==========================================================================
 
+The clock column names the clock of a unit's control and of its ungated registers. The larger register groups of
+most units load behind clock gates of their own (section Register groups behind clock gates).
+
 Bin controller
 --------------
 
@@ -62,6 +65,69 @@ the gated registers see clock edges while their reset is asserted. The test enab
 request that the microprogram machine drives into the always-clocked side (memory enables, the re-initialization
 request, done, the output push) comes from a register whose idle value is zero, and the program ends only after
 the last of them has fallen.
+
+Register groups behind clock gates
+----------------------------------
+
+The PDK's cell library has no flop with an enable, so a register that loads under an enable has a hold
+multiplexer in front of it. The register groups below load instead behind a clock gate of their own, a copy of
+mvdr_clock_gate with ``scan_en`` on its test enable. A gate in a unit behind the core gate is not placed behind
+that gate. It takes the free-running ``clk`` (the unit's ``free_clk`` port), and its enable is the AND of the
+unit's ``clock_enable`` and the group's load condition, so no register stands behind two gates in series. In the
+units on the free-running clock the enable is the load condition alone.
+
+=============== ============================================ ========= =========================================
+unit            group                                        gates     load condition
+=============== ============================================ ========= =========================================
+mvdr_writeback  one slot of the block buffer, 56 bits        16        a group writes the slot
+mvdr_writeback  one half of the rounded values, 4 x 24 bits  2         rounding, in a step of that half
+mvdr_registers  one vector register and its exponent         4         a block written to the register
+mvdr_registers  one scalar register and its exponent         3         a block or a reciprocal written to it
+mvdr_registers  v and h, 128 bits each                       2         initial load, block write or state load
+mvdr_fetch      word-0 buffer, 192 bits                      1         word 0 of a matrix arrives
+mvdr_lane       real and imaginary accumulator, 56 bits each 2 a lane  a product is valid (one copy each)
+mvdr_microcode  stored bits of the op register               1         an op launches
+mvdr_sequencer  registers latched at a bin start             1         a bin starts
+mvdr_input      one entry, 143 bits                          2         a bin is pushed to the entry
+mvdr_output     head (``out_data``), 71 bits                 1         a bin leaves, or a result meets an empty
+                                                                       stage
+mvdr_output     spare, 71 bits                               1         a result that the head cannot take
+mvdr_sram       read capture register, 64 bits               9         the macro read at the edge before
+=============== ============================================ ========= =========================================
+
+At two lanes there are 47 group gates, beside the core gate, the memory test's gate and the compare gates of the
+nine SRAM wrappers. The read capture gate takes its enable from a flop, so nothing but the register stands on the
+path from ``A_DOUT``.
+
+Two groups keep their multiplexers. The enable of the SRAM wrappers' request registers arrives late in the
+cycle, too late for a gate. The microcode's largest power for ARGMAX and its index stand far apart, and a
+gate's tree over them took 0.843 ns against the leaf budget of 0.7 ns (runs/19_release_2_1_area.rst). Smaller
+groups under an enable keep their multiplexers as well.
+
+Registers left out
+------------------
+
+Registers whose bits are constant, or never read, are not stored. Besides the op register, the tokens and the
+bin controller's normalized constants described in this chapter, these are:
+
+=============== ================================================ ==============================================
+unit            register                                         bits stored
+=============== ================================================ ==============================================
+mvdr_lane       carry rows of the carry-save register            bit 6 upward, the tree leaves bits 0 to 5 at 0
+mvdr_reciprocal carry rows of the large and small product trees  large row bit 5 and bit 7 upward, small row
+                                                                 bit 4 and bit 6 upward, the others are 0
+mvdr_reciprocal sum rows of the large and small product trees    large row from bit 5, small row from bit 4,
+                                                                 since the bits below carry nothing upward and
+                                                                 both results are read well above them
+mvdr_reciprocal operand scale                                    10 bits, the ones that reach the result
+                                                                 exponent
+mvdr_reciprocal result                                           23 bits, the sign bit is always 0
+mvdr_microcode  group number of the ARGMAX power                 1 bit with an even lane count, 2 otherwise,
+                                                                 the bits that reach the two-bit index
+mvdr_microcode  register number of a reciprocal                  2 bits
+mvdr_mbist      compare flag of the delay line                   stages 3 and 4, stage 2 is the compare bit of
+                                                                 the code register
+=============== ================================================ ==============================================
 
 Microcode word
 --------------
@@ -175,28 +241,32 @@ later register block.
 Write-back
 ----------
 
-The write-back holds the sums of a block in 16 slots of 56 bits, which each group writes as it arrives. In the
-cycle of the last group it finds the block's bit length from the magnitudes gathered over the groups and forms the
-result exponent, the shift s and the overflow flag. The shift of a clamped block (the range limit less the
-exponent) is formed beside the shift of an unclamped one (the bit length less the width), and the comparison of
-the bit length with the range only selects between them. The shift is then clamped to the range in which the
-result still changes and loaded, as s + 24, into one 7-bit shift register that all rounders read, together with
-the mode, the overflow bit (the value bit that becomes the result's sign) and a one-hot step register.
+The write-back holds the sums of a block in 16 slots of 56 bits, which each group writes as it arrives, each slot
+behind a clock gate of its own. In the cycle of the last group it finds the block's bit length from the magnitudes
+gathered over the groups and forms the result exponent, the shift s and the overflow flag. The shift of a clamped
+block (the range limit less the exponent) is formed beside the shift of an unclamped one (the bit length less the
+width), and the comparison of the bit length with the range only selects between them. The shift is then clamped
+to the range in which the result still changes and loaded, as s + 24, into one 7-bit shift register that all
+rounders read, together with the mode, the overflow bit (the value bit that becomes the result's sign) and a
+one-hot step register.
 
 Eight rounders then take a vector block in one cycle, and the first four take a matrix block in four cycles, four
 values a cycle in value order. Each rounder extracts a window of the sign-extended value, with zeros below bit 0.
 The window holds the 24 integer bits of floor(x / 2^s) and the fraction bits below them, 32 in the four rounders
 that also round stochastically and 1 in the others. A value saturates unless its bits are all equal from the
-overflow bit upward, and every nonzero value saturates when the overflow bit lies below bit 0. Rounding to nearest
-adds the top fraction bit, and stochastic rounding adds the carry of the 32 fraction bits and the rounder's LFSR
-word. Matrix words leave from the registers of the rounded values.
+overflow bit upward. The test masks the value from the overflow bit upward and saturates when the masked bits hold
+both a 1 and a 0. An overflow bit below bit 0 sets the whole mask, and every nonzero value saturates. Rounding to
+nearest adds the top fraction bit, and stochastic rounding adds the carry of the 32 fraction bits and the
+rounder's LFSR word. The register file takes the results rounded to nearest. A stochastic rounder forms its word
+result with the carry that the mode selects. Matrix words leave from the registers of the rounded values, whose
+two halves load behind a clock gate each.
 
 ============================== ======== ==========================================================================
 part                           bits     content
 ============================== ======== ==========================================================================
 slots                          16 x 56  sums of the block
 bit length and nonzero flag    55 + 1   gathered over the groups of a block
-rounding state                 39       mode, shift, overflow bit and flags, exponent, zero flag, step counters
+rounding state                 38       mode, shift, overflow bit and flags, exponent, zero flag, step counters
 LFSR                           32       random words of stochastic rounding
 rounded values                 8 x 24   results of the rounders, read as SRAM words
 word registers                 13       valid, index, width, exponent, overflow, diagonal check

@@ -8,51 +8,45 @@ by a Sherman-Morrison update with forgetting and diagonal loading, takes one pow
 generalized eigenvector, forms both MVDR weights with the partial-noise cue mix, and filters the bin. The block is
 one flat level, `mvdr`, on IHP SG13G2 at 135.168 MHz, with nine 256x64 SRAMs, two complex MAC lanes, a reciprocal
 unit and an AHB-Lite register interface on a 50 MHz fabric clock. CONFIG0.OMNI gives an exact omnidirectional
-output (release 1.2), and release 2.0 adds a built-in self-test of the nine SRAMs, March C- over seven data
-backgrounds at the core clock, started and read over AHB.
+output (release 1.2), release 2.0 adds a built-in self-test of the nine SRAMs, March C- over seven data
+backgrounds at the core clock, started and read over AHB, and release 2.1 takes back the area that the test
+added, in release 2.0's outline, pins and ports.
 
 ![Placement by unit](doc/images/mvdr_units.png)
 
 The picture is the placement of the final layout coloured by unit, with the nine SRAMs in grey in two stacks, the
-placement regions outlined, the keep-out hatched in the southeast corner and the 150 groups of spare cells in
+placement regions outlined, the keep-out hatched in the southeast corner and the 148 groups of spare cells in
 magenta. The memory test controller (u_mbist, cyan) stands beside the sequencer, and each wrapper's compare sits
 in its SRAM channel. The routed wires (Metal4 and Metal5), the clock nets and the global router's congestion by
 gcell and layer are drawn from the same layout in doc/images/mvdr_routed.png, doc/images/mvdr_clock.png and
-doc/images/mvdr_congestion.png. `make pictures picture` drew all four from the final DEF that the flow of commit
-5b27123 builds (sha256 4e57ec51...), which the sign-off run below judged.
+doc/images/mvdr_congestion.png. `make pictures picture` drew all four from the final DEF that the flow of release
+2.1 builds (sha256 c34b05cf...), which the sign-off run below judged.
 
 ![Routed layout](doc/images/mvdr_routed.png)
 
 ## Status
 
-**Release 2.1 is in progress on main and is not signed off; release 2.0 (commit 5b27123) is the signed-off
-release.** Release 2.1 recovers area in release 2.0's outline, pins and ports, with the bench of release 2.0
-locked (tb/, tests/cases/). Main's RTL removes registers that serve no function, builds the memory test's
-compare by rows of eight bits, trims the write-back, and puts 49 register groups behind clock gates of their
-own on the free-running clock (one gate on any path). At commit c175abf the floorplan starts at **52.02%** of
-the core less the keep-out (release 2.0: 54.69%), synthesis gives 67,560 cells (77,227), and the final cell
-area is 1,169,419 um2 (1,278,800), so the final area falls further than the floorplan figure
-(runs/19_release_2_1_area.rst). That layout passes sign-off's slack, electrical and clock checks (setup
-+0.162 ns, hold +0.0126 ns, `signoff run signoff/mvdr.toml --only slack,electrical,clocks`), the locked bench
-(16 of 16), the project's target, rule and clock checks, the whole-block lockstep runs against release 2.0 and
-the unit proofs against release 2.0. The whole sign-off run, coverage, mutants, gatesim, the equivalence
-checks, power and IR, the decks, the hand-off views and the pictures have not been run on it, so the
-figures, pictures and views below are still release 2.0's. CI (`.ci/run`) passed 19 of 19 steps on a clean clone
-of commit 63cd0b4 in about 15 minutes, with the mutants check open as listed below.
+**Release 2.1 passes sign-off.** The whole recorded sign-off run (`signoff run signoff/mvdr.toml -j 8 --record` on
+the layout that `make final` and `make views` built from the files of release 2.1, final DEF sha256 c34b05cf...)
+gave `SIGNOFF PASS mvdr` in modes func and scan in 29 min 31 s on eight threads (runs/signoff_excerpts.rst, runs/signoff.csv), and
+every project check passed (`make check`, with `make check-units` and `make check-lockstep` against release 2.0).
+`make signoff` on a shallow clean clone of the release commit is recorded in runs/20_release_2_1.rst once it has
+run; CI (`.ci/run`) is recorded there too.
 
-**Release 2.0 passes sign-off with one target open.** The whole recorded sign-off run of release 2.0
-(`signoff run signoff/mvdr.toml -j 8 --record` on the layout that `make final` and `make views` built at commit
-dc191b9, which the release commit 5b27123 rebuilds bit for bit) gave `SIGNOFF PASS mvdr: 30 passed` in modes func and scan, in 38 min 33 s (runs/signoff_excerpts.rst,
-runs/signoff.csv), and every project check passed (`make check`). The open target is the starting utilization:
-54.69% against the specification's 52%, because release 2.0 keeps release 1.2's outline, so that the block drops
-into the same place on the chip, and the memory test adds about 7,400 cells (signoff/pending,
-targets:starting_utilization). `make signoff` on a shallow clean clone of commit 5b27123 rebuilt the same final DEF (sha256 4e57ec51...), gave `SIGNOFF PASS mvdr: 30 passed` with the record check passing (the lock check is N/A in a clone), and passed every project check, exit 0 in 52 min 48 s (runs/18_release_2_0.rst). `signoff run --release` on the working copy's layout passed too (31 passed, in 30 min 14 s). CI on clean clones passed all 19 steps, in 17 min 9 s on eed8b76 and in 17 min 17 s on 3a2de24. Later commits change documents, run records and signoff/pending, one testbench task that two reset sweeps now share (the bench check passes its twelve runs) and comments of the clock tree stage (the same final DEF).
+Release 2.1 meets the specification's 52% starting utilization in release 2.0's outline: the floorplan starts at
+**52.02%** of the core less the keep-out (release 2.0: 54.69%, signoff/pending's row for it is gone), every region
+at most 41.9%, and the final cell area falls by 104,459 um2 against the floorplan's 95,672 um2. Its function, every
+port's behaviour in every cycle, the register map, the ID (0x4D56_0004), the outline, macro placement, pins, pin
+order and ports are release 2.0's. The RTL removes registers that serve no function, builds the memory test's
+compare by rows of eight bits, trims the write-back, and puts 47 register groups behind clock gates of their own
+on the free-running clock (one gate on any path). Each reworked unit is proved equal to release 2.0's at its ports
+(`make check-units`), and the whole block runs in lockstep with release 2.0 in 23 runs (`make check-lockstep`);
+release 2.0's bench (tb/, tests/cases/) is locked for this release and passes unchanged. The run record is
+runs/20_release_2_1.rst, with the area work in runs/19_release_2_1_area.rst.
 
-**RTL freeze** is declared again for release 2.0, with the frozen outline of 2,379.84 x 1,587.60 um, release 1.2's.
-The memory test is the change of the RTL after the first freeze. Its reason was the open item of releases 1.1 and
-1.2 that the block gave the chip no production test of its SRAMs (their BIST ports tied off, scan stopping at their
-pins); the review table names it (Release 2.0 change, M1 to M5). OMNI, release 1.2's metal patch, is now in rtl/,
-and its registers are ordinary flops in the scan chains.
+**RTL freeze** is declared again for release 2.1, with release 2.0's frozen outline of 2,379.84 x 1,587.60 um. The
+changes after release 2.0's freeze have their reason in the target that release 2.0 missed, the starting
+utilization (54.69% against 52%); the review table names them (Release 2.1 change, A1 to A4).
 
 ## Releases
 
@@ -64,6 +58,7 @@ Each release is tagged, but the table is what names its commit, because a clone 
 | 1.1 (v1.1) | bf81f77 | spare cells in the base layers, rail stacks with narrow vias and the route gate closed, prerequisite check, pictures | all (new placement) | whole recorded sign-off run and `make signoff` on a clean clone, runs/15_release_1_1.rst |
 | 1.2 (v1.2) | 10b7e5b | CONFIG0.OMNI (eta of exactly one) and ID 0x4D56_0003, patched into 1.1 on 23 spare cells | Via1 to Via4, Metal2 to Metal5 | whole recorded sign-off run of its patch configuration and `make signoff` on a shallow clean clone, runs/16_release_1_2.rst |
 | 2.0 (v2.0) | 5b27123 | memory built-in self-test of the nine SRAMs (MBIST_CONTROL, MBIST_STATUS, MBIST_FAIL, ID 0x4D56_0004), OMNI in the RTL and the scan chains, new spare lattice, clock tree balanced after the SRAM pins join | all (new base) | whole recorded sign-off run and `make signoff` on a shallow clean clone, runs/18_release_2_0.rst |
+| 2.1 | named after its clean-clone run | area recovery to 52.02% starting utilization in release 2.0's outline: unused registers removed, the compare by rows of eight bits, the write-back trimmed, 47 register groups behind clock gates; function, register map, ID, pins and ports unchanged | all (new base) | whole recorded sign-off run and `make signoff` on a shallow clean clone, runs/20_release_2_1.rst |
 
 Each release is built at its own commit: `git clone URL mvdr && cd mvdr && git checkout COMMIT`, then `make
 signoff` (release 1.0 needs `ROUTE_TRIAL=1`). Release 1.2 is a metal patch of release 1.1: at its commit,
@@ -71,7 +66,51 @@ signoff` (release 1.0 needs `ROUTE_TRIAL=1`). Release 1.2 is a metal patch of re
 clone of a release commit (`git clone --depth 1 --branch v1.2`, or `git fetch --depth 1 origin COMMIT`) is
 enough, since no release reads history. Release 2.0 keeps release 1.2's outline, macro placement, pins, pin order
 and ports (`make check-pins` holds its abstract to release 1.2's, handoff/release_1_2), and has a new placement,
-so every mask changes.
+so every mask changes. Release 2.1 keeps them too, with a new placement again. Release 2.1's tests against
+release 2.0 build release 2.0's RTL from tests/release_2_0/, so a shallow clone of release 2.1 needs no other
+commit.
+
+## Release 2.1
+
+Release 2.0 started at 54.69% of the core less the keep-out, because it kept release 1.2's outline and the memory
+test added about 91,500 um2 of cells. Release 2.1 takes the area back from every unit, mostly where a group of
+registers loaded under one enable had a hold multiplexer in front of every flop: those groups now load behind a
+clock gate of their own, a copy of the clock gate wrapper on the free-running clock with the unit's clock enable
+in its enable, so no register stands behind two gates. The memory request registers keep their multiplexers,
+because their enable arrives late. The clock tree stage hangs each group gate on the rib end of the nearest tap
+and each channel gate at the head of its channel (specification, Floorplan, Clock trunk).
+
+Area at synthesis by unit (`make area-report` on release 2.0's netlist and on release 2.1's):
+
+| unit | release 2.0 (um2) | release 2.1 (um2) | change |
+|---|---|---|---|
+| write-back | 188,731 | 170,952 | -17,780 |
+| register file | 93,792 | 74,045 | -19,746 |
+| fetch | 85,941 | 75,763 | -10,178 |
+| two lanes | 290,076 | 283,878 | -6,197 |
+| sequencer | 30,868 | 25,560 | -5,308 |
+| input stage | 22,941 | 17,251 | -5,690 |
+| microcode | 43,915 | 40,385 | -3,530 |
+| output stage | 10,923 | 8,594 | -2,329 |
+| reciprocal unit | 60,750 | 58,860 | -1,889 |
+| nine SRAM wrappers with their macros | 989,862 | 970,336 | -19,526 |
+| memory test controller, AHB, crossing, resets, top level | 38,183 | 37,655 | -528 |
+| **total** | **1,855,982 (77,227 cells)** | **1,763,280 (67,560 cells)** | **-92,702** |
+
+| figure | release 2.0 | release 2.1 | run |
+|---|---|---|---|
+| starting utilization | 54.69% | 52.02% | check-targets |
+| final cell area (tree, repair and spares in, fill out) | 1,278,800 um2 | 1,174,341 um2 | `make final-area` |
+| clock gates | core gate, memory test's gate, 9 compare gates | and 47 register group gates | synthesis |
+| power of the workload | 65.3 mW | 39.2 mW | sign-off power, typical corner |
+| power of the memory test's march | 118.5 mW | 107.0 mW | `signoff run signoff/mvdr_memory_test.toml --only power,ir` |
+| static IR drop in the memory test | 0.545 (VDD) and 0.565 (VSS)% | 0.352 (VDD) and 0.360 (VSS)% | the same |
+| memory test nets at each channel mouth (plan: 8) | 8 to 13 | 8 to 10 | `make mouth-nets` |
+
+The workload's power falls by 40% because the gated groups no longer clock their flops and hold multiplexers in
+every cycle. The mouth counts exceed the plan's eight where placement's repair gives compare-code bits buffers of
+their own for each wrapper (signoff/pending, flow:mouth_nets); every mouth stays under half of its calibrated
+tracks and global routing has no gcell over capacity.
 
 ## Release 2.0
 
@@ -99,71 +138,69 @@ The planned 3,300 cells were an estimate; the compare, the expected word and the
 took about 600 cells each. Channel mouths carry at most eight new nets by plan (six code wires and two fail
 wires); synthesis and repair buffer the code for each wrapper, so after placement west channel 1 (P bank) carries
 ten code nets and two fail wires, and the others six and two. Every mouth stays under half of its calibrated
-tracks.
+tracks. `make mouth-nets`, written for release 2.1, counts 6 to 11 code nets and 2 or 3 fail wires at the mouths
+of release 2.0's placement, because it also counts both nets of an inverter that stands inside a mouth and a fail
+wire's buffer inside the P2 strip (runs/20_release_2_1.rst).
 
 The patch stage of release 1.2 (flow/spare_patch.tcl with eco/eco.mk, `make -f Makefile -f eco/eco.mk ECO=eco/NAME
-patch`) stays for the next metal ECO on release 2.0; it last ran on release 1.2 (commit 10b7e5b).
+patch`) stays for the next metal ECO on release 2.1; it last ran on release 1.2 (commit 10b7e5b).
 
 ## Targets
 
-"Sign-off" is the recorded whole run of release 2.0 (sign-off command 1.6d, runs/signoff_excerpts.rst) on the
-layout of commit dc191b9, which 5b27123 rebuilds bit for bit. "Router" is the router's own figure on the same layout (build/final/final.rpt,
-`make check-clock`). "Bench" figures come from the same run's bench check. The rule report is `make
-check-rules`. Release 1.2's figures are those of its own run (runs/16_release_1_2.rst).
+"Sign-off" is the recorded whole run of release 2.1 (sign-off command 1.6d, runs/signoff_excerpts.rst) on the
+layout that the files of release 2.1 build (final DEF sha256 c34b05cf...). "Router" is the router's own figure on
+the same layout (build/final/final.rpt, `make check-clock`). "Bench" figures come from the same run's bench check.
+The rule report is `make check-rules`. Release 2.0's figures are those of its own whole run (runs/18_release_2_0.rst).
 
-| target | specification | release 2.0 | release 1.2 | run |
+| target | specification | release 2.1 | release 2.0 | run |
 |---|---|---|---|---|
-| core clock | 7.398 ns (135.168 MHz) at 1.08 V, 125 C | setup slack +0.220 ns (func, slow) | +0.725 ns | sign-off |
+| core clock | 7.398 ns (135.168 MHz) at 1.08 V, 125 C | setup slack +0.331 ns (func, slow) | +0.220 ns | sign-off |
 | AHB clock | 20 ns, asynchronous | met in every mode and corner | met | sign-off |
-| hold, both modes, slow, typical, fast | no negative slack | +0.087 ns (fast) | +0.0595 ns | sign-off |
+| hold, both modes, slow, typical, fast | no negative slack | +0.078 ns (fast, an SRAM write-data pin) | +0.087 ns | sign-off |
 | bin and AHB port budgets | input 2.6 ns, output 3.3 ns; 9 and 10 ns | met | met | sign-off |
 | slew, capacitance, fanout | Liberty and constraint limits | 0 pins over | 0 pins over | sign-off |
-| core clock skew, insertion | at most 0.6 ns and 2.7 ns, slow | 0.147 ns and 2.618 ns over 7,130 `clk` registers (trunk 1.490, delay chains to 1.874, gate 0.256, leaf 0.625 ns); SRAM clock pins -0.659 to -0.676 ns ahead of their capture registers | 0.198 ns and 2.312 ns | router, check-clock |
-| port register skew | clk 0.5 ns, hclk 0.6 ns | 0.065 ns and 0.004 ns (func, slow) | 0.078 and 0.048 ns | sign-off |
+| core clock skew, insertion | at most 0.6 ns and 2.7 ns, slow | 0.259 ns and 2.514 ns over 6,940 `clk` registers (trunk 1.356, delay chains to 1.837, gate 0.274, leaf 0.654 ns); SRAM clock pins -0.554 to -0.639 ns ahead of their capture registers | 0.147 ns and 2.618 ns | router, check-clock |
+| port register skew | clk 0.5 ns, hclk 0.6 ns | 0.048 ns and 0.003 ns (func, slow) | 0.065 ns and 0.004 ns | sign-off |
 | frame latency | last output within 32,000 cycles of the first input | 24,490 cycles (workload) | 24,490 | bench |
 | throughput | one frame within 45,056 cycles | 23,534 cycles | 23,534 | bench |
-| size | about 31,000 cells (estimate; locked plan 62,000) | 77,218 cells after synthesis | 69,960 | sign-off |
-| outline | 3:2, 52% starting utilization | 2,379.84 x 1,587.60 um (release 1.2's); **54.69% starting utilization, open** | 51.95% | check-targets |
-| regions | every region below 50% at the start | 20.3% to 45.3% | 12.4% to 44.0% | build/floorplan/floorplan.rpt |
+| size | about 31,000 cells (estimate; locked plan 62,000) | 67,551 cells after synthesis | 77,218 | sign-off |
+| outline | 3:2, 52% starting utilization | 2,379.84 x 1,587.60 um (release 1.2's); 52.02% starting utilization | 54.69%, open | check-targets |
+| regions | every region below 50% at the start | 18.0% to 41.9% | 20.3% to 45.3% | build/floorplan/floorplan.rpt |
 | keep-out | southeast fifth by quarter, no cells, no metal | held | held | check-targets, check-views |
 | reserved Metal5 tracks | every fourth track free | 0 block wires on reserved tracks | 0 | rule report |
 | clock trunk | Metal4 and Metal5 only | 0 trunk segments off Metal4 and Metal5 | 0 | rule report |
 | padding | one site each side of cells with 5 or more signal pins | 0 unpadded | 0 | rule report |
 | global routing | no gcell over the calibrated capacity | 0 gcells | 0 | router |
-| static IR drop | 3% per rail | 0.214 (VDD) and 0.206 (VSS)% (workload), 0.545 (VDD) and 0.565 (VSS)% (memory test) | 0.233% | sign-off |
+| static IR drop | 3% per rail | 0.143 (VDD) and 0.129 (VSS)% (workload), 0.352 (VDD) and 0.360 (VSS)% (memory test) | 0.214 and 0.206% (workload), 0.545 and 0.565% (memory test) | sign-off |
 | DRC, LVS, antennas | clean | 0 markers; LVS clean; 0 antenna nets | clean | sign-off |
 | routing | no open, short or marker | 0 opens, 0 shorts, 0 violations | the same | sign-off |
-| power | reported | 65.3 mW workload, 118.5 mW memory test, typical corner | 63.0 mW | sign-off |
+| power | reported | 39.2 mW workload, 107.0 mW memory test, typical corner | 65.3 and 118.5 mW | sign-off |
 | equivalence | final netlist equal to the RTL | equivalent (scan_en = 0) | equivalent | sign-off |
-| coverage | 90% of lines and branches | 98.9% and 97.8% | 98.6% and 97.4% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 28 of 30, 18 of 20 | sign-off |
-| spare reach | every register within 100 um of a group | 7,337 registers within 96.1 um | 47 at 100 to 119.1 um | build/place/place.rpt |
+| coverage | 90% of lines and branches | 98.8% and 97.9% | 98.9% and 97.8% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off |
+| spare reach | every register within 100 um of a group | 7,230 registers within 96.9 um | 7,337 within 96.1 um | build/final/final.rpt |
 
 ## Spare cells
 
-Release 2.0 carries 150 groups of 14 spare cells (2,100 cells, 33,204 um2, 2.6% of the cell area), named
-`spare_<group>_<cell>` and listed in handoff/mvdr_spares.csv. The lattice no longer covers the SRAMs: the open core
-is split into columns at the stacks' and the keep-out's edges, each channel has one row down its middle, and a
-group is added where a place is still further than 96.2 um from every group (runs/17_release_2_0_layout.rst).
+Release 2.1 carries 148 groups of 14 spare cells (2,072 cells, 32,761 um2, 2.8% of the final cell area), named
+`spare_<group>_<cell>` and listed in handoff/mvdr_spares.csv. The lattice leaves the SRAMs free: the open core is
+split into columns at the stacks' and the keep-out's edges, each channel has one row down its middle, and a group is
+added where a place is still further than 96.2 um from every group (runs/17_release_2_0_layout.rst). Release 2.0
+had 150 groups on the same rules.
 
 ## Open items
 
-- **Release 2.1 not signed off**: the whole sign-off run, coverage, mutants, gatesim, equivalence, power and
-  IR of the workload and of the memory test, the decks, rebuilt hand-off views, pictures, the integration notes,
-  the review rows A1 to A4, the specification's microarchitecture and clock chapters for the gates, and `make
-  signoff` on a clean clone are still to be done. Its setup margin at the router (+0.056 ns, the wrappers'
-  compare) and its fast-corner hold at an SRAM write-data pin (+0.0126 ns at sign-off) are thin; the causes are
-  in runs/19_release_2_1_area.rst. The README's targets table below is release 2.0's.
-- **Mutants on release 2.1's RTL** (signoff/pending, mvdr:mutants:control): 12 of 20 control mutants caught
-  against the bar of 14, because the reworked text draws a new set and the locked bench takes no new test; the
-  survivors and their places are in runs/19_release_2_1_area.rst.
-- The memory test's cells are about twice the plan's estimate, and west channel 1 carries 12 new nets after
-  placement against the plan's 8 (buffered copies of the compare code); the mouth stays under half of its tracks.
+- The mutants check catches 14 of 20 control mutants on release 2.1's RTL, exactly the bar, and 28 of 30 in all.
+  The draw follows the RTL text, so it changed with each RTL change of this release (12 of 20 on the draw before
+  the last change). The survivors 91, 98, 100, 102, 104 and 107 of the control draw and 10 and 18 of the whole draw
+  have no test in the sign-off bench, which is locked for this release. Changes like mutants 10 and 100 fail the
+  inject run and the write-back's lockstep run of `make check-units`; doc/verification.rst gives each survivor's case.
+- Channel mouths carry 8 to 10 memory test nets after placement against the plan's 8 (signoff/pending,
+  flow:mouth_nets); every mouth stays under half of its calibrated tracks.
 - The bench does not sweep a reset during the result transfer, tries each wrapper's BIT decoder at 30 to 32 of
   64 bits, and does not write CONFIG0 during a test; the March address order is checked by the SRAM access checker
   of the second bench build and by the faulty-SRAM test's coupling cases, not by the bench itself
-  (doc/verification.rst).
-- Mutants survive within the bars (29 of 30 and 16 of 20); doc/verification.rst gives why no test reaches each, and lists the release 2.0 survivors 99 (ready_flag without reset) and 101 (drained without the re-initialization term), which the ports cannot show.
+  (doc/verification.rst). The inject run of `make check-units` writes every bit of every SRAM.
 - The SRAM access checker runs only in the second build of the testbench, because the sign-off command refuses a
   bind in the bench itself (signoff/pending, flow:sram_checker).
 - The DRC deck does not check density, and the SRAMs are black boxes to DRC and LVS (signoff/pending,
@@ -175,12 +212,16 @@ group is added where a place is still further than 96.2 um from every group (run
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: the bench, coverage and mutants, synthesis and placement with their checks, equivalence, sign-off's early checks, the routed layout with the rule, clock, scan and reset checks, the hand-off views with their checks and the pin check, sign-off's timing checks on the routed layout, the model tests and the faulty-SRAM test |
+| `bash .ci/run` | the test command: the bench, coverage and mutants, synthesis and placement with their checks, equivalence, sign-off's early checks, the routed layout with the rule, clock, scan and reset checks, the hand-off views with their checks and the pin check, sign-off's timing checks on the routed layout, the model tests, the faulty-SRAM test, and the units and the whole block against release 2.0 |
 | `make place` | synthesis, floorplan, grid, scan, global placement and spare cells into build/ |
 | `make cts route final views` | the later layout stages and the hand-off views |
 | `make handoff` | copies the Liberty models, the abstract, the pin order and the spare-cell list into handoff/ |
 | `make signoff` | the layout, the hand-off views, the whole sign-off run and the project's own checks |
-| `make check` | the project's own checks (model, four-state reset, faulty SRAMs, scan shift, targets, rules, clock, hand-off views, pins) |
+| `make check` | the project's own checks (model, four-state reset, faulty SRAMs, scan shift, targets, rules, clock, hand-off views, pins, the units and the whole block against release 2.0) |
+| `make check-units` | each reworked unit proved against release 2.0's at its ports, the SRAM wrapper's proof, lockstep and inject runs, the write-back's lockstep run, each with a one-bit change that must fail (about 11 minutes) |
+| `make check-lockstep` | the whole block beside release 2.0's in 23 lockstep runs (about 4 minutes) |
+| `make area-report final-area` | the synthesized area by unit and cell class, and the final cell area of the routed layout |
+| `make mouth-nets` | the memory test's nets through each SRAM channel mouth of the placed design |
 | `make prerequisites` | the programs and Python modules that `make signoff` and `make check` need, which both look for first |
 | `make pictures picture` | the placement by unit, the clock nets, the congestion map and the routed picture of the final layout |
 | `signoff run signoff/mvdr_memory_test.toml --only power,ir` | power and static IR drop with the memory test's march as the workload |
@@ -199,7 +240,7 @@ the committed files. A stage is redone when the content of its inputs changes, n
   resets, memory test, floorplan, power grid).
 - doc/interface.rst: ports, registers, handshakes and the outcome of colliding requests.
 - doc/verification.rst: the test plan and results, the faulty-SRAM test among them.
-- doc/design_review.rst: the review findings and what covers each, release 2.0's cases M1 to M5 among them.
+- doc/design_review.rst: the review findings and what covers each, release 2.0's cases M1 to M5 and release 2.1's A1 to A4 among them.
 - doc/integration.rst: the integration notes, with how the chip runs the memory test.
 - runs/: the records of the runs that decided something, the run table (runs/index.rst) and the sign-off report
   excerpts (runs/signoff_excerpts.rst).
