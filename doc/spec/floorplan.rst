@@ -128,8 +128,9 @@ Placement swells cells where the global routes would fill more than 90% of their
 channel mouth, over 60 um and 20 um beyond the channel at each side, cells are held to a fifth of the rows,
 because every bus of the SRAM pair leaves through the mouth. Each cell of the fetch unit keeps one free site on
 its right, because its word selects overflowed the centre by a track in every placement without it. Each read
-capture register of an SRAM, with the select in front of it, is moved right to its ``A_DOUT`` pin after global
-placement, so that the read path has no long wire.
+capture register of an SRAM, with any cell between it and the pin, is moved right to its ``A_DOUT`` pin after
+global placement, so that the read path has no long wire. From release 2.1 the register loads behind its gate,
+and no select stands in front of it.
 
 Pins
 ----
