@@ -121,6 +121,27 @@ as above, it catches 14 of 20 and 28 of 30, and the pending row went, because si
 nothing under it. No test was added and no line was changed for a mutant. The survivors, with what covers each
 outside the locked bench, are in the Verification document (section Mutants of release 2.1).
 
+Clean clone and CI
+------------------
+
+``make signoff`` on a shallow clean clone of the release commit d62874e (``git clone --depth 1``, the locked limits
+beside it) rebuilt the final DEF bit for bit (sha256 c34b05cf...), ran the whole sign-off with four cores and then
+``make check``, and ended with exit 0 in 65 min 26 s, beside a CI run::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mvdr: 31 passed; not applicable: frozen, levels, faults
+    FAULTY SRAM PASS: 20 cases
+    SRAM INJECT PASS: 640 tests
+    WRITEBACK LOCKSTEP PASS
+    LOCKSTEP PASS: 23 runs
+    the changed RTL differs from release 2.0 in the lockstep run, as it must
+    rule_report: clean
+    pin check: pass
+
+CI (``.ci/run`` with CI=true and an empty HOME) passed all 20 steps on a clean clone of d62874e in 17 min 17 s,
+the unit proofs and lockstep runs taking 834 s beside the other steps.
+
 Failed or open
 --------------
 

@@ -108,6 +108,9 @@ first run                 FAIL (pending row                         +0.078
                           with nothing under)
 release 2.1, recorded     whole sign-off run,  +0.331     0.000     +0.241 /         0 gcells        0      1,763,280     20_release_2_1.rst
 run                       SIGNOFF PASS                              +0.078
+d62874e, shallow clean    make signoff,        +0.331     0.000     +0.241 /         0 gcells        0      1,763,280     20_release_2_1.rst
+clone                     SIGNOFF PASS                              +0.078
+CI, d62874e               20 of 20 steps       +0.331     --        +0.078 (fast)    0 gcells        --     1,763,280     20_release_2_1.rst
 ========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,

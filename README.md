@@ -30,8 +30,10 @@ doc/images/mvdr_congestion.png. `make pictures picture` drew all four from the f
 the layout that `make final` and `make views` built from the files of release 2.1, final DEF sha256 c34b05cf...)
 gave `SIGNOFF PASS mvdr` in modes func and scan in 29 min 31 s on eight threads (runs/signoff_excerpts.rst, runs/signoff.csv), and
 every project check passed (`make check`, with `make check-units` and `make check-lockstep` against release 2.0).
-`make signoff` on a shallow clean clone of the release commit is recorded in runs/20_release_2_1.rst once it has
-run; CI (`.ci/run`) is recorded there too.
+`make signoff` on a shallow clean clone of the release commit d62874e rebuilt the same final DEF (sha256
+c34b05cf...), gave `SIGNOFF PASS mvdr: 31 passed` with the lock and record checks passing, and passed every project
+check, exit 0 in 65 min 26 s (runs/20_release_2_1.rst). CI (`.ci/run`) passed all 20 steps on a clean clone of
+d62874e in 17 min 17 s. Later commits change documents only.
 
 Release 2.1 meets the specification's 52% starting utilization in release 2.0's outline: the floorplan starts at
 **52.02%** of the core less the keep-out (release 2.0: 54.69%, signoff/pending's row for it is gone), every region
@@ -58,7 +60,7 @@ Each release is tagged, but the table is what names its commit, because a clone 
 | 1.1 (v1.1) | bf81f77 | spare cells in the base layers, rail stacks with narrow vias and the route gate closed, prerequisite check, pictures | all (new placement) | whole recorded sign-off run and `make signoff` on a clean clone, runs/15_release_1_1.rst |
 | 1.2 (v1.2) | 10b7e5b | CONFIG0.OMNI (eta of exactly one) and ID 0x4D56_0003, patched into 1.1 on 23 spare cells | Via1 to Via4, Metal2 to Metal5 | whole recorded sign-off run of its patch configuration and `make signoff` on a shallow clean clone, runs/16_release_1_2.rst |
 | 2.0 (v2.0) | 5b27123 | memory built-in self-test of the nine SRAMs (MBIST_CONTROL, MBIST_STATUS, MBIST_FAIL, ID 0x4D56_0004), OMNI in the RTL and the scan chains, new spare lattice, clock tree balanced after the SRAM pins join | all (new base) | whole recorded sign-off run and `make signoff` on a shallow clean clone, runs/18_release_2_0.rst |
-| 2.1 | named after its clean-clone run | area recovery to 52.02% starting utilization in release 2.0's outline: unused registers removed, the compare by rows of eight bits, the write-back trimmed, 47 register groups behind clock gates; function, register map, ID, pins and ports unchanged | all (new base) | whole recorded sign-off run and `make signoff` on a shallow clean clone, runs/20_release_2_1.rst |
+| 2.1 | d62874e | area recovery to 52.02% starting utilization in release 2.0's outline: unused registers removed, the compare by rows of eight bits, the write-back trimmed, 47 register groups behind clock gates; function, register map, ID, pins and ports unchanged | all (new base) | whole recorded sign-off run and `make signoff` on a shallow clean clone, runs/20_release_2_1.rst |
 
 Each release is built at its own commit: `git clone URL mvdr && cd mvdr && git checkout COMMIT`, then `make
 signoff` (release 1.0 needs `ROUTE_TRIAL=1`). Release 1.2 is a metal patch of release 1.1: at its commit,
@@ -205,8 +207,8 @@ had 150 groups on the same rules.
   bind in the bench itself (signoff/pending, flow:sram_checker).
 - The DRC deck does not check density, and the SRAMs are black boxes to DRC and LVS (signoff/pending,
   flow:drc_density).
-- In runs on a clean clone the lock check reads N/A, because the clone has no copy of the locked limits beside it;
-  it passed in the recorded run of the working copy.
+- The lock check needs the locked limits beside the checkout. It passed in the recorded run of the working copy and
+  in release 2.1's clean-clone run, which had them beside it; in a clone without them it reads N/A.
 
 ## Using the repository
 
