@@ -60,7 +60,7 @@ Each release is tagged, but the table is what names its commit, because a clone 
 | 1.1 (v1.1) | bf81f77 | spare cells in the base layers, rail stacks with narrow vias and the route gate closed, prerequisite check, pictures | all (new placement) | whole recorded sign-off run and `make signoff` on a clean clone, runs/15_release_1_1.rst |
 | 1.2 (v1.2) | 10b7e5b | CONFIG0.OMNI (eta of exactly one) and ID 0x4D56_0003, patched into 1.1 on 23 spare cells | Via1 to Via4, Metal2 to Metal5 | whole recorded sign-off run of its patch configuration and `make signoff` on a shallow clean clone, runs/16_release_1_2.rst |
 | 2.0 (v2.0) | 5b27123 | memory built-in self-test of the nine SRAMs (MBIST_CONTROL, MBIST_STATUS, MBIST_FAIL, ID 0x4D56_0004), OMNI in the RTL and the scan chains, new spare lattice, clock tree balanced after the SRAM pins join | all (new base) | whole recorded sign-off run and `make signoff` on a shallow clean clone, runs/18_release_2_0.rst |
-| 2.1 | d62874e | area recovery to 52.02% starting utilization in release 2.0's outline: unused registers removed, the compare by rows of eight bits, the write-back trimmed, 47 register groups behind clock gates; function, register map, ID, pins and ports unchanged | all (new base) | whole recorded sign-off run and `make signoff` on a shallow clean clone, runs/20_release_2_1.rst |
+| 2.1 (v2.1) | d62874e | area recovery to 52.02% starting utilization in release 2.0's outline: unused registers removed, the compare by rows of eight bits, the write-back trimmed, 47 register groups behind clock gates; function, register map, ID, pins and ports unchanged | all (new base) | whole recorded sign-off run and `make signoff` on a shallow clean clone, runs/20_release_2_1.rst |
 
 Each release is built at its own commit: `git clone URL mvdr && cd mvdr && git checkout COMMIT`, then `make
 signoff` (release 1.0 needs `ROUTE_TRIAL=1`). Release 1.2 is a metal patch of release 1.1: at its commit,
