@@ -140,7 +140,12 @@ beside it) rebuilt the final DEF bit for bit (sha256 c34b05cf...), ran the whole
     pin check: pass
 
 CI (``.ci/run`` with CI=true and an empty HOME) passed all 20 steps on a clean clone of d62874e in 17 min 17 s,
-the unit proofs and lockstep runs taking 834 s beside the other steps.
+the unit proofs and lockstep runs taking 834 s beside the other steps, and again on b52e257 (which adds run
+records and the README's figures) in 17 min 42 s.
+
+Sign-off's slack, electrical, clock and rtl checks (``--only rtl,slack,electrical,clocks``) had passed on the
+release layout before the whole run (setup +0.331 ns, hold +0.078 ns), and the flow with the tidied clock tree
+stage rebuilt c175abf's final DEF from c175abf's RTL (router setup +0.056 ns, fast hold +0.005 ns).
 
 Failed or open
 --------------

@@ -103,6 +103,11 @@ layout                    electrical and                            +0.0126
 c175abf, first whole      whole sign-off run,  +0.162     0.000     +0.089 /         0 gcells        --     1,763,280     20_release_2_1.rst
 run                       rtl check ERROR,                          +0.0126
                           stopped
+flow tidy, c175abf's RTL  final, DEF equal to  +0.056     0.000     +0.089 /         0 gcells        0      1,763,280     20_release_2_1.rst
+                          c175abf's                                 +0.005
+release 2.1 layout,       final, slack,        +0.331     0.000     +0.241 /         0 gcells        0      1,763,280     20_release_2_1.rst
+quick check               electrical, clocks                        +0.078
+                          and rtl PASS
 release 2.1 layout,       whole sign-off run,  +0.331     0.000     +0.241 /         0 gcells        0      1,763,280     20_release_2_1.rst
 first run                 FAIL (pending row                         +0.078
                           with nothing under)
@@ -110,7 +115,11 @@ release 2.1, recorded     whole sign-off run,  +0.331     0.000     +0.241 /    
 run                       SIGNOFF PASS                              +0.078
 d62874e, shallow clean    make signoff,        +0.331     0.000     +0.241 /         0 gcells        0      1,763,280     20_release_2_1.rst
 clone                     SIGNOFF PASS                              +0.078
+CI, b972c6a               19 of 20 steps,      +0.331     --        +0.078 (fast)    0 gcells        --     1,763,280     20_release_2_1.rst
+                          mutants FAIL
+                          (pending row)
 CI, d62874e               20 of 20 steps       +0.331     --        +0.078 (fast)    0 gcells        --     1,763,280     20_release_2_1.rst
+CI, b52e257               20 of 20 steps       +0.331     --        +0.078 (fast)    0 gcells        --     1,763,280     20_release_2_1.rst
 ========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,

@@ -150,9 +150,13 @@ patch`) stays for the next metal ECO on release 2.1; it last ran on release 1.2 
 ## Targets
 
 "Sign-off" is the recorded whole run of release 2.1 (sign-off command 1.6d, runs/signoff_excerpts.rst) on the
-layout that the files of release 2.1 build (final DEF sha256 c34b05cf...). "Router" is the router's own figure on
-the same layout (build/final/final.rpt, `make check-clock`). "Bench" figures come from the same run's bench check.
-The rule report is `make check-rules`. Release 2.0's figures are those of its own whole run (runs/18_release_2_0.rst).
+layout that commit d62874e builds (final DEF sha256 c34b05cf...), which `make signoff` on its clean clone rebuilt
+bit for bit and signed off again with the same figures. "Router" is the router's own figure on the same layout
+(build/final/final.rpt, `make check-clock`), and the starting utilization and regions come from `make
+check-targets` and build/floorplan/floorplan.rpt of the same build. "Bench" figures come from the same run's bench
+check. The rule report is `make check-rules`. The memory test's power and IR drop come from `signoff run
+signoff/mvdr_memory_test.toml --only power,ir` on the same layout (runs/20_release_2_1.rst). Release 2.0's figures are
+those of its own whole run (runs/18_release_2_0.rst).
 
 | target | specification | release 2.1 | release 2.0 | run |
 |---|---|---|---|---|
