@@ -1,8 +1,18 @@
 source /opt/signoff/sdc.tcl
 
+# core period: the product's 7.398 ns (135.168 MHz), or the one that the run sets in CORE_PERIOD
+# (6.781 ns for the 147.456 MHz grade)
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 7.398
+}
+
 # core clock
-create_clock -name clk -period 7.398 [get_ports clk]
-set_clock_uncertainty -setup 0.222 [get_clocks clk]
+# setup uncertainty is 3% of the period, rounded up to the picosecond
+set core_setup_uncertainty [expr {ceil(30.0 * $core_period) / 1000.0}]
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # ahb clock
@@ -55,13 +65,13 @@ set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[7]}]
 
 # rst_n asserts asynchronously and is released through the two-stage synchronizer on clk.
 # bound its wire to the synchronizer to one core period, and leave removal to the synchronizer.
-set_max_delay 7.398 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clk and hclk are asynchronous. every path between them ends in a two-flop synchronizer or carries
 # a configuration or status word that the request and acknowledge handshake holds stable, so bound
 # each path to one core period and drop its hold check.
-set_max_delay 7.398 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 7.398 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,5 +1,13 @@
 source /opt/signoff/sdc.tcl
 
+# core period: the product's 7.398 ns (135.168 MHz), or the one that the run sets in CORE_PERIOD
+# (6.781 ns for the 147.456 MHz grade)
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 7.398
+}
+
 # shift clocks
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name hclk -period 40.0 [get_ports hclk]
@@ -39,7 +47,7 @@ set_output_delay {*}$bus -min 0.0 $bus_outputs
 
 # clk and hclk keep separate, unbalanced trees in shift as well. no chain crosses between them,
 # so the functional crossings keep their bound of one core period without a hold check.
-set_max_delay 7.398 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 7.398 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
