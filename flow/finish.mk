@@ -33,21 +33,21 @@ $(CTS_DB): $(call stamp,cts)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/cts.log flow/cts.tcl
 
-$(call stamp,route): $(CTS_DB) flow/route.tcl flow/stage.tcl flow/routing.tcl flow/mouths.tcl flow/placement_rules.tcl flow/clock_budget.tcl $(ROUTER_HOOK) FORCE
+$(call stamp,route): $(CTS_DB) flow/route.tcl flow/stage.tcl flow/routing.tcl flow/mouths.tcl flow/placement_rules.tcl flow/clock_budget.tcl $(ROUTER_HOOK) constraints/func.sdc FORCE
 	$(write-stamp)
 
 $(ROUTE_DB): $(call stamp,route)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/route.log flow/route.tcl
 
-$(call stamp,eco): $(ROUTE_DB) flow/eco.tcl flow/stage.tcl flow/routing.tcl flow/placement_rules.tcl flow/clock_budget.tcl $(ROUTER_HOOK) FORCE
+$(call stamp,eco): $(ROUTE_DB) flow/eco.tcl flow/stage.tcl flow/routing.tcl flow/placement_rules.tcl flow/clock_budget.tcl $(ROUTER_HOOK) constraints/func.sdc FORCE
 	$(write-stamp)
 
 $(ECO_DB): $(call stamp,eco)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/eco.log flow/eco.tcl
 
-$(call stamp,final): $(ECO_DB) flow/finish.tcl flow/stage.tcl flow/settings.tcl flow/clock_budget.tcl $(ROUTER_HOOK) FORCE
+$(call stamp,final): $(ECO_DB) flow/finish.tcl flow/stage.tcl flow/settings.tcl flow/clock_budget.tcl $(ROUTER_HOOK) constraints/func.sdc FORCE
 	$(write-stamp)
 
 $(FINAL_DEF): $(call stamp,final)
