@@ -27,7 +27,7 @@ define write-stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth equivalence early check check-model check-reset check-faulty check-scan check-units check-lockstep ci signoff clean \
+.PHONY: all synth equivalence early grade-design signoff-grade-function check check-model check-reset check-faulty check-scan check-units check-lockstep ci signoff clean \
 	prerequisites FORCE
 all: place
 
@@ -133,9 +133,22 @@ $(call stamp,power): flow/settings.tcl scripts/feed_points.py FORCE
 signoff/$(TOP).power.toml: $(call stamp,power)
 	$(PYTHON) scripts/feed_points.py --settings flow/settings.tcl --out $@
 
+# the 147.456 MHz grade's description follows design.json but for the core period
+GRADE := $(TOP)_147m
+GRADE_PERIOD_NS := 6.781
+grade-design:
+	$(PYTHON) scripts/grade_design.py --period-ns $(GRADE_PERIOD_NS) --out designs/$(GRADE).json
+
+# the grade's function checks: its bench, coverage, mutants and gate-level runs at its own core period
+signoff-grade-function: prerequisites $(SYNTH_NETLIST) $(FINAL_DEF)
+	$(PYTHON) scripts/grade_design.py --period-ns $(GRADE_PERIOD_NS) --out designs/$(GRADE).json --check
+	$(SIGNOFF) run signoff/$(GRADE).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants,gatesim \
+		--out $(BUILD)/signoff/$(GRADE)_function
+
 # full sign-off from the routed layout
 signoff: prerequisites $(FINAL_DEF) $(FINAL_GDS) signoff/$(TOP).power.toml
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+	$(MAKE) signoff-grade-function
 	$(MAKE) check
 
 clean:
