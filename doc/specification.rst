@@ -109,6 +109,8 @@ estimate, so ``LANES`` is 2. The layout adds ties, port buffers, the clock tree 
 
 .. include:: spec/clocks_resets.rst
 
+.. include:: spec/speed_grade.rst
+
 .. include:: spec/memory_test.rst
 
 .. include:: spec/floorplan.rst
