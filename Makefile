@@ -14,7 +14,7 @@ PLACED_DEF ?= $(BUILD)/place/$(TOP).def
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
-CHECKS := check-model check-reset check-faulty check-scan check-targets check-units check-lockstep
+CHECKS := check-model check-reset check-faulty check-scan check-targets check-units check-lockstep check-windows
 
 # content stamps
 # Each stage depends on a stamp of its inputs, rewritten only when their content changes, so that a
@@ -27,13 +27,24 @@ define write-stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth equivalence early check check-model check-reset check-faulty check-scan check-units check-lockstep ci signoff clean \
-	prerequisites FORCE
+.PHONY: all synth equivalence early check check-model check-reset check-faulty check-scan check-units check-lockstep \
+	check-windows ci signoff clean prerequisites FORCE
 all: place
+
+# a copy of rtl/ in FOLDER/rtl with one change to FILE, which must match: $(call rtl-with-change,FOLDER,FILE,VARIABLE)
+# VARIABLE names the variable that holds the sed script, because a script may hold commas
+define rtl-with-change
+rm -rf $(1)
+mkdir -p $(1)
+cp -r rtl $(1)/rtl
+sed -i "$($(3))" $(1)/rtl/$(2)
+diff rtl/$(2) $(1)/rtl/$(2) | grep '^[<>]' || { echo "the change to $(2) matched nothing"; exit 1; }
+endef
 
 include tools/tools.mk
 include tools/area.mk
 include tools/units.mk
+include tools/bench.mk
 
 # prerequisites
 # a long run stops at once, with the names, when a program or Python module that its targets need is missing
@@ -88,19 +99,67 @@ check-units: prove-units prove-units-one-bit
 
 # the runs must find one change in a copy of rtl/: the output head that no longer loads into an empty stage
 LOCKSTEP_ONE_BIT_DIR = $(BUILD)/lockstep_one_bit
+lockstep_edit := s/assign head_load = pop | (result_valid & ~out_valid);/assign head_load = pop | (result_valid \& out_valid);/
 check-lockstep:
 	BUILD=$(BUILD) scripts/lockstep.sh
-	rm -rf $(LOCKSTEP_ONE_BIT_DIR)
-	mkdir -p $(LOCKSTEP_ONE_BIT_DIR)
-	cp -r rtl $(LOCKSTEP_ONE_BIT_DIR)/rtl
-	sed -i 's/assign head_load = pop | (result_valid & ~out_valid);/assign head_load = pop | (result_valid \& out_valid);/' \
-		$(LOCKSTEP_ONE_BIT_DIR)/rtl/mvdr_output.sv
-	diff rtl/mvdr_output.sv $(LOCKSTEP_ONE_BIT_DIR)/rtl/mvdr_output.sv | grep '^[<>]' || { echo "the change matched nothing"; exit 1; }
+	$(call rtl-with-change,$(LOCKSTEP_ONE_BIT_DIR),mvdr_output.sv,lockstep_edit)
 	if BUILD=$(BUILD) RTL_DIR=$(LOCKSTEP_ONE_BIT_DIR)/rtl LOCKSTEP_DIR=$(LOCKSTEP_ONE_BIT_DIR)/runs LOCKSTEP_ONLY=cases \
 		scripts/lockstep.sh > $(LOCKSTEP_ONE_BIT_DIR)/lockstep.log 2>&1; then \
 		echo "the changed RTL passed the lockstep run"; exit 1; fi
 	grep -q "LOCKSTEP FAIL" -r $(LOCKSTEP_ONE_BIT_DIR)/runs || { echo "the run failed without a difference"; exit 1; }
 	@echo "the changed RTL differs from release 2.0 in the lockstep run, as it must"
+
+# Each derived window of the bench must fail at both core periods on a copy of rtl/ that moves the design's answer
+# past it, and rtl/ itself must pass the same runs. The start is taken from the falling edge of the request, the
+# result is sent only once the sweep after the test has ended, the march stops after six backgrounds, and a bin is
+# counted when it starts.
+WINDOW_DIR = $(BUILD)/windows
+WINDOW_PERIODS := 7.398 6.781
+WINDOW_CASES := start_late result_late result_early count_early
+
+window_file_start_late := mvdr_mbist.sv
+window_edit_start_late := s/assign accepted = start_request & ~start_acknowledge/assign accepted = ~start_request \& start_acknowledge/
+window_run_start_late := +test=mbist
+window_message_start_late := the core saw the START
+
+window_file_result_late := mvdr_config_sync.sv
+window_edit_result_late := s/core_mbist_done, core_mbist_busy,/core_mbist_done \& core_ready, core_mbist_busy | ~core_ready,/
+window_run_result_late := +test=mbist
+window_message_result_late := MBIST_STATUS reads BUSY at
+
+window_file_result_early := mvdr_mbist.sv
+window_edit_result_early := s/(background == 3'd6)/(background == 3'd5)/
+window_run_result_early := +test=mbist
+window_message_result_early := too early
+
+window_file_count_early := mvdr_sequencer.sv
+window_edit_count_early := s/      if (done) begin/      if (begin_bin) begin/
+window_run_count_early := +test=absent
+window_message_count_early := BINS reads
+
+check-windows: window-unchanged $(addprefix window-,$(WINDOW_CASES))
+	@echo "every window fails on its changed copy at $(WINDOW_PERIODS) ns, and rtl/ passes"
+
+window-unchanged: FORCE
+	@mkdir -p $(WINDOW_DIR)/unchanged
+	@for run in $(sort $(foreach case,$(WINDOW_CASES),$(subst +test=,,$(window_run_$(case))))); do \
+		for period in $(WINDOW_PERIODS); do \
+			log=$(WINDOW_DIR)/unchanged/$$run-$$period.log; \
+			status=$$($(call bench-run,rtl,+test=$$run +period_ns=$$period,$$log)); \
+			tail -1 $$log | grep -q "^BENCH PASS" && [ "$$status" = 0 ] || { echo "run $$run failed at $$period ns, see $$log"; exit 1; }; \
+			echo "rtl/ passes run $$run at $$period ns"; \
+		done; \
+	done
+
+window-%: FORCE
+	$(call rtl-with-change,$(WINDOW_DIR)/$*,$(window_file_$*),window_edit_$*)
+	@for period in $(WINDOW_PERIODS); do \
+		log=$(WINDOW_DIR)/$*/$$period.log; \
+		status=$$($(call bench-run,$(WINDOW_DIR)/$*/rtl,$(window_run_$*) +period_ns=$$period,$$log)); \
+		if [ "$$status" = 0 ]; then echo "$* passed at $$period ns"; exit 1; fi; \
+		grep -q "BENCH FAIL.*$(window_message_$*)" $$log || { echo "$* failed at $$period ns without '$(window_message_$*)', see $$log"; exit 1; }; \
+		echo "$* at $$period ns: $$(grep -m1 'BENCH FAIL' $$log | cut -c1-150)"; \
+	done
 
 check-faulty:
 	BUILD=$(BUILD) scripts/faulty_sram.sh $(FAULTY_OPTIONS)
