@@ -90,12 +90,8 @@ UNIT_ONE_BIT_DIR = $(UNIT_DIR)/one_bit
 prove-units-one-bit: $(addprefix prove-unit-one-bit-,$(ONE_BIT_UNITS))
 
 prove-unit-one-bit-%: FORCE
-	@rm -rf $(UNIT_ONE_BIT_DIR)/rtl_$*
-	@mkdir -p $(UNIT_ONE_BIT_DIR)
-	@cp -r rtl $(UNIT_ONE_BIT_DIR)/rtl_$*
-	@sed -i "$(one_bit_edit_$*)" $(UNIT_ONE_BIT_DIR)/rtl_$*/$*.sv
-	@diff rtl/$*.sv $(UNIT_ONE_BIT_DIR)/rtl_$*/$*.sv | grep '^[<>]' || { echo "the change to $* matched nothing"; exit 1; }
-	$(call unit-proof-inputs,$*,$(UNIT_ONE_BIT_DIR)/$*,$(UNIT_ONE_BIT_DIR)/rtl_$*)
+	$(call rtl-with-change,$(UNIT_ONE_BIT_DIR)/copy_$*,$*.sv,one_bit_edit_$*)
+	$(call unit-proof-inputs,$*,$(UNIT_ONE_BIT_DIR)/$*,$(UNIT_ONE_BIT_DIR)/copy_$*/rtl)
 	@$(call run-unit-proof,$(UNIT_ONE_BIT_DIR)/$*,current)
 	-@$(call run-unit-proof,$(UNIT_ONE_BIT_DIR)/$*,release)
 	@status=$$(cat $(UNIT_ONE_BIT_DIR)/$*/release.status); if [ "$$status" != 1 ]; then \
