@@ -150,7 +150,7 @@ every port during and after a reset are given in the Clocks, resets and modes se
    * - 1
      - Start ``clk`` and ``hclk``, with ``test_mode`` and ``scan_en`` low.
    * - 2
-     - Assert ``rst_n`` for at least 10 ``clk`` cycles and ``hresetn`` for at least 2 ``hclk`` cycles. Both
+     - Assert ``rst_n`` for at least 11 ``clk`` cycles and ``hresetn`` for at least 2 ``hclk`` cycles. Both
        assert asynchronously and in any order.
    * - 3
      - Release ``hresetn`` in step with ``hclk``. The AHB slave accepts a transfer in the first cycle after it.
@@ -159,7 +159,7 @@ every port during and after a reset are given in the Clocks, resets and modes se
        SRAMs are initialized, and ``in_ready`` rises at the 260th rising ``clk`` edge after the release.
    * - 5
      - Write the configuration. STATUS.READY shows that the core is initialized and holds the configuration,
-       and every later write reaches the core within 42 core cycles.
+       and every later write reaches the core within 42 core cycles (45 on the 147.456 MHz grade).
 
 Scan and test mode
 ------------------
@@ -176,13 +176,14 @@ Memory test
 -----------
 
 From release 2.0 the block tests its own nine SRAMs (specification, chapter Memory test). The test runs March C-
-over seven data backgrounds on all nine SRAMs at once, on ``clk`` at 135.168 MHz in mode func, over the function's
+over seven data backgrounds on all nine SRAMs at once, on ``clk`` in mode func, over the function's
 own request and read paths. The chip needs no port, clock or mode for it, only the AHB registers:
 
 1. Release both resets and wait until STATUS.READY reads 1 and MBIST_STATUS.BUSY reads 0.
 2. Write MBIST_CONTROL = 0x0000_0001 (START).
-3. Poll MBIST_STATUS until BUSY reads 0. With the block idle this takes 6,638 to 6,654 ``hclk`` cycles (about
-   133 us): 17,920 operations and 13 cycles of start, pipeline and report on ``clk``, and the two crossings.
+3. Poll MBIST_STATUS until BUSY reads 0. With the block idle this takes 6,638 to 6,652 ``hclk`` cycles (about
+   133 us) at 135.168 MHz and 6,085 to 6,099 (about 122 us) at 147.456 MHz: 17,920 operations and 13 cycles of
+   start, pipeline and report on ``clk``, and the two crossings.
 4. MBIST_STATUS = 0x0000_0006 (DONE and PASS) means that every SRAM passed. Otherwise the FAIL bits name every SRAM
    that failed and MBIST_FAIL gives the first failure: SRAM, background, element, address and lowest failing bit.
 

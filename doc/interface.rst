@@ -37,7 +37,7 @@ Ports
      - 1
      - none
      - Core reset, active low. Asserts asynchronously, released through a two-stage synchronizer on ``clk``.
-     - low for at least 10 ``clk`` cycles
+     - low for at least 11 ``clk`` cycles
      -
    * - ``in_valid``
      - in
@@ -434,11 +434,13 @@ EVENTS and BINS
 ---------------
 
 Both show a copy of the core's counters that is refreshed continuously. A change of a counter reaches the
-register within 17 ``hclk`` cycles. BINS counts a bin when its program ends, which is at most 2 ``clk`` cycles
-after its output bin is first offered, so both registers are exact 18 ``hclk`` cycles after the last output bin
-has been taken. A core reset returns the counters to 0, and the registers show this within 6 ``hclk`` cycles of
-the release of ``rst_n``. Until then they keep their values from before the reset. ``hresetn`` clears both
-registers, and they read 0 until the first copy after its release, within 17 ``hclk`` cycles.
+register within the status bound, 17 ``hclk`` cycles at 7.398 ns and 16 at 6.781 ns. BINS counts a bin when its
+program ends, which is at most 2 ``clk`` cycles after its output bin is first offered, so both registers are exact
+18 ``hclk`` cycles after the last output bin has been taken, at either period. A core reset returns the counters
+to 0, and the registers show this within 6 ``hclk`` cycles of the release of ``rst_n``. Until then they keep their
+values from before the reset. ``hresetn`` clears both registers, and they read 0 until the first copy after its
+release, within the status bound. The figures at both core clocks are derived in the specification (chapter
+Clocks, resets and modes, section Figures at both core clocks).
 
 MBIST_CONTROL
 -------------
@@ -588,7 +590,8 @@ chapter Memory test). The chip runs it at power-up or in production test, never 
 1. Wait for STATUS.READY = 1 and MBIST_STATUS.BUSY = 0.
 2. Write MBIST_CONTROL with START = 1 (and the INJECT fields, to test the test).
 3. Poll MBIST_STATUS until BUSY = 0. The test takes 17,920 operations. With the block idle BUSY clears 6,638 to
-   6,654 ``hclk`` cycles after the write (about 133 us), and ``in_ready`` is low for 18,189 ``clk`` cycles.
+   6,652 ``hclk`` cycles after the write at 7.398 ns (about 133 us) and 6,085 to 6,099 at 6.781 ns (about
+   122 us), and ``in_ready`` is low for 18,189 ``clk`` cycles.
 4. Read PASS, or FAIL and MBIST_FAIL.
 
 While the test waits and runs, ``in_ready`` is 0. Bins already taken are processed and leave first, then
@@ -600,8 +603,8 @@ Configuration
 
 The core uses its own copy of CONFIG0 and CONFIG1. The whole configuration is sent to the core after every write
 to either register, after ``hresetn`` is released and after the core leaves reset. The core's copy equals the
-registers within 42 ``clk`` cycles after a write or the release of ``rst_n``, and within 13 ``clk`` cycles after
-the release of ``hresetn``. The core applies a captured configuration at the start of a bin, to every field at
+registers within the configuration bound after a write or the release of ``rst_n`` (42 ``clk`` cycles at
+7.398 ns and 45 at 6.781 ns), and within 13 ``clk`` cycles after the release of ``hresetn``. The core applies a captured configuration at the start of a bin, to every field at
 once. One bin is therefore the first to use every field of a new configuration, and the bins before it use the
 old one. Each configuration that the core uses is a complete set of register values that the registers held at
 some time, never a mixture.
@@ -620,7 +623,7 @@ Requests that meet
    * - Case
      - Outcome
    * - AHB write during a configuration transfer
-     - The register takes the value at once and reads it back. The transfer in flight finishes with the values it loaded, and a second transfer follows with the new ones. The core may start bins with the older values until the second transfer is captured, within 42 ``clk`` cycles of the write.
+     - The register takes the value at once and reads it back. The transfer in flight finishes with the values it loaded, and a second transfer follows with the new ones. The core may start bins with the older values until the second transfer is captured, within the configuration bound of the write.
    * - Several writes before a transfer finishes
      - The core receives the values after the last write. Intermediate sets may never reach it.
    * - Two writes to the same register
@@ -648,7 +651,7 @@ Requests that meet
    * - OMNI set or cleared while bins stream (release 1.2)
      - As for any configuration change. Ry, Rn, P, v and h adapt in every bin whatever OMNI is, so the first bin with the new value continues from current estimates, and no bin is dropped or delayed.
    * - OMNI written while the core is idle between frames (release 1.2)
-     - The transfer needs no bin in flight. The core holds the new value within 42 ``clk`` cycles of the write, and the next bin uses it.
+     - The transfer needs no bin in flight. The core holds the new value within the configuration bound of the write, and the next bin uses it.
    * - OMNI written with a new ETA, then ``hresetn`` during the transfer (release 1.2)
      - The core uses both new values or neither, and takes the reset values (OMNI 0, ETA 51) after the release. It never uses OMNI 0 with the new ETA, a set that the registers never held.
    * - ETA or a reference written while OMNI is 1 (release 1.2)

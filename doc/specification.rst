@@ -19,7 +19,9 @@ over AHB, checks the memories at power-up or in production test (added in releas
 
 The block is one flat level, ``mvdr``, on IHP SG13G2 with nine RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs.
 It runs on the core clock ``clk`` at 135.168 MHz (5,632 times the 24 kHz sample rate), so an eight-sample hop
-lasts 45,056 core cycles. The AHB-Lite register interface runs on ``hclk`` at 50 MHz, asynchronous to ``clk``.
+lasts 45,056 core cycles. The 147.456 MHz speed grade (6,144 times the sample rate) has 49,152 core cycles in a
+hop and is held to the same goals in cycles. The AHB-Lite register interface runs on ``hclk`` at 50 MHz,
+asynchronous to ``clk``.
 
 Units
 =====

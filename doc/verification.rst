@@ -31,7 +31,8 @@ Testbench
      - ``mvdr_tb_memory``, ``mvdr_tb_memory_pkg``
      - SRAM access checker, bound into every ``mvdr_sram`` in the second build only
 
-``clk`` runs at the period given by ``+period_ns`` (7.398 ns by default). ``hclk`` runs at 20 ns and starts
+``clk`` runs at the period given by ``+period_ns`` (7.398 ns by default), and every figure of the testbench that
+depends on the clocks is derived from it (section Clock figures). ``hclk`` runs at 20 ns and starts
 3.1 + 1.3 (seed mod 7) ns after time zero, so the two clocks drift through every phase relation and each seed
 starts from another one. Inputs change 1 ns after the rising edge of their clock, and outputs are sampled at the
 rising edge. The testbench uses its own random generator, seeded by ``+seed``, so a run repeats exactly in any
@@ -42,7 +43,8 @@ the expected EVENTS register. Case omni has an expected file for each of its CON
 OMNI), and case mbist names the number of bins that it takes before its memory test. A case starts from both
 resets. A write listed before bin 0 is made once STATUS.READY is 1, and a write listed before a later bin k is
 made after every output of bins 0 to k - 1 has left the block, so bin k is the first to use it. After each write
-the testbench waits the configuration bound (42 core cycles) and for SYNC_BUSY to clear before it offers the next
+the testbench waits the configuration bound (42 core cycles, 45 at 6.781 ns) and for SYNC_BUSY to clear before it
+offers the next
 bin. A case file that is missing, empty or not hexadecimal fails the run. Eighteen ``hclk`` cycles after the last
 output bin of a case, EVENTS must equal the model's count, BINS the number of bins since the core reset, and
 STATUS must read READY alone.
@@ -73,7 +75,7 @@ meant to finish within 40 s together in the two-state simulator.
      - Checks and covers
    * - ``+test=workload``
      - case workload (four frames, reset configuration): frames 0 and 1 back to back, then one frame each hop
-       of 45,056 cycles
+       (45,056 cycles at 7.398 ns, 49,152 at 6.781 ns)
      - every output bin; prints ``FIGURE frame_cycles`` and ``FIGURE frame_latency_cycles``; the run fails
        above 45,056 and 32,000 cycles. Its activity is the workload for power.
    * - ``+test=stalls +seed=1``
@@ -98,7 +100,8 @@ meant to finish within 40 s together in the two-state simulator.
        BINS reads 0 in the first cycle after ``hresetn``, bins keep streaming through ``hresetn``, ``in_ready``
        rises 260 cycles after ``rst_n``
    * - ``+test=resets_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
-     - from a random start state: both resets at their minimum (10 ``clk`` and 2 ``hclk`` cycles), case config;
+     - from a random start state: both resets at their minimum (10 ``clk`` cycles at 7.398 ns, 11 at 6.781 ns,
+       and 2 ``hclk`` cycles), case config;
        ``rst_n`` alone at its minimum with bin 0 waiting; ``hresetn`` alone at its minimum twice, with a read
        of CONFIG0 and of STATUS in the first cycle after it; then the reset moved through a configuration
        transfer one cycle at a time (``rst_n`` in each ``clk`` and each ``hclk`` cycle, ``hresetn`` in each
@@ -171,8 +174,8 @@ fails when none does:
 - the output equals the model's output of that change's value,
 - the change is not earlier than the one of the bin before,
 - the change began before the bin's output was taken,
-- the change is not earlier than any change that had ended 42 ``clk`` cycles or more before the bin was taken
-  at the input.
+- the change is not earlier than any change that had ended the configuration bound (42 ``clk`` cycles, 45 at
+  6.781 ns) or more before the bin was taken at the input.
 
 A value may thus be skipped when another write follows it closely, as the interface specification allows, but no
 bin uses a value before it was written, after a later one has reached the core, or out of order. Set 0 is the
@@ -205,7 +208,7 @@ is assigned a value with OMNI must also equal the input samples of its reference
      - finding E1: the core uses OMNI with ETA 200 or the reset value, never OMNI 0 with ETA 200
    * - idle
      - bins 256 to 271: four writes that toggle OMNI while no bin is in flight, 600 ``clk`` cycles after the
-       last output, each followed after 42 ``clk`` cycles by four bins
+       last output, each followed after the configuration bound by four bins
      - finding E2: the first bin after each write uses it
 
 EVENTS, BINS and STATUS are checked after the case as in every case. The run prints how many bins used a value
@@ -233,8 +236,9 @@ these rules:
    * - MBIST_STATUS
      - BUSY alone in the transfer after the START and in the 16 reads after the start handshake, BUSY alone
        halfway through the test, and BUSY alone in every read until DONE is set in the core (cycle
-       E + 17,933). BUSY must then read 0 within 17 ``hclk`` cycles of DONE, and between 6,638 and 6,654
-       ``hclk`` cycles after the START's data phase.
+       E + 17,933). BUSY must then read 0 within the status bound of DONE (17 ``hclk`` cycles, 16 at
+       6.781 ns), and between 6,638 and 6,652 ``hclk`` cycles after the START's data phase (6,085 and 6,099 at
+       6.781 ns).
    * - MBIST_FAIL
      - 0 after the START and halfway through the test
    * - STATUS.READY
@@ -296,8 +300,9 @@ to E + 17,922) as ``FIGURE march_start_ns`` and ``FIGURE march_end_ns``. ``signo
 that window as its power workload.
 
 Run resets_min moves each reset through the transfer of a START, in the same way as through a configuration
-transfer. The START handshake takes at most 8 ``hclk`` and 8 ``clk`` periods (219 ns), and the sweeps cover
-32 ``clk`` cycles (237 ns) and 12 ``hclk`` cycles (240 ns). Every point starts after both resets, writes START
+transfer. The START handshake takes at most 8 ``hclk`` and 8 ``clk`` periods (219 ns at 7.398 ns), and the sweeps
+cover 32 ``clk`` cycles (237 ns) and 12 ``hclk`` cycles (240 ns), or 34 ``clk`` and 12 ``hclk`` cycles at
+6.781 ns. Every point starts after both resets, writes START
 with INJECT at every SRAM (ALL), asserts the reset at its minimum length, and writes a second START with other
 INJECT fields in the first ``hclk`` cycle after the release, so that a result would show which write ran.
 ``hresetn`` is held for 41 to 61 ns here.
@@ -310,11 +315,11 @@ INJECT fields in the first ``hclk`` cycle after the release, so that a result wo
      - Drives
      - Checks
    * - ``rst_n`` in a START transfer
-     - ``rst_n`` asserted 0 to 31 ``clk`` cycles and 0 to 11 ``hclk`` cycles after the START
+     - ``rst_n`` asserted 0 to 31 ``clk`` cycles (33 at 6.781 ns) and 0 to 11 ``hclk`` cycles after the START
      - no test after the reset (one may only have begun before it), ``in_ready`` rising 260 cycles after the
        release, MBIST_STATUS and MBIST_FAIL reading 0
    * - ``hresetn`` in a START transfer
-     - ``hresetn`` asserted 0 to 31 ``clk`` cycles after the START
+     - ``hresetn`` asserted 0 to 31 ``clk`` cycles (33 at 6.781 ns) after the START
      - MBIST_STATUS reading 0x0000_0001 right after the reset. At most one test runs. It must begin within
        four ``clk`` periods of the assertion, none may run when the reset came before the request rose, and
        one must run when the reset came four ``clk`` periods or more after it. A test that runs keeps the
@@ -336,7 +341,8 @@ bins were taken, counted at the falling ``hclk`` edge where ``hrdata`` is sample
 taken on a ``clk`` edge, its request rises one ``clk`` cycle later and passes a two-flop synchronizer before
 the ``hclk`` side captures it, and a bin's program ends at the earliest one ``clk`` cycle before its output bin
 is offered. BINS at time t must therefore not count a bin taken later than t + T\ :sub:`c` - 2 T\ :sub:`h`, and
-must count every bin taken before t - 2 T\ :sub:`c` - 18 T\ :sub:`h`. A holding register that follows the
+must count every bin taken before t - 2 T\ :sub:`c` - (S + 1) T\ :sub:`h`, where S is the status bound in
+``hclk`` cycles (18 T\ :sub:`h` at 7.398 ns, 17 T\ :sub:`h` at 6.781 ns). A holding register that follows the
 counters between transfers breaks the first bound.
 
 SRAM access checker
@@ -412,6 +418,158 @@ of March C- over the seven backgrounds, the same in all nine SRAMs, with the add
 every write with its background's word. After the test a new initialization sweep must come before any bin. The
 words read during the test are left to the wrappers' own compare.
 
+Clock figures
+-------------
+
+The sign-off command passes the core period as ``+period_ns``, 7.398 ns for the product and 6.781 ns for the
+147.456 MHz grade. The testbench derives every figure that depends on the clocks from that period and the
+``hclk`` period, as the specification derives it (chapter Clocks, resets and modes, section Figures at both core
+clocks), and rounds it up to whole cycles of the clock that counts it. A run at either period is therefore held to
+that period's figures, and at 7.398 ns each figure equals release 2.1's constant or is tighter. Each run prints the
+figures in its first lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 30 16 16
+
+   * - Constant
+     - Release 2.1
+     - Derived from
+     - 7.398 ns
+     - 6.781 ns
+   * - ``RST_N_MIN``
+     - 10 ``clk``
+     - 4 T\ :sub:`h` - T\ :sub:`c`
+     - 10 ``clk``
+     - 11 ``clk``
+   * - ``HRESETN_MIN``
+     - 2 ``hclk``
+     - 4 T\ :sub:`c`
+     - 2 ``hclk``
+     - 2 ``hclk``
+   * - ``CONFIG_BOUND``
+     - 42 ``clk``
+     - 11 T\ :sub:`h` + 12 T\ :sub:`c`
+     - 42 ``clk``
+     - 45 ``clk``
+   * - ``STATUS_TRANSFER_HCLK``
+     - 17 ``hclk``
+     - 11 T\ :sub:`c` + 12 T\ :sub:`h`
+     - 17 ``hclk``
+     - 16 ``hclk``
+   * - ``COUNTER_DELAY``
+     - 18 ``hclk``
+     - 13 T\ :sub:`c` + 12 T\ :sub:`h`, and one ``hclk`` edge
+     - 18 ``hclk``
+     - 18 ``hclk``
+   * - ``COUNTS_CLEAR_HCLK`` (a literal in release 2.1)
+     - 6 ``hclk``
+     - 3 T\ :sub:`c` + 4 T\ :sub:`h`
+     - 6 ``hclk``
+     - 6 ``hclk``
+   * - ``BUSY_CLEAR_FIRST``
+     - 6,638 ``hclk``
+     - 3 T\ :sub:`h` + 17,936 T\ :sub:`c`
+     - 6,638 ``hclk``
+     - 6,085 ``hclk``
+   * - ``BUSY_CLEAR_LAST``
+     - 6,654 ``hclk``
+     - 13 T\ :sub:`h` + 17,948 T\ :sub:`c`
+     - 6,652 ``hclk``
+     - 6,099 ``hclk``
+   * - ``START_TRANSFER_CYCLES``
+     - 32 ``clk``
+     - 8 T\ :sub:`h` + 8 T\ :sub:`c`, and two cycles
+     - 32 ``clk``
+     - 34 ``clk``
+   * - ``START_TRANSFER_HCLK``
+     - 12 ``hclk``
+     - 8 T\ :sub:`h` + 8 T\ :sub:`c`, and one cycle
+     - 12 ``hclk``
+     - 12 ``hclk``
+   * - lower bound of the status copy
+     - 2 T\ :sub:`c` + 18 T\ :sub:`h`
+     - 2 T\ :sub:`c` + (``STATUS_TRANSFER_HCLK`` + 1) T\ :sub:`h`
+     - 374.8 ns
+     - 353.6 ns
+   * - ``PACE_CYCLES``, the pacing of the workload (``HOP_CYCLES`` in release 2.1)
+     - 45,056 ``clk``
+     - eight samples at the clock's whole multiple of 24 kHz
+     - 45,056 ``clk``
+     - 49,152 ``clk``
+
+The product's period is 1/135.168 MHz and the grade's is 1/147.456 MHz, each rounded down to the picosecond, so the
+whole part of 1/(24 kHz T\ :sub:`c`) is the clock's multiple of the sample rate (5,632 or 6,144), and a hop is eight
+times that. At 6.781 ns the paced hop lasts 333.30 us of simulated time, and the workload's power at either period
+is taken at one frame for each hop of that clock. ``HOP_CYCLES`` (45,056) and ``LATENCY_LIMIT`` (32,000) remain the
+frame goals in cycles at both periods.
+
+The other constants do not depend on the clocks or hold at both periods. ``INIT_CYCLES``, ``TEST_DONE_CYCLE``,
+``MARCH_CYCLES`` and ``TEST_READY_CYCLE`` count ``clk`` cycles of the design's own sequence. The bounds that
+release 2.1 already stated in time (the core's action on a START within T\ :sub:`h` + 4 T\ :sub:`c`, the upper
+bound of the status copy and the ``hclk`` range of the configuration-transfer sweep) are unchanged.
+``OMNI_HRESETN`` (80 ``hclk``, 1.6 us) stays longer than a bin at both periods, and the time-outs lie far above any
+figure.
+
+The bench at 6.781 ns needs 0.3 s more simulation than at 7.398 ns, because the START sweeps and the configuration
+sweep have more offsets (13.5 s against 13.2 s for all twelve runs in the sign-off command's bench check).
+
+Windows seen to fail
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-windows`` copies ``rtl/`` into the build folder once for each case below, makes one change, and runs
+the named run at 7.398 and at 6.781 ns in the simulator. Each run must fail with the message given, and ``rtl/``
+itself must pass runs mbist and absent at both periods. The whole target takes about 15 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 10 22 22
+
+   * - Case
+     - Change
+     - Run
+     - Window and message
+     - Result at 7.398 and 6.781 ns
+   * - start_late
+     - the core acts on the falling edge of the synchronized START request, about 88 ns late
+     - mbist
+     - T\ :sub:`h` + 4 T\ :sub:`c`, "the core saw the START at"
+     - fails 90.6 and 87.4 ns after the write
+   * - result_late
+     - the status copy carries the test's result only once the sweep after the test has ended
+     - mbist
+     - status bound and ``BUSY_CLEAR_LAST``, "MBIST_STATUS reads BUSY at"
+     - fails 17.1 and 16.4 ``hclk`` cycles after DONE
+   * - result_early
+     - the march ends after six backgrounds
+     - mbist
+     - ``BUSY_CLEAR_FIRST``, "too early"
+     - fails at 6,622 and 6,071 ``hclk`` cycles after the START
+   * - count_early
+     - BINS counts a bin when it starts
+     - absent
+     - lower bound of the status copy, "BINS reads"
+     - fails at the first read
+
+A copy whose answer comes one cycle late, or in which every synchronizer has a third stage, does not fail these
+windows. Each window spans the worst case of the crossings, in which the first synchronizer stage takes the
+change up to two periods after it was launched, while the first stage of a zero-delay simulation takes it within
+one. With every synchronizer a stage longer, runs mbist and resets_min passed at both periods. A test that ends
+one cycle early or late is caught by the exact ``in_ready`` count (cycle E + 18,190) instead. A copy whose DONE came
+eight cycles early passed the BUSY window and failed that count at both periods.
+
+The reset minimums and the configuration bound have not been seen to fail. A reset below its minimum leaves an
+acknowledge from before the reset, which in a zero-delay simulation costs one status copy but never gives a wrong
+word, because the holding register is never captured while it changes. The configuration bound allows for a
+transfer in flight, and the changes tried (the capture on the falling edge of the request, and every synchronizer
+a stage longer) stayed inside it, so run omni passed with either at both periods. Both rest on the derivation and on the sign-off crossing check.
+
+At 7.398 ns BUSY read 0 between 6,640 and 6,646 ``hclk`` cycles after the START in the runs mbist and resets_min,
+and at 6.781 ns between 6,086 and 6,092, one cycle above the grade's first. The configuration transfer, from the
+write to SYNC_BUSY at 0, was seen for 41 and 44 cycles, and in the ``hresetn`` sweep of a START transfer a test ran
+at 29 of 32 and 31 of 34 offsets. The simulator of ``make check-windows`` and the sign-off command's two-state
+simulator gave the same BUSY and BINS figures in runs mbist and absent at both periods.
+
 Figures
 -------
 
@@ -445,8 +603,6 @@ The memory test is verified with these gaps:
   force cases of the faulty-SRAM test, which fail in elements 3 to 5, do see the address order.
 - The configuration-transfer sweep of run resets_min holds ``hresetn`` for 21 to 40 ns, which is below the
   specification's minimum of 40 ns. The START sweep holds it for 41 to 61 ns.
-- The window of 6,638 to 6,654 ``hclk`` cycles in which BUSY must clear holds for the 7.398 ns clock only. The
-  testbench applies it whatever ``+period_ns`` gives.
 - The runs of release 2.0 have not yet been simulated at gate level or in the four-state simulator (Results).
 
 Results

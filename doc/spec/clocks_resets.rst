@@ -24,6 +24,10 @@ Clocks and modes
      - 40 ns
      - 50 ps, 3%
 
+The 147.456 MHz speed grade runs ``clk`` at 6.781 ns (147.456 MHz rounded down to the picosecond) and is the
+same in every other respect. Every figure that follows from the periods is given for both clocks in section
+Figures at both core clocks.
+
 In mode func, ``test_mode`` and ``scan_en`` are low. Mode scan is the shift mode, with ``test_mode`` and
 ``scan_en`` high. Scan chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, so no chain crosses
 between the domains.
@@ -108,14 +112,15 @@ synchronizer.
      - asynchronous assertion, release through mvdr_reset_sync
 
 Every synchronizer is an instance of mvdr_sync, whose first stage feeds only its second stage. Every path
-between the domains is constrained by a maximum delay of one core period (7.398 ns) and has no hold check.
+between the domains is constrained by a maximum delay of one core period (7.398 ns, and 6.781 ns for the grade)
+and has no hold check.
 ``hresetn`` is an ``hclk`` input and reaches no register in the ``clk`` domain.
 
 The timing below uses one rule for every synchronizer. A change launched in one domain is held by the first
 stage at most two destination periods later, because the path is at most one core period long, which is no
 longer than either clock period, and the next edge that samples it cleanly follows within one more period.
 The second stage then holds it within three destination periods, and a register that acts on the second stage
-within four. With T\ :sub:`c` = 7.398 ns and T\ :sub:`h` = 20 ns:
+within four. With T\ :sub:`c` the core period and T\ :sub:`h` = 20 ns:
 
 .. list-table::
    :header-rows: 1
@@ -136,22 +141,23 @@ within four. With T\ :sub:`c` = 7.398 ns and T\ :sub:`h` = 20 ns:
 Configuration bound
 -------------------
 
-After an AHB write, the core's captured configuration equals the AHB registers within 42 core cycles. The
+After an AHB write, the core's captured configuration equals the AHB registers within the configuration
+bound, 42 core cycles at 7.398 ns and 45 at 6.781 ns. The
 worst case is a write that lands on the edge at which the previous transfer loads its holding register. That
 transfer carries the older values and must finish before the new one starts: T\ :sub:`h` to raise its
 request, 4 T\ :sub:`c` to its capture, 4 T\ :sub:`h` until its request falls, 4 T\ :sub:`c` until the
 acknowledge falls and 3 T\ :sub:`h` until that is seen. The new transfer then takes 3 T\ :sub:`h` to raise its
-request and 4 T\ :sub:`c` to be captured. The sum is 11 T\ :sub:`h` + 12 T\ :sub:`c` = 308.8 ns, which is
-41.7 core cycles. With no transfer in flight, a write is captured within 3 T\ :sub:`h` + 4 T\ :sub:`c` =
-89.6 ns (13 core cycles).
+request and 4 T\ :sub:`c` to be captured. The sum is 11 T\ :sub:`h` + 12 T\ :sub:`c`, which is 308.8 ns
+(41.7 core cycles) at 7.398 ns and 301.4 ns (44.4 core cycles) at 6.781 ns. With no transfer in flight, a write
+is captured within 3 T\ :sub:`h` + 4 T\ :sub:`c`, which is 13 core cycles at both periods.
 
-After ``hresetn`` is released, the reset values are captured within 3 T\ :sub:`h` + 4 T\ :sub:`c`, which is
-13 core cycles, because the send flag comes out of reset set and the request is low.
+After ``hresetn`` is released, the reset values are captured within 3 T\ :sub:`h` + 4 T\ :sub:`c` (13 core
+cycles), because the send flag comes out of reset set and the request is low.
 
-After the core reset is released, the configuration is captured within 42 core cycles. The minimum length of
-``rst_n`` ensures that the send flag is set before the release. The worst case is a transfer whose request was
-already high, so that its capture comes 3 T\ :sub:`c` after the release and a second transfer follows it
-(10 T\ :sub:`h` + 11 T\ :sub:`c` = 281.4 ns, 38.1 core cycles). Initialization takes 256 cycles after the
+After the core reset is released, the configuration is captured within the configuration bound. The minimum
+length of ``rst_n`` ensures that the send flag is set before the release. The worst case is a transfer whose
+request was already high, so that its capture comes 3 T\ :sub:`c` after the release and a second transfer
+follows it (10 T\ :sub:`h` + 11 T\ :sub:`c`, 38.1 core cycles at 7.398 ns and 40.5 at 6.781 ns). Initialization takes 256 cycles after the
 release, so the first bin after a core reset always uses the AHB registers, unless ``hresetn`` is held.
 
 The captured configuration becomes active at the next bin start. A bin in progress finishes with the
@@ -162,9 +168,9 @@ Status timing
 -------------
 
 The status loop, from one load of the holding register to the next, takes at most 10 T\ :sub:`c` +
-8 T\ :sub:`h` = 234 ns, and a load is captured 4 T\ :sub:`h` + T\ :sub:`c` later. A change of the core's
-counts therefore reaches EVENTS and BINS within 11 T\ :sub:`c` + 12 T\ :sub:`h` = 321.4 ns, which is 17
-``hclk`` cycles.
+8 T\ :sub:`h` (234.0 ns at 7.398 ns), and a load is captured 4 T\ :sub:`h` + T\ :sub:`c` later. A change of the
+core's counts therefore reaches EVENTS and BINS within 11 T\ :sub:`c` + 12 T\ :sub:`h`, which is 321.4 ns or 17
+``hclk`` cycles at 7.398 ns, and 314.6 ns or 16 ``hclk`` cycles at 6.781 ns.
 
 STATUS.READY follows the core's flag through a synchronizer. It rises within T\ :sub:`c` + 3 T\ :sub:`h`
 (4 ``hclk`` cycles) of the end of initialization, and falls within 3 T\ :sub:`h` (3 ``hclk`` cycles) of the
@@ -190,10 +196,10 @@ Reset lengths
      - Minimum length
      - Set by
    * - ``rst_n``
-     - 10 ``clk`` cycles (74.0 ns, 3.7 ``hclk`` cycles)
+     - 11 ``clk`` cycles (81.4 ns at 7.398 ns, 74.6 ns at 6.781 ns)
      - return of the status acknowledge
    * - ``hresetn``
-     - 2 ``hclk`` cycles (40 ns, 5.4 ``clk`` cycles)
+     - 2 ``hclk`` cycles (40 ns, 5.4 ``clk`` cycles at 7.398 ns and 5.9 at 6.781 ns)
      - return of the configuration acknowledge
 
 A reset clears the request of the handshake that it sends, but not the holding register, so a capture that is
@@ -206,8 +212,9 @@ For ``rst_n``, the status request falls at the assertion. The ``hclk`` side may 
 edge R, the core side loads its holding register at R + 2 and samples the acknowledge for its next decision at
 R + 2 as well, so the low acknowledge must be held by the first stage by then. That requires
 L\ :sub:`int` + 2 T\ :sub:`c` ≥ 4 T\ :sub:`h` + 2 T\ :sub:`c`, which is an internal reset of at least 80 ns.
-The internal reset lasts at least one core period longer than the pin, so the pin must be low for 72.6 ns,
-which is rounded up to 10 core cycles. This also covers the synchronizer that sets the send flag from the core's
+The internal reset lasts at least one core period longer than the pin, so the pin must be low for
+4 T\ :sub:`h` - T\ :sub:`c`. That is 72.6 ns (9.8 core cycles) at 7.398 ns and 73.2 ns (10.8 core cycles) at
+6.781 ns, so 11 core cycles serve both clocks. This also covers the synchronizer that sets the send flag from the core's
 flag (4 T\ :sub:`h`). Everything else in the core clears within one clock edge. The SRAM enables are low from
 the first edge in reset, which clears the request register of every SRAM wrapper.
 
@@ -215,7 +222,8 @@ For ``hresetn``, the configuration request falls at the assertion. The core may 
 3 T\ :sub:`c` later, and its acknowledge is low within 4 T\ :sub:`c`. The ``hclk`` side loads its holding
 register two edges after the release, which is always later than that, and reads the acknowledge sampled at
 that edge, so the low acknowledge must be held by the first stage by then. That requires
-L + 2 T\ :sub:`h` ≥ 4 T\ :sub:`c` + 2 T\ :sub:`h`, which is L ≥ 29.6 ns, rounded up to 2 ``hclk`` cycles.
+L + 2 T\ :sub:`h` ≥ 4 T\ :sub:`c` + 2 T\ :sub:`h`, which is L ≥ 4 T\ :sub:`c` (29.6 ns at 7.398 ns, 27.1 ns at
+6.781 ns), rounded up to 2 ``hclk`` cycles.
 The ``hclk`` registers reset asynchronously and need no clock edge.
 
 Reset of one domain alone
@@ -224,15 +232,93 @@ Reset of one domain alone
 A core reset alone leaves the AHB slave fully working. The registers keep their values, and writes during the
 core reset are held and sent after its release. STATUS.READY falls within 3 ``hclk`` cycles and SYNC_BUSY
 stays set until the configuration has been captured after the release. EVENTS and BINS keep their last values
-until the first status transfer after the release, at most 3 T\ :sub:`c` + 4 T\ :sub:`h` (6 ``hclk`` cycles)
-after it, and then count from 0. Bins in the input buffer, in progress or waiting at the output are discarded,
+until the first status transfer after the release, at most 3 T\ :sub:`c` + 4 T\ :sub:`h` (6 ``hclk`` cycles
+at either period) after it, and then count from 0. Bins in the input buffer, in progress or waiting at the output are discarded,
 and the core's configuration returns to the reset values until the registers' values are captured again.
 
 An AHB reset alone leaves the core running. Bins keep streaming with the active configuration. The registers
 return to their reset values at the assertion, and after the release these values are sent to the core within
 13 core cycles and used from the next bin start. Status transfers wait while ``hresetn`` is low and resume after
-the release. EVENTS and BINS read 0 until the first capture after the release, within 17 ``hclk`` cycles, and
+the release. EVENTS and BINS read 0 until the first capture after the release, within the status bound, and
 READY reads 0 until its synchronizer has refilled, which is in the second ``hclk`` cycle after the release.
+
+Figures at both core clocks
+---------------------------
+
+Each figure below follows from the rules of this chapter and of the memory test chapter, stated in time with
+T\ :sub:`c` the core period and T\ :sub:`h` = 20 ns. A bound in cycles is the time rounded up to whole cycles
+of the clock that counts it. Where the two periods give different counts, the 147.456 MHz grade is held to its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Figure
+     - Time
+     - ``clk`` at 7.398 ns
+     - ``clk`` at 6.781 ns
+   * - ``rst_n`` minimum
+     - 4 T\ :sub:`h` - T\ :sub:`c` needed
+     - 11 ``clk`` (9.8 needed)
+     - 11 ``clk`` (10.8 needed)
+   * - ``hresetn`` minimum
+     - 4 T\ :sub:`c` needed
+     - 2 ``hclk``
+     - 2 ``hclk``
+   * - configuration bound, after a write or the release of ``rst_n``
+     - 11 T\ :sub:`h` + 12 T\ :sub:`c`
+     - 42 ``clk`` (308.8 ns)
+     - 45 ``clk`` (301.4 ns)
+   * - configuration captured after the release of ``hresetn``, or after a write with no transfer in flight
+     - 3 T\ :sub:`h` + 4 T\ :sub:`c`
+     - 13 ``clk``
+     - 13 ``clk``
+   * - status bound, a change of the counts or the test's result to the ``hclk`` registers
+     - 11 T\ :sub:`c` + 12 T\ :sub:`h`
+     - 17 ``hclk`` (321.4 ns)
+     - 16 ``hclk`` (314.6 ns)
+   * - EVENTS and BINS exact after the last output bin is taken
+     - 13 T\ :sub:`c` + 12 T\ :sub:`h`, then the next ``hclk`` edge
+     - 18 ``hclk``
+     - 18 ``hclk``
+   * - EVENTS and BINS cleared after the release of ``rst_n``
+     - 3 T\ :sub:`c` + 4 T\ :sub:`h`
+     - 6 ``hclk``
+     - 6 ``hclk``
+   * - STATUS.READY rises after initialization
+     - T\ :sub:`c` + 3 T\ :sub:`h`
+     - 4 ``hclk``
+     - 4 ``hclk``
+   * - the core acts on a START (cycle E begins)
+     - T\ :sub:`h` + 4 T\ :sub:`c`
+     - 49.6 ns
+     - 47.1 ns
+   * - START handshake back to idle
+     - 8 T\ :sub:`h` + 8 T\ :sub:`c`
+     - 219.2 ns (29.6 ``clk``, 11.0 ``hclk``)
+     - 214.2 ns (31.6 ``clk``, 10.7 ``hclk``)
+   * - MBIST_STATUS.BUSY clears after the START, block idle
+     - 3 T\ :sub:`h` + 17,936 T\ :sub:`c` to 13 T\ :sub:`h` + 17,948 T\ :sub:`c`
+     - 6,638 to 6,652 ``hclk`` (132.8 to 133.0 us)
+     - 6,085 to 6,099 ``hclk`` (121.7 to 122.0 us)
+   * - ``in_ready`` low for a test, block idle
+     - 18,189 T\ :sub:`c`
+     - 134.6 us
+     - 123.3 us
+   * - hop of eight samples at 24 kHz
+     - 333.33 us
+     - 45,056 ``clk``
+     - 49,152 ``clk``
+   * - maximum delay of every crossing and reset path
+     - T\ :sub:`c`
+     - 7.398 ns
+     - 6.781 ns
+
+STATUS.READY falls within 3 ``hclk`` cycles of the assertion of ``rst_n`` and its synchronizer refills in the
+second ``hclk`` cycle after ``hresetn``, at either period. The hop is counted at the exact clocks, 135.168 MHz
+(5,632 times the sample rate) and 147.456 MHz (6,144 times). The frame goals stay in core cycles at both periods,
+45,056 for a frame and 32,000 for its latency, so the grade meets them with 305.5 us and 217.0 us.
 
 Ports during and after each reset
 ---------------------------------

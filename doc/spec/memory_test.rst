@@ -5,7 +5,7 @@ Release 2.0 adds a built-in self-test of the nine SRAMs. The chip starts it thro
 result from MBIST_STATUS and MBIST_FAIL (Interface, section Memory test). The test runs on ``clk`` at the
 functional frequency in mode func, uses the function's own request and read paths, and needs no port, clock or
 mode of its own. It is meant for power-up and production test, and it takes the block out of service for about
-135 us.
+135 us (123 us at 6.781 ns).
 
 Algorithm
 ---------
@@ -35,7 +35,7 @@ v (0 or 1 in the element's notation) at address a is
 so that the two reads of an element at neighbouring addresses always expect complementary words. A read that is
 not performed, or an address that selects no word, leaves the macro's output at the previous read's word and
 therefore fails, as does a read bit that is too slow for the cycle. One background takes 2,560 cycles and the
-seven take 17,920 operations, 132.6 us at 135.168 MHz. Words are written whole, as the function writes them,
+seven take 17,920 operations, 132.6 us at 7.398 ns and 121.5 us at 6.781 ns. Words are written whole, as the function writes them,
 because A_BM is tied high.
 
 Faults found
@@ -240,14 +240,18 @@ capture, compare), one for the fail wire, and the report six more with the recor
 therefore low from cycle E + 1 to E + 18,189, 18,189 cycles, and 1 again from cycle E + 18,190. With bins in
 flight the wait lasts until the last of them has left the output stage, and every later cycle moves by as much.
 
-Seen from the bus, the start crossing (two ``hclk`` cycles and two or three ``clk`` cycles), the 17,933 cycles to
-DONE and the status transfer (at most 17 ``hclk`` cycles) add up so that MBIST_STATUS.BUSY reads 0 between 6,638 and
-6,654 ``hclk`` cycles after the data phase of the START write, with the block idle.
+Seen from the bus, the request rises one ``hclk`` cycle after the edge that ends the data phase of the START
+write, and cycle E begins between T\ :sub:`h` + T\ :sub:`c` and T\ :sub:`h` + 4 T\ :sub:`c` after that edge (the
+request passes two synchronizer stages). DONE is set 17,933 cycles after E begins, and the status copy that
+carries it reaches MBIST_STATUS between 2 T\ :sub:`c` + 2 T\ :sub:`h` and 11 T\ :sub:`c` + 12 T\ :sub:`h` later
+(chapter Clocks, resets and modes, section Status timing). With the block idle, MBIST_STATUS.BUSY therefore reads 0
+after 3 T\ :sub:`h` + 17,936 T\ :sub:`c` at the earliest and 13 T\ :sub:`h` + 17,948 T\ :sub:`c` at the latest:
+between 6,638 and 6,652 ``hclk`` cycles after that edge at 7.398 ns, and between 6,085 and 6,099 at 6.781 ns.
 
 Timing and power
 ----------------
 
-The test adds no timing exception. Its paths are those of the function in mode func at 7.398 ns, and the
+The test adds no timing exception. Its paths are those of the function in mode func at the core period, and the
 request select adds one gate in front of the request registers. In mode scan the controller and the compare
 registers are scan flops like the others, and their clock gates pass the clock under ``scan_en``.
 
