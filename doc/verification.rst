@@ -498,6 +498,9 @@ figures in its first lines.
      - 45,056 ``clk``
      - 49,152 ``clk``
 
+At 7.398 ns the testbench holds ``rst_n`` for 10 cycles, one below the specification's minimum of 11, because the
+derivation needs 11 only at 6.781 ns and the run stays as tight as release 2.1's.
+
 The product's period is 1/135.168 MHz and the grade's is 1/147.456 MHz, each rounded down to the picosecond, so the
 whole part of 1/(24 kHz T\ :sub:`c`) is the clock's multiple of the sample rate (5,632 or 6,144), and a hop is eight
 times that. At 6.781 ns the paced hop lasts 333.30 us of simulated time, and the workload's power at either period
