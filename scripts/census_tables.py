@@ -246,15 +246,19 @@ def stages(census, endpoint):
     rows = []
     travel = 0.0
     crossings = set()
-    last_index = len(endpoint.stages) - 1
+    wire = hop = ""
+    previous = None
     for index, stage in enumerate(endpoint.stages):
-        driver = index == 0 or (index < last_index and stage.direction == "output")
-        cell = wire = hop = fanout = length = ""
-        if index == 0 and endpoint.launch is not None:
-            cell = f"{stage.arrival - endpoint.launch:.3f}"
-        elif driver and index > 0:
-            cell = f"{stage.arrival - previous.arrival:.3f}"
-        elif not driver:
+        last = index == len(endpoint.stages) - 1
+        if index == 0 or (stage.direction == "output" and not last):
+            if index == 0:
+                cell = "" if endpoint.launch is None else f"{stage.arrival - endpoint.launch:.3f}"
+            else:
+                cell = f"{stage.arrival - previous.arrival:.3f}"
+            rows.append([instance(stage.pin), stage.master, wire, hop, cell, str(stage.sinks), f"{stage.length:.0f}",
+                         f"{stage.x:.0f}, {stage.y:.0f}"])
+        else:
+            driver = rows[-1]
             wire = f"{stage.arrival - previous.arrival:.3f}"
             distance = abs(stage.x - previous.x) + abs(stage.y - previous.y)
             travel += distance
@@ -265,16 +269,13 @@ def stages(census, endpoint):
                     crossings.add(name.split(".")[0])
             if overlaps(census.keepout, previous.x, previous.y, stage.x, stage.y):
                 crossings.add("keep-out")
-        if driver:
-            fanout = str(stage.sinks)
-            length = f"{stage.length:.0f}"
-        rows.append([stage.pin, stage.master, cell, wire, fanout, hop, length, f"{stage.x:.0f}, {stage.y:.0f}"])
+            if last:
+                rows.append([instance(stage.pin), stage.master, wire, hop, "", "", "", f"{stage.x:.0f}, {stage.y:.0f}"])
         previous = stage
     first, last = endpoint.stages[0], endpoint.stages[-1]
     direct = abs(last.x - first.x) + abs(last.y - first.y)
-    cell_total = sum(float(row[2]) for row in rows if row[2])
-    wire_total = sum(float(row[3]) for row in rows if row[3])
-    cells = sum(1 for row in rows[1:-1] if row[2])
+    cell_total = sum(float(row[4]) for row in rows if row[4])
+    wire_total = sum(float(row[2]) for row in rows if row[2])
     if endpoint.launch is None:
         launch = f"input at {first.arrival:.3f} ns"
     else:
@@ -286,10 +287,10 @@ def stages(census, endpoint):
     boxes = ", ".join(sorted(crossings)) if crossings else "no macro or the keep-out"
     lines = [f"{classify(endpoint)}: slack {ns(endpoint.slack)} ns, {instance(endpoint.start)} to "
              f"{instance(endpoint.end)}",
-             f"{launch}, {capture}, cells {cell_total:.3f} ns, wires {wire_total:.3f} ns, {cells} cells, "
+             f"{launch}, {capture}, cells {cell_total:.3f} ns, wires {wire_total:.3f} ns, {len(rows) - 2} cells, "
              f"travel {travel:.0f} um against {direct:.0f} um direct, hops boxing {boxes}",
              ""]
-    header = ["pin", "cell", "cell (ns)", "wire (ns)", "fanout", "hop (um)", "net (um)", "x, y (um)"]
+    header = ["instance", "cell", "wire in (ns)", "hop in (um)", "cell (ns)", "fanout", "net out (um)", "x, y (um)"]
     return "\n".join(lines) + "\n" + table(header, rows)
 
 
