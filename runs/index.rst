@@ -120,6 +120,13 @@ CI, b972c6a               19 of 20 steps,      +0.331     --        +0.078 (fast
                           (pending row)
 CI, d62874e               20 of 20 steps       +0.331     --        +0.078 (fast)    0 gcells        --     1,763,280     20_release_2_1.rst
 CI, b52e257               20 of 20 steps       +0.331     --        +0.078 (fast)    0 gcells        --     1,763,280     20_release_2_1.rst
+release 2.1 layout at     sign-off's slack,    -0.268     -5.394    +0.241 /         --              --     1,763,280     21_speed_grade_census.rst
+6.781 ns (grade's         electrical and                            +0.078
+constraints), census      clocks, FAIL
+                          (setup, func, slow)
+release 2.1 layout at     sign-off's slack,    +0.331     0.000     +0.241 /         --              --     1,763,280     21_speed_grade_census.rst
+7.398 ns, beside the      electrical and                            +0.078
+census                    clocks, PASS
 ========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,
