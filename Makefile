@@ -14,7 +14,7 @@ PLACED_DEF ?= $(BUILD)/place/$(TOP).def
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
-CHECKS := check-model check-reset check-faulty check-scan check-targets check-units check-lockstep
+CHECKS := check-model check-reset check-faulty check-scan check-targets check-units check-lockstep check-sram-model
 
 # content stamps
 # Each stage depends on a stamp of its inputs, rewritten only when their content changes, so that a
@@ -27,7 +27,7 @@ define write-stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth equivalence early check check-model check-reset check-faulty check-scan check-units check-lockstep ci signoff clean \
+.PHONY: all synth equivalence early check check-model check-reset check-faulty check-sram-model check-scan check-units check-lockstep ci signoff clean \
 	prerequisites FORCE
 all: place
 
@@ -104,6 +104,16 @@ check-lockstep:
 
 check-faulty:
 	BUILD=$(BUILD) scripts/faulty_sram.sh $(FAULTY_OPTIONS)
+
+# the testbench's SRAM model against the PDK's behavioural core, pin for pin
+SRAM_MODEL_DIR := $(BUILD)/sram_model
+check-sram-model:
+	mkdir -p $(SRAM_MODEL_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sram_model_tb -o sram_model \
+		--Mdir $(SRAM_MODEL_DIR)/obj tb/mvdr_tb_sram.sv \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		tests/sram_model_tb.sv > $(SRAM_MODEL_DIR).log 2>&1 || { tail -20 $(SRAM_MODEL_DIR).log; exit 1; }
+	$(SRAM_MODEL_DIR)/obj/sram_model +verilator+rand+reset+2 | tee -a $(SRAM_MODEL_DIR).log | grep -q "SRAM MODEL PASS"
 
 # through every chain of the final netlist once it exists, else of the placed one
 SCAN_NETLIST = $(if $(wildcard $(FINAL_DEF)),$(BUILD)/final/$(TOP).v,$(PLACED_NETLIST))

@@ -52,6 +52,7 @@
     "files": [
       "tb/mvdr_tb_ahb.sv",
       "tb/mvdr_tb_bins.sv",
+      "tb/mvdr_tb_march.sv",
       "tb/mvdr_tb.sv"
     ],
     "inc": [],

@@ -17,6 +17,7 @@ vars = { CORE_PERIOD = "$core_period" }
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["tb/mvdr_tb_sram.sv"]
 
 [files]
 synth = "build/synth/mvdr.v"
@@ -85,7 +86,7 @@ reason = "the register map decodes haddr[7:2] only, IDLE and BUSY both mean no t
 # flattened netlist of the mutants check has no wrapper for it to bind to.
 [[extra_bench]]
 top = "mvdr_tb"
-files = ["tb/mvdr_tb_memory.sv", "tb/mvdr_tb_ahb.sv", "tb/mvdr_tb_bins.sv", "tb/mvdr_tb.sv"]
+files = ["tb/mvdr_tb_memory.sv", "tb/mvdr_tb_ahb.sv", "tb/mvdr_tb_bins.sv", "tb/mvdr_tb_march.sv", "tb/mvdr_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=workload",
