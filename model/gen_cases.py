@@ -269,6 +269,24 @@ def case_cuemix():
     return words, writes
 
 
+# ETA with its leading one at each bit in turn, which sets every step of the exponent's normalization
+ETASTEPS_ETAS = (1, 3, 6, 13, 27, 45, 100, 129)
+
+
+def case_etasteps():
+    rng = np.random.default_rng(119)
+    writes = []
+    words = []
+    for segment, eta in enumerate(ETASTEPS_ETAS):
+        writes.append((len(words), M.CONFIG0, config0(eta=eta, ref_left=segment % 2, ref_right=3 - segment % 2)))
+        for n in range(8):
+            index = 4 + n % 4
+            speech = n % 2 == 1
+            y = noise(rng, 700.0) + speech * transfer(index, -25.0) * noise(rng, 3000.0, 1)[0]
+            words.append(bin_word(y, index, presence_value(rng, speech)))
+    return words, writes
+
+
 # Only ETA, OMNI and the references change between these sets, and none of them reaches Ry, Rn, P, v, h or the
 # LFSR, so a bin's output depends only on the set that it starts with. Set 0 is the reset value, and set 3
 # (OMNI 0 with the ETA of set 2) is never written by the bench, so a core that uses it has mixed two sets.
@@ -346,6 +364,7 @@ CASES = {
     "range": case_range,
     "silence": case_silence,
     "cuemix": case_cuemix,
+    "etasteps": case_etasteps,
     "omni": case_omni,
     "mbist": case_mbist,
 }
