@@ -688,6 +688,6 @@ Requests that meet
    * - ``hresetn`` during a test (release 2.0)
      - The test runs on. MBIST_STATUS reads 0x0000_0001 and MBIST_FAIL 0 until the first status copy loaded after the reset, and the result is readable once the test has ended.
    * - ``rst_n`` or ``hresetn`` during the result transfer (release 2.0)
-     - Each as above. The ``hclk`` side takes a result only from a complete status copy loaded after the start transfer or its own reset, so it never shows the result of a test that the core has cleared, nor a mixture of two copies.
+     - Each as above. The ``hclk`` side takes a result only from a complete status copy loaded after the start transfer or its own reset, so it never shows a mixture of two copies, nor a result from a copy loaded after ``rst_n`` has cleared it. A copy that holds the result and is already crossing when ``rst_n`` asserts can still be shown, within 3 ``hclk`` cycles of the assertion, and the next copy after the release shows DONE 0. After ``hresetn`` the whole result reads back within 17 ``hclk`` cycles of the later of the release and the core's DONE.
    * - Both resets during a test (release 2.0)
      - As for ``rst_n``. The test ends, and no test runs after the releases until a new START.

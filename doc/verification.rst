@@ -27,6 +27,12 @@ Testbench
    * - ``tb/mvdr_tb_ahb.sv``
      - ``mvdr_tb_ahb``
      - AHB-Lite master and the checks of ``hreadyout``, ``hresp`` and ``hrdata``
+   * - ``tb/mvdr_tb_march.sv``
+     - ``mvdr_tb_march``
+     - March order of every memory test at the SRAM pins (release 2.2)
+   * - ``tb/mvdr_tb_sram.sv``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``, ``mvdr_tb_sram_pkg``
+     - SRAM model of the sign-off checks, which reports its pins to the bench (release 2.2)
    * - ``tb/mvdr_tb_memory.sv``
      - ``mvdr_tb_memory``, ``mvdr_tb_memory_pkg``
      - SRAM access checker, bound into every ``mvdr_sram`` in the second build only
@@ -102,8 +108,9 @@ meant to finish within 40 s together in the two-state simulator.
        ``rst_n`` alone at its minimum with bin 0 waiting; ``hresetn`` alone at its minimum twice, with a read
        of CONFIG0 and of STATUS in the first cycle after it; then the reset moved through a configuration
        transfer one cycle at a time (``rst_n`` in each ``clk`` and each ``hclk`` cycle, ``hresetn`` in each
-       ``clk`` cycle, both in each ``hclk`` cycle); then the same for the transfer of a START, and resets
-       inside a running memory test (section Memory test runs)
+       ``clk`` cycle, both in each ``hclk`` cycle); then the same for the transfer of a START, resets
+       inside a running memory test (section Memory test runs) and each reset in every ``clk`` cycle of the
+       result transfer (section Result transfer, INJECT bits and configuration during a test)
      - L5 and case 5 of the second set: after each reset the first three output bins match the configuration
        that the AHB registers hold (config after ``rst_n``, the reset values after ``hresetn``). In a START
        transfer and inside a test, each reset has the outcome that the interface specification gives under
@@ -119,7 +126,7 @@ meant to finish within 40 s together in the two-state simulator.
        SYNC_BUSY set by a word write and not by a narrow one, narrow writes ignored, the later of two writes
        wins, L4 (a write in the first cycle after ``hresetn``, read back), the last of several writes during
        a transfer is the one the core uses, the outputs of case range, and ETA across its range (cuemix, with
-       ETA from 193 to 255 among its twelve values). OMNI's reset value, its read-back (alone, with ETA 51 and
+       ETA from 193 to 255 among its twelve values, and etasteps, with eta's leading one at every bit). OMNI's reset value, its read-back (alone, with ETA 51 and
        200 as written, in the data phase of its own write, after a write to CONFIG1), bits 31:29 reading 0, and
        OMNI cleared by ``hresetn``. ID 0x4D56_0004, MBIST_CONTROL reading 0, and MBIST_STATUS and MBIST_FAIL
        reading 0 once the core is initialized
@@ -154,7 +161,8 @@ meant to finish within 40 s together in the two-state simulator.
    * - ``+test=mbist``
      - 21 memory tests on good memories with and without INJECT, START written while BUSY, while READY is 0,
        with START at 0 and as narrow writes, then case mbist (512 bins with a test after bin 255). Added in
-       release 2.0.
+       release 2.0. Release 2.2 adds two tests with CONFIG0 and CONFIG1 written during them, each followed by
+       case config, and 21 tests with INJECT at one SRAM for the rows and columns of BIT.
      - the cycle counts of every test at ``in_ready`` and in MBIST_STATUS, every field of MBIST_STATUS and
        MBIST_FAIL, every START that must be ignored, and the bins around a test (section Memory test runs)
 
@@ -412,6 +420,83 @@ of March C- over the seven backgrounds, the same in all nine SRAMs, with the add
 every write with its background's word. After the test a new initialization sweep must come before any bin. The
 words read during the test are left to the wrappers' own compare.
 
+SRAM model and March order
+--------------------------
+
+The sign-off command simulates each SRAM with the model that ``signoff/mvdr_common.toml`` gives for the macro,
+``tb/mvdr_tb_sram.sv``, in the bench, coverage, mutants and gate-level checks alike. At its pins the model behaves
+as the PDK's behavioural model: the BIST pins take the place of the functional ones while ``A_BIST_EN`` is 1, a
+write stores ``A_DIN`` under ``A_BM``, a read (or a write with ``A_REN``) loads ``A_DOUT``, and ``A_DOUT`` holds
+otherwise. It also leaves the pins of each clock edge in the package ``mvdr_tb_sram_pkg``, which the testbench
+reads. Nothing of the bench names a module inside ``dut``, so the design check accepts it.
+
+``make check-sram-model`` runs the model beside the PDK's behavioural core (with the widths that the PDK's model
+of this macro gives it) for 400,000 steps of random requests on both ports, with the two clocks at unrelated rates
+and ``A_BIST_EN`` toggled, and fails on the first step in which ``A_DOUT`` differs. ``A_DOUT`` changed in 20,035
+of the steps. The check failed on a copy of the model that ignores ``A_BM`` (step 114) and on one that never
+selects ``A_BIST_CLK`` (step 40). With the model in place, every line that the twelve runs printed with the PDK's
+model is unchanged, figures and cycle counts included. The gate-level check has not been run with it (Limits).
+
+``mvdr_tb_march`` reads the package at every falling edge of ``clk``. A memory test begins with a write of word 0
+at address 0 to all nine macros, which the initialization sweep never makes. From then on every cycle must be the
+next access of March C- over the seven backgrounds, the same in all nine macros, with the addresses in each
+element's order and every write with its background's word. A core reset ends the test. Every test that ends,
+in run mbist, in case mbist and in the reset sweeps, must show exactly one complete march at the pins since the
+last, in cycles E + 5 to E + 17,924, two request registers after the controller. A run also fails when fewer than
+nine models report their pins, or when a model saw another number of clock edges than the bench.
+
+The SRAM access checker stays in the second build. Its read-data checks compare the word in each wrapper's capture
+register and require that register to hold between reads, and its bank view follows the requests at the wrapper's
+ports, none of which the macro's pins show. Only the March order, which needs the pins alone, has moved into the
+bench.
+
+Result transfer, INJECT bits and configuration during a test
+------------------------------------------------------------
+
+Run resets_min ends with a sweep of each reset through the transfer of a test's result. Every point starts after
+both resets, runs a test on the idle block and asserts the reset at its minimum in one ``clk`` cycle, counted from
+the edge that sets DONE in the core. The offsets run from 2 cycles before DONE to 2 cycles past the status bound
+of 17 ``hclk`` cycles (offsets -2 to 48 at 7.398 ns, 51 points), so every ``clk`` cycle and every ``hclk`` cycle
+of the transfer is met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Part
+     - Drives
+     - Checks
+   * - ``rst_n`` in the result transfer
+     - INJECT at every SRAM, MBIST_STATUS read without pause from 40 cycles before DONE
+     - The reads show BUSY, then the whole result (MBIST_FAIL the record or 0), then MBIST_STATUS 0, each stage at
+       most once. A result may first appear only if BUSY was last read less than 3 ``hclk`` cycles after the
+       assertion. ``in_ready`` rises 260 cycles after the release, no test follows, and MBIST_STATUS and
+       MBIST_FAIL read 0.
+   * - ``hresetn`` in the result transfer
+     - INJECT at one SRAM
+     - MBIST_STATUS reads 0x0000_0001 in the first cycle after the reset and MBIST_FAIL 0. The whole result
+       reads back within 17 ``hclk`` cycles of the later of the release and DONE, ``in_ready`` rises in cycle
+       E + 18,190, and no test follows.
+
+In the run at 7.398 ns a result first appeared after the assertion of ``rst_n`` at 12 of the 51 points, at most
+2.8 ``hclk`` cycles after it, and every time BUSY had last been read before the assertion. The result had arrived
+before the reset at 21 points and never appeared at the other 18.
+
+INJECT at one SRAM is tried at every row (bits 5:3 of BIT) and every column (bits 2:0) of every wrapper, with
+MBIST_FAIL compared, so each bit of each wrapper's BIT register and each line of its row and column decoders is
+seen at both values. The 72 tests are numbered n = 0 to 71, SRAM n mod 9, row n / 9 and column (row + 3 SRAM) mod 8.
+The hresetn points of the result sweep run the first 51 of them and run mbist the other 21, so the split follows
+the core period. Together with the tests of release 2.1, each wrapper's injected bit is now seen at 33 to 38 of
+its 64 bits. All 576 bits would need 576 tests of 18,190 cycles each, about 55 s of simulation against the 40 s of
+the whole bench, so the inject test of ``make check-units`` (section Release 2.1 against release 2.0), which
+requests every bit of every wrapper, keeps covering the rest.
+
+Run mbist also writes case config's CONFIG0 and CONFIG1 during a test, once a quarter into it (cycle E + 4,483)
+and once late in the march (cycle E + 17,681). The transfer must end during the test, with STATUS at 0 and both
+registers reading the written values, and the test keeps every rule of section Memory test runs. The case's bins
+are then offered as soon as ``in_ready`` rises, so bin 0 is the first after the test, and all 16 must match, as
+must EVENTS and BINS.
+
 Figures
 -------
 
@@ -434,15 +519,13 @@ and a clock. OMNI is now part of the RTL, where run omni sees both faults (secti
 
 The memory test is verified with these gaps:
 
-- ``rst_n`` or ``hresetn`` during the transfer of the result, a case of Requests that meet in the interface
-  specification, is not swept.
-- CONFIG0 or CONFIG1 written during a test, another such case, is not tried.
-- Each wrapper's injected bit is seen at 30 to 32 of its 64 bits, in run mbist and the START sweep together.
+- Each wrapper's injected bit is seen at 33 to 38 of its 64 bits, with every row and column of BIT among them.
   The inject test of ``make check-units`` requests every bit of every wrapper (section Release 2.1 against
   release 2.0).
-- The address order of the March elements is checked only by the SRAM access checker of the second build. The
-  mutants check cannot bind that checker, so a mutant that ran a down element upward would survive there. The
-  force cases of the faulty-SRAM test, which fail in elements 3 to 5, do see the address order.
+- The resets of the result transfer are swept over ``clk`` cycles, which meet every ``hclk`` cycle, and not in
+  ``hclk`` steps of their own.
+- The SRAM model of release 2.2 has not yet run in the gate-level check. Its equality with the PDK's model rests
+  on ``make check-sram-model`` and on the unchanged output of the RTL runs.
 - The configuration-transfer sweep of run resets_min holds ``hresetn`` for 21 to 40 ns, which is below the
   specification's minimum of 40 ns. The START sweep holds it for 41 to 61 ns.
 - The window of 6,638 to 6,654 ``hclk`` cycles in which BUSY must clear holds for the 7.398 ns clock only. The
@@ -545,26 +628,31 @@ all their runs. The figures below come from sign-off's coverage and mutants chec
      - Release 1.2
      - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - lines
      - 90%
      - 98.6% (1,010 of 1,024)
      - 98.9% (1,229 of 1,243)
+     - 98.8% (1,231 of 1,246)
      - 98.8% (1,231 of 1,246)
    * - branches
      - 90%
      - 97.4% (447 of 459)
      - 97.8% (537 of 549)
      - 97.9% (505 of 516)
+     - 97.9% (505 of 516)
    * - mutants, all modules
      - 26 of 30
      - 28 of 30
      - 29 of 30
      - 28 of 30
+     - 29 of 30
    * - mutants, control logic
      - 14 of 20
      - 18 of 20
      - 16 of 20
      - 14 of 20
+     - 15 of 20
 
 The first build alone gives the same coverage. The 12 branch points not reached all lie in units older than
 release 2.0 (the microcode, the reciprocal unit and the write-back), and none in the memory test. Among them,
@@ -690,6 +778,54 @@ change as in release 2.0's draw carry the reason given above.
      - no effect at any port, by reasoning and not proved. The lane reads the enable only in its accumulator
        gates, beside ``product_valid`` and its copy, which the same ``reset_n`` holds at 0, so both gates are off
        during reset with or without the term, and the term is 0 after it.
+
+Mutants of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 keeps release 2.1's RTL, so the draw is the same. ``signoff run signoff/mvdr.toml -j 4 --only
+mutants`` on the bench of release 2.2 (commit c754b65) caught 29 of 30 mutants over all modules and 15 of 20 in
+control logic in 607 s, against 28 of 30 and 14 of 20 in 492 s on release 2.1's bench. Mutant 10 (all) fails run
+mbist, where the decoder tests put BIT at every row of ``u_sram_ry1`` with the record compared, and mutant 104
+(control) fails run ahb in case etasteps, whose ETA 6 puts eta's leading one at the step that the mutant changes.
+The other survivors stay, each with the reason given in the table of release 2.1 above: 18 (all), 91, 98, 100,
+102 and 107 (control). No proof of equivalence was added for 18, 91 or 107, which rest on the reasoning given
+there.
+
+Changes of the bench in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check of release 2.1's bench stays as it was, and every line that its runs print is unchanged. The bench
+gains the checks below, and its twelve runs now take 26.5 s of simulation (13.7 s before), resets_min 14.1 s and
+mbist 5.0 s of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Check
+     - Run
+     - Change against release 2.1
+   * - March order of every test
+     - mbist, resets_min
+     - new in the bench (section SRAM model and March order), before only in the second build
+   * - march at the pins in cycles E + 5 to E + 17,924
+     - mbist, resets_min
+     - new, for every test that ends and for case mbist
+   * - resets in the result transfer
+     - resets_min
+     - new, 51 points of each reset
+   * - BIT at every row and column of each wrapper, with the record
+     - resets_min, mbist
+     - new, 72 tests
+   * - CONFIG0 and CONFIG1 written during a test
+     - mbist
+     - new, two tests and case config after each
+   * - ETA with its leading one at each bit
+     - ahb
+     - new, case etasteps
+   * - SRAM model
+     - all
+     - the PDK's model replaced by ``tb/mvdr_tb_sram.sv``, equal at the pins (``make check-sram-model``)
 
 Scan shift
 ~~~~~~~~~~
@@ -1113,6 +1249,31 @@ run below.
      - mbist, in case mbist
    * - bit 39 of the decoded BIT never inverting, in every wrapper (mutant 3)
      - resets_min
+
+The checks of release 2.2 were run by the sign-off command's bench check on copies of release 2.1's RTL with one
+fault each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Fault in the copy
+     - Failing runs
+     - First failure
+   * - element 4 run upward (``down`` only for element 3)
+     - mbist, resets_min
+     - ``BENCH FAIL march: memory test access 1794 (background 0) must be a read at address 254``, the macros
+       see address 255
+   * - DONE not cleared by a core reset
+     - mbist, resets_min
+     - in resets_min only in the new sweep, ``rst_n -1 clk cycles after DONE: MBIST_STATUS reads 00000006
+       after BUSY``
+   * - the core capturing a configuration only while it is initialized
+     - mbist, resets_alone, resets_min
+     - in mbist only in the new test, bin 0 of case config after the test used the old configuration
+   * - bit 4 of BIT loaded as 1 in every wrapper in compare cycles (mutant 10 in all wrappers)
+     - mbist, resets_min
+     - MBIST_FAIL reads 30fe4331 where 20fe4331 is due
 
 Two further edits were not caught, and cannot be at the ports, because each removes a redundant defence of the
 start crossing: the request synchronizer reset to 0 alone, and the ``hclk`` side taking the test's fields from
