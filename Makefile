@@ -110,52 +110,110 @@ check-lockstep:
 	@echo "the changed RTL differs from release 2.0 in the lockstep run, as it must"
 
 # Each derived window of the bench must fail at both core periods on a copy of rtl/ that moves the design's answer
-# past it, and rtl/ itself must pass the same runs. The start is taken from the falling edge of the request, the
-# result is sent only once the sweep after the test has ended, the march stops after six backgrounds, and a bin is
-# counted when it starts.
+# past it, and rtl/ itself must pass the same runs. A delay of N cycles in a change is the smallest N that fails at
+# both periods, so each case also measures how far the design sits inside its window.
 WINDOW_DIR = $(BUILD)/windows
 WINDOW_PERIODS := 7.398 6.781
-WINDOW_CASES := start_late result_late result_early count_early
+WINDOW_JOBS ?= 4
+WINDOW_CASES := start_late start_slow start_timeout result_late result_early status_late bins_late count_early \
+	counters_late clear_late config_late hresetn_short
+WINDOW_RUNS = $(sort $(foreach case,$(WINDOW_CASES),$(window_run_$(case))))
 
+# a run's plusargs as the sign-off bench gives them
+bench_plusargs = $(or $(shell $(PYTHON) -c 'import json, sys; print(next((run for run in json.load(open("design.json"))["bench"]["plusargs"] if run.split()[0] == "+test=" + sys.argv[1]), ""))' $(1)),+test=$(1))
+
+# the status copy carries the core's counts and test result of $(1) cycles before
+window_status_copy = s/^  assign status_start = .*/&\n\n  logic [$(1)-1:0][74:0] status_late;\n  always_ff @(posedge clk or negedge core_reset_n)\n    if (!core_reset_n) status_late <= '0;\n    else status_late <= {status_late, core_mbist_record, core_mbist_failed, core_mbist_done, core_mbist_busy, core_bins, core_events};/; s/status_hold <= {core_mbist_record, core_mbist_failed, core_mbist_done, core_mbist_busy, core_bins, core_events};/status_hold <= status_late[$(1)-1];/
+
+# the core sees the synchronized START request $(1) cycles late
+window_start_delay = s/^  \/\/ memory test start, clk/  logic start_request_clk;\n  logic [$(1)-1:0] start_request_late;\n  always_ff @(posedge clk or negedge core_reset_n)\n    if (!core_reset_n) start_request_late <= '1;\n    else start_request_late <= {start_request_late, start_request_clk};\n  assign core_start_request = start_request_late[$(1)-1];\n\n&/; s/    .q     (core_start_request)/    .q     (start_request_clk)/
+
+# start bound
 window_file_start_late := mvdr_mbist.sv
 window_edit_start_late := s/assign accepted = start_request & ~start_acknowledge/assign accepted = ~start_request \& start_acknowledge/
-window_run_start_late := +test=mbist
+window_run_start_late := mbist
 window_message_start_late := the core saw the START
 
+window_file_start_slow := mvdr_config_sync.sv
+window_edit_start_slow := $(call window_start_delay,3)
+window_run_start_slow := mbist
+window_message_start_slow := the core saw the START
+
+# in_ready's fall after a START
+window_file_start_timeout := mvdr_config_sync.sv
+window_edit_start_timeout := $(call window_start_delay,40)
+window_run_start_timeout := mbist
+window_message_start_timeout := in_ready did not fall within
+
+# memory test result
 window_file_result_late := mvdr_config_sync.sv
 window_edit_result_late := s/core_mbist_done, core_mbist_busy,/core_mbist_done \& core_ready, core_mbist_busy | ~core_ready,/
-window_run_result_late := +test=mbist
+window_run_result_late := mbist
 window_message_result_late := MBIST_STATUS reads BUSY at
 
 window_file_result_early := mvdr_mbist.sv
 window_edit_result_early := s/(background == 3'd6)/(background == 3'd5)/
-window_run_result_early := +test=mbist
+window_run_result_early := mbist
 window_message_result_early := too early
+
+# status bound
+window_file_status_late := mvdr_config_sync.sv
+window_edit_status_late := $(call window_status_copy,25)
+window_run_status_late := mbist
+window_message_status_late := MBIST_STATUS reads BUSY at
+
+window_file_bins_late := mvdr_config_sync.sv
+window_edit_bins_late := $(call window_status_copy,25)
+window_run_bins_late := absent
+window_message_bins_late := BINS reads
 
 window_file_count_early := mvdr_sequencer.sv
 window_edit_count_early := s/      if (done) begin/      if (begin_bin) begin/
-window_run_count_early := +test=absent
+window_run_count_early := absent
 window_message_count_early := BINS reads
 
-check-windows: window-unchanged $(addprefix window-,$(WINDOW_CASES))
+# counters after the last output and after rst_n
+window_file_counters_late := mvdr_config_sync.sv
+window_edit_counters_late := $(call window_status_copy,48)
+window_run_counters_late := coherent
+window_message_counters_late := BINS after the case
+
+window_file_clear_late := mvdr_config_sync.sv
+window_edit_clear_late := s/^  assign status_start = \(.*\);/  logic [18:0] status_wake;\n  always_ff @(posedge clk or negedge core_reset_n)\n    if (!core_reset_n) status_wake <= '0;\n    else status_wake <= {status_wake, 1'b1};\n\n  assign status_start = \1 \& status_wake[18];/
+window_run_clear_late := resets_alone
+window_message_clear_late := BINS after rst_n
+
+# configuration bound
+window_file_config_late := mvdr_config_sync.sv
+window_edit_config_late := s/^  assign core_config0 = {3'd0, config_core\[33\], config_core\[27:0\]};/  logic [34:0][33:0] config_late;\n  always_ff @(posedge clk or negedge core_reset_n)\n    if (!core_reset_n) config_late <= {35{CONFIG_RESET}};\n    else config_late <= {config_late, config_core};\n\n  assign core_config0 = {3'd0, config_late[34][33], config_late[34][27:0]};/; s/^  assign core_config1 = {27'd0, config_core\[32:28\]};/  assign core_config1 = {27'd0, config_late[34][32:28]};/
+window_run_config_late := omni
+window_message_config_late := uses set
+
+# hresetn minimum
+window_file_hresetn_short := mvdr_config_sync.sv
+window_edit_hresetn_short := s/^      config_acknowledge <= config_request_clk;/      config_acknowledge <= config_request_clk | (|config_held);/; s/^  assign config_capture = config_request_clk & ~config_acknowledge;/  logic [11:0] config_held;\n  always_ff @(posedge clk or negedge core_reset_n)\n    if (!core_reset_n) config_held <= '0;\n    else config_held <= {config_held, config_request_clk};\n\n&/
+window_run_hresetn_short := resets_min
+window_message_hresetn_short := output bin 0 (index 0) expected
+
+check-windows:
+	$(MAKE) -j $(WINDOW_JOBS) -O --no-print-directory $(addprefix window-unchanged-,$(WINDOW_RUNS)) \
+		$(addprefix window-case-,$(WINDOW_CASES))
 	@echo "every window fails on its changed copy at $(WINDOW_PERIODS) ns, and rtl/ passes"
 
-window-unchanged: FORCE
+window-unchanged-%: FORCE
 	@mkdir -p $(WINDOW_DIR)/unchanged
-	@for run in $(sort $(foreach case,$(WINDOW_CASES),$(subst +test=,,$(window_run_$(case))))); do \
-		for period in $(WINDOW_PERIODS); do \
-			log=$(WINDOW_DIR)/unchanged/$$run-$$period.log; \
-			status=$$($(call bench-run,rtl,+test=$$run +period_ns=$$period,$$log)); \
-			tail -1 $$log | grep -q "^BENCH PASS" && [ "$$status" = 0 ] || { echo "run $$run failed at $$period ns, see $$log"; exit 1; }; \
-			echo "rtl/ passes run $$run at $$period ns"; \
-		done; \
+	@for period in $(WINDOW_PERIODS); do \
+		log=$(WINDOW_DIR)/unchanged/$*-$$period.log; \
+		status=$$($(call bench-run,rtl,$(call bench_plusargs,$*) +period_ns=$$period,$$log)); \
+		tail -1 $$log | grep -q "^BENCH PASS" && [ "$$status" = 0 ] || { echo "run $* failed at $$period ns, see $$log"; exit 1; }; \
+		echo "rtl/ passes run $* at $$period ns"; \
 	done
 
-window-%: FORCE
+window-case-%: FORCE
 	$(call rtl-with-change,$(WINDOW_DIR)/$*,$(window_file_$*),window_edit_$*)
 	@for period in $(WINDOW_PERIODS); do \
 		log=$(WINDOW_DIR)/$*/$$period.log; \
-		status=$$($(call bench-run,$(WINDOW_DIR)/$*/rtl,$(window_run_$*) +period_ns=$$period,$$log)); \
+		status=$$($(call bench-run,$(WINDOW_DIR)/$*/rtl,$(call bench_plusargs,$(window_run_$*)) +period_ns=$$period,$$log)); \
 		if [ "$$status" = 0 ]; then echo "$* passed at $$period ns"; exit 1; fi; \
 		grep -q "BENCH FAIL.*$(window_message_$*)" $$log || { echo "$* failed at $$period ns without '$(window_message_$*)', see $$log"; exit 1; }; \
 		echo "$* at $$period ns: $$(grep -m1 'BENCH FAIL' $$log | cut -c1-150)"; \

@@ -226,7 +226,7 @@ had 150 groups on the same rules.
 | `make check` | the project's own checks (model, four-state reset, faulty SRAMs, scan shift, targets, rules, clock, hand-off views, pins, the units and the whole block against release 2.0, the bench's clock windows) |
 | `make check-units` | each reworked unit proved against release 2.0's at its ports, the SRAM wrapper's proof, lockstep and inject runs, the write-back's lockstep run, each with a one-bit change that must fail (about 11 minutes) |
 | `make check-lockstep` | the whole block beside release 2.0's in 23 lockstep runs (about 4 minutes) |
-| `make check-windows` | each clock-derived window of the bench seen to fail on a changed copy of the RTL at 7.398 and 6.781 ns, and the RTL passing the same runs (about 15 s) |
+| `make check-windows` | each clock-derived window of the bench seen to fail on a changed copy of the RTL at 7.398 and 6.781 ns, and the RTL passing the same runs (about 20 s on four threads) |
 | `make area-report final-area` | the synthesized area by unit and cell class, and the final cell area of the routed layout |
 | `make mouth-nets` | the memory test's nets through each SRAM channel mouth of the placed design |
 | `make prerequisites` | the programs and Python modules that `make signoff` and `make check` need, which both look for first |
