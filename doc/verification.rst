@@ -520,52 +520,159 @@ sweep have more offsets (13.5 s against 13.2 s for all twelve runs in the sign-o
 Windows seen to fail
 ~~~~~~~~~~~~~~~~~~~~
 
-``make check-windows`` copies ``rtl/`` into the build folder once for each case below, makes one change, and runs
-the named run at 7.398 and at 6.781 ns in the simulator. Each run must fail with the message given, and ``rtl/``
-itself must pass runs mbist and absent at both periods. The whole target takes about 15 s.
+``make check-windows`` copies ``rtl/`` into the build folder once for each case below and makes one change, most often
+a delay of N cycles in one crossing. It runs the named run, with the plusargs that the sign-off command gives it, at
+7.398 and at 6.781 ns in the simulator. Each run must fail with the message given, and ``rtl/`` itself must pass every
+run that a case names at both periods. N is the smallest delay that fails at both periods (N - 1 passes at one of them
+at least), so it also measures how far inside the window the design sits in a zero-delay simulation. The target runs
+four simulations at a time and takes about 20 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 32 10 22 22
+   :widths: 11 22 25 9 17 16
 
    * - Case
+     - Figure and check
      - Change
      - Run
-     - Window and message
-     - Result at 7.398 and 6.781 ns
+     - Failure at 7.398 ns
+     - Failure at 6.781 ns
    * - start_late
-     - the core acts on the falling edge of the synchronized START request, about 88 ns late
+     - the core acts on a START within T\ :sub:`h` + 4 T\ :sub:`c` (49.6 and 47.1 ns) of its write
+     - the core acts on the falling edge of the synchronized START request
      - mbist
-     - T\ :sub:`h` + 4 T\ :sub:`c`, "the core saw the START at"
-     - fails 90.6 and 87.4 ns after the write
+     - "the core saw the START at", 90.6 ns after the write
+     - 87.4 ns after the write
+   * - start_slow
+     - as start_late
+     - the synchronized START request reaches the core N = 3 cycles late
+     - mbist
+     - 53.6 ns after the write
+     - 53.5 ns after the write
+   * - start_timeout
+     - ``START_TRANSFER_CYCLES``, the time allowed for ``in_ready`` to fall after a START
+     - as start_slow, with N = 40
+     - mbist
+     - "in_ready did not fall within 32 cycles"
+     - within 34 cycles
    * - result_late
-     - the status copy carries the test's result only once the sweep after the test has ended
+     - ``STATUS_TRANSFER_HCLK``, BUSY cleared within the status bound of DONE
+     - the status copy carries the test's result only once the sweep after the test has ended (about 257 cycles)
      - mbist
-     - status bound and ``BUSY_CLEAR_LAST``, "MBIST_STATUS reads BUSY at"
-     - fails 17.1 and 16.4 ``hclk`` cycles after DONE
-   * - result_early
-     - the march ends after six backgrounds
+     - "MBIST_STATUS reads BUSY at", 17.1 ``hclk`` cycles after DONE
+     - 16.4 ``hclk`` cycles after DONE
+   * - status_late
+     - as result_late
+     - the status copy carries the core's counts and result of N = 25 cycles before
      - mbist
-     - ``BUSY_CLEAR_FIRST``, "too early"
-     - fails at 6,622 and 6,071 ``hclk`` cycles after the START
+     - 17.0 ``hclk`` cycles after DONE
+     - 16.2 ``hclk`` cycles after DONE
+   * - bins_late
+     - ``STATUS_TRANSFER_HCLK``, the least that BINS shows while bins stream (lower bound of the status copy)
+     - as status_late, N = 25
+     - absent
+     - "BINS reads" 167 with 168 output bins far enough back
+     - 155 with 156 output bins far enough back
    * - count_early
+     - the most that BINS shows while bins stream, a bin at least 2 T\ :sub:`h` - T\ :sub:`c` after its output
      - BINS counts a bin when it starts
      - absent
-     - lower bound of the status copy, "BINS reads"
-     - fails at the first read
+     - "BINS reads" 1 with no output bin far enough back
+     - the same
+   * - result_early
+     - ``BUSY_CLEAR_FIRST``
+     - the march ends after six backgrounds (2,560 cycles early)
+     - mbist
+     - "too early", 6,622 ``hclk`` cycles after the START
+     - 6,071 ``hclk`` cycles after the START
+   * - counters_late
+     - ``COUNTER_DELAY``, EVENTS and BINS exact after the last output bin
+     - as status_late, N = 48
+     - coherent
+     - "BINS after the case" reads 0x257 for 0x258
+     - the same
+   * - clear_late
+     - ``COUNTS_CLEAR_HCLK``, EVENTS and BINS cleared after ``rst_n``
+     - the status source loads its first copy N = 19 cycles after the core reset ends
+     - resets_alone
+     - "BINS after rst_n" reads 3
+     - the same
+   * - config_late
+     - ``CONFIG_BOUND``, the set of CONFIG0 that each output bin uses
+     - the sequencer takes a captured configuration N = 35 cycles late
+     - omni
+     - "uses set", output bin 256 with set 0 where set 1 is due
+     - output bin 264 with set 5 where set 4 is due
+   * - hresetn_short
+     - ``HRESETN_MIN``, the first bins after ``hresetn`` at its minimum during a configuration transfer
+     - the core holds its configuration acknowledge N = 12 cycles after the request falls
+     - resets_min
+     - "output bin 0 (index 0) expected", the core kept the configuration from before the reset
+     - the same
 
-A copy whose answer comes one cycle late, or in which every synchronizer has a third stage, does not fail these
-windows. Each window spans the worst case of the crossings, in which the first synchronizer stage takes the
-change up to two periods after it was launched, while the first stage of a zero-delay simulation takes it within
-one. With every synchronizer a stage longer, runs mbist and resets_min passed at both periods. A test that ends
-one cycle early or late is caught by the exact ``in_ready`` count (cycle E + 18,190) instead. A copy whose DONE came
-eight cycles early passed the BUSY window and failed that count at both periods.
+The START bound is the only tight window. The design in simulation sees a START 31 to 33 ns after its write, two
+cycles inside the bound. The other windows span the worst case of the crossings, in which the first synchronizer
+stage takes a change up to two periods after it was launched, while the first stage of a zero-delay simulation takes
+it within one. A copy whose answer comes one cycle late, or in which every synchronizer has a third stage, therefore
+passes them, and runs mbist and resets_min passed at both periods with every synchronizer a stage longer. The status
+bound fails from a delay of 25 cycles (185 and 170 ns) in both of its checks.
 
-The reset minimums and the configuration bound have not been seen to fail. A reset below its minimum leaves an
-acknowledge from before the reset, which in a zero-delay simulation costs one status copy but never gives a wrong
-word, because the holding register is never captured while it changes. The configuration bound allows for a
-transfer in flight, and the changes tried (the capture on the falling edge of the request, and every synchronizer
-a stage longer) stayed inside it, so run omni passed with either at both periods. Both rest on the derivation and on the sign-off crossing check.
+Four windows fail only on a change well beyond their margin:
+
+- ``CONFIG_BOUND`` (42 and 45 cycles) covers a write that meets a transfer in flight, 11 T\ :sub:`h` +
+  12 T\ :sub:`c`. Run omni checks each output's set against it, but the check is tight only for the writes to an
+  idle block in its last part, where no transfer is in flight and the specification's figure is 13 cycles. A copy
+  that takes each configuration 32 cycles late at 7.398 ns, or 34 at 6.781 ns, passes. Where a write meets a
+  transfer in flight, bins stream, and a bin starts up to two bins after it is taken, so the check is looser still.
+  No case reaches the bound's own worst case.
+- ``COUNTER_DELAY`` (18 ``hclk``) fails at N = 48, against 25 for the status bound, and at 7.398 ns from N = 38. The
+  figure adds the end of the program (2 T\ :sub:`c`) and one ``hclk`` edge to the status bound, and the testbench
+  reads EVENTS before BINS, so BINS is judged one read later than the figure.
+- ``COUNTS_CLEAR_HCLK`` (6 ``hclk``, 3 T\ :sub:`c` + 4 T\ :sub:`h` needed) fails at N = 19 (141 and 129 ns), because
+  STATUS is read before the wait begins. The check is made only after a long ``rst_n`` in run resets_alone.
+- ``HRESETN_MIN`` (2 ``hclk``) is derived from the return of the configuration acknowledge within 4 T\ :sub:`c`. A
+  copy that holds the acknowledge N cycles longer needs ``hresetn`` for (4 + N) T\ :sub:`c` by the same rule. The
+  copy of case hresetn_short needs 6 ``hclk`` cycles by that rule, passes run resets_min with ``hresetn`` held for
+  4, and passes the other eleven runs at both periods. With N = 9 at 7.398 ns it passes, although by the rule it
+  needs 5 ``hclk`` cycles, and with N = 11 at 6.781 ns, although it needs 6.
+
+Windows not seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``RST_N_MIN`` (10 and 11 cycles) has not been seen to fail. It is derived from the return of the status acknowledge:
+after a core reset the status source must not read an acknowledge from before the reset. A copy whose ``hclk`` side
+holds that acknowledge K ``hclk`` cycles longer needs ``rst_n`` for (4 + K) T\ :sub:`h` - T\ :sub:`c` by the same
+rule, 27 and 29 cycles for K = 6, and that copy passes all twelve runs at both periods. From K = 7 at 6.781 ns and K =
+10 at 7.398 ns it fails, in run resets_min, but at the status bound of its memory tests, because the longer
+acknowledge slows every status copy. A reset of the testbench's minimum is not too short for it in simulation. The
+first synchronizer stage takes the acknowledge's fall within one period, so the acknowledge is low within 60 ns of the
+assertion, while the core stays in reset for about 89 ns. A stale acknowledge, where one occurs, costs only one status
+copy, because the status is sent continuously and a holding register is never captured while it changes.
+
+A check that EVENTS and BINS are cleared within ``COUNTS_CLEAR_HCLK`` after a minimum-length ``rst_n`` was tried in
+a copy of the testbench. It fails the copy at 7.398 ns from K = 8, two below the status bound, and at 6.781 ns only
+at some K from 9 on, depending on where its one reset falls in the status loop, after the status bound (K = 7). By
+the rule such a copy needs more than three times the minimum, so the check would not make the minimum seen to fail,
+and it was not added. A check that could see it would have to be tighter than the specification's figure, which a
+correct design may use in full. The minimum rests on the derivation in the specification and on the sign-off
+crossing check.
+
+The other figures cannot fail alone:
+
+- ``BUSY_CLEAR_LAST`` follows from the START bound and the status bound after DONE. At 6.781 ns the status bound is
+  always the tighter, and at 7.398 ns ``BUSY_CLEAR_LAST`` is tighter only when the START is taken one or two cycles
+  late, and then by less than one ``hclk`` cycle, while the reads of MBIST_STATUS are three ``hclk`` cycles apart.
+- ``BUSY_CLEAR_FIRST`` leaves a margin of two ``hclk`` cycles at 7.398 ns and one at 6.781 ns (BUSY first read 0
+  at 6,640 and 6,086), but BUSY, DONE, MBIST_FAIL and the rise of ``in_ready`` all follow the end of the test. A copy
+  that reports the result eight or nine cycles before the test ends fails "too early" at 7.398 ns only, and at
+  6.781 ns fails on MBIST_FAIL first, because the failing bit number is collected in the last cycles of the test. A
+  copy whose test ends a few cycles early fails the exact ``in_ready`` count (cycle E + 18,190), as a copy with DONE
+  eight cycles early did at both periods. Case result_early therefore moves the end of the test by a whole
+  background.
+- ``START_TRANSFER_HCLK`` and ``START_TRANSFER_CYCLES`` are the extents of the reset sweeps over a START transfer,
+  which go past the handshake (8 T\ :sub:`h` + 8 T\ :sub:`c`). They bound no answer of the design, apart from the
+  time-out of case start_timeout.
+- ``PACE_CYCLES`` paces the frames of the workload and bounds nothing.
 
 At 7.398 ns BUSY read 0 between 6,640 and 6,646 ``hclk`` cycles after the START in the runs mbist and resets_min,
 and at 6.781 ns between 6,086 and 6,092, one cycle above the grade's first. The configuration transfer, from the
