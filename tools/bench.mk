@@ -1,8 +1,6 @@
 # one run of the bench in the simulator, included by the Makefile after tools.mk
 BENCH_SECONDS ?= 300
-BENCH_SOURCES := tb/mvdr_tb_ahb.sv tb/mvdr_tb_bins.sv tb/mvdr_tb.sv \
-	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+BENCH_SOURCES := tb/mvdr_tb_sram.sv tb/mvdr_tb_ahb.sv tb/mvdr_tb_bins.sv tb/mvdr_tb_march.sv tb/mvdr_tb.sv \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
