@@ -153,7 +153,7 @@ window_run_result_late := mbist
 window_message_result_late := MBIST_STATUS reads BUSY at
 
 window_file_result_early := mvdr_mbist.sv
-window_edit_result_early := s/(background == 3'd6)/(background == 3'd5)/
+window_edit_result_early := s/assign busy = draining | testing;/assign busy = draining | (testing \& (background != 3'd6));/
 window_run_result_early := mbist
 window_message_result_early := too early
 

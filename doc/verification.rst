@@ -589,7 +589,8 @@ four simulations at a time and takes about 20 s.
      - the same
    * - result_early
      - ``BUSY_CLEAR_FIRST``
-     - the march ends after six backgrounds (2,560 cycles early)
+     - the core reports the test as over once the last background begins, while the march at the macro pins is
+       unchanged
      - mbist
      - "too early", 6,622 ``hclk`` cycles after the START
      - 6,071 ``hclk`` cycles after the START
@@ -675,8 +676,8 @@ The other figures cannot fail alone:
   that reports the result eight or nine cycles before the test ends fails "too early" at 7.398 ns only, and at
   6.781 ns fails on MBIST_FAIL first, because the failing bit number is collected in the last cycles of the test. A
   copy whose test ends a few cycles early fails the exact ``in_ready`` count (cycle E + 18,190), as a copy with DONE
-  eight cycles early did at both periods. Case result_early therefore moves the end of the test by a whole
-  background.
+  eight cycles early did at both periods. Case result_early therefore clears the core's busy flag for the whole last
+  background. A copy whose march ends after six backgrounds is caught earlier by the March check at the SRAM pins.
 - ``START_TRANSFER_HCLK`` and ``START_TRANSFER_CYCLES`` are the extents of the reset sweeps over a START transfer,
   which go past the handshake (8 T\ :sub:`h` + 8 T\ :sub:`c`). They bound no answer of the design, apart from the
   time-out of case start_timeout.
