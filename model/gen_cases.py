@@ -239,6 +239,19 @@ def case_indefinite():
     return words, [(0, M.CONFIG1, 1), (0, M.CONFIG0, config0(lambda_shift=1))]
 
 
+# Bin 15 of case indefinite takes the reciprocal of a negative h^H P h in a bin that is not re-initialized, and
+# the noise 35 dB quieter after it makes the loading index that the bin stores reach P and the outputs.
+def case_weights():
+    words, writes = case_indefinite()
+    rng = np.random.default_rng(125)
+    words = words[:16]
+    for _ in range(12):
+        y = noise(rng, 300.0)
+        y[3] = 0
+        words.append(bin_word(y, 9, 0))
+    return words, writes
+
+
 def case_range():
     rng = np.random.default_rng(114)
     writes = [(0, M.CONFIG1, 31), (0, M.CONFIG0, config0(alpha_shift=0, lambda_shift=0)),
@@ -361,6 +374,7 @@ CASES = {
     "linkloss": case_linkloss,
     "reinit": case_reinit,
     "indefinite": case_indefinite,
+    "weights": case_weights,
     "range": case_range,
     "silence": case_silence,
     "cuemix": case_cuemix,
