@@ -45,6 +45,7 @@ endef
 include tools/tools.mk
 include tools/area.mk
 include tools/units.mk
+include tools/survivors.mk
 include tools/bench.mk
 
 # prerequisites

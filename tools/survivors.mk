@@ -1,0 +1,30 @@
+# mutant survivors proved equal to rtl/ at their unit's ports, included by the Makefile after units.mk
+# Each copy of rtl/ carries one survivor's change, its unit is synthesized from the copy, and eqcheck proves that
+# netlist a behaviour of the unit in rtl/ from a reset (proof original). Only exit 0 counts as a proof.
+SURVIVOR_DIR ?= $(BUILD)/survivors
+SURVIVORS := 91 107
+
+# 91: the write-back's finishing flag without its last-step compare, the mutant as drawn
+survivor_unit_91 := mvdr_writeback
+survivor_edit_91 := s/^  assign finishing = rounding \&\& step == last_step;/  assign finishing = rounding;/
+
+# 107: lane 0 sees the sequencer's running flag in place of running | ~reset_n. running is cleared by the same
+# asynchronous reset_n, so that enable equals clock_enable & rst_n in every cycle, which is the change made here.
+survivor_unit_107 := mvdr_lane
+survivor_edit_107 := s/(clock_enable \& product_valid)/(clock_enable \& rst_n \& product_valid)/; s/(clock_enable \& product_valid_copy)/(clock_enable \& rst_n \& product_valid_copy)/
+
+.PHONY: prove-survivors
+prove-survivors: $(addprefix prove-survivor-,$(SURVIVORS))
+
+prove-survivor-%: FORCE
+	$(call rtl-with-change,$(SURVIVOR_DIR)/copy_$*,$(survivor_unit_$*).sv,survivor_edit_$*)
+	$(call unit-proof-inputs,$(survivor_unit_$*),$(SURVIVOR_DIR)/$*,$(SURVIVOR_DIR)/copy_$*/rtl)
+	gatesyn ref --top $(call unit_top,$(survivor_unit_$*)) -I rtl $(addprefix --lib ,$(UNIT_LIBERTY)) \
+		--findings $(SURVIVOR_DIR)/$*/in/original.findings -o $(SURVIVOR_DIR)/$*/in/original.v $(RTL) \
+		$(call current_harness,$(survivor_unit_$*),$(SURVIVOR_DIR)/$*) \
+		> $(SURVIVOR_DIR)/$*/original_reference.log 2>&1 || { tail -20 $(SURVIVOR_DIR)/$*/original_reference.log; exit 1; }
+	$(PYTHON) tools/unit_job.py --ports $(SURVIVOR_DIR)/$*/ports.json --unit $(call unit_top,$(survivor_unit_$*)) \
+		--golden in/original.v --golden-top $(call unit_top,$(survivor_unit_$*)) --netlist in/netlist.v \
+		$(addprefix --liberty ,$(UNIT_LIBERTY)) --threads $(THREADS) --budget $(UNIT_BUDGET_S) \
+		--report original.json > $(SURVIVOR_DIR)/$*/original.yaml
+	@$(call run-unit-proof,$(SURVIVOR_DIR)/$*,original)
