@@ -154,10 +154,12 @@ meant to finish within 40 s together in the two-state simulator.
      - O3 through the outputs (the stored h is not changed by speech-absent bins)
    * - ``+test=scenes``
      - case coherent (target at 10 dB SNR on one index, silent bins, target again), case silence (zero input
-       until v is replaced by all ones), then cases rightear, deadref, linkloss, reinit and indefinite
+       until v is replaced by all ones), then cases rightear, deadref, linkloss, reinit, indefinite and weights
      - O4 and L2. Cases 1, 3 and 2 of the second set, bit-exact. Left and right output levels of rightear
        within 3 dB. Reinit must expect and give at least one re-initialization (EVENTS = 2), and indefinite
-       takes the reciprocal of a negative h^H P h for the weights of a speech-absent bin, bit-exact. Until
+       takes the reciprocal of a negative h^H P h for the weights of a speech-absent bin, bit-exact. Weights
+       (release 2.2) follows such a bin with quieter noise on the same index, where the loading index that
+       the bin stores decides the outputs, bit-exact. Until
        release 1.2 these were the runs ``+test=coherent`` and ``+test=ears``. Both replay model cases from
        both resets with no seed and no traffic shaping, so release 2.0 joins them without a change of
        stimulus, to free a run for mbist.
@@ -919,7 +921,7 @@ all their runs. The figures below come from sign-off's coverage and mutants chec
      - 18 of 20
      - 16 of 20
      - 14 of 20
-     - 15 of 20
+     - 16 of 20
 
 The first build alone gives the same coverage. The 12 branch points not reached all lie in units older than
 release 2.0 (the microcode, the reciprocal unit and the write-back), and none in the memory test. Among them,
@@ -1050,20 +1052,76 @@ Mutants of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.2 keeps release 2.1's RTL, so the draw is the same. ``signoff run signoff/mvdr.toml -j 4 --only
-mutants`` on the bench of release 2.2 (commit c754b65) caught 29 of 30 mutants over all modules and 15 of 20 in
-control logic in 607 s, against 28 of 30 and 14 of 20 in 492 s on release 2.1's bench. Mutant 10 (all) fails run
-mbist, where the decoder tests put BIT at every row of ``u_sram_ry1`` with the record compared, and mutant 104
-(control) fails run ahb in case etasteps, whose ETA 6 puts eta's leading one at the step that the mutant changes.
-The other survivors stay, each with the reason given in the table of release 2.1 above: 18 (all), 91, 98, 100,
-102 and 107 (control). No proof of equivalence was added for 18, 91 or 107, which rest on the reasoning given
-there.
+mutants`` on the bench of release 2.2 (commit 352a0b1) caught 29 of 30 mutants over all modules and 16 of 20 in
+control logic in 632 s, against 28 of 30 and 14 of 20 in 492 s on release 2.1's bench. As in release 2.1, the
+check proved one mutant of the control draw equivalent itself and set aside one of each draw by its rule. Coverage
+on the same bench (``--only coverage``, 137 s) stays at 98.8% of lines and 97.9% of branches.
+
+Every survivor of release 2.1's draw now has a test, a proof or a written case. A proof here is ``make
+prove-survivors``, which makes the change in a copy of ``rtl/``, synthesizes the unit from the copy and proves it
+equal to the unit in ``rtl/`` at the unit's ports from a reset, with registers free, and which counts only with
+exit 0. The check itself still lists the proved mutants as survivors, since its own proof does not reach them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 10 (all)
+     - bit 4 of ``u_sram_ry1.inject_bit`` held at 1 in compare cycles
+     - caught by run mbist, where the decoder tests put BIT at every row of ``u_sram_ry1`` with the record
+       compared
+   * - 104
+     - one step's exponent off by one in the search for eta's leading one
+     - caught by run ahb in case etasteps, whose ETA 6 puts eta's leading one at that step
+   * - 102
+     - ``recip_check`` stuck at 1, so every reciprocal that meets a value that is not positive sets the
+       re-initialization flag
+     - caught by run scenes in case weights (output bin 19 differs). After CHECK the flag only decides whether
+       STORE advances k, and the only reciprocal after CHECK that can meet a value that is not positive is that
+       of h^H P h. In case indefinite the next speech-absent bin of the index is re-initialized, which sets k to
+       0 with or without the mutant. Case weights replaces the bins after bin 15 by noise 35 dB quieter, where
+       the loading of the stored k reaches P. The model with every reciprocal checked changes 6 of its 28
+       outputs (bins 19 to 24).
+   * - 91
+     - ``step == last_step`` stuck at 1 in ``finishing``
+     - proved equivalent at the write-back's ports (``make prove-survivors``, exit 0 in 31 s)
+   * - 107
+     - ``~reset_n`` stuck at 0 in lane 0's clock enable
+     - proved equivalent at the lane's ports, exit 0 in 2 s. Under the mutant lane 0 sees ``running``, which
+       the same asynchronous ``reset_n`` clears, so its enable equals ``clock_enable & rst_n`` in every cycle.
+       The proof takes the lane with that enable in both accumulator gates. The same target, given a gate that
+       also opens while ``rst_n`` is low, ends with exit 1, so the gates are compared during reset.
+   * - 100
+     - the overflow flag of a block above its exponent range held at 0
+     - argued, not reachable. The flag reaches a port only by re-initializing a speech-absent bin whose P update
+       overflows with every diagonal positive. In exact arithmetic the loading (specification, chapter Algorithm,
+       section Estimates) keeps every eigenvalue of Rn above 2^LOAD_SHIFT / 16 once each direction has been
+       loaded, and the initial 256 I covers the bins before that, so P stays below 16 and its stored exponent
+       below -18, against the limit of 127. The highest exponent of P that the model gives over all cases is
+       -21 (case weights). With rounding, every term of the update but LAMINV P still subtracts from each
+       diagonal, since d and the loading denominator are checked positive, so a diagonal grows by at most
+       1/lambda in one bin. No proof can be made at the write-back's ports, where the change is seen (exit 1
+       in 7 s, and the lockstep run of ``make check-units``).
+   * - 18 (all)
+     - load condition of ``word_overflow`` inverted
+     - argued, not reachable, for the reason given in the table of release 2.0. The flag that it carries is
+       also never set by any input (mutant 100). A unit proof cannot pass, because the register differs at the
+       write-back's ports in cycles without ``word_valid``.
+   * - 98
+     - ``ready_flag`` never reset
+     - argued, cannot be caught against the specification, for the reason given in the table of release 2.0.
+       The change shows at STATUS.READY during the core reset, at most one ``hclk`` cycle late, so no proof is
+       possible.
 
 Changes of the bench in release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every check of release 2.1's bench stays as it was, and every line that its runs print is unchanged. The bench
-gains the checks below, and its twelve runs now take 26.5 s of simulation (13.7 s before), resets_min 14.1 s and
-mbist 5.0 s of it.
+gains the checks below, and its twelve runs now take 28.8 s of simulation at 7.398 ns and 29.9 s at 6.781 ns
+(13.7 s before), resets_min 14.1 s and mbist 5.0 s of it.
 
 .. list-table::
    :header-rows: 1
@@ -1090,6 +1148,9 @@ mbist 5.0 s of it.
    * - ETA with its leading one at each bit
      - ahb
      - new, case etasteps
+   * - loading index stored after a negative h^H P h
+     - scenes
+     - new, case weights
    * - SRAM model
      - all
      - the PDK's model replaced by ``tb/mvdr_tb_sram.sv``, equal at the pins (``make check-sram-model``)
