@@ -15,7 +15,7 @@ PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
 CHECKS := check-model check-reset check-faulty check-scan check-targets check-units check-lockstep check-windows \
-	check-sram-model
+	check-sram-model prove-survivors
 
 # content stamps
 # Each stage depends on a stamp of its inputs, rewritten only when their content changes, so that a
