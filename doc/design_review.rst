@@ -363,6 +363,73 @@ function.
      - The budget counts 91,500 um2 for the memory test and names what the other units give.
      - The budget in the run record of release 2.1's area recovery.
 
+Speed grade
+===========
+
+The 147.456 MHz grade signs off release 2.1's layout at 6.781 ns with the bench locked. The plan was reviewed by
+working the bench's figures, the constraints and the mutant draw through the faster clock. Release 2.2 opens the
+bench once more to carry the fixes, with the RTL and the masks of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bench's memory test window was stated in ``hclk`` cycles derived at 7.398 ns (BUSY clears 6,638 to
+       6,654 ``hclk`` after START). At 6.781 ns BUSY clears after about 6,089, so run mbist failed as too early,
+       and with it the bench, gate-level and mutants checks of the grade.
+     - serious
+     - The testbench derives every clock-dependent figure from the core period that the sign-off command passes
+       and from the ``hclk`` period, rounded up to whole cycles, no looser than release 2.1's at 7.398 ns.
+     - Both configurations' bench checks (16 of 16 at 7.398 and at 6.781 ns) and the grade's function checks
+       (make signoff-grade-function); make check-windows, in which each window fails at both periods on a copy of
+       the RTL that misses it (verification, section Windows seen to fail).
+   * - G2
+     - Two crossing figures were false at 6.781 ns: the core reset's minimum of 10 cycles (11 needed) and the
+       configuration bound of 42 cycles (44.4 needed).
+     - serious
+     - Every crossing and reset figure is derived in time and given at both periods (Clocks, resets and modes,
+       section Figures at both core clocks). The core reset's minimum is 11 cycles at both, the configuration
+       bound 45 cycles at 6.781 ns.
+     - The bench's reset and configuration runs at both periods with that period's figures; case config_late of
+       make check-windows. The core reset's minimum is not seen to fail in simulation, for the reason that the
+       verification document gives.
+   * - G3
+     - The control mutants stood at the bar (14 of 20), so an RTL change under the locked bench of the grade could
+       cost both configurations their pass.
+     - serious
+     - Tests for the survivors and the bench's gaps (the result transfer under each reset, BIT rows and columns, a
+       configuration written during a test, the March order at the SRAM pins).
+     - Mutants check of release 2.2's bench: 29 of 30 and 16 of 20 in control logic, against 28 and 14 on
+       release 2.1's. Mutants 10, 102 and 104 are caught by new tests, 91 and 107 are proved equal to the RTL
+       (make prove-survivors), and 18, 98 and 100 stay argued (verification, section Mutants of release 2.2).
+   * - G4
+     - The scan mode's constraints bound both crossings at 7.398 ns, above the grade's longest set_max_delay.
+     - minor
+     - Both modes' constraint files take the core period from one variable, with the uncertainty and every bound
+       that follows it.
+     - The grade's sdc, constrained and exceptions checks at 6.781 ns (longest set_max_delay 6.781 ns), and the
+       product's at 7.398 ns, on release 2.1's layout.
+   * - G5
+     - The bench paced a frame every 45,056 cycles, so the grade's workload power would have been for a frame
+       every 305.6 us instead of every hop.
+     - minor
+     - The bench paces a frame every hop of the clock it runs at (45,056 cycles at 7.398 ns, 49,152 at 6.781 ns),
+       and the power figures state it.
+     - The bench's pacing at both periods; the product's power in the whole sign-off run of release 2.2.
+   * - G6
+     - The plan gave the SRAM's address and data set-up as at most 0.94 ns, where the slow Liberty gives negative
+       set-up and an address hold of up to 1.38 ns.
+     - minor
+     - The plan states the Liberty's figures.
+     - The speed grade census (runs/21_speed_grade_census.rst): set-up at most 0.974 ns (A_MEN), hold up to
+       1.380 ns (A_ADDR), clock to A_DOUT 5.151 to 5.460 ns.
+
 Second set of cases
 ===================
 
