@@ -256,7 +256,7 @@ a place in the rows is still further than 96.2 um from every group. Every regist
 group. ``handoff/mvdr_spares.csv`` lists every spare cell with its master, the lower left corner of its placement
 in block coordinates and its group; ``make views`` writes it from the final database.
 
-Releases 1.2 to 2.1
+Releases 1.2 to 2.2
 -------------------
 
 Release 1.2 patched release 1.1 in its metal layers to add CONFIG0.OMNI (ID 0x4D56_0003), on 23 spare cells, with
@@ -321,6 +321,22 @@ inside the block (runs/20_release_2_1.rst). What changes for the chip against re
    * - masks
      -
      - all (new placement)
+
+Release 2.2 keeps release 2.1's RTL, layout and views (final DEF sha256 c34b05cf...), so nothing changes for the
+chip and no mask changes. It changes the testbench and the constraints, which now take the core period as a
+variable, and it states the figures of the crossings and resets at both core clocks (specification, Clocks, resets
+and modes, section Figures at both core clocks). The core reset's minimum is 11 ``clk`` cycles from release 2.2,
+one more than release 2.1 stated, and serves both clocks.
+
+147.456 MHz grade
+-----------------
+
+The chip may clock the block at 147.456 MHz (6.781 ns) only from the grade's own release, which is not yet made.
+Release 2.2 signs off the grade's function checks at 6.781 ns, but release 2.1's layout misses setup at that clock
+by up to 0.268 ns at the slow corner, in 85 endpoints of the write-back, the SRAM wrappers' compare and one lane
+(runs/21_speed_grade_census.rst), so the views of this release are for 135.168 MHz alone. Where a chip plans for
+the grade, its constraints differ from the product's only in the core period, the setup uncertainty (0.204 ns)
+and the crossing bounds (6.781 ns). The port budgets, hold uncertainty, ``hclk`` and scan figures are the same.
 
 Timing views
 ------------
@@ -406,7 +422,9 @@ database it was built from. Sign-off judges the GDS, the netlist and the timing 
 extraction. It does not judge the timing models against the layout, nor flat timing across the chip and the
 block. The model check stands in for the first, and the second is the chip's.
 
-The whole sign-off run of release 2.1 (runs/signoff_excerpts.rst) passed every check in modes func and scan at
-the slow, typical and fast corners, and the project's own checks passed on it. Release 2.0 was signed off at its
+The whole sign-off run of release 2.2 on release 2.1's layout (runs/signoff_excerpts.rst) passed every check in
+modes func and scan at the slow, typical and fast corners, and the project's own checks passed on it. The
+147.456 MHz grade is signed off for its function checks alone (lock, design, testbench, coverage, mutants and
+gate-level runs at 6.781 ns). Release 2.0 was signed off at its
 own commit. The rule report's three counts on
 its final DEF are zero. Releases 1.1 and 1.2 were signed off at their own commits.
