@@ -127,6 +127,19 @@ constraints), census      clocks, FAIL
 release 2.1 layout at     sign-off's slack,    +0.331     0.000     +0.241 /         --              --     1,763,280     21_speed_grade_census.rst
 7.398 ns, beside the      electrical and                            +0.078
 census                    clocks, PASS
+grade's bench before      bench at 6.781 ns,   --         --        --               --              --     1,763,280     22_release_2_2.rst
+release 2.2               FAIL (mbist,
+                          resets_min)
+constraints with the      final, DEF equal to  +0.331     0.000     +0.241 /         0 gcells        0      1,763,280     22_release_2_2.rst
+core period as a          release 2.1's                             +0.078
+variable
+release 2.2, trial run    whole sign-off run,  +0.331     0.000     +0.241 /         0 gcells        0      1,763,280     22_release_2_2.rst
+(bench before case        SIGNOFF PASS                              +0.078
+weights)
+release 2.2, recorded     whole sign-off run,  +0.331     0.000     +0.241 /         0 gcells        0      1,763,280     22_release_2_2.rst
+run                       SIGNOFF PASS                              +0.078
+release 2.2, grade's      function checks at   --         --        --               --              --     1,763,280     22_release_2_2.rst
+function checks           6.781 ns, PASS
 ========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,

@@ -3,6 +3,100 @@ Sign-off report excerpts
 
 Lines copied from the output and the report (report.json) of the sign-off command, version 1.6d.
 
+Whole run of release 2.2
+------------------------
+
+``signoff run signoff/mvdr.toml -j 8 --record --out build/signoff/full`` on the layout that ``make final`` and
+``make views`` built from the files of release 2.2 (release 2.1's final DEF, sha256 c34b05cf...), 35 min 46 s on
+eight threads beside the grade's function checks. The run wrote the mvdr rows of runs/signoff.csv, which came out
+unchanged. The notes that name each survivor are left out here::
+
+    signoff 1.6d: mvdr (block, ihp-sg13g2); logs in build/signoff/full
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  structure    7 of 7 items passed, 44 s
+            note: constant outputs that are listed: 3
+            note: unread inputs that are listed: 36
+    PASS  placement    3 of 3 items passed, 75 s
+    PASS  antenna      1 of 1 items passed, 123 s
+    PASS  grid         7 of 7 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 188 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  electrical   19 of 19 items passed, 191 s
+    PASS  parasitics   3 of 3 items passed, 192 s
+    PASS  slack        42 of 42 items passed, 194 s
+    PASS  corners      12 of 12 items passed, 196 s
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  crossings    8 of 8 items passed, 220 s
+            note: mode scan only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: listed with a reason, and not verified: other/rst_n
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  bench        16 of 16 items passed, 232 s
+    PASS  macros       7 of 7 items passed, 233 s
+    PASS  rtl          6 of 6 items passed, 298 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    PASS  clocks       16 of 16 items passed, 361 s
+    PASS  constrained  19 of 19 items passed, 361 s
+    PASS  sdc          23 of 23 items passed, 361 s
+    PASS  exceptions   3 of 3 items passed, 361 s
+    PASS  coverage     3 of 3 items passed, 468 s
+            note: 37 points in constant functions, or in code that constants switch off, are not counted
+            note: lines: 98.8% by the design's own bench alone, which is what binds at a release
+            note: branches: 97.9% by the design's own bench alone, which is what binds at a release
+    PASS  routing      6 of 6 items passed, 593 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  power        4 of 4 items passed, 647 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  lvs          10 of 10 items passed, 675 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+    PASS  ir           2 of 2 items passed, 1176 s
+            note: static, with ideal supplies: VDD at the 226 points of power.sources; VSS at the 230 points of power.sources
+    PASS  gatesim      24 of 24 items passed, 1949 s
+    PASS  drc          3 of 3 items passed, 2131 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  mutants      2 of 2 items passed, 2138 s
+            note: all: set aside by rule, without proof, and redrawn: 14. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: control: set aside by rule, without proof, and redrawn: 101. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_frame_cycles=23534 bench_frame_latency_cycles=24490 synth_cells=67551 die_area_um2=3.7782e+06 core_area_um2=3.7782e+06 cell_area_um2=1.1743e+06 wire_length_um=5.8208e+06 power_mw=39.189 period_ns=7.398 setup_slack_ns=0.33132 hold_slack_ns=0.077777 timed_endpoints=31133 exceptions=14 excepted_endpoints=578 max_delays_ns=7.398
+    SIGNOFF PASS mvdr: 30 passed; not applicable: frozen, levels, faults, record
+
+Function checks of the 147.456 MHz grade
+----------------------------------------
+
+``make signoff-grade-function`` (``signoff run signoff/mvdr_147m.toml -j 4 --only
+lock,design,bench,coverage,mutants,gatesim``), 41 min 21 s on four threads beside the product's whole run::
+
+    signoff 1.6d: mvdr_147m (block, ihp-sg13g2); logs in build/signoff/mvdr_147m_function
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        16 of 16 items passed, 395 s
+    PASS  coverage     3 of 3 items passed, 552 s
+            note: 37 points in constant functions, or in code that constants switch off, are not counted
+            note: lines: 98.8% by the design's own bench alone, which is what binds at a release
+            note: branches: 97.9% by the design's own bench alone, which is what binds at a release
+    PASS  gatesim      24 of 24 items passed, 2075 s
+    PASS  mutants      2 of 2 items passed, 2467 s
+            note: all: set aside by rule, without proof, and redrawn: 14. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: control: set aside by rule, without proof, and redrawn: 101. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: control: 80.0% by the design's own bench alone, which is what binds at a release
+    figures: bench_frame_cycles=23534 bench_frame_latency_cycles=24490
+    SIGNOFF PARTIAL mvdr_147m (not signed off): 6 passed; not run: size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
 Whole run of release 2.1
 ------------------------
 

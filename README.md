@@ -9,8 +9,9 @@ generalized eigenvector, forms both MVDR weights with the partial-noise cue mix,
 one flat level, `mvdr`, on IHP SG13G2 at 135.168 MHz, with nine 256x64 SRAMs, two complex MAC lanes, a reciprocal
 unit and an AHB-Lite register interface on a 50 MHz fabric clock. CONFIG0.OMNI gives an exact omnidirectional
 output (release 1.2), release 2.0 adds a built-in self-test of the nine SRAMs, March C- over seven data
-backgrounds at the core clock, started and read over AHB, and release 2.1 takes back the area that the test
-added, in release 2.0's outline, pins and ports.
+backgrounds at the core clock, started and read over AHB, release 2.1 takes back the area that the test added,
+in release 2.0's outline, pins and ports, and release 2.2 readies the testbench and the constraints for a
+147.456 MHz grade of the same block, with release 2.1's layout.
 
 ![Placement by unit](doc/images/mvdr_units.png)
 
@@ -26,29 +27,29 @@ doc/images/mvdr_congestion.png. `make pictures picture` drew all four from the f
 
 ## Status
 
-**Release 2.1 passes sign-off.** The whole recorded sign-off run (`signoff run signoff/mvdr.toml -j 8 --record` on
-the layout that `make final` and `make views` built from the files of release 2.1, final DEF sha256 c34b05cf...)
-gave `SIGNOFF PASS mvdr` in modes func and scan in 29 min 31 s on eight threads (runs/signoff_excerpts.rst, runs/signoff.csv), and
-every project check passed (`make check`, with `make check-units` and `make check-lockstep` against release 2.0).
-`make signoff` on a shallow clean clone of the release commit d62874e rebuilt the same final DEF (sha256
-c34b05cf...), gave `SIGNOFF PASS mvdr: 31 passed` with the lock and record checks passing, and passed every project
-check, exit 0 in 65 min 26 s (runs/20_release_2_1.rst). CI (`.ci/run`) passed all 20 steps on a clean clone of
-d62874e in 17 min 17 s. Later commits change documents only.
+**Release 2.2 passes sign-off on release 2.1's layout.** The whole recorded sign-off run (`signoff run
+signoff/mvdr.toml -j 8 --record`) on the layout that `make final` and `make views` build (final DEF sha256
+c34b05cf..., release 2.1's, rebuilt bit for bit from this release's files) gave `SIGNOFF PASS mvdr`
+in modes func and scan, 30 checks passed, in 35 min 46 s on eight threads, and runs/signoff.csv came out
+unchanged (runs/signoff_excerpts.rst, runs/signoff.csv). The 147.456 MHz grade's function checks (`make
+signoff-grade-function`: lock, design, bench, coverage, mutants and gate-level runs at 6.781 ns) passed
+at 6.781 ns (bench 16 of 16, coverage 98.8% and 97.9%, mutants 29 of 30 and 16 of 20, gate-level runs 24 of
+24; 41 min 21 s on four threads). The run record is runs/22_release_2_2.rst.
 
-Release 2.1 meets the specification's 52% starting utilization in release 2.0's outline: the floorplan starts at
-**52.02%** of the core less the keep-out (release 2.0: 54.69%, signoff/pending's row for it is gone), every region
-at most 41.9%, and the final cell area falls by 104,459 um2 against the floorplan's 95,672 um2. Its function, every
-port's behaviour in every cycle, the register map, the ID (0x4D56_0004), the outline, macro placement, pins, pin
-order and ports are release 2.0's. The RTL removes registers that serve no function, builds the memory test's
-compare by rows of eight bits, trims the write-back, and puts 47 register groups behind clock gates of their own
-on the free-running clock (one gate on any path). Each reworked unit is proved equal to release 2.0's at its ports
-(`make check-units`), and the whole block runs in lockstep with release 2.0 in 23 runs (`make check-lockstep`);
-release 2.0's bench (tb/, tests/cases/) is locked for this release and passes unchanged. The run record is
-runs/20_release_2_1.rst, with the area work in runs/19_release_2_1_area.rst.
+Release 2.2 is a verification release. The RTL, the layout, the views and the masks are release 2.1's. The
+testbench derives every figure that depends on the clocks from the core period that sign-off passes and from the
+`hclk` period, so it holds the design to the product's figures at 7.398 ns and to the grade's at 6.781 ns, none
+looser than release 2.1's (`make check-windows` shows each window fail on a copy of the RTL that misses it). It
+gains a reset swept over the memory test's result transfer, BIT at every row and column of each wrapper, a
+configuration written during a test, the March order checked at the SRAM pins through the bench's own SRAM model,
+and cases etasteps and weights. The mutants check catches 29 of 30 and 16 of 20 in control logic (release 2.1's
+bench: 28 and 14), and two more survivors are proved equal to the RTL (`make prove-survivors`). One set of
+constraint files serves both clocks, with the core period as a variable, and the grade's configuration
+(signoff/mvdr_147m.toml) shares everything but its locked limits and the core period with the product's. Release
+2.1's layout timed at 6.781 ns misses setup by up to 0.268 ns in 85 endpoints (runs/21_speed_grade_census.rst),
+which is the starting point of the grade's own release, so the grade is not signed off for timing or layout.
 
-**RTL freeze** is declared again for release 2.1, with release 2.0's frozen outline of 2,379.84 x 1,587.60 um. The
-changes after release 2.0's freeze have their reason in the target that release 2.0 missed, the starting
-utilization (54.69% against 52%); the review table names them (Release 2.1 change, A1 to A4).
+**RTL freeze** stands as declared for release 2.1, with release 2.0's frozen outline of 2,379.84 x 1,587.60 um.
 
 ## Releases
 
@@ -71,6 +72,30 @@ and ports (`make check-pins` holds its abstract to release 1.2's, handoff/releas
 so every mask changes. Release 2.1 keeps them too, with a new placement again. Release 2.1's tests against
 release 2.0 build release 2.0's RTL from tests/release_2_0/, so a shallow clone of release 2.1 needs no other
 commit.
+
+## Release 2.2
+
+The figures that cross between the clocks or that a reset length sets are derived in time and stated at both
+core periods (specification, Clocks, resets and modes, Figures at both core clocks). The bench derives them the
+same way from the period that it runs at.
+
+| figure | 7.398 ns (product) | 6.781 ns (grade) |
+|---|---|---|
+| core reset minimum (4 `hclk` periods less one core period) | 11 `clk` (10 was stated) | 11 `clk` |
+| configuration bound after a write (11 `hclk` + 12 `clk` periods) | 42 `clk` | 45 `clk` |
+| status bound (11 `clk` + 12 `hclk` periods) | 17 `hclk` | 16 `hclk` |
+| memory test, BUSY clear after START | 6,638 to 6,652 `hclk` (6,654 was stated) | 6,085 to 6,099 `hclk` |
+| frame pacing of the workload (one hop) | 45,056 `clk` | 49,152 `clk` |
+
+| bench check | release 2.1 | release 2.2 | run |
+|---|---|---|---|
+| runs, simulated time of the twelve | 12, 13.7 s | 12, about 29 s | sign-off bench |
+| mutants | 28 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off mutants |
+| survivors settled outside the bench | none | 91 and 107 proved | `make prove-survivors` |
+| windows seen to fail on a changed RTL copy | none | 12 cases at both periods | `make check-windows` |
+| coverage, lines and branches | 98.8% and 97.9% | 98.8% and 97.9% | sign-off coverage |
+
+doc/verification.rst gives each change of the bench check by check, and runs/22_release_2_2.rst the runs.
 
 ## Release 2.1
 
@@ -149,42 +174,48 @@ patch`) stays for the next metal ECO on release 2.1; it last ran on release 1.2 
 
 ## Targets
 
-"Sign-off" is the recorded whole run of release 2.1 (sign-off command 1.6d, runs/signoff_excerpts.rst) on the
-layout that commit d62874e builds (final DEF sha256 c34b05cf...), which `make signoff` on its clean clone rebuilt
-bit for bit and signed off again with the same figures. "Router" is the router's own figure on the same layout
-(build/final/final.rpt, `make check-clock`), and the starting utilization and regions come from `make
-check-targets` and build/floorplan/floorplan.rpt of the same build. "Bench" figures come from the same run's bench
-check. The rule report is `make check-rules`. The memory test's power and IR drop come from `signoff run
-signoff/mvdr_memory_test.toml --only power,ir` on the same layout (runs/20_release_2_1.rst). Release 2.0's figures are
-those of its own whole run (runs/18_release_2_0.rst).
+"Sign-off" is the recorded whole run of release 2.2 (sign-off command 1.6d, runs/signoff_excerpts.rst) on the
+layout that the files of release 2.2 build, release 2.1's (final DEF sha256 c34b05cf...). "Router" is the router's
+own figure on the same layout (build/final/final.rpt, `make check-clock`), and the starting utilization and regions
+come from `make check-targets` and build/floorplan/floorplan.rpt of the same build. "Bench" figures come from the
+same run's bench check. The rule report is `make check-rules`. The memory test's power and IR drop come from
+`signoff run signoff/mvdr_memory_test.toml --only power,ir` on the same layout in release 2.1 and were not run again
+in release 2.2 (runs/20_release_2_1.rst). Release 2.1's figures are those of its own whole run at commit d62874e,
+which judged the same layout with release 2.1's bench (runs/20_release_2_1.rst), so only the bench's own figures
+can differ.
 
-| target | specification | release 2.1 | release 2.0 | run |
+| target | specification | release 2.2 | release 2.1 | run |
 |---|---|---|---|---|
-| core clock | 7.398 ns (135.168 MHz) at 1.08 V, 125 C | setup slack +0.331 ns (func, slow) | +0.220 ns | sign-off |
-| AHB clock | 20 ns, asynchronous | met in every mode and corner | met | sign-off |
-| hold, both modes, slow, typical, fast | no negative slack | +0.078 ns (fast, an SRAM write-data pin) | +0.087 ns | sign-off |
-| bin and AHB port budgets | input 2.6 ns, output 3.3 ns; 9 and 10 ns | met | met | sign-off |
-| slew, capacitance, fanout | Liberty and constraint limits | 0 pins over | 0 pins over | sign-off |
-| core clock skew, insertion | at most 0.6 ns and 2.7 ns, slow | 0.259 ns and 2.514 ns over 6,940 `clk` registers (trunk 1.356, delay chains to 1.837, gate 0.274, leaf 0.654 ns); SRAM clock pins -0.554 to -0.639 ns ahead of their capture registers | 0.147 ns and 2.618 ns | router, check-clock |
-| port register skew | clk 0.5 ns, hclk 0.6 ns | 0.048 ns and 0.003 ns (func, slow) | 0.065 ns and 0.004 ns | sign-off |
-| frame latency | last output within 32,000 cycles of the first input | 24,490 cycles (workload) | 24,490 | bench |
-| throughput | one frame within 45,056 cycles | 23,534 cycles | 23,534 | bench |
-| size | about 31,000 cells (estimate; locked plan 62,000) | 67,551 cells after synthesis | 77,218 | sign-off |
-| outline | 3:2, 52% starting utilization | 2,379.84 x 1,587.60 um (release 1.2's); 52.02% starting utilization | 54.69%, open | check-targets |
-| regions | every region below 50% at the start | 18.0% to 41.9% | 20.3% to 45.3% | build/floorplan/floorplan.rpt |
-| keep-out | southeast fifth by quarter, no cells, no metal | held | held | check-targets, check-views |
-| reserved Metal5 tracks | every fourth track free | 0 block wires on reserved tracks | 0 | rule report |
-| clock trunk | Metal4 and Metal5 only | 0 trunk segments off Metal4 and Metal5 | 0 | rule report |
-| padding | one site each side of cells with 5 or more signal pins | 0 unpadded | 0 | rule report |
-| global routing | no gcell over the calibrated capacity | 0 gcells | 0 | router |
-| static IR drop | 3% per rail | 0.143 (VDD) and 0.129 (VSS)% (workload), 0.352 (VDD) and 0.360 (VSS)% (memory test) | 0.214 and 0.206% (workload), 0.545 and 0.565% (memory test) | sign-off |
-| DRC, LVS, antennas | clean | 0 markers; LVS clean; 0 antenna nets | clean | sign-off |
+| core clock | 7.398 ns (135.168 MHz) at 1.08 V, 125 C | setup slack +0.331 ns (func, slow) | the same | sign-off |
+| AHB clock | 20 ns, asynchronous | met in every mode and corner | the same | sign-off |
+| hold, both modes, slow, typical, fast | no negative slack | +0.078 ns (fast, an SRAM write-data pin) | the same | sign-off |
+| bin and AHB port budgets | input 2.6 ns, output 3.3 ns; 9 and 10 ns | met | the same | sign-off |
+| slew, capacitance, fanout | Liberty and constraint limits | 0 pins over | the same | sign-off |
+| core clock skew, insertion | at most 0.6 ns and 2.7 ns, slow | 0.259 ns and 2.514 ns over 6,940 `clk` registers (trunk 1.356, delay chains to 1.837, gate 0.274, leaf 0.654 ns); SRAM clock pins -0.554 to -0.639 ns ahead of their capture registers | the same | router, check-clock |
+| port register skew | clk 0.5 ns, hclk 0.6 ns | 0.048 ns and 0.003 ns (func, slow) | the same | sign-off |
+| frame latency | last output within 32,000 cycles of the first input | 24,490 cycles (workload) | the same | bench |
+| throughput | one frame within 45,056 cycles | 23,534 cycles | the same | bench |
+| size | about 31,000 cells (estimate; locked plan 62,000) | 67,551 cells after synthesis | the same | sign-off |
+| outline | 3:2, 52% starting utilization | 2,379.84 x 1,587.60 um (release 1.2's); 52.02% starting utilization | the same | check-targets |
+| regions | every region below 50% at the start | 18.0% to 41.9% | the same | build/floorplan/floorplan.rpt |
+| keep-out | southeast fifth by quarter, no cells, no metal | held | the same | check-targets, check-views |
+| reserved Metal5 tracks | every fourth track free | 0 block wires on reserved tracks | the same | rule report |
+| clock trunk | Metal4 and Metal5 only | 0 trunk segments off Metal4 and Metal5 | the same | rule report |
+| padding | one site each side of cells with 5 or more signal pins | 0 unpadded | the same | rule report |
+| global routing | no gcell over the calibrated capacity | 0 gcells | the same | router |
+| static IR drop | 3% per rail | 0.143 (VDD) and 0.129 (VSS)% (workload), 0.352 (VDD) and 0.360 (VSS)% (memory test) | the same | sign-off |
+| DRC, LVS, antennas | clean | 0 markers; LVS clean; 0 antenna nets | the same | sign-off |
 | routing | no open, short or marker | 0 opens, 0 shorts, 0 violations | the same | sign-off |
-| power | reported | 39.2 mW workload, 107.0 mW memory test, typical corner | 65.3 and 118.5 mW | sign-off |
-| equivalence | final netlist equal to the RTL | equivalent (scan_en = 0) | equivalent | sign-off |
-| coverage | 90% of lines and branches | 98.8% and 97.9% | 98.9% and 97.8% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off |
-| spare reach | every register within 100 um of a group | 7,230 registers within 96.9 um | 7,337 within 96.1 um | build/final/final.rpt |
+| power | reported | 39.2 mW workload (a frame every 45,056 cycles), 107.0 mW memory test (release 2.1's run), typical corner | the same | sign-off |
+| equivalence | final netlist equal to the RTL | equivalent (scan_en = 0) | the same | sign-off |
+| coverage | 90% of lines and branches | 98.8% and 97.9% | the same | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 28 of 30, 14 of 20 | sign-off |
+| spare reach | every register within 100 um of a group | 7,230 registers within 96.9 um | the same | build/final/final.rpt |
+
+The 147.456 MHz grade's function checks (`make signoff-grade-function`, configuration mvdr_147m, core period
+6.781 ns) passed: bench 16 of 16, coverage 98.8% of lines and 97.9% of branches, mutants 29 of 30 and 16 of 20
+in control logic, gate-level runs 24 of 24. Its timing on release 2.1's layout is a measurement for the grade's own release and is
+not a figure of this one (runs/21_speed_grade_census.rst).
 
 ## Spare cells
 
@@ -196,36 +227,50 @@ had 150 groups on the same rules.
 
 ## Open items
 
-- The mutants check catches 14 of 20 control mutants on release 2.1's RTL, exactly the bar, and 28 of 30 in all.
-  The draw follows the RTL text, so it changed with each RTL change of this release (12 of 20 on the draw before
-  the last change). The survivors 91, 98, 100, 102, 104 and 107 of the control draw and 10 and 18 of the whole draw
-  have no test in the sign-off bench, which is locked for this release. Changes like mutants 10 and 100 fail the
-  inject run and the write-back's lockstep run of `make check-units`; doc/verification.rst gives each survivor's case.
+- The 147.456 MHz grade is signed off for its function checks only. Release 2.1's layout misses setup at 6.781 ns
+  by up to 0.268 ns (85 endpoints at the slow corner in mode func, -5.394 ns in all), in the write-back's
+  normalization, the wrappers' compare and one path of lane 0's multiplier (runs/21_speed_grade_census.rst). The
+  census also found that the SRAMs' data and address hold (1.22 and 1.38 ns in the slow Liberty) exceed the 0.99 ns
+  from which the specification sizes the SRAM clock offset; hold passes at +0.078 ns, and the sizing is for the
+  grade's release to state again.
+- Mutant survivors 18 (all), 98 and 100 (control) are argued and not proved (doc/verification.rst). The proof of
+  107 covers a restated form of the mutant, whose equality with the drawn one is argued.
+- The bench's core reset at 7.398 ns is 10 cycles, below the specification's 11 that serves both clocks, so the
+  product is held to the tighter figure. No copy of the RTL that needs a longer core reset was seen to fail the
+  bench, and the configuration bound, the counter delays and the AHB reset's minimum fail only on changes well past
+  their margins (doc/verification.rst, Windows seen to fail).
+- The bench tries each wrapper's BIT decoder at 33 to 38 of its 64 bits, because all 576 would take the bench past
+  its time; the inject run of `make check-units` requests every bit of every SRAM.
+- The bench simulates the SRAMs with the project's own model (tb/mvdr_tb_sram.sv), which reports its pins to the
+  bench for the March check; `make check-sram-model` holds it to the kit's behavioural core over 400,000 random
+  steps, and sign-off's gate-level runs pass with it.
+- The SRAM access checker's read-data checks run only in the second build of the testbench, because they need each
+  wrapper's capture register and the sign-off command refuses a bind in the bench itself (signoff/pending,
+  flow:sram_checker). The March order has moved into the bench.
 - Channel mouths carry 8 to 10 memory test nets after placement against the plan's 8 (signoff/pending,
   flow:mouth_nets); every mouth stays under half of its calibrated tracks.
-- The bench does not sweep a reset during the result transfer, tries each wrapper's BIT decoder at 30 to 32 of
-  64 bits, and does not write CONFIG0 during a test; the March address order is checked by the SRAM access checker
-  of the second bench build and by the faulty-SRAM test's coupling cases, not by the bench itself
-  (doc/verification.rst). The inject run of `make check-units` writes every bit of every SRAM.
-- The SRAM access checker runs only in the second build of the testbench, because the sign-off command refuses a
-  bind in the bench itself (signoff/pending, flow:sram_checker).
 - The DRC deck does not check density, and the SRAMs are black boxes to DRC and LVS (signoff/pending,
   flow:drc_density).
-- The lock check needs the locked limits beside the checkout. It passed in the recorded run of the working copy and
-  in release 2.1's clean-clone run, which had them beside it; in a clone without them it reads N/A.
+- The memory test's power and IR drop were not run again in release 2.2; the figures are release 2.1's, on the
+  same layout.
+- The lock check needs the locked limits beside the checkout. In a clone without them it reads N/A.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: the bench, coverage and mutants, synthesis and placement with their checks, equivalence, sign-off's early checks, the routed layout with the rule, clock, scan and reset checks, the hand-off views with their checks and the pin check, sign-off's timing checks on the routed layout, the model tests, the faulty-SRAM test, and the units and the whole block against release 2.0 |
+| `bash .ci/run` | the test command: the bench, coverage and mutants, synthesis and placement with their checks, equivalence, sign-off's early checks, the routed layout with the rule, clock, scan and reset checks, the hand-off views with their checks and the pin check, sign-off's timing checks on the routed layout, the model tests, the faulty-SRAM test, the bench's clock windows, the SRAM model check, the units and the whole block against release 2.0, the proofs of two mutant survivors, and the grade's lock, design and bench checks at 6.781 ns |
 | `make place` | synthesis, floorplan, grid, scan, global placement and spare cells into build/ |
 | `make cts route final views` | the later layout stages and the hand-off views |
 | `make handoff` | copies the Liberty models, the abstract, the pin order and the spare-cell list into handoff/ |
-| `make signoff` | the layout, the hand-off views, the whole sign-off run and the project's own checks |
+| `make signoff` | the layout, the hand-off views, the whole sign-off run, the grade's function checks and the project's own checks |
 | `make check` | the project's own checks (model, four-state reset, faulty SRAMs, scan shift, targets, rules, clock, hand-off views, pins, the units and the whole block against release 2.0, the bench's clock windows) |
 | `make check-units` | each reworked unit proved against release 2.0's at its ports, the SRAM wrapper's proof, lockstep and inject runs, the write-back's lockstep run, each with a one-bit change that must fail (about 11 minutes) |
 | `make check-lockstep` | the whole block beside release 2.0's in 23 lockstep runs (about 4 minutes) |
+| `make signoff-grade-function` | the 147.456 MHz grade's lock, design, bench, coverage, mutants and gate-level checks at 6.781 ns (part of `make signoff`) |
+| `make grade-design` | writes designs/mvdr_147m.json from design.json with the core period of the grade |
+| `make check-sram-model` | the bench's SRAM model against the kit's behavioural core over 400,000 random steps |
+| `make prove-survivors` | mutant survivors 91 and 107 proved equal to the RTL at their unit's ports |
 | `make check-windows` | each clock-derived window of the bench seen to fail on a changed copy of the RTL at 7.398 and 6.781 ns, and the RTL passing the same runs (about 20 s on four threads) |
 | `make area-report final-area` | the synthesized area by unit and cell class, and the final cell area of the routed layout |
 | `make mouth-nets` | the memory test's nets through each SRAM channel mouth of the placed design |
