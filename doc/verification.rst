@@ -436,7 +436,8 @@ The sign-off command passes the core period as ``+period_ns``, 7.398 ns for the 
 ``hclk`` period, as the specification derives it (chapter Clocks, resets and modes, section Figures at both core
 clocks), and rounds it up to whole cycles of the clock that counts it. A run at either period is therefore held to
 that period's figures, and at 7.398 ns each figure equals release 2.1's constant or is tighter. Each run prints the
-figures in its first lines.
+figures in its first lines. The core clock's low and high phases are whole picoseconds that add up to the period (3.390 and
+3.391 ns at 6.781 ns), because two equal halves rounded to the bench's 1 ps resolution made a 6.782 ns clock.
 
 .. list-table::
    :header-rows: 1
