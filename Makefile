@@ -159,10 +159,13 @@ window_run_result_early := mbist
 window_message_result_early := too early
 
 # status bound
+# At 6.781 ns a copy 26 cycles old still passes and one 27 cycles old fails the status read after the START
+# handshake first, so this case runs at 7.398 ns alone. Case result_late fails the same bound at both periods.
 window_file_status_late := mvdr_config_sync.sv
 window_edit_status_late := $(call window_status_copy,25)
 window_run_status_late := mbist
 window_message_status_late := MBIST_STATUS reads BUSY at
+window_periods_status_late := 7.398
 
 window_file_bins_late := mvdr_config_sync.sv
 window_edit_bins_late := $(call window_status_copy,25)
@@ -181,7 +184,7 @@ window_run_counters_late := coherent
 window_message_counters_late := BINS after the case
 
 window_file_clear_late := mvdr_config_sync.sv
-window_edit_clear_late := s/^  assign status_start = \(.*\);/  logic [18:0] status_wake;\n  always_ff @(posedge clk or negedge core_reset_n)\n    if (!core_reset_n) status_wake <= '0;\n    else status_wake <= {status_wake, 1'b1};\n\n  assign status_start = \1 \& status_wake[18];/
+window_edit_clear_late := s/^  assign status_start = \(.*\);/  logic [19:0] status_wake;\n  always_ff @(posedge clk or negedge core_reset_n)\n    if (!core_reset_n) status_wake <= '0;\n    else status_wake <= {status_wake, 1'b1};\n\n  assign status_start = \1 \& status_wake[19];/
 window_run_clear_late := resets_alone
 window_message_clear_late := BINS after rst_n
 
@@ -200,7 +203,7 @@ window_message_hresetn_short := output bin 0 (index 0) expected
 check-windows:
 	$(MAKE) -j $(WINDOW_JOBS) -O --no-print-directory $(addprefix window-unchanged-,$(WINDOW_RUNS)) \
 		$(addprefix window-case-,$(WINDOW_CASES))
-	@echo "every window fails on its changed copy at $(WINDOW_PERIODS) ns, and rtl/ passes"
+	@echo "every window fails on its changed copy at $(WINDOW_PERIODS) ns (status_late at 7.398 ns), and rtl/ passes"
 
 window-unchanged-%: FORCE
 	@mkdir -p $(WINDOW_DIR)/unchanged
@@ -213,7 +216,7 @@ window-unchanged-%: FORCE
 
 window-case-%: FORCE
 	$(call rtl-with-change,$(WINDOW_DIR)/$*,$(window_file_$*),window_edit_$*)
-	@for period in $(WINDOW_PERIODS); do \
+	@for period in $(or $(window_periods_$*),$(WINDOW_PERIODS)); do \
 		log=$(WINDOW_DIR)/$*/$$period.log; \
 		status=$$($(call bench-run,$(WINDOW_DIR)/$*/rtl,$(call bench_plusargs,$(window_run_$*)) +period_ns=$$period,$$log)); \
 		if [ "$$status" = 0 ]; then echo "$* passed at $$period ns"; exit 1; fi; \

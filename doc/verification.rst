@@ -535,8 +535,11 @@ Windows seen to fail
 a delay of N cycles in one crossing. It runs the named run, with the plusargs that the sign-off command gives it, at
 7.398 and at 6.781 ns in the simulator. Each run must fail with the message given, and ``rtl/`` itself must pass every
 run that a case names at both periods. N is the smallest delay that fails at both periods (N - 1 passes at one of them
-at least), so it also measures how far inside the window the design sits in a zero-delay simulation. The target runs
-four simulations at a time and takes about 20 s.
+at least), so it also measures how far inside the window the design sits in a zero-delay simulation. Case
+status_late runs at 7.398 ns alone, for the reason given in its row, and case result_late fails the same bound at
+both periods. The delays were found with the 6.781 ns clock at its exact period, after the bench's half periods
+were made whole picoseconds (with the 6.782 ns clock of the first bench, case clear_late failed at N = 19 and case
+status_late at 25 at both periods). The target runs four simulations at a time and takes about 70 s.
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +580,8 @@ four simulations at a time and takes about 20 s.
      - the status copy carries the core's counts and result of N = 25 cycles before
      - mbist
      - 17.0 ``hclk`` cycles after DONE
-     - 16.2 ``hclk`` cycles after DONE
+     - not run: a copy 26 cycles old passes, and one 27 cycles old fails the status read after the START
+       handshake first
    * - bins_late
      - ``STATUS_TRANSFER_HCLK``, the least that BINS shows while bins stream (lower bound of the status copy)
      - as status_late, N = 25
@@ -605,7 +609,7 @@ four simulations at a time and takes about 20 s.
      - the same
    * - clear_late
      - ``COUNTS_CLEAR_HCLK``, EVENTS and BINS cleared after ``rst_n``
-     - the status source loads its first copy N = 19 cycles after the core reset ends
+     - the status source loads its first copy N = 20 cycles after the core reset ends
      - resets_alone
      - "BINS after rst_n" reads 3
      - the same
@@ -640,7 +644,7 @@ Four windows fail only on a change well beyond their margin:
 - ``COUNTER_DELAY`` (18 ``hclk``) fails at N = 48, against 25 for the status bound, and at 7.398 ns from N = 38. The
   figure adds the end of the program (2 T\ :sub:`c`) and one ``hclk`` edge to the status bound, and the testbench
   reads EVENTS before BINS, so BINS is judged one read later than the figure.
-- ``COUNTS_CLEAR_HCLK`` (6 ``hclk``, 3 T\ :sub:`c` + 4 T\ :sub:`h` needed) fails at N = 19 (141 and 129 ns), because
+- ``COUNTS_CLEAR_HCLK`` (6 ``hclk``, 3 T\ :sub:`c` + 4 T\ :sub:`h` needed) fails at N = 20 (148 and 136 ns), because
   STATUS is read before the wait begins. The check is made only after a long ``rst_n`` in run resets_alone.
 - ``HRESETN_MIN`` (2 ``hclk``) is derived from the return of the configuration acknowledge within 4 T\ :sub:`c`. A
   copy that holds the acknowledge N cycles longer needs ``hresetn`` for (4 + N) T\ :sub:`c` by the same rule. The

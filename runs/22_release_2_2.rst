@@ -37,7 +37,11 @@ a BUSY window of 6,085 to 6,099 ``hclk`` and a hop of 49,152 cycles. The two hal
 whole picoseconds, because two equal halves of 3.3905 ns rounded up made the simulated clock 6.782 ns.
 
 ``make check-windows`` runs twelve copies of the RTL, each with one change that moves the design's answer past one
-window, at both periods, and the RTL itself. Every case fails with its own message at both periods. A copy that is
+window, at both periods, and the RTL itself. Every case fails with its own message at both periods but one, case
+status_late, whose copy at 6.781 ns either passes (26 cycles late) or fails an earlier check (27 cycles late); case
+result_late fails that bound at both periods. The delays were first found with the simulated clock at 6.782 ns.
+The first CI run after the clock fix failed its windows step on cases clear_late and status_late, which passed at
+6.781 ns, and the cases were set again (clear_late 20 cycles late). A copy that is
 only one cycle late stays inside the windows, which span the worst case of the crossings, and the core reset's
 minimum was not seen to fail at all (doc/verification.rst, Windows seen to fail). Case result_early first ended
 the march after six backgrounds. Once the March check went into the bench, that copy failed the March check

@@ -92,7 +92,7 @@ same way from the period that it runs at.
 | runs, simulated time of the twelve | 12, 13.7 s | 12, about 29 s | sign-off bench |
 | mutants | 28 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off mutants |
 | survivors settled outside the bench | none | 91 and 107 proved | `make prove-survivors` |
-| windows seen to fail on a changed RTL copy | none | 12 cases at both periods | `make check-windows` |
+| windows seen to fail on a changed RTL copy | none | 12 cases, 11 at both periods and one at 7.398 ns | `make check-windows` |
 | coverage, lines and branches | 98.8% and 97.9% | 98.8% and 97.9% | sign-off coverage |
 
 doc/verification.rst gives each change of the bench check by check, and runs/22_release_2_2.rst the runs.
@@ -271,7 +271,7 @@ had 150 groups on the same rules.
 | `make grade-design` | writes designs/mvdr_147m.json from design.json with the core period of the grade |
 | `make check-sram-model` | the bench's SRAM model against the kit's behavioural core over 400,000 random steps |
 | `make prove-survivors` | mutant survivors 91 and 107 proved equal to the RTL at their unit's ports |
-| `make check-windows` | each clock-derived window of the bench seen to fail on a changed copy of the RTL at 7.398 and 6.781 ns, and the RTL passing the same runs (about 20 s on four threads) |
+| `make check-windows` | each clock-derived window of the bench seen to fail on a changed copy of the RTL at 7.398 and 6.781 ns, and the RTL passing the same runs (about 70 s on four threads) |
 | `make area-report final-area` | the synthesized area by unit and cell class, and the final cell area of the routed layout |
 | `make mouth-nets` | the memory test's nets through each SRAM channel mouth of the placed design |
 | `make prerequisites` | the programs and Python modules that `make signoff` and `make check` need, which both look for first |
