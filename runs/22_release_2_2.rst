@@ -87,7 +87,13 @@ passed at 6.781 ns in 41 min 21 s: bench 16 of 16, coverage 98.8% and 97.9%, mut
 gate-level runs 24 of 24. The gate-level runs are the first with the bench's own SRAM model, and pass on the
 synthesized and the final netlist at both periods. ``make check-units`` and ``make check-lockstep`` passed after the
 one-change recipe was shared (14 min 5 s), and ``make check-windows`` passed with its twelve cases (1 min 7 s).
-runs/signoff_excerpts.rst holds the report lines.
+runs/signoff_excerpts.rst holds the report lines. Both runs read the files of commit dfba939. The later commits
+change the window cases of the Makefile and documents only, so the RTL, the bench, the cases, the constraints and
+the configurations that they judged are the release's.
+
+CI (``.ci/run``, CI=true, empty HOME) on a clean clone of 6c92c90 failed one step of 24, the windows, because cases
+clear_late and status_late had been set with the 6.782 ns clock. On a clean clone of 2568d38 it passed all 24 steps
+in 24 min 1 s, beside a ``make signoff`` of the release on its own clean clone.
 
 What was not run
 ----------------

@@ -140,6 +140,9 @@ release 2.2, recorded     whole sign-off run,  +0.331     0.000     +0.241 /    
 run                       SIGNOFF PASS                              +0.078
 release 2.2, grade's      function checks at   --         --        --               --              --     1,763,280     22_release_2_2.rst
 function checks           6.781 ns, PASS
+CI, 6c92c90               23 of 24 steps,      +0.331     --        +0.078 (fast)    0 gcells        --     1,763,280     22_release_2_2.rst
+                          windows FAIL
+CI, 2568d38               24 of 24 steps       +0.331     --        +0.078 (fast)    0 gcells        --     1,763,280     22_release_2_2.rst
 ========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,

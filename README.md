@@ -34,7 +34,8 @@ in modes func and scan, 30 checks passed, in 35 min 46 s on eight threads, and r
 unchanged (runs/signoff_excerpts.rst, runs/signoff.csv). The 147.456 MHz grade's function checks (`make
 signoff-grade-function`: lock, design, bench, coverage, mutants and gate-level runs at 6.781 ns) passed
 at 6.781 ns (bench 16 of 16, coverage 98.8% and 97.9%, mutants 29 of 30 and 16 of 20, gate-level runs 24 of
-24; 41 min 21 s on four threads). The run record is runs/22_release_2_2.rst.
+24; 41 min 21 s on four threads). CI (`.ci/run`) passed all 24 steps on a clean clone of
+2568d38 in 24 min 1 s. The run record is runs/22_release_2_2.rst.
 
 Release 2.2 is a verification release. The RTL, the layout, the views and the masks are release 2.1's. The
 testbench derives every figure that depends on the clocks from the core period that sign-off passes and from the
