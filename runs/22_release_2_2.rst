@@ -91,6 +91,16 @@ runs/signoff_excerpts.rst holds the report lines. Both runs read the files of co
 change the window cases of the Makefile and documents only, so the RTL, the bench, the cases, the constraints and
 the configurations that they judged are the release's.
 
+``make signoff`` on a shallow clean clone of the release commit 2568d38, with the locked limits beside it, rebuilt
+the final DEF bit for bit (sha256 c34b05cf...) and gave ``SIGNOFF PASS mvdr: 31 passed``, the lock and record
+checks included. It then went on to the grade's function checks. Because the session's time would not take those
+and ``make check`` in series after the product's run on four threads, both also ran on a second shallow clean clone
+of 2568d38, started once the first had reached its gate-level runs: ``make final`` (1 min 34 s, the same final DEF),
+then ``make signoff-grade-function SIGNOFF_CORES=6`` (lock, design, bench 16 of 16, coverage, gate-level runs 24 of
+24 and mutants passed, 27 min 10 s) beside ``make check`` (every project check passed, 17 min 46 s). The first clone's ``make signoff`` went on through its own grade checks
+(6 passed) and ``make check`` and ended with exit 0 after 135 min 18 s, so the release passes one whole ``make
+signoff`` on a clean clone as well.
+
 CI (``.ci/run``, CI=true, empty HOME) on a clean clone of 6c92c90 failed one step of 24, the windows, because cases
 clear_late and status_late had been set with the 6.782 ns clock. On a clean clone of 2568d38 it passed all 24 steps
 in 24 min 1 s, beside a ``make signoff`` of the release on its own clean clone.

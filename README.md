@@ -34,8 +34,10 @@ in modes func and scan, 30 checks passed, in 35 min 46 s on eight threads, and r
 unchanged (runs/signoff_excerpts.rst, runs/signoff.csv). The 147.456 MHz grade's function checks (`make
 signoff-grade-function`: lock, design, bench, coverage, mutants and gate-level runs at 6.781 ns) passed
 at 6.781 ns (bench 16 of 16, coverage 98.8% and 97.9%, mutants 29 of 30 and 16 of 20, gate-level runs 24 of
-24; 41 min 21 s on four threads). CI (`.ci/run`) passed all 24 steps on a clean clone of
-2568d38 in 24 min 1 s. The run record is runs/22_release_2_2.rst.
+24; 41 min 21 s on four threads). `make signoff` on a shallow clean clone of the release
+commit 2568d38 rebuilt the same final DEF, gave `SIGNOFF PASS mvdr: 31 passed` with the lock and record checks
+passing, passed the grade's function checks and every project check, exit 0 in 135 min 18 s on four threads. CI (`.ci/run`) passed all 24
+steps on a clean clone of 2568d38 in 24 min 1 s. The run record is runs/22_release_2_2.rst.
 
 Release 2.2 is a verification release. The RTL, the layout, the views and the masks are release 2.1's. The
 testbench derives every figure that depends on the clocks from the core period that sign-off passes and from the
@@ -63,6 +65,7 @@ Each release is tagged, but the table is what names its commit, because a clone 
 | 1.2 (v1.2) | 10b7e5b | CONFIG0.OMNI (eta of exactly one) and ID 0x4D56_0003, patched into 1.1 on 23 spare cells | Via1 to Via4, Metal2 to Metal5 | whole recorded sign-off run of its patch configuration and `make signoff` on a shallow clean clone, runs/16_release_1_2.rst |
 | 2.0 (v2.0) | 5b27123 | memory built-in self-test of the nine SRAMs (MBIST_CONTROL, MBIST_STATUS, MBIST_FAIL, ID 0x4D56_0004), OMNI in the RTL and the scan chains, new spare lattice, clock tree balanced after the SRAM pins join | all (new base) | whole recorded sign-off run and `make signoff` on a shallow clean clone, runs/18_release_2_0.rst |
 | 2.1 (v2.1) | d62874e | area recovery to 52.02% starting utilization in release 2.0's outline: unused registers removed, the compare by rows of eight bits, the write-back trimmed, 47 register groups behind clock gates; function, register map, ID, pins and ports unchanged | all (new base) | whole recorded sign-off run and `make signoff` on a shallow clean clone, runs/20_release_2_1.rst |
+| 2.2 (v2.2) | 2568d38 | a bench that holds at both core clocks (figures derived from the period, windows seen to fail), tests for the bench's gaps and the mutant survivors, the 147.456 MHz grade's configuration and constraints with its function checks, and the census of release 2.1's layout at that clock; RTL and layout of release 2.1 | none | whole recorded sign-off run, the grade's function checks and `make signoff` on a shallow clean clone, runs/22_release_2_2.rst |
 
 Each release is built at its own commit: `git clone URL mvdr && cd mvdr && git checkout COMMIT`, then `make
 signoff` (release 1.0 needs `ROUTE_TRIAL=1`). Release 1.2 is a metal patch of release 1.1: at its commit,
