@@ -66,7 +66,9 @@ coverage, lines and branches              98.8%, 97.9%        98.8%, 97.9%
 mutants, all and control                  28 of 30, 14 of 20  29 of 30, 16 of 20
 ========================================  ==================  ==================
 
-Mutant 10 fails run mbist on the decoder tests, 104 run ahb on case etasteps and 102 run scenes on case weights.
+The mutants check (``--only mutants``, four threads) caught 29 of 30 and 15 of 20 on the bench of commit c754b65
+(607 s) and 29 of 30 and 16 of 20 once case weights was added (commit 352a0b1, 632 s). Mutant 10 fails run mbist on
+the decoder tests, 104 run ahb on case etasteps and 102 run scenes on case weights.
 ``make prove-survivors`` proves 91 and 107 equal to the RTL at their unit's ports. 18, 98 and 100 stay argued.
 
 Census

@@ -133,6 +133,10 @@ release 2.2               FAIL (mbist,
 constraints with the      final, DEF equal to  +0.331     0.000     +0.241 /         0 gcells        0      1,763,280     22_release_2_2.rst
 core period as a          release 2.1's                             +0.078
 variable
+mutants on c754b65's      mutants check,       --         --        --               --              --     1,763,280     22_release_2_2.rst
+bench                     29 of 30, 15 of 20
+mutants on 352a0b1's      mutants check,       --         --        --               --              --     1,763,280     22_release_2_2.rst
+bench (case weights)      29 of 30, 16 of 20
 release 2.2, trial run    whole sign-off run,  +0.331     0.000     +0.241 /         0 gcells        0      1,763,280     22_release_2_2.rst
 (bench before case        SIGNOFF PASS                              +0.078
 weights)
@@ -147,6 +151,8 @@ CI, 2568d38               24 of 24 steps       +0.331     --        +0.078 (fast
 clone                     SIGNOFF PASS, grade                       +0.078
                           checks and make
                           check PASS
+2568d38, second clean     grade checks and     --         --        --               --              --     1,763,280     22_release_2_2.rst
+clone                     make check PASS
 ========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,

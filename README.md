@@ -179,7 +179,9 @@ patch`) stays for the next metal ECO on release 2.1; it last ran on release 1.2 
 ## Targets
 
 "Sign-off" is the recorded whole run of release 2.2 (sign-off command 1.6d, runs/signoff_excerpts.rst) on the
-layout that the files of release 2.2 build, release 2.1's (final DEF sha256 c34b05cf...). "Router" is the router's
+files of commit dfba939, whose RTL, bench, cases, constraints and configurations are those of the release commit
+2568d38, and on the layout that they build, release 2.1's (final DEF sha256 c34b05cf...). `make signoff` on a
+clean clone of 2568d38 gave the same figures. "Router" is the router's
 own figure on the same layout (build/final/final.rpt, `make check-clock`), and the starting utilization and regions
 come from `make check-targets` and build/floorplan/floorplan.rpt of the same build. "Bench" figures come from the
 same run's bench check. The rule report is `make check-rules`. The memory test's power and IR drop come from
