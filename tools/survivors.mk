@@ -19,12 +19,6 @@ prove-survivors: $(addprefix prove-survivor-,$(SURVIVORS))
 prove-survivor-%: FORCE
 	$(call rtl-with-change,$(SURVIVOR_DIR)/copy_$*,$(survivor_unit_$*).sv,survivor_edit_$*)
 	$(call unit-proof-inputs,$(survivor_unit_$*),$(SURVIVOR_DIR)/$*,$(SURVIVOR_DIR)/copy_$*/rtl)
-	gatesyn ref --top $(call unit_top,$(survivor_unit_$*)) -I rtl $(addprefix --lib ,$(UNIT_LIBERTY)) \
-		--findings $(SURVIVOR_DIR)/$*/in/original.findings -o $(SURVIVOR_DIR)/$*/in/original.v $(RTL) \
-		$(call current_harness,$(survivor_unit_$*),$(SURVIVOR_DIR)/$*) \
-		> $(SURVIVOR_DIR)/$*/original_reference.log 2>&1 || { tail -20 $(SURVIVOR_DIR)/$*/original_reference.log; exit 1; }
-	$(PYTHON) tools/unit_job.py --ports $(SURVIVOR_DIR)/$*/ports.json --unit $(call unit_top,$(survivor_unit_$*)) \
-		--golden in/original.v --golden-top $(call unit_top,$(survivor_unit_$*)) --netlist in/netlist.v \
-		$(addprefix --liberty ,$(UNIT_LIBERTY)) --threads $(THREADS) --budget $(UNIT_BUDGET_S) \
-		--report original.json > $(SURVIVOR_DIR)/$*/original.yaml
+	$(call unit-reference,$(survivor_unit_$*),$(SURVIVOR_DIR)/$*,original,$(call unit_top,$(survivor_unit_$*)),rtl,$(RTL) \
+		$(call current_harness,$(survivor_unit_$*),$(SURVIVOR_DIR)/$*))
 	@$(call run-unit-proof,$(SURVIVOR_DIR)/$*,original)

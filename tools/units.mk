@@ -43,18 +43,18 @@ gatesyn --top $(call unit_top,$(1)) $(addprefix --lib ,$(UNIT_LIBERTY)) $(addpre
 	--period $(UNIT_PERIOD_PS) --registers keep --same-polarity --threads $(THREADS) --stages $(2)/in/stages \
 	-I $(3) -o $(2)/in/netlist.v $(call unit_sources,$(3)) $(call current_harness,$(1),$(2)) \
 	> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
-gatesyn ref --top $(call unit_top,$(1)) -I $(3) $(addprefix --lib ,$(UNIT_LIBERTY)) --findings $(2)/in/current.findings \
-	-o $(2)/in/current.v $(call unit_sources,$(3)) $(call current_harness,$(1),$(2)) \
-	> $(2)/current_reference.log 2>&1 || { tail -20 $(2)/current_reference.log; exit 1; }
-gatesyn ref --top $(call release_top,$(1)) -I $(RELEASE_UNIT_DIR) $(addprefix --lib ,$(UNIT_LIBERTY)) \
-	--findings $(2)/in/release.findings -o $(2)/in/release.v $(RELEASE_UNIT_RTL) $(call release_harness,$(1),$(2)) \
-	> $(2)/release_reference.log 2>&1 || { tail -20 $(2)/release_reference.log; exit 1; }
-for proof in current release; do \
-	top=$(call unit_top,$(1)); [ $$proof = release ] && top=$(call release_top,$(1)); \
-	$(PYTHON) tools/unit_job.py --ports $(2)/ports.json --unit $(call unit_top,$(1)) --golden in/$$proof.v \
-		--golden-top $$top --netlist in/netlist.v $(addprefix --liberty ,$(UNIT_LIBERTY)) \
-		--threads $(THREADS) --budget $(UNIT_BUDGET_S) --report $$proof.json > $(2)/$$proof.yaml || exit 1; \
-done
+$(call unit-reference,$(1),$(2),current,$(call unit_top,$(1)),$(3),$(call unit_sources,$(3)) $(call current_harness,$(1),$(2)))
+$(call unit-reference,$(1),$(2),release,$(call release_top,$(1)),$(RELEASE_UNIT_DIR),$(RELEASE_UNIT_RTL) $(call release_harness,$(1),$(2)))
+endef
+
+# a reference of the unit and the job that proves the netlist against it:
+# $(call unit-reference,UNIT,FOLDER,NAME,TOP,INCLUDE_DIR,SOURCES)
+define unit-reference
+gatesyn ref --top $(4) -I $(5) $(addprefix --lib ,$(UNIT_LIBERTY)) --findings $(2)/in/$(3).findings -o $(2)/in/$(3).v $(6) \
+	> $(2)/$(3)_reference.log 2>&1 || { tail -20 $(2)/$(3)_reference.log; exit 1; }
+$(PYTHON) tools/unit_job.py --ports $(2)/ports.json --unit $(call unit_top,$(1)) --golden in/$(3).v --golden-top $(4) \
+	--netlist in/netlist.v $(addprefix --liberty ,$(UNIT_LIBERTY)) --threads $(THREADS) --budget $(UNIT_BUDGET_S) \
+	--report $(3).json > $(2)/$(3).yaml
 endef
 
 # one proof, whose exit status is kept: $(call run-unit-proof,FOLDER,current|release)
