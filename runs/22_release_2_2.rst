@@ -105,7 +105,9 @@ signoff`` on a clean clone as well.
 
 CI (``.ci/run``, CI=true, empty HOME) on a clean clone of 6c92c90 failed one step of 24, the windows, because cases
 clear_late and status_late had been set with the 6.782 ns clock. On a clean clone of 2568d38 it passed all 24 steps
-in 24 min 1 s, beside a ``make signoff`` of the release on its own clean clone.
+in 24 min 1 s, beside a ``make signoff`` of the release on its own clean clone. After the release, one make macro came to serve
+the unit proofs and the survivors' proofs alike (commit 5123259); the proofs passed again (4 min 50 s), and CI on a
+clean clone of 5123259 passed all 24 steps in 27 min 4 s, over its aim of 20 minutes.
 
 What was not run
 ----------------

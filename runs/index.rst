@@ -147,6 +147,7 @@ function checks           6.781 ns, PASS
 CI, 6c92c90               23 of 24 steps,      +0.331     --        +0.078 (fast)    0 gcells        --     1,763,280     22_release_2_2.rst
                           windows FAIL
 CI, 2568d38               24 of 24 steps       +0.331     --        +0.078 (fast)    0 gcells        --     1,763,280     22_release_2_2.rst
+CI, 5123259               24 of 24 steps       +0.331     --        +0.078 (fast)    0 gcells        --     1,763,280     22_release_2_2.rst
 2568d38, shallow clean    make signoff,        +0.331     0.000     +0.241 /         0 gcells        0      1,763,280     22_release_2_2.rst
 clone                     SIGNOFF PASS, grade                       +0.078
                           checks and make

@@ -37,7 +37,8 @@ at 6.781 ns (bench 16 of 16, coverage 98.8% and 97.9%, mutants 29 of 30 and 16 o
 24; 41 min 21 s on four threads). `make signoff` on a shallow clean clone of the release
 commit 2568d38 rebuilt the same final DEF, gave `SIGNOFF PASS mvdr: 31 passed` with the lock and record checks
 passing, passed the grade's function checks and every project check, exit 0 in 135 min 18 s on four threads. CI (`.ci/run`) passed all 24
-steps on a clean clone of 2568d38 in 24 min 1 s. The run record is runs/22_release_2_2.rst.
+steps on a clean clone of 2568d38 in 24 min 1 s, and on one of 5123259, which shares a proof macro between two tool
+make files, in 27 min 4 s. The run record is runs/22_release_2_2.rst.
 
 Release 2.2 is a verification release. The RTL, the layout, the views and the masks are release 2.1's. The
 testbench derives every figure that depends on the clocks from the core period that sign-off passes and from the
