@@ -68,9 +68,23 @@ prerequisites:
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(call stamp,synth): design.json constraints/func.sdc tools/synth.tcl tools/tools.mk $(RTL) FORCE
+# flow clock
+# One layout serves both grades, so synthesis and every layout stage aim at the 147.456 MHz grade's core
+# period, and the product's 7.398 ns passes on the same layout with the margin that follows. The period is a
+# stamp input of its own, so that a change of it redoes the stages.
+GRADE_PERIOD_NS := 6.781
+FLOW_CORE_PERIOD := $(GRADE_PERIOD_NS)
+FLOW_PERIOD_FILE := $(BUILD)/flow_period.txt
+
+$(FLOW_PERIOD_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo "CORE_PERIOD $(FLOW_CORE_PERIOD)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(call stamp,synth): design.json constraints/func.sdc tools/synth.tcl tools/tools.mk $(RTL) $(FLOW_PERIOD_FILE) FORCE
 	$(write-stamp)
 
+$(SYNTH_NETLIST): export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(SYNTH_NETLIST): $(call stamp,synth)
 	$(call synthesize,$(SYNTH_DIR),constraints/func.sdc)
 
@@ -267,7 +281,6 @@ signoff/$(TOP).power.toml: $(call stamp,power)
 
 # the 147.456 MHz grade's description follows design.json but for the core period
 GRADE := $(TOP)_147m
-GRADE_PERIOD_NS := 6.781
 grade-design:
 	$(PYTHON) scripts/grade_design.py --period-ns $(GRADE_PERIOD_NS) --out designs/$(GRADE).json
 

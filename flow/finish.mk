@@ -26,30 +26,34 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_ABSTRACT) $(FINAL_GDS)
 
 # stages, each from the database that the one before saved
-$(call stamp,cts): $(PLACED_DEF) flow/cts.tcl flow/settings.tcl flow/stage.tcl flow/placement_rules.tcl flow/clock_budget.tcl constraints/func.sdc $(ROUTER_HOOK) FORCE
+$(call stamp,cts): $(PLACED_DEF) $(FLOW_PERIOD_FILE) flow/cts.tcl flow/settings.tcl flow/stage.tcl flow/placement_rules.tcl flow/clock_budget.tcl constraints/func.sdc $(ROUTER_HOOK) FORCE
 	$(write-stamp)
 
+$(CTS_DB): export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(CTS_DB): $(call stamp,cts)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/cts.log flow/cts.tcl
 
-$(call stamp,route): $(CTS_DB) flow/route.tcl flow/stage.tcl flow/routing.tcl flow/mouths.tcl flow/placement_rules.tcl flow/clock_budget.tcl $(ROUTER_HOOK) constraints/func.sdc FORCE
+$(call stamp,route): $(CTS_DB) $(FLOW_PERIOD_FILE) flow/route.tcl flow/stage.tcl flow/routing.tcl flow/mouths.tcl flow/placement_rules.tcl flow/clock_budget.tcl $(ROUTER_HOOK) constraints/func.sdc FORCE
 	$(write-stamp)
 
+$(ROUTE_DB): export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(ROUTE_DB): $(call stamp,route)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/route.log flow/route.tcl
 
-$(call stamp,eco): $(ROUTE_DB) flow/eco.tcl flow/stage.tcl flow/routing.tcl flow/placement_rules.tcl flow/clock_budget.tcl $(ROUTER_HOOK) constraints/func.sdc FORCE
+$(call stamp,eco): $(ROUTE_DB) $(FLOW_PERIOD_FILE) flow/eco.tcl flow/stage.tcl flow/routing.tcl flow/placement_rules.tcl flow/clock_budget.tcl $(ROUTER_HOOK) constraints/func.sdc FORCE
 	$(write-stamp)
 
+$(ECO_DB): export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(ECO_DB): $(call stamp,eco)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/eco.log flow/eco.tcl
 
-$(call stamp,final): $(ECO_DB) flow/finish.tcl flow/stage.tcl flow/settings.tcl flow/clock_budget.tcl $(ROUTER_HOOK) constraints/func.sdc FORCE
+$(call stamp,final): $(ECO_DB) $(FLOW_PERIOD_FILE) flow/finish.tcl flow/stage.tcl flow/settings.tcl flow/clock_budget.tcl $(ROUTER_HOOK) constraints/func.sdc FORCE
 	$(write-stamp)
 
+$(FINAL_DEF): export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(FINAL_DEF): $(call stamp,final)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/final.log flow/finish.tcl

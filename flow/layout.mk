@@ -18,17 +18,19 @@ floorplan: $(FLOORPLAN_DB)
 
 place: $(PLACE_DB)
 
-$(call stamp,floorplan): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(ROUTER_HOOK) $(PIN_REFERENCE)/$(TOP).lef FORCE
+$(call stamp,floorplan): $(SYNTH_NETLIST) $(FLOW_PERIOD_FILE) $(FLOORPLAN_SCRIPTS) $(ROUTER_HOOK) $(PIN_REFERENCE)/$(TOP).lef FORCE
 	$(write-stamp)
 
+$(FLOORPLAN_DB) $(FLOORPLAN_DIR)/$(TOP).def: export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(FLOORPLAN_DB) $(FLOORPLAN_DIR)/$(TOP).def &: $(call stamp,floorplan)
 	rm -rf $(FLOORPLAN_DIR)
 	mkdir -p $(FLOORPLAN_DIR)
 	BUILD_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) PIN_REFERENCE=$(PIN_REFERENCE) $(ROUTER) $(ROUTER_LOG) $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl
 
-$(call stamp,place): $(FLOORPLAN_DB) $(PLACE_SCRIPTS) $(ROUTER_HOOK) constraints/func.sdc FORCE
+$(call stamp,place): $(FLOORPLAN_DB) $(FLOW_PERIOD_FILE) $(PLACE_SCRIPTS) $(ROUTER_HOOK) constraints/func.sdc FORCE
 	$(write-stamp)
 
+$(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST): export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(call stamp,place)
 	rm -rf $(PLACE_DIR)
 	mkdir -p $(PLACE_DIR)
