@@ -10,10 +10,21 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_def $::env(CENSUS_DEF)
-read_spef $::env(CENSUS_SPEF)
-set ::clock_tree_built 1
+
+# a routed design is timed from its extracted parasitics and built clock tree, a placed one from the
+# placement's wire estimate and ideal clocks
+set routed [expr {[info exists ::env(CENSUS_SPEF)] && $::env(CENSUS_SPEF) ne ""}]
+if {$routed} {
+  read_spef $::env(CENSUS_SPEF)
+  set ::clock_tree_built 1
+}
 read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+if {$routed} {
+  set_propagated_clock [all_clocks]
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set out [open $::env(CENSUS_OUT) w]
