@@ -289,14 +289,89 @@ SRAM clock offset
 -----------------
 
 Each SRAM clock pin runs ahead of the mean arrival of the registers that capture its read data by a designed offset of
-0.6 ns, held within 0.1 ns. The offset is sized from hold at the SRAM inputs. The data, mask and address inputs
-need up to 0.99 ns of hold at the slow corner and 0.34 ns at the fast corner, and the clock uncertainty adds
-0.05 ns. The shortest path from a write register to its pin (clock to Q and a short wire) is about 0.45 ns at the
-slow corner. A balanced tree therefore missed hold by about 0.6 ns at the slow corner (0.70 ns in run 03), and
-the offset makes it up without delay cells, which the full rows beside the pins have no room for. The offset takes
-the same 0.6 ns from the setup of the inputs, which have over 5 ns to spare, and gives it to the read path,
-which meets timing with about 1.0 ns to spare without it. The stage reports and the clock report hold every SRAM
-clock pin to its offset.
+0.6 ns, held within 0.1 ns (``flow/clock_budget.tcl``). The offset is measured as the clock report measures it, from
+the latest arrivals at the slow corner with the late derate. It gives the request paths (``A_ADDR``, ``A_DIN``,
+``A_MEN``, ``A_WEN`` and ``A_REN``) their hold at the SRAM inputs, takes the same time from their setup and gives it
+to the read path. ``A_BM`` and the ``A_BIST_*`` inputs are tied, so they are not timed.
+
+The kit's SRAM Liberty gives hold and setup as tables over the clock slew and the data slew. Its largest holds (1.380
+ns on ``A_ADDR``, 1.219 ns on ``A_DIN``) belong to a clock slew of 0.6 ns. The clock pins see under 0.04 ns, so the
+offset is sized from the tables at the pins' own slews. On release 2.1's routed layout, with sign-off's extracted
+parasitics (runs/23_sram_offset.rst), the figures are:
+
+===================================  ======================  ======================
+figure (ns)                          slow, 1.08 V, 125 C     fast, 1.32 V, -55 C
+===================================  ======================  ======================
+clock slew at ``A_CLK``              0.0369 to 0.0385        0.0163 to 0.0169
+data slew at ``A_ADDR``              0.070 to 0.157          0.026 to 0.058
+data slew at ``A_DIN``               0.051 to 0.552          0.021 to 0.188
+hold of ``A_ADDR``, rise / fall      0.807 / 0.667           0.324 / 0.272
+hold of ``A_DIN``, rise / fall       1.014 / 0.899           0.397 / 0.353
+hold of ``A_MEN``, ``A_WEN``,        0.357                   0.163
+``A_REN``, largest
+set-up of ``A_ADDR``, ``A_DIN``      -0.441                  -0.142
+set-up of ``A_MEN``, ``A_WEN``       0.582                   0.258
+set-up of ``A_REN``                  0.207                   0.114
+``A_CLK`` to ``A_DOUT``              5.057 to 5.304          1.855 to 1.945
+minimum clock pulse                  0.400                   0.120
+===================================  ======================  ======================
+
+Each hold and set-up is the largest over the slews in its row and over the nine SRAMs. The timer's library hold and
+set-up at every SRAM's worst pin agree with these tables to 0.1 ps.
+
+Hold at an SRAM input is met when
+
+    E + D >= h + u
+
+where h is the hold at the pin's slews, u the hold uncertainty (0.05 ns), D the delay from the request register's
+clock pin to the SRAM pin with the early derate, and E the clock lead at the check: the request register's clock
+with the early derate less the SRAM clock with the late derate, plus the pessimism credit of their common path. E is
+smaller than the offset because the derates take 5% of every clock path beyond the common one, and because the
+request registers hang on the channel's tap and arrive up to 0.11 ns before the capture registers' mean. The offset is made of delay
+cells and shrinks at the fast corner to 0.40 to 0.44 of its slow value (k), so a change of the offset by x at the
+slow corner changes hold slack by x there and by k x at the fast corner. The lowest offset that meets hold is the
+present offset less the slack, divided by k at the fast corner. The binding pins are these:
+
+==================================  ===================  ===================  ===================
+figure (ns)                         slow                 fast                 fast, register
+                                                                              driving the pin
+==================================  ===================  ===================  ===================
+pin                                 u_sram_ry1 A_DIN     u_sram_p0 A_DIN      u_sram_ry1 A_DIN
+offset (clock report), k            0.639, 1             0.627, 0.424         0.639, 0.401
+clock lead at the check E           0.389                0.170                0.166
+hold h                              0.996                0.363                0.395
+delay D                             0.904                0.327                0.140
+slack E + D - h - u                 +0.247               +0.084               -0.140
+lowest offset                       0.392                0.429                0.987
+==================================  ===================  ===================  ===================
+
+On release 2.1's layout every address and data pin is driven through a buffer that repair placed: a hold buffer
+in front of all 72 address pins and 383 of the 576 data pins, and a rebuffered or slew-repaired net in front of the
+rest. These buffers make up 0.3 to 0.6 ns of D at the slow corner. The last column takes D as the request register's
+own clock to output and h at the fastest slew measured at the group, which is the case that the offset must cover
+to need no delay cell beside the pins. It gives 0.968 ns at the slow corner and 0.987 ns at the fast corner.
+
+The offset takes time from the set-up of the request paths, at 0.95 / 1.05 of itself because the capture edge is
+derated early, and adds to the set-up of the read path. The read path's hold (``A_CLK`` to ``A_DOUT`` into the
+capture register) loses it as the request set-up does. The window follows from the same slacks:
+
+==========================================  =========  =========  ==============================
+bound on the offset (ns)                    6.781 ns   7.398 ns   binding
+==========================================  =========  =========  ==============================
+lower, hold at the inputs, this layout      0.429      0.429      fast, u_sram_p0 A_DIN
+lower, hold, register driving the pin       0.987      0.987      fast, u_sram_ry1 A_DIN
+lower, read path set-up                     -0.712     -1.311     slow, u_sram_p2
+upper, read path hold                       4.502      4.502      fast, u_sram_s1
+upper, set-up at the inputs                 5.954      6.616      slow, u_sram_rn0 A_DIN
+==========================================  =========  =========  ==============================
+
+The designed 0.6 ns, within 0.1 ns, lies inside the window of release 2.1's layout at both clocks and both corners,
+with 0.07 ns between the band's lower edge and the fast corner's bound. It stands there only on the hold buffers in
+front of the pins. An offset that covers hold with no delay cell in front of any pin is 1.1 ns, held within 0.1 ns.
+At that offset the request paths keep more than 4.3 ns of set-up at 6.781 ns. The insertion delay does not grow,
+because the pin moves earlier. Note that the delay chains of release 2.1's tree start 1.21 ns (``u_sram_s0`` and
+``u_sram_s1``) to 1.67 ns ahead of the capture registers, so a tree with the larger offset must leave the west
+stack's first channel at least one delay cell ahead of its pins.
 
 Each SRAM clock pin joins the delay chain in front of the gate of its read capture register, at the net whose
 arrival best matches the capture registers' mean arrival less the offset, so that the pin and its captures move
@@ -307,6 +382,5 @@ the rest. After the last balancing round, a pin that has moved more than half a 
 the net of its chain that matches best again.
 
 The block's least hold slack is at the SRAM write-data pins at the fast corner (+0.078 ns at sign-off on release
-2.1's layout, runs/20_release_2_1.rst). The SRAM clock pin hangs on the read gate's chain, whose buf_2 cells speed
-up more at the fast corner than the tree of the request registers, so the pin's lead over its request registers
-shrinks there.
+2.1's layout at ``u_sram_rn0`` ``A_DIN[0]``, runs/20_release_2_1.rst), because the pin's lead over its request
+registers shrinks with k there.
