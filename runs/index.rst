@@ -154,6 +154,9 @@ clone                     SIGNOFF PASS, grade                       +0.078
                           check PASS
 2568d38, second clean     grade checks and     --         --        --               --              --     1,763,280     22_release_2_2.rst
 clone                     make check PASS
+release 2.1 layout, SRAM  timer at the SRAM     --         --        +0.241 /         --              --     1,763,280     23_sram_offset.rst
+pins at both clocks       pins, slow and fast                         +0.078 (SRAM
+                                                                      inputs)
 ========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,
