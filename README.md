@@ -237,9 +237,10 @@ had 150 groups on the same rules.
 - The 147.456 MHz grade is signed off for its function checks only. Release 2.1's layout misses setup at 6.781 ns
   by up to 0.268 ns (85 endpoints at the slow corner in mode func, -5.394 ns in all), in the write-back's
   normalization, the wrappers' compare and one path of lane 0's multiplier (runs/21_speed_grade_census.rst). The
-  census also found that the SRAMs' data and address hold (1.22 and 1.38 ns in the slow Liberty) exceed the 0.99 ns
-  from which the specification sizes the SRAM clock offset; hold passes at +0.078 ns, and the sizing is for the
-  grade's release to state again.
+  specification now derives the SRAM clock offset from the Liberty at the pins' own slews
+  (runs/23_sram_offset.rst). The flow's 0.6 ns within 0.1 ns lies inside the window of release 2.1's layout (0.43
+  to 4.50 ns) only because repair's buffers drive every SRAM address and data pin, and 1.1 ns within 0.1 ns would
+  cover hold with none. The flow still builds 0.6 ns.
 - Mutant survivors 18 (all), 98 and 100 (control) are argued and not proved (doc/verification.rst). The proof of
   107 covers a restated form of the mutant, whose equality with the drawn one is argued.
 - The bench's core reset at 7.398 ns is 10 cycles, below the specification's 11 that serves both clocks, so the
