@@ -43,6 +43,7 @@ source $flow_dir/scan_stitch.tcl
 # each bit, and any cell between the pin and that register, are moved right to the bit's pin in the channel.
 set row_step [expr {round(3.78 * $dbu)}]
 set captured 0
+set capture_registers {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -64,6 +65,7 @@ foreach macro [$block getInsts] {
       set cell [lindex $loads 0]
       $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] [expr {$pin_y + ($into > 0 ? $depth - 1 : -$depth) * $row_step}]
       if {[[$cell getMaster] isSequential]} {
+        lappend capture_registers [list $cell [$macro getName]]
         incr captured
         break
       }
@@ -74,6 +76,37 @@ foreach macro [$block getInsts] {
   }
 }
 puts "read capture registers moved to their pins: $captured"
+
+# The read bus runs from each capture register to the fetch, about 1,000 um, and the same register drives
+# the wrapper's compare, whose paths then missed the grade's clock. Each capture register takes the
+# strongest scan cell, and its loads outside the wrapper move to a buffer of their own, which the placer
+# puts along the bus. Both are kept from repair, which would size the register down and take the buffer
+# out again where the placement estimate allows. A buffer held beside the register crowded the rows at the
+# SRAM pins, and the request registers' leaf trees there then broke their budget.
+set strong_capture [$db findMaster $capture_master]
+set read_buffers 0
+foreach entry $capture_registers {
+  lassign $entry register macro_name
+  set wrapper [string range $macro_name 0 [string last . $macro_name]]
+  $register swapMaster $strong_capture
+  $register setDoNotTouch 1
+  set net [[$register findITerm Q] getNet]
+  set far_pins {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || [string first $wrapper [$load getName]] == 0} {
+      continue
+    }
+    lappend far_pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+  }
+  if {[llength $far_pins] == 0} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $read_buffer_master -load_pins $far_pins -buffer_name read_bus_buffer -net_name read_bus]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+  incr read_buffers
+}
+puts "read capture registers on $capture_master with a read bus buffer: $read_buffers"
 
 # ties and ports
 # Synthesis buffers a tie cell that feeds more pins than the fanout limit, and such a buffer drove eight

@@ -97,6 +97,9 @@ set rail_stack_landing_width 0.2
 
 # placement
 set place_density 0.55
+# read capture registers and the buffer that takes their read bus to the fetch
+set capture_master sg13g2_sdfrbpq_2
+set read_buffer_master sg13g2_buf_4
 
 # spare cells
 # Groups stand on a triangular lattice, every other row shifted by half the pitch. Pitches are stretched to
