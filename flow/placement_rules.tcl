@@ -30,6 +30,13 @@ proc pad_large_cells {} {
     }
   }
   set_placement_padding -instances [get_cells [lmap inst $fetch_cells {$inst getName}]] -right $::padding_sites
+
+  # sample registers
+  # the sequencer's sample registers lined the centre's west edge beside the P2 SRAM, and their wires from
+  # the input stage all came down the one gcell column next to them, which global routing filled at the
+  # grade's clock. Each register keeps free sites each side, so that the column of registers is wider and
+  # their wires come down in more columns.
+  set_placement_padding -instances [get_cells u_sequencer.samples*] -left $::sample_padding_sites -right $::sample_padding_sites
   return $padded
 }
 

@@ -79,6 +79,8 @@ set reserved_wire_width 0.21
 # manufacturability
 set padding_min_signal_pins 5
 set padding_sites 1
+# the sequencer's sample registers take as much free room again as their own width
+set sample_padding_sites 18
 
 # grid
 set rail_width 0.44
