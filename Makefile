@@ -32,16 +32,7 @@ endef
 	check-sram-model check-scan check-units check-lockstep check-windows ci signoff clean prerequisites FORCE
 all: place
 
-# a copy of rtl/ in FOLDER/rtl with one change to FILE, which must match: $(call rtl-with-change,FOLDER,FILE,VARIABLE)
-# VARIABLE names the variable that holds the sed script, because a script may hold commas
-define rtl-with-change
-rm -rf $(1)
-mkdir -p $(1)
-cp -r rtl $(1)/rtl
-sed -i "$($(3))" $(1)/rtl/$(2)
-diff rtl/$(2) $(1)/rtl/$(2) | grep '^[<>]' || { echo "the change to $(2) matched nothing"; exit 1; }
-endef
-
+include tests/units/release.mk
 include tools/tools.mk
 include tools/area.mk
 include tools/units.mk
@@ -92,9 +83,9 @@ check-model:
 check-reset:
 	BUILD=$(BUILD) scripts/reset_xcheck.sh
 
-# release 2.1's reworked units against release 2.0's: proofs of each unit, the SRAM wrapper's proof, lockstep
-# run and inject test, the write-back's lockstep run, each with a one-bit change that must fail; check-lockstep
-# runs the whole block beside release 2.0's
+# every unit against its release $(RELEASE) version: proofs of each unit, the SRAM wrapper's proof, lockstep run and
+# inject test, the write-back's lockstep run, each with a one-bit change that must fail; check-lockstep runs the
+# whole block beside release $(RELEASE)'s
 check-units: prove-units prove-units-one-bit
 	$(MAKE) -f tools/compare.mk compare-proof compare-lockstep compare-inject compare-one-bit BUILD=$(BUILD)
 	$(MAKE) -f Makefile -f tools/writeback.mk writeback-lockstep writeback-lockstep-one-bit BUILD=$(BUILD)
@@ -109,7 +100,7 @@ check-lockstep:
 		scripts/lockstep.sh > $(LOCKSTEP_ONE_BIT_DIR)/lockstep.log 2>&1; then \
 		echo "the changed RTL passed the lockstep run"; exit 1; fi
 	grep -q "LOCKSTEP FAIL" -r $(LOCKSTEP_ONE_BIT_DIR)/runs || { echo "the run failed without a difference"; exit 1; }
-	@echo "the changed RTL differs from release 2.0 in the lockstep run, as it must"
+	@echo "the changed RTL differs from release $(RELEASE) in the lockstep run, as it must"
 
 # Each derived window of the bench must fail at both core periods on a copy of rtl/ that moves the design's answer
 # past it, and rtl/ itself must pass the same runs. A delay of N cycles in a change is the smallest N that fails at

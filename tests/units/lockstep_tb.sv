@@ -105,7 +105,7 @@ module lockstep_tb;
   int           low_cycles = 0;
 
   `LOCKSTEP_DESIGN(mvdr, dut, dut_outputs)
-  `LOCKSTEP_DESIGN(mvdr_2_0, reference, reference_outputs)
+  `LOCKSTEP_DESIGN(mvdr_2_1, reference, reference_outputs)
 
   mvdr_tb_ahb u_ahb (
     .*,
@@ -129,26 +129,26 @@ module lockstep_tb;
   // value in the other is a difference too.
   task automatic compare_ports();
     outputs_t current;
-    outputs_t release_2_0;
+    outputs_t released;
     current = dut_outputs;
-    release_2_0 = reference_outputs;
+    released = reference_outputs;
     if (!out_data_known) begin
       current.out_data = '0;
-      release_2_0.out_data = '0;
+      released.out_data = '0;
     end
     compares++;
     if ($isunknown(current))
       unknown_compares++;
-    if (current !== release_2_0)
+    if (current !== released)
       fail($sformatf("at %0.3f ns, clk cycle %0d, rst_n %b, hresetn %b, scan_en %b\n%s\n%s\n%s", $realtime, cycle,
                      rst_n, hresetn, scan_en, "  in_ready out_valid out_data hreadyout hrdata hresp scan_out",
-                     describe_outputs("current    ", dut_outputs), describe_outputs("release 2.0", reference_outputs)));
+                     describe_outputs("current    ", dut_outputs), describe_outputs("release 2.1", reference_outputs)));
   endtask
 
-  // In mode scan every register group behind a clock gate of its own loads in each shift cycle, where
-  // release 2.0's hold multiplexers kept it, so ports are compared in functional mode only. A scan stretch
-  // ends with both resets, which leave out_data as the stretch left it in each design (it has no reset), so
-  // out_data is compared again from the first output bin on.
+  // Ports are compared in functional mode only. In mode scan a register behind a clock gate of its own loads in
+  // every shift cycle where one with a hold multiplexer keeps its value, so a rework that moves a register between
+  // the two differs there with the same function. A scan stretch ends with both resets, which leave out_data as
+  // the stretch left it in each design (it has no reset), so out_data is compared again from the first output bin on.
   logic comparing = 1'b1;
   logic out_data_known = 1'b1;
 

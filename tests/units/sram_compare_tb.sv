@@ -44,7 +44,7 @@ module sram_compare_tb;
 
   mvdr_sram u_sram (.*);
 
-  mvdr_sram_2_0 u_released (
+  mvdr_sram_2_1 u_released (
     .*,
     .read_data (released_read_data),
     .fail      (released_fail)
@@ -56,7 +56,7 @@ module sram_compare_tb;
       if ($isunknown({fail, read_data}) || fail !== released_fail || read_data !== released_read_data) begin
         differences++;
         if (differences <= MAX_REPORTS) begin
-          $display("SRAM COMPARE DIFFERENCE at cycle %0d: fail %b read_data %h, release 2.0 fail %b read_data %h",
+          $display("SRAM COMPARE DIFFERENCE at cycle %0d: fail %b read_data %h, release 2.1 fail %b read_data %h",
                    cycles, fail, read_data, released_fail, released_read_data);
         end
       end

@@ -35,6 +35,10 @@ module writeback_lockstep_tb;
 
   // both units on the same inputs, unit 0 reworked and unit 1 as released, each behind its own core clock gate
 `define WRITEBACK_PORTS \
+    .clk               (gated_clk), \
+    .free_clk          (clk), \
+    .clock_enable      (clock_enable), \
+    .scan_en           (1'b0), \
     .rst_n             (rst_n), \
     .sum_valid         (sum_valid), \
     .sum_enable        (sum_enable), \
@@ -68,16 +72,10 @@ module writeback_lockstep_tb;
 
     if (unit == 0) begin : g_reworked
       mvdr_clock_gate u_clock_gate (`CORE_GATE_PORTS);
-      mvdr_writeback #(.LANES(LANES)) u_writeback (
-        .clk          (gated_clk),
-        .free_clk     (clk),
-        .clock_enable (clock_enable),
-        .scan_en      (1'b0),
-        `WRITEBACK_PORTS
-      );
+      mvdr_writeback #(.LANES(LANES)) u_writeback (`WRITEBACK_PORTS);
     end else begin : g_release
-      mvdr_clock_gate_2_0 u_clock_gate (`CORE_GATE_PORTS);
-      mvdr_writeback_2_0 #(.LANES(LANES)) u_writeback (.clk(gated_clk), `WRITEBACK_PORTS);
+      mvdr_clock_gate_2_1 u_clock_gate (`CORE_GATE_PORTS);
+      mvdr_writeback_2_1 #(.LANES(LANES)) u_writeback (`WRITEBACK_PORTS);
     end
   end
 
