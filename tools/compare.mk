@@ -1,11 +1,13 @@
-# the SRAM wrapper's compare against release 2.0's wrapper, run as make -f tools/compare.mk TARGET
+# the SRAM wrapper against the release's wrapper, run as make -f tools/compare.mk TARGET
 
+include tests/units/release.mk
 include tools/tools.mk
 
 BUILD ?= build
 COMPARE_DIR ?= $(BUILD)/compare
 COMPARE_RTL ?= rtl/mvdr_sram.sv
-RELEASED_SRAM := tests/release_2_0/mvdr_sram_2_0.sv tests/release_2_0/mvdr_clock_gate_2_0.sv
+RELEASED_TOP := mvdr_sram$(RELEASE_SUFFIX)
+RELEASED_SRAM := $(RELEASE_DIR)/$(RELEASED_TOP).sv $(RELEASE_DIR)/mvdr_clock_gate$(RELEASE_SUFFIX).sv
 SRAM_SDC := constraints/mvdr_sram.sdc
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
@@ -19,22 +21,22 @@ gatesyn tools/unit_synth.tcl $(1) $(SRAM_SDC) $(2) $(3) > $(1).log 2>&1 || { tai
 endef
 
 compare-area:
-	@$(call synthesize-wrapper,$(COMPARE_DIR)/area_2_0,mvdr_sram_2_0,$(RELEASED_SRAM))
+	@$(call synthesize-wrapper,$(COMPARE_DIR)/area_release,$(RELEASED_TOP),$(RELEASED_SRAM))
 	@$(call synthesize-wrapper,$(COMPARE_DIR)/area,mvdr_sram,$(COMPARE_RTL) rtl/mvdr_clock_gate.sv)
-	@for folder in area_2_0 area; do \
-		printf '%-9s' $$folder; \
+	@for folder in area_release area; do \
+		printf '%-13s' $$folder; \
 		grep -E '^(cells|area|worst slack) ' $(COMPARE_DIR)/$$folder/results.txt | tr '\n' ' '; echo; \
 	done
 
-# release 2.0's rtl as the golden, the new wrapper's netlist as the candidate, first register by register,
-# then with registers free as a replacement for any power-up state, both with scan_en low
-# The pairing reads the capture gate as an enable, because release 2.0's capture register has a hold
-# multiplexer in its place and the gate's latch has no partner.
+# the release's rtl as the golden, the wrapper's netlist as the candidate, first register by register, then
+# with registers free as a replacement for any power-up state, both with scan_en low
+# The pairing reads clock gates as enables, so that a register may move between a gate and a hold multiplexer,
+# as the capture register did in release 2.1. A latch without a partner would end the pairing with exit 2.
 compare-proof:
 	@$(call synthesize-wrapper,$(COMPARE_DIR)/netlist,mvdr_sram,$(COMPARE_RTL) rtl/mvdr_clock_gate.sv)
 	@rm -rf $(COMPARE_DIR)/proof
 	@mkdir -p $(COMPARE_DIR)/proof/in
-	@gatesyn ref --top mvdr_sram_2_0 --lib $(CELL_LIBERTY) --lib $(SRAM_LIBERTY) \
+	@gatesyn ref --top $(RELEASED_TOP) --lib $(CELL_LIBERTY) --lib $(SRAM_LIBERTY) \
 		--findings $(COMPARE_DIR)/proof/in/findings.txt -o $(COMPARE_DIR)/proof/in/released.v $(RELEASED_SRAM) \
 		> $(COMPARE_DIR)/proof/reference.log 2>&1 \
 		|| { tail -20 $(COMPARE_DIR)/proof/reference.log; exit 1; }
@@ -42,11 +44,11 @@ compare-proof:
 	@cp -r $(COMPARE_DIR)/netlist/stages $(COMPARE_DIR)/proof/in/stages
 	@cd "$$(realpath $(COMPARE_DIR)/proof)" && for claim in "registers: paired\nclock_gates: as_enables" "mode: replace"; do \
 		sed -e 's|@CELL_LIBERTY@|$(CELL_LIBERTY)|' -e 's|@SRAM_LIBERTY@|$(SRAM_LIBERTY)|' -e "s|@CLAIM@|$$claim|" \
-			-e 's|@THREADS@|$(THREADS)|' $(CURDIR)/tools/sram_eqcheck.yaml.in > job.yaml; \
+			-e 's|@RELEASED_TOP@|$(RELEASED_TOP)|' -e 's|@THREADS@|$(THREADS)|' $(CURDIR)/tools/sram_eqcheck.yaml.in > job.yaml; \
 		eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 		printf '%s: exit %s\n' "$$claim" $$status | sed 's/\\n/, /'; grep -E "Verdict|Found difference" eqcheck.log | tail -3; \
 		if [ $$status -ne 0 ]; then \
-			echo "the wrapper is not proved equal to release 2.0's, see $(COMPARE_DIR)/proof/eqcheck.log"; exit 1; fi; \
+			echo "the wrapper is not proved equal to release $(RELEASE)'s, see $(COMPARE_DIR)/proof/eqcheck.log"; exit 1; fi; \
 	done
 
 compare-lockstep:

@@ -1,5 +1,6 @@
-# lockstep simulation of the current RTL against release 2.0, started by scripts/lockstep.sh
+# lockstep simulation of the current RTL against the release of tests/units/release.mk, started by scripts/lockstep.sh
 
+include tests/units/release.mk
 include tools/tools.mk
 
 BUILD ?= build
@@ -13,9 +14,9 @@ LOCKSTEP_STIMULUS := $(LOCKSTEP_DIR)/stimulus
 LOCKSTEP_NAMES := $(shell awk '!/^\#/ && NF {print $$1}' $(LOCKSTEP_RUNS))
 LOCKSTEP_ONLY ?= $(LOCKSTEP_NAMES)
 
-# the current RTL from design.json, read from RTL_DIR, beside release 2.0's copy and the kit's SRAM model
+# the current RTL from design.json, read from RTL_DIR, beside the release's copy and the kit's SRAM model
 LOCKSTEP_RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-LOCKSTEP_SOURCES := tb/mvdr_tb_ahb.sv tests/units/lockstep_tb.sv $(LOCKSTEP_RTL) $(shell cat tests/release_2_0/files.f) \
+LOCKSTEP_SOURCES := tb/mvdr_tb_ahb.sv tests/units/lockstep_tb.sv $(LOCKSTEP_RTL) $(RELEASE_RTL) \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -44,7 +45,7 @@ $(LOCKSTEP_DIR)/%.status: $(LOCKSTEP_STIMULUS)/names.txt FORCE
 	@seed=$$(awk '$$1 == "$*" {print $$2}' $(LOCKSTEP_RUNS)); \
 	arguments=$$(awk '$$1 == "$*" {$$1 = ""; $$2 = ""; print}' $(LOCKSTEP_RUNS)); \
 	start=$$(date +%s); \
-	timeout $(LOCKSTEP_SECONDS) $(SIMULATE) --top lockstep_tb -I $(RTL_DIR) -I tests/release_2_0 -DFUNCTIONAL -nospecify \
+	timeout $(LOCKSTEP_SECONDS) $(SIMULATE) --top lockstep_tb -I $(RTL_DIR) -I $(RELEASE_DIR) -DFUNCTIONAL -nospecify \
 		--threads 1 --seed $$seed $(LOCKSTEP_SOURCES) +seed=$$seed +stimulus_dir=$(LOCKSTEP_STIMULUS) $$arguments \
 		> $(LOCKSTEP_DIR)/$*.log 2>&1; code=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \

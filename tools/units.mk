@@ -1,15 +1,12 @@
-# unit proofs against release 2.0, included by the Makefile after tools.mk
+# unit proofs against the release of tests/units/release.mk, included by the Makefile after tools.mk
 # Each unit of UNITS is synthesized alone, and eqcheck proves that its netlist acts, from a reset, as a
-# behaviour of its own RTL (proof current) and of its release 2.0 version NAME_2_0 (proof release).
-# Units that gained clock gate ports are proved inside harnesses with release 2.0's ports, wired as the block
-# wires them (tests/units/unit_harness.py).
+# behaviour of its own RTL (proof current) and of its release version NAME_X_Y (proof release).
+# Units behind the core clock gate are proved inside a harness that clocks them through it, as the block does
+# (tests/units/unit_harness.py).
 GATED_UNITS := mvdr_writeback mvdr_registers mvdr_fetch mvdr_lane mvdr_microcode
-FREE_CLOCK_UNITS := mvdr_sequencer mvdr_input mvdr_output
-UNITS ?= $(GATED_UNITS) $(FREE_CLOCK_UNITS) mvdr_sram mvdr_reciprocal mvdr_mbist
+UNITS ?= $(GATED_UNITS) mvdr_sequencer mvdr_input mvdr_output mvdr_sram mvdr_reciprocal mvdr_mbist
 UNIT_DIR ?= $(BUILD)/units
 UNIT_RTL_DIR ?= rtl
-RELEASE_UNIT_DIR := tests/release_2_0
-RELEASE_UNIT_RTL = $(shell cat $(RELEASE_UNIT_DIR)/files.f)
 UNIT_PERIOD_PS := 7398
 UNIT_BUDGET_S ?= 1200
 UNIT_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -17,34 +14,43 @@ UNIT_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdc
 UNIT_LIBERTY := $(CELL_LIBERTY) $(SRAM_LIBERTY)
 
 unit_sources = $(patsubst rtl/%,$(1)/%,$(RTL))
-unit_domain = $(if $(filter $(1),$(GATED_UNITS)),gated,$(if $(filter $(1),$(FREE_CLOCK_UNITS)),free))
-unit_top = $(if $(call unit_domain,$(1)),$(1)_harness,$(1))
-release_top = $(if $(filter gated,$(call unit_domain,$(1))),$(1)_harness_2_0,$(1)_2_0)
-current_harness = $(if $(call unit_domain,$(1)),$(2)/harness/harness.sv)
-release_harness = $(if $(filter gated,$(call unit_domain,$(1))),$(2)/harness/harness_2_0.sv)
+gated = $(filter $(1),$(GATED_UNITS))
+unit_top = $(if $(call gated,$(1)),$(1)_harness,$(1))
+unit_harness = $(if $(call gated,$(1)),$(2)/harness/harness$(3).sv)
 
-# harness files from the ports of release 2.0's unit: $(call unit-harness,UNIT,FOLDER)
-define unit-harness
-gatesyn ports --top $(1)_2_0 -I $(RELEASE_UNIT_DIR) -o $(2)/release_ports.json $(RELEASE_UNIT_RTL) \
-	> $(2)/release_ports.log 2>&1 || { tail -20 $(2)/release_ports.log; exit 1; }
-$(PYTHON) tests/units/unit_harness.py --ports $(2)/release_ports.json --unit $(1) --domain $(call unit_domain,$(1)) \
-	--out $(2)/harness
+# ports of a design: $(call unit-ports,TOP,INCLUDE_DIR,SOURCES,FILE)
+define unit-ports
+gatesyn ports --top $(1) -I $(2) -o $(4) $(3) > $(4:.json=.log) 2>&1 || { tail -20 $(4:.json=.log); exit 1; }
 endef
 
-# netlist, references and jobs: $(call unit-proof-inputs,UNIT,FOLDER,RTL_DIR)
+# a gated unit's harness from the unit's ports, around the unit or its release version:
+# $(call write-harness,UNIT,FOLDER,SUFFIX)
+define write-harness
+$(if $(call gated,$(1)),$(PYTHON) tests/units/unit_harness.py --ports $(2)/unit_ports.json --unit $(1) \
+	$(if $(3),--suffix $(3)) --out $(call unit_harness,$(1),$(2),$(3)))
+endef
+
+# the unit's netlist and ports: $(call unit-netlist,UNIT,FOLDER,RTL_DIR)
 # The checker refuses paths through links and inputs in its own folder, so the inputs go one level below.
-define unit-proof-inputs
+define unit-netlist
 rm -rf $(2)
 mkdir -p $(2)/in
-$(if $(call unit_domain,$(1)),$(call unit-harness,$(1),$(2)))
-gatesyn ports --top $(call unit_top,$(1)) -I $(3) -o $(2)/ports.json $(call unit_sources,$(3)) \
-	$(call current_harness,$(1),$(2)) > $(2)/ports.log 2>&1 || { tail -20 $(2)/ports.log; exit 1; }
+$(if $(call gated,$(1)),$(call unit-ports,$(1),$(3),$(call unit_sources,$(3)),$(2)/unit_ports.json))
+$(call write-harness,$(1),$(2))
+$(call unit-ports,$(call unit_top,$(1)),$(3),$(call unit_sources,$(3)) $(call unit_harness,$(1),$(2)),$(2)/ports.json)
 gatesyn --top $(call unit_top,$(1)) $(addprefix --lib ,$(UNIT_LIBERTY)) $(addprefix --lef ,$(UNIT_LEF)) \
 	--period $(UNIT_PERIOD_PS) --registers keep --same-polarity --threads $(THREADS) --stages $(2)/in/stages \
-	-I $(3) -o $(2)/in/netlist.v $(call unit_sources,$(3)) $(call current_harness,$(1),$(2)) \
+	-I $(3) -o $(2)/in/netlist.v $(call unit_sources,$(3)) $(call unit_harness,$(1),$(2)) \
 	> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
-$(call unit-reference,$(1),$(2),current,$(call unit_top,$(1)),$(3),$(call unit_sources,$(3)) $(call current_harness,$(1),$(2)))
-$(call unit-reference,$(1),$(2),release,$(call release_top,$(1)),$(RELEASE_UNIT_DIR),$(RELEASE_UNIT_RTL) $(call release_harness,$(1),$(2)))
+endef
+
+# netlist, references and jobs of the current and release proofs: $(call unit-proof-inputs,UNIT,FOLDER,RTL_DIR)
+define unit-proof-inputs
+$(call unit-netlist,$(1),$(2),$(3))
+$(call unit-reference,$(1),$(2),current,$(call unit_top,$(1)),$(3),$(call unit_sources,$(3)) $(call unit_harness,$(1),$(2)))
+$(call write-harness,$(1),$(2),$(RELEASE_SUFFIX))
+$(call unit-reference,$(1),$(2),release,$(call unit_top,$(1))$(RELEASE_SUFFIX),$(RELEASE_DIR),$(RELEASE_RTL) \
+	$(call unit_harness,$(1),$(2),$(RELEASE_SUFFIX)))
 endef
 
 # a reference of the unit and the job that proves the netlist against it:
@@ -77,7 +83,7 @@ prove-unit-%: FORCE
 	@$(call run-unit-proof,$(UNIT_DIR)/$*,release)
 
 # One change in a copy of rtl/ for each kind of proof, each of which the release proof must find (exit 1) while
-# the copy's own proof passes: a bit of the reciprocal's stored carry row that release 2.0 always holds at 0, a
+# the copy's own proof passes: a bit of the reciprocal's stored carry row that the release always holds at 0, a
 # lane's accumulator gate without the core's clock enable, an input entry gate on the other write pointer, and
 # the SRAM capture gate on the inverted read flag.
 ONE_BIT_UNITS := mvdr_reciprocal mvdr_lane mvdr_input mvdr_sram
@@ -95,5 +101,5 @@ prove-unit-one-bit-%: FORCE
 	@$(call run-unit-proof,$(UNIT_ONE_BIT_DIR)/$*,current)
 	-@$(call run-unit-proof,$(UNIT_ONE_BIT_DIR)/$*,release)
 	@status=$$(cat $(UNIT_ONE_BIT_DIR)/$*/release.status); if [ "$$status" != 1 ]; then \
-		echo "the changed $* ended with $$status against release 2.0, where a difference gives 1"; exit 1; fi
-	@echo "the changed $* differs from release 2.0, as it must"
+		echo "the changed $* ended with $$status against release $(RELEASE), where a difference gives 1"; exit 1; fi
+	@echo "the changed $* differs from release $(RELEASE), as it must"

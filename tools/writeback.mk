@@ -1,11 +1,11 @@
-# the reworked write-back against release 2.0's: the unit's own synthesis, equivalence and lockstep simulation
+# the write-back against the release's: the unit's own synthesis, equivalence and lockstep simulation
 
 BUILD ?= build
 WRITEBACK_DIR ?= $(BUILD)/writeback
 WRITEBACK_RTL ?= rtl/mvdr_writeback.sv
-WRITEBACK_RELEASE := tests/release_2_0/mvdr_writeback_2_0.sv
+WRITEBACK_RELEASE := $(RELEASE_DIR)/mvdr_writeback$(RELEASE_SUFFIX).sv
 WRITEBACK_NETLIST := $(WRITEBACK_DIR)/synth/mvdr_writeback.v
-WRITEBACK_GATES := rtl/mvdr_clock_gate.sv tests/release_2_0/mvdr_clock_gate_2_0.sv \
+WRITEBACK_GATES := rtl/mvdr_clock_gate.sv $(RELEASE_DIR)/mvdr_clock_gate$(RELEASE_SUFFIX).sv \
 	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 WRITEBACK_CYCLES ?= 20000000
 WRITEBACK_SEED ?= 1
@@ -26,7 +26,7 @@ writeback-area:
 	$(PYTHON) scripts/area_by_cone.py $(WRITEBACK_NETLIST) $(WRITEBACK_DIR)/synth/cells.txt --out $(WRITEBACK_DIR)/parts.txt
 	@grep -E "^(cells|area)" $(WRITEBACK_DIR)/synth/results.txt
 
-# the unit proof of units.mk, whose harnesses give both units release 2.0's ports behind the core's clock gate
+# the unit proof of units.mk, whose harnesses clock both units behind the core's clock gate
 writeback-equivalence: prove-unit-mvdr_writeback
 
 # both units side by side on random blocks, every output compared in every cycle
@@ -51,4 +51,4 @@ writeback-lockstep-one-bit:
 		WRITEBACK_RTL=$(WRITEBACK_ONE_BIT_DIR)/mvdr_writeback.sv WRITEBACK_DIR=$(WRITEBACK_ONE_BIT_DIR); then \
 		echo "the changed write-back passed its lockstep run"; exit 1; fi
 	@grep -q "outputs differ" $(WRITEBACK_ONE_BIT_DIR)/lockstep.log || { echo "the run failed without a difference"; exit 1; }
-	@echo "the changed write-back differs from release 2.0 in the lockstep run, as it must"
+	@echo "the changed write-back differs from release $(RELEASE) in the lockstep run, as it must"
