@@ -75,7 +75,7 @@ compare-inject:
 # and the inject run must each find: $(call compare-must-fail,TARGET,FOLDER,EVIDENCE)
 COMPARE_ONE_BIT_DIR = $(COMPARE_DIR)/one_bit
 define compare-must-fail
-@if $(MAKE) --no-print-directory -f tools/compare.mk $(1) COMPARE_RTL=$(COMPARE_ONE_BIT_DIR)/mvdr_sram.sv \
+@if $(MAKE) --no-print-directory -f tools/compare.mk $(1) COMPARE_RTL=$(COMPARE_ONE_BIT_DIR)/rtl/mvdr_sram.sv \
 	COMPARE_DIR=$(COMPARE_ONE_BIT_DIR)/$(2) BUILD=$(BUILD) > $(COMPARE_ONE_BIT_DIR)/$(2).log 2>&1; then \
 	echo "the changed wrapper passed $(1)"; exit 1; fi
 @grep -q "$(3)" -r $(COMPARE_ONE_BIT_DIR)/$(2) $(COMPARE_ONE_BIT_DIR)/$(2).log \
@@ -83,11 +83,9 @@ define compare-must-fail
 @echo "the changed wrapper fails $(1), as it must"
 endef
 
+compare_edit := s/8'd1 << inject_bit\[5:3\]/8'd2 << inject_bit[5:3]/
 compare-one-bit:
-	@rm -rf $(COMPARE_ONE_BIT_DIR)
-	@mkdir -p $(COMPARE_ONE_BIT_DIR)
-	@sed "s/8'd1 << inject_bit\[5:3\]/8'd2 << inject_bit[5:3]/" $(COMPARE_RTL) > $(COMPARE_ONE_BIT_DIR)/mvdr_sram.sv
-	@diff $(COMPARE_RTL) $(COMPARE_ONE_BIT_DIR)/mvdr_sram.sv | grep '^[<>]' || { echo "the change matched nothing"; exit 1; }
+	@$(call rtl-with-change,$(COMPARE_ONE_BIT_DIR),mvdr_sram.sv,compare_edit)
 	$(call compare-must-fail,compare-proof,proof,Found difference)
 	$(call compare-must-fail,compare-lockstep,lockstep,SRAM COMPARE DIFFERENCE)
 	$(call compare-must-fail,compare-inject,inject,SRAM INJECT FAIL)

@@ -41,14 +41,11 @@ writeback-lockstep:
 
 # a short run of a copy whose slot gates ignore the core's clock enable, which the run must find
 WRITEBACK_ONE_BIT_DIR = $(WRITEBACK_DIR)/one_bit
+writeback_edit := s/(clock_enable & sum_valid & slot_write\[slot\])/(sum_valid \& slot_write[slot])/
 writeback-lockstep-one-bit:
-	@rm -rf $(WRITEBACK_ONE_BIT_DIR)
-	@mkdir -p $(WRITEBACK_ONE_BIT_DIR)
-	@sed 's/(clock_enable & sum_valid & slot_write\[slot\])/(sum_valid \& slot_write[slot])/' rtl/mvdr_writeback.sv \
-		> $(WRITEBACK_ONE_BIT_DIR)/mvdr_writeback.sv
-	@diff rtl/mvdr_writeback.sv $(WRITEBACK_ONE_BIT_DIR)/mvdr_writeback.sv | grep '^[<>]' || { echo "the change matched nothing"; exit 1; }
+	@$(call rtl-with-change,$(WRITEBACK_ONE_BIT_DIR),mvdr_writeback.sv,writeback_edit)
 	@if $(MAKE) --no-print-directory -f Makefile -f tools/writeback.mk writeback-lockstep WRITEBACK_CYCLES=300000 \
-		WRITEBACK_RTL=$(WRITEBACK_ONE_BIT_DIR)/mvdr_writeback.sv WRITEBACK_DIR=$(WRITEBACK_ONE_BIT_DIR); then \
+		WRITEBACK_RTL=$(WRITEBACK_ONE_BIT_DIR)/rtl/mvdr_writeback.sv WRITEBACK_DIR=$(WRITEBACK_ONE_BIT_DIR); then \
 		echo "the changed write-back passed its lockstep run"; exit 1; fi
 	@grep -q "outputs differ" $(WRITEBACK_ONE_BIT_DIR)/lockstep.log || { echo "the run failed without a difference"; exit 1; }
 	@echo "the changed write-back differs from release $(RELEASE) in the lockstep run, as it must"
