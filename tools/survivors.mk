@@ -18,7 +18,7 @@ prove-survivors: $(addprefix prove-survivor-,$(SURVIVORS))
 
 prove-survivor-%: FORCE
 	$(call rtl-with-change,$(SURVIVOR_DIR)/copy_$*,$(survivor_unit_$*).sv,survivor_edit_$*)
-	$(call unit-proof-inputs,$(survivor_unit_$*),$(SURVIVOR_DIR)/$*,$(SURVIVOR_DIR)/copy_$*/rtl)
+	$(call unit-netlist,$(survivor_unit_$*),$(SURVIVOR_DIR)/$*,$(SURVIVOR_DIR)/copy_$*/rtl)
 	$(call unit-reference,$(survivor_unit_$*),$(SURVIVOR_DIR)/$*,original,$(call unit_top,$(survivor_unit_$*)),rtl,$(RTL) \
 		$(call unit_harness,$(survivor_unit_$*),$(SURVIVOR_DIR)/$*))
 	@$(call run-unit-proof,$(SURVIVOR_DIR)/$*,original)
