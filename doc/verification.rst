@@ -764,8 +764,8 @@ seen at both values. The 72 tests are numbered n = 0 to 71, SRAM n mod 9, row n 
 The hresetn points of the result sweep run the first 51 of them and run mbist the other 21, so the split follows
 the core period. Together with the tests of release 2.1, each wrapper's injected bit is now seen at 33 to 38 of
 its 64 bits. All 576 bits would need 576 tests of 18,190 cycles each, about 55 s of simulation against the 40 s of
-the whole bench, so the inject test of ``make check-units`` (section Release 2.1 against release 2.0), which
-requests every bit of every wrapper, keeps covering the rest.
+the whole bench, so the inject test of ``make check-units`` (section Units and block against release 2.1),
+which requests every bit of every wrapper, keeps covering the rest.
 
 Run mbist also writes case config's CONFIG0 and CONFIG1 during a test, once a quarter into it (cycle E + 4,483)
 and once late in the march (cycle E + 17,681). The transfer must end during the test, with STATUS at 0 and both
@@ -796,8 +796,8 @@ and a clock. OMNI is now part of the RTL, where run omni sees both faults (secti
 The memory test is verified with these gaps:
 
 - Each wrapper's injected bit is seen at 33 to 38 of its 64 bits, with every row and column of BIT among them.
-  The inject test of ``make check-units`` requests every bit of every wrapper (section Release 2.1 against
-  release 2.0).
+  The inject test of ``make check-units`` requests every bit of every wrapper (section Units and block against
+  release 2.1).
 - The resets of the result transfer are swept over ``clk`` cycles, which meet every ``hclk`` cycle, and not in
   ``hclk`` steps of their own.
 - The SRAM model of release 2.2 has not yet run in the gate-level check. Its equality with the PDK's model rests
@@ -1377,41 +1377,78 @@ Faults that show only through the macro's timing or ``A_DLY``, faults of the BIS
 test does not claim (inversion and idempotent coupling inside a word) are not modelled, and INJECT is left to run
 mbist.
 
-Release 2.1 against release 2.0
--------------------------------
+Units and block against release 2.1
+-----------------------------------
 
-Release 2.1 changes the structure of eleven units, not their behaviour, and release 2.0's bench stays locked.
-``make check`` therefore runs two targets against release 2.0's RTL, which ``tests/release_2_0/`` keeps with each
-module renamed ``NAME_2_0``.
+Release 2.3 may restructure units for the 147.456 MHz clock, but every port must behave as in release 2.1 in
+every cycle. ``make check`` therefore holds every unit and the whole block to release 2.1's RTL (commit d62874e),
+which ``tests/release_2_1/`` keeps with each module renamed ``NAME_2_1``, so that the checks build in a shallow
+clone. ``scripts/release_units.sh d62874e 2.1`` writes the folder, and ``tests/units/release.mk`` names the
+release for every check below. Release 2.1 was held to release 2.0 by the same checks at its own commit
+(runs/20_release_2_1.rst).
 
 ``make check-units`` synthesizes each of the eleven units alone (write-back, register file, fetch, lane,
 microcode, sequencer, input and output stages, SRAM wrapper, reciprocal unit and memory test controller), and the
-equivalence checker proves the netlist against the unit's own RTL and against release 2.0's unit at its ports,
-with registers free and ``scan_en`` at 0. Units that gained clock gate ports are proved inside harnesses written
-by ``tests/units/unit_harness.py``, which give both sides release 2.0's ports and clock the five units behind the
-core gate through a core clock gate on both sides, as the block does. The target then proves the SRAM wrapper
-against release 2.0's once more, register by register with its capture gate read as an enable and then with
-registers free, runs both wrappers in lockstep on the same read words, and runs 640 memory tests of the block with
-INJECT at each of the 64 bits of every SRAM, then at each bit with ALL. Last, the write-back's lockstep run clocks
-both write-backs through their core gates for 20 million cycles of random blocks, stops the clock for 1 to 40
-cycles at random, and compares every output in every cycle.
+equivalence checker proves the netlist against the unit's own RTL and against release 2.1's unit at its ports,
+with registers free and ``scan_en`` at 0. The five units behind the core clock gate (write-back, register file,
+fetch, lane and microcode) receive the gated clock and the free clock at their ports, which a proof would take as
+two unrelated clocks. They are proved inside a harness written by ``tests/units/unit_harness.py``, which clocks
+the unit through a core clock gate, as the block does, around the current unit and around release 2.1's. The
+other six units are proved at their own ports. The target then proves the SRAM wrapper against release 2.1's
+once more, register by register with its clock gates read as enables and then with registers free, runs both
+wrappers in lockstep on the same read words, and runs 640 memory tests of the block with INJECT at each of the 64
+bits of every SRAM, then at each bit with ALL. Last, the write-back's lockstep run clocks both write-backs
+through their core gates for 20 million cycles of random blocks, stops the clock for 1 to 40 cycles at random,
+and compares every output in every cycle.
 
-Two kinds of one-bit change must fail there. In four copies of ``rtl/``, each with one change (in the reciprocal
-unit, the lane, the input stage or the SRAM wrapper), the release proof must report a difference while the copy's
-own proof passes. A write-back whose slot gates lack ``clock_enable`` must differ within 300,000 cycles of its
-lockstep run. The SRAM wrapper's lockstep and inject runs have no such change in ``make check``.
-
-``make check-lockstep`` (``scripts/lockstep.sh``) runs the whole block beside release 2.0's in the 23 runs of
+``make check-lockstep`` (``scripts/lockstep.sh``) runs the whole block beside release 2.1's in the 23 runs of
 ``tests/units/lockstep.runs``, and compares every output port at both edges of ``clk`` and ``hclk``. The runs
 replay the model's long scenarios and every bench case, and drive random bins and registers, memory tests that
 write every INJECT value, resets at any point, and reset sweeps over the START and result transfers.
-``tests/units/lockstep.rst`` describes them. Ports are not compared during a scan stretch, because there the gated
-groups load in every shift cycle where release 2.0's multiplexers held them. The target then runs the cases' run
-on a copy of ``rtl/`` whose output head no longer loads into an empty stage, which must fail with a difference.
+``tests/units/lockstep.rst`` describes them. Ports are not compared during a scan stretch, because there a
+register group behind a clock gate of its own loads in every shift cycle, where a register with a hold
+multiplexer keeps its value, so a rework that moves a register from one to the other differs there with the same
+function.
 
-Both targets passed on release 2.1's RTL, ``make check-units`` in 10 min 56 s and ``make check-lockstep`` in
-3 min 15 s on four threads (runs/20_release_2_1.rst). The write-back's first proof and lockstep run are recorded
-in runs/writeback_rework.rst.
+Each kind of check is seen to fail once on a one-bit change in a copy of ``rtl/``. Each copy is made by the
+recipe ``rtl-with-change``, which stops when the change matches nothing. A proof's change must end with exit 1 (a
+difference), not with exit 2 (no answer), and the copy's proof against its own RTL must still pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Change in the copy
+     - Result
+   * - release proof of the reciprocal unit
+     - bit 6 of the stored large carry row set, which release 2.1 holds at 0
+     - exit 1 in 130 s, ``result[0]`` differs
+   * - release proof of the lane
+     - the imaginary accumulator gate's enable without ``clock_enable``
+     - exit 1 in 3 s, ``out_im[0]`` differs
+   * - release proof of the input stage
+     - an entry gate enabled on the other write pointer
+     - exit 1 in 1 s, ``bin_index[0]`` differs
+   * - release proof of the SRAM wrapper
+     - the capture gate enabled on the inverted read flag
+     - exit 1 in 1 s, ``read_data[15]`` differs
+   * - SRAM wrapper's paired proof, lockstep run and inject run
+     - the injected row one place too high
+     - proof exit 1, 296 cycles differ in the lockstep run, 640 of 640 memory tests fail
+   * - write-back lockstep run, 300,000 cycles
+     - the slot gates without ``clock_enable``
+     - 13,611 cycles differ, the first at cycle 56
+   * - block lockstep run ``cases``
+     - the output head no longer loads into an empty stage
+     - ``out_data`` differs at ``clk`` cycle 474
+
+On the current RTL, which equals release 2.1's, the three targets passed on four threads: ``make check-units``
+in 7 min 49 s (22 proofs with exit 0, none longer than 4 s, and every change above found), ``make
+check-lockstep`` in 5 min 16 s (23 runs, 69.3 million ``clk`` cycles), and ``make prove-survivors`` in 39 s.
+
+While ``rtl/`` equals release 2.1's RTL, the release proofs and the lockstep runs compare two copies of the same
+design, so they pass as easily as the proofs against the unit's own RTL. They carry weight from the first RTL
+change of release 2.3 on, and the one-bit changes show that they can fail.
 
 Project checks seen to fail
 ---------------------------
