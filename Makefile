@@ -281,10 +281,11 @@ signoff-grade-function: prerequisites $(SYNTH_NETLIST) $(FINAL_DEF)
 	$(SIGNOFF) run signoff/$(GRADE).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants,gatesim \
 		--out $(BUILD)/signoff/$(GRADE)_function
 
-# full sign-off from the routed layout
+# full sign-off of both grades from the one routed layout
 signoff: prerequisites $(FINAL_DEF) $(FINAL_GDS) signoff/$(TOP).power.toml
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
-	$(MAKE) signoff-grade-function
+	$(PYTHON) scripts/grade_design.py --period-ns $(GRADE_PERIOD_NS) --out designs/$(GRADE).json --check
+	$(SIGNOFF) run signoff/$(GRADE).toml -j $(SIGNOFF_CORES)
 	$(MAKE) check
 
 clean:
