@@ -81,15 +81,16 @@ puts "read capture registers moved to their pins: $captured"
 # the wrapper's compare, whose paths then missed the grade's clock. Each capture register takes the
 # strongest scan cell, and its loads outside the wrapper move to a buffer of their own, which the placer
 # puts along the bus. Both are kept from repair, which would size the register down and take the buffer
-# out again where the placement estimate allows. A buffer held beside the register crowded the rows at the
-# SRAM pins, and the request registers' leaf trees there then broke their budget.
+# out again where the placement estimate allows, and they are kept only once every buffer is in, since a
+# chain's scan input in another wrapper can stand among a bus's loads. A buffer held beside the register
+# crowded the rows at the SRAM pins, and the request registers' leaf trees there then broke their budget.
 set strong_capture [$db findMaster $capture_master]
 set read_buffers 0
+set kept {}
 foreach entry $capture_registers {
   lassign $entry register macro_name
   set wrapper [string range $macro_name 0 [string last . $macro_name]]
   $register swapMaster $strong_capture
-  $register setDoNotTouch 1
   set net [[$register findITerm Q] getNet]
   set far_pins {}
   foreach iterm [$net getITerms] {
@@ -99,12 +100,16 @@ foreach entry $capture_registers {
     }
     lappend far_pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
   }
-  if {[llength $far_pins] == 0} {
-    continue
+  if {[llength $far_pins]} {
+    set buffer [insert_buffer -buffer_cell $read_buffer_master -load_pins $far_pins -buffer_name read_bus_buffer \
+      -net_name read_bus]
+    lappend kept [$block findInst [get_full_name $buffer]]
+    incr read_buffers
   }
-  set buffer [insert_buffer -buffer_cell $read_buffer_master -load_pins $far_pins -buffer_name read_bus_buffer -net_name read_bus]
-  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
-  incr read_buffers
+  lappend kept $register
+}
+foreach inst $kept {
+  $inst setDoNotTouch 1
 }
 puts "read capture registers on $capture_master with a read bus buffer: $read_buffers"
 
