@@ -10,6 +10,7 @@ VIEW_DIR := $(BUILD)/views
 VIEW_LIBS := $(foreach corner,slow typ fast,$(VIEW_DIR)/$(TOP)_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,slow typ fast,$(VIEW_DIR)/$(TOP)_$(corner).spef)
 VIEW_SDCS := $(foreach mode,func scan,$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+GRADE_VIEW_SDCS := $(foreach mode,func scan,$(VIEW_DIR)/$(TOP)_147m_$(mode).sdc)
 VIEW_ABSTRACT := $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv $(VIEW_DIR)/$(TOP)_spares.csv $(VIEW_DIR)/$(TOP).v \
 	$(VIEW_DIR)/$(TOP)_pg.v
 HANDOFF_VIEWS := $(VIEW_LIBS) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP)_pins.csv $(VIEW_DIR)/$(TOP)_spares.csv
@@ -23,7 +24,7 @@ cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 final: $(FINAL_DEF) $(FINAL_GDS)
-views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_ABSTRACT) $(FINAL_GDS)
+views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(GRADE_VIEW_SDCS) $(VIEW_ABSTRACT) $(FINAL_GDS)
 
 # stages, each from the database that the one before saved
 $(call stamp,cts): $(PLACED_DEF) $(FLOW_PERIOD_FILE) flow/cts.tcl flow/settings.tcl flow/stage.tcl flow/placement_rules.tcl flow/clock_budget.tcl constraints/func.sdc $(ROUTER_HOOK) FORCE
@@ -86,6 +87,12 @@ $(call stamp,views_constraints): constraints/func.sdc constraints/scan.sdc $(FIN
 $(VIEW_DIR)/$(TOP)_%.sdc: $(call stamp,views_constraints)
 	mkdir -p $(@D)
 	VIEW_TASK=constraints VIEW_MODE=$* $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/views_$*.log flow/views.tcl
+
+# the 147.456 MHz grade's constraints, which differ only in the core period and what follows it
+$(VIEW_DIR)/$(TOP)_147m_%.sdc: $(call stamp,views_constraints)
+	mkdir -p $(@D)
+	VIEW_TASK=constraints VIEW_MODE=$* VIEW_NAME=$(TOP)_147m CORE_PERIOD=$(GRADE_PERIOD_NS) $(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) \
+		$(@D)/views_147m_$*.log flow/views.tcl
 
 $(call stamp,views_abstract): $(FINAL_DEF) flow/views.tcl flow/stage.tcl flow/settings.tcl FORCE
 	$(write-stamp)

@@ -308,7 +308,9 @@ if {$task eq "abstract"} {
   set_propagated_clock [all_clocks]
   set raw_sdc $stage_dir/${design_name}_${mode}_raw.sdc
   write_sdc -map_hpins $raw_sdc
-  write_view $stage_dir/${design_name}_$mode.sdc "# $made_by, mode $mode" [read [open $raw_sdc]]
+  set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $design_name}]
+  set period [format %.3f [get_property [get_clocks clk] period]]
+  write_view $stage_dir/${view_name}_$mode.sdc "# $made_by, mode $mode, core period $period ns" [read [open $raw_sdc]]
   file delete $raw_sdc
 } else {
   error "unknown view task $task"
