@@ -246,3 +246,48 @@ proc balance_branches {round report} {
     incr index
   }
 }
+
+# Detailed routing lengthens a few leaf nets of the tree beyond their global routes. On the latest path of each
+# leaf tree over its budget, the tree buffer with the slowest output edge takes a stronger master, so that it
+# and the buffer behind it switch faster. Returns the buffers sized up.
+proc size_late_leaves {} {
+  set stronger [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+  set sized {}
+  dict for {name entry} [clock_branches] {
+    lassign $entry inst input output
+    set exit [get_property [get_pins $name/$output] arrival_max_rise]
+    set latest ""
+    set latest_arrival $exit
+    foreach pin [branch_registers $inst $output] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival > $latest_arrival} {
+        set latest $pin
+        set latest_arrival $arrival
+      }
+    }
+    if {$latest eq "" || $latest_arrival - $exit <= [dict get $::clock_budget leaf]} {
+      continue
+    }
+    set slowest ""
+    set slowest_slew 0.0
+    set net [[sta::sta_to_db_pin $latest] getNet]
+    while {1} {
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      if {$driver eq "" || $driver eq $inst} {
+        break
+      }
+      set slew [get_property [get_pins [$driver getName]/X] slew_max_rise]
+      if {[dict exists $stronger [[$driver getMaster] getName]] && $slew > $slowest_slew} {
+        set slowest $driver
+        set slowest_slew $slew
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$slowest ne ""} {
+      $slowest swapMaster [[ord::get_db] findMaster [dict get $stronger [[$slowest getMaster] getName]]]
+      lappend sized [$slowest getName]
+    }
+  }
+  return $sized
+}
+

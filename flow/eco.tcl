@@ -50,6 +50,7 @@ foreach inst [$block getInsts] {
 
 # last repairs
 global_route -start_incremental
+puts "leaf tree buffers sized up: [size_late_leaves]"
 # the stage's extraction reads a few percent under sign-off's on long bus nets (the sequencer's select drove a
 # pin 0.7% over its slew limit), so slew and load keep 5% in hand here
 repair_design -slew_margin 5 -cap_margin 5
