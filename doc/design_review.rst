@@ -429,6 +429,23 @@ bench once more to carry the fixes, with the RTL and the masks of release 2.1.
      - The plan states the Liberty's figures.
      - The speed grade census (runs/21_speed_grade_census.rst): set-up at most 0.974 ns (A_MEN), hold up to
        1.380 ns (A_ADDR), clock to A_DOUT 5.151 to 5.460 ns.
+   * - G7
+     - A copy of every wrapper's read capture register for the compare would add 576 scan flops, about
+       36,600 um2, twice the area that the starting utilization leaves.
+     - minor
+     - The compare class is closed by a stronger capture cell and a buffer that takes the read bus off the
+       register, and a copy is made only of a bit that still fails.
+     - Release 2.3's run record (runs/24_release_2_3.rst): no copy was needed, the compare class passes at
+       +0.392 ns after routing at 6.781 ns, synthesis adds 4,517 um2 and the starting utilization is 52.15%
+       (make check-targets).
+   * - G8
+     - The specification sized the SRAM clock offset from a hold of 0.99 ns, where the slow Liberty gives up to
+       1.38 ns, and a tree built for 6.781 ns could move the offset.
+     - minor
+     - The offset is derived from the Liberty's hold and set-up at the pins' own slews, at both corners and
+       clocks (specification, Floorplan, section SRAM clock offset).
+     - scripts/sram_offset.py and runs/23_sram_offset.rst; hold at the SRAM pins at the fast and slow corners in
+       both configurations' sign-off runs of release 2.3.
 
 Second set of cases
 ===================

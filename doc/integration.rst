@@ -88,9 +88,9 @@ inside the block, as the Power grid section of the specification describes.
    * - Feed points of the IR-drop analysis
      - 226, where each strap crosses a VDD TopMetal1 strap (x = 37.62 + 50.16 n um), none over the keep-out
      - 230, at the VSS TopMetal1 straps (x = 12.54 + 50.16 n um), none over the keep-out
-   * - Block's share of the static IR-drop budget, and its measured drop
-     - 1% (12 mV), measured 0.214% (2.57 mV), in the memory test 0.545% (6.54 mV)
-     - 1% (12 mV), measured 0.206% (2.47 mV), in the memory test 0.565% (6.78 mV)
+   * - Block's share of the static IR-drop budget, and its measured drop at 135.168 and 147.456 MHz
+     - 1% (12 mV), measured 0.132% and 0.141%, in the memory test 0.372% and 0.406%
+     - 1% (12 mV), measured 0.131% and 0.138%, in the memory test 0.363% and 0.396%
    * - Chip's share, from its supply pads to the feed points
      - 2% (24 mV)
      - 2% (24 mV)
@@ -98,7 +98,8 @@ inside the block, as the Power grid section of the specification describes.
 The feed points are listed in ``signoff/mvdr.power.toml``, which ``scripts/feed_points.py`` writes from the
 grid's settings, and the analysis puts both nets' points on the centre line of each pair. The measured drop is that of the whole sign-off run (runs/signoff_excerpts.rst), with ideal
 supplies at the feed points and the activity of the workload run at the typical corner, and that of the memory
-test from the same layout with one test's march as the workload (``signoff/mvdr_memory_test.toml``).
+test from the same layout with one test's march as the workload (``signoff/mvdr_memory_test.toml``, and
+``signoff/mvdr_147m_memory_test.toml`` at the grade's clock).
 
 The two shares add up to the limit of the specification, because the drop inside the block and the drop in the
 chip's grid add.
@@ -119,20 +120,20 @@ block's insertion delay.
      - Skew over the registers
      - Limit
    * - ``clk``
-     - 1.765 ns (clock pin of ``u_sram_rn0``)
-     - 2.514 ns
-     - 0.259 ns
+     - 1.865 ns (clock pin of ``u_sram_p2``)
+     - 2.599 ns
+     - 0.212 ns
      - 2.7 ns insertion, 0.6 ns skew
    * - ``hclk``
-     - 0.471 ns
-     - 0.476 ns
-     - 0.005 ns
+     - 0.474 ns
+     - 0.482 ns
+     - 0.008 ns
      -
 
 The ``clk`` figures come from the clock report of the final database (``make check-clock``,
 ``build/final/clock.rpt``) with an ideal edge at the port, and the ``hclk`` figures from the clock-tree arcs of the
 slow timing model at its smallest input transition. The earliest sinks of ``clk`` are the SRAM clock pins, which
-run ahead of their capture registers by a designed 0.554 to 0.639 ns, so the spread between the minimum and maximum
+run ahead of their capture registers by a designed 0.539 to 0.633 ns, so the spread between the minimum and maximum
 clock-tree arcs of the models is wider than the skew over the registers. The chip's tree should balance the
 ``clk`` port against the models' arcs of each corner.
 
@@ -256,7 +257,7 @@ a place in the rows is still further than 96.2 um from every group. Every regist
 group. ``handoff/mvdr_spares.csv`` lists every spare cell with its master, the lower left corner of its placement
 in block coordinates and its group; ``make views`` writes it from the final database.
 
-Releases 1.2 to 2.2
+Releases 1.2 to 2.3
 -------------------
 
 Release 1.2 patched release 1.1 in its metal layers to add CONFIG0.OMNI (ID 0x4D56_0003), on 23 spare cells, with
@@ -328,15 +329,91 @@ variable, and it states the figures of the crossings and resets at both core clo
 and modes, section Figures at both core clocks). The core reset's minimum is 11 ``clk`` cycles from release 2.2,
 one more than release 2.1 stated, and serves both clocks.
 
+Release 2.3 is a new base with release 2.1's RTL, function, register map, ID, outline, macro placement, pins, pin
+order and ports, laid out for the 147.456 MHz grade and signed off at both clocks (runs/24_release_2_3.rst). What
+changes for the chip against release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.3
+   * - core clocks
+     - 135.168 MHz
+     - 135.168 MHz or 147.456 MHz (147.456 MHz grade above)
+   * - timing views
+     - release 2.1's models
+     - new models and SPEF from the new layout, for both grades
+   * - ``clk`` insertion, skew, slow corner
+     - 2.514 ns, 0.259 ns
+     - 2.599 ns, 0.212 ns
+   * - power of the workload, typical corner, at 135.168 MHz
+     - 39.2 mW
+     - 39.95 mW
+   * - power of the memory test's march, typical corner, at 135.168 MHz
+     - 107.0 mW
+     - 109.1 mW
+   * - spare cells
+     - 148 groups, 2,072 cells
+     - the same lattice, 148 groups, 2,072 cells
+   * - masks
+     -
+     - all (new placement)
+
 147.456 MHz grade
 -----------------
 
-The chip may clock the block at 147.456 MHz (6.781 ns) only from the grade's own release, which is not yet made.
-Release 2.2 signs off the grade's function checks at 6.781 ns, but release 2.1's layout misses setup at that clock
-by up to 0.268 ns at the slow corner, in 85 endpoints of the write-back, the SRAM wrappers' compare and one lane
-(runs/21_speed_grade_census.rst), so the views of this release are for 135.168 MHz alone. Where a chip plans for
-the grade, its constraints differ from the product's only in the core period, the setup uncertainty (0.204 ns)
-and the crossing bounds (6.781 ns). The port budgets, hold uncertainty, ``hclk`` and scan figures are the same.
+From release 2.3 the chip may clock the block at 135.168 MHz or at 147.456 MHz. The one layout is signed off at
+both clocks, and every view serves both grades. The grades differ only in the core period and what follows it.
+
+.. list-table:: Clock constraints of each grade
+   :header-rows: 1
+
+   * - Figure
+     - 135.168 MHz (``mvdr``)
+     - 147.456 MHz (``mvdr_147m``)
+   * - ``clk`` period
+     - 7.398 ns
+     - 6.781 ns
+   * - ``clk`` setup uncertainty, hold uncertainty
+     - 0.222 ns, 0.05 ns
+     - 0.204 ns, 0.05 ns
+   * - bound of each crossing and of ``rst_n`` (set_max_delay)
+     - 7.398 ns
+     - 6.781 ns
+   * - bin ports, against the mean ``clk`` arrival of the block's registers
+     - inputs 2.6 ns, outputs 3.3 ns
+     - the same
+   * - AHB ports, against ``hclk`` (20 ns)
+     - inputs 9 ns, outputs 10 ns
+     - the same
+   * - scan shift
+     - 40 ns
+     - the same
+   * - mode constraints written by ``make views``
+     - ``build/views/mvdr_func.sdc``, ``mvdr_scan.sdc``
+     - ``build/views/mvdr_147m_func.sdc``, ``mvdr_147m_scan.sdc``
+   * - worst setup slack, func, slow corner
+     - +0.973 ns
+     - +0.374 ns
+   * - worst hold slack, both modes, all corners
+     - +0.095 ns
+     - +0.095 ns
+   * - power of the workload, typical corner
+     - 39.95 mW (a frame every 45,056 cycles)
+     - 41.96 mW (a frame every 49,152 cycles)
+   * - power of the memory test's march, typical corner
+     - 109.1 mW
+     - 119.0 mW
+   * - static IR drop, workload and memory test
+     - 0.132% and 0.131% (workload), 0.372% and 0.363% (memory test), VDD and VSS
+     - 0.141% and 0.138%, 0.406% and 0.396%
+
+The Liberty models, the abstract, the netlist and the SPEF are the same for both grades, because the arcs of the
+models do not depend on the period. The chip picks the mode constraints of its grade. The crossing and reset
+figures in cycles differ between the grades (specification, Clocks, resets and modes, section Figures at both core
+clocks). Everything else in this document holds for both.
 
 Timing views
 ------------
@@ -422,9 +499,7 @@ database it was built from. Sign-off judges the GDS, the netlist and the timing 
 extraction. It does not judge the timing models against the layout, nor flat timing across the chip and the
 block. The model check stands in for the first, and the second is the chip's.
 
-The whole sign-off run of release 2.2 on release 2.1's layout (runs/signoff_excerpts.rst) passed every check in
-modes func and scan at the slow, typical and fast corners, and the project's own checks passed on it. The
-147.456 MHz grade is signed off for its function checks alone (lock, design, testbench, coverage, mutants and
-gate-level runs at 6.781 ns). Release 2.0 was signed off at its
-own commit. The rule report's three counts on
-its final DEF are zero. Releases 1.1 and 1.2 were signed off at their own commits.
+The whole sign-off runs of release 2.3, one for each grade on the same final DEF (runs/signoff_excerpts.rst),
+passed every check in modes func and scan at the slow, typical and fast corners, and the project's own checks
+passed on that layout. The rule report's three counts on its final DEF are zero. Releases 1.1 to 2.2 were signed
+off at their own commits.

@@ -541,6 +541,9 @@ both periods. The delays were found with the 6.781 ns clock at its exact period,
 were made whole picoseconds (with the 6.782 ns clock of the first bench, case clear_late failed at N = 19 and case
 status_late at 25 at both periods). The target runs four simulations at a time and takes about 70 s.
 
+Release 2.3 changes no RTL, so every case applies to its RTL unchanged, with the same delays, and fails at both
+periods as in release 2.2.
+
 .. list-table::
    :header-rows: 1
    :widths: 11 22 25 9 17 16
@@ -1052,6 +1055,15 @@ change as in release 2.0's draw carry the reason given above.
      - no effect at any port, by reasoning and not proved. The lane reads the enable only in its accumulator
        gates, beside ``product_valid`` and its copy, which the same ``reset_n`` holds at 0, so both gates are off
        during reset with or without the term, and the term is 0 after it.
+
+Mutants of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 keeps release 2.1's RTL and release 2.2's bench, so the draw is the same, and no RTL change needed a
+mutants run of its own. Each configuration's whole sign-off run drew and ran the mutants on the release's files:
+29 of 30 over all modules and 16 of 20 in control logic, at 7.398 ns (3,346 s) and at 6.781 ns (3,356 s), with the
+same survivors as release 2.2 (18 of the whole draw, 91, 98, 100 and 107 of the control draw). Coverage stays at
+98.8% of lines and 97.9% of branches at both periods.
 
 Mutants of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -157,6 +157,24 @@ clone                     make check PASS
 release 2.1 layout, SRAM  timer at the SRAM     --         --        +0.241 /         --              --     1,763,280     23_sram_offset.rst
 pins at both clocks       pins, slow and fast                         +0.078 (SRAM
                                                                       inputs)
+2.1's flow at 6.781 ns    global route         +0.339     0.000     +0.072 / +0.025  1 gcell         --     1,767,797     24_release_2_3.rst
+rounder bound, four       placement, global    -5.27 to   --        --               0 to 1 gcell    --     1,767,797     24_release_2_3.rst
+forms                     route                +0.289
+capture cell and read     global route         +0.419     0.000     +0.076 / +0.032  1 gcell         --     1,767,797     24_release_2_3.rst
+bus buffer
+buffer beside register    global route         -0.087     -0.087    +0.186 / +0.099  0 (leaf over)   --     1,767,797     24_release_2_3.rst
+blockages beside the      global route         +0.444,    0.000     +0.208 / +0.095  1 or 2 gcells   --     1,767,797     24_release_2_3.rst
+stack (soft, hard)                             +0.515
+padded sample registers   final                +0.293     0.000     +0.318 / +0.107  0 gcells        0      1,767,797     24_release_2_3.rst
+(be1257c8)
+be1257c8, product         whole sign-off run,  +0.973     0.000     +0.095           0 gcells        0      1,767,797     24_release_2_3.rst
+                          SIGNOFF PASS
+ECO leaf sizing           final                +0.293     0.000     +0.318 / +0.107  0 gcells        0      1,767,797     24_release_2_3.rst
+(8533d383)
+8533d383, recorded run,   whole sign-off run,  +0.973     0.000     +0.095           0 gcells        0      1,767,797     24_release_2_3.rst
+product, 7.398 ns         SIGNOFF PASS
+8533d383, recorded run,   whole sign-off run,  +0.374     0.000     +0.095           0 gcells        0      1,767,797     24_release_2_3.rst
+grade, 6.781 ns           SIGNOFF PASS
 ========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,

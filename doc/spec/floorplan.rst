@@ -127,10 +127,25 @@ joins first moves to the middle of those pins, except on clock nets.
 Placement swells cells where the global routes would fill more than 90% of their tracks. In front of every
 channel mouth, over 60 um and 20 um beyond the channel at each side, cells are held to a fifth of the rows,
 because every bus of the SRAM pair leaves through the mouth. Each cell of the fetch unit keeps one free site on
-its right, because its word selects overflowed the centre by a track in every placement without it. Each read
-capture register of an SRAM, with any cell between it and the pin, is moved right to its ``A_DOUT`` pin after
-global placement, so that the read path has no long wire. From release 2.1 the register loads behind its gate,
-and no select stands in front of it.
+its right, because its word selects overflowed the centre by a track in every placement without it. Each of the
+sequencer's 128 sample registers keeps 18 free sites on each side, as much again as its own width. The sample
+registers line the centre's west edge beside the P2 SRAM, between the input stage in the west band and the
+fetch, and without the padding their wires came down the one gcell column next to the SRAM and filled it at
+the grade's clock. Each read capture register of an SRAM, with any cell between it and the pin, is moved right to
+its ``A_DOUT`` pin after global placement, so that the read path has no long wire. From release 2.1 the register
+loads behind its gate, and no select stands in front of it.
+
+From release 2.3 every read capture register is an sg13g2_sdfrbpq_2, and its loads outside its wrapper (the
+fetch's read bus, about 1,000 um long) hang on a buffer of their own (sg13g2_buf_4), which the placer puts along
+the bus. The register then drives only its wrapper's compare, its scan successor and that buffer. Register and
+buffer are kept from repair, which would size the register down and remove the buffer where the placement's
+estimate allows. Release 2.1's layout at 6.781 ns missed setup in ten compare paths, whose capture registers
+drove the whole bus. A buffer held beside its register crowded the rows at the SRAM pins, and the leaf trees of
+the request registers there then exceeded their budget, so its place is left to the placer.
+
+Synthesis, placement, repair and the clock tree all take the 147.456 MHz grade's core period, 6.781 ns, from
+release 2.3 on (``FLOW_CORE_PERIOD`` in the Makefile, passed to every stage as ``CORE_PERIOD``). The one layout
+is signed off at both core clocks, and the product's 7.398 ns passes with the margin that follows.
 
 Pins
 ----

@@ -36,10 +36,14 @@ Constraints
 -----------
 
 One set of constraint files serves both grades. ``constraints/func.sdc`` and ``constraints/scan.sdc`` take the core
-period from the environment variable ``CORE_PERIOD`` and fall back to the product's 7.398 ns, so the flow, which
-leaves it unset, builds the product. The setup uncertainty and the bounds of the crossings and of ``rst_n`` are
-computed from that period in both files. With the variable in place, synthesis of release 2.1's RTL wrote the
-same netlist as before and the layout stages rebuilt release 2.1's final DEF bit for bit.
+period from the environment variable ``CORE_PERIOD`` and fall back to the product's 7.398 ns. The setup
+uncertainty and the bounds of the crossings and of ``rst_n`` are computed from that period in both files.
+
+One layout serves both grades. From release 2.3 synthesis, placement, repair, the clock tree, routing and the ECO
+stage all run at the grade's 6.781 ns (``FLOW_CORE_PERIOD`` in the Makefile), and the product's clock passes on
+the same layout with the margin that follows. ``make views`` writes the mode constraints of both grades
+(``mvdr_func.sdc`` and ``mvdr_147m_func.sdc``, with their scan counterparts). The timing models do not depend on the
+period, so one set serves both.
 
 Sign-off configurations
 -----------------------
@@ -53,6 +57,7 @@ Each sets the core period for its modes' constraints. The grade's design descrip
 ``design.json``. The testbench takes the core period from the sign-off command's ``+period_ns`` and derives every
 clock-dependent figure from it.
 
-Release 2.2 signs off the grade's function checks (lock, design, testbench, coverage, mutants and gate-level
-runs) at 6.781 ns. The layout is signed off at 135.168 MHz only. Its timing at 147.456 MHz was measured for the
-next release and does not close (runs/21_speed_grade_census.rst).
+From release 2.3 one layout passes the whole sign-off of both configurations, with a worst setup slack of
++0.374 ns at 6.781 ns and +0.973 ns at 7.398 ns, in the same path of the write-back (runs/24_release_2_3.rst).
+Release 2.2 signed off the grade's function checks alone, on release 2.1's layout, which misses setup at 6.781 ns
+(runs/21_speed_grade_census.rst).

@@ -10,8 +10,9 @@ one flat level, `mvdr`, on IHP SG13G2 at 135.168 MHz, with nine 256x64 SRAMs, tw
 unit and an AHB-Lite register interface on a 50 MHz fabric clock. CONFIG0.OMNI gives an exact omnidirectional
 output (release 1.2), release 2.0 adds a built-in self-test of the nine SRAMs, March C- over seven data
 backgrounds at the core clock, started and read over AHB, release 2.1 takes back the area that the test added,
-in release 2.0's outline, pins and ports, and release 2.2 readies the testbench and the constraints for a
-147.456 MHz grade of the same block, with release 2.1's layout.
+in release 2.0's outline, pins and ports, release 2.2 readies the testbench and the constraints for a
+147.456 MHz grade of the same block, and release 2.3 lays the block out once for both clocks and signs that layout
+off at 135.168 MHz and at 147.456 MHz.
 
 ![Placement by unit](doc/images/mvdr_units.png)
 
@@ -21,37 +22,32 @@ magenta. The memory test controller (u_mbist, cyan) stands beside the sequencer,
 in its SRAM channel. The routed wires (Metal4 and Metal5), the clock nets and the global router's congestion by
 gcell and layer are drawn from the same layout in doc/images/mvdr_routed.png, doc/images/mvdr_clock.png and
 doc/images/mvdr_congestion.png. `make pictures picture` drew all four from the final DEF that the flow of release
-2.1 builds (sha256 c34b05cf...), which the sign-off run below judged.
+2.3 builds (sha256 8533d383...), which both sign-off runs below judged.
 
 ![Routed layout](doc/images/mvdr_routed.png)
 
 ## Status
 
-**Release 2.2 passes sign-off on release 2.1's layout.** The whole recorded sign-off run (`signoff run
-signoff/mvdr.toml -j 8 --record`) on the layout that `make final` and `make views` build (final DEF sha256
-c34b05cf..., release 2.1's, rebuilt bit for bit from this release's files) gave `SIGNOFF PASS mvdr`
-in modes func and scan, 30 checks passed, in 35 min 46 s on eight threads, and runs/signoff.csv came out
-unchanged (runs/signoff_excerpts.rst, runs/signoff.csv). The 147.456 MHz grade's function checks (`make
-signoff-grade-function`: lock, design, bench, coverage, mutants and gate-level runs at 6.781 ns) passed
-at 6.781 ns (bench 16 of 16, coverage 98.8% and 97.9%, mutants 29 of 30 and 16 of 20, gate-level runs 24 of
-24; 41 min 21 s on four threads). `make signoff` on a shallow clean clone of the release
-commit 2568d38 rebuilt the same final DEF, gave `SIGNOFF PASS mvdr: 31 passed` with the lock and record checks
-passing, passed the grade's function checks and every project check, exit 0 in 135 min 18 s on four threads. CI (`.ci/run`) passed all 24
-steps on a clean clone of 2568d38 in 24 min 1 s, and on one of 5123259, which shares a proof macro between two tool
-make files, in 27 min 4 s. The run record is runs/22_release_2_2.rst.
+**Release 2.3 passes sign-off at both core clocks on one layout.** The whole recorded sign-off runs on the layout
+that `make final` and `make views` build from this release's files (final DEF sha256 8533d383...) gave `SIGNOFF
+PASS mvdr` at 135.168 MHz under the product's limits (`signoff run signoff/mvdr.toml -j 8 --record`, 30
+checks passed, setup +0.973 ns, hold +0.095 ns, 55 min 54 s on eight threads) and `SIGNOFF PASS mvdr_147m` at
+147.456 MHz under the grade's (`signoff run signoff/mvdr_147m.toml -j 8 --record`, 30 checks passed, setup
++0.374 ns, hold +0.095 ns, 58 min 23 s on eight threads, beside the other run), in modes func and scan at the slow,
+typical and fast corners. runs/signoff.csv holds both configurations' figures (runs/signoff_excerpts.rst).
+`make signoff` on a shallow clean clone and CI were not yet run on these files. The run record is
+runs/24_release_2_3.rst.
 
-Release 2.2 is a verification release. The RTL, the layout, the views and the masks are release 2.1's. The
-testbench derives every figure that depends on the clocks from the core period that sign-off passes and from the
-`hclk` period, so it holds the design to the product's figures at 7.398 ns and to the grade's at 6.781 ns, none
-looser than release 2.1's (`make check-windows` shows each window fail on a copy of the RTL that misses it). It
-gains a reset swept over the memory test's result transfer, BIT at every row and column of each wrapper, a
-configuration written during a test, the March order checked at the SRAM pins through the bench's own SRAM model,
-and cases etasteps and weights. The mutants check catches 29 of 30 and 16 of 20 in control logic (release 2.1's
-bench: 28 and 14), and two more survivors are proved equal to the RTL (`make prove-survivors`). One set of
-constraint files serves both clocks, with the core period as a variable, and the grade's configuration
-(signoff/mvdr_147m.toml) shares everything but its locked limits and the core period with the product's. Release
-2.1's layout timed at 6.781 ns misses setup by up to 0.268 ns in 85 endpoints (runs/21_speed_grade_census.rst),
-which is the starting point of the grade's own release, so the grade is not signed off for timing or layout.
+Release 2.3 is a new base with release 2.1's RTL. Synthesis, placement, repair, the clock tree and routing all aim
+at the grade's 6.781 ns, and the product's 7.398 ns passes on the same layout with the margin that follows. The
+census of release 2.1's layout at 6.781 ns (85 endpoints, worst -0.268 ns) closed without an RTL change: repair at
+the grade's clock sized and buffered the weak cells on long nets in the write-back and lane 0, every wrapper's
+read capture register takes the stronger scan cell and hands the read bus to a buffer of its own, the
+sequencer's sample registers are padded so that their wires no longer fill the gcell column beside the P2 SRAM,
+and the ECO stage sizes up the tree buffer of any leaf tree that detailed routing took over its budget.
+Function, every port's behaviour, the register map, the ID, the outline, macro placement, pins, pin order and ports
+are release 2.1's, and release 2.2's testbench is unchanged. The unit proofs and lockstep runs now hold rtl/ to
+release 2.1.
 
 **RTL freeze** stands as declared for release 2.1, with release 2.0's frozen outline of 2,379.84 x 1,587.60 um.
 
@@ -74,9 +70,48 @@ signoff` (release 1.0 needs `ROUTE_TRIAL=1`). Release 1.2 is a metal patch of re
 clone of a release commit (`git clone --depth 1 --branch v1.2`, or `git fetch --depth 1 origin COMMIT`) is
 enough, since no release reads history. Release 2.0 keeps release 1.2's outline, macro placement, pins, pin order
 and ports (`make check-pins` holds its abstract to release 1.2's, handoff/release_1_2), and has a new placement,
-so every mask changes. Release 2.1 keeps them too, with a new placement again. Release 2.1's tests against
-release 2.0 build release 2.0's RTL from tests/release_2_0/, so a shallow clone of release 2.1 needs no other
-commit.
+so every mask changes. Releases 2.1 and 2.3 keep them too, each with a new placement again. The unit proofs and
+lockstep runs hold rtl/ to release 2.1, whose RTL tests/release_2_1/ keeps with its modules renamed NAME_2_1, so a
+shallow clone needs no other commit. Release 2.1's own checks against release 2.0 run at its commit d62874e.
+
+## Release 2.3
+
+The budget was set from the census of release 2.1's layout at 6.781 ns (runs/21_speed_grade_census.rst), and each
+attempt was judged at placement and global route. The released layout went to detailed routing with placed timing
+met at 6.781 ns and no gcell over capacity. Slack is the worst path of each class at 6.781 ns, slow corner, in mode
+func (runs/24_release_2_3.rst).
+
+| class of the census | release 2.1 at 6.781 ns | fix | placement | routed |
+|---|---|---|---|---|
+| write-back normalization | -0.268 ns (74 endpoints) | the flow at 6.781 ns | +0.574 ns | +0.374 ns |
+| memory test compare | -0.212 ns (10 endpoints) | stronger capture register, read bus buffer | +0.552 ns | +0.392 ns |
+| lane 0 multiplier | -0.039 ns (1 endpoint) | the flow at 6.781 ns | +0.584 ns | +0.403 ns |
+| SRAM request, reciprocal, lane 1, microcode into the lanes | +0.063 to +0.091 ns | the flow at 6.781 ns | +0.560 ns or more | +0.419 ns or more |
+
+A bound that held the write-back's rounders between the block buffer and the register file's write side was
+written and tried, and lost timing at placement and overflowed global routing inside the box (72% dense against
+the centre's 44%), while the placer alone keeps most of them in that gap. It is not in the flow. No copy of a
+capture register was needed.
+
+| figure | 135.168 MHz (`mvdr`) | 147.456 MHz (`mvdr_147m`) | run |
+|---|---|---|---|
+| core period, setup uncertainty | 7.398 ns, 0.222 ns | 6.781 ns, 0.204 ns | constraints |
+| setup slack, func, slow | +0.973 ns | +0.374 ns | sign-off |
+| hold slack, worst over modes and corners | +0.095 ns | +0.095 ns | sign-off |
+| power of the workload, typical corner | 39.95 mW (a frame every 45,056 cycles) | 41.96 mW (a frame every 49,152 cycles) | sign-off |
+| power of the memory test's march | 109.1 mW | 119.0 mW | `--only power,ir` of the memory test configurations |
+| static IR drop, workload | 0.132 (VDD) and 0.131 (VSS)% | 0.141 (VDD) and 0.138 (VSS)% | sign-off |
+| static IR drop, memory test | 0.372 (VDD) and 0.363 (VSS)% | 0.406 (VDD) and 0.396 (VSS)% | the memory test configurations |
+
+| figure | release 2.1 | release 2.3 | run |
+|---|---|---|---|
+| synthesized area (cells and SRAMs) | 1,763,280 um2 | 1,767,797 um2 (+4,517) | `make area-report` |
+| starting utilization | 52.02% | 52.15% | check-targets |
+| final cell area | 1,174,341 um2 | 1,201,873 um2 (+27,532, of which repair buffers +18,770) | `make final-area` |
+| cells after layout | 81,156 | 83,740 | `make final-area` |
+| hold buffers | 1,004 | 1,430 | final DEF |
+| `clk` insertion and skew | 2.514 ns, 0.259 ns | 2.599 ns, 0.212 ns | router, check-clock |
+| memory test nets at each channel mouth (plan: 8) | 8 to 10 | 10 to 14 | `make mouth-nets` |
 
 ## Release 2.2
 
@@ -179,54 +214,46 @@ patch`) stays for the next metal ECO on release 2.1; it last ran on release 1.2 
 
 ## Targets
 
-"Sign-off" is the recorded whole run of release 2.2 (sign-off command 1.6d, runs/signoff_excerpts.rst) on the
-files of commit dfba939, whose RTL, bench, cases, constraints and configurations are those of the release commit
-2568d38, and on the layout that they build, release 2.1's (final DEF sha256 c34b05cf...). `make signoff` on a
-clean clone of 2568d38 gave the same figures. "Router" is the router's
-own figure on the same layout (build/final/final.rpt, `make check-clock`), and the starting utilization and regions
-come from `make check-targets` and build/floorplan/floorplan.rpt of the same build. "Bench" figures come from the
-same run's bench check. The rule report is `make check-rules`. The memory test's power and IR drop come from
-`signoff run signoff/mvdr_memory_test.toml --only power,ir` on the same layout in release 2.1 and were not run again
-in release 2.2 (runs/20_release_2_1.rst). Release 2.1's figures are those of its own whole run at commit d62874e,
-which judged the same layout with release 2.1's bench (runs/20_release_2_1.rst), so only the bench's own figures
-can differ.
+"Sign-off" is the recorded whole run of each configuration on release 2.3's layout (sign-off command 1.6d,
+runs/signoff_excerpts.rst, runs/signoff.csv), on the files of commit a5a5cab and the layout that they build
+(final DEF sha256 8533d383...). "Router" is the router's own figure on the same layout (build/final/final.rpt, `make
+check-clock`), and the starting utilization and regions come from `make check-targets` and
+build/floorplan/floorplan.rpt of the same build. "Bench" figures come from the same runs' bench checks. The rule
+report is `make check-rules`. The memory test's power and IR drop come from `signoff run
+signoff/mvdr_memory_test.toml --only power,ir` and the same for signoff/mvdr_147m_memory_test.toml on the same
+layout. Release 2.1's figures are those of its own whole run at commit d62874e (runs/20_release_2_1.rst).
 
-| target | specification | release 2.2 | release 2.1 | run |
-|---|---|---|---|---|
-| core clock | 7.398 ns (135.168 MHz) at 1.08 V, 125 C | setup slack +0.331 ns (func, slow) | the same | sign-off |
-| AHB clock | 20 ns, asynchronous | met in every mode and corner | the same | sign-off |
-| hold, both modes, slow, typical, fast | no negative slack | +0.078 ns (fast, an SRAM write-data pin) | the same | sign-off |
-| bin and AHB port budgets | input 2.6 ns, output 3.3 ns; 9 and 10 ns | met | the same | sign-off |
-| slew, capacitance, fanout | Liberty and constraint limits | 0 pins over | the same | sign-off |
-| core clock skew, insertion | at most 0.6 ns and 2.7 ns, slow | 0.259 ns and 2.514 ns over 6,940 `clk` registers (trunk 1.356, delay chains to 1.837, gate 0.274, leaf 0.654 ns); SRAM clock pins -0.554 to -0.639 ns ahead of their capture registers | the same | router, check-clock |
-| port register skew | clk 0.5 ns, hclk 0.6 ns | 0.048 ns and 0.003 ns (func, slow) | the same | sign-off |
-| frame latency | last output within 32,000 cycles of the first input | 24,490 cycles (workload) | the same | bench |
-| throughput | one frame within 45,056 cycles | 23,534 cycles | the same | bench |
-| size | about 31,000 cells (estimate; locked plan 62,000) | 67,551 cells after synthesis | the same | sign-off |
-| outline | 3:2, 52% starting utilization | 2,379.84 x 1,587.60 um (release 1.2's); 52.02% starting utilization | the same | check-targets |
-| regions | every region below 50% at the start | 18.0% to 41.9% | the same | build/floorplan/floorplan.rpt |
-| keep-out | southeast fifth by quarter, no cells, no metal | held | the same | check-targets, check-views |
-| reserved Metal5 tracks | every fourth track free | 0 block wires on reserved tracks | the same | rule report |
-| clock trunk | Metal4 and Metal5 only | 0 trunk segments off Metal4 and Metal5 | the same | rule report |
-| padding | one site each side of cells with 5 or more signal pins | 0 unpadded | the same | rule report |
-| global routing | no gcell over the calibrated capacity | 0 gcells | the same | router |
-| static IR drop | 3% per rail | 0.143 (VDD) and 0.129 (VSS)% (workload), 0.352 (VDD) and 0.360 (VSS)% (memory test) | the same | sign-off |
-| DRC, LVS, antennas | clean | 0 markers; LVS clean; 0 antenna nets | the same | sign-off |
-| routing | no open, short or marker | 0 opens, 0 shorts, 0 violations | the same | sign-off |
-| power | reported | 39.2 mW workload (a frame every 45,056 cycles), 107.0 mW memory test (release 2.1's run), typical corner | the same | sign-off |
-| equivalence | final netlist equal to the RTL | equivalent (scan_en = 0) | the same | sign-off |
-| coverage | 90% of lines and branches | 98.8% and 97.9% | the same | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 28 of 30, 14 of 20 | sign-off |
-| spare reach | every register within 100 um of a group | 7,230 registers within 96.9 um | the same | build/final/final.rpt |
-
-The 147.456 MHz grade's function checks (`make signoff-grade-function`, configuration mvdr_147m, core period
-6.781 ns) passed: bench 16 of 16, coverage 98.8% of lines and 97.9% of branches, mutants 29 of 30 and 16 of 20
-in control logic, gate-level runs 24 of 24. Its timing on release 2.1's layout is a measurement for the grade's own release and is
-not a figure of this one (runs/21_speed_grade_census.rst).
+| target | specification | release 2.3, 135.168 MHz | release 2.3, 147.456 MHz | release 2.1 | run |
+|---|---|---|---|---|---|
+| core clock | 7.398 ns (mvdr) or 6.781 ns (mvdr_147m) at 1.08 V, 125 C | setup slack +0.973 ns (func, slow) | +0.374 ns | +0.331 ns at 7.398 ns | sign-off |
+| AHB clock | 20 ns, asynchronous | met in every mode and corner | the same | the same | sign-off |
+| hold, both modes, slow, typical, fast | no negative slack | +0.095 ns (fast, a scan path of the microcode) | +0.095 ns | +0.078 ns | sign-off |
+| bin and AHB port budgets | input 2.6 ns, output 3.3 ns; 9 and 10 ns | met | met | met | sign-off |
+| slew, capacitance, fanout | Liberty and constraint limits | 0 pins over | the same | the same | sign-off |
+| core clock skew, insertion | at most 0.6 ns and 2.7 ns, slow | 0.212 ns and 2.599 ns over 6,940 `clk` registers (trunk 1.371, delay chains to 1.641, gate 0.250, leaf 0.632 ns); SRAM clock pins 0.539 to 0.633 ns ahead of their capture registers | the same | 0.259 ns and 2.514 ns | router, check-clock |
+| port register skew | clk 0.5 ns, hclk 0.6 ns | 0.153 ns and 0.005 ns (func, slow) | the same | 0.048 ns and 0.003 ns | sign-off |
+| frame latency | last output within 32,000 cycles of the first input | 24,490 cycles (workload) | 24,490 cycles | the same | bench |
+| throughput | one frame within 45,056 cycles | 23,534 cycles | 23,534 cycles | the same | bench |
+| size | about 31,000 cells (estimate; locked plan 62,000) | 68,112 cells after synthesis | the same | 67,551 | sign-off |
+| outline | 3:2, 52% starting utilization | 2,379.84 x 1,587.60 um (release 1.2's); 52.15% starting utilization | the same | 52.02% | check-targets |
+| regions | every region below 50% at the start | 18.4% to 41.8% | the same | 18.0% to 41.9% | check-targets |
+| keep-out | southeast fifth by quarter, no cells, no metal | held | the same | held | check-targets, check-views |
+| reserved Metal5 tracks | every fourth track free | 0 block wires on reserved tracks | the same | 0 | rule report |
+| clock trunk | Metal4 and Metal5 only | 0 trunk segments off Metal4 and Metal5 | the same | 0 | rule report |
+| padding | one site each side of cells with 5 or more signal pins | 0 unpadded | the same | 0 | rule report |
+| global routing | no gcell over the calibrated capacity | 0 gcells | the same | 0 | router |
+| static IR drop | 3% per rail | 0.132 (VDD) and 0.131 (VSS)% (workload), 0.372 (VDD) and 0.363 (VSS)% (memory test) | 0.141 (VDD) and 0.138 (VSS)% (workload), 0.406 (VDD) and 0.396 (VSS)% (memory test) | 0.143 and 0.129% (workload), 0.352 and 0.360% (memory test) | sign-off |
+| DRC, LVS, antennas | clean | 0 markers; LVS clean; 0 antenna nets | the same | the same | sign-off |
+| routing | no open, short or marker | 0 opens, 0 shorts, 0 violations | the same | the same | sign-off |
+| power | reported | 39.95 mW workload (a frame every 45,056 cycles), 109.1 mW memory test, typical corner | 41.96 mW (a frame every 49,152 cycles), 119.0 mW | 39.2 mW and 107.0 mW | sign-off |
+| equivalence | final netlist equal to the RTL | equivalent (scan_en = 0) | the same | the same | sign-off |
+| coverage | 90% of lines and branches | 98.8% and 97.9% | the same | 98.8% and 97.9% (release 2.2's bench) | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | the same | 29 of 30, 16 of 20 (release 2.2's bench) | sign-off |
+| spare reach | every register within 100 um of a group | 7,231 registers within 96.4 um | the same | 7,230 registers within 96.9 um | build/final/final.rpt |
 
 ## Spare cells
 
-Release 2.1 carries 148 groups of 14 spare cells (2,072 cells, 32,761 um2, 2.8% of the final cell area), named
+Release 2.3 carries 148 groups of 14 spare cells (2,072 cells, 32,761 um2, 2.7% of the final cell area), named
 `spare_<group>_<cell>` and listed in handoff/mvdr_spares.csv. The lattice leaves the SRAMs free: the open core is
 split into columns at the stacks' and the keep-out's edges, each channel has one row down its middle, and a group is
 added where a place is still further than 96.2 um from every group (runs/17_release_2_0_layout.rst). Release 2.0
@@ -234,13 +261,19 @@ had 150 groups on the same rules.
 
 ## Open items
 
-- The 147.456 MHz grade is signed off for its function checks only. Release 2.1's layout misses setup at 6.781 ns
-  by up to 0.268 ns (85 endpoints at the slow corner in mode func, -5.394 ns in all), in the write-back's
-  normalization, the wrappers' compare and one path of lane 0's multiplier (runs/21_speed_grade_census.rst). The
-  specification now derives the SRAM clock offset from the Liberty at the pins' own slews
-  (runs/23_sram_offset.rst). The flow's 0.6 ns within 0.1 ns lies inside the window of release 2.1's layout (0.43
-  to 4.50 ns) only because repair's buffers drive every SRAM address and data pin, and 1.1 ns within 0.1 ns would
-  cover hold with none. The flow still builds 0.6 ns.
+- The hold buffers grew from 1,004 to 1,430 with the layout at the grade's clock, mostly on scan paths of the input
+  stage (219) and the write-back (243) and on the input stage's bin inputs (167), while the SRAM pins take about as
+  many as before. Their cause, the clock arrivals of neighbours in the new scan stitch and placement, is found but
+  not mended in this release (runs/24_release_2_3.rst, Hold).
+- A bound for the write-back's rounders, which the plan asked for, was written and tried and is not in the flow: it
+  lost timing at placement and overflowed global routing inside its box, while the class passes without it (+0.374
+  ns at 6.781 ns after routing).
+- The SRAM clock offset stays at 0.6 ns within 0.1 ns. Its derivation from the Liberty at the pins' own slews
+  (specification, Floorplan, SRAM clock offset; runs/23_sram_offset.rst, on release 2.1's layout) shows that the
+  offset holds because repair's buffers drive every SRAM address and data pin, and that 1.1 ns within 0.1 ns would
+  cover hold with none.
+- The route stage checks the clock tree's leaf share only before detailed routing; the ECO stage sizes a late leaf
+  tree's buffer after it (0.632 ns on the final database, budget 0.70 ns).
 - Mutant survivors 18 (all), 98 and 100 (control) are argued and not proved (doc/verification.rst). The proof of
   107 covers a restated form of the mutant, whose equality with the drawn one is argued.
 - The bench's core reset at 7.398 ns is 10 cycles, below the specification's 11 that serves both clocks, so the
@@ -255,27 +288,25 @@ had 150 groups on the same rules.
 - The SRAM access checker's read-data checks run only in the second build of the testbench, because they need each
   wrapper's capture register and the sign-off command refuses a bind in the bench itself (signoff/pending,
   flow:sram_checker). The March order has moved into the bench.
-- Channel mouths carry 8 to 10 memory test nets after placement against the plan's 8 (signoff/pending,
-  flow:mouth_nets); every mouth stays under half of its calibrated tracks.
+- Channel mouths carry 10 to 14 memory test nets after placement against the plan's 8 (signoff/pending,
+  flow:mouth_nets); global routing has no gcell over capacity at any mouth.
 - The DRC deck does not check density, and the SRAMs are black boxes to DRC and LVS (signoff/pending,
   flow:drc_density).
-- The memory test's power and IR drop were not run again in release 2.2; the figures are release 2.1's, on the
-  same layout.
 - The lock check needs the locked limits beside the checkout. In a clone without them it reads N/A.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: the bench, coverage and mutants, synthesis and placement with their checks, equivalence, sign-off's early checks, the routed layout with the rule, clock, scan and reset checks, the hand-off views with their checks and the pin check, sign-off's timing checks on the routed layout, the model tests, the faulty-SRAM test, the bench's clock windows, the SRAM model check, the units and the whole block against release 2.0, the proofs of two mutant survivors, and the grade's lock, design and bench checks at 6.781 ns |
+| `bash .ci/run` | the test command: the bench, coverage and mutants, synthesis and placement with their checks, equivalence, sign-off's early checks, the routed layout with the rule, clock, scan and reset checks, the hand-off views with their checks and the pin check, sign-off's timing checks on the routed layout, the model tests, the faulty-SRAM test, the bench's clock windows, the SRAM model check, the units and the whole block against release 2.1, the proofs of two mutant survivors, and the grade's lock, design and bench checks at 6.781 ns |
 | `make place` | synthesis, floorplan, grid, scan, global placement and spare cells into build/ |
 | `make cts route final views` | the later layout stages and the hand-off views |
 | `make handoff` | copies the Liberty models, the abstract, the pin order and the spare-cell list into handoff/ |
-| `make signoff` | the layout, the hand-off views, the whole sign-off run, the grade's function checks and the project's own checks |
-| `make check` | the project's own checks (model, four-state reset, faulty SRAMs, scan shift, targets, rules, clock, hand-off views, pins, the units and the whole block against release 2.0, the bench's clock windows) |
-| `make check-units` | each reworked unit proved against release 2.0's at its ports, the SRAM wrapper's proof, lockstep and inject runs, the write-back's lockstep run, each with a one-bit change that must fail (about 11 minutes) |
-| `make check-lockstep` | the whole block beside release 2.0's in 23 lockstep runs (about 4 minutes) |
-| `make signoff-grade-function` | the 147.456 MHz grade's lock, design, bench, coverage, mutants and gate-level checks at 6.781 ns (part of `make signoff`) |
+| `make signoff` | the layout, the hand-off views, the whole sign-off runs of both configurations (mvdr at 7.398 ns, mvdr_147m at 6.781 ns) and the project's own checks |
+| `make check` | the project's own checks (model, four-state reset, faulty SRAMs, scan shift, targets, rules, clock, hand-off views, pins, the units and the whole block against release 2.1, the bench's clock windows) |
+| `make check-units` | each unit proved against release 2.1's at its ports, the SRAM wrapper's proof, lockstep and inject runs, the write-back's lockstep run, each with a one-bit change that must fail (about 8 minutes) |
+| `make check-lockstep` | the whole block beside release 2.1's in 23 lockstep runs (about 5 minutes) |
+| `make signoff-grade-function` | the 147.456 MHz grade's lock, design, bench, coverage, mutants and gate-level checks at 6.781 ns alone |
 | `make grade-design` | writes designs/mvdr_147m.json from design.json with the core period of the grade |
 | `make check-sram-model` | the bench's SRAM model against the kit's behavioural core over 400,000 random steps |
 | `make prove-survivors` | mutant survivors 91 and 107 proved equal to the RTL at their unit's ports |
@@ -284,7 +315,7 @@ had 150 groups on the same rules.
 | `make mouth-nets` | the memory test's nets through each SRAM channel mouth of the placed design |
 | `make prerequisites` | the programs and Python modules that `make signoff` and `make check` need, which both look for first |
 | `make pictures picture` | the placement by unit, the clock nets, the congestion map and the routed picture of the final layout |
-| `signoff run signoff/mvdr_memory_test.toml --only power,ir` | power and static IR drop with the memory test's march as the workload |
+| `signoff run signoff/mvdr_memory_test.toml --only power,ir` | power and static IR drop with the memory test's march as the workload, at 135.168 MHz (signoff/mvdr_147m_memory_test.toml at 147.456 MHz) |
 | `make route-capacity` | what global routing counts in a box of gcells (`CAPACITY_BOX`, `CAPACITY_ADJUSTMENTS`) |
 | `python3 model/gen_cases.py` | writes the bench's cases into tests/cases from the bit-exact model |
 | `make -f Makefile -f eco/eco.mk ECO=eco/NAME patch` | a metal-only change on spare cells, from patches and an edit list in eco/NAME (patch-signoff, patch-check and the other patch-* targets with it) |
