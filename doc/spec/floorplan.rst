@@ -281,24 +281,27 @@ Insertion delay is the latest clock arrival at any sink of ``clk``, SRAM clock p
 Skew is the spread of the arrivals at the registers alone, as sign-off measures it. The limits are 2.7 ns and
 0.6 ns. The trunk is budgeted as follows:
 
-====================================== ========== ========================== ==========================
-part                                   budget     release 2.0's final layout release 2.1's final layout
-====================================== ========== ========================== ==========================
-trunk, pin to the end of the last rib  1.6 ns     1.490 ns                   1.356 ns
-delay chains, to the head of a branch             up to 1.874 ns             up to 1.837 ns
-clock gate, a copy or a group gate     0.3 ns     0.256 ns                   0.274 ns
-leaf tree below a tap or gate copy     0.7 ns     0.625 ns                   0.654 ns
-insertion delay                        2.7 ns     2.618 ns, skew 0.147 ns    2.514 ns, skew 0.259 ns
-====================================== ========== ========================== ==========================
+====================================== ========== ========================== ========================== ==========================
+part                                   budget     release 2.0's final layout release 2.1's final layout release 2.3's final layout
+====================================== ========== ========================== ========================== ==========================
+trunk, pin to the end of the last rib  1.6 ns     1.490 ns                   1.356 ns                   1.371 ns
+delay chains, to the head of a branch             up to 1.874 ns             up to 1.837 ns             up to 1.641 ns
+clock gate, a copy or a group gate     0.3 ns     0.256 ns                   0.274 ns                   0.250 ns
+leaf tree below a tap or gate copy     0.7 ns     0.625 ns                   0.654 ns                   0.632 ns
+insertion delay                        2.7 ns     2.618 ns, skew 0.147 ns    2.514 ns, skew 0.259 ns    2.599 ns, skew 0.212 ns
+====================================== ========== ========================== ========================== ==========================
 
 Leaf trees balanced without skew on purpose reach 0.62 to 0.66 ns below the largest gate copies (400 to 640
 registers), so the leaf budget is 0.7 ns (runs/17_release_2_0_layout.rst). A register group's gate stands among its
 registers rather than at the root of its tree, which lengthens its stage, so the gate budget is 0.3 ns. Trunk, gate
-and leaf add up to 2.6 ns, 0.1 ns inside the limit. Both columns come from the router's clock report of the final
-layout (make check-clock, runs/17_release_2_0_layout.rst and runs/20_release_2_1.rst).
+and leaf add up to 2.6 ns, 0.1 ns inside the limit. The columns come from the router's clock report of each final
+layout (make check-clock, runs/17_release_2_0_layout.rst, runs/20_release_2_1.rst and runs/24_release_2_3.rst).
 
 Every layout stage from the clock tree on writes the clock's insertion, skew, trunk arrival and SRAM offsets to
 ``clock.rpt`` in its folder, and the route stage stops before detailed routing when one of them breaks its limit.
+Detailed routing can still lengthen a leaf net past the global route's estimate, so the ECO stage gives the tree
+buffer with the slowest edge on the latest path of each leaf tree over its budget the next drive strength. On
+release 2.3's layout that took tap 6's leaf tree from 0.703 to 0.632 ns.
 
 SRAM clock offset
 -----------------
