@@ -157,10 +157,13 @@ The final database has 1,430 hold buffers against release 2.1's 1,004. The SRAM 
 (497 against 502). The growth is on scan paths, in the input stage (219 against none) and the write-back (243
 against 91), and on the input stage's data inputs from the bin port (167 against 72), less 88 fewer in the
 register file's scan paths. The route stage placed 353 of them and the ECO stage 604, against 8 and 337 in release
-2.1's flow. The mean clock arrival of the core registers rose by about 0.1 ns with the tree's insertion, and the
-input stage's registers moved from 0.03 ns ahead of the mean to about level with it. The buffers follow the scan
-stitch and the clock tree of the new placement rather than the stronger cells, and they were not mended at their
-cause in this release.
+2.1's flow. The input stage's registers are the same cells as in release 2.1 (sg13g2_sdfrbpq_1), so the stronger
+cells are not the cause there. On the 170 scan paths of the input stage behind hold buffers, launch and capture
+clocks differ by at most 0.021 ns at the fast corner, so skew between neighbours of a chain is not the cause
+either. The mean clock arrival of the core registers rose by about 0.1 ns with the tree's insertion, and the input
+stage's registers moved from 0.03 ns ahead of the mean to about level with it, which bears on the bin inputs'
+hold against the mean arrival but not on the scan paths. The cause of the scan paths' buffers was not found, and
+none of the growth was mended in this release.
 
 Clock tree
 ----------
