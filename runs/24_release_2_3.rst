@@ -162,8 +162,12 @@ cells are not the cause there. On the 170 scan paths of the input stage behind h
 clocks differ by at most 0.021 ns at the fast corner, so skew between neighbours of a chain is not the cause
 either. The mean clock arrival of the core registers rose by about 0.1 ns with the tree's insertion, and the input
 stage's registers moved from 0.03 ns ahead of the mean to about level with it, which bears on the bin inputs'
-hold against the mean arrival but not on the scan paths. The cause of the scan paths' buffers was not found, and
-none of the growth was mended in this release.
+hold against the mean arrival but not on the scan paths. Every one of those 170 paths runs between registers
+behind different clock gates (the input stage's two entries have gates of their own): the stitch by location
+interleaves the two entries' registers in this placement, and the OCV derates on the clock paths below the two
+gates, which the paths do not share, take the hold margin of a direct Q to SCD connection. A stitch that keeps
+neighbours of a chain behind the same gate where it can would mend that at its cause. It changes the layout and
+was not made in this release.
 
 Clock tree
 ----------

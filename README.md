@@ -263,8 +263,10 @@ had 150 groups on the same rules.
 
 - The hold buffers grew from 1,004 to 1,430 with the layout at the grade's clock, mostly on scan paths of the input
   stage (219) and the write-back (243) and on the input stage's bin inputs (167), while the SRAM pins take about as
-  many as before. Neither stronger cells nor skew between chain neighbours explains the scan paths' buffers, and
-  their cause was not found or mended in this release (runs/24_release_2_3.rst, Hold).
+  many as before. The input stage's 170 buffered scan paths all join registers behind different clock gates, which
+  the stitch by location interleaves in this placement, so the derates on their unshared clock paths take the hold
+  margin. A stitch that keeps chain neighbours behind one gate would mend that at its cause; it changes the layout
+  and was not made in this release (runs/24_release_2_3.rst, Hold).
 - A bound for the write-back's rounders, which the plan asked for, was written and tried and is not in the flow: it
   lost timing at placement and overflowed global routing inside its box, while the class passes without it (+0.374
   ns at 6.781 ns after routing).
