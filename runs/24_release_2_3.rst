@@ -180,6 +180,19 @@ of any leaf tree over its budget the next drive. One buffer became a buf_16, and
 share of 0.632 ns, insertion of 2.599 ns (at most 2.7 ns) and skew of 0.212 ns, with setup and hold unchanged. The
 whole runs were then made again on that layout (8533d383).
 
+CI
+--
+
+``.ci/run`` now runs its steps in three lanes side by side, each on a pinned thread count (15 in all): the bench,
+mutants, coverage, the grade's bench and the windows on 7 threads, the flow through global placement and the
+routed layout with their checks on 4, and the unit proofs on 4. Every step is still reported with its time, and a
+step without a result fails. On a clean clone of 9629919 (``CI=true``, empty ``HOME``) it passed all 24 steps in
+15 min 52 s, beside the clean clone's ``make signoff`` on eight threads (one-minute load 4 to 19, median 17),
+against 27 min 4 s at release 2.2's last commit. The unit proofs are the longest lane (952 s), ahead of mutants
+(584 s) and the timing checks (399 s). Three earlier runs of the lanes on layouts before the leaf sizing took 16
+min 30 s, 20 min 23 s and 23 min 12 s beside one or two other 8-thread sign-off runs (load up to 31), and failed the
+clock step on that layout's leaf share.
+
 What was not done or not checked
 --------------------------------
 

@@ -35,8 +35,9 @@ checks passed, setup +0.973 ns, hold +0.095 ns, 55 min 54 s on eight threads) an
 147.456 MHz under the grade's (`signoff run signoff/mvdr_147m.toml -j 8 --record`, 30 checks passed, setup
 +0.374 ns, hold +0.095 ns, 58 min 23 s on eight threads, beside the other run), in modes func and scan at the slow,
 typical and fast corners. runs/signoff.csv holds both configurations' figures (runs/signoff_excerpts.rst).
-`make signoff` on a shallow clean clone and CI were not yet run on these files. The run record is
-runs/24_release_2_3.rst.
+CI (`.ci/run`) passed all 24 steps on a clean clone of 9629919 in 15 min 52 s, beside another 8-thread run, against
+27 min 4 s at release 2.2's last commit. `make signoff` on a shallow clean clone was not yet finished at this
+commit. The run record is runs/24_release_2_3.rst.
 
 Release 2.3 is a new base with release 2.1's RTL. Synthesis, placement, repair, the clock tree and routing all aim
 at the grade's 6.781 ns, and the product's 7.398 ns passes on the same layout with the margin that follows. The
