@@ -175,7 +175,7 @@ ECO leaf sizing           final                +0.293     0.000     +0.318 / +0.
 product, 7.398 ns         SIGNOFF PASS
 8533d383, recorded run,   whole sign-off run,  +0.374     0.000     +0.095           0 gcells        0      1,767,797     24_release_2_3.rst
 grade, 6.781 ns           SIGNOFF PASS
-CI, 9629919               24 of 24 steps,      +0.374     --        +0.095           0 gcells        --     1,767,797     24_release_2_3.rst
+CI, 9629919               24 of 24 steps,      +0.973     --        +0.095           0 gcells        --     1,767,797     24_release_2_3.rst
                           15 min 52 s
 ========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
 
