@@ -166,8 +166,10 @@ hold against the mean arrival but not on the scan paths. Every one of those 170 
 behind different clock gates (the input stage's two entries have gates of their own): the stitch by location
 interleaves the two entries' registers in this placement, and the OCV derates on the clock paths below the two
 gates, which the paths do not share, take the hold margin of a direct Q to SCD connection. A stitch that keeps
-neighbours of a chain behind the same gate where it can would mend that at its cause. It changes the layout and
-was not made in this release.
+neighbours of a chain behind the same gate where it can would mend that at its cause. One trial, after the release's
+sign-off runs, grouped each row's registers by their gated clock before ordering them: the placement changed with
+it, global route left one gcell over capacity and the leaf share came to 0.745 ns at global route, so the route
+stage stopped, and the hold buffers of that layout were not counted. The stitch was not changed in this release.
 
 Clock tree
 ----------
