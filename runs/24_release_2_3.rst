@@ -182,6 +182,24 @@ of any leaf tree over its budget the next drive. One buffer became a buf_16, and
 share of 0.632 ns, insertion of 2.599 ns (at most 2.7 ns) and skew of 0.212 ns, with setup and hold unchanged. The
 whole runs were then made again on that layout (8533d383).
 
+Clean clone
+-----------
+
+``make signoff SIGNOFF_CORES=8`` on a shallow clean clone of 5ec4808 (``git fetch --depth 1``), with the locked
+limits beside it, rebuilt the same final DEF (sha256 8533d383...), ran both configurations' whole sign-off and every
+project check, and ended with exit 0 in 104 min 33 s, beside a CI run for its first 20 minutes::
+
+    SIGNOFF PASS mvdr: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS mvdr_147m: 31 passed; not applicable: frozen, levels, faults
+    check_targets: all targets held
+    FAULTY SRAM PASS: 20 cases
+    SRAM INJECT PASS: 640 tests
+    rule_report: clean
+    model check: pass, 619 figures within 10 ps optimistic, 222 ps pessimistic on inputs
+    pin check: pass
+
+The record check, which holds a run's figures to runs/signoff.csv, passed in both runs (17 of 17 items).
+
 CI
 --
 

@@ -35,9 +35,12 @@ checks passed, setup +0.973 ns, hold +0.095 ns, 55 min 54 s on eight threads) an
 147.456 MHz under the grade's (`signoff run signoff/mvdr_147m.toml -j 8 --record`, 30 checks passed, setup
 +0.374 ns, hold +0.095 ns, 58 min 23 s on eight threads, beside the other run), in modes func and scan at the slow,
 typical and fast corners. runs/signoff.csv holds both configurations' figures (runs/signoff_excerpts.rst).
-CI (`.ci/run`) passed all 24 steps on a clean clone of 9629919 in 15 min 52 s, beside another 8-thread run, against
-27 min 4 s at release 2.2's last commit. `make signoff` on a shallow clean clone was not yet finished at this
-commit. The run record is runs/24_release_2_3.rst.
+`make signoff` on a shallow clean clone of the release commit 5ec4808 (`SIGNOFF_CORES=8`) rebuilt the same final
+DEF, gave `SIGNOFF PASS mvdr: 31 passed` and `SIGNOFF PASS mvdr_147m: 31 passed` with the lock and record checks
+passing, passed every project check, and ended with exit 0 in 104 min 33 s. CI (`.ci/run`) passed all 24 steps on a
+clean clone of 9629919, which adds the three-lane CI to the release commit, in 15 min 52 s beside that run, against
+27 min 4 s at release 2.2's last commit. Later commits change the documents only. The run record is
+runs/24_release_2_3.rst.
 
 Release 2.3 is a new base with release 2.1's RTL. Synthesis, placement, repair, the clock tree and routing all aim
 at the grade's 6.781 ns, and the product's 7.398 ns passes on the same layout with the margin that follows. The
@@ -64,6 +67,7 @@ Each release is tagged, but the table is what names its commit, because a clone 
 | 2.0 (v2.0) | 5b27123 | memory built-in self-test of the nine SRAMs (MBIST_CONTROL, MBIST_STATUS, MBIST_FAIL, ID 0x4D56_0004), OMNI in the RTL and the scan chains, new spare lattice, clock tree balanced after the SRAM pins join | all (new base) | whole recorded sign-off run and `make signoff` on a shallow clean clone, runs/18_release_2_0.rst |
 | 2.1 (v2.1) | d62874e | area recovery to 52.02% starting utilization in release 2.0's outline: unused registers removed, the compare by rows of eight bits, the write-back trimmed, 47 register groups behind clock gates; function, register map, ID, pins and ports unchanged | all (new base) | whole recorded sign-off run and `make signoff` on a shallow clean clone, runs/20_release_2_1.rst |
 | 2.2 (v2.2) | 2568d38 | a bench that holds at both core clocks (figures derived from the period, windows seen to fail), tests for the bench's gaps and the mutant survivors, the 147.456 MHz grade's configuration and constraints with its function checks, and the census of release 2.1's layout at that clock; RTL and layout of release 2.1 | none | whole recorded sign-off run, the grade's function checks and `make signoff` on a shallow clean clone, runs/22_release_2_2.rst |
+| 2.3 (v2.3) | 5ec4808 | the 147.456 MHz grade: one layout for both core clocks, flow at 6.781 ns, stronger read capture registers with read bus buffers, padded sample registers, leaf sizing in the ECO stage, proofs against release 2.1, both configurations in `make signoff` and runs/signoff.csv, per-grade constraint views, three-lane CI; RTL, function, registers, ID, pins and ports of release 2.1 | all (new base) | whole recorded sign-off runs of both configurations and `make signoff` on a shallow clean clone, runs/24_release_2_3.rst |
 
 Each release is built at its own commit: `git clone URL mvdr && cd mvdr && git checkout COMMIT`, then `make
 signoff` (release 1.0 needs `ROUTE_TRIAL=1`). Release 1.2 is a metal patch of release 1.1: at its commit,
