@@ -803,8 +803,9 @@ The memory test is verified with these gaps:
   release 2.1).
 - The resets of the result transfer are swept over ``clk`` cycles, which meet every ``hclk`` cycle, and not in
   ``hclk`` steps of their own.
-- The SRAM model of release 2.2 has not yet run in the gate-level check. Its equality with the PDK's model rests
-  on ``make check-sram-model`` and on the unchanged output of the RTL runs.
+- The SRAM model of release 2.2 runs in the gate-level check of both configurations' sign-off runs of release 2.3
+  (24 of 24 runs at each period). Its equality with the PDK's model rests on ``make check-sram-model`` and on the
+  unchanged output of the RTL runs.
 - The configuration-transfer sweep of run resets_min holds ``hresetn`` for 21 to 40 ns, which is below the
   specification's minimum of 40 ns. The START sweep holds it for 41 to 61 ns.
 - The runs of release 2.0 have not yet been simulated at gate level or in the four-state simulator (Results).

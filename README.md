@@ -51,7 +51,8 @@ sequencer's sample registers are padded so that their wires no longer fill the g
 and the ECO stage sizes up the tree buffer of any leaf tree that detailed routing took over its budget.
 Function, every port's behaviour, the register map, the ID, the outline, macro placement, pins, pin order and ports
 are release 2.1's, and release 2.2's testbench is unchanged. The unit proofs and lockstep runs now hold rtl/ to
-release 2.1.
+release 2.1. Two items of the grade's plan stay open: the hold buffers that the new layout added are not mended at
+their cause, and the bound for the write-back's rounders was tried and left out of the flow (Open items).
 
 **RTL freeze** stands as declared for release 2.1, with release 2.0's frozen outline of 2,379.84 x 1,587.60 um.
 
