@@ -14,6 +14,12 @@ PLACED_DEF ?= $(BUILD)/place/$(TOP).def
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_GDS ?= $(BUILD)/final/$(TOP).gds
+# One layout serves both grades, so synthesis and every layout stage aim at the 147.456 MHz grade's core
+# period, and the product's 7.398 ns passes on the same layout with the margin that follows. Layout stamps
+# read the period file, so these come before the makefiles that define the stages.
+GRADE_PERIOD_NS := 6.781
+FLOW_CORE_PERIOD := $(GRADE_PERIOD_NS)
+FLOW_PERIOD_FILE := $(BUILD)/flow_period.txt
 CHECKS := check-model check-reset check-faulty check-scan check-targets check-units check-lockstep check-windows \
 	check-sram-model prove-survivors
 
@@ -60,12 +66,9 @@ prerequisites:
 synth: $(SYNTH_NETLIST)
 
 # flow clock
-# One layout serves both grades, so synthesis and every layout stage aim at the 147.456 MHz grade's core
-# period, and the product's 7.398 ns passes on the same layout with the margin that follows. The period is a
-# stamp input of its own, so that a change of it redoes the stages.
-GRADE_PERIOD_NS := 6.781
-FLOW_CORE_PERIOD := $(GRADE_PERIOD_NS)
-FLOW_PERIOD_FILE := $(BUILD)/flow_period.txt
+# every stage that the period reaches takes it from here, with its value as a stamp input of its own
+$(SYNTH_NETLIST) $(FLOORPLAN_DB) $(FLOORPLAN_DIR)/$(TOP).def $(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) $(CTS_DB) \
+	$(ROUTE_DB) $(ECO_DB) $(FINAL_DEF): export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 
 $(FLOW_PERIOD_FILE): FORCE
 	@mkdir -p $(@D)
@@ -75,7 +78,6 @@ $(FLOW_PERIOD_FILE): FORCE
 $(call stamp,synth): design.json constraints/func.sdc tools/synth.tcl tools/tools.mk $(RTL) $(FLOW_PERIOD_FILE) FORCE
 	$(write-stamp)
 
-$(SYNTH_NETLIST): export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(SYNTH_NETLIST): $(call stamp,synth)
 	$(call synthesize,$(SYNTH_DIR),constraints/func.sdc)
 

@@ -30,7 +30,6 @@ views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(GRADE_VIEW_SDCS) $(VIEW_ABSTRAC
 $(call stamp,cts): $(PLACED_DEF) $(FLOW_PERIOD_FILE) flow/cts.tcl flow/settings.tcl flow/stage.tcl flow/placement_rules.tcl flow/clock_budget.tcl constraints/func.sdc $(ROUTER_HOOK) FORCE
 	$(write-stamp)
 
-$(CTS_DB): export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(CTS_DB): $(call stamp,cts)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/cts.log flow/cts.tcl
@@ -38,7 +37,6 @@ $(CTS_DB): $(call stamp,cts)
 $(call stamp,route): $(CTS_DB) $(FLOW_PERIOD_FILE) flow/route.tcl flow/stage.tcl flow/routing.tcl flow/mouths.tcl flow/placement_rules.tcl flow/clock_budget.tcl $(ROUTER_HOOK) constraints/func.sdc FORCE
 	$(write-stamp)
 
-$(ROUTE_DB): export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(ROUTE_DB): $(call stamp,route)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/route.log flow/route.tcl
@@ -46,7 +44,6 @@ $(ROUTE_DB): $(call stamp,route)
 $(call stamp,eco): $(ROUTE_DB) $(FLOW_PERIOD_FILE) flow/eco.tcl flow/stage.tcl flow/routing.tcl flow/placement_rules.tcl flow/clock_budget.tcl $(ROUTER_HOOK) constraints/func.sdc FORCE
 	$(write-stamp)
 
-$(ECO_DB): export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(ECO_DB): $(call stamp,eco)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/eco.log flow/eco.tcl
@@ -54,7 +51,6 @@ $(ECO_DB): $(call stamp,eco)
 $(call stamp,final): $(ECO_DB) $(FLOW_PERIOD_FILE) flow/finish.tcl flow/stage.tcl flow/settings.tcl flow/clock_budget.tcl $(ROUTER_HOOK) constraints/func.sdc FORCE
 	$(write-stamp)
 
-$(FINAL_DEF): export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(FINAL_DEF): $(call stamp,final)
 	mkdir -p $(@D)
 	$(FLOW_ENV) $(ROUTER) $(ROUTER_LOG) $(@D)/final.log flow/finish.tcl

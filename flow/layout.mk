@@ -21,7 +21,6 @@ place: $(PLACE_DB)
 $(call stamp,floorplan): $(SYNTH_NETLIST) $(FLOW_PERIOD_FILE) $(FLOORPLAN_SCRIPTS) $(ROUTER_HOOK) $(PIN_REFERENCE)/$(TOP).lef FORCE
 	$(write-stamp)
 
-$(FLOORPLAN_DB) $(FLOORPLAN_DIR)/$(TOP).def: export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(FLOORPLAN_DB) $(FLOORPLAN_DIR)/$(TOP).def &: $(call stamp,floorplan)
 	rm -rf $(FLOORPLAN_DIR)
 	mkdir -p $(FLOORPLAN_DIR)
@@ -30,7 +29,6 @@ $(FLOORPLAN_DB) $(FLOORPLAN_DIR)/$(TOP).def &: $(call stamp,floorplan)
 $(call stamp,place): $(FLOORPLAN_DB) $(FLOW_PERIOD_FILE) $(PLACE_SCRIPTS) $(ROUTER_HOOK) constraints/func.sdc FORCE
 	$(write-stamp)
 
-$(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST): export CORE_PERIOD = $(FLOW_CORE_PERIOD)
 $(PLACE_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(call stamp,place)
 	rm -rf $(PLACE_DIR)
 	mkdir -p $(PLACE_DIR)
