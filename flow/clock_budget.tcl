@@ -64,6 +64,20 @@ proc clock_figures {clock_name} {
   return $figures
 }
 
+# the latest register clock pin of a branch and its arrival, or none and the branch's own exit arrival
+proc latest_register {inst output exit} {
+  set latest ""
+  set latest_arrival $exit
+  foreach pin [branch_registers $inst $output] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $latest_arrival} {
+      set latest $pin
+      set latest_arrival $arrival
+    }
+  }
+  return [list $latest $latest_arrival]
+}
+
 # Shares of the insertion delay, each the largest over the branches: the trunk up to the head of a branch
 # (the end of its rib), the delay cells that hold a branch back to the latest one, a clock gate copy, and
 # the leaf tree from a tap or gate copy to its registers.
@@ -78,10 +92,7 @@ proc branch_figures {} {
     if {![string is double -strict $head] || ![string is double -strict $exit]} {
       continue
     }
-    set latest $exit
-    foreach pin [branch_registers $inst $output] {
-      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
+    set latest [lindex [latest_register $inst $output $exit] 1]
     dict set figures trunk [expr {max([dict get $figures trunk], $head)}]
     dict set figures pads [expr {max([dict get $figures pads], $entry - $head)}]
     if {$input eq "CLK"} {
@@ -256,15 +267,7 @@ proc size_late_leaves {} {
   dict for {name entry} [clock_branches] {
     lassign $entry inst input output
     set exit [get_property [get_pins $name/$output] arrival_max_rise]
-    set latest ""
-    set latest_arrival $exit
-    foreach pin [branch_registers $inst $output] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival > $latest_arrival} {
-        set latest $pin
-        set latest_arrival $arrival
-      }
-    }
+    lassign [latest_register $inst $output $exit] latest latest_arrival
     if {$latest eq "" || $latest_arrival - $exit <= [dict get $::clock_budget leaf]} {
       continue
     }
@@ -281,7 +284,11 @@ proc size_late_leaves {} {
         set slowest $driver
         set slowest_slew $slew
       }
-      set net [[$driver findITerm A] getNet]
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
     }
     if {$slowest ne ""} {
       $slowest swapMaster [[ord::get_db] findMaster [dict get $stronger [[$slowest getMaster] getName]]]
