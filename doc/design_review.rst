@@ -445,7 +445,9 @@ bench once more to carry the fixes, with the RTL and the masks of release 2.1.
      - The offset is derived from the Liberty's hold and set-up at the pins' own slews, at both corners and
        clocks (specification, Floorplan, section SRAM clock offset).
      - scripts/sram_offset.py and runs/23_sram_offset.rst; hold at the SRAM pins at the fast and slow corners in
-       both configurations' sign-off runs of release 2.3.
+       both configurations' sign-off runs of release 2.3 (worst hold +0.095 ns). Still open: the 0.6 ns offset
+       holds only with repair's buffers in front of the SRAM pins, and the 1.1 ns that needs none is not built
+       (signoff/pending, flow:sram_offset).
 
 Second set of cases
 ===================

@@ -213,6 +213,14 @@ against 27 min 4 s at release 2.2's last commit. The unit proofs are the longest
 min 30 s, 20 min 23 s and 23 min 12 s beside one or two other 8-thread sign-off runs (load up to 31), and failed the
 clock step on that layout's leaf share.
 
+After the release
+-----------------
+
+A reading of the change found that the layout stages' stamps had never held the flow's period: their rule lines
+named the period file before the Makefile set its name, so only synthesis's stamp read it. The settings now stand
+ahead of the stage makefiles. Every stage reran once on the new stamps and wrote the same final DEF (8533d383),
+with the views unchanged. The clock budget's two searches for a branch's latest register became one.
+
 What was not done or not checked
 --------------------------------
 

@@ -177,9 +177,19 @@ product, 7.398 ns         SIGNOFF PASS
 grade, 6.781 ns           SIGNOFF PASS
 CI, 9629919               24 of 24 steps,      +0.973     --        +0.095           0 gcells        --     1,767,797     24_release_2_3.rst
                           15 min 52 s
+be1257c8, grade           whole sign-off run,  --         --        --               0 gcells        --     1,767,797     24_release_2_3.rst
+                          stopped by hand
+                          when check-clock
+                          failed
+8533d383, memory test     power and IR at      --         --        --               --              --     1,767,797     24_release_2_3.rst
+at both clocks            both clocks, PASS
+CI lanes, three runs      23 of 24 steps,      --         --        --               0 gcells        --     1,767,797     24_release_2_3.rst
+before the leaf sizing    clock FAIL
 5ec4808, shallow clean    make signoff, both   +0.973 /   0.000     +0.095           0 gcells        0      1,767,797     24_release_2_3.rst
 clone                     SIGNOFF PASS, make   +0.374
                           check PASS
+stitch by gated clock     global route         --         --        --               1 gcell         --     1,767,797     24_release_2_3.rst
+(trial)                   (leaf over budget)
 ========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,

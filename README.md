@@ -39,8 +39,9 @@ typical and fast corners. runs/signoff.csv holds both configurations' figures (r
 DEF, gave `SIGNOFF PASS mvdr: 31 passed` and `SIGNOFF PASS mvdr_147m: 31 passed` with the lock and record checks
 passing, passed every project check, and ended with exit 0 in 104 min 33 s. CI (`.ci/run`) passed all 24 steps on a
 clean clone of 9629919, which adds the three-lane CI to the release commit, in 15 min 52 s beside that run, against
-27 min 4 s at release 2.2's last commit. Later commits change the documents only. The run record is
-runs/24_release_2_3.rst.
+27 min 4 s at release 2.2's last commit. Later commits change the documents, and two flow scripts that rebuild
+the same final DEF (the layout stamps now read the flow's period, and the clock budget shares one search); CI
+ran again on the last of those. The run record is runs/24_release_2_3.rst.
 
 Release 2.3 is a new base with release 2.1's RTL. Synthesis, placement, repair, the clock tree and routing all aim
 at the grade's 6.781 ns, and the product's 7.398 ns passes on the same layout with the margin that follows. The
@@ -272,14 +273,14 @@ had 150 groups on the same rules.
   many as before. The input stage's 170 buffered scan paths all join registers behind different clock gates, which
   the stitch by location interleaves in this placement, so the derates on their unshared clock paths take the hold
   margin. A stitch that keeps chain neighbours behind one gate would mend that at its cause; it changes the layout
-  and was not made in this release (runs/24_release_2_3.rst, Hold).
+  and was not made in this release (runs/24_release_2_3.rst, Hold; signoff/pending, flow:hold_cause).
 - A bound for the write-back's rounders, which the plan asked for, was written and tried and is not in the flow: it
   lost timing at placement and overflowed global routing inside its box, while the class passes without it (+0.374
-  ns at 6.781 ns after routing).
+  ns at 6.781 ns after routing; signoff/pending, flow:rounder_bound).
 - The SRAM clock offset stays at 0.6 ns within 0.1 ns. Its derivation from the Liberty at the pins' own slews
   (specification, Floorplan, SRAM clock offset; runs/23_sram_offset.rst, on release 2.1's layout) shows that the
   offset holds because repair's buffers drive every SRAM address and data pin, and that 1.1 ns within 0.1 ns would
-  cover hold with none.
+  cover hold with none (signoff/pending, flow:sram_offset).
 - The route stage checks the clock tree's leaf share only before detailed routing; the ECO stage sizes a late leaf
   tree's buffer after it (0.632 ns on the final database, budget 0.70 ns).
 - Mutant survivors 18 (all), 98 and 100 (control) are argued and not proved (doc/verification.rst). The proof of
