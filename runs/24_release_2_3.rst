@@ -220,6 +220,8 @@ A reading of the change found that the layout stages' stamps had never held the 
 named the period file before the Makefile set its name, so only synthesis's stamp read it. The settings now stand
 ahead of the stage makefiles. Every stage reran once on the new stamps and wrote the same final DEF (8533d383),
 with the views unchanged. The clock budget's two searches for a branch's latest register became one.
+CI then passed all 24 steps on a clean clone of 2269c2d in 11 min 34 s with the machine otherwise idle (unit
+proofs the longest lane again).
 
 What was not done or not checked
 --------------------------------

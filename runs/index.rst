@@ -188,6 +188,8 @@ before the leaf sizing    clock FAIL
 5ec4808, shallow clean    make signoff, both   +0.973 /   0.000     +0.095           0 gcells        0      1,767,797     24_release_2_3.rst
 clone                     SIGNOFF PASS, make   +0.374
                           check PASS
+CI, 2269c2d               24 of 24 steps,      +0.973     --        +0.095           0 gcells        --     1,767,797     24_release_2_3.rst
+                          11 min 34 s
 stitch by gated clock     global route         --         --        --               1 gcell         --     1,767,797     24_release_2_3.rst
 (trial)                   (leaf over budget)
 ========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================

@@ -40,8 +40,9 @@ DEF, gave `SIGNOFF PASS mvdr: 31 passed` and `SIGNOFF PASS mvdr_147m: 31 passed`
 passing, passed every project check, and ended with exit 0 in 104 min 33 s. CI (`.ci/run`) passed all 24 steps on a
 clean clone of 9629919, which adds the three-lane CI to the release commit, in 15 min 52 s beside that run, against
 27 min 4 s at release 2.2's last commit. Later commits change the documents, and two flow scripts that rebuild
-the same final DEF (the layout stamps now read the flow's period, and the clock budget shares one search); CI
-ran again on the last of those. The run record is runs/24_release_2_3.rst.
+the same final DEF (the layout stamps now read the flow's period, and the clock budget shares one search). CI
+passed all 24 steps again on a clean clone of the last of those, 2269c2d, in 11 min 34 s on an idle machine. The
+run record is runs/24_release_2_3.rst.
 
 Release 2.3 is a new base with release 2.1's RTL. Synthesis, placement, repair, the clock tree and routing all aim
 at the grade's 6.781 ns, and the product's 7.398 ns passes on the same layout with the margin that follows. The
