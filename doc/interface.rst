@@ -386,7 +386,7 @@ STATUS
      - The core is out of reset, initialized, and holds a configuration captured since its reset. READY is 0 while a memory test runs and during the initialization sweep after it. Rises within 4 ``hclk`` cycles of the end of initialization and falls within 3 ``hclk`` cycles of the assertion of ``rst_n``.
    * - 1
      - SYNC_BUSY
-     - A configuration transfer is pending or in flight. Set from the cycle after a write to CONFIG0 or CONFIG1, after ``hresetn``, and while the core is in reset. When it reads 0 with READY at 1, the core has captured the current register values.
+     - A configuration transfer is pending or in flight. Set from the cycle after a write to CONFIG0 or CONFIG1, after ``hresetn``, and while the core is in reset. It clears within 24 ``hclk`` cycles of the last write at either period while the core is out of reset. When it reads 0 with READY at 1, the core has captured the current register values.
    * - 31:2
      -
      - Read 0
@@ -439,7 +439,8 @@ program ends, which is at most 2 ``clk`` cycles after its output bin is first of
 18 ``hclk`` cycles after the last output bin has been taken, at either period. A core reset returns the counters
 to 0, and the registers show this within 6 ``hclk`` cycles of the release of ``rst_n``. Until then they keep their
 values from before the reset. ``hresetn`` clears both registers, and they read 0 until the first copy after its
-release, within the status bound. The figures at both core clocks are derived in the specification (chapter
+release, within the status bound. That copy can hold counts from before the reset, and the counts at the release
+are shown within the status bound. The figures at both core clocks are derived in the specification (chapter
 Clocks, resets and modes, section Figures at both core clocks).
 
 MBIST_CONTROL
@@ -679,11 +680,11 @@ Requests that meet
    * - Read of MBIST_STATUS or MBIST_FAIL during a test (release 2.0)
      - BUSY reads 1. DONE, PASS, FAIL and MBIST_FAIL read 0 until the result arrives.
    * - ``rst_n`` during the START transfer, in any ``clk`` or ``hclk`` cycle of it (release 2.0)
-     - The request is acknowledged and no test runs after the reset. If the core acted on the edge before the reset, the test ends at the reset. BUSY clears with the first status copy after the transfer, showing DONE 0.
+     - The request is acknowledged and no test runs after the reset. If the core acted on the edge before the reset, the test ends at the reset. MBIST_STATUS reads 0 within two status bounds (33 ``hclk`` cycles at 7.398 ns, 32 at 6.781 ns) of the release of ``rst_n``, or of ``hresetn`` where both resets meet and that is released later.
    * - START in the first ``hclk`` cycle after ``rst_n`` rises (release 2.0)
      - Ignored while STATUS.READY is 0, which lasts until the sweep after the reset has ended. A START that the ``hclk`` side accepted before READY fell reaches a core that is not initialized, which ignores it.
    * - ``rst_n`` during a test (release 2.0)
-     - The test ends at once and its result is cleared. The sweep after the reset initializes every SRAM, and MBIST_STATUS shows BUSY 0 and DONE 0 after the next status copy.
+     - The test ends at once and its result is cleared. The sweep after the reset initializes every SRAM, and MBIST_STATUS reads 0 within two status bounds (33 ``hclk`` cycles at 7.398 ns, 32 at 6.781 ns) of the release of ``rst_n``, or of ``hresetn`` where both resets meet and that is released later.
    * - ``hresetn`` during the START transfer, in any ``clk`` cycle of it (release 2.0)
      - The request is cleared. If the core had already acted on it, the test runs to its end with the INJECT fields written. Otherwise no test runs. MBIST_STATUS reads 0x0000_0001 until the first status copy loaded after the reset, which shows the core's state.
    * - START in the first ``hclk`` cycle after ``hresetn`` rises (release 2.0)

@@ -184,7 +184,9 @@ Resets
 ``clk``. Every control register of the core has an asynchronous reset from the synchronized reset, and
 datapath registers have none. ``hresetn`` is used as delivered. AHB-Lite releases it in step with ``hclk``, so
 it is timed as an ``hclk`` input and resets the ``hclk`` registers asynchronously, and the slave accepts a
-transfer in the first cycle after its release. Both clocks must run during either reset.
+transfer in the first cycle after its release. Both clocks must run during either reset. ``hclk`` may stop
+outside ``hresetn`` while SYNC_BUSY and MBIST_STATUS.BUSY read 0. The core runs on, and STATUS, EVENTS and BINS
+are current within the status bound after ``hclk`` restarts.
 
 Reset lengths
 -------------
@@ -239,7 +241,8 @@ and the core's configuration returns to the reset values until the registers' va
 An AHB reset alone leaves the core running. Bins keep streaming with the active configuration. The registers
 return to their reset values at the assertion, and after the release these values are sent to the core within
 13 core cycles and used from the next bin start. Status transfers wait while ``hresetn`` is low and resume after
-the release. EVENTS and BINS read 0 until the first capture after the release, within the status bound, and
+the release. EVENTS and BINS read 0 until the first capture after the release, within the status bound. That
+copy can hold counts from before the reset, and the counts at the release are shown within the status bound.
 READY reads 0 until its synchronizer has refilled, which is in the second ``hclk`` cycle after the release.
 
 Figures at both core clocks
@@ -286,6 +289,15 @@ own.
      - 3 T\ :sub:`c` + 4 T\ :sub:`h`
      - 6 ``hclk``
      - 6 ``hclk``
+   * - SYNC_BUSY clear after a write
+     - 18 T\ :sub:`h` + 16 T\ :sub:`c`
+     - 24 ``hclk`` (478.4 ns)
+     - 24 ``hclk`` (468.5 ns)
+   * - MBIST_STATUS reads 0 after the release of ``rst_n`` during a test or its START transfer (or of ``hresetn``
+       where both resets meet and it is released later)
+     - 22 T\ :sub:`c` + 24 T\ :sub:`h`, two status bounds
+     - 33 ``hclk`` (642.8 ns)
+     - 32 ``hclk`` (629.2 ns)
    * - STATUS.READY rises after initialization
      - T\ :sub:`c` + 3 T\ :sub:`h`
      - 4 ``hclk``
