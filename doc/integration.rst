@@ -140,8 +140,9 @@ clock-tree arcs of the models is wider than the skew over the registers. The chi
 Resets
 ------
 
-Both clocks must run during either reset. The reset lengths, the behaviour of each reset alone and the state of
-every port during and after a reset are given in the Clocks, resets and modes section of the specification.
+Both clocks must run during either reset. When ``hclk`` may stop outside ``hresetn``, the reset lengths, the
+behaviour of each reset alone and the state of every port during and after a reset are given in the Clocks, resets
+and modes section of the specification.
 
 .. list-table::
    :header-rows: 1
