@@ -10,7 +10,6 @@ from check_targets import CELL_LEFS, layer_widths, read_def, read_lef, read_sett
 
 CLOCK_PORTS = ("clk", "hclk")
 TRUNK_LAYERS = ("Metal4", "Metal5")
-PIN_ACCESS_UM = 2.0
 EMPTY_CELLS = ("sg13g2_fill", "sg13g2_decap")
 
 
@@ -52,18 +51,18 @@ def clock_nets(design, macros):
 
 
 def trunk_segments_off_layers(design, trunk):
-    """Trunk wires below Metal4, less the jogs of a pin's via stack, which the router draws up to
-    four tracks long on Metal2 and Metal3 where it cannot stack the vias straight."""
-    count = 0
+    """Trunk wires of positive length on any layer but Metal4 and Metal5, as (net, layer, length in um).
+    A via, and the patch that the router adds to a via's pad for the minimum area, is not a wire."""
+    wires = []
     for net, segments in design.routed:
         if net not in trunk:
             continue
         for segment in segments:
             corners = segment["points"]
             length = sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(corners, corners[1:]))
-            if length > PIN_ACCESS_UM * design.units and segment["layer"] not in TRUNK_LAYERS:
-                count += 1
-    return count
+            if length > 0 and segment["layer"] not in TRUNK_LAYERS:
+                wires.append((net, segment["layer"], length / design.units))
+    return wires
 
 
 def reserved_track_shapes(design, settings, vias, widths):
@@ -143,16 +142,25 @@ def main():
 
     nets, trunk = clock_nets(design, macros)
     routed = {net for net, segments in design.routed if segments}
-    trunk_count = trunk_segments_off_layers(design, trunk)
+    trunk_wires = trunk_segments_off_layers(design, trunk)
+    trunk_count = len(trunk_wires)
     reserved, metal5_shapes = reserved_track_shapes(design, settings, vias, widths)
     unpadded, qualifying = unpadded_cells(design, macros, settings)
 
     lines = [
         f"clock_nets {len(nets)} trunk_nets {len(trunk)} routed_trunk_nets {len(trunk & routed)}",
         f"trunk_segments_off_metal4_metal5 {trunk_count}",
+    ]
+    if trunk_wires:
+        layers = sorted({layer for _, layer, _ in trunk_wires})
+        longest = max(trunk_wires, key=lambda wire: wire[2])
+        lines.append("  by layer " + " ".join(f"{layer} {sum(1 for wire in trunk_wires if wire[1] == layer)}" for layer in layers)
+                     + f", on {len({net for net, _, _ in trunk_wires})} nets, longest {longest[2]:.3f} um on {longest[1]} of {longest[0]}")
+    lines += [
         f"block_shapes_on_reserved_tracks {len(reserved)} of {metal5_shapes} on {settings['reserved_layer']}",
         f"qualifying_cells_without_padding {len(unpadded)} of {qualifying}",
     ]
+    lines += [f"  trunk {net} {layer} {length:.3f}" for net, layer, length in sorted(trunk_wires, key=lambda wire: -wire[2])[:20]]
     lines += [f"  reserved {net} {layer} " + " ".join(f"{value:.3f}" for value in box) for net, layer, box in reserved[:20]]
     lines += [f"  unpadded {name}" for name in unpadded[:20]]
     text = "\n".join(lines) + "\n"
