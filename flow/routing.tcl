@@ -78,3 +78,198 @@ proc gcell_edges {} {
   lappend grid_y [[$block getDieArea] yMax]
   return [list $grid_x $grid_y]
 }
+
+# straight pin access of the trunk
+# The router reaches a Metal1 pin through Metal2 and Metal3 wherever that is cheaper, and the clock trunk is
+# held to Metal4 and Metal5 (specification, Floorplan, Routing layers and padding). Before detailed routing,
+# each pin of a trunk net therefore gets a straight stack of Via1, Via2 and Via3 where a Metal4 track crosses
+# a Metal3 track over the pin, its Metal2 and Metal3 pads patched along their layers up to the minimum area. The
+# router keeps the drawn stacks, routes the other nets round them and reaches each stack's Metal4 pad.
+set stack_vias {Via1_YY Via1_XY Via1_YX Via1_XX}
+set stack_upper_vias {Via2_YX Via3_XY}
+# Metal2 and Metal3 patches: 0.2 um by 0.73 um, 0.146 um2 against the minimum area of 0.144 um2
+set stack_patch_half_length 0.365
+# Metal1 spacing of a Via1 pad that reaches past its pin
+set stack_metal1_spacing 0.18
+
+# Metal1 boxes of a placed instance, as {pin {x1 y1 x2 y2}} with the pin "" for obstructions
+proc instance_metal1 {inst} {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set w [$master getWidth]
+  set h [$master getHeight]
+  set orient [$inst getOrient]
+  set boxes {}
+  set sources {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend sources [$mterm getName] $box
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend sources "" $box
+  }
+  foreach {pin box} $sources {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ne "Metal1"} {
+      continue
+    }
+    set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+    switch $orient {
+      R0 { set r [list $x1 $y1 $x2 $y2] }
+      MX { set r [list $x1 [expr {$h - $y2}] $x2 [expr {$h - $y1}]] }
+      MY { set r [list [expr {$w - $x2}] $y1 [expr {$w - $x1}] $y2] }
+      R180 { set r [list [expr {$w - $x2}] [expr {$h - $y2}] [expr {$w - $x1}] [expr {$h - $y1}]] }
+      default { error "instance [$inst getName] has orientation $orient, which the trunk stacks do not handle" }
+    }
+    lassign $r a b c d
+    lappend boxes $pin [list [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+  }
+  return $boxes
+}
+
+proc box_inside {inner outer} {
+  lassign $inner a b c d
+  lassign $outer e f g h
+  return [expr {$a >= $e && $b >= $f && $c <= $g && $d <= $h}]
+}
+
+proc box_gap {one two} {
+  lassign $one a b c d
+  lassign $two e f g h
+  set dx [expr {max(0, max($a, $e) - min($c, $g))}]
+  set dy [expr {max(0, max($b, $f) - min($d, $h))}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+# the Metal1 box of a tech via at a point
+proc via_metal1 {via x y} {
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "Metal1"} {
+      return [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  error "via [$via getName] has no Metal1 box"
+}
+
+# the stack of a pin: {x y via} on the tracks, its cut inside the pin and its Metal1 pad inside the pin or clear
+# of the cell's other Metal1 by the spacing; the pad inside the pin first, then the nearest to the pin's middle.
+# Returns {} where no point serves.
+proc trunk_stack_place {iterm} {
+  set tech [ord::get_db_tech]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pitch_x [[$tech findLayer Metal4] getPitch]
+  set pitch_y [[$tech findLayer Metal3] getPitch]
+  set spacing [expr {round($::stack_metal1_spacing * $dbu)}]
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  set own {}
+  set others {}
+  foreach {name box} [instance_metal1 $inst] {
+    if {$name eq $pin} { lappend own $box } else { lappend others $box }
+  }
+  if {![llength $own]} {
+    return {}
+  }
+  set cell [[$inst getBBox] getBox]
+  set cell_box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+  set x1 [tcl::mathfunc::min {*}[lmap box $own {lindex $box 0}]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $own {lindex $box 1}]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $own {lindex $box 2}]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $own {lindex $box 3}]]
+  set middle_x [expr {($x1 + $x2) / 2.0}]
+  set middle_y [expr {($y1 + $y2) / 2.0}]
+  set cut [expr {round(0.095 * $dbu)}]
+  set best {}
+  for {set x [expr {int(ceil(double($x1) / $pitch_x)) * $pitch_x}]} {$x <= $x2} {incr x $pitch_x} {
+    for {set y [expr {int(ceil(double($y1) / $pitch_y)) * $pitch_y}]} {$y <= $y2} {incr y $pitch_y} {
+      set cut_box [list [expr {$x - $cut}] [expr {$y - $cut}] [expr {$x + $cut}] [expr {$y + $cut}]]
+      set inside_cut 0
+      foreach box $own {
+        if {[box_inside $cut_box $box]} { set inside_cut 1 }
+      }
+      if {!$inside_cut} {
+        continue
+      }
+      foreach name $::stack_vias {
+        set via [$tech findVia $name]
+        set pad [via_metal1 $via $x $y]
+        set inside 0
+        foreach box $own {
+          if {[box_inside $pad $box]} { set inside 1 }
+        }
+        if {!$inside} {
+          if {![box_inside $pad $cell_box]} {
+            continue
+          }
+          set clear 1
+          foreach box $others {
+            if {[box_gap $pad $box] < $spacing} { set clear 0; break }
+          }
+          if {!$clear} {
+            continue
+          }
+        }
+        set rank [list [expr {!$inside}] [expr {abs($x - $middle_x) + abs($y - $middle_y)}]]
+        if {$best eq "" || [lindex $rank 0] < [lindex $best 0 0] ||
+            ([lindex $rank 0] == [lindex $best 0 0] && [lindex $rank 1] < [lindex $best 0 1])} {
+          set best [list $rank [list $x $y $name]]
+        }
+        break
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+# draws the stacks on every pin of each trunk net that has no wire yet; returns the pins without one
+proc stack_trunk_pins {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set half_width [expr {[[$tech findLayer Metal2] getWidth] / 2}]
+  set half_length [expr {round($::stack_patch_half_length * $dbu)}]
+  lassign $::stack_upper_vias via2_name via3_name
+  set via2 [$tech findVia $via2_name]
+  set via3 [$tech findVia $via3_name]
+  set missing {}
+  foreach name [trunk_net_names] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set place [trunk_stack_place $iterm]
+      if {$place eq ""} {
+        lappend missing "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      } else {
+        lappend places $place
+      }
+    }
+    if {![llength $places]} {
+      continue
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach place $places {
+      lassign $place x y via1_name
+      $encoder newPath [$tech findLayer Metal1] ROUTED
+      $encoder addPoint $x $y
+      $encoder addTechVia [$tech findVia $via1_name]
+      $encoder newPath [$tech findLayer Metal2] ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect [expr {-$half_width}] [expr {-$half_length}] $half_width $half_length
+      $encoder addTechVia $via2
+      $encoder newPath [$tech findLayer Metal3] ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect [expr {-$half_length}] [expr {-$half_width}] $half_length $half_width
+      $encoder addTechVia $via3
+    }
+    $encoder end
+  }
+  return $missing
+}

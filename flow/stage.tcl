@@ -108,7 +108,12 @@ proc write_path_reports {stage_dir {prefix ""}} {
 }
 
 # detailed routing of the signal layers
+# The trunk's pins get their straight stacks first, on the nets that are to be routed (flow/routing.tcl).
 proc route_details {drc_file} {
+  set missing [stack_trunk_pins]
+  if {[llength $missing]} {
+    error "trunk pins without a straight stack: [join $missing {, }]"
+  }
   detailed_route -output_drc $drc_file -bottom_routing_layer $::signal_bottom_layer \
     -top_routing_layer $::signal_top_layer -verbose 1
 }
