@@ -1534,9 +1534,12 @@ comparison were seen to fail on release 1.2's patch at that release's commit (10
      - exit 1, one miss for each SRAM, and insertion 3.116 ns over 2.7 ns
    * - rule report, trunk off Metal4 and Metal5
      - a routed design whose trunk nets were not held to Metal4 and Metal5, and a clock pin under a TopMetal1
-       strap
+       strap; in ``tests/test_rule_report.py`` (run by ``make check``), a small DEF with a 1.9 um Metal2 wire
+       planted on a trunk net, and one with a trunk net wholly on Metal3; release 2.3's final layout, routed before
+       the trunk's pins had straight stacks
      - 1,287 trunk wires off the layers, then 2 wires of the clock pin's net (15.4 um on Metal2, 9.7 um on
-       Metal3), exit 1
+       Metal3), exit 1; the planted wires count 1 each and exit 1, while a lower-layer wire on a leaf net counts 0;
+       release 2.3's layout counts 1,107 wires (longest 1.080 um), exit 1
    * - route gate
      - global routing at the calibrated capacity with one gcell over by a track
      - the route stage stops before detailed routing, naming the congestion report

@@ -187,7 +187,13 @@ Routing layers and padding
 --------------------------
 
 Signals are routed on Metal2 to Metal5, and reach cell pins on Metal1. The clock trunk (every clock net above the
-leaf buffers) is held to Metal4 and Metal5. Nothing of the block is drawn on TopMetal2.
+leaf buffers) is held to Metal4 and Metal5, its pins included: before each detailed route, every pin of a trunk net
+gets a straight stack of Via1, Via2 and Via3 where a Metal4 track crosses a Metal3 track over the pin, with its
+Metal2 and Metal3 pads patched along their layers to the minimum area, and the router routes the rest of the net
+on Metal4 and Metal5 (``flow/routing.tcl``). The Via1 pad lies inside the pin, or 0.18 um clear of the cell's
+other Metal1 where the pin holds no such point inside (the clock gates' CLK pin). The rule report counts every trunk
+wire of positive length on any other layer; vias and their patches are not wires. Nothing of the block is drawn on
+TopMetal2.
 
 Every master with five or more signal pins, clock pins included, gets one empty site on each side. The masters are
 found by query of the libraries when placement starts, which gives 19 of them: the flops with reset (dfrbp, and the
@@ -270,7 +276,8 @@ the clock tree stage (``flow/cts.tcl``) rather than by the tree builder:
 * Each SRAM clock pin joins the delay chain in front of its read capture gate (section SRAM clock offset).
 * The tree builder makes no skew on purpose (``-max_skew 0``), which it had chosen for some placements and not
   for others, so that the skew moved between 0.2 and 0.51 ns from one placement to the next.
-* Every trunk net, that is every clock net between the pin and the leaf buffers, is held to Metal4 and Metal5.
+* Every trunk net, that is every clock net between the pin and the leaf buffers, is held to Metal4 and Metal5, and
+  reaches each cell pin through a straight via stack (section Routing layers and padding).
 
 hclk enters on the north edge above the AHB registers, whose domain lies in the centre.
 
