@@ -2,6 +2,10 @@
 # its locked limits, its design description (the core clock's period) and the core period of its constraints
 include = ["signoff/mvdr.power.toml"]
 
+# Every tool's time-out, doubled: the gate-level run of the bench's resets_min test (2.8 million clk cycles of
+# the final netlist) ran out of the 20 minutes in both whole runs of release 2.4, side by side on this machine
+patience = 2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
