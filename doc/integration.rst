@@ -258,7 +258,7 @@ a place in the rows is still further than 96.2 um from every group. Every regist
 group. ``handoff/mvdr_spares.csv`` lists every spare cell with its master, the lower left corner of its placement
 in block coordinates and its group; ``make views`` writes it from the final database.
 
-Releases 1.2 to 2.3
+Releases 1.2 to 2.4
 -------------------
 
 Release 1.2 patched release 1.1 in its metal layers to add CONFIG0.OMNI (ID 0x4D56_0003), on 23 spare cells, with
@@ -362,6 +362,29 @@ changes for the chip against release 2.1:
      -
      - all (new placement)
 
+Release 2.4 keeps release 2.3's RTL, function, register map, ID, outline, macro placement, pins, pin order, ports
+and spare cells. Its clock trunk reaches every cell pin through a straight via stack, so no trunk wire lies off
+Metal4 and Metal5 (runs/25_release_2_4.rst). What changes for the chip against release 2.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.3
+     - Release 2.4
+   * - timing views
+     - release 2.3's models
+     - new models and SPEF from the new route, for both grades
+   * - ``clk`` insertion, skew, slow corner
+     - 2.599 ns, 0.212 ns
+     - 2.648 ns, 0.251 ns
+   * - trunk wires off Metal4 and Metal5, at every length
+     - 1,107, up to 1.08 um on Metal2 and Metal3
+     - 0
+   * - masks
+     -
+     - all (the ECO stage's repairs add and move cells; every routing layer from Via1 to Metal5)
+
 147.456 MHz grade
 -----------------
 
@@ -395,21 +418,21 @@ both clocks, and every view serves both grades. The grades differ only in the co
    * - mode constraints written by ``make views``
      - ``build/views/mvdr_func.sdc``, ``mvdr_scan.sdc``
      - ``build/views/mvdr_147m_func.sdc``, ``mvdr_147m_scan.sdc``
-   * - worst setup slack, func, slow corner
-     - +0.973 ns
-     - +0.374 ns
-   * - worst hold slack, both modes, all corners
-     - +0.095 ns
-     - +0.095 ns
-   * - power of the workload, typical corner
-     - 39.95 mW (a frame every 45,056 cycles)
-     - 41.96 mW (a frame every 49,152 cycles)
-   * - power of the memory test's march, typical corner
+   * - worst setup slack, func, slow corner (release 2.4)
+     - +0.942 ns
+     - +0.343 ns
+   * - worst hold slack, both modes, all corners (release 2.4)
+     - +0.076 ns
+     - +0.076 ns
+   * - power of the workload, typical corner (release 2.4)
+     - 39.93 mW (a frame every 45,056 cycles)
+     - 41.94 mW (a frame every 49,152 cycles)
+   * - power of the memory test's march, typical corner (release 2.3's layout)
      - 109.1 mW
      - 119.0 mW
-   * - static IR drop, workload and memory test
-     - 0.132% and 0.131% (workload), 0.372% and 0.363% (memory test), VDD and VSS
-     - 0.141% and 0.138%, 0.406% and 0.396%
+   * - static IR drop, workload (release 2.4) and memory test (release 2.3's layout)
+     - 0.131% and 0.130% (workload), 0.372% and 0.363% (memory test), VDD and VSS
+     - 0.140% and 0.136%, 0.406% and 0.396%
 
 The Liberty models, the abstract, the netlist and the SPEF are the same for both grades, because the arcs of the
 models do not depend on the period. The chip picks the mode constraints of its grade. The crossing and reset
@@ -500,7 +523,7 @@ database it was built from. Sign-off judges the GDS, the netlist and the timing 
 extraction. It does not judge the timing models against the layout, nor flat timing across the chip and the
 block. The model check stands in for the first, and the second is the chip's.
 
-The whole sign-off runs of release 2.3, one for each grade on the same final DEF (runs/signoff_excerpts.rst),
-passed every check in modes func and scan at the slow, typical and fast corners, and the project's own checks
-passed on that layout. The rule report's three counts on its final DEF are zero. Releases 1.1 to 2.2 were signed
-off at their own commits.
+The whole sign-off runs of release 2.4 in ``make signoff`` on a shallow clean clone, one for each grade on the
+same final DEF (runs/signoff_excerpts.rst), passed every check in modes func and scan at the slow, typical and fast
+corners, and the project's own checks passed on that layout. The rule report's three counts on its final DEF are
+zero, the trunk's wires counted at every length. Releases 1.1 to 2.3 were signed off at their own commits.

@@ -192,6 +192,20 @@ CI, 2269c2d               24 of 24 steps,      +0.973     --        +0.095      
                           11 min 34 s
 stitch by gated clock     global route         --         --        --               1 gcell         --     1,767,797     24_release_2_3.rst
 (trial)                   (leaf over budget)
+trunk nets rerouted       detailed route of    --         --        --               --              0      1,767,797     25_release_2_4.rst
+alone (4 trials)          the trunk nets,
+                          1,090 trunk wires
+                          off Metal4/Metal5
+stacks on 2.3's global    detailed route,      --         --        --               --              0      1,767,797     25_release_2_4.rst
+route (4 trials)          trial only, 183 /
+                          2 / 2 / 37 wires
+540313da, both configs    whole sign-off       +0.942 /   0.000     +0.076           0 gcells        0      1,767,797     25_release_2_4.rst
+side by side              runs, gatesim FAIL   +0.343
+                          (time-out)
+41c4b8d, shallow clean    make signoff, both   +0.942 /   0.000     +0.076           0 gcells        0      1,767,797     25_release_2_4.rst
+clone                     SIGNOFF PASS         +0.343
+CI, 41c4b8d               24 of 24 steps,      +0.942     --        +0.076           0 gcells        --     1,767,797     25_release_2_4.rst
+                          15 min 33 s
 ========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,

@@ -11,8 +11,9 @@ unit and an AHB-Lite register interface on a 50 MHz fabric clock. CONFIG0.OMNI g
 output (release 1.2), release 2.0 adds a built-in self-test of the nine SRAMs, March C- over seven data
 backgrounds at the core clock, started and read over AHB, release 2.1 takes back the area that the test added,
 in release 2.0's outline, pins and ports, release 2.2 readies the testbench and the constraints for a
-147.456 MHz grade of the same block, and release 2.3 lays the block out once for both clocks and signs that layout
-off at 135.168 MHz and at 147.456 MHz.
+147.456 MHz grade of the same block, release 2.3 lays the block out once for both clocks and signs that layout
+off at 135.168 MHz and at 147.456 MHz, and release 2.4 holds the clock trunk to Metal4 and Metal5 at its cell pins
+too.
 
 ![Placement by unit](doc/images/mvdr_units.png)
 
@@ -22,39 +23,42 @@ magenta. The memory test controller (u_mbist, cyan) stands beside the sequencer,
 in its SRAM channel. The routed wires (Metal4 and Metal5), the clock nets and the global router's congestion by
 gcell and layer are drawn from the same layout in doc/images/mvdr_routed.png, doc/images/mvdr_clock.png and
 doc/images/mvdr_congestion.png. `make pictures picture` drew all four from the final DEF that the flow of release
-2.3 builds (sha256 8533d383...), which both sign-off runs below judged.
+2.4 builds (sha256 540313da...), which the sign-off runs below judged.
 
 ![Routed layout](doc/images/mvdr_routed.png)
 
 ## Status
 
-**Release 2.3 passes sign-off at both core clocks on one layout.** The whole recorded sign-off runs on the layout
-that `make final` and `make views` build from this release's files (final DEF sha256 8533d383...) gave `SIGNOFF
-PASS mvdr` at 135.168 MHz under the product's limits (`signoff run signoff/mvdr.toml -j 8 --record`, 30
-checks passed, setup +0.973 ns, hold +0.095 ns, 55 min 54 s on eight threads) and `SIGNOFF PASS mvdr_147m` at
-147.456 MHz under the grade's (`signoff run signoff/mvdr_147m.toml -j 8 --record`, 30 checks passed, setup
-+0.374 ns, hold +0.095 ns, 58 min 23 s on eight threads, beside the other run), in modes func and scan at the slow,
-typical and fast corners. runs/signoff.csv holds both configurations' figures (runs/signoff_excerpts.rst).
-`make signoff` on a shallow clean clone of the release commit 5ec4808 (`SIGNOFF_CORES=8`) rebuilt the same final
-DEF, gave `SIGNOFF PASS mvdr: 31 passed` and `SIGNOFF PASS mvdr_147m: 31 passed` with the lock and record checks
-passing, passed every project check, and ended with exit 0 in 104 min 33 s. CI (`.ci/run`) passed all 24 steps on a
-clean clone of 9629919, which adds the three-lane CI to the release commit, in 15 min 52 s beside that run, against
-27 min 4 s at release 2.2's last commit. Later commits change the documents, and two flow scripts that rebuild
-the same final DEF (the layout stamps now read the flow's period, and the clock budget shares one search). CI
-passed all 24 steps again on a clean clone of the last of those, 2269c2d, in 11 min 34 s on an idle machine. The
-run record is runs/24_release_2_3.rst.
+**Release 2.4 holds the clock trunk to Metal4 and Metal5 at its pins, and its layout passes sign-off at both core
+clocks.** The rule report now counts every trunk wire of positive length off Metal4 and Metal5; it had left out
+wires of up to 2 um as the jogs of a pin's via stack, and so read 0 on release 2.3's layout, which holds 1,107 of
+them (up to 1.08 um on Metal2 and Metal3, at the pins of 915 of the 1,377 trunk nets). The flow now draws a straight
+stack of Via1, Via2 and Via3 on every trunk pin before each detailed route, and the router routes the rest of the
+net on Metal4 and Metal5. `make check-rules` on the final DEF of this release's files (sha256 540313da..., commit
+41c4b8d) reads `trunk_segments_off_metal4_metal5 0`, with 0 block wires on reserved tracks and 0 unpadded cells.
 
-Release 2.3 is a new base with release 2.1's RTL. Synthesis, placement, repair, the clock tree and routing all aim
-at the grade's 6.781 ns, and the product's 7.398 ns passes on the same layout with the margin that follows. The
-census of release 2.1's layout at 6.781 ns (85 endpoints, worst -0.268 ns) closed without an RTL change: repair at
-the grade's clock sized and buffered the weak cells on long nets in the write-back and lane 0, every wrapper's
-read capture register takes the stronger scan cell and hands the read bus to a buffer of its own, the
-sequencer's sample registers are padded so that their wires no longer fill the gcell column beside the P2 SRAM,
-and the ECO stage sizes up the tree buffer of any leaf tree that detailed routing took over its budget.
-Function, every port's behaviour, the register map, the ID, the outline, macro placement, pins, pin order and ports
-are release 2.1's, and release 2.2's testbench is unchanged. The unit proofs and lockstep runs now hold rtl/ to
-release 2.1. Two items of the grade's plan stay open: the hold buffers that the new layout added are not mended at
-their cause, and the bound for the write-back's rounders was tried and left out of the flow (Open items).
+`make signoff` on a shallow clean clone of the release commit 41c4b8d (`SIGNOFF_CORES=8`) rebuilt the same final
+DEF (540313da...) and gave `SIGNOFF PASS mvdr: 31 passed` at 135.168 MHz under the product's limits (setup +0.942
+ns, hold +0.076 ns, 39.93 mW, gatesim 24 of 24) and `SIGNOFF PASS mvdr_147m: 31 passed` at 147.456 MHz under the
+grade's (setup +0.343 ns, hold +0.076 ns, 41.94 mW, gatesim 24 of 24), in modes func and scan at the slow, typical
+and fast corners, with the lock and record checks passing; it then passed every project check (`make check`) and ended with exit 0
+in 123 min 56 s. CI (`.ci/run`) passed all 24 steps on
+a clean clone of the same commit in 15 min 33 s, beside that run. Later commits change documents and pictures
+only.
+
+The recorded whole runs on the same layout in the working tree (`signoff run signoff/mvdr.toml -j 8 --record`
+and `signoff run signoff/mvdr_147m.toml -j 7 --record`, side by side) passed every check but one: setup +0.942 ns
+at 7.398 ns and +0.343 ns at 6.781 ns, hold +0.076 ns, 39.93 mW and 41.94 mW, DRC, LVS, antennas and routing
+clean. Both failed gatesim, because the gate-level run of the bench's resets_min test (2.8 million `clk` cycles of
+the final netlist) ran out of its 20 minutes under that load, and the tests queued behind it were not run; the
+configurations now double every tool's time-out (patience 2). runs/signoff.csv holds those runs' figures, and the
+run record is runs/25_release_2_4.rst.
+
+Release 2.4 changes the route and ECO stages alone. RTL, function, every port's behaviour, the register map, the
+ID, the outline, macro placement, pins, pin order and ports are release 2.3's, and release 2.2's testbench is
+unchanged. No stage before the route changed, and the route and the ECO stage's repairs follow the stacks: 28 more cells (83,768), 29 more hold buffers (1,459), the leaf share of the clock 0.680 ns against its
+budget of 0.70 ns. Two items of release 2.3's plan stay open: the hold buffers are not mended at their cause, and
+the bound for the write-back's rounders is not in the flow (Open items).
 
 **RTL freeze** stands as declared for release 2.1, with release 2.0's frozen outline of 2,379.84 x 1,587.60 um.
 
@@ -71,6 +75,7 @@ Each release is tagged, but the table is what names its commit, because a clone 
 | 2.1 (v2.1) | d62874e | area recovery to 52.02% starting utilization in release 2.0's outline: unused registers removed, the compare by rows of eight bits, the write-back trimmed, 47 register groups behind clock gates; function, register map, ID, pins and ports unchanged | all (new base) | whole recorded sign-off run and `make signoff` on a shallow clean clone, runs/20_release_2_1.rst |
 | 2.2 (v2.2) | 2568d38 | a bench that holds at both core clocks (figures derived from the period, windows seen to fail), tests for the bench's gaps and the mutant survivors, the 147.456 MHz grade's configuration and constraints with its function checks, and the census of release 2.1's layout at that clock; RTL and layout of release 2.1 | none | whole recorded sign-off run, the grade's function checks and `make signoff` on a shallow clean clone, runs/22_release_2_2.rst |
 | 2.3 (v2.3) | 5ec4808 | the 147.456 MHz grade: one layout for both core clocks, flow at 6.781 ns, stronger read capture registers with read bus buffers, padded sample registers, leaf sizing in the ECO stage, proofs against release 2.1, both configurations in `make signoff` and runs/signoff.csv, per-grade constraint views, three-lane CI; RTL, function, registers, ID, pins and ports of release 2.1 | all (new base) | whole recorded sign-off runs of both configurations and `make signoff` on a shallow clean clone, runs/24_release_2_3.rst |
+| 2.4 (v2.4) | 41c4b8d | the clock trunk held to Metal4 and Metal5 at its pins (a straight via stack on every trunk pin before detailed routing), the rule report counting every trunk wire off those layers, sign-off time-outs doubled; RTL, function, registers, ID, placement, pins and ports of release 2.3 | all (the ECO stage's repairs add and move cells) | `make signoff` on a shallow clean clone, runs/25_release_2_4.rst |
 
 Each release is built at its own commit: `git clone URL mvdr && cd mvdr && git checkout COMMIT`, then `make
 signoff` (release 1.0 needs `ROUTE_TRIAL=1`). Release 1.2 is a metal patch of release 1.1: at its commit,
@@ -78,9 +83,23 @@ signoff` (release 1.0 needs `ROUTE_TRIAL=1`). Release 1.2 is a metal patch of re
 clone of a release commit (`git clone --depth 1 --branch v1.2`, or `git fetch --depth 1 origin COMMIT`) is
 enough, since no release reads history. Release 2.0 keeps release 1.2's outline, macro placement, pins, pin order
 and ports (`make check-pins` holds its abstract to release 1.2's, handoff/release_1_2), and has a new placement,
-so every mask changes. Releases 2.1 and 2.3 keep them too, each with a new placement again. The unit proofs and
+so every mask changes. Releases 2.1 and 2.3 keep them too, each with a new placement again, and release 2.4
+changes no stage before the route. The unit proofs and
 lockstep runs hold rtl/ to release 2.1, whose RTL tests/release_2_1/ keeps with its modules renamed NAME_2_1, so a
 shallow clone needs no other commit. Release 2.1's own checks against release 2.0 run at its commit d62874e.
+
+## Release 2.4
+
+| figure | release 2.3 | release 2.4 | run |
+|---|---|---|---|
+| trunk wires off Metal4 and Metal5, every length | 1,107 (longest 1.080 um, Metal3) | 0 | `make check-rules` |
+| setup slack, func, slow, at 7.398 and 6.781 ns | +0.973 and +0.374 ns | +0.942 and +0.343 ns | sign-off |
+| hold slack, worst over modes and corners | +0.095 ns | +0.076 ns (fast, a scan path of the registers' vector values) | sign-off |
+| power of the workload at both clocks | 39.95 and 41.96 mW | 39.93 and 41.94 mW | sign-off |
+| static IR drop, workload, at both clocks | 0.132 / 0.131% and 0.141 / 0.138% | 0.131 / 0.130% and 0.140 / 0.136% | sign-off |
+| final cell area, cells | 1,201,873 um2, 83,740 | 1,202,038 um2, 83,768 | `make final-area` |
+| hold buffers | 1,430 | 1,459 | final DEF |
+| `clk` insertion, skew, leaf (router) | 2.599, 0.212, 0.632 ns | 2.648, 0.251, 0.680 ns | router, check-clock |
 
 ## Release 2.3
 
@@ -218,28 +237,29 @@ of release 2.0's placement, because it also counts both nets of an inverter that
 wire's buffer inside the P2 strip (runs/20_release_2_1.rst).
 
 The patch stage of release 1.2 (flow/spare_patch.tcl with eco/eco.mk, `make -f Makefile -f eco/eco.mk ECO=eco/NAME
-patch`) stays for the next metal ECO on release 2.1; it last ran on release 1.2 (commit 10b7e5b).
+patch`) stays for the next metal ECO, outside the build and CI; it last ran on release 1.2 (commit 10b7e5b). Its
+detailed route draws the trunk's via stacks on any trunk net that a patch leaves without wire, as the flow does.
 
 ## Targets
 
-"Sign-off" is the recorded whole run of each configuration on release 2.3's layout (sign-off command 1.6d,
-runs/signoff_excerpts.rst, runs/signoff.csv), on the files of commit a5a5cab and the layout that they build
-(final DEF sha256 8533d383...). "Router" is the router's own figure on the same layout (build/final/final.rpt, `make
+"Sign-off" is the whole run of each configuration in `make signoff` on a shallow clean clone of commit 41c4b8d
+(release 2.4) and the layout that it builds (final DEF sha256 540313da...), whose figures equal those of the
+recorded runs in runs/signoff.csv (runs/signoff_excerpts.rst). "Router" is the router's own figure on the same layout (build/final/final.rpt, `make
 check-clock`), and the starting utilization and regions come from `make check-targets` and
 build/floorplan/floorplan.rpt of the same build. "Bench" figures come from the same runs' bench checks. The rule
 report is `make check-rules`. The memory test's power and IR drop come from `signoff run
-signoff/mvdr_memory_test.toml --only power,ir` and the same for signoff/mvdr_147m_memory_test.toml on the same
-layout. Release 2.1's figures are those of its own whole run at commit d62874e (runs/20_release_2_1.rst).
+signoff/mvdr_memory_test.toml --only power,ir` and the same for signoff/mvdr_147m_memory_test.toml on release
+2.3's layout (8533d383...); they were not run again on release 2.4's. Release 2.1's figures are those of its own whole run at commit d62874e (runs/20_release_2_1.rst).
 
-| target | specification | release 2.3, 135.168 MHz | release 2.3, 147.456 MHz | release 2.1 | run |
+| target | specification | release 2.4, 135.168 MHz | release 2.4, 147.456 MHz | release 2.1 | run |
 |---|---|---|---|---|---|
-| core clock | 7.398 ns (mvdr) or 6.781 ns (mvdr_147m) at 1.08 V, 125 C | setup slack +0.973 ns (func, slow) | +0.374 ns | +0.331 ns at 7.398 ns | sign-off |
+| core clock | 7.398 ns (mvdr) or 6.781 ns (mvdr_147m) at 1.08 V, 125 C | setup slack +0.942 ns (func, slow) | +0.343 ns | +0.331 ns at 7.398 ns | sign-off |
 | AHB clock | 20 ns, asynchronous | met in every mode and corner | the same | the same | sign-off |
-| hold, both modes, slow, typical, fast | no negative slack | +0.095 ns (fast, a scan path of the microcode) | +0.095 ns | +0.078 ns | sign-off |
+| hold, both modes, slow, typical, fast | no negative slack | +0.076 ns (fast, a scan path of the registers' vector values) | +0.076 ns | +0.078 ns | sign-off |
 | bin and AHB port budgets | input 2.6 ns, output 3.3 ns; 9 and 10 ns | met | met | met | sign-off |
 | slew, capacitance, fanout | Liberty and constraint limits | 0 pins over | the same | the same | sign-off |
-| core clock skew, insertion | at most 0.6 ns and 2.7 ns, slow | 0.212 ns and 2.599 ns over 6,940 `clk` registers (trunk 1.371, delay chains to 1.641, gate 0.250, leaf 0.632 ns); SRAM clock pins 0.539 to 0.633 ns ahead of their capture registers | the same | 0.259 ns and 2.514 ns | router, check-clock |
-| port register skew | clk 0.5 ns, hclk 0.6 ns | 0.153 ns and 0.005 ns (func, slow) | the same | 0.048 ns and 0.003 ns | sign-off |
+| core clock skew, insertion | at most 0.6 ns and 2.7 ns, slow | 0.251 ns and 2.648 ns over 6,940 `clk` registers (trunk 1.376, delay chains to 1.659, gate 0.244, leaf 0.680 ns); SRAM clock pins 0.535 to 0.638 ns ahead of their capture registers | the same | 0.259 ns and 2.514 ns | router, check-clock |
+| port register skew | clk 0.5 ns, hclk 0.6 ns | 0.162 ns and 0.004 ns (func, slow) | the same | 0.048 ns and 0.003 ns | sign-off |
 | frame latency | last output within 32,000 cycles of the first input | 24,490 cycles (workload) | 24,490 cycles | the same | bench |
 | throughput | one frame within 45,056 cycles | 23,534 cycles | 23,534 cycles | the same | bench |
 | size | about 31,000 cells (estimate; locked plan 62,000) | 68,112 cells after synthesis | the same | 67,551 | sign-off |
@@ -247,13 +267,13 @@ layout. Release 2.1's figures are those of its own whole run at commit d62874e (
 | regions | every region below 50% at the start | 18.4% to 41.8% | the same | 18.0% to 41.9% | check-targets |
 | keep-out | southeast fifth by quarter, no cells, no metal | held | the same | held | check-targets, check-views |
 | reserved Metal5 tracks | every fourth track free | 0 block wires on reserved tracks | the same | 0 | rule report |
-| clock trunk | Metal4 and Metal5 only | 0 trunk segments off Metal4 and Metal5 | the same | 0 | rule report |
+| clock trunk | Metal4 and Metal5 only | 0 trunk wires off Metal4 and Metal5, counted at every length (commit 41c4b8d, final DEF 540313da...) | the same | 0 counted over 2 um (1,107 at every length on release 2.3) | rule report |
 | padding | one site each side of cells with 5 or more signal pins | 0 unpadded | the same | 0 | rule report |
 | global routing | no gcell over the calibrated capacity | 0 gcells | the same | 0 | router |
-| static IR drop | 3% per rail | 0.132 (VDD) and 0.131 (VSS)% (workload), 0.372 (VDD) and 0.363 (VSS)% (memory test) | 0.141 (VDD) and 0.138 (VSS)% (workload), 0.406 (VDD) and 0.396 (VSS)% (memory test) | 0.143 and 0.129% (workload), 0.352 and 0.360% (memory test) | sign-off |
+| static IR drop | 3% per rail | 0.131 (VDD) and 0.130 (VSS)% (workload), 0.372 (VDD) and 0.363 (VSS)% (memory test, release 2.3) | 0.140 (VDD) and 0.136 (VSS)% (workload), 0.406 (VDD) and 0.396 (VSS)% (memory test, release 2.3) | 0.143 and 0.129% (workload), 0.352 and 0.360% (memory test) | sign-off |
 | DRC, LVS, antennas | clean | 0 markers; LVS clean; 0 antenna nets | the same | the same | sign-off |
 | routing | no open, short or marker | 0 opens, 0 shorts, 0 violations | the same | the same | sign-off |
-| power | reported | 39.95 mW workload (a frame every 45,056 cycles), 109.1 mW memory test, typical corner | 41.96 mW (a frame every 49,152 cycles), 119.0 mW | 39.2 mW and 107.0 mW | sign-off |
+| power | reported | 39.93 mW workload (a frame every 45,056 cycles), 109.1 mW memory test (release 2.3), typical corner | 41.94 mW (a frame every 49,152 cycles), 119.0 mW (release 2.3) | 39.2 mW and 107.0 mW | sign-off |
 | equivalence | final netlist equal to the RTL | equivalent (scan_en = 0) | the same | the same | sign-off |
 | coverage | 90% of lines and branches | 98.8% and 97.9% | the same | 98.8% and 97.9% (release 2.2's bench) | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | the same | 29 of 30, 16 of 20 (release 2.2's bench) | sign-off |
@@ -261,7 +281,7 @@ layout. Release 2.1's figures are those of its own whole run at commit d62874e (
 
 ## Spare cells
 
-Release 2.3 carries 148 groups of 14 spare cells (2,072 cells, 32,761 um2, 2.7% of the final cell area), named
+Release 2.4 carries release 2.3's 148 groups of 14 spare cells (2,072 cells, 32,761 um2, 2.7% of the final cell area), named
 `spare_<group>_<cell>` and listed in handoff/mvdr_spares.csv. The lattice leaves the SRAMs free: the open core is
 split into columns at the stacks' and the keep-out's edges, each channel has one row down its middle, and a group is
 added where a place is still further than 96.2 um from every group (runs/17_release_2_0_layout.rst). Release 2.0
@@ -269,7 +289,7 @@ had 150 groups on the same rules.
 
 ## Open items
 
-- The hold buffers grew from 1,004 to 1,430 with the layout at the grade's clock, mostly on scan paths of the input
+- The hold buffers grew from 1,004 to 1,430 with the layout at the grade's clock (1,459 in release 2.4), mostly on scan paths of the input
   stage (219) and the write-back (243) and on the input stage's bin inputs (167), while the SRAM pins take about as
   many as before. The input stage's 170 buffered scan paths all join registers behind different clock gates, which
   the stitch by location interleaves in this placement, so the derates on their unshared clock paths take the hold
@@ -283,7 +303,11 @@ had 150 groups on the same rules.
   offset holds because repair's buffers drive every SRAM address and data pin, and that 1.1 ns within 0.1 ns would
   cover hold with none (signoff/pending, flow:sram_offset).
 - The route stage checks the clock tree's leaf share only before detailed routing; the ECO stage sizes a late leaf
-  tree's buffer after it (0.632 ns on the final database, budget 0.70 ns).
+  tree's buffer after it (0.680 ns on release 2.4's final database, budget 0.70 ns).
+- The memory test's power and IR drop were not run again on release 2.4's layout; their figures are release 2.3's.
+- The whole runs in the working tree failed gatesim on a time-out (resets_min at gate level under the load of two
+  runs side by side); the configurations now double every time-out, and the sign-off figures come from the clean
+  clone's `make signoff`.
 - Mutant survivors 18 (all), 98 and 100 (control) are argued and not proved (doc/verification.rst). The proof of
   107 covers a restated form of the mutant, whose equality with the drawn one is argued.
 - The bench's core reset at 7.398 ns is 10 cycles, below the specification's 11 that serves both clocks, so the
