@@ -247,7 +247,7 @@ def routing(words, special=False):
                 index += 1
             if index >= len(words):
                 break
-            current = {"layer": words[index], "width": None, "points": [], "via": None, "rects": [], "taper": False}
+            current = {"layer": words[index], "width": None, "points": [], "via": None, "rects": []}
             segments.append(current)
             index += 1
             if special and index < len(words) and re.fullmatch(r"\d+", words[index]):
@@ -267,8 +267,6 @@ def routing(words, special=False):
             close = words.index(")", index)
             values = words[index + 1:close]
             last = current["points"][-1] if current["points"] else (0, 0)
-            if len(values) != 2:
-                raise ValueError(f"a routed point with an extension is not read: ( {' '.join(values)} )")
             x = last[0] if values[0] == "*" else int(values[0])
             y = last[1] if values[1] == "*" else int(values[1])
             current["points"].append((x, y))
@@ -283,7 +281,6 @@ def routing(words, special=False):
             index += 2
             continue
         if word in ("TAPER", "VIRTUAL"):
-            current["taper"] = current["taper"] or word == "TAPER"
             index += 1
             continue
         current["via"] = word
