@@ -144,26 +144,35 @@ proc box_gap {one two} {
   return [expr {hypot($dx, $dy)}]
 }
 
-# the Metal1 box of a tech via at a point
-proc via_metal1 {via x y} {
+# the box of a tech via on one of its layers, at a point
+proc via_box {via layer_name x y} {
   foreach box [$via getBoxes] {
     set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [$layer getName] eq "Metal1"} {
+    if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
       return [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
     }
   }
-  error "via [$via getName] has no Metal1 box"
+  error "via [$via getName] has no box on $layer_name"
 }
 
-# the stack of a pin: {x y via} on the tracks, its cut inside the pin and its Metal1 pad inside the pin or clear
-# of the cell's other Metal1 by the spacing; the pad inside the pin first, then the nearest to the pin's middle.
-# Returns {} where no point serves.
+proc inside_any {box boxes} {
+  foreach outer $boxes {
+    if {[box_inside $box $outer]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the stack of a pin: {x y via} where a Metal4 track crosses a Metal3 track (the floorplan's tracks start at the
+# die's origin), its cut inside the pin and its Metal1 pad inside the pin or inside the cell and clear of the
+# cell's other Metal1 by the spacing; a pad inside the pin first, then the place nearest the pin's middle.
+# Returns {} where no place serves.
 proc trunk_stack_place {iterm} {
   set tech [ord::get_db_tech]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set pitch_x [[$tech findLayer Metal4] getPitch]
-  set pitch_y [[$tech findLayer Metal3] getPitch]
-  set spacing [expr {round($::stack_metal1_spacing * $dbu)}]
+  set pitch_x [to_dbu $::track_pitch_x]
+  set pitch_y [to_dbu $::track_pitch_y]
+  set spacing [to_dbu $::stack_metal1_spacing]
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
   set own {}
@@ -182,25 +191,16 @@ proc trunk_stack_place {iterm} {
   set y2 [tcl::mathfunc::max {*}[lmap box $own {lindex $box 3}]]
   set middle_x [expr {($x1 + $x2) / 2.0}]
   set middle_y [expr {($y1 + $y2) / 2.0}]
-  set cut [expr {round(0.095 * $dbu)}]
-  set best {}
+  set places {}
   for {set x [expr {int(ceil(double($x1) / $pitch_x)) * $pitch_x}]} {$x <= $x2} {incr x $pitch_x} {
     for {set y [expr {int(ceil(double($y1) / $pitch_y)) * $pitch_y}]} {$y <= $y2} {incr y $pitch_y} {
-      set cut_box [list [expr {$x - $cut}] [expr {$y - $cut}] [expr {$x + $cut}] [expr {$y + $cut}]]
-      set inside_cut 0
-      foreach box $own {
-        if {[box_inside $cut_box $box]} { set inside_cut 1 }
-      }
-      if {!$inside_cut} {
-        continue
-      }
       foreach name $::stack_vias {
         set via [$tech findVia $name]
-        set pad [via_metal1 $via $x $y]
-        set inside 0
-        foreach box $own {
-          if {[box_inside $pad $box]} { set inside 1 }
+        if {![inside_any [via_box $via Via1 $x $y] $own]} {
+          continue
         }
+        set pad [via_box $via Metal1 $x $y]
+        set inside [inside_any $pad $own]
         if {!$inside} {
           if {![box_inside $pad $cell_box]} {
             continue
@@ -213,25 +213,22 @@ proc trunk_stack_place {iterm} {
             continue
           }
         }
-        set rank [list [expr {!$inside}] [expr {abs($x - $middle_x) + abs($y - $middle_y)}]]
-        if {$best eq "" || [lindex $rank 0] < [lindex $best 0 0] ||
-            ([lindex $rank 0] == [lindex $best 0 0] && [lindex $rank 1] < [lindex $best 0 1])} {
-          set best [list $rank [list $x $y $name]]
-        }
-        break
+        lappend places [list [expr {!$inside}] [expr {abs($x - $middle_x) + abs($y - $middle_y)}] [list $x $y $name]]
       }
     }
   }
-  return [lindex $best 1]
+  # lsort is stable, so places that rank alike keep their order
+  set places [lsort -integer -index 0 [lsort -real -index 1 $places]]
+  return [lindex $places 0 2]
 }
 
 # draws the stacks on every pin of each trunk net that has no wire yet; returns the pins without one
 proc stack_trunk_pins {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
-  set half_width [expr {[[$tech findLayer Metal2] getWidth] / 2}]
-  set half_length [expr {round($::stack_patch_half_length * $dbu)}]
+  set half_width2 [expr {[[$tech findLayer Metal2] getWidth] / 2}]
+  set half_width3 [expr {[[$tech findLayer Metal3] getWidth] / 2}]
+  set half_length [to_dbu $::stack_patch_half_length]
   lassign $::stack_upper_vias via2_name via3_name
   set via2 [$tech findVia $via2_name]
   set via3 [$tech findVia $via3_name]
@@ -262,11 +259,11 @@ proc stack_trunk_pins {} {
       $encoder addTechVia [$tech findVia $via1_name]
       $encoder newPath [$tech findLayer Metal2] ROUTED
       $encoder addPoint $x $y
-      $encoder addRect [expr {-$half_width}] [expr {-$half_length}] $half_width $half_length
+      $encoder addRect [expr {-$half_width2}] [expr {-$half_length}] $half_width2 $half_length
       $encoder addTechVia $via2
       $encoder newPath [$tech findLayer Metal3] ROUTED
       $encoder addPoint $x $y
-      $encoder addRect [expr {-$half_length}] [expr {-$half_width}] $half_length $half_width
+      $encoder addRect [expr {-$half_length}] [expr {-$half_width3}] $half_length $half_width3
       $encoder addTechVia $via3
     }
     $encoder end
