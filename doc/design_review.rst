@@ -448,6 +448,26 @@ bench once more to carry the fixes, with the RTL and the masks of release 2.1.
        both configurations' sign-off runs of release 2.3 (worst hold +0.095 ns). Still open: the 0.6 ns offset
        holds only with repair's buffers in front of the SRAM pins, and the 1.1 ns that needs none is not built
        (signoff/pending, flow:sram_offset).
+   * - G9
+     - The rule report left out every clock-trunk wire of 2 um or less off Metal4 and Metal5 as a pin's via-stack
+       jog, so it read 0 on release 2.3's layout, which held 1,107 such wires (up to 1.08 um on Metal2 and
+       Metal3).
+     - serious
+     - The report counts every trunk wire of positive length off the two layers, and the flow draws a straight
+       via stack on every trunk pin before each detailed route (specification, Floorplan, Routing layers and
+       padding).
+     - tests/test_rule_report.py (a planted 1.9 um Metal2 wire and a trunk net on Metal3 each count 1, exit 1);
+       make check-rules on release 2.4's layout reads 0, and both configurations' sign-off runs of that layout
+       pass in make signoff on a clean clone (runs/25_release_2_4.rst).
+   * - G10
+     - The interface and the specification did not say what EVENTS and BINS show first after hresetn, whether
+       hclk may stop outside its reset, how soon SYNC_BUSY clears, or when MBIST_STATUS reads 0 after rst_n
+       during a test.
+     - minor
+     - The four rules with their figures at both core periods (interface, STATUS, EVENTS and BINS, Requests
+       that meet; specification, Clocks, resets and modes).
+     - Documents only; the behaviour was taken from the issue that reported it, and no simulation was run for
+       it in release 2.4.
 
 Second set of cases
 ===================

@@ -158,6 +158,11 @@ configurations whole, one after the other:
 CI (``.ci/run`` with ``CI=true`` and an empty ``HOME`` on another clean clone of 41c4b8d) passed all 24 steps in
 933 s beside that run, the rule check on its own build of the layout among them.
 
+After the release commit the stack procedure was tidied (the track grid from the floorplan's settings, the cut
+from the via's own box, every Via1 variant of a place weighed, one stable sort); the route and ECO stages reran and
+wrote the same databases, and the final DEF stayed 540313da. CI on a clean clone of that commit (1b6b2c4)
+passed all 24 steps in 864 s and built the same final DEF.
+
 What was not done or not checked
 --------------------------------
 

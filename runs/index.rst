@@ -206,6 +206,11 @@ side by side              runs, gatesim FAIL   +0.343
 clone                     SIGNOFF PASS         +0.343
 CI, 41c4b8d               24 of 24 steps,      +0.942     --        +0.076           0 gcells        --     1,767,797     25_release_2_4.rst
                           15 min 33 s
+resets_min at gate level  one gate-level       --         --        --               --              --     1,767,797     25_release_2_4.rst
+by hand, 540313da         bench run, PASS in
+                          1,675 s
+CI, 1b6b2c4               24 of 24 steps,      +0.942     --        +0.076           0 gcells        --     1,767,797     25_release_2_4.rst
+                          14 min 24 s
 ========================  ===================  =========  ========  ===============  ==============  =====  ============  ==========================
 
 Area is the synthesized netlist (cells and the nine SRAMs). The release 1.2 rows keep every cell of release 1.1,

@@ -43,8 +43,10 @@ ns, hold +0.076 ns, 39.93 mW, gatesim 24 of 24) and `SIGNOFF PASS mvdr_147m: 31 
 grade's (setup +0.343 ns, hold +0.076 ns, 41.94 mW, gatesim 24 of 24), in modes func and scan at the slow, typical
 and fast corners, with the lock and record checks passing; it then passed every project check (`make check`) and ended with exit 0
 in 123 min 56 s. CI (`.ci/run`) passed all 24 steps on
-a clean clone of the same commit in 15 min 33 s, beside that run. Later commits change documents and pictures
-only.
+a clean clone of the same commit in 15 min 33 s, beside that run. Later commits change documents, pictures and a
+pending row, return the rule report's DEF reader to its earlier form, and tidy the stack procedure, whose route
+and ECO stages then wrote the same databases and final DEF (540313da...); CI passed all 24 steps on a clean clone of 1b6b2c4, the
+last of those, in 14 min 24 s, and built the same final DEF.
 
 The recorded whole runs on the same layout in the working tree (`signoff run signoff/mvdr.toml -j 8 --record`
 and `signoff run signoff/mvdr_147m.toml -j 7 --record`, side by side) passed every check but one: setup +0.942 ns
